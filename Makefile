@@ -1,0 +1,34 @@
+# Calabar-ORS build
+
+SHELL := /bin/bash
+CONFIG := signoff/calabar_ors.toml
+JOBS ?= 8
+
+.PHONY: all ci function early bench lint clean help
+
+all: function
+
+help:
+	@echo "make function   lock, design, bench and mutants by the sign-off command"
+	@echo "make bench      lock, design and bench only"
+	@echo "make lint       Verilator lint of the RTL"
+	@echo "make model      Murphi models of the ordering protocol (outside CI)"
+	@echo "make ci         everything that CI runs"
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module calabar_ors \
+	  rtl/ors_pkg.sv $(filter-out rtl/ors_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.v)
+
+# sign-off checks on the sources
+bench:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf build/signoff build/flow build/model

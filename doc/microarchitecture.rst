@@ -1,0 +1,325 @@
+Calabar-ORS microarchitecture
+=============================
+
+This document fixes the units of ``calabar_ors``, the signals between them
+and the rules that keep each domain's list in order. Types and widths are in
+``rtl/ors_pkg.sv``. Every internal stream is a valid and ready pair in which
+the payload is held while valid is high and ready is low. No ready depends
+combinationally on its own valid, so that no loop forms across units. Streams
+marked *no ready* are accepted in every cycle they are valid.
+
+All logic runs on ``clk`` except ``ors_apb_regs`` and the APB half of
+``ors_config_sync``, which run on ``pclk``. Every flip-flop has a synchronous
+reset or none. ``core_reset`` is the synchronized, active-high core reset.
+
+Units and their connections
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Stream
+     - Payload
+     - Notes
+   * - ``ors_enqueue``
+     - ``ors_tag_status``
+     - ``ts_clear``
+     - tag
+     - no ready; in the cycle an enqueue is accepted, clears ``done`` and ``waiting``
+   * - ``ors_enqueue``
+     - ``ors_state_xbar``
+     - ``enq_request``
+     - ``state_request_t`` (op ``STATE_ENQUEUE``)
+     - one a cycle
+   * - ``ors_completion``
+     - ``ors_tag_status``
+     - ``ts_lookup``
+     - tag
+     - no ready; ``ts_lookup_done`` returns ``done[tag]`` one cycle later, including every clear and set of the lookup cycle
+   * - ``ors_completion``
+     - ``ors_tag_status``
+     - ``ts_complete``
+     - tag, domain
+     - sets ``done`` and tests ``waiting``; fires in the same cycle as ``desc_write``
+   * - ``ors_completion``
+     - ``ors_desc_xbar``
+     - ``desc_write``
+     - ``desc_request_t`` (write)
+     - bank ``tag[2:0]``
+   * - ``ors_release_engine``
+     - ``ors_desc_xbar``
+     - ``desc_read[8]``
+     - ``desc_request_t`` (read)
+     - one port per bank
+   * - ``ors_desc_xbar``
+     - ``ors_release_engine``
+     - ``desc_response[8]``
+     - ``desc_response_t``
+     - no ready
+   * - ``ors_release_engine``
+     - ``ors_state_xbar``
+     - ``engine_request[8]``
+     - ``state_request_t``
+     - one port per bank
+   * - ``ors_state_xbar``
+     - ``ors_release_engine``
+     - ``state_response[8]``
+     - ``state_response_t``
+     - no ready; for ``STATE_VISIT`` and ``STATE_COMMIT``
+   * - ``ors_release_engine``
+     - ``ors_state_xbar``
+     - ``commit_decision[8]``
+     - ``commit_decision_t``
+     - no ready; one per parked commit, to the bank that holds it
+   * - ``ors_state_bank``
+     - ``ors_link_xbar``
+     - ``link_write[8]``
+     - ``link_write_t``
+     - bank ``tag[1:0]``, word ``tag[10:4]``, lane ``tag[3:2]``
+   * - ``ors_release_engine``
+     - ``ors_link_xbar``
+     - ``link_read[4]``
+     - ``link_read_t``
+     - one port per link bank
+   * - ``ors_link_xbar``
+     - ``ors_release_engine``
+     - ``link_response[4]``
+     - ``link_response_t``
+     - no ready
+   * - ``ors_state_bank``
+     - ``ors_tag_status``
+     - ``head_change[8]``
+     - ``head_change_t``
+     - one port per bank
+   * - ``ors_tag_status``
+     - ``ors_ready_finder``
+     - ``ready_event[2]``
+     - ``ready_event_t``
+     - ``event_ready`` is one registered signal for both lanes
+   * - ``ors_release_engine``
+     - ``ors_tag_status``
+     - ``ts_peek``
+     - tag
+     - no ready; ``ts_peek_done`` one cycle later, no state change
+   * - ``ors_ready_finder``
+     - ``ors_credit``
+     - ``pick``
+     - port
+     - no ready; a summary pick, which reserves one credit of the port
+   * - ``ors_credit``
+     - ``ors_ready_finder``
+     - ``port_open[32]``
+     - bit per port
+     - registered; credit exceeds reservations, after this cycle's pick
+   * - ``ors_ready_finder``
+     - ``ors_release_engine``
+     - ``visit_start``
+     - ``visit_start_t``
+     - ready when a context is free
+   * - ``ors_release_engine``
+     - ``ors_credit``
+     - ``credit_take``
+     - port, reserved
+     - ``credit_grant`` in the same cycle; a visit's first release uses its reservation
+   * - ``ors_release_engine``
+     - ``ors_credit``
+     - ``reservation_drop``
+     - port
+     - no ready; a visit ended without using its reservation
+   * - ``ors_config_sync``
+     - engine
+     - ``quantum[32]``
+     - 14 bits each
+     - flip-flops on ``clk``, loaded by the crossing
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Pins of the wrapper
+   * - ``ors_sram_state``
+     - ``fakeram_256x128``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[127:0]``, ``read_data[127:0]``
+   * - ``ors_sram_desc``
+     - ``fakeram7_256x34``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[33:0]``, ``read_data[33:0]``
+   * - ``ors_sram_link``
+     - ``fakeregfile_128x64``
+     - ``clk``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``, ``write_mask[63:0]``
+   * - ``ors_sram_leaf``
+     - ``fakeregfile_64x64``
+     - as ``ors_sram_link`` with 6 address bits
+
+Read data leaves the macro one cycle after the read and is registered in the
+unit before any logic uses it. A read and a write of the same address in one
+cycle are never issued to a two-port macro.
+
+Ordering rules
+--------------
+
+State banks
+  A bank takes one request a cycle and serves its queue in order. An operation
+  that writes reads its word first, and results are forwarded between
+  operations on one word that are in flight together. The two domains of a
+  word share it, so a word is the unit of forwarding.
+
+Enqueue
+  The bank reads the word. If the domain is empty it writes head and tail to
+  the tag, sets ``nonempty`` and sends ``HEAD_ENQUEUE``. Otherwise it sends
+  ``link_write`` (old tail to the new tag), waits until the link xbar has
+  accepted it, and only then writes the new tail. The deficit is unchanged.
+
+Visit read
+  The bank reads the word and returns the domain's half to the context.
+
+Commit
+  A context issues ``STATE_COMMIT`` together with the descriptor read of the
+  tag that was the tail at its visit read (``tail0``). The bank reads the
+  word, returns the domain's half to the context and parks the operation. A
+  parked word blocks only later operations on the same word. The context
+  sends ``commit_decision`` once the descriptor and the credit check are
+  known, and the bank then writes:
+
+  - ``COMMIT_KEEP``: head stays ``tail0``, the new deficit, tail kept; sends
+    ``HEAD_VISIT_END`` with ``tail0``.
+  - ``COMMIT_EMPTY``: only when the tail read by the commit equals ``tail0``;
+    clears ``nonempty`` and the deficit; sends ``HEAD_EMPTY``.
+  - ``COMMIT_MOVED``: the tail moved; head stays ``tail0``, deficit kept, and
+    no head change is sent. The context reads ``link[tail0]`` and issues
+    ``STATE_FIXUP``.
+
+  ``tail0`` leaves on the release port only after the bank has accepted the
+  decision and, for ``COMMIT_MOVED``, after the link read has returned,
+  because once it leaves the tag may be enqueued again and its link
+  rewritten.
+
+Update and fix-up
+  ``STATE_UPDATE`` ends a visit that stopped before ``tail0``: it writes
+  head and deficit, keeps the tail and sends ``HEAD_VISIT_END``.
+  ``STATE_FIXUP`` does the same after ``COMMIT_MOVED``. Both are ordinary
+  read-modify-write operations.
+
+Descriptors
+  A completion's descriptor write is accepted by the bank's queue in the same
+  cycle that ``done`` is set, so any later read of the tag, which can only be
+  issued after ``done`` was seen, is served after the write.
+
+Links
+  A link bank serves reads and writes of one address in order. A read whose
+  address matches a queued write is answered from the newest such write.
+
+Tag status
+----------
+
+``done`` and ``waiting`` are 2,048 flip-flops each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Action
+     - Event
+   * - ``ts_clear`` (enqueue)
+     - clear ``done`` and ``waiting``
+     - none
+   * - ``ts_complete``
+     - set ``done``; if ``waiting``, clear it
+     - ``EVENT_SET`` if ``waiting`` was set
+   * - ``HEAD_ENQUEUE``
+     - if ``done``: nothing; else set ``waiting``
+     - ``EVENT_SET`` if ``done``
+   * - ``HEAD_VISIT_END``
+     - if ``done``: nothing; else set ``waiting``
+     - ``EVENT_UNMASK`` if ``done``, else ``EVENT_CLEAR``
+   * - ``HEAD_EMPTY``
+     - none
+     - ``EVENT_CLEAR``
+
+A completion and a head change of one tag in one cycle are settled as if the
+completion came first. Events leave in the order their causes were accepted,
+at most two a cycle. When the finder cannot take events, the unit stops
+taking completions and head changes. A domain in a visit never gets
+``EVENT_SET``: the visit's end decides its bit, so every set marks a real
+change from 0 to 1.
+
+Ready finder
+------------
+
+Each leaf word holds 64 domains' ready bits, and port ``p`` owns words
+``2p`` and ``2p+1``. For each word the finder keeps the count of domains that
+are ready and not in a visit, and the summary bit is that count being
+nonzero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event or action
+     - Leaf bit
+     - Count
+   * - ``EVENT_SET``
+     - 1
+     - plus one
+   * - summary pick of the word
+     - unchanged, domain masked
+     - minus one
+   * - ``EVENT_UNMASK``
+     - unchanged, mask lifted
+     - plus one
+   * - ``EVENT_CLEAR``
+     - 0, mask lifted
+     - unchanged
+
+The summary pick chooses a port round-robin among those with ``port_open``
+and a nonzero count, with the pointer update, in one cycle. It then reads the
+leaf word, overlays the pending updates and picks the first unmasked ready
+domain at or after the port's pointer.
+
+Leaf updates are held in 16 pending slots, each one word's address, a 64-bit
+toggle mask and 64-bit values. An event toggles its bit's mask and sets its
+value, so a set and the clear that follows it leave the mask at 0 and never
+reach the macro. A slot is written to the macro with its mask after it has
+been held 24 cycles, or at once when 12 or more slots are in use; one write
+retires every pending event of its word. A slot is not written while a read
+of its word is in flight. Reads see the slots.
+
+Release engine
+--------------
+
+Sixteen contexts run visits. A visit reads the state once, then walks the
+list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
+``link[head]``; the next head's ``done`` is peeked before its step. The head
+is released while it is done, the deficit covers its length and a credit is
+granted. The quantum is added once, at the first step, and only if the kept
+deficit does not cover the head's length. The visit ends:
+
+- on a head that is not done, or when the deficit or the credit runs out,
+  with ``STATE_UPDATE`` (or ``COMMIT_KEEP`` at ``tail0``);
+- after releasing ``tail0``, with ``COMMIT_EMPTY`` or ``COMMIT_MOVED`` and
+  its fix-up.
+
+The deficit is cleared when the visit ends on an empty list or on a head that
+is not done, and kept otherwise. It never exceeds the quantum plus 16,383.
+
+Credits
+-------
+
+``ors_credit`` keeps 32 credit counters of 12 bits, which saturate, and the
+count of reservations per port. A summary pick reserves one credit; the
+visit's first release uses the reservation, and further releases need a
+credit above the reservations. ``port_open[p]`` is credit above
+reservations, computed after the current cycle's pick, take and return.
+
+Reset and start-up
+------------------
+
+After ``core_reset`` falls, each state bank writes zero to its 256 words and
+the finder zeros the 64 leaf words; the tag status, counters and queues are
+reset. The configuration crossing then loads all 32 quanta from the APB
+registers. ``enq_ready``, ``cpl_ready`` and ``crd_ready`` rise only when the
+walk has ended and the quanta have arrived.

@@ -1,0 +1,50 @@
+# Calabar-ORS sign-off configuration
+
+include = "signoff/calabar_ors.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# macros, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# operating modes and their aged view, one constraint file
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/calabar_ors.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/calabar_ors.sdc"]
+
+[[mode]]
+name = "func_aged"
+sdc = ["flow/sdc/calabar_ors.sdc"]
+
+[[mode]]
+name = "shift_aged"
+sdc = ["flow/sdc/calabar_ors.sdc"]
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
