@@ -16,9 +16,12 @@ help:
 	@echo "make ci         everything that CI runs"
 
 # RTL lint
+# The clock gate cell's model is read where the kit keeps it.
+ASAP7_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module calabar_ors \
-	  rtl/ors_pkg.sv $(filter-out rtl/ors_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.v)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --top-module calabar_ors \
+	  rtl/lint.vlt rtl/ors_pkg.sv $(filter-out rtl/ors_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.v) $(ASAP7_SEQ_MODEL)
 
 # sign-off checks on the sources
 bench:

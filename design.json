@@ -27,37 +27,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ors_tb",
-    "files": ["tb/ors_ref_model.sv", "tb/ors_tb.sv"],
+    "files": [
+      "tb/ors_ref_model.sv",
+      "tb/ors_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=traffic",
-      "+test=out_of_order",
-      "+test=one_domain",
-      "+test=drr",
-      "+test=tag_reuse",
-      "+test=errors",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=reset_crossing",
-      "+test=apb",
-      "+test=workload"
+      "+test=traffic +seed=1",
+      "+test=out_of_order +seed=2",
+      "+test=one_domain +seed=3",
+      "+test=drr +seed=4",
+      "+test=tag_reuse +seed=5",
+      "+test=errors +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=reset_crossing +seed=10",
+      "+test=apb +seed=11",
+      "+test=workload +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ors_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/calabar_ors.sdc"]},
-  "goal": {"figure": "bench_release_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/calabar_ors.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

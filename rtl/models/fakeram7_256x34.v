@@ -1,0 +1,25 @@
+// Behavioural model of fakeram7_256x34
+
+module fakeram7_256x34 (
+  input             clk,
+  output reg [33:0] rd_out,
+  input             we_in,
+  input             ce_in,
+  input      [7:0]  addr_in,
+  input      [33:0] wd_in
+);
+
+  reg [33:0] memory [0:255];
+
+  // write, or read one cycle
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

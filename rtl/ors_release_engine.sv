@@ -1,0 +1,1050 @@
+// Release engine
+
+module ors_release_engine
+  import ors_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset,
+  input  logic                                 test_enable,
+
+  // configuration
+  input  logic [PORTS-1:0][QUANTUM_W-1:0]      quantum,
+
+  // ready finder
+  input  logic                                 visit_start_valid,
+  output logic                                 visit_start_ready,
+  input  visit_start_t                         visit_start,
+
+  // state crossbar
+  output logic [STATE_BANKS-1:0]               engine_request_valid,
+  input  logic [STATE_BANKS-1:0]               engine_request_ready,
+  output state_request_t [STATE_BANKS-1:0]     engine_request,
+  input  logic [STATE_BANKS-1:0]               state_response_valid,
+  input  state_response_t [STATE_BANKS-1:0]    state_response,
+  output logic [STATE_BANKS-1:0]               commit_decision_valid,
+  output commit_decision_t [STATE_BANKS-1:0]   commit_decision,
+  output logic [STATE_BANKS-1:0][CTX_W-1:0]    commit_context,
+
+  // descriptor crossbar
+  output logic [DESC_BANKS-1:0]                desc_read_valid,
+  input  logic [DESC_BANKS-1:0]                desc_read_ready,
+  output desc_request_t [DESC_BANKS-1:0]       desc_read,
+  input  logic [DESC_BANKS-1:0]                desc_response_valid,
+  input  desc_response_t [DESC_BANKS-1:0]      desc_response,
+
+  // link crossbar
+  output logic [LINK_BANKS-1:0]                link_read_valid,
+  input  logic [LINK_BANKS-1:0]                link_read_ready,
+  output link_read_t [LINK_BANKS-1:0]          link_read,
+  input  logic [LINK_BANKS-1:0]                link_response_valid,
+  input  link_response_t [LINK_BANKS-1:0]      link_response,
+
+  // tag status
+  output logic                                 ts_peek_valid,
+  output logic [TAG_W-1:0]                     ts_peek_tag,
+  input  logic                                 ts_peek_done,
+
+  // credits
+  output logic                                 credit_request_valid,
+  output logic [PORT_W-1:0]                    credit_request_port,
+  input  logic                                 credit_grant,
+  output logic                                 credit_take_valid,
+  output logic [PORT_W-1:0]                    credit_take_port,
+  output logic                                 reservation_drop_valid,
+  output logic [PORT_W-1:0]                    reservation_drop_port,
+
+  // release port
+  output logic                                 rel_valid,
+  output logic [PORT_W-1:0]                    rel_port,
+  output logic [DOMAIN_W-1:0]                  rel_domain,
+  output logic [TAG_W-1:0]                     rel_tag,
+  output logic [HANDLE_W-1:0]                  rel_handle,
+  output logic [LENGTH_W-1:0]                  rel_length
+);
+
+  typedef logic [CONTEXTS-1:0] context_set_t;
+
+  // lowest set bit
+  function automatic context_set_t first_one(input context_set_t request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  // round robin among requests, starting above the last grant
+  function automatic context_set_t round_robin(input context_set_t request, input context_set_t above_last);
+    context_set_t upper;
+    upper = request & above_last;
+    if (upper != '0) begin
+      return first_one(upper);
+    end
+    return first_one(request);
+  endfunction
+
+  // contexts above a one-hot grant
+  function automatic context_set_t above(input context_set_t grant);
+    return ~((grant << 1) - 1'b1);
+  endfunction
+
+  function automatic logic [CTX_W-1:0] index_of(input context_set_t onehot);
+    logic [CTX_W-1:0] index;
+    index = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (onehot[c]) begin
+        index = index | CTX_W'(c);
+      end
+    end
+    return index;
+  endfunction
+
+  // one-hot selects of context fields
+  function automatic logic [TAG_W-1:0] tag_of(input context_set_t onehot, input logic [CONTEXTS-1:0][TAG_W-1:0] values);
+    logic [TAG_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result = result | (values[c] & {TAG_W{onehot[c]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [DOMAIN_W-1:0] domain_of(input context_set_t onehot, input logic [CONTEXTS-1:0][DOMAIN_W-1:0] values);
+    logic [DOMAIN_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result = result | (values[c] & {DOMAIN_W{onehot[c]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [DEFICIT_W-1:0] deficit_of(input context_set_t onehot, input logic [CONTEXTS-1:0][DEFICIT_W-1:0] values);
+    logic [DEFICIT_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result = result | (values[c] & {DEFICIT_W{onehot[c]}});
+    end
+    return result;
+  endfunction
+
+  // context control
+  context_set_t busy_q;
+  context_set_t ending_q;
+  context_set_t first_q;
+  context_set_t at_tail_q;
+  context_set_t wait_visit_q;
+  context_set_t done_ok_q;
+  context_set_t peek_pending_q;
+  context_set_t peek_wait_q;
+  context_set_t desc_pending_q;
+  context_set_t desc_wait_q;
+  context_set_t desc_have_q;
+  context_set_t link_pending_q;
+  context_set_t link_wait_q;
+  context_set_t link_have_q;
+  context_set_t commit_pending_q;
+  context_set_t commit_wait_q;
+  context_set_t commit_have_q;
+  context_set_t moved_q;
+  context_set_t reserve_held_q;
+  context_set_t reserve_pending_q;
+  context_set_t reserve_wait_q;
+  context_set_t reserve_denied_q;
+  context_set_t drop_pending_q;
+  context_set_t update_pending_q;
+  context_set_t keep_pending_q;
+  context_set_t fixup_q;
+
+  // context data
+  logic [DOMAIN_W-1:0]  domain_q       [CONTEXTS];
+  logic [TAG_W-1:0]     head_q         [CONTEXTS];
+  logic [TAG_W-1:0]     tail0_q        [CONTEXTS];
+  logic [DEFICIT_W-1:0] deficit_q      [CONTEXTS];
+  logic [DEFICIT_W-1:0] deficit_plus_q [CONTEXTS];
+  logic [LENGTH_W-1:0]  length_q       [CONTEXTS];
+  logic [HANDLE_W-1:0]  handle_q       [CONTEXTS];
+  logic                 covered_q      [CONTEXTS];
+  logic [DEFICIT_W-1:0] remainder_q    [CONTEXTS];
+  logic [DEFICIT_W-1:0] kept_q         [CONTEXTS];
+  logic [TAG_W-1:0]     next_q         [CONTEXTS];
+  logic                 next_at_tail_q [CONTEXTS];
+
+  logic [2:0]           state_bank [CONTEXTS];
+  logic [CONTEXTS-1:0][TAG_W-1:0]     head_all;
+  logic [CONTEXTS-1:0][TAG_W-1:0]     tail0_all;
+  logic [CONTEXTS-1:0][DOMAIN_W-1:0]  domain_all;
+  logic [CONTEXTS-1:0][DEFICIT_W-1:0] deficit_all;
+  logic [CONTEXTS-1:0][DEFICIT_W-1:0] remainder_all;
+  logic [CONTEXTS-1:0][HANDLE_W-1:0]  handle_all;
+  logic [CONTEXTS-1:0][LENGTH_W-1:0]  length_all;
+  logic [CONTEXTS-1:0][STATE_BANKS-1:0] bank_select;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      state_bank[c] = state_bank_of(domain_q[c]);
+      bank_select[c] = STATE_BANKS'(1) << state_bank[c];
+      head_all[c] = head_q[c];
+      tail0_all[c] = tail0_q[c];
+      domain_all[c] = domain_q[c];
+      deficit_all[c] = deficit_q[c];
+      remainder_all[c] = remainder_q[c];
+      handle_all[c] = handle_q[c];
+      length_all[c] = length_q[c];
+    end
+  end
+
+  // banks of a set of contexts
+  function automatic logic [STATE_BANKS-1:0] banks_of(input context_set_t onehot, input logic [CONTEXTS-1:0][STATE_BANKS-1:0] select);
+    logic [STATE_BANKS-1:0] result;
+    result = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result = result | (select[c] & {STATE_BANKS{onehot[c]}});
+    end
+    return result;
+  endfunction
+
+  // visit start, held on its context until the bank takes it
+  logic [2:0]        visit_bank;
+  logic              visit_hold_q;
+  context_set_t      visit_context_q;
+  context_set_t      visit_context;
+  logic              visit_request;
+  logic              visit_fire;
+  logic [STATE_BANKS-1:0] lane_hold_bank;
+
+  assign visit_bank = state_bank_of(visit_start.domain);
+
+  always_comb begin
+    visit_context = visit_hold_q ? visit_context_q : first_one(~busy_q);
+    visit_start_ready = (visit_context != '0) & ~lane_hold_bank[visit_bank] & engine_request_ready[visit_bank];
+    visit_request = visit_start_valid & (visit_context != '0) & ~lane_hold_bank[visit_bank];
+    visit_fire = visit_start_valid & visit_start_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visit_hold_q <= 1'b0;
+    end else begin
+      visit_hold_q <= visit_request & ~visit_fire;
+    end
+    visit_context_q <= visit_context;
+  end
+
+  // state request lanes, one per half of the banks
+  context_set_t            state_request;
+  context_set_t            state_lane_grant [2];
+  logic [1:0]              state_lane_valid;
+  logic [1:0]              state_lane_fire;
+  logic [1:0]              state_lane_hold_q;
+  context_set_t            state_lane_held_q [2];
+  context_set_t            state_lane_above_q [2];
+  logic [STATE_BANKS-1:0] state_lane_bank [2];
+  state_request_t [1:0]    state_lane_payload;
+
+  always_comb begin
+    lane_hold_bank = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (state_lane_hold_q[h]) begin
+        lane_hold_bank = lane_hold_bank | banks_of(state_lane_held_q[h], bank_select);
+      end
+    end
+  end
+
+  always_comb begin
+    state_request = commit_pending_q | update_pending_q;
+    for (int h = 0; h < 2; h++) begin
+      context_set_t eligible;
+      eligible = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        eligible[c] = state_request[c] & (state_bank[c][2] == h[0]) & ~(visit_request & (state_bank[c] == visit_bank));
+      end
+      state_lane_grant[h] = state_lane_hold_q[h] ? state_lane_held_q[h] : round_robin(eligible, state_lane_above_q[h]);
+      state_lane_valid[h] = state_lane_grant[h] != '0;
+      state_lane_bank[h] = banks_of(state_lane_grant[h], bank_select);
+      state_lane_fire[h] = (state_lane_bank[h] & engine_request_ready) != '0;
+      state_lane_payload[h].domain = domain_of(state_lane_grant[h], domain_all);
+      state_lane_payload[h].ctx = index_of(state_lane_grant[h]);
+      state_lane_payload[h].deficit = deficit_of(state_lane_grant[h], deficit_all);
+      if ((state_lane_grant[h] & commit_pending_q) != '0) begin
+        state_lane_payload[h].op = STATE_COMMIT;
+        state_lane_payload[h].tag = tag_of(state_lane_grant[h], tail0_all);
+      end else begin
+        state_lane_payload[h].op = ((state_lane_grant[h] & fixup_q) != '0) ? STATE_FIXUP : STATE_UPDATE;
+        state_lane_payload[h].tag = tag_of(state_lane_grant[h], head_all);
+      end
+    end
+  end
+
+  // state ports
+  always_comb begin
+    for (int b = 0; b < STATE_BANKS; b++) begin
+      engine_request_valid[b] = 1'b0;
+      engine_request[b] = '0;
+      if (visit_request && visit_bank == 3'(b)) begin
+        engine_request_valid[b] = 1'b1;
+        engine_request[b].op = STATE_VISIT;
+        engine_request[b].domain = visit_start.domain;
+        engine_request[b].ctx = index_of(visit_context);
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (state_lane_bank[h][b]) begin
+          engine_request_valid[b] = 1'b1;
+          engine_request[b] = state_lane_payload[h];
+        end
+      end
+    end
+  end
+
+  // descriptor read lanes, by tag[2]
+  context_set_t          desc_lane_grant [2];
+  logic [1:0]            desc_lane_valid;
+  logic [1:0]            desc_lane_fire;
+  logic [1:0]            desc_lane_hold_q;
+  context_set_t          desc_lane_held_q [2];
+  context_set_t          desc_lane_above_q [2];
+  logic [TAG_W-1:0]      desc_lane_tag [2];
+
+  always_comb begin
+    desc_read_valid = '0;
+    desc_read = '0;
+    for (int h = 0; h < 2; h++) begin
+      context_set_t eligible;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        eligible[c] = desc_pending_q[c] & (head_q[c][2] == h[0]);
+      end
+      desc_lane_grant[h] = desc_lane_hold_q[h] ? desc_lane_held_q[h] : round_robin(eligible, desc_lane_above_q[h]);
+      desc_lane_valid[h] = desc_lane_grant[h] != '0;
+      desc_lane_tag[h] = tag_of(desc_lane_grant[h], head_all);
+      desc_lane_fire[h] = desc_lane_valid[h] & desc_read_ready[desc_lane_tag[h][2:0]];
+      for (int b = 0; b < DESC_BANKS; b++) begin
+        if (desc_lane_valid[h] && desc_lane_tag[h][2:0] == 3'(b)) begin
+          desc_read_valid[b] = 1'b1;
+          desc_read[b].tag = desc_lane_tag[h];
+          desc_read[b].ctx = index_of(desc_lane_grant[h]);
+        end
+      end
+    end
+  end
+
+  // link read lanes, by tag[1]
+  context_set_t          link_lane_grant [2];
+  logic [1:0]            link_lane_valid;
+  logic [1:0]            link_lane_fire;
+  logic [1:0]            link_lane_hold_q;
+  context_set_t          link_lane_held_q [2];
+  context_set_t          link_lane_above_q [2];
+  logic [TAG_W-1:0]      link_lane_tag [2];
+
+  always_comb begin
+    link_read_valid = '0;
+    link_read = '0;
+    for (int h = 0; h < 2; h++) begin
+      context_set_t eligible;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        eligible[c] = link_pending_q[c] & (head_q[c][1] == h[0]);
+      end
+      link_lane_grant[h] = link_lane_hold_q[h] ? link_lane_held_q[h] : round_robin(eligible, link_lane_above_q[h]);
+      link_lane_valid[h] = link_lane_grant[h] != '0;
+      link_lane_tag[h] = tag_of(link_lane_grant[h], head_all);
+      link_lane_fire[h] = link_lane_valid[h] & link_read_ready[link_lane_tag[h][1:0]];
+      for (int b = 0; b < LINK_BANKS; b++) begin
+        if (link_lane_valid[h] && link_lane_tag[h][1:0] == 2'(b)) begin
+          link_read_valid[b] = 1'b1;
+          link_read[b].tag = link_lane_tag[h];
+          link_read[b].ctx = index_of(link_lane_grant[h]);
+        end
+      end
+    end
+  end
+
+  // hold a lane on its context while the crossbar refuses it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_lane_hold_q <= '0;
+      desc_lane_hold_q <= '0;
+      link_lane_hold_q <= '0;
+      for (int h = 0; h < 2; h++) begin
+        state_lane_above_q[h] <= '0;
+        desc_lane_above_q[h] <= '0;
+        link_lane_above_q[h] <= '0;
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        state_lane_hold_q[h] <= state_lane_valid[h] & ~state_lane_fire[h];
+        desc_lane_hold_q[h] <= desc_lane_valid[h] & ~desc_lane_fire[h];
+        link_lane_hold_q[h] <= link_lane_valid[h] & ~link_lane_fire[h];
+        if (state_lane_fire[h]) begin
+          state_lane_above_q[h] <= above(state_lane_grant[h]);
+        end
+        if (desc_lane_fire[h]) begin
+          desc_lane_above_q[h] <= above(desc_lane_grant[h]);
+        end
+        if (link_lane_fire[h]) begin
+          link_lane_above_q[h] <= above(link_lane_grant[h]);
+        end
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      state_lane_held_q[h] <= state_lane_grant[h];
+      desc_lane_held_q[h] <= desc_lane_grant[h];
+      link_lane_held_q[h] <= link_lane_grant[h];
+    end
+  end
+
+  // peek lane, answered next cycle
+  context_set_t     peek_grant;
+  context_set_t     peek_above_q;
+  context_set_t     peek_context_q;
+
+  always_comb begin
+    peek_grant = round_robin(peek_pending_q, peek_above_q);
+    ts_peek_valid = peek_grant != '0;
+    ts_peek_tag = tag_of(peek_grant, head_all);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peek_above_q <= '0;
+      peek_context_q <= '0;
+    end else begin
+      if (ts_peek_valid) begin
+        peek_above_q <= above(peek_grant);
+      end
+      peek_context_q <= peek_grant;
+    end
+  end
+
+  // extra reservations, asked one at a time
+  context_set_t      reserve_grant;
+  context_set_t      reserve_above_q;
+  context_set_t      reserve_context_q;
+  logic [PORT_W-1:0] reserve_port_q;
+
+  always_comb begin
+    reserve_grant = round_robin(reserve_pending_q & ~ending_q, reserve_above_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_above_q <= '0;
+      reserve_context_q <= '0;
+    end else begin
+      if (reserve_grant != '0) begin
+        reserve_above_q <= above(reserve_grant);
+      end
+      reserve_context_q <= reserve_grant;
+    end
+    reserve_port_q <= port_of(domain_of(reserve_grant, domain_all));
+  end
+
+  assign credit_request_valid = reserve_context_q != '0;
+  assign credit_request_port = reserve_port_q;
+
+  // unused reservations back to the credit unit
+  context_set_t      drop_grant;
+  context_set_t      drop_above_q;
+  logic              drop_valid_q;
+  logic [PORT_W-1:0] drop_port_q;
+
+  always_comb begin
+    drop_grant = round_robin(drop_pending_q, drop_above_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_above_q <= '0;
+      drop_valid_q <= 1'b0;
+    end else begin
+      if (drop_grant != '0) begin
+        drop_above_q <= above(drop_grant);
+      end
+      drop_valid_q <= drop_grant != '0;
+    end
+    drop_port_q <= port_of(domain_of(drop_grant, domain_all));
+  end
+
+  assign reservation_drop_valid = drop_valid_q;
+  assign reservation_drop_port = drop_port_q;
+
+  // keep decisions go out from a register, a cycle after their choice
+  context_set_t      eligible_keep;
+  context_set_t      keep_grant;
+  context_set_t      keep_above_q;
+  logic              keep_valid_q;
+  context_set_t      keep_context_q;
+  logic [2:0]        keep_bank_q;
+  logic [DEFICIT_W-1:0] keep_deficit_q;
+
+  always_comb begin
+    eligible_keep = keep_pending_q & commit_have_q & ~keep_context_q;
+    keep_grant = round_robin(eligible_keep, keep_above_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_above_q <= '0;
+      keep_valid_q <= 1'b0;
+      keep_context_q <= '0;
+    end else begin
+      if (keep_grant != '0) begin
+        keep_above_q <= above(keep_grant);
+      end
+      keep_valid_q <= keep_grant != '0;
+      keep_context_q <= keep_grant;
+    end
+    keep_bank_q <= state_bank_of(domain_of(keep_grant, domain_all));
+    keep_deficit_q <= deficit_of(keep_grant, deficit_all);
+  end
+
+  // release choice, with the commit decision of a released tail
+  context_set_t     eligible_release;
+  context_set_t     release_grant;
+  context_set_t     release_above_q;
+  logic [CTX_W-1:0] release_index;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      eligible_release[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & covered_q[c] & reserve_held_q[c];
+      if (at_tail_q[c]) begin
+        eligible_release[c] = eligible_release[c] & commit_have_q[c] & (~moved_q[c] | link_have_q[c]) & ~(keep_valid_q & (state_bank[c] == keep_bank_q));
+      end else begin
+        eligible_release[c] = eligible_release[c] & link_have_q[c];
+      end
+    end
+    release_grant = round_robin(eligible_release, release_above_q);
+    release_index = index_of(release_grant);
+  end
+
+  logic [STATE_BANKS-1:0] release_decision_bank;
+  logic                   release_moved;
+  logic [DEFICIT_W-1:0]   release_remainder;
+
+  always_comb begin
+    release_decision_bank = banks_of(release_grant & at_tail_q, bank_select);
+    release_moved = (release_grant & moved_q) != '0;
+    release_remainder = deficit_of(release_grant, remainder_all);
+    commit_decision_valid = '0;
+    commit_decision = '0;
+    commit_context = '0;
+    for (int b = 0; b < STATE_BANKS; b++) begin
+      if (release_decision_bank[b]) begin
+        commit_decision_valid[b] = 1'b1;
+        commit_context[b] = release_index;
+        if (release_moved) begin
+          commit_decision[b].outcome = COMMIT_MOVED;
+          commit_decision[b].deficit = release_remainder;
+        end else begin
+          commit_decision[b].outcome = COMMIT_EMPTY;
+        end
+      end
+      if (keep_valid_q && keep_bank_q == 3'(b)) begin
+        commit_decision_valid[b] = 1'b1;
+        commit_context[b] = index_of(keep_context_q);
+        commit_decision[b].outcome = COMMIT_KEEP;
+        commit_decision[b].deficit = keep_deficit_q;
+      end
+    end
+  end
+
+  logic [HANDLE_W-1:0] release_handle;
+  logic [LENGTH_W-1:0] release_length;
+
+  always_comb begin
+    release_handle = '0;
+    release_length = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      release_handle = release_handle | (handle_all[c] & {HANDLE_W{release_grant[c]}});
+      release_length = release_length | (length_all[c] & {LENGTH_W{release_grant[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_above_q <= '0;
+      rel_valid <= 1'b0;
+    end else begin
+      if (release_grant != '0) begin
+        release_above_q <= above(release_grant);
+      end
+      rel_valid <= release_grant != '0;
+    end
+    if (release_grant != '0) begin
+      rel_port <= port_of(domain_of(release_grant, domain_all));
+      rel_domain <= domain_of(release_grant, domain_all);
+      rel_tag <= tag_of(release_grant, head_all);
+      rel_handle <= release_handle;
+      rel_length <= release_length;
+    end
+  end
+
+  // the descriptor leaves with its reservation
+  assign credit_take_valid = rel_valid;
+  assign credit_take_port = rel_port;
+
+  // responses routed to their contexts
+  context_set_t visit_capture;
+  context_set_t commit_capture;
+  context_set_t desc_capture;
+  context_set_t link_capture;
+  context_set_t peek_result;
+  context_set_t reserve_result;
+  state_response_t state_lane_of [CONTEXTS];
+  desc_response_t  desc_lane_of  [CONTEXTS];
+  link_response_t  link_lane_of  [CONTEXTS];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic state_hit;
+      logic desc_hit;
+      logic link_hit;
+      state_lane_of[c] = state_response[state_bank[c]];
+      desc_lane_of[c] = desc_response[head_q[c][2:0]];
+      link_lane_of[c] = link_response[head_q[c][1:0]];
+      state_hit = state_response_valid[state_bank[c]] & (state_lane_of[c].ctx == CTX_W'(c));
+      desc_hit = desc_response_valid[head_q[c][2:0]] & (desc_lane_of[c].ctx == CTX_W'(c));
+      link_hit = link_response_valid[head_q[c][1:0]] & (link_lane_of[c].ctx == CTX_W'(c));
+      visit_capture[c] = state_hit & wait_visit_q[c];
+      commit_capture[c] = state_hit & commit_wait_q[c];
+      desc_capture[c] = desc_hit & desc_wait_q[c];
+      link_capture[c] = link_hit & link_wait_q[c];
+    end
+    peek_result = peek_context_q;
+    reserve_result = reserve_context_q;
+  end
+
+  // descriptor arithmetic on capture
+  logic [LENGTH_W-1:0]  capture_length    [CONTEXTS];
+  logic [DEFICIT_W:0]   keep_difference   [CONTEXTS];
+  logic [DEFICIT_W:0]   plus_difference   [CONTEXTS];
+  logic                 capture_covered   [CONTEXTS];
+  logic [DEFICIT_W-1:0] capture_remainder [CONTEXTS];
+  logic [DEFICIT_W-1:0] capture_kept      [CONTEXTS];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      capture_length[c] = desc_lane_of[c].descriptor.length;
+      keep_difference[c] = {1'b0, deficit_q[c]} - (DEFICIT_W+1)'(capture_length[c]);
+      plus_difference[c] = {1'b0, deficit_plus_q[c]} - (DEFICIT_W+1)'(capture_length[c]);
+      capture_covered[c] = ~keep_difference[c][DEFICIT_W] | (first_q[c] & ~plus_difference[c][DEFICIT_W]);
+      capture_remainder[c] = keep_difference[c][DEFICIT_W] ? plus_difference[c][DEFICIT_W-1:0] : keep_difference[c][DEFICIT_W-1:0];
+      capture_kept[c] = (first_q[c] & keep_difference[c][DEFICIT_W]) ? deficit_plus_q[c] : deficit_q[c];
+    end
+  end
+
+  // context sequencing
+  context_set_t busy_next;
+  context_set_t ending_next;
+  context_set_t first_next;
+  context_set_t at_tail_next;
+  context_set_t wait_visit_next;
+  context_set_t done_ok_next;
+  context_set_t peek_pending_next;
+  context_set_t peek_wait_next;
+  context_set_t desc_pending_next;
+  context_set_t desc_wait_next;
+  context_set_t desc_have_next;
+  context_set_t link_pending_next;
+  context_set_t link_wait_next;
+  context_set_t link_have_next;
+  context_set_t commit_pending_next;
+  context_set_t commit_wait_next;
+  context_set_t commit_have_next;
+  context_set_t moved_next;
+  context_set_t reserve_held_next;
+  context_set_t reserve_pending_next;
+  context_set_t reserve_wait_next;
+  context_set_t reserve_denied_next;
+  context_set_t drop_pending_next;
+  context_set_t update_pending_next;
+  context_set_t keep_pending_next;
+  context_set_t fixup_next;
+  logic [TAG_W-1:0]     head_next         [CONTEXTS];
+  logic [DEFICIT_W-1:0] deficit_next      [CONTEXTS];
+  context_set_t head_enable;
+  context_set_t deficit_enable;
+  context_set_t allocate;
+  context_set_t state_issue;
+  context_set_t desc_issue;
+  context_set_t link_issue;
+  context_set_t stop;
+
+  always_comb begin
+    allocate = visit_fire ? visit_context : '0;
+    state_issue = '0;
+    desc_issue = '0;
+    link_issue = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (state_lane_fire[h]) begin
+        state_issue = state_issue | state_lane_grant[h];
+      end
+      if (desc_lane_fire[h]) begin
+        desc_issue = desc_issue | desc_lane_grant[h];
+      end
+      if (link_lane_fire[h]) begin
+        link_issue = link_issue | link_lane_grant[h];
+      end
+    end
+
+    busy_next = busy_q;
+    ending_next = ending_q;
+    first_next = first_q;
+    at_tail_next = at_tail_q;
+    wait_visit_next = wait_visit_q;
+    done_ok_next = done_ok_q;
+    peek_pending_next = peek_pending_q;
+    peek_wait_next = peek_wait_q;
+    desc_pending_next = desc_pending_q;
+    desc_wait_next = desc_wait_q;
+    desc_have_next = desc_have_q;
+    link_pending_next = link_pending_q;
+    link_wait_next = link_wait_q;
+    link_have_next = link_have_q;
+    commit_pending_next = commit_pending_q;
+    commit_wait_next = commit_wait_q;
+    commit_have_next = commit_have_q;
+    moved_next = moved_q;
+    reserve_held_next = reserve_held_q;
+    reserve_pending_next = reserve_pending_q;
+    reserve_wait_next = reserve_wait_q;
+    reserve_denied_next = reserve_denied_q;
+    drop_pending_next = drop_pending_q;
+    update_pending_next = update_pending_q;
+    keep_pending_next = keep_pending_q;
+    fixup_next = fixup_q;
+    head_enable = '0;
+    deficit_enable = '0;
+    stop = '0;
+
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_next[c] = head_q[c];
+      deficit_next[c] = deficit_q[c];
+
+      // start a visit
+      if (allocate[c]) begin
+        busy_next[c] = 1'b1;
+        ending_next[c] = 1'b0;
+        first_next[c] = 1'b1;
+        at_tail_next[c] = 1'b0;
+        wait_visit_next[c] = 1'b1;
+        done_ok_next[c] = 1'b0;
+        desc_have_next[c] = 1'b0;
+        link_have_next[c] = 1'b0;
+        moved_next[c] = 1'b0;
+        reserve_held_next[c] = 1'b1;
+        reserve_denied_next[c] = 1'b0;
+        fixup_next[c] = 1'b0;
+      end
+
+      // state read of the visit
+      if (visit_capture[c]) begin
+        wait_visit_next[c] = 1'b0;
+        head_enable[c] = 1'b1;
+        deficit_enable[c] = 1'b1;
+        head_next[c] = state_lane_of[c].state.head;
+        deficit_next[c] = state_lane_of[c].state.deficit;
+        at_tail_next[c] = state_lane_of[c].state.head == state_lane_of[c].state.tail;
+        if (state_lane_of[c].state.nonempty) begin
+          done_ok_next[c] = 1'b1;
+          desc_pending_next[c] = 1'b1;
+          link_pending_next[c] = state_lane_of[c].state.head != state_lane_of[c].state.tail;
+          commit_pending_next[c] = state_lane_of[c].state.head == state_lane_of[c].state.tail;
+        end else begin
+          ending_next[c] = 1'b1;
+          reserve_held_next[c] = 1'b0;
+          drop_pending_next[c] = 1'b1;
+        end
+      end
+
+      // requests taken by the crossbars
+      if (state_issue[c]) begin
+        if (commit_pending_q[c]) begin
+          commit_pending_next[c] = 1'b0;
+          commit_wait_next[c] = 1'b1;
+        end else begin
+          update_pending_next[c] = 1'b0;
+        end
+      end
+      if (desc_issue[c]) begin
+        desc_pending_next[c] = 1'b0;
+        desc_wait_next[c] = 1'b1;
+      end
+      if (link_issue[c]) begin
+        link_pending_next[c] = 1'b0;
+        link_wait_next[c] = 1'b1;
+      end
+      if (peek_grant[c]) begin
+        peek_pending_next[c] = 1'b0;
+        peek_wait_next[c] = 1'b1;
+      end
+      if (reserve_grant[c]) begin
+        reserve_pending_next[c] = 1'b0;
+        reserve_wait_next[c] = 1'b1;
+        reserve_denied_next[c] = 1'b0;
+      end
+      if (drop_grant[c]) begin
+        drop_pending_next[c] = 1'b0;
+      end
+
+      // responses
+      if (desc_capture[c]) begin
+        desc_wait_next[c] = 1'b0;
+        desc_have_next[c] = ~ending_q[c];
+      end
+      if (link_capture[c]) begin
+        link_wait_next[c] = 1'b0;
+        link_have_next[c] = ~ending_q[c];
+      end
+      if (commit_capture[c]) begin
+        commit_wait_next[c] = 1'b0;
+        commit_have_next[c] = 1'b1;
+        moved_next[c] = state_lane_of[c].state.tail != tail0_q[c];
+        if (state_lane_of[c].state.tail != tail0_q[c] && !ending_q[c]) begin
+          link_pending_next[c] = 1'b1;
+        end
+      end
+
+      // reservation answer
+      if (reserve_result[c]) begin
+        reserve_wait_next[c] = 1'b0;
+        if (!credit_grant) begin
+          reserve_denied_next[c] = 1'b1;
+        end else if (ending_q[c]) begin
+          drop_pending_next[c] = 1'b1;
+        end else begin
+          reserve_held_next[c] = 1'b1;
+        end
+      end
+
+      // peek answer
+      if (peek_result[c]) begin
+        peek_wait_next[c] = 1'b0;
+        if (fixup_q[c]) begin
+          ending_next[c] = 1'b1;
+          update_pending_next[c] = 1'b1;
+          deficit_enable[c] = 1'b1;
+          deficit_next[c] = ts_peek_done ? deficit_q[c] : '0;
+        end else if (ts_peek_done) begin
+          done_ok_next[c] = 1'b1;
+          reserve_pending_next[c] = 1'b1;
+          desc_pending_next[c] = 1'b1;
+          link_pending_next[c] = ~at_tail_q[c];
+          commit_pending_next[c] = at_tail_q[c];
+        end else begin
+          ending_next[c] = 1'b1;
+          update_pending_next[c] = 1'b1;
+          deficit_enable[c] = 1'b1;
+          deficit_next[c] = '0;
+        end
+      end
+
+      // stop on deficit or credit
+      stop[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & (~covered_q[c] | (~reserve_held_q[c] & reserve_denied_q[c] & ~reserve_wait_q[c] & ~reserve_pending_q[c]));
+      if (stop[c]) begin
+        ending_next[c] = 1'b1;
+        desc_have_next[c] = 1'b0;
+        deficit_enable[c] = 1'b1;
+        deficit_next[c] = kept_q[c];
+        if (at_tail_q[c]) begin
+          keep_pending_next[c] = 1'b1;
+        end else begin
+          update_pending_next[c] = 1'b1;
+        end
+      end
+
+      // release the head
+      if (release_grant[c]) begin
+        reserve_held_next[c] = 1'b0;
+        reserve_denied_next[c] = 1'b0;
+        desc_have_next[c] = 1'b0;
+        done_ok_next[c] = 1'b0;
+        first_next[c] = 1'b0;
+        link_have_next[c] = 1'b0;
+        deficit_enable[c] = 1'b1;
+        deficit_next[c] = remainder_q[c];
+        head_enable[c] = 1'b1;
+        head_next[c] = next_q[c];
+        if (at_tail_q[c]) begin
+          commit_have_next[c] = 1'b0;
+          at_tail_next[c] = 1'b0;
+          if (moved_q[c]) begin
+            fixup_next[c] = 1'b1;
+            peek_pending_next[c] = 1'b1;
+          end else begin
+            ending_next[c] = 1'b1;
+          end
+        end else begin
+          at_tail_next[c] = next_at_tail_q[c];
+          peek_pending_next[c] = 1'b1;
+        end
+      end
+
+      // keep decision sent
+      if (keep_valid_q && keep_context_q[c]) begin
+        keep_pending_next[c] = 1'b0;
+        commit_have_next[c] = 1'b0;
+      end
+
+      // an ending visit gives back its reservation
+      if (ending_next[c] && !ending_q[c]) begin
+        reserve_pending_next[c] = 1'b0;
+        if (reserve_held_next[c]) begin
+          reserve_held_next[c] = 1'b0;
+          drop_pending_next[c] = 1'b1;
+        end
+      end
+
+      // free the context once nothing is outstanding
+      if (busy_q[c] && ending_q[c] && !(update_pending_q[c] | keep_pending_q[c] | drop_pending_q[c] | commit_pending_q[c] | commit_wait_q[c] | commit_have_q[c] | desc_pending_q[c] | desc_wait_q[c] | link_pending_q[c] | link_wait_q[c] | peek_pending_q[c] | peek_wait_q[c] | reserve_wait_q[c] | wait_visit_q[c])) begin
+        busy_next[c] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_q <= '0;
+      ending_q <= '0;
+      first_q <= '0;
+      at_tail_q <= '0;
+      wait_visit_q <= '0;
+      done_ok_q <= '0;
+      peek_pending_q <= '0;
+      peek_wait_q <= '0;
+      desc_pending_q <= '0;
+      desc_wait_q <= '0;
+      desc_have_q <= '0;
+      link_pending_q <= '0;
+      link_wait_q <= '0;
+      link_have_q <= '0;
+      commit_pending_q <= '0;
+      commit_wait_q <= '0;
+      commit_have_q <= '0;
+      moved_q <= '0;
+      reserve_held_q <= '0;
+      reserve_pending_q <= '0;
+      reserve_wait_q <= '0;
+      reserve_denied_q <= '0;
+      drop_pending_q <= '0;
+      update_pending_q <= '0;
+      keep_pending_q <= '0;
+      fixup_q <= '0;
+    end else begin
+      busy_q <= busy_next;
+      ending_q <= ending_next;
+      first_q <= first_next;
+      at_tail_q <= at_tail_next;
+      wait_visit_q <= wait_visit_next;
+      done_ok_q <= done_ok_next;
+      peek_pending_q <= peek_pending_next;
+      peek_wait_q <= peek_wait_next;
+      desc_pending_q <= desc_pending_next;
+      desc_wait_q <= desc_wait_next;
+      desc_have_q <= desc_have_next;
+      link_pending_q <= link_pending_next;
+      link_wait_q <= link_wait_next;
+      link_have_q <= link_have_next;
+      commit_pending_q <= commit_pending_next;
+      commit_wait_q <= commit_wait_next;
+      commit_have_q <= commit_have_next;
+      moved_q <= moved_next;
+      reserve_held_q <= reserve_held_next;
+      reserve_pending_q <= reserve_pending_next;
+      reserve_wait_q <= reserve_wait_next;
+      reserve_denied_q <= reserve_denied_next;
+      drop_pending_q <= drop_pending_next;
+      update_pending_q <= update_pending_next;
+      keep_pending_q <= keep_pending_next;
+      fixup_q <= fixup_next;
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (head_enable[c]) begin
+        head_q[c] <= head_next[c];
+      end
+      if (deficit_enable[c]) begin
+        deficit_q[c] <= deficit_next[c];
+      end
+    end
+  end
+
+  // data groups written by one event each, on gated clocks
+  logic [QUANTUM_W-1:0] start_quantum;
+
+  assign start_quantum = quantum[port_of(visit_start.domain)];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic                 start_clock;
+    logic                 visit_clock;
+    logic                 desc_clock;
+    logic                 link_clock;
+    logic [DOMAIN_W-1:0]  domain_r;
+    logic [QUANTUM_W-1:0] quantum_r;
+    logic [TAG_W-1:0]     tail0_r;
+    logic [DEFICIT_W-1:0] deficit_plus_r;
+    logic [LENGTH_W-1:0]  length_r;
+    logic [HANDLE_W-1:0]  handle_r;
+    logic                 covered_r;
+    logic [DEFICIT_W-1:0] remainder_r;
+    logic [DEFICIT_W-1:0] kept_r;
+    logic [TAG_W-1:0]     next_r;
+    logic                 next_at_tail_r;
+
+    ors_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (allocate[c]),
+      .test_enable (test_enable),
+      .gated_clk   (start_clock)
+    );
+
+    ors_clock_gate u_visit_gate (
+      .clk         (clk),
+      .enable      (visit_capture[c]),
+      .test_enable (test_enable),
+      .gated_clk   (visit_clock)
+    );
+
+    ors_clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (desc_capture[c]),
+      .test_enable (test_enable),
+      .gated_clk   (desc_clock)
+    );
+
+    ors_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_capture[c]),
+      .test_enable (test_enable),
+      .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+      domain_r <= visit_start.domain;
+      quantum_r <= start_quantum;
+    end
+
+    always_ff @(posedge visit_clock) begin
+      tail0_r <= state_lane_of[c].state.tail;
+      deficit_plus_r <= state_lane_of[c].state.deficit + DEFICIT_W'(quantum_r);
+    end
+
+    always_ff @(posedge desc_clock) begin
+      length_r <= capture_length[c];
+      handle_r <= desc_lane_of[c].descriptor.handle;
+      covered_r <= capture_covered[c];
+      remainder_r <= capture_remainder[c];
+      kept_r <= capture_kept[c];
+    end
+
+    always_ff @(posedge link_clock) begin
+      next_r <= link_lane_of[c].next;
+      next_at_tail_r <= link_lane_of[c].next == tail0_r;
+    end
+
+    assign domain_q[c] = domain_r;
+    assign tail0_q[c] = tail0_r;
+    assign deficit_plus_q[c] = deficit_plus_r;
+    assign length_q[c] = length_r;
+    assign handle_q[c] = handle_r;
+    assign covered_q[c] = covered_r;
+    assign remainder_q[c] = remainder_r;
+    assign kept_q[c] = kept_r;
+    assign next_q[c] = next_r;
+    assign next_at_tail_q[c] = next_at_tail_r;
+  end
+
+endmodule

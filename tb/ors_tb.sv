@@ -1,0 +1,2037 @@
+// Calabar-ORS top-level testbench
+
+module ors_tb;
+  import ors_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // limits of the specification
+  localparam int READY_LIMIT     = 400;
+  localparam int RESET_EDGES     = 4;
+  localparam int APB_RESET_EDGES = 4;
+
+  // bench settings
+  localparam int     SERIAL_QUIET = 40;
+  localparam longint WATCHDOG     = 250000;
+  localparam int     PROBE_LENGTH = 32;
+
+  // completion orders of the generator
+  localparam int ORDER_OLDEST = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_NEWEST = 2;
+
+  // credit modes of the generator
+  localparam int CREDIT_NONE   = 0;
+  localparam int CREDIT_PLENTY = 1;
+  localparam int CREDIT_RANDOM = 2;
+  localparam int CREDIT_SERIAL = 3;
+  localparam int CREDIT_NEEDED = 4;
+
+  // stream items
+  typedef struct packed {
+    logic [11:0] domain;
+    logic [10:0] tag;
+    logic        manual;
+  } enq_item_t;
+
+  typedef struct packed {
+    logic [10:0] tag;
+    logic [11:0] domain;
+    logic [19:0] handle;
+    logic [13:0] length;
+    logic        injected;
+  } cpl_item_t;
+
+  typedef struct packed {
+    logic [4:0] port;
+    logic [8:0] count;
+  } crd_item_t;
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        error;
+  } apb_result_t;
+
+  // ------------------------------------------------------------------------
+  // ports
+
+  logic        clk         = 1'b0;
+  logic        rst_n       = 1'b0;
+  logic        pclk        = 1'b0;
+  logic        presetn     = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [7:0]  scan_in     = '0;
+  wire  [7:0]  scan_out;
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        enq_valid   = 1'b0;
+  wire         enq_ready;
+  logic [11:0] enq_domain  = '0;
+  logic [10:0] enq_tag     = '0;
+  logic        cpl_valid   = 1'b0;
+  wire         cpl_ready;
+  logic [10:0] cpl_tag     = '0;
+  logic [11:0] cpl_domain  = '0;
+  logic [19:0] cpl_handle  = '0;
+  logic [13:0] cpl_length  = '0;
+  wire         rel_valid;
+  wire  [4:0]  rel_port;
+  wire  [11:0] rel_domain;
+  wire  [10:0] rel_tag;
+  wire  [19:0] rel_handle;
+  wire  [13:0] rel_length;
+  logic        crd_valid   = 1'b0;
+  wire         crd_ready;
+  logic [4:0]  crd_port    = '0;
+  logic [8:0]  crd_count   = '0;
+
+  calabar_ors dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .enq_valid   (enq_valid),
+    .enq_ready   (enq_ready),
+    .enq_domain  (enq_domain),
+    .enq_tag     (enq_tag),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_tag     (cpl_tag),
+    .cpl_domain  (cpl_domain),
+    .cpl_handle  (cpl_handle),
+    .cpl_length  (cpl_length),
+    .rel_valid   (rel_valid),
+    .rel_port    (rel_port),
+    .rel_domain  (rel_domain),
+    .rel_tag     (rel_tag),
+    .rel_handle  (rel_handle),
+    .rel_length  (rel_length),
+    .crd_valid   (crd_valid),
+    .crd_ready   (crd_ready),
+    .crd_port    (crd_port),
+    .crd_count   (crd_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // run state
+
+  ors_ref_model model;
+  ors_random    rng;
+  string        test_name = "";
+  int           seed = 1;
+  bit           verbose = 1'b0;
+  real          clk_period = 1.111;
+  real          pclk_period = 10.0;
+  longint       cycle = 0;
+
+  // core reset tracking
+  bit           bench_live = 1'b0;
+  bit           core_up = 1'b0;
+  bit           core_waking = 1'b0;
+  int           core_low_edges = 0;
+  int           ready_wait = 0;
+  int           ready_cycles = 0;
+  bit           flush_request = 1'b0;
+  realtime      core_fall_time = 0;
+  realtime      apb_fall_time = -1000.0;
+  int           apb_writes_in_reset = 0;
+
+  // APB reset tracking
+  int           apb_low_edges = 0;
+  int           apb_high_edges = 0;
+
+  // generator knobs
+  bit           gen_enable = 1'b0;
+  int           gen_enq_permille = 500;
+  int           gen_cpl_permille = 500;
+  int           gen_cpl_order = ORDER_OLDEST;
+  int           gen_cpl_lag = 1;
+  int           gen_domains[$];
+  int           gen_tag_limit = TAGS;
+  bit           gen_tag_lifo = 1'b0;
+  int           gen_len_min = 0;
+  int           gen_len_max = LENGTH_MAX;
+  bit           gen_len_mixed = 1'b1;
+  int           gen_error_permille = 0;
+  int           gen_credit_mode = CREDIT_NONE;
+  int           gen_credit_ports[$];
+  int           gen_credit_low = 32;
+  int           gen_credit_refill = 64;
+  int           gen_credit_permille = 200;
+  int           gen_credit_max = 8;
+  int           gen_serial_port = 0;
+  int           credit_rr = 0;
+  longint       serial_credit_cycle = 0;
+
+  // directed items, served before the generator
+  enq_item_t    enq_queue[$];
+  cpl_item_t    cpl_queue[$];
+  crd_item_t    crd_queue[$];
+  enq_item_t    reset_enq_queue[$];
+  cpl_item_t    reset_cpl_queue[$];
+  crd_item_t    reset_crd_queue[$];
+
+  // stream slots
+  bit           enq_taken = 1'b0;
+  bit           enq_manual = 1'b0;
+  bit           cpl_taken = 1'b0;
+  bit           cpl_injected = 1'b0;
+  bit           crd_taken = 1'b0;
+
+  // tag bookkeeping
+  int           free_tags[$];
+  int           pending[$];
+  int           recent_complete[$];
+  bit           tag_hold[TAGS];
+  bit           tag_held_free[TAGS];
+  longint       tag_enq_cycle[TAGS];
+  longint       tag_cpl_cycle[TAGS];
+  longint       tag_rel_cycle[TAGS];
+
+  // release statistics
+  longint       last_release_cycle[PORTS];
+  longint       release_total = 0;
+
+  // APB master
+  typedef enum {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_e;
+  apb_state_e   apb_state = APB_IDLE;
+  bit           apb_finished = 1'b0;
+  apb_request_t apb_queue[$];
+  apb_result_t  apb_results[$];
+  longint       apb_accesses = 0;
+  event         apb_done_event;
+
+  // ------------------------------------------------------------------------
+  // messages
+
+  function automatic void fail(string reason);
+    bench_fail(cycle, reason);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      if (clk_period < 0.2 || clk_period > 100.0)
+        fail($sformatf("bad +period_ns=%f", clk_period));
+    end
+    rng   = new(longint'(seed));
+    model = new();
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t]      = 1'b0;
+      tag_held_free[t] = 1'b0;
+      tag_enq_cycle[t] = 0;
+      tag_cpl_cycle[t] = 0;
+      tag_rel_cycle[t] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      last_release_cycle[p] = 0;
+    rebuild_pool();
+
+    // pclk runs up to 0.4% slow so that its phase drifts against clk
+    pclk_period = 10.0 + 0.001 * rng.range(3, 37);
+    note($sformatf("test %s seed %0d clk %.3f ns pclk %.3f ns", test_name, seed, clk_period, pclk_period));
+    fork
+      run_clk();
+      run_pclk();
+      run_test();
+    join_none
+  end
+
+  task automatic run_clk();
+    int period_ps = int'(clk_period * 1000.0);
+    int high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    int period_ps = int'(pclk_period * 1000.0);
+    int high_ps = period_ps / 2;
+    #(rng.range(1, period_ps - 1) * 1ps);
+    forever begin
+      pclk = 1'b1;
+      #(high_ps * 1ps);
+      pclk = 1'b0;
+      #((period_ps - high_ps) * 1ps);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core side: sample at the rising edge, drive at the falling edge
+
+  always @(posedge clk) begin
+    model.cycle = cycle;
+    if (cycle > WATCHDOG)
+      fail("watchdog: the run did not end");
+    track_core_reset();
+    if (bench_live) begin
+      if (rel_valid)
+        take_release();
+      if (enq_valid && enq_ready)
+        take_enqueue();
+      if (cpl_valid && cpl_ready)
+        take_completion();
+      if (crd_valid && crd_ready)
+        take_credit();
+    end
+    cycle = cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (flush_request)
+      flush_streams();
+    drive_enqueue();
+    drive_completion();
+    drive_credit();
+  end
+
+  // Outputs follow rst_n from the fourth edge after it falls. The model is
+  // reset there, so a release in the first edges is still checked against the
+  // state before the reset.
+  function automatic void track_core_reset();
+    if (!rst_n) begin
+      if (core_low_edges == 0) begin
+        core_up = 1'b0;
+        core_fall_time = $realtime;
+        apb_writes_in_reset = 0;
+      end
+      core_low_edges++;
+      if (core_low_edges > RESET_EDGES) begin
+        if (enq_ready || cpl_ready || crd_ready)
+          fail($sformatf("a ready output is high %0d edges into the core reset", core_low_edges - 1));
+        if (rel_valid)
+          fail($sformatf("rel_valid is high %0d edges into the core reset", core_low_edges - 1));
+      end
+      if (core_low_edges == RESET_EDGES + 1)
+        core_reset_point();
+      return;
+    end
+
+    if (core_low_edges > 0 && core_low_edges <= RESET_EDGES)
+      fail("bench error: rst_n shorter than the minimum");
+    core_low_edges = 0;
+
+    if (core_waking) begin
+      if (enq_ready || cpl_ready || crd_ready) begin
+        core_waking  = 1'b0;
+        core_up      = 1'b1;
+        ready_cycles = ready_wait;
+        if (!crd_ready)
+          fail("enq_ready or cpl_ready rose before crd_ready");
+      end else begin
+        if (rel_valid)
+          fail("rel_valid before the core is ready");
+        if (rst_n && presetn)
+          ready_wait++;
+        else
+          ready_wait = 0;
+        if (ready_wait > READY_LIMIT + 1)
+          fail($sformatf("ready outputs still low %0d cycles after the resets rose", READY_LIMIT));
+      end
+    end else if (core_up && !crd_ready) begin
+      fail("crd_ready fell while the core is ready");
+    end
+  endfunction
+
+  function automatic void core_reset_point();
+    bit exact;
+
+    // The resent table holds the registers unless an APB write or reset came
+    // close to the core reset, when either table may arrive first.
+    exact = apb_writes_in_reset == 0 && apb_fall_time < core_fall_time - 4.0 * pclk_period;
+    model.reset_core();
+    if (!exact)
+      for (int p = 0; p < PORTS; p++)
+        model.raise_quantum(p, QUANTUM_MAX);
+    flush_request = 1'b1;
+    bench_live    = 1'b1;
+    core_waking   = 1'b1;
+    ready_wait    = 0;
+  endfunction
+
+  // drop every item of the old state and offer the first items after reset
+  function automatic void flush_streams();
+    enq_valid = 1'b0;
+    cpl_valid = 1'b0;
+    crd_valid = 1'b0;
+    enq_taken = 1'b0;
+    cpl_taken = 1'b0;
+    crd_taken = 1'b0;
+    pending.delete();
+    recent_complete.delete();
+    for (int t = 0; t < TAGS; t++) begin
+      tag_hold[t]      = 1'b0;
+      tag_held_free[t] = 1'b0;
+    end
+    enq_queue = reset_enq_queue;
+    cpl_queue = reset_cpl_queue;
+    crd_queue = reset_crd_queue;
+    reset_enq_queue.delete();
+    reset_cpl_queue.delete();
+    reset_crd_queue.delete();
+    rebuild_pool();
+    flush_request = 1'b0;
+  endfunction
+
+  // every tag not named by a queued item, in a seeded order
+  function automatic void rebuild_pool();
+    bit used[TAGS];
+    int order[$];
+    for (int t = 0; t < TAGS; t++)
+      used[t] = 1'b0;
+    foreach (enq_queue[i])
+      used[enq_queue[i].tag] = 1'b1;
+    foreach (cpl_queue[i])
+      used[cpl_queue[i].tag] = 1'b1;
+    free_tags.delete();
+    for (int t = 0; t < TAGS; t++)
+      if (!used[t])
+        order.push_back(t);
+    while (order.size() > 0) begin
+      int i = rng.below(order.size());
+      free_tags.push_back(order[i]);
+      order.delete(i);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // transfers seen at the rising edge
+
+  function automatic void take_release();
+    int tag = int'(rel_tag);
+    int port = int'(rel_port);
+    if (verbose)
+      note($sformatf("release tag %0d domain 0x%03h port %0d handle 0x%05h length %0d", tag, rel_domain, port, rel_handle, rel_length));
+    model.release_check(port, int'(rel_domain), tag, int'(rel_handle), int'(rel_length));
+    last_release_cycle[port] = cycle;
+    tag_rel_cycle[tag] = cycle;
+    release_total++;
+
+    // stray completion of the tag just released
+    if (gen_enable && gen_error_permille > 0 && rng.chance(gen_error_permille)) begin
+      cpl_queue.push_back('{tag: 11'(tag), domain: rel_domain, handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1});
+      tag_hold[tag]      = 1'b1;
+      tag_held_free[tag] = 1'b1;
+      return;
+    end
+    if (tag_hold[tag])
+      tag_held_free[tag] = 1'b1;
+    else
+      free_tags.push_back(tag);
+  endfunction
+
+  function automatic void take_enqueue();
+    int tag = int'(enq_tag);
+    if (verbose)
+      note($sformatf("enqueue tag %0d domain 0x%03h", tag, enq_domain));
+    model.enqueue(int'(enq_domain), tag);
+    tag_enq_cycle[tag] = cycle;
+    if (!enq_manual)
+      pending.push_back(tag);
+    enq_taken = 1'b1;
+  endfunction
+
+  function automatic void take_completion();
+    int tag = int'(cpl_tag);
+    if (verbose)
+      note($sformatf("completion tag %0d domain 0x%03h handle 0x%05h length %0d%s", tag, cpl_domain, cpl_handle, cpl_length,
+                     model.tag_done[tag] ? ", dropped" : ""));
+    void'(model.complete(tag, int'(cpl_domain), int'(cpl_handle), int'(cpl_length)));
+    if (cpl_injected) begin
+      tag_hold[tag] = 1'b0;
+      if (tag_held_free[tag]) begin
+        tag_held_free[tag] = 1'b0;
+        free_tags.push_back(tag);
+      end
+    end else begin
+      tag_cpl_cycle[tag] = cycle;
+      recent_complete.push_back(tag);
+      if (recent_complete.size() > 32)
+        void'(recent_complete.pop_front());
+    end
+    cpl_taken = 1'b1;
+  endfunction
+
+  function automatic void take_credit();
+    if (verbose)
+      note($sformatf("credit port %0d count %0d", crd_port, crd_count));
+    model.credit_return(int'(crd_port), int'(crd_count));
+    crd_taken = 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // stream drivers
+
+  function automatic void drive_enqueue();
+    enq_item_t item;
+    if (enq_taken) begin
+      enq_valid = 1'b0;
+      enq_taken = 1'b0;
+    end
+    if (enq_valid || !next_enqueue(item))
+      return;
+    enq_valid  = 1'b1;
+    enq_domain = item.domain;
+    enq_tag    = item.tag;
+    enq_manual = item.manual;
+  endfunction
+
+  function automatic void drive_completion();
+    cpl_item_t item;
+    if (cpl_taken) begin
+      cpl_valid = 1'b0;
+      cpl_taken = 1'b0;
+    end
+    if (cpl_valid || !next_completion(item))
+      return;
+    cpl_valid    = 1'b1;
+    cpl_tag      = item.tag;
+    cpl_domain   = item.domain;
+    cpl_handle   = item.handle;
+    cpl_length   = item.length;
+    cpl_injected = item.injected;
+  endfunction
+
+  function automatic void drive_credit();
+    crd_item_t item;
+    if (crd_taken) begin
+      crd_valid = 1'b0;
+      crd_taken = 1'b0;
+    end
+    if (crd_valid || !next_credit(item))
+      return;
+    crd_valid = 1'b1;
+    crd_port  = item.port;
+    crd_count = item.count;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // traffic generator
+
+  function automatic int pick_length();
+    int kind;
+    if (!gen_len_mixed)
+      return rng.range(gen_len_min, gen_len_max);
+    kind = rng.below(10);
+    if (kind < 2)
+      return rng.range(0, 63);
+    if (kind < 7)
+      return rng.range(64, 1518);
+    if (kind < 9)
+      return rng.range(1519, QUANTUM_MAX);
+    return rng.range(QUANTUM_MAX + 1, LENGTH_MAX);
+  endfunction
+
+  function automatic bit next_enqueue(output enq_item_t item);
+    int tag;
+    if (enq_queue.size() > 0) begin
+      item = enq_queue.pop_front();
+      return 1'b1;
+    end
+    if (!gen_enable || gen_domains.size() == 0 || free_tags.size() == 0)
+      return 1'b0;
+    if (TAGS - free_tags.size() >= gen_tag_limit || !rng.chance(gen_enq_permille))
+      return 1'b0;
+    tag = gen_tag_lifo ? free_tags.pop_back() : free_tags.pop_front();
+    item = '{domain: 12'(gen_domains[rng.below(gen_domains.size())]), tag: 11'(tag), manual: 1'b0};
+    return 1'b1;
+  endfunction
+
+  function automatic bit next_completion(output cpl_item_t item);
+    int index;
+    int tag;
+    if (cpl_queue.size() > 0) begin
+      item = cpl_queue.pop_front();
+      return 1'b1;
+    end
+    if (!gen_enable)
+      return 1'b0;
+
+    // duplicate of a tag that is complete and not yet released
+    if (gen_error_permille > 0 && recent_complete.size() > 0 && rng.chance(gen_error_permille)) begin
+      tag = recent_complete[rng.below(recent_complete.size())];
+      if (model.tag_state[tag] == TAG_COMPLETE && !tag_hold[tag]) begin
+        tag_hold[tag] = 1'b1;
+        item = '{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1};
+        return 1'b1;
+      end
+    end
+
+    if (pending.size() == 0 || !rng.chance(gen_cpl_permille))
+      return 1'b0;
+    case (gen_cpl_order)
+      ORDER_OLDEST: index = 0;
+      ORDER_NEWEST: index = pending.size() - 1;
+      default:      index = rng.below(pending.size());
+    endcase
+    tag = pending[index];
+    if (cycle - tag_enq_cycle[tag] < gen_cpl_lag)
+      return 1'b0;
+    pending.delete(index);
+    item = '{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(pick_length()), injected: 1'b0};
+    return 1'b1;
+  endfunction
+
+  function automatic bit next_credit(output crd_item_t item);
+    int port;
+    int count;
+    if (crd_queue.size() > 0) begin
+      item = crd_queue.pop_front();
+      return 1'b1;
+    end
+    case (gen_credit_mode)
+      CREDIT_PLENTY: begin
+        for (int i = 0; i < gen_credit_ports.size(); i++) begin
+          credit_rr = (credit_rr + 1) % gen_credit_ports.size();
+          port = gen_credit_ports[credit_rr];
+          if (model.credit[port] < gen_credit_low) begin
+            item = '{port: 5'(port), count: 9'(gen_credit_refill)};
+            return 1'b1;
+          end
+        end
+      end
+      CREDIT_NEEDED: begin
+        for (int i = 0; i < PORTS; i++) begin
+          credit_rr = (credit_rr + 1) % PORTS;
+          if (model.complete_tags[credit_rr] > 0 && model.credit[credit_rr] < gen_credit_low) begin
+            item = '{port: 5'(credit_rr), count: 9'(gen_credit_refill)};
+            return 1'b1;
+          end
+        end
+      end
+      CREDIT_RANDOM: begin
+        if (gen_credit_ports.size() > 0 && rng.chance(gen_credit_permille)) begin
+          port  = gen_credit_ports[rng.below(gen_credit_ports.size())];
+          count = rng.range(0, gen_credit_max);
+          if (model.credit[port] + count > 2000)
+            count = 0;
+          item = '{port: 5'(port), count: 9'(count)};
+          return 1'b1;
+        end
+      end
+      CREDIT_SERIAL: begin
+        port = gen_serial_port;
+        if (model.credit[port] == 0 && cycle - last_release_cycle[port] > SERIAL_QUIET
+            && cycle - serial_credit_cycle > SERIAL_QUIET) begin
+          serial_credit_cycle = cycle;
+          item = '{port: 5'(port), count: 9'd1};
+          return 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // APB side: drive at the falling edge of pclk, sample at the rising edge
+
+  always @(negedge pclk) begin
+    apb_request_t request;
+    if (apb_state == APB_ACCESS && apb_finished) begin
+      apb_state    = APB_IDLE;
+      apb_finished = 1'b0;
+    end
+    case (apb_state)
+      APB_IDLE: begin
+        if (apb_queue.size() > 0) begin
+          request     = apb_queue.pop_front();
+          apb_psel    = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite  = request.write;
+          apb_paddr   = request.address;
+          apb_pwdata  = request.data;
+          apb_state   = APB_SETUP;
+        end else begin
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+        end
+      end
+      APB_SETUP: begin
+        apb_penable = 1'b1;
+        apb_state   = APB_ACCESS;
+      end
+      default: ;
+    endcase
+  end
+
+  always @(posedge pclk) begin
+    if (presetn) begin
+      apb_high_edges++;
+      apb_low_edges = 0;
+    end else begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end
+    if (apb_psel && apb_penable && apb_state == APB_ACCESS && !apb_finished) begin
+      if (apb_pready) begin
+        if (apb_low_edges > APB_RESET_EDGES)
+          fail("apb_pready is 1 while the APB side is in reset");
+        apb_complete();
+        -> apb_done_event;
+      end else begin
+        if (apb_high_edges > APB_RESET_EDGES)
+          fail($sformatf("APB wait state on address 0x%03h outside an APB reset", apb_paddr));
+      end
+    end
+  end
+
+  // check the response against the register map and apply a quantum write
+  function automatic void apb_complete();
+    bit error = apb_error_expected(apb_pwrite, apb_paddr, apb_pwdata);
+    string what = $sformatf("APB %s of 0x%03h", apb_pwrite ? "write" : "read", apb_paddr);
+    int port = (int'(apb_paddr) - int'(ADDR_QUANTUM)) / 4;
+
+    if (apb_pslverr !== error)
+      fail($sformatf("%s: pslverr %b, expected %b", what, apb_pslverr, error));
+    if (!apb_pwrite) begin
+      if (error && apb_prdata !== 32'd0)
+        fail($sformatf("%s: refused read returned 0x%08h", what, apb_prdata));
+      if (apb_paddr == ADDR_ID && apb_prdata !== ID_VALUE)
+        fail($sformatf("%s: ID 0x%08h", what, apb_prdata));
+      if (apb_paddr == ADDR_STATUS && apb_prdata[31:2] !== '0)
+        fail($sformatf("%s: unnamed STATUS bits set, 0x%08h", what, apb_prdata));
+      if (apb_paddr == ADDR_DROP_COUNT && apb_prdata[31:16] !== '0)
+        fail($sformatf("%s: unnamed DROP_COUNT bits set, 0x%08h", what, apb_prdata));
+      if (is_quantum_address(apb_paddr) && apb_prdata !== 32'(model.quantum_reg[port]))
+        fail($sformatf("%s: QUANTUM[%0d] reads %0d, expected %0d", what, port, apb_prdata, model.quantum_reg[port]));
+    end else if (!error && is_quantum_address(apb_paddr)) begin
+      model.quantum_write(port, int'(apb_pwdata));
+      if (!rst_n || core_waking)
+        apb_writes_in_reset++;
+    end
+    apb_results.push_back('{data: apb_prdata, error: apb_pslverr});
+    apb_finished  = 1'b1;
+    apb_accesses++;
+  endfunction
+
+  task automatic apb_post(bit write, logic [11:0] address, logic [31:0] data);
+    apb_queue.push_back('{write: write, address: address, data: data});
+  endtask
+
+  task automatic apb_collect(output logic [31:0] data, output bit error);
+    apb_result_t result;
+    while (apb_results.size() == 0)
+      @(negedge pclk);
+    result = apb_results.pop_front();
+    data   = result.data;
+    error  = result.error;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_post(1'b0, address, 32'd0);
+    apb_collect(data, error);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    apb_post(1'b1, address, data);
+    apb_collect(ignored, error);
+  endtask
+
+  // returns at the rising edge of pclk that completes the write
+  task automatic set_quantum_at_edge(int port, int value);
+    logic [31:0] data;
+    bit error;
+    apb_post(1'b1, ADDR_QUANTUM + 12'(4 * port), 32'(value));
+    @(apb_done_event);
+    apb_collect(data, error);
+  endtask
+
+  task automatic set_quantum(int port, int value);
+    apb_write(ADDR_QUANTUM + 12'(4 * port), 32'(value));
+  endtask
+
+  // SYNC_BUSY at 0 after a write means the core holds the written values
+  task automatic sync_quanta();
+    logic [31:0] status;
+    for (int i = 0; i < 64; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[1]) begin
+        model.quanta_synced();
+        return;
+      end
+    end
+    fail("SYNC_BUSY stays 1: the quantum table is not acknowledged");
+  endtask
+
+  // READY at 1 and SYNC_BUSY at 0, then DROP_COUNT as the model has it
+  task automatic wait_status_ready();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[0] && !status[1]) begin
+        model.quanta_synced();
+        check_drop_count();
+        return;
+      end
+    end
+    fail($sformatf("STATUS does not reach READY with SYNC_BUSY clear (last 0x%08h)", status));
+  endtask
+
+  // DROP_COUNT lags the core by a few pclk cycles, so poll it
+  task automatic check_drop_count();
+    logic [31:0] count;
+    for (int i = 0; i < 16; i++) begin
+      apb_read(ADDR_DROP_COUNT, count);
+      if (count == 32'(model.drop_count))
+        return;
+    end
+    fail($sformatf("DROP_COUNT reads %0d, expected %0d", count, model.drop_count));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // common steps of the runs
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic phase(string text);
+    @(negedge clk);
+    note(text);
+  endtask
+
+  function automatic int take_tag();
+    if (free_tags.size() == 0)
+      fail("bench error: no free tag");
+    return free_tags.pop_front();
+  endfunction
+
+  // take a released tag back out of the pool for a directed reuse
+  function automatic void claim_tag(int tag);
+    foreach (free_tags[i])
+      if (free_tags[i] == tag) begin
+        free_tags.delete(i);
+        return;
+      end
+    fail($sformatf("bench error: tag %0d is not free", tag));
+  endfunction
+
+  task automatic wait_credits_taken();
+    while (crd_queue.size() > 0 || crd_valid)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_completions_taken();
+    while (cpl_queue.size() > 0 || cpl_valid)
+      @(negedge clk);
+  endtask
+
+  function automatic int port_domain(int port, int index);
+    return port * PORT_DOMAINS + index;
+  endfunction
+
+  function automatic void gen_reset();
+    gen_enable          = 1'b0;
+    gen_enq_permille    = 500;
+    gen_cpl_permille    = 500;
+    gen_cpl_order       = ORDER_RANDOM;
+    gen_cpl_lag         = 1;
+    gen_tag_limit       = TAGS;
+    gen_tag_lifo        = 1'b0;
+    gen_len_min         = 0;
+    gen_len_max         = LENGTH_MAX;
+    gen_len_mixed       = 1'b1;
+    gen_error_permille  = 0;
+    gen_credit_low      = 32;
+    gen_credit_refill   = 64;
+    gen_credit_permille = 200;
+    gen_credit_max      = 8;
+    gen_domains.delete();
+  endfunction
+
+  function automatic void credit_plenty_all();
+    gen_credit_ports.delete();
+    for (int p = 0; p < PORTS; p++)
+      gen_credit_ports.push_back(p);
+    gen_credit_mode = CREDIT_PLENTY;
+  endfunction
+
+  function automatic void random_domains(int count, int exclude_port);
+    while (gen_domains.size() < count) begin
+      int domain = rng.below(DOMAINS);
+      if (domain / PORT_DOMAINS != exclude_port)
+        gen_domains.push_back(domain);
+    end
+  endfunction
+
+  // enqueue one tag whose completion the run sends itself
+  task automatic enqueue_manual(int domain, int tag);
+    enq_queue.push_back('{domain: 12'(domain), tag: 11'(tag), manual: 1'b1});
+    while (model.tag_state[tag] == TAG_FREE)
+      @(negedge clk);
+  endtask
+
+  task automatic complete_manual(int tag, int length);
+    cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(length), injected: 1'b0});
+  endtask
+
+  task automatic credit_now(int port, int count);
+    crd_queue.push_back('{port: 5'(port), count: 9'(count)});
+  endtask
+
+  function automatic bit streams_idle();
+    return enq_queue.size() == 0 && cpl_queue.size() == 0 && crd_queue.size() == 0
+        && !enq_valid && !cpl_valid && !crd_valid;
+  endfunction
+
+  // everything completed and credited leaves within the limit
+  task automatic wait_drained(int limit, string what);
+    int waited = 0;
+    while (!(model.drained() && streams_idle())) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        int port = model.first_stuck_port();
+        fail($sformatf("%s: not drained after %0d cycles (port %0d credit %0d, domain 0x%03h ready)",
+                       what, limit, port, port >= 0 ? model.credit[port] : 0,
+                       port >= 0 ? model.first_stuck_domain(port) : 0));
+      end
+    end
+  endtask
+
+  task automatic wait_released(int tag, int limit, string what);
+    int waited = 0;
+    while (model.tag_state[tag] != TAG_FREE) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: tag %0d not released after %0d cycles (domain 0x%03h, port credit %0d, %s)",
+                       what, tag, limit, model.tag_domain[tag], model.credit[model.tag_domain[tag] / PORT_DOMAINS],
+                       model.tag_state[tag] == TAG_COMPLETE ? "complete" : "not complete"));
+    end
+  endtask
+
+  // complete every tag, return credit where it is needed and wait for empty
+  // lists
+  task automatic drain_all(int limit, string what);
+    int waited = 0;
+    gen_enable = 1'b0;
+    @(negedge clk);
+    while (pending.size() > 0) begin
+      int tag = pending.pop_front();
+      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(pick_length()), injected: 1'b0});
+    end
+    gen_credit_low    = 32;
+    gen_credit_refill = 64;
+    gen_credit_mode   = CREDIT_NEEDED;
+    while (model.queued_tags > 0 || !streams_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        int port = model.first_stuck_port();
+        fail($sformatf("%s: %0d tags still queued after %0d cycles (port %0d, domain 0x%03h)",
+                       what, model.queued_tags, limit, port, port >= 0 ? model.first_stuck_domain(port) : 0));
+      end
+    end
+    gen_credit_mode = CREDIT_NONE;
+  endtask
+
+  task automatic finish_run();
+    phase("final drain");
+    drain_all(20000, "final drain");
+    cycles(64);
+    check_drop_count();
+    wait_status_ready();
+    note($sformatf("releases %0d enqueues %0d completions %0d drops %0d APB accesses %0d",
+                   model.releases, model.enqueues, model.completions, model.drops, apb_accesses));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // resets
+
+  // hold both resets, then release presetn and rst_n in a random order
+  task automatic bring_up();
+    phase("reset");
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(8.0 * pclk_period);
+    if (rng.chance(500)) begin
+      presetn = 1'b1;
+      #(rng.range(0, 20) * 1.0);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      #(rng.range(0, 20) * 1.0);
+      presetn = 1'b1;
+    end
+    while (!core_up)
+      @(negedge clk);
+    note($sformatf("core ready %0d cycles after the resets", ready_cycles));
+    wait_status_ready();
+  endtask
+
+  function automatic real core_reset_minimum();
+    return (4.0 * pclk_period > 4.0 * clk_period) ? 4.0 * pclk_period : 4.0 * clk_period;
+  endfunction
+
+  // rst_n low for the given time; the caller fills the reset queues with
+  // the items to offer in the first cycle
+  task automatic core_reset(real length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    while (!core_up)
+      @(negedge clk);
+    note($sformatf("core reset of %.1f ns, ready %0d cycles after rst_n rose", length, ready_cycles));
+  endtask
+
+  task automatic apb_reset(real length);
+    presetn = 1'b0;
+    apb_fall_time = $realtime;
+    model.reset_apb();
+    #(length);
+    presetn = 1'b1;
+  endtask
+
+  // The probe port has QUANTUM 1, so a PROBE_LENGTH-byte head needs as many
+  // visits. A core that used another table would release it within the idle
+  // latency, which the deficit budget of the model rejects.
+  task automatic probe_after_reset(int probe_port, int tag);
+    int domain = port_domain(probe_port, 9);
+    while (model.tag_state[tag] == TAG_FREE)
+      @(negedge clk);
+    complete_manual(tag, PROBE_LENGTH);
+    cycles(3 * PROBE_LENGTH);
+    set_quantum(probe_port, QUANTUM_MAX);
+    sync_quanta();
+    wait_released(tag, 400, "quantum probe");
+    set_quantum(probe_port, 1);
+    sync_quanta();
+  endtask
+
+  function automatic void offer_after_core_reset(int probe_port, int tag);
+    reset_enq_queue.push_back('{domain: 12'(port_domain(probe_port, 9)), tag: 11'(tag), manual: 1'b1});
+    reset_crd_queue.push_back('{port: 5'(probe_port), count: 9'd1});
+  endfunction
+
+  // A port whose QUANTUM has just been reset to 2048 must release a
+  // 9,000-byte head within a few visits.
+  task automatic liveness_probe(int port, string what);
+    int tag = take_tag();
+    enqueue_manual(port_domain(port, 17), tag);
+    complete_manual(tag, 9000);
+    credit_now(port, 1);
+    wait_released(tag, 1500, what);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // tests
+
+  task automatic run_test();
+    gen_reset();
+    bring_up();
+    case (test_name)
+      "traffic":        test_traffic();
+      "out_of_order":   test_out_of_order();
+      "one_domain":     test_one_domain();
+      "drr":            test_drr();
+      "tag_reuse":      test_tag_reuse();
+      "errors":         test_errors();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "reset_both":     test_reset_both();
+      "reset_crossing": test_reset_crossing();
+      "apb":            test_apb();
+      "workload":       test_workload();
+      default:          fail($sformatf("unknown +test=%s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // random traffic over many domains
+  task automatic test_traffic();
+    int saturate_port = 30;
+
+    phase("program quanta");
+    for (int i = 0; i < 8; i++)
+      set_quantum(rng.below(PORTS), rng.range(1500, QUANTUM_MAX));
+    sync_quanta();
+
+    // A 12-bit counter that wrapped instead of saturating would keep 20
+    // credits of these 4,116 and stall on the 40 packets below.
+    phase("credit saturation on an idle port");
+    for (int i = 0; i < 8; i++)
+      credit_now(saturate_port, 511);
+    credit_now(saturate_port, 28);
+    credit_now(saturate_port, 0);
+    wait_credits_taken();
+    for (int i = 0; i < 40; i++) begin
+      int tag = take_tag();
+      enqueue_manual(port_domain(saturate_port, rng.below(PORT_DOMAINS)), tag);
+      complete_manual(tag, rng.range(0, LENGTH_MAX));
+    end
+    wait_drained(4000, "credit saturation");
+    if (model.credit[saturate_port] != CREDIT_MAX - 40)
+      fail("bench error: saturation count");
+
+    phase("random traffic");
+    random_domains(150, saturate_port);
+    gen_domains.push_back(0);
+    gen_domains.push_back(DOMAINS - 1);
+    for (int p = 0; p < PORTS; p++)
+      if (p != saturate_port)
+        gen_credit_ports.push_back(p);
+    gen_credit_mode     = CREDIT_RANDOM;
+    gen_credit_permille = 400;
+    gen_credit_max      = 12;
+    gen_enq_permille    = 700;
+    gen_cpl_permille    = 650;
+    gen_tag_limit       = 600;
+    gen_enable          = 1'b1;
+    cycles(2500);
+
+    phase("credit starvation, then a burst of credit");
+    gen_credit_mode = CREDIT_NONE;
+    cycles(400);
+    gen_credit_mode   = CREDIT_PLENTY;
+    gen_credit_low    = 16;
+    gen_credit_refill = 40;
+    cycles(1200);
+
+    phase("sparse credit with back-to-back transfers");
+    gen_credit_mode     = CREDIT_RANDOM;
+    gen_credit_permille = 150;
+    gen_credit_max      = 3;
+    gen_enq_permille    = 1000;
+    gen_cpl_permille    = 1000;
+    cycles(1500);
+  endtask
+
+  // completions in reverse, random and hole-first orders
+  task automatic test_out_of_order();
+    int domains[$];
+    int tags[$][$];
+
+    phase("deep lists completed in reverse order");
+    credit_plenty_all();
+    for (int i = 0; i < 24; i++)
+      domains.push_back(port_domain(i, rng.below(PORT_DOMAINS)));
+    for (int i = 0; i < 24; i++) begin
+      int list[$];
+      for (int j = 0; j < 20; j++) begin
+        int tag = take_tag();
+        enqueue_manual(domains[i], tag);
+        list.push_back(tag);
+      end
+      tags.push_back(list);
+    end
+    for (int j = 19; j >= 0; j--)
+      for (int i = 0; i < 24; i++)
+        complete_manual(tags[i][j], rng.range(0, 2048));
+    wait_drained(6000, "reverse order");
+    if (model.queued_tags != 0)
+      fail("reverse order: tags left in lists");
+
+    // Every tag but the head is complete, so nothing may leave until the
+    // head completes.
+    phase("hole at the head");
+    for (int i = 0; i < 8; i++) begin
+      int list[$];
+      int domain = domains[i];
+      for (int j = 0; j < 16; j++) begin
+        int tag = take_tag();
+        enqueue_manual(domain, tag);
+        list.push_back(tag);
+      end
+      for (int j = 1; j < 16; j++)
+        complete_manual(list[j], rng.range(0, 1500));
+      cycles(60);
+      if (model.list[domain].size() != 16)
+        fail("hole at the head: a tag left before the head");
+      complete_manual(list[0], rng.range(0, 1500));
+      wait_drained(1000, "hole at the head");
+    end
+
+    // The second tag completes while the visit of the first runs, so the
+    // set it causes meets the visit's end. The domain must stay usable.
+    phase("completion of the next tag swept across a visit");
+    for (int offset = 0; offset < 26; offset++) begin
+      int domain = domains[offset % 6];
+      int first = take_tag();
+      int second = take_tag();
+      int third = take_tag();
+      enqueue_manual(domain, first);
+      enqueue_manual(domain, second);
+      complete_manual(first, rng.range(0, 1500));
+      while (model.tag_state[first] != TAG_COMPLETE)
+        @(negedge clk);
+      cycles(offset);
+      complete_manual(second, rng.range(0, 1500));
+      wait_drained(500, "completion across a visit");
+      cycles(30);
+      enqueue_manual(domain, third);
+      cycles(30);
+      if (model.tag_state[third] != TAG_QUEUED)
+        fail("completion across a visit: tag left before its completion");
+      complete_manual(third, 64);
+      wait_released(third, 200, "completion across a visit");
+    end
+
+    phase("random order with a deep backlog");
+    random_domains(40, -1);
+    gen_cpl_order    = ORDER_RANDOM;
+    gen_enq_permille = 900;
+    gen_cpl_permille = 300;
+    gen_tag_limit    = 1200;
+    gen_enable       = 1'b1;
+    cycles(1500);
+    gen_cpl_permille = 1000;
+    cycles(1200);
+
+    phase("newest first");
+    gen_cpl_order    = ORDER_NEWEST;
+    gen_cpl_permille = 600;
+    cycles(1500);
+  endtask
+
+  // all traffic in one domain, and enqueues timed against visit starts
+  task automatic test_one_domain();
+    int domain = 12'h6B5;
+    int port = domain / PORT_DOMAINS;
+
+    phase("one domain under random traffic");
+    gen_credit_ports.push_back(port);
+    gen_credit_mode = CREDIT_PLENTY;
+    gen_domains.push_back(domain);
+    gen_enq_permille = 800;
+    gen_cpl_permille = 700;
+    gen_cpl_lag      = 1;
+    gen_tag_limit    = 96;
+    gen_len_mixed    = 1'b0;
+    gen_len_min      = 0;
+    gen_len_max      = 2048;
+    gen_enable       = 1'b1;
+    cycles(2500);
+    drain_all(4000, "one domain");
+    gen_credit_mode = CREDIT_PLENTY;
+
+    // A second tag joins a one-element list some cycles after the first
+    // completes, so one of the offsets meets the cycle its visit starts.
+    phase("enqueue swept against the visit start after a completion");
+    for (int offset = 0; offset < 28; offset++) begin
+      int first = take_tag();
+      int second = take_tag();
+      enqueue_manual(domain, first);
+      cycles(2);
+      complete_manual(first, rng.range(0, 1500));
+      while (model.tag_state[first] != TAG_COMPLETE)
+        @(negedge clk);
+      cycles(offset);
+      enqueue_manual(domain, second);
+      cycles(rng.range(1, 3));
+      complete_manual(second, rng.range(0, 1500));
+      wait_drained(500, "enqueue against visit start");
+      if (!model.domain_empty(domain))
+        fail("enqueue against visit start: domain not empty");
+    end
+
+    // Here the visit starts when the credit arrives, on a port that has had
+    // none so far.
+    phase("enqueue swept against the visit start after a credit");
+    gen_credit_mode = CREDIT_NONE;
+    for (int offset = 0; offset < 24; offset++) begin
+      int other_port = (port + 16) % PORTS;
+      int other = port_domain(other_port, 12'h35);
+      int first = take_tag();
+      int second = take_tag();
+      enqueue_manual(other, first);
+      complete_manual(first, rng.range(0, 1500));
+      cycles(30);
+      credit_now(other_port, 2);
+      cycles(offset);
+      enqueue_manual(other, second);
+      complete_manual(second, rng.range(0, 1500));
+      wait_drained(500, "enqueue against credit");
+      if (!model.domain_empty(other) || model.credit[other_port] != 0)
+        fail("enqueue against credit: domain not empty");
+    end
+
+    // A lone 9,000-byte tag under a 1,500-byte quantum ends five visits on
+    // its deficit before it leaves, each with the tag as head and tail.
+    phase("one long tag under a small quantum");
+    set_quantum(port, 1500);
+    sync_quanta();
+    credit_plenty_all();
+    for (int round = 0; round < 6; round++) begin
+      int tag = take_tag();
+      enqueue_manual(domain, tag);
+      complete_manual(tag, 9000);
+      if (round % 2 == 1) begin
+        int follower = take_tag();
+        cycles(rng.range(5, 40));
+        enqueue_manual(domain, follower);
+        complete_manual(follower, rng.range(0, 1500));
+      end
+      wait_drained(2000, "long tag under a small quantum");
+      if (!model.domain_empty(domain))
+        fail("long tag under a small quantum: domain not empty");
+    end
+    set_quantum(port, QUANTUM_RESET);
+    sync_quanta();
+
+    phase("one domain with bursts of consecutive enqueues");
+    gen_credit_ports.delete();
+    gen_credit_ports.push_back(port);
+    gen_credit_mode  = CREDIT_RANDOM;
+    gen_credit_max   = 4;
+    gen_enq_permille = 1000;
+    gen_cpl_permille = 900;
+    gen_cpl_order    = ORDER_OLDEST;
+    gen_enable       = 1'b1;
+    cycles(1500);
+  endtask
+
+  // DRR shares, the deficit bound and heads longer than the quantum
+  task automatic test_drr();
+    int serial_port = 5;
+    int pump_port = 12;
+    int long_port = 20;
+    int share_port = 26;
+    int quantum = 1500;
+    int serial_domains[$];
+    int serial_lengths[$];
+    int pump_domain;
+    int share_domains[$];
+    longint low;
+    longint high;
+    longint limit;
+
+    phase("program quanta");
+    set_quantum(serial_port, quantum);
+    set_quantum(pump_port, QUANTUM_MAX);
+    set_quantum(long_port, 1000);
+    set_quantum(share_port, 2000);
+    sync_quanta();
+
+    // Four fresh domains, backlogged, credit one at a time: two short
+    // domains, one of exactly four quanta and one of 1.67 quanta.
+    phase("serial visits, credit returned one at a time");
+    serial_domains = '{port_domain(serial_port, 3), port_domain(serial_port, 77),
+                       port_domain(serial_port, 40), port_domain(serial_port, 100)};
+    serial_lengths = '{64, quantum, 4 * quantum, 2500};
+    foreach (serial_domains[i]) begin
+      int count = (serial_lengths[i] > quantum) ? 14 : 34;
+      for (int j = 0; j < count; j++) begin
+        int tag = take_tag();
+        enqueue_manual(serial_domains[i], tag);
+        complete_manual(tag, serial_lengths[i]);
+      end
+    end
+    wait_completions_taken();
+    model.serial_begin(serial_port, quantum, serial_domains);
+    gen_serial_port = serial_port;
+    gen_credit_mode = CREDIT_SERIAL;
+    while (model.serial_backlogged() && model.serial_releases < 70) begin
+      @(negedge clk);
+      if (cycle > WATCHDOG - 20000)
+        fail("serial visits: too slow");
+    end
+    model.serial_end();
+    note($sformatf("serial visits: %0d releases, %0d round-robin checks; bytes %0d %0d %0d %0d",
+                   model.serial_releases, model.serial_checks, model.serial_bytes[0],
+                   model.serial_bytes[1], model.serial_bytes[2], model.serial_bytes[3]));
+    if (model.serial_checks < 40)
+      fail("serial visits: too few checks");
+    gen_credit_mode = CREDIT_NONE;
+    drain_all(20000, "serial visits");
+
+    // Three one-credit visits leave a deficit of 9216 - 192. A deficit that
+    // grew by a quantum per visit would reach 27,456 and release far more
+    // than 9,311 bytes once the quantum drops to 1.
+    phase("deficit pumped with one credit per visit");
+    pump_domain = port_domain(pump_port, 33);
+    for (int j = 0; j < 200; j++) begin
+      int tag = take_tag();
+      enqueue_manual(pump_domain, tag);
+      complete_manual(tag, 64);
+    end
+    wait_completions_taken();
+    gen_serial_port = pump_port;
+    gen_credit_mode = CREDIT_SERIAL;
+    while (model.port_releases[pump_port] < 3)
+      @(negedge clk);
+    gen_credit_mode = CREDIT_NONE;
+    cycles(SERIAL_QUIET);
+    phase("deficit probed with QUANTUM 1");
+    set_quantum(pump_port, 1);
+    sync_quanta();
+    cycles(DECISION_LAG);
+    gen_credit_ports.delete();
+    gen_credit_ports.push_back(pump_port);
+    gen_credit_low    = 64;
+    gen_credit_refill = 200;
+    gen_credit_mode   = CREDIT_PLENTY;
+    cycles(800);
+    note($sformatf("deficit probe: %0d packets of 64 bytes released", model.port_releases[pump_port]));
+    gen_credit_mode = CREDIT_NONE;
+    set_quantum(pump_port, QUANTUM_MAX);
+    sync_quanta();
+    drain_all(6000, "deficit probe");
+
+    // Heads longer than the quantum wait several visits, with enqueues
+    // joining the lists while the visits run.
+    phase("heads longer than the quantum");
+    gen_domains = '{port_domain(long_port, 0), port_domain(long_port, 64), port_domain(long_port, 127)};
+    gen_credit_ports.delete();
+    gen_credit_ports.push_back(long_port);
+    gen_credit_mode     = CREDIT_RANDOM;
+    gen_credit_permille = 100;
+    gen_credit_max      = 2;
+    gen_len_mixed       = 1'b0;
+    gen_len_min         = 1001;
+    gen_len_max         = 3000;
+    gen_enq_permille    = 100;
+    gen_cpl_permille    = 200;
+    gen_enable          = 1'b1;
+    cycles(2500);
+    drain_all(8000, "long heads");
+
+    // Two backlogged domains with plenty of credit, one of 64-byte packets
+    // and one of 1,500-byte packets, must get equal bytes over the run.
+    phase("byte shares with plenty of credit");
+    share_domains = '{port_domain(share_port, 8), port_domain(share_port, 90)};
+    for (int j = 0; j < 700; j++) begin
+      int tag = take_tag();
+      enqueue_manual(share_domains[0], tag);
+      complete_manual(tag, 64);
+    end
+    for (int j = 0; j < 60; j++) begin
+      int tag = take_tag();
+      enqueue_manual(share_domains[1], tag);
+      complete_manual(tag, 1500);
+    end
+    wait_completions_taken();
+    model.share_begin(share_port, share_domains);
+    gen_credit_ports.delete();
+    gen_credit_ports.push_back(share_port);
+    gen_credit_low    = 64;
+    gen_credit_refill = 256;
+    gen_credit_mode   = CREDIT_PLENTY;
+    while (model.list[share_domains[0]].size() > 100 && model.list[share_domains[1]].size() > 10)
+      @(negedge clk);
+    model.share_end(low, high, limit);
+    note($sformatf("byte shares: %0d and %0d bytes (limit of difference %0d)",
+                   model.share_bytes[0], model.share_bytes[1], limit));
+    if (high - low > limit)
+      fail($sformatf("DRR: backlogged domains of port %0d released %0d and %0d bytes with plenty of credit",
+                     share_port, model.share_bytes[0], model.share_bytes[1]));
+    drain_all(6000, "byte shares");
+  endtask
+
+  // a nearly empty tag pool, with every tag reused at once
+  task automatic test_tag_reuse();
+    phase("four tags over twelve domains");
+    for (int i = 0; i < 12; i++)
+      gen_domains.push_back(port_domain(i % 3 * 11, rng.below(PORT_DOMAINS)));
+    gen_credit_ports = '{0, 11, 22};
+    gen_credit_mode  = CREDIT_PLENTY;
+    gen_tag_limit    = 4;
+    gen_tag_lifo     = 1'b1;
+    gen_enq_permille = 1000;
+    gen_cpl_permille = 1000;
+    gen_cpl_order    = ORDER_RANDOM;
+    gen_cpl_lag      = 1;
+    gen_len_mixed    = 1'b0;
+    gen_len_min      = 0;
+    gen_len_max      = 1500;
+    gen_enable       = 1'b1;
+    cycles(3000);
+    drain_all(2000, "four tags");
+
+    // D holds T1 complete; T2 joins D around T1's visit. T1 is reused in F at
+    // once and a tag joins behind it, which rewrites T1's link.
+    phase("released tail reused at once behind a moving tail");
+    credit_plenty_all();
+    for (int offset = 0; offset < 24; offset++) begin
+      int domain_d = port_domain(4, 50);
+      int domain_f = port_domain(4 + offset % 3, 51);
+      int first = take_tag();
+      int second = take_tag();
+      int third = take_tag();
+      enqueue_manual(domain_d, first);
+      complete_manual(first, 200);
+      while (model.tag_state[first] != TAG_COMPLETE)
+        @(negedge clk);
+      cycles(offset);
+      enqueue_manual(domain_d, second);
+      while (model.tag_state[first] != TAG_FREE)
+        @(negedge clk);
+      claim_tag(first);
+      enqueue_manual(domain_f, first);
+      enqueue_manual(domain_f, third);
+      complete_manual(third, 300);
+      complete_manual(second, 400);
+      complete_manual(first, 500);
+      wait_drained(600, "released tail reuse");
+    end
+
+    phase("two tags in one domain");
+    gen_domains      = '{port_domain(22, 7)};
+    gen_tag_limit    = 2;
+    gen_cpl_order    = ORDER_NEWEST;
+    gen_enable       = 1'b1;
+    cycles(1500);
+    gen_domains      = '{port_domain(22, 7), port_domain(11, 7), port_domain(0, 7)};
+    gen_tag_limit    = 3;
+    gen_cpl_order    = ORDER_OLDEST;
+    cycles(1500);
+  endtask
+
+  // stray and duplicate completions
+  task automatic test_errors();
+    int early[$];
+    int drops;
+
+    // Completions of tags never enqueued set the done bit without a count;
+    // the second completion of each is counted.
+    phase("completions of tags never enqueued");
+    credit_plenty_all();
+    for (int i = 0; i < 8; i++) begin
+      int tag = take_tag();
+      early.push_back(tag);
+      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(port_domain(i, 3)), handle: 20'(rng.next()), length: 14'(100), injected: 1'b1});
+    end
+    for (int i = 0; i < 4; i++)
+      cpl_queue.push_back('{tag: 11'(early[i]), domain: 12'(port_domain(i, 3)), handle: 20'(rng.next()), length: 14'(100), injected: 1'b1});
+    cycles(60);
+    check_drop_count();
+    if (model.drop_count != 4)
+      fail("bench error: early completions");
+
+    // the next enqueue clears the done bit, so each waits for its own
+    phase("enqueue after an early completion waits for its own completion");
+    foreach (early[i])
+      enqueue_manual(port_domain(i, 3), early[i]);
+    cycles(80);
+    foreach (early[i])
+      complete_manual(early[i], 700);
+    wait_drained(1000, "early completions");
+
+    // a stray completion of a released tag must not complete its next use
+    phase("stray completion between release and reuse");
+    for (int i = 0; i < 6; i++) begin
+      int tag = take_tag();
+      int domain = port_domain(9, 20 + i);
+      enqueue_manual(domain, tag);
+      complete_manual(tag, 64);
+      wait_released(tag, 300, "stray setup");
+      claim_tag(tag);
+      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(domain), handle: 20'(rng.next()), length: 14'(77), injected: 1'b1});
+      wait_completions_taken();
+      enqueue_manual(port_domain(10, i), tag);
+      cycles(60);
+      complete_manual(tag, 65);
+      wait_released(tag, 300, "stray reuse");
+    end
+    check_drop_count();
+
+    // duplicates carry other handles and lengths, which must not leak
+    phase("duplicates before release");
+    for (int i = 0; i < 6; i++) begin
+      int tag = take_tag();
+      int blocker = take_tag();
+      int domain = port_domain(12, i);
+      enqueue_manual(domain, blocker);
+      enqueue_manual(domain, tag);
+      complete_manual(tag, 300);
+      cycles(3);
+      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(domain), handle: 20'(rng.next()), length: 14'(9999), injected: 1'b1});
+      wait_completions_taken();
+      cycles(20);
+      complete_manual(blocker, 10);
+      wait_released(tag, 300, "duplicate");
+    end
+    check_drop_count();
+
+    phase("random traffic with injected errors");
+    random_domains(80, -1);
+    credit_plenty_all();
+    gen_error_permille = 60;
+    gen_enq_permille   = 700;
+    gen_cpl_permille   = 700;
+    gen_tag_limit      = 300;
+    gen_enable         = 1'b1;
+    cycles(3000);
+    drops = model.drop_count;
+    gen_enable = 1'b0;
+    drain_all(6000, "error traffic");
+    cycles(40);
+    check_drop_count();
+    note($sformatf("DROP_COUNT %0d after error injection", drops));
+  endtask
+
+  // background traffic that avoids the probe port
+  task automatic start_background(int probe_port);
+    gen_reset();
+    random_domains(100, probe_port);
+    gen_credit_ports.delete();
+    for (int p = 0; p < PORTS; p++)
+      if (p != probe_port)
+        gen_credit_ports.push_back(p);
+    gen_credit_mode     = CREDIT_RANDOM;
+    gen_credit_permille = 500;
+    gen_credit_max      = 10;
+    gen_enq_permille    = 800;
+    gen_cpl_permille    = 700;
+    gen_tag_limit       = 500;
+    gen_error_permille  = 10;
+    gen_enable          = 1'b1;
+  endtask
+
+  // rst_n alone, in mid-traffic
+  task automatic test_reset_core();
+    int probe_port = 9;
+    logic [31:0] data;
+
+    phase("program quanta");
+    set_quantum(probe_port, 1);
+    set_quantum(3, 4000);
+    set_quantum(31, 700);
+    sync_quanta();
+
+    for (int round = 0; round < 3; round++) begin
+      int tag = 5 + round;
+      real length;
+      phase($sformatf("traffic before core reset %0d", round));
+      start_background(probe_port);
+      cycles(rng.range(600, 1500));
+      offer_after_core_reset(probe_port, tag);
+      gen_enable = 1'b0;
+      gen_credit_mode = CREDIT_NONE;
+      #(rng.range(0, 1110) * 0.001);
+      case (round)
+        0:       length = core_reset_minimum();
+        1:       length = core_reset_minimum() + rng.range(0, 30);
+        default: length = 3000.0;
+      endcase
+      if (round == 2) begin
+        // registers keep their values and STATUS shows the reset
+        fork
+          core_reset(length);
+          begin
+            #(6.0 * pclk_period);
+            apb_read(ADDR_STATUS, data);
+            if (data[0])
+              fail("STATUS.READY reads 1 during the core reset");
+            apb_read(ADDR_QUANTUM + 4 * 3, data);
+            apb_read(ADDR_DROP_COUNT, data);
+            set_quantum(31, 800);
+            apb_read(ADDR_QUANTUM + 4 * 31, data);
+          end
+        join
+      end else begin
+        core_reset(length);
+      end
+      phase("quantum probe after the core reset");
+      wait_status_ready();
+      probe_after_reset(probe_port, tag);
+    end
+
+    phase("traffic after the last core reset");
+    start_background(probe_port);
+    cycles(1500);
+  endtask
+
+  // presetn alone, with traffic running through it
+  task automatic test_reset_apb();
+    int probe_port = 14;
+    logic [31:0] data;
+    bit error;
+
+    phase("program quanta");
+    set_quantum(probe_port, 1);
+    set_quantum(2, 5000);
+    sync_quanta();
+    // DROP_COUNT is polled while this traffic runs, so inject no errors
+    start_background(probe_port);
+    gen_error_permille = 0;
+    credit_plenty_all();
+    gen_credit_ports.delete(probe_port);
+
+    for (int round = 0; round < 3; round++) begin
+      longint releases_before;
+      phase($sformatf("APB reset %0d in mid-traffic", round));
+      cycles(rng.range(400, 900));
+      set_quantum(probe_port, 1);
+      set_quantum(2, rng.range(1, QUANTUM_MAX));
+      cycles(rng.range(0, 20));
+      #(rng.range(0, 1110) * 0.001);
+      releases_before = release_total;
+      if (round == 1) begin
+        // an access started during the reset waits for it
+        fork
+          apb_reset(20.0 * pclk_period);
+          begin
+            #(6.0 * pclk_period);
+            apb_read(ADDR_QUANTUM + 12'(4 * probe_port), data);
+          end
+        join
+      end else begin
+        apb_reset(4.0 * pclk_period);
+        apb_post(round == 0 ? 1'b0 : 1'b1, ADDR_QUANTUM + 4 * 2, 32'd3000);
+        apb_collect(data, error);
+      end
+      if (release_total == releases_before)
+        fail("no release while the APB side was in reset");
+      for (int p = 0; p < PORTS; p++)
+        apb_read(ADDR_QUANTUM + 12'(4 * p), data);
+      wait_status_ready();
+
+      phase("the reset quanta reach the core");
+      liveness_probe(probe_port, "QUANTUM after APB reset");
+    end
+    gen_enable = 1'b0;
+  endtask
+
+  // both resets together, from a random state
+  task automatic test_reset_both();
+    int probe_port = 21;
+    logic [31:0] data;
+    bit error;
+
+    for (int round = 0; round < 3; round++) begin
+      int tag = 100 + round;
+      int stray = 200 + round;
+      real length = core_reset_minimum();
+      phase($sformatf("traffic before both resets, round %0d", round));
+      set_quantum(probe_port, 1);
+      set_quantum(round, rng.range(1, QUANTUM_MAX));
+      sync_quanta();
+      start_background(probe_port);
+      cycles(rng.range(500, 1500));
+
+      // the first items after the reset: an enqueue, a credit and a
+      // completion of a tag never enqueued, which sets its done bit
+      reset_enq_queue.push_back('{domain: 12'(port_domain(probe_port, 9)), tag: 11'(tag), manual: 1'b1});
+      reset_crd_queue.push_back('{port: 5'(probe_port), count: 9'd1});
+      reset_cpl_queue.push_back('{tag: 11'(stray), domain: 12'(port_domain(probe_port, 60)), handle: 20'd5, length: 14'd5, injected: 1'b1});
+      gen_enable = 1'b0;
+      gen_credit_mode = CREDIT_NONE;
+      #(rng.range(0, 1110) * 0.001);
+      fork
+        core_reset(length);
+        begin
+          #(rng.range(0, 2) * 1.0);
+          apb_reset(length);
+          apb_post(1'b0, ADDR_QUANTUM + 12'(4 * probe_port), 32'd0);
+          apb_collect(data, error);
+        end
+      join
+      wait_status_ready();
+
+      // the first-cycle enqueue and credit carry a 9,000-byte head, which
+      // QUANTUM 2048 releases within a few visits
+      phase("QUANTUM 2048 reaches the core, the first-cycle credit counts");
+      start_background(probe_port);
+      gen_error_permille = 0;
+      complete_manual(tag, 9000);
+      wait_released(tag, 1500, "first-cycle items after both resets");
+
+      phase("the done bit set by the first-cycle completion holds");
+      gen_enable = 1'b0;
+      credit_now(probe_port, 1);
+      cpl_queue.push_back('{tag: 11'(stray), domain: 12'(port_domain(probe_port, 60)), handle: 20'd6, length: 14'd6, injected: 1'b1});
+      cycles(30);
+      check_drop_count();
+      if (model.drop_count != 1)
+        fail("bench error: stray count");
+      enqueue_manual(port_domain(probe_port, 60), stray);
+      cycles(40);
+      complete_manual(stray, 60);
+      wait_released(stray, 200, "stray after reset");
+      gen_credit_mode = CREDIT_NONE;
+    end
+
+    phase("core reset during an APB reset");
+    start_background(probe_port);
+    cycles(500);
+    gen_enable = 1'b0;
+    fork
+      apb_reset(30.0 * pclk_period);
+      begin
+        #(5.0 * pclk_period);
+        core_reset(core_reset_minimum());
+      end
+    join
+    wait_status_ready();
+    liveness_probe(probe_port, "QUANTUM after overlapping resets");
+  endtask
+
+  // resets started across a quantum transfer
+  task automatic test_reset_crossing();
+    int probe_port = 17;
+    int steps = 10;
+
+    phase("program quanta");
+    set_quantum(probe_port, QUANTUM_MAX);
+    sync_quanta();
+
+    // the write starts a transfer; rst_n falls a little later each time
+    for (int step = 0; step < steps; step++) begin
+      int tag = 40 + step;
+      real offset = 0.05 + step * pclk_period / steps;
+      phase($sformatf("rst_n %.2f ns after a quantum write", offset));
+      offer_after_core_reset(probe_port, tag);
+      set_quantum_at_edge(probe_port, 1);
+      #(offset);
+      core_reset(core_reset_minimum());
+      wait_status_ready();
+      probe_after_reset(probe_port, tag);
+      set_quantum(probe_port, QUANTUM_MAX);
+      sync_quanta();
+    end
+
+    // presetn over the whole handshake, which lasts a few pclk cycles
+    for (int step = 0; step < 16; step++) begin
+      logic [31:0] data;
+      bit error;
+      real offset = 0.05 + step * pclk_period / 4.0;
+      phase($sformatf("presetn %.2f ns after a quantum write", offset));
+      set_quantum_at_edge(probe_port, 1);
+      #(offset);
+      apb_reset(4.0 * pclk_period);
+      apb_post(1'b1, ADDR_QUANTUM + 4 * 6, 32'(rng.range(1, QUANTUM_MAX)));
+      apb_collect(data, error);
+      wait_status_ready();
+      liveness_probe(probe_port, "QUANTUM after APB reset");
+    end
+
+    phase("traffic after the sweeps");
+    start_background(probe_port);
+    cycles(1000);
+  endtask
+
+  // every register, refused accesses and zero wait states
+  task automatic test_apb();
+    logic [31:0] data;
+    bit error;
+    int probe_port = 7;
+    int values[PORTS];
+    logic [11:0] unmapped[$];
+
+    phase("identification, status and reset values");
+    apb_read(ADDR_ID, data);
+    apb_read(ADDR_STATUS, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("STATUS 0x%08h after reset", data));
+    apb_read(ADDR_DROP_COUNT, data);
+    for (int p = 0; p < PORTS; p++)
+      apb_read(ADDR_QUANTUM + 12'(4 * p), data);
+
+    // background traffic on other ports while registers change
+    random_domains(60, probe_port);
+    credit_plenty_all();
+    gen_credit_ports.delete(probe_port);
+    gen_enable = 1'b1;
+
+    phase("write and read back every quantum, back to back");
+    for (int p = 0; p < PORTS; p++) begin
+      case (p)
+        0:       values[p] = 1;
+        1:       values[p] = QUANTUM_MAX;
+        2:       values[p] = 2;
+        3:       values[p] = QUANTUM_MAX - 1;
+        default: values[p] = rng.range(1, QUANTUM_MAX);
+      endcase
+      apb_post(1'b1, ADDR_QUANTUM + 12'(4 * p), 32'(values[p]));
+      apb_post(1'b0, ADDR_STATUS, 32'd0);
+      apb_post(1'b0, ADDR_QUANTUM + 12'(4 * p), 32'd0);
+      apb_collect(data, error);
+      apb_collect(data, error);
+      if (!data[1])
+        fail("STATUS.SYNC_BUSY reads 0 right after a quantum write");
+      apb_collect(data, error);
+    end
+    sync_quanta();
+
+    phase("refused quantum values");
+    foreach (values[p]) begin
+      logic [31:0] bad;
+      case (p % 6)
+        0:       bad = 0;
+        1:       bad = QUANTUM_MAX + 1;
+        2:       bad = 32'h0001_0000 | 32'(values[p]);
+        3:       bad = 32'hFFFF_FFFF;
+        4:       bad = 32'h8000_0001;
+        default: bad = 32'(rng.range(QUANTUM_MAX + 1, 16383));
+      endcase
+      apb_write(ADDR_QUANTUM + 12'(4 * p), bad);
+      apb_read(ADDR_QUANTUM + 12'(4 * p), data);
+    end
+
+    phase("writes to read-only registers");
+    apb_write(ADDR_ID, 32'h1234_5678);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_DROP_COUNT, 32'h0000_FFFF);
+    apb_read(ADDR_ID, data);
+    apb_read(ADDR_DROP_COUNT, data);
+    if (data != 0)
+      fail("DROP_COUNT changed by a write");
+
+    phase("unmapped and unaligned addresses");
+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h180, 12'h184, 12'h1FC, 12'h200,
+                 12'h7FC, 12'hFFC, 12'h001, 12'h006, 12'h102, 12'h103, 12'h17D, 12'h17F};
+    foreach (unmapped[i]) begin
+      apb_post(1'b0, unmapped[i], 32'd0);
+      apb_post(1'b1, unmapped[i], 32'(rng.next()));
+      apb_post(1'b0, unmapped[i] & 12'hFFC, 32'd0);
+      apb_collect(data, error);
+      apb_collect(data, error);
+      apb_collect(data, error);
+    end
+    for (int p = 0; p < PORTS; p++)
+      apb_read(ADDR_QUANTUM + 12'(4 * p), data);
+
+    phase("quanta raised again for the drain");
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, rng.range(2048, QUANTUM_MAX));
+    sync_quanta();
+
+    // QUANTUM 1 on the probe port is in use at once after the sync
+    phase("quantum in use after the sync");
+    gen_enable = 1'b0;
+    drain_all(8000, "apb traffic");
+    set_quantum(probe_port, 1);
+    sync_quanta();
+    begin
+      int tag = take_tag();
+      enqueue_manual(port_domain(probe_port, 1), tag);
+      credit_now(probe_port, 1);
+      complete_manual(tag, PROBE_LENGTH);
+      cycles(3 * PROBE_LENGTH);
+      set_quantum(probe_port, QUANTUM_MAX);
+      sync_quanta();
+      wait_released(tag, 400, "apb probe");
+    end
+
+    phase("several writes before the acknowledge");
+    for (int i = 0; i < 6; i++)
+      apb_post(1'b1, ADDR_QUANTUM + 12'(4 * probe_port), 32'(i == 5 ? 1 : rng.range(2000, QUANTUM_MAX)));
+    for (int i = 0; i < 6; i++)
+      apb_collect(data, error);
+    sync_quanta();
+    begin
+      int tag = take_tag();
+      enqueue_manual(port_domain(probe_port, 2), tag);
+      credit_now(probe_port, 1);
+      complete_manual(tag, PROBE_LENGTH);
+      cycles(3 * PROBE_LENGTH);
+      set_quantum(probe_port, QUANTUM_MAX);
+      sync_quanta();
+      wait_released(tag, 400, "last write wins");
+    end
+  endtask
+
+  // sustained release rate and idle latency
+  task automatic test_workload();
+    int window = 8000;
+    longint start_count;
+    int permille;
+    int latency_max = 0;
+
+    // 64 domains, two per port, in-order completions, one enqueue a cycle.
+    // Credit is held back first so that a backlog forms, which keeps the
+    // measurement on the release side and not on the enqueue rate.
+    phase("sustained workload: egress pause");
+    for (int p = 0; p < PORTS; p++) begin
+      gen_domains.push_back(port_domain(p, 0));
+      gen_domains.push_back(port_domain(p, 1));
+    end
+    gen_enq_permille = 1000;
+    gen_cpl_permille = 1000;
+    gen_cpl_order    = ORDER_OLDEST;
+    gen_cpl_lag      = 2;
+    gen_len_mixed    = 1'b0;
+    gen_len_min      = 64;
+    gen_len_max      = 1518;
+    gen_credit_mode  = CREDIT_NONE;
+    gen_enable       = 1'b1;
+    cycles(160);
+
+    phase("sustained workload: warm-up");
+    credit_plenty_all();
+    gen_credit_low    = 64;
+    gen_credit_refill = 256;
+    cycles(600);
+
+    phase("sustained workload: measured window");
+    start_count = release_total;
+    cycles(window);
+    permille = int'((1000 * (release_total - start_count) + window / 2) / window);
+    note($sformatf("%0d releases in %0d cycles, backlog %0d tags", release_total - start_count, window, model.queued_tags));
+    $display("FIGURE release_permille %0d", permille);
+
+    phase("random mix over 256 domains");
+    gen_domains.delete();
+    random_domains(256, -1);
+    gen_cpl_order = ORDER_RANDOM;
+    gen_cpl_permille = 900;
+    gen_len_mixed = 1'b1;
+    cycles(3000);
+    drain_all(8000, "workload");
+
+    // one completion at a time on a quiet block with credit in place
+    phase("idle latency");
+    for (int i = 0; i < 8; i++) begin
+      int port = i * 4 + 1;
+      int tag = take_tag();
+      int latency;
+      if (model.credit[port] == 0)
+        credit_now(port, 4);
+      enqueue_manual(port_domain(port, 5 + i * 13), tag);
+      cycles(30);
+      complete_manual(tag, 64);
+      wait_released(tag, 200, "idle latency");
+      latency = int'(tag_rel_cycle[tag] - tag_cpl_cycle[tag]);
+      if (latency > latency_max)
+        latency_max = latency;
+      cycles(30);
+    end
+    $display("FIGURE ready_latency_cycles %0d", latency_max);
+  endtask
+
+endmodule
