@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/calabar_ors.toml
 JOBS ?= 8
 
-.PHONY: all ci function early bench lint clean help
+.PHONY: all ci ci_function function early bench lint clean help
 
 all: function
 
@@ -29,6 +29,14 @@ bench:
 
 function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# continuous integration: the source checks, then the flow through placement
+# with its constraint, floorplan and early sign-off checks
+ci: lint ci_function
+	bash scripts/ci_flow.sh
+
+ci_function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci_function
 
 -include model/model.mk
 -include flow/flow.mk

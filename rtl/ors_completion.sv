@@ -67,17 +67,18 @@ module ors_completion
   // a transfer at the pins shows here one cycle later
   assign accepted = port_valid && ready_seen;
 
-  // lookup stage, done is sampled in its first cycle and kept after
+  // lookup stage
   logic   lookup_valid;
   logic   lookup_first;
-  logic   lookup_done_kept;
   entry_t lookup_entry;
   logic   done;
   logic   drop;
   logic   fire;
   logic   resolve;
 
-  assign done    = lookup_first ? ts_lookup_done : lookup_done_kept;
+  // A done tag is dropped in its first cycle here, so a completion that
+  // waits for ready has done at 0.
+  assign done    = lookup_first && ts_lookup_done;
   assign drop    = lookup_valid && done;
   assign fire    = lookup_valid && !done && ts_complete_ready && desc_write_ready;
   assign resolve = drop || fire;
@@ -126,7 +127,6 @@ module ors_completion
   end
 
   always_ff @(posedge clk) begin
-    lookup_done_kept <= done;
     if (lookup) begin
       lookup_entry <= candidate;
     end

@@ -20,8 +20,8 @@ module ors_desc_bank
   localparam int COUNT_W = $clog2(BANK_QUEUE_DEPTH + 1);
 
   // request queue, entry 0 is the oldest
-  desc_request_t      queue [BANK_QUEUE_DEPTH];
-  logic [COUNT_W-1:0] queue_count;
+  desc_request_t [BANK_QUEUE_DEPTH-1:0] queue;
+  logic [COUNT_W-1:0]                   queue_count;
   logic               push;
   logic               pop;
 
@@ -52,14 +52,17 @@ module ors_desc_bank
   end
 
   // memory, one access a cycle
-  descriptor_t read_data;
+  desc_request_t oldest;
+  descriptor_t   read_data;
+
+  assign oldest = queue[0];
 
   ors_sram_desc memory (
     .clk        (clk),
     .enable     (pop),
-    .write      (queue[0].write),
-    .address    (queue[0].tag[10:3]),
-    .write_data (queue[0].descriptor),
+    .write      (oldest.write),
+    .address    (oldest.tag[10:3]),
+    .write_data (oldest.descriptor),
     .read_data  (read_data)
   );
 
@@ -72,13 +75,13 @@ module ors_desc_bank
       read_valid     <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      read_valid     <= pop && !queue[0].write;
+      read_valid     <= pop && !oldest.write;
       response_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_context        <= queue[0].ctx;
+    read_context        <= oldest.ctx;
     response.ctx        <= read_context;
     response.descriptor <= read_data;
   end

@@ -36,13 +36,18 @@ module ors_link_bank
   } read_entry_t;
 
   // queues, entry 0 is the oldest
-  link_write_t        write_queue [BANK_QUEUE_DEPTH];
-  logic [COUNT_W-1:0] write_count;
-  read_entry_t        read_queue [BANK_QUEUE_DEPTH];
-  logic [COUNT_W-1:0] read_count;
+  link_write_t [BANK_QUEUE_DEPTH-1:0] write_queue;
+  logic [COUNT_W-1:0]                 write_count;
+  read_entry_t [BANK_QUEUE_DEPTH-1:0] read_queue;
+  logic [COUNT_W-1:0]                 read_count;
 
-  assign write_ready = write_count != COUNT_W'(BANK_QUEUE_DEPTH);
-  assign read_ready  = read_count != COUNT_W'(BANK_QUEUE_DEPTH);
+  link_write_t oldest_write;
+  read_entry_t oldest_read;
+
+  assign oldest_write = write_queue[0];
+  assign oldest_read  = read_queue[0];
+  assign write_ready  = write_count != COUNT_W'(BANK_QUEUE_DEPTH);
+  assign read_ready   = read_count != COUNT_W'(BANK_QUEUE_DEPTH);
 
   // answer a new read from the newest queued write of its tag
   read_entry_t read_entry;
@@ -63,29 +68,43 @@ module ors_link_bank
     end
   end
 
-  // A write waits while a read of its word is queued and not answered,
-  // which keeps a read and a write of one address out of the same cycle
-  // and keeps a newer write from overtaking an older read.
+  // A write waits while an older read of its tag is queued and not
+  // answered, so that it cannot overtake that read.
   logic write_blocked;
 
   always_comb begin
     write_blocked = 1'b0;
     for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      if (COUNT_W'(i) < read_count && !read_queue[i].forward && read_queue[i].word == write_queue[0].tag[10:4]) begin
+      if (COUNT_W'(i) < read_count && !read_queue[i].forward
+          && {read_queue[i].word, read_queue[i].lane} == oldest_write.tag[10:2]) begin
         write_blocked = 1'b1;
       end
     end
   end
 
+  // A read and a write of one word never go in the same cycle. The read
+  // goes first, unless the write already waited a cycle for this reason.
   logic write_push;
   logic write_pop;
   logic read_push;
   logic read_pop;
+  logic conflict;
+  logic write_waited;
 
+  assign conflict   = read_count != '0 && write_count != '0 && !oldest_read.forward
+                      && oldest_read.word == oldest_write.tag[10:4];
   assign write_push = write_valid && write_ready;
-  assign write_pop  = write_count != '0 && !write_blocked;
+  assign write_pop  = write_count != '0 && !write_blocked && !(conflict && !write_waited);
   assign read_push  = read_valid && read_ready;
-  assign read_pop   = read_count != '0;
+  assign read_pop   = read_count != '0 && !(conflict && write_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_waited <= 1'b0;
+    end else begin
+      write_waited <= write_count != '0 && !write_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
@@ -138,8 +157,8 @@ module ors_link_bank
     write_data = '0;
     write_mask = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (write_queue[0].tag[3:2] == 2'(lane)) begin
-        write_data[lane * 16 +: TAG_W] = write_queue[0].next;
+      if (oldest_write.tag[3:2] == 2'(lane)) begin
+        write_data[lane * 16 +: TAG_W] = oldest_write.next;
         write_mask[lane * 16 +: TAG_W] = '1;
       end
     end
@@ -147,11 +166,11 @@ module ors_link_bank
 
   ors_sram_link memory (
     .clk           (clk),
-    .read_enable   (read_pop && !read_queue[0].forward),
-    .read_address  (read_queue[0].word),
+    .read_enable   (read_pop && !oldest_read.forward),
+    .read_address  (oldest_read.word),
     .read_data     (read_data),
     .write_enable  (write_pop),
-    .write_address (write_queue[0].tag[10:4]),
+    .write_address (oldest_write.tag[10:4]),
     .write_data    (write_data),
     .write_mask    (write_mask)
   );
@@ -187,10 +206,10 @@ module ors_link_bank
   end
 
   always_ff @(posedge clk) begin
-    stage_context    <= read_queue[0].ctx;
-    stage_lane       <= read_queue[0].lane;
-    stage_forward    <= read_queue[0].forward;
-    stage_next       <= read_queue[0].next;
+    stage_context    <= oldest_read.ctx;
+    stage_lane       <= oldest_read.lane;
+    stage_forward    <= oldest_read.forward;
+    stage_next       <= oldest_read.next;
     response_context <= stage_context;
     response_lane    <= stage_lane;
     response_forward <= stage_forward;

@@ -36,9 +36,9 @@ module ors_link_xbar
 
   // One register per state bank takes its write, so that the state bank
   // sees a ready that comes straight from a flip-flop.
-  logic [STATE_BANKS-1:0] held;
-  link_write_t            held_write [STATE_BANKS];
-  logic [STATE_BANKS-1:0] taken;
+  logic [STATE_BANKS-1:0]        held;
+  link_write_t [STATE_BANKS-1:0] held_write;
+  logic [STATE_BANKS-1:0]        taken;
 
   assign link_write_ready = ~held;
 

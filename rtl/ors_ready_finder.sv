@@ -40,37 +40,49 @@ module ors_ready_finder
   typedef logic [63:0]           leaf_t;
 
   function automatic port_set_t first_port(input port_set_t request);
-    return request & (~request + 1'b1);
+    port_set_t below;
+    below = request << 1;
+    for (int span = 1; span < PORTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return request & ~below;
   endfunction
 
   function automatic slot_set_t first_slot(input slot_set_t request);
-    return request & (~request + 1'b1);
+    slot_set_t below;
+    below = request << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return request & ~below;
   endfunction
 
-  function automatic leaf_t first_bit(input leaf_t request);
-    return request & (~request + 1'b1);
+  function automatic port_set_t ports_above(input port_set_t request);
+    port_set_t result;
+    result = request << 1;
+    for (int span = 1; span < PORTS; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
   endfunction
 
-  function automatic logic [PORT_W-1:0] port_index(input port_set_t onehot);
-    logic [PORT_W-1:0] index;
+  // index of the lowest set bit, a tree of log depth
+  function automatic logic [6:0] lowest_index(input logic [127:0] request);
+    logic [127:0]    present;
+    logic [127:0][6:0] index;
+    present = request;
     index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (onehot[p]) begin
-        index = index | PORT_W'(p);
+    for (int level = 0; level < 7; level++) begin
+      for (int node = 0; node < (128 >> (level + 1)); node++) begin
+        if (present[2*node]) begin
+          index[node] = index[2*node];
+        end else begin
+          index[node] = index[2*node+1] | 7'(1 << level);
+        end
+        present[node] = present[2*node] | present[2*node+1];
       end
     end
-    return index;
-  endfunction
-
-  function automatic logic [5:0] bit_index(input leaf_t onehot);
-    logic [5:0] index;
-    index = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (onehot[i]) begin
-        index = index | 6'(i);
-      end
-    end
-    return index;
+    return index[0];
   endfunction
 
   // leaf memory
@@ -138,7 +150,8 @@ module ors_ready_finder
 
   assign event_ready = event_ready_q;
 
-  // ready count per leaf word, not counting domains in a visit
+  // Ready count per leaf word, not counting domains in a visit. A pick is
+  // taken off the count a cycle later and off the summary at once.
   logic [COUNT_W-1:0] count_q [LEAF_WORDS];
   port_set_t          port_ready_q;
   port_set_t          prefer_q;
@@ -148,17 +161,23 @@ module ors_ready_finder
   port_set_t          port_ready_next;
   port_set_t          prefer_next;
   logic [COUNT_W-1:0] count_next [LEAF_WORDS];
+  word_set_t          picked_word_q;
+  word_set_t          at_least_one;
+  word_set_t          at_least_two;
 
   always_comb begin
     for (int w = 0; w < LEAF_WORDS; w++) begin
       logic [1:0] increment;
       increment = 2'(lane_valid[0] & (lane_word[0] == WORD_W'(w))) + 2'(lane_valid[1] & (lane_word[1] == WORD_W'(w)));
-      count_next[w] = count_q[w] + COUNT_W'(increment) - COUNT_W'(pick_word[w]);
-      if (pick_word[w]) begin
-        word_ready_next[w] = (increment != '0) | (count_q[w] >= COUNT_W'(2));
+      count_next[w] = count_q[w] + COUNT_W'(increment) - COUNT_W'(picked_word_q[w]);
+      if (picked_word_q[w]) begin
+        at_least_one[w] = count_q[w] >= COUNT_W'(2);
+        at_least_two[w] = count_q[w] >= COUNT_W'(3);
       end else begin
-        word_ready_next[w] = (increment != '0) | (count_q[w] != '0);
+        at_least_one[w] = count_q[w] != '0;
+        at_least_two[w] = count_q[w] >= COUNT_W'(2);
       end
+      word_ready_next[w] = (increment != '0) | (pick_word[w] ? at_least_two[w] : at_least_one[w]);
     end
     for (int p = 0; p < PORTS; p++) begin
       port_ready_next[p] = word_ready_next[2*p] | word_ready_next[2*p+1];
@@ -174,12 +193,14 @@ module ors_ready_finder
     if (reset) begin
       port_ready_q <= '0;
       prefer_q <= '0;
+      picked_word_q <= '0;
       for (int w = 0; w < LEAF_WORDS; w++) begin
         count_q[w] <= '0;
       end
     end else begin
       port_ready_q <= port_ready_next;
       prefer_q <= prefer_next;
+      picked_word_q <= pick_word;
       for (int w = 0; w < LEAF_WORDS; w++) begin
         count_q[w] <= count_next[w];
       end
@@ -188,36 +209,49 @@ module ors_ready_finder
 
   // summary pick, round robin over open ports with a ready word
   logic        pick_enable_q;
-  port_set_t   write_block_q;
+  port_set_t   allowed_q;
   port_set_t   above_q;
   port_set_t   request;
   port_set_t   upper;
   port_set_t   grant;
   logic        picked;
   logic [PORT_W-1:0] pick_port;
-  logic        pick_upper_word;
+  word_set_t   request_word;
+  word_set_t   upper_word;
+  // the top bit, a pick below the pointer, is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]  pick_search;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    request = port_open & port_ready_q & ~write_block_q & {PORTS{pick_enable_q}};
+    request = port_open & port_ready_q & allowed_q;
     upper = request & above_q;
     grant = (upper != '0) ? first_port(upper) : first_port(request);
-    picked = grant != '0;
-    pick_port = port_index(grant);
-    pick_upper_word = (grant & prefer_q) != '0;
+    picked = request != '0;
     for (int w = 0; w < LEAF_WORDS; w++) begin
       pick_word[w] = grant[w/2] & (prefer_q[w/2] == w[0]);
+      request_word[w] = request[w/2] & (prefer_q[w/2] == w[0]);
+      upper_word[w] = upper[w/2] & (prefer_q[w/2] == w[0]);
     end
+    pick_search = lowest_index({request_word, upper_word});
+    pick_port = pick_search[WORD_W-1:1];
     read_enable = picked;
-    read_address = {pick_port, pick_upper_word};
+    read_address = pick_search[WORD_W-1:0];
   end
 
   assign pick = grant;
+
+  // ports above the grant start the next round
+  port_set_t above_grant;
+
+  // the ports above the first request are the ports above the whole request
+  assign above_grant = (upper != '0) ? ports_above(upper) : ports_above(request);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       above_q <= '0;
     end else if (picked) begin
-      above_q <= ~((grant << 1) - 1'b1);
+      above_q <= above_grant;
     end
   end
 
@@ -254,7 +288,9 @@ module ors_ready_finder
   logic [WORD_W-1:0] stage2_word_q;
   logic [PORT_W-1:0] stage2_port_q;
   logic              stage2_limit_q;
-  logic [5:0]        stage2_start_q;
+  leaf_t             start_mask_q;
+  logic              same_word_q;
+  leaf_t             result_onehot_q;
 
   always_comb begin
     sampled_mask = '0;
@@ -281,30 +317,31 @@ module ors_ready_finder
     stage2_word_q <= stage1_word_q;
     stage2_port_q <= stage1_port_q;
     stage2_limit_q <= pointer_q[stage1_port_q][6] == stage1_word_q[0];
-    stage2_start_q <= pointer_q[stage1_port_q][5:0];
+    same_word_q <= stage2_valid_q & (stage2_word_q == stage1_word_q);
+    start_mask_q <= ~((leaf_t'(1) << pointer_q[stage1_port_q][5:0]) - 1'b1);
   end
 
   // domain choice at or after the port's pointer
   leaf_t       effective;
   leaf_t       after_pointer;
-  leaf_t       chosen;
   logic        found;
   logic        wrapped;
   logic [5:0]  chosen_bit;
 
+  // One search over {all ready, ready at or after the pointer} finds the
+  // domain after the pointer first and wraps to the lowest otherwise.
+  logic [6:0]  search;
+
   always_comb begin
     effective = stage2_data_q ^ stage2_toggle_q;
-    if (result_valid_q && result_word_q == stage2_word_q) begin
-      effective = effective & ~lane_bit[2];
+    if (same_word_q && result_valid_q) begin
+      effective = effective & ~result_onehot_q;
     end
-    after_pointer = effective;
-    if (stage2_limit_q) begin
-      after_pointer = effective & ~((leaf_t'(1) << stage2_start_q) - 1'b1);
-    end
-    chosen = (after_pointer != '0) ? first_bit(after_pointer) : first_bit(effective);
+    after_pointer = stage2_limit_q ? (effective & start_mask_q) : effective;
+    search = lowest_index({effective, after_pointer});
     found = stage2_valid_q & (effective != '0);
-    wrapped = stage2_limit_q & (after_pointer == '0);
-    chosen_bit = bit_index(chosen);
+    wrapped = search[6];
+    chosen_bit = search[5:0];
   end
 
   always_ff @(posedge clk) begin
@@ -315,6 +352,7 @@ module ors_ready_finder
     end
     result_word_q <= stage2_word_q;
     result_bit_q <= chosen_bit;
+    result_onehot_q <= leaf_t'(1) << chosen_bit;
     result_wrapped_q <= wrapped;
     result_port_q <= stage2_port_q;
   end
@@ -566,11 +604,9 @@ module ors_ready_finder
     if (reset) begin
       retire_valid_q <= 1'b0;
       retire_select_q <= '0;
-      write_block_q <= '0;
     end else begin
       retire_valid_q <= retire_next != '0;
       retire_select_q <= retire_next;
-      write_block_q <= write_block_next;
     end
   end
 
@@ -596,19 +632,23 @@ module ors_ready_finder
   // Room is counted before this cycle's frees. Events need room for
   // themselves and for the picks still in flight, picks for themselves.
   logic [SLOT_W:0] free_after;
+  logic            pick_enable_next;
 
   always_comb begin
     free_after = (SLOT_W+1)'(SLOTS) - (SLOT_W+1)'(used) - (SLOT_W+1)'(lane_valid[0]) - (SLOT_W+1)'(lane_valid[1]) - (SLOT_W+1)'(lane_valid[2]);
     in_flight = fifo_count_q + FIFO_W'(stage1_valid_q) + FIFO_W'(stage2_valid_q) + FIFO_W'(pick_enable_q) - FIFO_W'(pop);
+    pick_enable_next = ~walking_q & ~free_after[SLOT_W] & (free_after >= (SLOT_W+1)'(4)) & (in_flight < FIFO_W'(FIFO_DEPTH));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_ready_q <= 1'b0;
       pick_enable_q <= 1'b0;
+      allowed_q <= '0;
     end else begin
       event_ready_q <= ~walking_q & ~free_after[SLOT_W] & (free_after >= (SLOT_W+1)'(6));
-      pick_enable_q <= ~walking_q & ~free_after[SLOT_W] & (free_after >= (SLOT_W+1)'(4)) & (in_flight < FIFO_W'(FIFO_DEPTH));
+      pick_enable_q <= pick_enable_next;
+      allowed_q <= ~write_block_next & {PORTS{pick_enable_next}};
     end
   end
 

@@ -64,9 +64,19 @@ module ors_release_engine
 
   typedef logic [CONTEXTS-1:0] context_set_t;
 
+  // contexts above any set bit, as a prefix OR of logarithmic depth
+  function automatic context_set_t above(input context_set_t request);
+    context_set_t result;
+    result = request << 1;
+    for (int span = 1; span < CONTEXTS; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
   // lowest set bit
   function automatic context_set_t first_one(input context_set_t request);
-    return request & (~request + 1'b1);
+    return request & ~above(request);
   endfunction
 
   // round robin among requests, starting above the last grant
@@ -77,11 +87,6 @@ module ors_release_engine
       return first_one(upper);
     end
     return first_one(request);
-  endfunction
-
-  // contexts above a one-hot grant
-  function automatic context_set_t above(input context_set_t grant);
-    return ~((grant << 1) - 1'b1);
   endfunction
 
   function automatic logic [CTX_W-1:0] index_of(input context_set_t onehot);
@@ -165,7 +170,6 @@ module ors_release_engine
   logic [TAG_W-1:0]     next_q         [CONTEXTS];
   logic                 next_at_tail_q [CONTEXTS];
 
-  logic [2:0]           state_bank [CONTEXTS];
   logic [CONTEXTS-1:0][TAG_W-1:0]     head_all;
   logic [CONTEXTS-1:0][TAG_W-1:0]     tail0_all;
   logic [CONTEXTS-1:0][DOMAIN_W-1:0]  domain_all;
@@ -174,11 +178,11 @@ module ors_release_engine
   logic [CONTEXTS-1:0][HANDLE_W-1:0]  handle_all;
   logic [CONTEXTS-1:0][LENGTH_W-1:0]  length_all;
   logic [CONTEXTS-1:0][STATE_BANKS-1:0] bank_select;
+  logic [STATE_BANKS-1:0] bank_select_q [CONTEXTS];
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      state_bank[c] = state_bank_of(domain_q[c]);
-      bank_select[c] = STATE_BANKS'(1) << state_bank[c];
+      bank_select[c] = bank_select_q[c];
       head_all[c] = head_q[c];
       tail0_all[c] = tail0_q[c];
       domain_all[c] = domain_q[c];
@@ -199,21 +203,33 @@ module ors_release_engine
     return result;
   endfunction
 
+  // response capture and first-step requests
+  context_set_t fast_state [2];
+  context_set_t fast_desc  [2];
+  context_set_t fast_link  [2];
+  state_response_t state_lane_of [CONTEXTS];
+  context_set_t visit_capture;
+
   // visit start, held on its context until the bank takes it
   logic [2:0]        visit_bank;
   logic              visit_hold_q;
+  logic [STATE_BANKS-1:0] lane_busy_bank;
   context_set_t      visit_context_q;
   context_set_t      visit_context;
   logic              visit_request;
   logic              visit_fire;
-  logic [STATE_BANKS-1:0] lane_hold_bank;
 
   assign visit_bank = state_bank_of(visit_start.domain);
 
+  // A context's own request goes first on its bank, so that a new visit
+  // never waits on the lane choice.
+  logic visit_free;
+
   always_comb begin
     visit_context = visit_hold_q ? visit_context_q : first_one(~busy_q);
-    visit_start_ready = (visit_context != '0) & ~lane_hold_bank[visit_bank] & engine_request_ready[visit_bank];
-    visit_request = visit_start_valid & (visit_context != '0) & ~lane_hold_bank[visit_bank];
+    visit_free = visit_hold_q | (busy_q != '1);
+    visit_start_ready = visit_free & ~lane_busy_bank[visit_bank] & engine_request_ready[visit_bank];
+    visit_request = visit_start_valid & visit_free & ~lane_busy_bank[visit_bank];
     visit_fire = visit_start_valid & visit_start_ready;
   end
 
@@ -226,22 +242,25 @@ module ors_release_engine
     visit_context_q <= visit_context;
   end
 
+  // Request lanes leave from registers. A lane takes its next winner when
+  // it is empty or its request is taken, and holds a refused request.
+
   // state request lanes, one per half of the banks
   context_set_t            state_request;
   context_set_t            state_lane_grant [2];
-  logic [1:0]              state_lane_valid;
+  logic [1:0]              state_lane_load;
   logic [1:0]              state_lane_fire;
-  logic [1:0]              state_lane_hold_q;
-  context_set_t            state_lane_held_q [2];
+  logic [1:0]              state_out_valid_q;
+  logic [STATE_BANKS-1:0]  state_out_bank_q [2];
+  state_request_t [1:0]    state_out_q;
   context_set_t            state_lane_above_q [2];
-  logic [STATE_BANKS-1:0] state_lane_bank [2];
   state_request_t [1:0]    state_lane_payload;
 
   always_comb begin
-    lane_hold_bank = '0;
+    lane_busy_bank = banks_of(commit_pending_q | update_pending_q, bank_select);
     for (int h = 0; h < 2; h++) begin
-      if (state_lane_hold_q[h]) begin
-        lane_hold_bank = lane_hold_bank | banks_of(state_lane_held_q[h], bank_select);
+      if (state_out_valid_q[h]) begin
+        lane_busy_bank = lane_busy_bank | state_out_bank_q[h];
       end
     end
   end
@@ -252,12 +271,10 @@ module ors_release_engine
       context_set_t eligible;
       eligible = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = state_request[c] & (state_bank[c][2] == h[0]) & ~(visit_request & (state_bank[c] == visit_bank));
+        eligible[c] = state_request[c] & ((h == 0) ? (bank_select[c][3:0] != '0) : (bank_select[c][7:4] != '0));
       end
-      state_lane_grant[h] = state_lane_hold_q[h] ? state_lane_held_q[h] : round_robin(eligible, state_lane_above_q[h]);
-      state_lane_valid[h] = state_lane_grant[h] != '0;
-      state_lane_bank[h] = banks_of(state_lane_grant[h], bank_select);
-      state_lane_fire[h] = (state_lane_bank[h] & engine_request_ready) != '0;
+      state_lane_grant[h] = round_robin(eligible, state_lane_above_q[h]);
+      state_lane_load[h] = (~state_out_valid_q[h] | state_lane_fire[h]) & (state_lane_grant[h] != '0) & (fast_state[h] == '0);
       state_lane_payload[h].domain = domain_of(state_lane_grant[h], domain_all);
       state_lane_payload[h].ctx = index_of(state_lane_grant[h]);
       state_lane_payload[h].deficit = deficit_of(state_lane_grant[h], deficit_all);
@@ -271,7 +288,7 @@ module ors_release_engine
     end
   end
 
-  // state ports
+  // state ports, a new visit only where no lane holds or wants the bank
   always_comb begin
     for (int b = 0; b < STATE_BANKS; b++) begin
       engine_request_valid[b] = 1'b0;
@@ -283,9 +300,9 @@ module ors_release_engine
         engine_request[b].ctx = index_of(visit_context);
       end
       for (int h = 0; h < 2; h++) begin
-        if (state_lane_bank[h][b]) begin
+        if (state_out_valid_q[h] && state_out_bank_q[h][b]) begin
           engine_request_valid[b] = 1'b1;
-          engine_request[b] = state_lane_payload[h];
+          engine_request[b] = state_out_q[h];
         end
       end
     end
@@ -293,12 +310,11 @@ module ors_release_engine
 
   // descriptor read lanes, by tag[2]
   context_set_t          desc_lane_grant [2];
-  logic [1:0]            desc_lane_valid;
+  logic [1:0]            desc_lane_load;
   logic [1:0]            desc_lane_fire;
-  logic [1:0]            desc_lane_hold_q;
-  context_set_t          desc_lane_held_q [2];
+  logic [1:0]            desc_out_valid_q;
+  desc_request_t [1:0]   desc_out_q;
   context_set_t          desc_lane_above_q [2];
-  logic [TAG_W-1:0]      desc_lane_tag [2];
 
   always_comb begin
     desc_read_valid = '0;
@@ -308,15 +324,12 @@ module ors_release_engine
       for (int c = 0; c < CONTEXTS; c++) begin
         eligible[c] = desc_pending_q[c] & (head_q[c][2] == h[0]);
       end
-      desc_lane_grant[h] = desc_lane_hold_q[h] ? desc_lane_held_q[h] : round_robin(eligible, desc_lane_above_q[h]);
-      desc_lane_valid[h] = desc_lane_grant[h] != '0;
-      desc_lane_tag[h] = tag_of(desc_lane_grant[h], head_all);
-      desc_lane_fire[h] = desc_lane_valid[h] & desc_read_ready[desc_lane_tag[h][2:0]];
+      desc_lane_grant[h] = round_robin(eligible, desc_lane_above_q[h]);
+      desc_lane_load[h] = (~desc_out_valid_q[h] | desc_lane_fire[h]) & (desc_lane_grant[h] != '0) & (fast_desc[h] == '0);
       for (int b = 0; b < DESC_BANKS; b++) begin
-        if (desc_lane_valid[h] && desc_lane_tag[h][2:0] == 3'(b)) begin
+        if (desc_out_valid_q[h] && desc_out_q[h].tag[2:0] == 3'(b)) begin
           desc_read_valid[b] = 1'b1;
-          desc_read[b].tag = desc_lane_tag[h];
-          desc_read[b].ctx = index_of(desc_lane_grant[h]);
+          desc_read[b] = desc_out_q[h];
         end
       end
     end
@@ -324,12 +337,11 @@ module ors_release_engine
 
   // link read lanes, by tag[1]
   context_set_t          link_lane_grant [2];
-  logic [1:0]            link_lane_valid;
+  logic [1:0]            link_lane_load;
   logic [1:0]            link_lane_fire;
-  logic [1:0]            link_lane_hold_q;
-  context_set_t          link_lane_held_q [2];
+  logic [1:0]            link_out_valid_q;
+  link_read_t [1:0]      link_out_q;
   context_set_t          link_lane_above_q [2];
-  logic [TAG_W-1:0]      link_lane_tag [2];
 
   always_comb begin
     link_read_valid = '0;
@@ -339,26 +351,70 @@ module ors_release_engine
       for (int c = 0; c < CONTEXTS; c++) begin
         eligible[c] = link_pending_q[c] & (head_q[c][1] == h[0]);
       end
-      link_lane_grant[h] = link_lane_hold_q[h] ? link_lane_held_q[h] : round_robin(eligible, link_lane_above_q[h]);
-      link_lane_valid[h] = link_lane_grant[h] != '0;
-      link_lane_tag[h] = tag_of(link_lane_grant[h], head_all);
-      link_lane_fire[h] = link_lane_valid[h] & link_read_ready[link_lane_tag[h][1:0]];
+      link_lane_grant[h] = round_robin(eligible, link_lane_above_q[h]);
+      link_lane_load[h] = (~link_out_valid_q[h] | link_lane_fire[h]) & (link_lane_grant[h] != '0) & (fast_link[h] == '0);
       for (int b = 0; b < LINK_BANKS; b++) begin
-        if (link_lane_valid[h] && link_lane_tag[h][1:0] == 2'(b)) begin
+        if (link_out_valid_q[h] && link_out_q[h].tag[1:0] == 2'(b)) begin
           link_read_valid[b] = 1'b1;
-          link_read[b].tag = link_lane_tag[h];
-          link_read[b].ctx = index_of(link_lane_grant[h]);
+          link_read[b] = link_out_q[h];
         end
       end
     end
   end
 
-  // hold a lane on its context while the crossbar refuses it
+  // requests taken this cycle
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      state_lane_fire[h] = state_out_valid_q[h] & ((state_out_bank_q[h] & engine_request_ready) != '0);
+      desc_lane_fire[h] = desc_out_valid_q[h] & desc_read_ready[desc_out_q[h].tag[2:0]];
+      link_lane_fire[h] = link_out_valid_q[h] & link_read_ready[link_out_q[h].tag[1:0]];
+    end
+  end
+
+  // The first step's requests load the lanes straight from the captured
+  // state response, one per lane, the others wait for the lane choice.
+  context_set_t fast_issue_state;
+  context_set_t fast_issue_desc;
+  context_set_t fast_issue_link;
+  logic [CONTEXTS-1:0][TAG_W-1:0] captured_head;
+  logic [CONTEXTS-1:0][TAG_W-1:0] captured_tail;
+
+  always_comb begin
+    fast_issue_state = '0;
+    fast_issue_desc = '0;
+    fast_issue_link = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      captured_head[c] = state_lane_of[c].state.head;
+      captured_tail[c] = state_lane_of[c].state.tail;
+    end
+    for (int h = 0; h < 2; h++) begin
+      context_set_t state_candidates;
+      context_set_t desc_candidates;
+      context_set_t link_candidates;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic starts;
+        logic single;
+        starts = visit_capture[c] & state_lane_of[c].state.nonempty;
+        single = state_lane_of[c].state.head == state_lane_of[c].state.tail;
+        state_candidates[c] = starts & single & ((h == 0) ? (bank_select[c][3:0] != '0) : (bank_select[c][7:4] != '0));
+        desc_candidates[c] = starts & (captured_head[c][2] == h[0]);
+        link_candidates[c] = starts & ~single & (captured_head[c][1] == h[0]);
+      end
+      fast_state[h] = (~state_out_valid_q[h] | state_lane_fire[h]) ? first_one(state_candidates) : '0;
+      fast_desc[h] = (~desc_out_valid_q[h] | desc_lane_fire[h]) ? first_one(desc_candidates) : '0;
+      fast_link[h] = (~link_out_valid_q[h] | link_lane_fire[h]) ? first_one(link_candidates) : '0;
+      fast_issue_state = fast_issue_state | fast_state[h];
+      fast_issue_desc = fast_issue_desc | fast_desc[h];
+      fast_issue_link = fast_issue_link | fast_link[h];
+    end
+  end
+
+  // lane registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_lane_hold_q <= '0;
-      desc_lane_hold_q <= '0;
-      link_lane_hold_q <= '0;
+      state_out_valid_q <= '0;
+      desc_out_valid_q <= '0;
+      link_out_valid_q <= '0;
       for (int h = 0; h < 2; h++) begin
         state_lane_above_q[h] <= '0;
         desc_lane_above_q[h] <= '0;
@@ -366,24 +422,60 @@ module ors_release_engine
       end
     end else begin
       for (int h = 0; h < 2; h++) begin
-        state_lane_hold_q[h] <= state_lane_valid[h] & ~state_lane_fire[h];
-        desc_lane_hold_q[h] <= desc_lane_valid[h] & ~desc_lane_fire[h];
-        link_lane_hold_q[h] <= link_lane_valid[h] & ~link_lane_fire[h];
-        if (state_lane_fire[h]) begin
+        if (fast_state[h] != '0) begin
+          state_out_valid_q[h] <= 1'b1;
+        end else if (state_lane_load[h]) begin
+          state_out_valid_q[h] <= 1'b1;
           state_lane_above_q[h] <= above(state_lane_grant[h]);
+        end else if (state_lane_fire[h]) begin
+          state_out_valid_q[h] <= 1'b0;
         end
-        if (desc_lane_fire[h]) begin
+        if (fast_desc[h] != '0) begin
+          desc_out_valid_q[h] <= 1'b1;
+        end else if (desc_lane_load[h]) begin
+          desc_out_valid_q[h] <= 1'b1;
           desc_lane_above_q[h] <= above(desc_lane_grant[h]);
+        end else if (desc_lane_fire[h]) begin
+          desc_out_valid_q[h] <= 1'b0;
         end
-        if (link_lane_fire[h]) begin
+        if (fast_link[h] != '0) begin
+          link_out_valid_q[h] <= 1'b1;
+        end else if (link_lane_load[h]) begin
+          link_out_valid_q[h] <= 1'b1;
           link_lane_above_q[h] <= above(link_lane_grant[h]);
+        end else if (link_lane_fire[h]) begin
+          link_out_valid_q[h] <= 1'b0;
         end
       end
     end
     for (int h = 0; h < 2; h++) begin
-      state_lane_held_q[h] <= state_lane_grant[h];
-      desc_lane_held_q[h] <= desc_lane_grant[h];
-      link_lane_held_q[h] <= link_lane_grant[h];
+      if (fast_state[h] != '0) begin
+        state_out_q[h].op <= STATE_COMMIT;
+        state_out_q[h].domain <= domain_of(fast_state[h], domain_all);
+        state_out_q[h].tag <= tag_of(fast_state[h], captured_tail);
+        state_out_q[h].deficit <= '0;
+        state_out_q[h].ctx <= index_of(fast_state[h]);
+        state_out_bank_q[h] <= banks_of(fast_state[h], bank_select);
+      end else if (state_lane_load[h]) begin
+        state_out_q[h] <= state_lane_payload[h];
+        state_out_bank_q[h] <= banks_of(state_lane_grant[h], bank_select);
+      end
+      desc_out_q[h].write <= 1'b0;
+      desc_out_q[h].descriptor <= '0;
+      if (fast_desc[h] != '0) begin
+        desc_out_q[h].tag <= tag_of(fast_desc[h], captured_head);
+        desc_out_q[h].ctx <= index_of(fast_desc[h]);
+      end else if (desc_lane_load[h]) begin
+        desc_out_q[h].tag <= tag_of(desc_lane_grant[h], head_all);
+        desc_out_q[h].ctx <= index_of(desc_lane_grant[h]);
+      end
+      if (fast_link[h] != '0) begin
+        link_out_q[h].tag <= tag_of(fast_link[h], captured_head);
+        link_out_q[h].ctx <= index_of(fast_link[h]);
+      end else if (link_lane_load[h]) begin
+        link_out_q[h].tag <= tag_of(link_lane_grant[h], head_all);
+        link_out_q[h].ctx <= index_of(link_lane_grant[h]);
+      end
     end
   end
 
@@ -462,34 +554,15 @@ module ors_release_engine
   assign reservation_drop_valid = drop_valid_q;
   assign reservation_drop_port = drop_port_q;
 
-  // keep decisions go out from a register, a cycle after their choice
+  // keep decisions, sent when no release decision takes the bank
   context_set_t      eligible_keep;
   context_set_t      keep_grant;
   context_set_t      keep_above_q;
-  logic              keep_valid_q;
-  context_set_t      keep_context_q;
-  logic [2:0]        keep_bank_q;
-  logic [DEFICIT_W-1:0] keep_deficit_q;
+  context_set_t      keep_fire;
 
   always_comb begin
-    eligible_keep = keep_pending_q & commit_have_q & ~keep_context_q;
+    eligible_keep = keep_pending_q & commit_have_q;
     keep_grant = round_robin(eligible_keep, keep_above_q);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      keep_above_q <= '0;
-      keep_valid_q <= 1'b0;
-      keep_context_q <= '0;
-    end else begin
-      if (keep_grant != '0) begin
-        keep_above_q <= above(keep_grant);
-      end
-      keep_valid_q <= keep_grant != '0;
-      keep_context_q <= keep_grant;
-    end
-    keep_bank_q <= state_bank_of(domain_of(keep_grant, domain_all));
-    keep_deficit_q <= deficit_of(keep_grant, deficit_all);
   end
 
   // release choice, with the commit decision of a released tail
@@ -502,7 +575,7 @@ module ors_release_engine
     for (int c = 0; c < CONTEXTS; c++) begin
       eligible_release[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & covered_q[c] & reserve_held_q[c];
       if (at_tail_q[c]) begin
-        eligible_release[c] = eligible_release[c] & commit_have_q[c] & (~moved_q[c] | link_have_q[c]) & ~(keep_valid_q & (state_bank[c] == keep_bank_q));
+        eligible_release[c] = eligible_release[c] & commit_have_q[c] & (~moved_q[c] | link_have_q[c]);
       end else begin
         eligible_release[c] = eligible_release[c] & link_have_q[c];
       end
@@ -511,33 +584,44 @@ module ors_release_engine
     release_index = index_of(release_grant);
   end
 
+  // Decisions leave from registers in the cycle the released tail is on
+  // rel_valid, so the bank takes the decision before the tag can return.
   logic [STATE_BANKS-1:0] release_decision_bank;
+  logic [STATE_BANKS-1:0] keep_decision_bank;
   logic                   release_moved;
   logic [DEFICIT_W-1:0]   release_remainder;
+  logic [DEFICIT_W-1:0]   keep_deficit;
+  logic [CTX_W-1:0]       keep_index;
 
   always_comb begin
     release_decision_bank = banks_of(release_grant & at_tail_q, bank_select);
+    keep_decision_bank = banks_of(keep_grant, bank_select) & ~release_decision_bank;
+    keep_fire = ((keep_decision_bank != '0) ? keep_grant : '0);
     release_moved = (release_grant & moved_q) != '0;
     release_remainder = deficit_of(release_grant, remainder_all);
-    commit_decision_valid = '0;
-    commit_decision = '0;
-    commit_context = '0;
+    keep_deficit = deficit_of(keep_grant, deficit_all);
+    keep_index = index_of(keep_grant);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_decision_valid <= '0;
+      keep_above_q <= '0;
+    end else begin
+      commit_decision_valid <= release_decision_bank | keep_decision_bank;
+      if (keep_fire != '0) begin
+        keep_above_q <= above(keep_grant);
+      end
+    end
     for (int b = 0; b < STATE_BANKS; b++) begin
       if (release_decision_bank[b]) begin
-        commit_decision_valid[b] = 1'b1;
-        commit_context[b] = release_index;
-        if (release_moved) begin
-          commit_decision[b].outcome = COMMIT_MOVED;
-          commit_decision[b].deficit = release_remainder;
-        end else begin
-          commit_decision[b].outcome = COMMIT_EMPTY;
-        end
-      end
-      if (keep_valid_q && keep_bank_q == 3'(b)) begin
-        commit_decision_valid[b] = 1'b1;
-        commit_context[b] = index_of(keep_context_q);
-        commit_decision[b].outcome = COMMIT_KEEP;
-        commit_decision[b].deficit = keep_deficit_q;
+        commit_context[b] <= release_index;
+        commit_decision[b].outcome <= release_moved ? COMMIT_MOVED : COMMIT_EMPTY;
+        commit_decision[b].deficit <= release_moved ? release_remainder : '0;
+      end else if (keep_decision_bank[b]) begin
+        commit_context[b] <= keep_index;
+        commit_decision[b].outcome <= COMMIT_KEEP;
+        commit_decision[b].deficit <= keep_deficit;
       end
     end
   end
@@ -578,31 +662,50 @@ module ors_release_engine
   assign credit_take_port = rel_port;
 
   // responses routed to their contexts
-  context_set_t visit_capture;
   context_set_t commit_capture;
   context_set_t desc_capture;
   context_set_t link_capture;
   context_set_t peek_result;
   context_set_t reserve_result;
-  state_response_t state_lane_of [CONTEXTS];
   desc_response_t  desc_lane_of  [CONTEXTS];
   link_response_t  link_lane_of  [CONTEXTS];
 
+  // A context waits for at most one response of each kind, so the lane
+  // that carries its number is the one to take.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic state_hit;
-      logic desc_hit;
-      logic link_hit;
-      state_lane_of[c] = state_response[state_bank[c]];
-      desc_lane_of[c] = desc_response[head_q[c][2:0]];
-      link_lane_of[c] = link_response[head_q[c][1:0]];
-      state_hit = state_response_valid[state_bank[c]] & (state_lane_of[c].ctx == CTX_W'(c));
-      desc_hit = desc_response_valid[head_q[c][2:0]] & (desc_lane_of[c].ctx == CTX_W'(c));
-      link_hit = link_response_valid[head_q[c][1:0]] & (link_lane_of[c].ctx == CTX_W'(c));
-      visit_capture[c] = state_hit & wait_visit_q[c];
-      commit_capture[c] = state_hit & commit_wait_q[c];
-      desc_capture[c] = desc_hit & desc_wait_q[c];
-      link_capture[c] = link_hit & link_wait_q[c];
+      logic [STATE_BANKS-1:0] state_hit;
+      logic [DESC_BANKS-1:0]  desc_hit;
+      logic [LINK_BANKS-1:0]  link_hit;
+      for (int b = 0; b < STATE_BANKS; b++) begin
+        state_hit[b] = state_response_valid[b] & (state_response[b].ctx == CTX_W'(c));
+      end
+      for (int b = 0; b < DESC_BANKS; b++) begin
+        desc_hit[b] = desc_response_valid[b] & (desc_response[b].ctx == CTX_W'(c));
+      end
+      for (int b = 0; b < LINK_BANKS; b++) begin
+        link_hit[b] = link_response_valid[b] & (link_response[b].ctx == CTX_W'(c));
+      end
+      state_lane_of[c] = '0;
+      desc_lane_of[c] = '0;
+      link_lane_of[c] = '0;
+      for (int b = 0; b < STATE_BANKS; b++) begin
+        state_lane_of[c].state.head = state_lane_of[c].state.head | (state_response[b].state.head & {TAG_W{state_hit[b]}});
+        state_lane_of[c].state.tail = state_lane_of[c].state.tail | (state_response[b].state.tail & {TAG_W{state_hit[b]}});
+        state_lane_of[c].state.deficit = state_lane_of[c].state.deficit | (state_response[b].state.deficit & {DEFICIT_W{state_hit[b]}});
+        state_lane_of[c].state.nonempty = state_lane_of[c].state.nonempty | (state_response[b].state.nonempty & state_hit[b]);
+      end
+      for (int b = 0; b < DESC_BANKS; b++) begin
+        desc_lane_of[c].descriptor.length = desc_lane_of[c].descriptor.length | (desc_response[b].descriptor.length & {LENGTH_W{desc_hit[b]}});
+        desc_lane_of[c].descriptor.handle = desc_lane_of[c].descriptor.handle | (desc_response[b].descriptor.handle & {HANDLE_W{desc_hit[b]}});
+      end
+      for (int b = 0; b < LINK_BANKS; b++) begin
+        link_lane_of[c].next = link_lane_of[c].next | (link_response[b].next & {TAG_W{link_hit[b]}});
+      end
+      visit_capture[c] = (state_hit != '0) & wait_visit_q[c];
+      commit_capture[c] = (state_hit != '0) & commit_wait_q[c];
+      desc_capture[c] = (desc_hit != '0) & desc_wait_q[c];
+      link_capture[c] = (link_hit != '0) & link_wait_q[c];
     end
     peek_result = peek_context_q;
     reserve_result = reserve_context_q;
@@ -670,13 +773,13 @@ module ors_release_engine
     desc_issue = '0;
     link_issue = '0;
     for (int h = 0; h < 2; h++) begin
-      if (state_lane_fire[h]) begin
+      if (state_lane_load[h]) begin
         state_issue = state_issue | state_lane_grant[h];
       end
-      if (desc_lane_fire[h]) begin
+      if (desc_lane_load[h]) begin
         desc_issue = desc_issue | desc_lane_grant[h];
       end
-      if (link_lane_fire[h]) begin
+      if (link_lane_load[h]) begin
         link_issue = link_issue | link_lane_grant[h];
       end
     end
@@ -741,9 +844,12 @@ module ors_release_engine
         at_tail_next[c] = state_lane_of[c].state.head == state_lane_of[c].state.tail;
         if (state_lane_of[c].state.nonempty) begin
           done_ok_next[c] = 1'b1;
-          desc_pending_next[c] = 1'b1;
-          link_pending_next[c] = state_lane_of[c].state.head != state_lane_of[c].state.tail;
-          commit_pending_next[c] = state_lane_of[c].state.head == state_lane_of[c].state.tail;
+          desc_pending_next[c] = ~fast_issue_desc[c];
+          desc_wait_next[c] = fast_issue_desc[c];
+          link_pending_next[c] = (state_lane_of[c].state.head != state_lane_of[c].state.tail) & ~fast_issue_link[c];
+          link_wait_next[c] = fast_issue_link[c];
+          commit_pending_next[c] = (state_lane_of[c].state.head == state_lane_of[c].state.tail) & ~fast_issue_state[c];
+          commit_wait_next[c] = fast_issue_state[c];
         end else begin
           ending_next[c] = 1'b1;
           reserve_held_next[c] = 1'b0;
@@ -875,7 +981,7 @@ module ors_release_engine
       end
 
       // keep decision sent
-      if (keep_valid_q && keep_context_q[c]) begin
+      if (keep_fire[c]) begin
         keep_pending_next[c] = 1'b0;
         commit_have_next[c] = 1'b0;
       end
@@ -973,6 +1079,7 @@ module ors_release_engine
     logic                 desc_clock;
     logic                 link_clock;
     logic [DOMAIN_W-1:0]  domain_r;
+    logic [STATE_BANKS-1:0] bank_select_r;
     logic [QUANTUM_W-1:0] quantum_r;
     logic [TAG_W-1:0]     tail0_r;
     logic [DEFICIT_W-1:0] deficit_plus_r;
@@ -1014,6 +1121,7 @@ module ors_release_engine
 
     always_ff @(posedge start_clock) begin
       domain_r <= visit_start.domain;
+      bank_select_r <= STATE_BANKS'(1) << visit_bank;
       quantum_r <= start_quantum;
     end
 
@@ -1036,6 +1144,7 @@ module ors_release_engine
     end
 
     assign domain_q[c] = domain_r;
+    assign bank_select_q[c] = bank_select_r;
     assign tail0_q[c] = tail0_r;
     assign deficit_plus_q[c] = deficit_plus_r;
     assign length_q[c] = length_r;

@@ -36,6 +36,8 @@ module ors_state_bank
 );
 
   localparam int COUNT_W    = $clog2(BANK_QUEUE_DEPTH + 1);
+  // Two parked commits cover the decisions a bank waits for together at
+  // one release a cycle. A third commit waits in the queue.
   localparam int PARK_SLOTS = 2;
 
   // meaningful bits of one domain's half, the spare bits are always 0
@@ -97,8 +99,8 @@ module ors_state_bank
   );
 
   // request queue in arrival order, entry 0 is the oldest
-  state_request_t     queue [BANK_QUEUE_DEPTH];
-  logic [COUNT_W-1:0] queue_count;
+  state_request_t [BANK_QUEUE_DEPTH-1:0] queue;
+  logic [COUNT_W-1:0]                    queue_count;
 
   // read pipeline
   logic       read_valid;
@@ -120,7 +122,9 @@ module ors_state_bank
   logic [7:0]   last_address;
   word_t        last_word;
 
-  // park slots, a slot is busy from the commit's issue to its write
+  // Park slots, busy from the commit's issue to its write. A decision
+  // finds its slot by context, so the context sends it only after the
+  // commit's response.
   logic                 slot_busy [PARK_SLOTS];
   logic                 slot_parked [PARK_SLOTS];
   logic                 slot_decided [PARK_SLOTS];
@@ -136,9 +140,7 @@ module ors_state_bank
   // clearing walk
   logic [7:0] walk_address;
 
-  // ------------------------------------------------------------------
   // write stage and park writes
-  // ------------------------------------------------------------------
 
   logic head_free;
   logic write_fire;
@@ -193,9 +195,7 @@ module ors_state_bank
     end
   end
 
-  // ------------------------------------------------------------------
   // candidate for the modify step and its forwarding
-  // ------------------------------------------------------------------
 
   logic       candidate_valid;
   operation_t candidate;
@@ -271,9 +271,7 @@ module ors_state_bank
     endcase
   end
 
-  // ------------------------------------------------------------------
   // issue
-  // ------------------------------------------------------------------
 
   logic [BANK_QUEUE_DEPTH-1:0] eligible;
   logic [BANK_QUEUE_DEPTH-1:0] picked;
@@ -313,8 +311,8 @@ module ors_state_bank
           eligible[i] = 1'b0;
         end
       end
-      for (int j = 0; j < i; j++) begin
-        if (same_word[i][j]) begin
+      for (int j = 0; j < BANK_QUEUE_DEPTH; j++) begin
+        if (j < i && same_word[i][j]) begin
           eligible[i] = 1'b0;
         end
       end
@@ -361,10 +359,7 @@ module ors_state_bank
     end
   end
 
-  // ------------------------------------------------------------------
-  // registers
-  // ------------------------------------------------------------------
-
+  // accept a request while the queue has room
   assign request_ready = walk_done && queue_count != COUNT_W'(BANK_QUEUE_DEPTH);
 
   // queue
@@ -411,8 +406,8 @@ module ors_state_bank
   always_comb begin
     for (int o = 0; o < BANK_QUEUE_DEPTH; o++) begin
       parked_same[o] = 1'b0;
-      for (int q = 0; q < o; q++) begin
-        if (picked[q] && same_word[o][q]) begin
+      for (int q = 0; q < BANK_QUEUE_DEPTH; q++) begin
+        if (q < o && picked[q] && same_word[o][q]) begin
           parked_same[o] = 1'b1;
         end
       end
@@ -422,16 +417,20 @@ module ors_state_bank
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANK_QUEUE_DEPTH; k++) begin
       if (push && COUNT_W'(k) == queue_count - COUNT_W'(issue)) begin
-        for (int j = 0; j < k; j++) begin
-          same_word[k][j] <= shift[j] ? incoming_same[j + 1] : incoming_same[j];
+        for (int j = 0; j < BANK_QUEUE_DEPTH - 1; j++) begin
+          if (j < k) begin
+            same_word[k][j] <= shift[j] ? incoming_same[j + 1] : incoming_same[j];
+          end
         end
         for (int s = 0; s < PARK_SLOTS; s++) begin
           slot_wait[k][s] <= incoming_wait[s];
         end
       end else if (shift[k]) begin
         if (k + 1 < BANK_QUEUE_DEPTH) begin
-          for (int j = 0; j < k; j++) begin
-            same_word[k][j] <= shift[j] ? same_word[k + 1][j + 1] : same_word[k + 1][j];
+          for (int j = 0; j < BANK_QUEUE_DEPTH - 1; j++) begin
+            if (j < k) begin
+              same_word[k][j] <= shift[j] ? same_word[k + 1][j + 1] : same_word[k + 1][j];
+            end
           end
           for (int s = 0; s < PARK_SLOTS; s++) begin
             slot_wait[k][s] <= (slot_wait[k + 1][s] && !(park_fire && park_slot == 1'(s)))

@@ -1,0 +1,109 @@
+# Calabar-ORS physical flow
+
+# Stages run from the repository root and write to FLOW_DIR. Each stage has
+# a key, a hash of the content of its inputs and of the previous stage's
+# key, so a stage is redone only when something it reads has changed,
+# whatever the files' dates.
+
+FLOW_DIR ?= build/flow
+FLOW_CORES := 8
+BANK_QUEUE_DEPTH ?= 4
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS := $(abspath $(FLOW_DIR))/orfs
+FLOW_NETLIST := $(FLOW_ORFS)/results/asap7/calabar_ors/base/1_2_yosys.v
+FLOW_SDC := flow/sdc/calabar_ors.sdc
+FLOW_SCRIPTS := flow/scripts
+FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) TMPDIR=/tmp
+FLOW_OPENROAD := openroad -no_init -threads $(FLOW_CORES) -exit
+FLOW_SUMMARY := ^(netlist|core|channels|macros|pins|scan|timing|cells|clock|saved|Design area)
+
+# Return a short hash of the given text and of the content of the given files.
+flow_key = $(shell (echo '$(1)'; cat /dev/null $(2)) | sha256sum | cut -c1-16)
+
+FLOW_SYNTH_KEY := $(call flow_key,$(BANK_QUEUE_DEPTH) $(FLOW_DONT_USE) $(FLOW_RTL),$(FLOW_RTL) flow/config.mk)
+FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY),$(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/floorplan.tcl)
+FLOW_PDN_KEY := $(call flow_key,$(FLOW_FLOORPLAN_KEY),$(FLOW_SCRIPTS)/pdn.tcl)
+FLOW_GLOBAL_KEY := $(call flow_key,$(FLOW_PDN_KEY),$(FLOW_SCRIPTS)/place.tcl $(FLOW_SDC))
+FLOW_PLACE_KEY := $(call flow_key,$(FLOW_GLOBAL_KEY),)
+FLOW_CTS_KEY := $(call flow_key,$(FLOW_PLACE_KEY),$(FLOW_SCRIPTS)/cts_trial.tcl)
+
+# Run one Tcl stage into its log, print its summary lines, and fail with the log's tail.
+define flow_stage
+	@echo "flow: $(1)"
+	@$(FLOW_ENV) $(2) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 \
+		|| { tail -40 $(FLOW_DIR)/$(3).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(3).log"; exit 1; }
+	@grep -E '$(FLOW_SUMMARY)' $(FLOW_DIR)/$(3).log || true
+endef
+
+.PHONY: synth floorplan pdn place_global place cts_trial ci_flow check_floorplan check_floorplan_bad
+
+synth: $(FLOW_DIR)/keys/synth-$(FLOW_SYNTH_KEY)
+floorplan: $(FLOW_DIR)/keys/floorplan-$(FLOW_FLOORPLAN_KEY)
+pdn: $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
+place_global: $(FLOW_DIR)/keys/global-$(FLOW_GLOBAL_KEY)
+place: $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
+cts_trial: $(FLOW_DIR)/keys/cts-$(FLOW_CTS_KEY)
+
+# synthesis
+# ORFS runs in a work folder of its own, emptied first so that its date
+# checks see nothing old. The platform overwrites DONT_USE_CELLS, so it is
+# given on the command line.
+$(FLOW_DIR)/keys/synth-$(FLOW_SYNTH_KEY):
+	@echo "flow: synth (BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH))"
+	@rm -rf $(FLOW_ORFS) $(FLOW_DIR)/keys/synth-*
+	@mkdir -p $(FLOW_DIR)/keys
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(FLOW_CORES) TMPDIR=/tmp \
+		BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH) VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_NETLIST) > $(FLOW_DIR)/1_synth.log 2>&1 \
+		|| { tail -40 $(FLOW_DIR)/1_synth.log; echo "flow: synth failed, see $(FLOW_DIR)/1_synth.log"; exit 1; }
+	@cp $(FLOW_NETLIST) $(FLOW_DIR)/1_synth.v
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$|Chip area' $(FLOW_ORFS)/reports/asap7/calabar_ors/base/synth_stat.txt || true
+	@touch $@
+
+$(FLOW_DIR)/keys/floorplan-$(FLOW_FLOORPLAN_KEY): $(FLOW_DIR)/keys/synth-$(FLOW_SYNTH_KEY)
+	@rm -f $(FLOW_DIR)/keys/floorplan-*
+	$(call flow_stage,floorplan,,2_floorplan)
+	@touch $@
+
+$(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY): $(FLOW_DIR)/keys/floorplan-$(FLOW_FLOORPLAN_KEY)
+	@rm -f $(FLOW_DIR)/keys/pdn-*
+	$(call flow_stage,pdn,,3_pdn)
+	@touch $@
+
+# placement
+# CI stops after global placement. The full stage places again from the grid.
+$(FLOW_DIR)/keys/global-$(FLOW_GLOBAL_KEY): $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
+	@rm -f $(FLOW_DIR)/keys/global-*
+	$(call flow_stage,place,FLOW_STOP_AFTER_GLOBAL=1,4_1_global)
+	@touch $@
+
+$(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY): $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
+	@rm -f $(FLOW_DIR)/keys/place-*
+	$(call flow_stage,place,,4_place)
+	@touch $@
+
+$(FLOW_DIR)/keys/cts-$(FLOW_CTS_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
+	@rm -f $(FLOW_DIR)/keys/cts-*
+	$(call flow_stage,cts_trial,,5_cts_trial)
+	@touch $@
+
+# checks
+FLOORPLAN_INPUT ?= $(FLOW_DIR)/4_place.odb
+check_floorplan:
+	@FLOORPLAN_INPUT=$(FLOORPLAN_INPUT) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The case has two south pins swapped. The check must fail on the pin order.
+check_floorplan_bad:
+	@echo "check_floorplan on tests/cases/swapped_pins.def, expected to fail"
+	@FLOORPLAN_INPUT=tests/cases/swapped_pins.def $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_DIR)/check_floorplan_bad.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|NOTE)' $(FLOW_DIR)/check_floorplan_bad.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^FAIL pin_order' $(FLOW_DIR)/check_floorplan_bad.log; then \
+			echo "check_floorplan_bad: the check did not catch the swapped pins"; exit 1; fi; \
+		echo "check_floorplan_bad: failed as expected"
+
+ci_flow:
+	@FLOW_DIR=$(FLOW_DIR) bash scripts/ci_flow.sh

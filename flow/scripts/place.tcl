@@ -1,0 +1,185 @@
+# Calabar-ORS placement
+
+source [file dirname [info script]]/settings.tcl
+
+open_stage 3_pdn
+read_constraints func
+set_dont_use $dont_use_cells
+
+# Limit fanout to 16 for repair only. Without it, repair_design meets the
+# 100 ps slew on the wide decode nets with chains of a hundred buffers in
+# series (3.1 ns of WNS); with it, it builds trees.
+set_max_fanout 16 [current_design]
+set block [ord::get_db_block]
+
+# swap the flip-flops for scan flip-flops
+# Synthesis leaves DFFHQN flops (D, CLK, QN). SDFHx1 keeps D, CLK and QN
+# and adds SE and SI, so each flop is rebuilt in place under its own name
+# with SE on scan_en. SI stays open until the chains are stitched after
+# global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set inst_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt] $inst_name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan: $swapped flip-flops swapped to SDFHx1"
+set others {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFHx1_* [$master getName]] && ![string match ICG* [$master getName]]} {
+        lappend others "[$inst getName] ([$master getName])"
+    }
+}
+if {[llength $others]} {
+    error "[llength $others] registers are not scan flops: [lrange $others 0 9]"
+}
+
+# buffer the ports
+# buffer_ports leaves out scan_en, which is under case analysis, so its
+# buffer is inserted by hand.
+remove_buffers
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable getName] -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# place globally
+global_placement -skip_io -timing_driven -routability_driven -density 0.60
+
+# Return the clock port that reaches a flop through buffers and clock gates.
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $name]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Return flops in a serpentine order through bands 10 um tall, south to north.
+proc serpentine {flops} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set band [expr {$y / 10000}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Return the net that a port's pin reaches through its port buffer.
+proc port_side_net {bterm} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# stitch the scan chains
+# Chains 0 to 6 share the clk flops in equal parts and chain 7 takes the
+# pclk flops, each cut from a serpentine through the placed flops. No chain
+# ends on a synchronizer's first stage, which would give that stage a
+# second load at scan_out.
+set domains {clk {} pclk {}}
+foreach inst [$block getInsts] {
+    if {[string match SDFHx1_* [[$inst getMaster] getName]]} {
+        set port [clock_port $inst]
+        if {$port ni {clk pclk}} {
+            error "scan: [$inst getName] is clocked from '$port'"
+        }
+        dict lappend domains $port $inst
+    }
+}
+set clk_flops [serpentine [dict get $domains clk]]
+set chains {}
+set count [llength $clk_flops]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set first [expr {$chain * $count / 7}]
+    set last [expr {($chain + 1) * $count / 7 - 1}]
+    lappend chains [lrange $clk_flops $first $last]
+}
+lappend chains [serpentine [dict get $domains pclk]]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lindex $chains $chain]
+    set end [expr {[llength $flops] - 1}]
+    for {set index $end} {$index > 0 && [string match *stage1* [[lindex $flops $index] getName]]} {incr index -1} {}
+    if {$index != $end} {
+        set flops [linsert [lreplace $flops $index $index] end [lindex $flops $index]]
+    }
+    set previous [port_side_net [$block findBTerm "scan_in\[$chain\]"]]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+        }
+        set previous [$output getNet]
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set feed $out
+    set driver [[$out getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set feed [[$driver getInst] findITerm A]
+    }
+    set old [$feed getNet]
+    $feed disconnect
+    $feed connect $previous
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+    }
+    puts "scan: chain $chain, [llength $flops] flops on [lindex {clk clk clk clk clk clk clk pclk} $chain]"
+}
+
+estimate_parasitics -placement
+global_connect
+save_stage 4_1_global
+if {[info exists ::env(FLOW_STOP_AFTER_GLOBAL)] && $::env(FLOW_STOP_AFTER_GLOBAL)} {
+    exit
+}
+
+# repair slew, capacitance and fanout
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L -separation 2
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H -separation 2
+estimate_parasitics -placement
+repair_design
+
+# legalize
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+save_stage 4_place
+
+# report the placed design
+report_design_area
+report_cell_counts 4_place
+report_mode_timing 4_place func
+read_constraints func_aged
+report_mode_timing 4_place func_aged

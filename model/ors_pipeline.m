@@ -1,0 +1,1433 @@
+-- Calabar-ORS ordering pipeline
+
+const
+  DOMAIN_COUNT: 2;
+  TAG_COUNT: 3;
+  CONTEXT_COUNT: 2;
+  CREDIT_MAX: 2;
+  LENGTH_SHORT: 1;
+  LENGTH_LONG: 3;
+  QUANTUM: 2;
+  DEFICIT_MAX: QUANTUM + LENGTH_LONG - 1;
+  BANK_DEPTH: 2;
+  DESC_DEPTH: 2;
+  LINK_DEPTH: 1;
+  SLOT_COUNT: 3;
+  DRAIN_LEVEL: 2;
+  HOLD_CYCLES: 1;
+  DRAIN_LIMIT: 40;
+  LINK_STALL_MAX: 3;
+
+type
+  -- domain d sits in leaf word d of port 0, and both domains share one state word
+  domain_t: 0..DOMAIN_COUNT-1;
+  tag_t: scalarset(TAG_COUNT);
+  context_t: 0..CONTEXT_COUNT-1;
+  length_t: LENGTH_SHORT..LENGTH_LONG;
+  deficit_t: 0..DEFICIT_MAX;
+  credit_t: 0..CREDIT_MAX;
+  reservation_t: 0..CONTEXT_COUNT;
+  age_t: 0..HOLD_CYCLES;
+
+  domain_state_t: record
+    nonempty: boolean;
+    head: tag_t;
+    tail: tag_t;
+    deficit: deficit_t;
+  end;
+
+  -- state bank
+  state_op_t: enum { STATE_ENQUEUE, STATE_VISIT, STATE_COMMIT, STATE_UPDATE, STATE_FIXUP };
+
+  state_request_t: record
+    op: state_op_t;
+    domain: domain_t;
+    tag: tag_t;
+    deficit: deficit_t;
+    context: context_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    request: state_request_t;
+  end;
+
+  commit_outcome_t: enum { COMMIT_KEEP, COMMIT_EMPTY, COMMIT_MOVED };
+
+  park_t: record
+    valid: boolean;
+    decided: boolean;
+    domain: domain_t;
+    context: context_t;
+    tail0: tag_t;
+    tail: tag_t;
+    outcome: commit_outcome_t;
+    deficit: deficit_t;
+  end;
+
+  bank_t: record
+    queue: array [0..BANK_DEPTH-1] of state_request_t;
+    count: 0..BANK_DEPTH;
+    read: stage_t;
+    data: stage_t;
+    park: park_t;
+  end;
+
+  -- descriptor bank
+  desc_entry_t: record
+    write: boolean;
+    tag: tag_t;
+    length: length_t;
+    context: context_t;
+  end;
+
+  desc_bank_t: record
+    queue: array [0..DESC_DEPTH-1] of desc_entry_t;
+    count: 0..DESC_DEPTH;
+    out_valid: boolean;
+    out_context: context_t;
+    out_length: length_t;
+  end;
+
+  -- link bank
+  link_write_t: record
+    address: tag_t;
+    next: tag_t;
+  end;
+
+  link_read_t: record
+    address: tag_t;
+    context: context_t;
+    forwarded: boolean;
+    next: tag_t;
+  end;
+
+  link_bank_t: record
+    writes: array [0..LINK_DEPTH-1] of link_write_t;
+    write_count: 0..LINK_DEPTH;
+    reads: array [0..LINK_DEPTH-1] of link_read_t;
+    read_count: 0..LINK_DEPTH;
+    out_valid: boolean;
+    out_context: context_t;
+    out_next: tag_t;
+  end;
+
+  -- completion ingress
+  completion_t: record
+    valid: boolean;
+    tag: tag_t;
+    length: length_t;
+  end;
+
+  -- head changes and ready events
+  head_kind_t: enum { HEAD_ENQUEUE, HEAD_VISIT_END, HEAD_EMPTY };
+
+  head_change_t: record
+    valid: boolean;
+    kind: head_kind_t;
+    domain: domain_t;
+    tag: tag_t;
+  end;
+
+  event_kind_t: enum { EVENT_SET, EVENT_CLEAR, EVENT_UNMASK };
+
+  ready_event_t: record
+    kind: event_kind_t;
+    domain: domain_t;
+  end;
+
+  -- ready finder
+  slot_t: record
+    valid: boolean;
+    toggle: boolean;
+    value: boolean;
+    age: age_t;
+  end;
+
+  pick_t: record
+    valid: boolean;
+    word: domain_t;
+    data: boolean;
+  end;
+
+  -- release engine
+  phase_t: enum { IDLE, START, READ, WALK, NEXT, PEEK, COMMIT, MOVED, FINAL };
+  access_t: enum { NONE, ASK, WAIT, HAVE };
+
+  context_state_t: record
+    phase: phase_t;
+    domain: domain_t;
+    head: tag_t;
+    tail0: tag_t;
+    deficit: deficit_t;
+    first: boolean;
+    reservation: boolean;
+    desc: access_t;
+    length: length_t;
+    link: access_t;
+    next: tag_t;
+    commit: access_t;
+    commit_tail: tag_t;
+    fixup: boolean;
+  end;
+
+  reference_queue_t: record
+    items: array [0..TAG_COUNT-1] of tag_t;
+    count: 0..TAG_COUNT;
+  end;
+
+var
+  -- memories and tag status
+  word: array [domain_t] of domain_state_t;
+  link_memory: array [tag_t] of tag_t;
+  desc_memory: array [tag_t] of length_t;
+  leaf_memory: array [domain_t] of boolean;
+  done: array [tag_t] of boolean;
+  waiting: array [tag_t] of boolean;
+
+  -- units
+  bank: bank_t;
+  desc_bank: desc_bank_t;
+  link_bank: link_bank_t;
+  completion: completion_t;
+  lanes: array [0..1] of ready_event_t;
+  lane_count: 0..2;
+  event_ready: boolean;
+  count: array [domain_t] of 0..1;
+  mask: array [domain_t] of boolean;
+  slots: array [domain_t] of slot_t;
+  pick_read: pick_t;
+  pick_data: pick_t;
+  pointer: domain_t;
+  credit: credit_t;
+  reserved: reservation_t;
+  port_open: boolean;
+  context: array [context_t] of context_state_t;
+
+  -- inputs of the current cycle, undefined between cycles
+  input_enqueue: boolean;
+  input_enqueue_tag: tag_t;
+  input_enqueue_domain: domain_t;
+  input_completion: boolean;
+  input_completion_tag: tag_t;
+  input_completion_length: length_t;
+  input_credit: boolean;
+  input_link_busy: boolean;
+  draining: boolean;
+  drain_wait: 0..DRAIN_LIMIT;
+  link_stall: 0..LINK_STALL_MAX;
+
+  -- checker
+  owner: array [tag_t] of domain_t;
+  completed: array [tag_t] of boolean;
+  expected: array [tag_t] of length_t;
+  arrival: array [domain_t] of reference_queue_t;
+
+-- leaf bit as seen through the pending slots
+function leaf_bit(d: domain_t): boolean;
+begin
+  if slots[d].valid then
+    if slots[d].toggle then
+      return slots[d].value;
+    end;
+  end;
+  return leaf_memory[d];
+end;
+
+function slots_in_use(): 0..DOMAIN_COUNT;
+var n: 0..DOMAIN_COUNT;
+begin
+  n := 0;
+  for d: domain_t do
+    if slots[d].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- link as a read accepted now would see it
+function link_of(t: tag_t): tag_t;
+var next: tag_t;
+begin
+  undefine next;
+  if !isundefined(link_memory[t]) then
+    next := link_memory[t];
+  end;
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link_bank.write_count then
+      if link_bank.writes[i].address = t then
+        next := link_bank.writes[i].next;
+      end;
+    end;
+  end;
+  return next;
+end;
+
+function link_known(t: tag_t): boolean;
+begin
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link_bank.write_count then
+      if link_bank.writes[i].address = t then return true; end;
+    end;
+  end;
+  return !isundefined(link_memory[t]);
+end;
+
+-- a reused tag's old link is never read again, unless a read of it still waits in the queue
+procedure forget_link(t: tag_t);
+begin
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link_bank.read_count then
+      if link_bank.reads[i].address = t then return; end;
+    end;
+  end;
+  undefine link_memory[t];
+end;
+
+-- deficit after the quantum rule of the first step
+function topped_deficit(c: context_t): deficit_t;
+begin
+  if context[c].first & context[c].deficit < context[c].length then
+    assert context[c].deficit + QUANTUM <= DEFICIT_MAX "deficit bound exceeded";
+    return context[c].deficit + QUANTUM;
+  end;
+  return context[c].deficit;
+end;
+
+-- a free context for each pick in flight and one more
+function pick_allowed(): boolean;
+var free: 0..CONTEXT_COUNT;
+begin
+  free := 0;
+  for c: context_t do
+    if context[c].phase = IDLE then free := free + 1; end;
+  end;
+  if pick_read.valid then
+    if free = 0 then return false; end;
+    free := free - 1;
+  end;
+  if pick_data.valid then
+    if free = 0 then return false; end;
+    free := free - 1;
+  end;
+  return free > 0 & port_open;
+end;
+
+-- summary pick: first word with a nonzero count at or after the pointer
+function pick_word(): domain_t;
+var w: domain_t;
+begin
+  for k := 0 to DOMAIN_COUNT - 1 do
+    w := (pointer + k) % DOMAIN_COUNT;
+    if count[w] > 0 then return w; end;
+  end;
+  error "pick without a ready word";
+end;
+
+function pick_any(): boolean;
+begin
+  for d: domain_t do
+    if count[d] > 0 then return true; end;
+  end;
+  return false;
+end;
+
+procedure idle_context(c: context_t);
+begin
+  undefine context[c];
+  context[c].phase := IDLE;
+end;
+
+-- release port with the order, data and ownership checks
+procedure release(c: context_t; t: tag_t);
+var d: domain_t;
+begin
+  d := context[c].domain;
+  assert !isundefined(owner[t]) "release of a free tag";
+  assert owner[t] = d "release by another domain's visit";
+  assert arrival[d].count > 0 & arrival[d].items[0] = t "release out of arrival order";
+  assert completed[t] & done[t] "release of a tag that is not done";
+  assert context[c].length = expected[t] "release carries another descriptor";
+
+  for i := 0 to TAG_COUNT - 2 do
+    if i + 1 < arrival[d].count then
+      arrival[d].items[i] := arrival[d].items[i + 1];
+    else
+      undefine arrival[d].items[i];
+    end;
+  end;
+  undefine arrival[d].items[TAG_COUNT - 1];
+  arrival[d].count := arrival[d].count - 1;
+  undefine owner[t];
+  completed[t] := false;
+  undefine expected[t];
+end;
+
+-- set up the step on the context's head
+procedure step(c: context_t);
+begin
+  if context[c].head = context[c].tail0 then
+    context[c].commit := ASK;
+    context[c].desc := ASK;
+    context[c].link := NONE;
+    context[c].phase := COMMIT;
+  else
+    context[c].desc := ASK;
+    context[c].link := ASK;
+    context[c].phase := WALK;
+  end;
+end;
+
+-- one clock cycle of the whole block
+procedure cycle();
+var
+  pick: boolean;
+  picked: domain_t;
+  take: boolean;
+  take_reserved: boolean;
+  port_used: boolean;
+  drops: reservation_t;
+  bank_free: boolean;
+  bank_push: boolean;
+  bank_request: state_request_t;
+  desc_free: boolean;
+  desc_push: boolean;
+  desc_entry: desc_entry_t;
+  read_free: boolean;
+  read_push: boolean;
+  read_entry: link_read_t;
+  write_push: boolean;
+  write_entry: link_write_t;
+  head: head_change_t;
+  port_busy: boolean;
+  modify_done: boolean;
+  fire: boolean;
+  c: context_t;
+  d: domain_t;
+  t: tag_t;
+  eff: deficit_t;
+  ok: boolean;
+  slot_written: boolean;
+  written: domain_t;
+  new_words: 0..DOMAIN_COUNT;
+  parked_decided: boolean;
+  booked: 0..CONTEXT_COUNT + 1;
+begin
+  -- settle the cycle's arbitration from registered state
+  parked_decided := bank.park.valid & bank.park.decided;
+  pick := pick_allowed() & pick_any();
+  booked := reserved;
+  if pick then
+    picked := pick_word();
+    -- a take without a reservation must leave room for this cycle's pick
+    booked := reserved + 1;
+  end;
+  take := false;
+  take_reserved := false;
+  port_used := false;
+  drops := 0;
+  bank_free := bank.count < BANK_DEPTH & !input_enqueue;
+  bank_push := input_enqueue;
+  desc_free := desc_bank.count < DESC_DEPTH;
+  fire := completion.valid & event_ready & desc_free;
+  desc_free := desc_free & !fire;
+  desc_push := fire;
+  read_free := link_bank.read_count < LINK_DEPTH;
+  read_push := false;
+  write_push := false;
+  head.valid := false;
+
+  if input_enqueue then
+    undefine bank_request;
+    bank_request.op := STATE_ENQUEUE;
+    bank_request.domain := input_enqueue_domain;
+    bank_request.tag := input_enqueue_tag;
+  end;
+  if fire then
+    undefine desc_entry;
+    desc_entry.write := true;
+    desc_entry.tag := completion.tag;
+    desc_entry.length := completion.length;
+  end;
+
+  -- release engine contexts, lower index first
+  for k := 0 to CONTEXT_COUNT - 1 do
+    c := k;
+    switch context[c].phase
+    case START:
+      if bank_free then
+        undefine bank_request;
+        bank_request.op := STATE_VISIT;
+        bank_request.domain := context[c].domain;
+        bank_request.context := c;
+        bank_push := true;
+        bank_free := false;
+        context[c].phase := READ;
+      end;
+
+    case WALK:
+      if context[c].desc = ASK & desc_free then
+        undefine desc_entry;
+        desc_entry.write := false;
+        desc_entry.tag := context[c].head;
+        desc_entry.context := c;
+        desc_push := true;
+        desc_free := false;
+        context[c].desc := WAIT;
+      end;
+      if context[c].link = ASK & read_free then
+        undefine read_entry;
+        read_entry.address := context[c].head;
+        read_entry.context := c;
+        read_push := true;
+        read_free := false;
+        context[c].link := WAIT;
+      end;
+      if context[c].desc = HAVE & context[c].link != ASK then
+        eff := topped_deficit(c);
+        ok := eff >= context[c].length & (context[c].reservation | credit > booked);
+        if ok then
+          if !take & !port_used then
+            cover "release beyond the reserved credit" !context[c].reservation;
+            take := true;
+            take_reserved := context[c].reservation;
+            context[c].reservation := false;
+            port_used := true;
+            release(c, context[c].head);
+            context[c].deficit := eff - context[c].length;
+            context[c].first := false;
+            context[c].phase := NEXT;
+          end;
+        elsif context[c].link = HAVE then
+          cover "visit stops on deficit or credit" true;
+          context[c].deficit := eff;
+          context[c].first := false;
+          context[c].fixup := false;
+          context[c].phase := FINAL;
+        end;
+      end;
+
+    case NEXT:
+      if context[c].link = HAVE then
+        context[c].head := context[c].next;
+        undefine context[c].next;
+        undefine context[c].length;
+        context[c].desc := NONE;
+        context[c].link := NONE;
+        context[c].phase := PEEK;
+      end;
+
+    case COMMIT:
+      if context[c].commit = ASK & bank_free then
+        undefine bank_request;
+        bank_request.op := STATE_COMMIT;
+        bank_request.domain := context[c].domain;
+        bank_request.tag := context[c].tail0;
+        bank_request.context := c;
+        bank_push := true;
+        bank_free := false;
+        context[c].commit := WAIT;
+      end;
+      if context[c].desc = ASK & desc_free then
+        undefine desc_entry;
+        desc_entry.write := false;
+        desc_entry.tag := context[c].tail0;
+        desc_entry.context := c;
+        desc_push := true;
+        desc_free := false;
+        context[c].desc := WAIT;
+      end;
+      if context[c].commit = HAVE & context[c].desc = HAVE then
+        if !bank.park.valid | bank.park.decided | bank.park.context != c then
+          error "commit decision without a parked commit";
+        end;
+        eff := topped_deficit(c);
+        ok := eff >= context[c].length & (context[c].reservation | credit > booked);
+        if !ok then
+          bank.park.decided := true;
+          bank.park.outcome := COMMIT_KEEP;
+          bank.park.deficit := eff;
+          if context[c].reservation then drops := drops + 1; end;
+          idle_context(c);
+        elsif context[c].commit_tail = context[c].tail0 then
+          if !take & !port_used then
+            bank.park.decided := true;
+            bank.park.outcome := COMMIT_EMPTY;
+            take := true;
+            take_reserved := context[c].reservation;
+            port_used := true;
+            release(c, context[c].tail0);
+            idle_context(c);
+          end;
+        else
+          if !take then
+            bank.park.decided := true;
+            bank.park.outcome := COMMIT_MOVED;
+            take := true;
+            take_reserved := context[c].reservation;
+            context[c].reservation := false;
+            context[c].deficit := eff - context[c].length;
+            context[c].first := false;
+            context[c].link := ASK;
+            context[c].phase := MOVED;
+          end;
+        end;
+      end;
+
+    case MOVED:
+      if context[c].link = ASK & read_free then
+        undefine read_entry;
+        read_entry.address := context[c].tail0;
+        read_entry.context := c;
+        read_push := true;
+        read_free := false;
+        context[c].link := WAIT;
+      end;
+      if context[c].link = HAVE & !port_used then
+        port_used := true;
+        release(c, context[c].tail0);
+        context[c].head := context[c].next;
+        undefine context[c].next;
+        context[c].fixup := true;
+        context[c].phase := FINAL;
+      end;
+
+    case FINAL:
+      if bank_free then
+        undefine bank_request;
+        if context[c].fixup then
+          bank_request.op := STATE_FIXUP;
+        else
+          bank_request.op := STATE_UPDATE;
+        end;
+        bank_request.domain := context[c].domain;
+        bank_request.tag := context[c].head;
+        bank_request.deficit := context[c].deficit;
+        bank_request.context := c;
+        bank_push := true;
+        bank_free := false;
+        if context[c].reservation then drops := drops + 1; end;
+        idle_context(c);
+      end;
+
+    else
+    endswitch;
+  end;
+
+  -- state bank: logic stage
+  port_busy := false;
+  modify_done := false;
+  if bank.data.valid then
+    d := bank.data.request.domain;
+    switch bank.data.request.op
+    case STATE_VISIT:
+      c := bank.data.request.context;
+      if context[c].phase != READ then
+        error "visit response to a context that is not reading";
+      end;
+      assert word[d].nonempty "visit of an empty domain";
+      context[c].head := word[d].head;
+      context[c].tail0 := word[d].tail;
+      context[c].deficit := word[d].deficit;
+      cover "visit starts with a kept deficit" word[d].deficit > 0;
+      context[c].first := true;
+      assert done[word[d].head] "visit started on a head that is not done";
+      step(c);
+      modify_done := true;
+
+    case STATE_COMMIT:
+      c := bank.data.request.context;
+      t := bank.data.request.tag;
+      if context[c].phase != COMMIT | context[c].commit != WAIT then
+        error "commit response to a context that is not committing";
+      end;
+      assert word[d].nonempty "commit of an empty domain";
+      assert !bank.park.valid "second parked commit on one word";
+      context[c].commit := HAVE;
+      context[c].commit_tail := word[d].tail;
+      bank.park.valid := true;
+      bank.park.decided := false;
+      bank.park.domain := d;
+      bank.park.context := c;
+      bank.park.tail0 := t;
+      bank.park.tail := word[d].tail;
+      modify_done := true;
+
+    case STATE_ENQUEUE:
+      t := bank.data.request.tag;
+      if !word[d].nonempty then
+        if event_ready then
+          word[d].nonempty := true;
+          word[d].head := t;
+          word[d].tail := t;
+          head.valid := true;
+          head.kind := HEAD_ENQUEUE;
+          head.domain := d;
+          head.tag := t;
+          port_busy := true;
+          modify_done := true;
+        end;
+      elsif link_bank.write_count = LINK_DEPTH then
+        cover "enqueue waits for the link queue" true;
+      else
+        -- link write first, tail written in the cycle it is accepted
+        write_push := true;
+        write_entry.address := word[d].tail;
+        write_entry.next := t;
+        word[d].tail := t;
+        port_busy := true;
+        modify_done := true;
+      end;
+
+    case STATE_UPDATE, STATE_FIXUP:
+      t := bank.data.request.tag;
+      if event_ready then
+        assert word[d].nonempty "update of an empty domain";
+        word[d].head := t;
+        word[d].deficit := bank.data.request.deficit;
+        head.valid := true;
+        head.kind := HEAD_VISIT_END;
+        head.domain := d;
+        head.tag := t;
+        port_busy := true;
+        modify_done := true;
+      end;
+    endswitch;
+  end;
+
+  -- state bank: parked commit written in a free port cycle
+  if !port_busy & parked_decided &
+     (bank.park.outcome = COMMIT_MOVED | (event_ready & !head.valid)) then
+    d := bank.park.domain;
+    switch bank.park.outcome
+    case COMMIT_KEEP:
+      cover "commit kept" true;
+      word[d].head := bank.park.tail0;
+      word[d].deficit := bank.park.deficit;
+      head.valid := true;
+      head.kind := HEAD_VISIT_END;
+      head.domain := d;
+      head.tag := bank.park.tail0;
+    case COMMIT_EMPTY:
+      cover "commit emptied the list" true;
+      assert bank.park.tail = bank.park.tail0 "empty commit after the tail moved";
+      word[d].nonempty := false;
+      word[d].deficit := 0;
+      undefine word[d].head;
+      undefine word[d].tail;
+      head.valid := true;
+      head.kind := HEAD_EMPTY;
+      head.domain := d;
+      head.tag := bank.park.tail0;
+    case COMMIT_MOVED:
+      cover "commit found the tail moved" true;
+      assert bank.park.tail != bank.park.tail0 "moved commit on an unchanged tail";
+      word[d].head := bank.park.tail0;
+    endswitch;
+    undefine bank.park;
+    bank.park.valid := false;
+    port_busy := true;
+  end;
+
+  -- state bank: advance the pipeline
+  if modify_done then
+    undefine bank.data;
+    bank.data.valid := false;
+  end;
+  if !bank.data.valid then
+    bank.data := bank.read;
+    undefine bank.read;
+    bank.read.valid := false;
+  end;
+
+  -- state bank: issue, held while a commit to the word is in flight or parked
+  if !port_busy & !bank.read.valid & bank.count > 0 & !bank.park.valid &
+     !(bank.data.valid & bank.data.request.op = STATE_COMMIT) then
+    bank.read.valid := true;
+    bank.read.request := bank.queue[0];
+    for i := 0 to BANK_DEPTH - 2 do
+      bank.queue[i] := bank.queue[i + 1];
+    end;
+    undefine bank.queue[BANK_DEPTH - 1];
+    bank.count := bank.count - 1;
+  end;
+
+  -- state bank: queue takes one request
+  if bank_push then
+    assert bank.count < BANK_DEPTH "state bank queue overflow";
+    bank.queue[bank.count] := bank_request;
+    bank.count := bank.count + 1;
+  end;
+
+  -- descriptor bank: registered read data to its context
+  if desc_bank.out_valid then
+    c := desc_bank.out_context;
+    if (context[c].phase != WALK & context[c].phase != COMMIT) | context[c].desc != WAIT then
+      error "descriptor response to a context that is not reading";
+    end;
+    context[c].length := desc_bank.out_length;
+    context[c].desc := HAVE;
+    undefine desc_bank.out_context;
+    undefine desc_bank.out_length;
+    desc_bank.out_valid := false;
+  end;
+
+  -- descriptor bank: serve the queue in order
+  if desc_bank.count > 0 then
+    if desc_bank.queue[0].write then
+      desc_memory[desc_bank.queue[0].tag] := desc_bank.queue[0].length;
+    else
+      desc_bank.out_valid := true;
+      desc_bank.out_context := desc_bank.queue[0].context;
+      desc_bank.out_length := desc_memory[desc_bank.queue[0].tag];
+    end;
+    for i := 0 to DESC_DEPTH - 2 do
+      desc_bank.queue[i] := desc_bank.queue[i + 1];
+    end;
+    undefine desc_bank.queue[DESC_DEPTH - 1];
+    desc_bank.count := desc_bank.count - 1;
+  end;
+  if desc_push then
+    desc_bank.queue[desc_bank.count] := desc_entry;
+    desc_bank.count := desc_bank.count + 1;
+  end;
+
+  -- link bank: registered read data to its context
+  if link_bank.out_valid then
+    c := link_bank.out_context;
+    if (context[c].phase != WALK & context[c].phase != NEXT & context[c].phase != MOVED &
+        context[c].phase != FINAL) | context[c].link != WAIT then
+      error "link response to a context that is not reading";
+    end;
+    context[c].next := link_bank.out_next;
+    context[c].link := HAVE;
+    undefine link_bank.out_context;
+    undefine link_bank.out_next;
+    link_bank.out_valid := false;
+  end;
+
+  -- link bank: read port
+  undefine t;
+  if link_bank.read_count > 0 then
+    t := link_bank.reads[0].address;
+    link_bank.out_valid := true;
+    link_bank.out_context := link_bank.reads[0].context;
+    if link_bank.reads[0].forwarded then
+      link_bank.out_next := link_bank.reads[0].next;
+    else
+      link_bank.out_next := link_memory[t];
+    end;
+    for i := 0 to LINK_DEPTH - 1 do
+      if i + 1 < LINK_DEPTH then
+        link_bank.reads[i] := link_bank.reads[i + 1];
+      else
+        undefine link_bank.reads[i];
+      end;
+    end;
+    link_bank.read_count := link_bank.read_count - 1;
+  end;
+
+  -- link bank: write port, behind older reads of the same address
+  if input_link_busy then
+    link_stall := link_stall + 1;
+  else
+    link_stall := 0;
+  end;
+  if link_bank.write_count > 0 & !input_link_busy then
+    ok := true;
+    if !isundefined(t) then
+      if t = link_bank.writes[0].address then ok := false; end;
+    end;
+    for i := 0 to LINK_DEPTH - 1 do
+      if i < link_bank.read_count then
+        if !link_bank.reads[i].forwarded & link_bank.reads[i].address = link_bank.writes[0].address then
+          ok := false;
+        end;
+      end;
+    end;
+    if ok then
+      link_memory[link_bank.writes[0].address] := link_bank.writes[0].next;
+      for i := 0 to LINK_DEPTH - 1 do
+        if i + 1 < LINK_DEPTH then
+          link_bank.writes[i] := link_bank.writes[i + 1];
+        else
+          undefine link_bank.writes[i];
+        end;
+      end;
+      link_bank.write_count := link_bank.write_count - 1;
+    end;
+  end;
+
+  -- link bank: queues take this cycle's write, then read
+  if write_push then
+    link_bank.writes[link_bank.write_count] := write_entry;
+    link_bank.write_count := link_bank.write_count + 1;
+  end;
+  if read_push then
+    read_entry.forwarded := false;
+    for i := 0 to LINK_DEPTH - 1 do
+      if i < link_bank.write_count then
+        if link_bank.writes[i].address = read_entry.address then
+          cover "link read answered from a queued write" true;
+          read_entry.forwarded := true;
+          read_entry.next := link_bank.writes[i].next;
+        end;
+      end;
+    end;
+    link_bank.reads[link_bank.read_count] := read_entry;
+    link_bank.read_count := link_bank.read_count + 1;
+  end;
+
+  -- ready finder: leaf pick of the read that returned last cycle
+  if pick_data.valid then
+    d := pick_data.word;
+    ok := pick_data.data;
+    if slots[d].valid then
+      if slots[d].toggle then ok := slots[d].value; end;
+    end;
+    if !ok | mask[d] then
+      error "leaf pick found no ready domain";
+    end;
+    mask[d] := true;
+    c := 0;
+    while context[c].phase != IDLE do c := c + 1; end;
+    context[c].phase := START;
+    context[c].domain := d;
+    context[c].reservation := true;
+  end;
+
+  -- ready finder: one slot write, never while a read of its word is in flight
+  slot_written := false;
+  for k := 0 to DOMAIN_COUNT - 1 do
+    d := k;
+    if slots[d].valid & !slot_written &
+       (slots[d].age >= HOLD_CYCLES | slots_in_use() >= DRAIN_LEVEL) &
+       !(pick_read.valid & pick_read.word = d) & !(pick & picked = d) then
+      slot_written := true;
+      written := d;
+    end;
+  end;
+  for k := 0 to DOMAIN_COUNT - 1 do
+    d := k;
+    if slot_written then
+      if slots[d].valid & slots[d].age > slots[written].age &
+         !(pick_read.valid & pick_read.word = d) & !(pick & picked = d) then
+        written := d;
+      end;
+    end;
+  end;
+  if slot_written then
+    cover "slot written early by the drain level" slots[written].age < HOLD_CYCLES;
+    cover "slot write with a cancelled set and clear" !slots[written].toggle;
+    if slots[written].toggle then
+      leaf_memory[written] := slots[written].value;
+    end;
+    undefine slots[written];
+    slots[written].valid := false;
+  end;
+
+  -- ready finder: age the slots
+  for k := 0 to DOMAIN_COUNT - 1 do
+    d := k;
+    if slots[d].valid & slots[d].age < HOLD_CYCLES then
+      slots[d].age := slots[d].age + 1;
+    end;
+  end;
+
+  -- ready finder: events of last cycle
+  for i := 0 to 1 do
+    if i < lane_count then
+      d := lanes[i].domain;
+      ok := leaf_bit(d);
+      switch lanes[i].kind
+      case EVENT_SET:
+        if ok then error "set of a domain already ready"; end;
+        if mask[d] then error "set of a domain in a visit"; end;
+        count[d] := count[d] + 1;
+      case EVENT_CLEAR:
+        if !mask[d] then error "clear of a domain not in a visit"; end;
+        if !ok then error "clear of a domain that is not ready"; end;
+        mask[d] := false;
+      case EVENT_UNMASK:
+        if !mask[d] then error "unmask of a domain not in a visit"; end;
+        if !ok then error "unmask of a domain that is not ready"; end;
+        mask[d] := false;
+        count[d] := count[d] + 1;
+      endswitch;
+      if lanes[i].kind != EVENT_UNMASK then
+        if !slots[d].valid then
+          assert slots_in_use() < SLOT_COUNT "pending slot overflow";
+          slots[d].valid := true;
+          slots[d].toggle := false;
+          slots[d].age := 0;
+        end;
+        slots[d].toggle := !slots[d].toggle;
+        slots[d].value := lanes[i].kind = EVENT_SET;
+      end;
+    end;
+  end;
+  undefine lanes;
+  lane_count := 0;
+
+  -- ready finder: summary pick and leaf read
+  undefine pick_data;
+  pick_data.valid := false;
+  if pick_read.valid then
+    pick_data := pick_read;
+  end;
+  undefine pick_read;
+  pick_read.valid := false;
+  if pick then
+    pick_read.valid := true;
+    pick_read.word := picked;
+    pick_read.data := leaf_memory[picked];
+    count[picked] := count[picked] - 1;
+    pointer := (picked + 1) % DOMAIN_COUNT;
+  end;
+
+  -- completion ingress
+  if fire then
+    t := completion.tag;
+    if head.valid then
+      cover "completion and head change of one tag in one cycle" head.tag = t;
+    end;
+    done[t] := true;
+    if waiting[t] then
+      waiting[t] := false;
+      lanes[lane_count].kind := EVENT_SET;
+      lanes[lane_count].domain := owner[t];
+      lane_count := lane_count + 1;
+    end;
+    undefine completion;
+    completion.valid := false;
+  end;
+  if input_completion then
+    assert !completion.valid "completion taken while the stage is full";
+    completion.valid := true;
+    completion.tag := input_completion_tag;
+    completion.length := input_completion_length;
+    completed[input_completion_tag] := true;
+    expected[input_completion_tag] := input_completion_length;
+  end;
+
+  -- tag status: head change settled after a completion of the same cycle
+  if head.valid then
+    t := head.tag;
+    switch head.kind
+    case HEAD_ENQUEUE:
+      if done[t] then
+        lanes[lane_count].kind := EVENT_SET;
+        lanes[lane_count].domain := head.domain;
+        lane_count := lane_count + 1;
+      else
+        waiting[t] := true;
+      end;
+    case HEAD_VISIT_END:
+      if done[t] then
+        lanes[lane_count].kind := EVENT_UNMASK;
+      else
+        waiting[t] := true;
+        lanes[lane_count].kind := EVENT_CLEAR;
+      end;
+      lanes[lane_count].domain := head.domain;
+      lane_count := lane_count + 1;
+    case HEAD_EMPTY:
+      lanes[lane_count].kind := EVENT_CLEAR;
+      lanes[lane_count].domain := head.domain;
+      lane_count := lane_count + 1;
+    endswitch;
+  end;
+
+  -- tag status: clear of the enqueue accepted this cycle
+  if input_enqueue then
+    t := input_enqueue_tag;
+    done[t] := false;
+    waiting[t] := false;
+    forget_link(t);
+    undefine desc_memory[t];
+    owner[t] := input_enqueue_domain;
+    arrival[input_enqueue_domain].items[arrival[input_enqueue_domain].count] := t;
+    arrival[input_enqueue_domain].count := arrival[input_enqueue_domain].count + 1;
+  end;
+
+  -- tag status: peeks issued this cycle, answered after its updates
+  for k := 0 to CONTEXT_COUNT - 1 do
+    c := k;
+    if context[c].phase = PEEK then
+      if done[context[c].head] then
+        step(c);
+      else
+        context[c].deficit := 0;
+        context[c].fixup := false;
+        context[c].phase := FINAL;
+      end;
+    end;
+  end;
+
+  -- ready finder: room for two more events after those in flight
+  new_words := 0;
+  for i := 0 to 1 do
+    if i < lane_count then
+      if !slots[lanes[i].domain].valid then
+        if i = 0 | lanes[0].domain != lanes[i].domain then
+          new_words := new_words + 1;
+        end;
+      end;
+    end;
+  end;
+  event_ready := slots_in_use() + new_words + 2 <= SLOT_COUNT;
+
+  -- credit counters
+  if take then
+    if take_reserved then
+      reserved := reserved - 1;
+    end;
+    assert credit > 0 "credit taken at zero";
+    credit := credit - 1;
+  end;
+  if input_credit & credit < CREDIT_MAX then
+    credit := credit + 1;
+  end;
+  if pick then
+    reserved := reserved + 1;
+  end;
+  reserved := reserved - drops;
+  port_open := credit > reserved;
+end;
+
+-- domain with nothing in flight
+function quiet(d: domain_t): boolean;
+begin
+  for i := 0 to BANK_DEPTH - 1 do
+    if i < bank.count then
+      if bank.queue[i].domain = d then return false; end;
+    end;
+  end;
+  if bank.read.valid then
+    if bank.read.request.domain = d then return false; end;
+  end;
+  if bank.data.valid then
+    if bank.data.request.domain = d then return false; end;
+  end;
+  if bank.park.valid then
+    if bank.park.domain = d then return false; end;
+  end;
+  for i := 0 to 1 do
+    if i < lane_count then
+      if lanes[i].domain = d then return false; end;
+    end;
+  end;
+  for c: context_t do
+    if context[c].phase != IDLE then
+      if context[c].domain = d then return false; end;
+    end;
+  end;
+  if pick_read.valid then
+    if pick_read.word = d then return false; end;
+  end;
+  if pick_data.valid then
+    if pick_data.word = d then return false; end;
+  end;
+  return !mask[d];
+end;
+
+-- stored list against arrival order
+function list_matches(d: domain_t): boolean;
+var t: tag_t;
+begin
+  if !word[d].nonempty then
+    return arrival[d].count = 0;
+  end;
+  if arrival[d].count = 0 then
+    return false;
+  end;
+  t := word[d].head;
+  for i := 0 to TAG_COUNT - 1 do
+    if i < arrival[d].count then
+      if arrival[d].items[i] != t then return false; end;
+      if i = arrival[d].count - 1 then
+        return t = word[d].tail;
+      end;
+      if !link_known(t) then return false; end;
+      t := link_of(t);
+    end;
+  end;
+  return false;
+end;
+
+function picks_in_flight(d: domain_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if pick_read.valid then
+    if pick_read.word = d then n := n + 1; end;
+  end;
+  if pick_data.valid then
+    if pick_data.word = d then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function ready_unmasked(d: domain_t): 0..1;
+begin
+  if leaf_bit(d) & !mask[d] then return 1; end;
+  return 0;
+end;
+
+startstate
+begin
+  for d: domain_t do
+    word[d].nonempty := false;
+    word[d].deficit := 0;
+    undefine word[d].head;
+    undefine word[d].tail;
+    leaf_memory[d] := false;
+    count[d] := 0;
+    mask[d] := false;
+    undefine slots[d];
+    slots[d].valid := false;
+    undefine arrival[d];
+    arrival[d].count := 0;
+  end;
+  for t: tag_t do
+    undefine link_memory[t];
+    undefine desc_memory[t];
+    done[t] := false;
+    waiting[t] := false;
+    undefine owner[t];
+    completed[t] := false;
+    undefine expected[t];
+  end;
+  undefine bank;
+  bank.count := 0;
+  bank.read.valid := false;
+  bank.data.valid := false;
+  bank.park.valid := false;
+  undefine desc_bank;
+  desc_bank.count := 0;
+  desc_bank.out_valid := false;
+  undefine link_bank;
+  link_bank.write_count := 0;
+  link_bank.read_count := 0;
+  link_bank.out_valid := false;
+  undefine completion;
+  completion.valid := false;
+  undefine lanes;
+  lane_count := 0;
+  event_ready := true;
+  undefine pick_read;
+  pick_read.valid := false;
+  undefine pick_data;
+  pick_data.valid := false;
+  pointer := 0;
+  credit := 0;
+  reserved := 0;
+  port_open := false;
+  for c: context_t do
+    idle_context(c);
+  end;
+  undefine input_enqueue;
+  undefine input_enqueue_tag;
+  undefine input_enqueue_domain;
+  undefine input_completion;
+  undefine input_completion_tag;
+  undefine input_completion_length;
+  undefine input_credit;
+  undefine input_link_busy;
+  draining := false;
+  link_stall := 0;
+  undefine drain_wait;
+end;
+
+-- ports as the environment drives them
+function enqueue_ready(): boolean;
+begin
+  return bank.count < BANK_DEPTH;
+end;
+
+function completion_ready(): boolean;
+begin
+  return !completion.valid | (event_ready & desc_bank.count < DESC_DEPTH);
+end;
+
+function may_complete(t: tag_t): boolean;
+begin
+  return !isundefined(owner[t]) & !completed[t];
+end;
+
+function length_of(long: boolean): length_t;
+begin
+  if long then return LENGTH_LONG; end;
+  return LENGTH_SHORT;
+end;
+
+procedure run(credit_return: boolean; link_busy: boolean);
+begin
+  input_credit := credit_return;
+  input_link_busy := link_busy;
+  cycle();
+  undefine input_enqueue;
+  undefine input_enqueue_tag;
+  undefine input_enqueue_domain;
+  undefine input_completion;
+  undefine input_completion_tag;
+  undefine input_completion_length;
+  undefine input_credit;
+  undefine input_link_busy;
+end;
+
+-- a credit return, or another state bank holding the link write port, only where it changes something
+function useful(credit_return: boolean; link_busy: boolean): boolean;
+begin
+  if draining then return false; end;
+  if credit_return & credit = CREDIT_MAX then return false; end;
+  if link_busy & (link_bank.write_count = 0 | link_stall = LINK_STALL_MAX | credit_return) then
+    return false;
+  end;
+  return true;
+end;
+
+function all_free(): boolean;
+begin
+  for t: tag_t do
+    if !isundefined(owner[t]) then return false; end;
+  end;
+  return true;
+end;
+
+-- each cycle takes an enqueue, a completion or a credit, or else another bank takes the link write port
+ruleset credit_return: boolean; link_busy: boolean do
+
+  rule "cycle"
+    useful(credit_return, link_busy)
+  ==>
+  begin
+    input_enqueue := false;
+    input_completion := false;
+    run(credit_return, link_busy);
+  end;
+
+  ruleset t: tag_t; d: domain_t do
+    rule "cycle with enqueue"
+      useful(credit_return, link_busy) & !link_busy &
+      isundefined(owner[t]) & enqueue_ready()
+    ==>
+    begin
+      input_enqueue := true;
+      input_enqueue_tag := t;
+      input_enqueue_domain := d;
+      input_completion := false;
+      run(credit_return, link_busy);
+    end;
+  end;
+
+  ruleset t: tag_t; long: boolean do
+    rule "cycle with completion"
+      useful(credit_return, link_busy) & !link_busy &
+      may_complete(t) & completion_ready()
+    ==>
+    begin
+      input_enqueue := false;
+      input_completion := true;
+      input_completion_tag := t;
+      input_completion_length := length_of(long);
+      run(credit_return, link_busy);
+    end;
+  end;
+
+end;
+
+-- open tags plus tags waiting for their completion
+function progress(): 0..2 * TAG_COUNT;
+var n: 0..2 * TAG_COUNT;
+begin
+  n := 0;
+  for t: tag_t do
+    if !isundefined(owner[t]) then
+      n := n + 1;
+      if !completed[t] then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- drain: no enqueues, the oldest open tag completes and a credit returns every cycle
+rule "drain cycle"
+  !all_free()
+==>
+var found: boolean; t: tag_t; before: 0..2 * TAG_COUNT;
+begin
+  if !draining then
+    draining := true;
+    drain_wait := 0;
+  end;
+  before := progress();
+  input_enqueue := false;
+  input_completion := false;
+  if completion_ready() then
+    found := false;
+    for d: domain_t do
+      for i := 0 to TAG_COUNT - 1 do
+        if !found & i < arrival[d].count then
+          t := arrival[d].items[i];
+          if !completed[t] then
+            found := true;
+            input_completion := true;
+            input_completion_tag := t;
+            input_completion_length := LENGTH_SHORT;
+          end;
+        end;
+      end;
+    end;
+  end;
+  run(credit < CREDIT_MAX, false);
+
+  -- a release or a completion within the limit, or the drain is stuck
+  if progress() != before | all_free() then
+    drain_wait := 0;
+  else
+    assert drain_wait + 1 < DRAIN_LIMIT "drain makes no progress";
+    drain_wait := drain_wait + 1;
+  end;
+end;
+
+-- checks
+
+cover "events held back" !event_ready;
+
+cover "parked commit holds a later request" bank.park.valid & bank.count > 0;
+
+cover "two visits at once"
+  context[0].phase != IDLE & context[1].phase != IDLE;
+
+invariant "reservations within credit"
+  reserved <= credit;
+
+invariant "finder count equals ready unmasked domains"
+  forall d: domain_t do
+    count[d] + picks_in_flight(d) = ready_unmasked(d)
+  end;
+
+function idle_consistent(d: domain_t): boolean;
+begin
+  if !quiet(d) then return true; end;
+  if !list_matches(d) then return false; end;
+  if word[d].nonempty then
+    return leaf_bit(d) = done[word[d].head];
+  end;
+  return !leaf_bit(d);
+end;
+
+invariant "idle domain matches its list and its leaf bit"
+  forall d: domain_t do idle_consistent(d) end;
+
+invariant "waiting only on a live tag that is not done"
+  forall t: tag_t do
+    waiting[t] -> (!isundefined(owner[t]) & !done[t])
+  end;
+
+invariant "deficit cleared on an empty domain"
+  forall d: domain_t do
+    !word[d].nonempty -> word[d].deficit = 0
+  end;
+
+
