@@ -323,3 +323,23 @@ the finder zeros the 64 leaf words; the tag status, counters and queues are
 reset. The configuration crossing then loads all 32 quanta from the APB
 registers. ``enq_ready``, ``cpl_ready`` and ``crd_ready`` rise only when the
 walk has ended and the quanta have arrived.
+
+Rules added by the protocol models
+----------------------------------
+
+The protocol models (the protocol models document, section Counterexamples)
+found five cases that the rules above left open. These rules close them, and
+each case is to become a directed test of the testbench.
+
+1. A context sends ``commit_decision`` only after the commit's
+   ``state_response`` has returned, so that the bank has the commit parked.
+2. A head leaves on the release port only after its step's link read has
+   been accepted by the link bank. Issuing the descriptor and link reads of
+   a step in one cycle meets this.
+3. A bank holds a decision in its park register until its write port and its
+   ``head_change`` output are free. The word stays parked until then.
+4. After ``COMMIT_EMPTY``, ``tail0`` takes the release port in the cycle the
+   decision is sent, before any later visit of the domain can release. After
+   ``COMMIT_MOVED``, the fix-up is sent only after ``tail0`` has left.
+5. A credit take without a reservation needs credit above the reservations
+   plus this cycle's summary pick of the same port.

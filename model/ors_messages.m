@@ -226,7 +226,7 @@ begin
   credit := credit - 1;
 end;
 
--- deficit after the quantum rule of the first step
+-- add the quantum at the first step
 function topped_deficit(c: context_t): deficit_t;
 begin
   if context[c].first & context[c].deficit < context[c].length then
@@ -236,7 +236,7 @@ begin
   return context[c].deficit;
 end;
 
--- end of a visit
+-- end the visit
 procedure finish(c: context_t);
 begin
   if context[c].reservation then
@@ -248,7 +248,7 @@ begin
   context[c].link_pending := false;
 end;
 
--- release port with the order, data and ownership checks
+-- check and send a release
 procedure release(c: context_t; t: tag_t);
 var d: domain_t;
 begin
@@ -275,7 +275,7 @@ begin
   undefine desc[t];
 end;
 
--- commit decision, held by the bank until its write
+-- latch the commit decision
 procedure decide(c: context_t; outcome: commit_outcome_t; deficit: deficit_t);
 begin
   if !bank.parked | bank.decided then
@@ -292,7 +292,7 @@ begin
   end;
 end;
 
--- domain with nothing in flight
+-- find domains with nothing in flight
 function quiet(d: domain_t): boolean;
 begin
   for i := 0 to BANK_DEPTH - 1 do
@@ -324,7 +324,7 @@ begin
   return !mask[d];
 end;
 
--- stored list against arrival order
+-- compare the stored list with arrival order
 function list_matches(d: domain_t): boolean;
 var t: tag_t;
 begin
@@ -388,7 +388,7 @@ begin
   end;
 end;
 
--- enqueue port, which clears the tag status in the cycle it accepts
+-- accept an enqueue and clear its tag status
 ruleset t: tag_t; d: domain_t do
   rule "enqueue"
     isundefined(owner[t]) & bank.count < BANK_DEPTH
@@ -412,7 +412,7 @@ ruleset t: tag_t; d: domain_t do
   end;
 end;
 
--- completion port: descriptor write, done and the waiting test in one step
+-- accept a completion
 ruleset t: tag_t; long: boolean do
   rule "completion"
     !isundefined(owner[t]) & !completed[t] & event_count < EVENT_DEPTH
@@ -433,7 +433,7 @@ ruleset t: tag_t; long: boolean do
   end;
 end;
 
--- credit port
+-- return a credit
 rule "credit return"
   credit < CREDIT_MAX
 ==>
@@ -441,7 +441,7 @@ begin
   credit := credit + 1;
 end;
 
--- state bank: enqueue to an empty domain
+-- enqueue to an empty domain
 rule "bank enqueue empty"
   bank.count > 0 & !bank.parked & !bank.link_busy & head_count < HEAD_DEPTH &
   bank.queue[0].op = STATE_ENQUEUE & !word[bank.queue[0].domain].nonempty
@@ -457,7 +457,7 @@ begin
   pop_request();
 end;
 
--- state bank: enqueue behind a tail sends its link write and waits
+-- send the link write of an append
 rule "bank enqueue append"
   bank.count > 0 & !bank.parked & !bank.link_busy &
   bank.queue[0].op = STATE_ENQUEUE & word[bank.queue[0].domain].nonempty
@@ -472,7 +472,7 @@ begin
   pop_request();
 end;
 
--- link xbar accepts the write, then the new tail is written
+-- accept the link write, then write the tail
 rule "link write accepted"
   bank.link_busy
 ==>
@@ -485,7 +485,7 @@ begin
   undefine bank.link_to;
 end;
 
--- state bank: visit read
+-- serve a visit read
 rule "bank visit"
   bank.count > 0 & !bank.parked & !bank.link_busy & bank.queue[0].op = STATE_VISIT
 ==>
@@ -505,7 +505,7 @@ begin
   pop_request();
 end;
 
--- state bank: commit read and park
+-- read and park a commit
 rule "bank commit"
   bank.count > 0 & !bank.parked & !bank.link_busy & bank.queue[0].op = STATE_COMMIT
 ==>
@@ -528,7 +528,9 @@ begin
   pop_request();
 end;
 
--- state bank: parked commit written once its head change can leave
+-- write the parked commit
+-- The decision has no ready, so the bank holds it until the head change stream
+-- can take the head change, and the word stays parked until then.
 rule "bank commit write"
   bank.parked & bank.decided & head_count < HEAD_DEPTH
 ==>
@@ -565,7 +567,7 @@ begin
   bank.decided := false;
 end;
 
--- state bank: update and fix-up write head and deficit
+-- write an update or fix-up
 rule "bank update"
   bank.count > 0 & !bank.parked & !bank.link_busy & head_count < HEAD_DEPTH &
   (bank.queue[0].op = STATE_UPDATE | bank.queue[0].op = STATE_FIXUP)
@@ -580,7 +582,7 @@ begin
   pop_request();
 end;
 
--- tag status: head changes
+-- settle a head change
 rule "tag status head change"
   head_count > 0 & event_count < EVENT_DEPTH
 ==>
@@ -608,7 +610,7 @@ begin
   pop_head();
 end;
 
--- ready finder: leaf bits and masks
+-- apply a ready event
 rule "finder event"
   event_count > 0
 ==>
@@ -632,7 +634,7 @@ begin
   pop_event();
 end;
 
--- ready finder: pick a ready domain into a free context
+-- pick a ready domain
 ruleset d: domain_t; c: context_t do
   rule "finder pick"
     leaf[d] & !mask[d] & credit > reserved & context[c].phase = IDLE
@@ -648,7 +650,7 @@ end;
 
 ruleset c: context_t do
 
-  -- visit read
+  -- issue the visit read
   rule "context visit read"
     context[c].phase = START & bank.count < BANK_DEPTH
   ==>
@@ -657,7 +659,7 @@ ruleset c: context_t do
     context[c].phase := READ;
   end;
 
-  -- step on a head that is not done ends the visit
+  -- stop on a head that is not done
   rule "context stop not done"
     context[c].phase = STEP & !done[context[c].head] & bank.count < BANK_DEPTH
   ==>
@@ -667,7 +669,7 @@ ruleset c: context_t do
     finish(c);
   end;
 
-  -- step before the old tail reads descriptor and link
+  -- step before the old tail
   rule "context step"
     context[c].phase = STEP & done[context[c].head] & context[c].head != context[c].tail0
   ==>
@@ -679,7 +681,7 @@ ruleset c: context_t do
     context[c].phase := WALK;
   end;
 
-  -- step on the old tail issues the commit with the descriptor read
+  -- step on the old tail with its commit
   rule "context step commit"
     context[c].phase = STEP & done[context[c].head] & context[c].head = context[c].tail0 &
     bank.count < BANK_DEPTH
@@ -694,7 +696,7 @@ ruleset c: context_t do
     context[c].phase := COMMIT;
   end;
 
-  -- descriptor bank serves the read after every earlier write
+  -- accept the descriptor read
   rule "descriptor read"
     context[c].desc_pending
   ==>
@@ -704,7 +706,7 @@ ruleset c: context_t do
     context[c].desc_valid := true;
   end;
 
-  -- link bank serves the read after every earlier write to its address
+  -- accept the link read
   rule "link read"
     context[c].link_pending
   ==>
@@ -715,6 +717,8 @@ ruleset c: context_t do
   end;
 
   -- release a head before the old tail
+  -- Wait until the link read is accepted, because the released tag can be
+  -- enqueued again at once and its link rewritten.
   rule "context release"
     context[c].phase = WALK & context[c].desc_valid & !context[c].link_pending &
     topped_deficit(c) >= context[c].length & credit_available(c)
@@ -727,7 +731,7 @@ ruleset c: context_t do
     context[c].phase := NEXT;
   end;
 
-  -- deficit or credit ran out before the old tail
+  -- stop on deficit or credit
   rule "context stop short"
     context[c].phase = WALK & context[c].desc_valid & !context[c].link_pending &
     !(topped_deficit(c) >= context[c].length & credit_available(c)) &
@@ -752,7 +756,9 @@ ruleset c: context_t do
     context[c].phase := STEP;
   end;
 
-  -- commit decision: the old tail stays
+  -- decide to keep the old tail
+  -- Decide only after the commit has been parked, even though the outcome is
+  -- known from the descriptor alone.
   rule "context decide keep"
     context[c].phase = COMMIT & context[c].desc_valid & context[c].commit_valid &
     !(topped_deficit(c) >= context[c].length & credit_available(c))
@@ -762,7 +768,9 @@ ruleset c: context_t do
     finish(c);
   end;
 
-  -- commit decision: the old tail leaves and the list is empty
+  -- decide an empty list and release the old tail
+  -- Release the old tail with the decision, because the empty list lets a new
+  -- visit of the domain start and release a later tag.
   rule "context decide empty"
     context[c].phase = COMMIT & context[c].desc_valid & context[c].commit_valid &
     topped_deficit(c) >= context[c].length & credit_available(c) &
@@ -775,7 +783,7 @@ ruleset c: context_t do
     finish(c);
   end;
 
-  -- commit decision: the old tail leaves and the tail has moved
+  -- decide a moved tail
   rule "context decide moved"
     context[c].phase = COMMIT & context[c].desc_valid & context[c].commit_valid &
     topped_deficit(c) >= context[c].length & credit_available(c) &
@@ -791,7 +799,7 @@ ruleset c: context_t do
     context[c].phase := MOVED;
   end;
 
-  -- old tail leaves once its link has been read
+  -- release the old tail after its link read
   rule "context release moved"
     context[c].phase = MOVED & context[c].link_valid & !context[c].released
   ==>
@@ -800,7 +808,7 @@ ruleset c: context_t do
     context[c].released := true;
   end;
 
-  -- fix-up writes the new head
+  -- send the fix-up after the release
   rule "context fixup"
     context[c].phase = MOVED & context[c].released & bank.count < BANK_DEPTH
   ==>

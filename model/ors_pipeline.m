@@ -19,7 +19,7 @@ const
   LINK_STALL_MAX: 3;
 
 type
-  -- domain d sits in leaf word d of port 0, and both domains share one state word
+  -- Domain d has leaf word d of port 0, and the two domains share one state word.
   domain_t: 0..DOMAIN_COUNT-1;
   tag_t: scalarset(TAG_COUNT);
   context_t: 0..CONTEXT_COUNT-1;
@@ -223,7 +223,7 @@ var
   expected: array [tag_t] of length_t;
   arrival: array [domain_t] of reference_queue_t;
 
--- leaf bit as seen through the pending slots
+-- read a leaf bit through the slots
 function leaf_bit(d: domain_t): boolean;
 begin
   if slots[d].valid then
@@ -244,7 +244,7 @@ begin
   return n;
 end;
 
--- link as a read accepted now would see it
+-- read a link through the write queue
 function link_of(t: tag_t): tag_t;
 var next: tag_t;
 begin
@@ -272,7 +272,9 @@ begin
   return !isundefined(link_memory[t]);
 end;
 
--- a reused tag's old link is never read again, unless a read of it still waits in the queue
+-- forget the link of a reused tag
+-- Keep it while a read of it still waits, because the later write is held
+-- behind that read.
 procedure forget_link(t: tag_t);
 begin
   for i := 0 to LINK_DEPTH - 1 do
@@ -283,7 +285,7 @@ begin
   undefine link_memory[t];
 end;
 
--- deficit after the quantum rule of the first step
+-- add the quantum at the first step
 function topped_deficit(c: context_t): deficit_t;
 begin
   if context[c].first & context[c].deficit < context[c].length then
@@ -293,7 +295,7 @@ begin
   return context[c].deficit;
 end;
 
--- a free context for each pick in flight and one more
+-- allow a pick while a context is left for it
 function pick_allowed(): boolean;
 var free: 0..CONTEXT_COUNT;
 begin
@@ -312,7 +314,7 @@ begin
   return free > 0 & port_open;
 end;
 
--- summary pick: first word with a nonzero count at or after the pointer
+-- choose the word of the summary pick
 function pick_word(): domain_t;
 var w: domain_t;
 begin
@@ -337,7 +339,7 @@ begin
   context[c].phase := IDLE;
 end;
 
--- release port with the order, data and ownership checks
+-- check and send a release
 procedure release(c: context_t; t: tag_t);
 var d: domain_t;
 begin
@@ -362,7 +364,7 @@ begin
   undefine expected[t];
 end;
 
--- set up the step on the context's head
+-- set up the next step
 procedure step(c: context_t);
 begin
   if context[c].head = context[c].tail0 then
@@ -377,7 +379,7 @@ begin
   end;
 end;
 
--- one clock cycle of the whole block
+-- run one clock cycle
 procedure cycle();
 var
   pick: boolean;
@@ -412,13 +414,14 @@ var
   parked_decided: boolean;
   booked: 0..CONTEXT_COUNT + 1;
 begin
-  -- settle the cycle's arbitration from registered state
+  -- settle arbitration from registered state
   parked_decided := bank.park.valid & bank.park.decided;
   pick := pick_allowed() & pick_any();
   booked := reserved;
   if pick then
     picked := pick_word();
-    -- a take without a reservation must leave room for this cycle's pick
+    -- Count this cycle's pick against a take without a reservation, because
+    -- port_open was registered before the pick.
     booked := reserved + 1;
   end;
   take := false;
@@ -449,7 +452,7 @@ begin
     desc_entry.length := completion.length;
   end;
 
-  -- release engine contexts, lower index first
+  -- run the contexts, lower index first
   for k := 0 to CONTEXT_COUNT - 1 do
     c := k;
     switch context[c].phase
@@ -613,7 +616,7 @@ begin
     endswitch;
   end;
 
-  -- state bank: logic stage
+  -- run the bank logic stage
   port_busy := false;
   modify_done := false;
   if bank.data.valid then
@@ -669,7 +672,7 @@ begin
       elsif link_bank.write_count = LINK_DEPTH then
         cover "enqueue waits for the link queue" true;
       else
-        -- link write first, tail written in the cycle it is accepted
+        -- write the tail when the link write is accepted
         write_push := true;
         write_entry.address := word[d].tail;
         write_entry.next := t;
@@ -694,7 +697,9 @@ begin
     endswitch;
   end;
 
-  -- state bank: parked commit written in a free port cycle
+  -- write the parked commit in a free port cycle
+  -- The decision arrived without a ready, so it waits in the park register
+  -- until the port and the head change stream are free.
   if !port_busy & parked_decided &
      (bank.park.outcome = COMMIT_MOVED | (event_ready & !head.valid)) then
     d := bank.park.domain;
@@ -728,7 +733,7 @@ begin
     port_busy := true;
   end;
 
-  -- state bank: advance the pipeline
+  -- advance the bank pipeline
   if modify_done then
     undefine bank.data;
     bank.data.valid := false;
@@ -739,7 +744,9 @@ begin
     bank.read.valid := false;
   end;
 
-  -- state bank: issue, held while a commit to the word is in flight or parked
+  -- issue the next request
+  -- Hold it while a commit to the word is in the pipeline or parked, so that
+  -- the park never meets a later request of its word in the pipeline.
   if !port_busy & !bank.read.valid & bank.count > 0 & !bank.park.valid &
      !(bank.data.valid & bank.data.request.op = STATE_COMMIT) then
     bank.read.valid := true;
@@ -751,14 +758,14 @@ begin
     bank.count := bank.count - 1;
   end;
 
-  -- state bank: queue takes one request
+  -- queue one request
   if bank_push then
     assert bank.count < BANK_DEPTH "state bank queue overflow";
     bank.queue[bank.count] := bank_request;
     bank.count := bank.count + 1;
   end;
 
-  -- descriptor bank: registered read data to its context
+  -- return descriptor read data
   if desc_bank.out_valid then
     c := desc_bank.out_context;
     if (context[c].phase != WALK & context[c].phase != COMMIT) | context[c].desc != WAIT then
@@ -771,7 +778,7 @@ begin
     desc_bank.out_valid := false;
   end;
 
-  -- descriptor bank: serve the queue in order
+  -- serve the descriptor queue
   if desc_bank.count > 0 then
     if desc_bank.queue[0].write then
       desc_memory[desc_bank.queue[0].tag] := desc_bank.queue[0].length;
@@ -791,7 +798,7 @@ begin
     desc_bank.count := desc_bank.count + 1;
   end;
 
-  -- link bank: registered read data to its context
+  -- return link read data
   if link_bank.out_valid then
     c := link_bank.out_context;
     if (context[c].phase != WALK & context[c].phase != NEXT & context[c].phase != MOVED &
@@ -805,7 +812,7 @@ begin
     link_bank.out_valid := false;
   end;
 
-  -- link bank: read port
+  -- serve the link read port
   undefine t;
   if link_bank.read_count > 0 then
     t := link_bank.reads[0].address;
@@ -826,7 +833,7 @@ begin
     link_bank.read_count := link_bank.read_count - 1;
   end;
 
-  -- link bank: write port, behind older reads of the same address
+  -- serve the link write port behind older reads
   if input_link_busy then
     link_stall := link_stall + 1;
   else
@@ -857,7 +864,7 @@ begin
     end;
   end;
 
-  -- link bank: queues take this cycle's write, then read
+  -- queue the link write, then the read
   if write_push then
     link_bank.writes[link_bank.write_count] := write_entry;
     link_bank.write_count := link_bank.write_count + 1;
@@ -877,7 +884,7 @@ begin
     link_bank.read_count := link_bank.read_count + 1;
   end;
 
-  -- ready finder: leaf pick of the read that returned last cycle
+  -- pick the domain from the leaf read
   if pick_data.valid then
     d := pick_data.word;
     ok := pick_data.data;
@@ -895,7 +902,7 @@ begin
     context[c].reservation := true;
   end;
 
-  -- ready finder: one slot write, never while a read of its word is in flight
+  -- write one slot, none with a leaf read in flight
   slot_written := false;
   for k := 0 to DOMAIN_COUNT - 1 do
     d := k;
@@ -925,7 +932,7 @@ begin
     slots[written].valid := false;
   end;
 
-  -- ready finder: age the slots
+  -- age the slots
   for k := 0 to DOMAIN_COUNT - 1 do
     d := k;
     if slots[d].valid & slots[d].age < HOLD_CYCLES then
@@ -933,7 +940,7 @@ begin
     end;
   end;
 
-  -- ready finder: events of last cycle
+  -- apply last cycle's events
   for i := 0 to 1 do
     if i < lane_count then
       d := lanes[i].domain;
@@ -968,7 +975,7 @@ begin
   undefine lanes;
   lane_count := 0;
 
-  -- ready finder: summary pick and leaf read
+  -- make the summary pick and leaf read
   undefine pick_data;
   pick_data.valid := false;
   if pick_read.valid then
@@ -984,7 +991,7 @@ begin
     pointer := (picked + 1) % DOMAIN_COUNT;
   end;
 
-  -- completion ingress
+  -- fire the completion stage
   if fire then
     t := completion.tag;
     if head.valid then
@@ -1009,7 +1016,7 @@ begin
     expected[input_completion_tag] := input_completion_length;
   end;
 
-  -- tag status: head change settled after a completion of the same cycle
+  -- settle the head change after the completion
   if head.valid then
     t := head.tag;
     switch head.kind
@@ -1037,7 +1044,7 @@ begin
     endswitch;
   end;
 
-  -- tag status: clear of the enqueue accepted this cycle
+  -- clear the tag status of the enqueue
   if input_enqueue then
     t := input_enqueue_tag;
     done[t] := false;
@@ -1049,7 +1056,7 @@ begin
     arrival[input_enqueue_domain].count := arrival[input_enqueue_domain].count + 1;
   end;
 
-  -- tag status: peeks issued this cycle, answered after its updates
+  -- answer the peeks
   for k := 0 to CONTEXT_COUNT - 1 do
     c := k;
     if context[c].phase = PEEK then
@@ -1063,7 +1070,7 @@ begin
     end;
   end;
 
-  -- ready finder: room for two more events after those in flight
+  -- register event_ready
   new_words := 0;
   for i := 0 to 1 do
     if i < lane_count then
@@ -1076,7 +1083,7 @@ begin
   end;
   event_ready := slots_in_use() + new_words + 2 <= SLOT_COUNT;
 
-  -- credit counters
+  -- update the credit counters
   if take then
     if take_reserved then
       reserved := reserved - 1;
@@ -1094,7 +1101,7 @@ begin
   port_open := credit > reserved;
 end;
 
--- domain with nothing in flight
+-- find domains with nothing in flight
 function quiet(d: domain_t): boolean;
 begin
   for i := 0 to BANK_DEPTH - 1 do
@@ -1130,7 +1137,7 @@ begin
   return !mask[d];
 end;
 
--- stored list against arrival order
+-- compare the stored list with arrival order
 function list_matches(d: domain_t): boolean;
 var t: tag_t;
 begin
@@ -1238,7 +1245,7 @@ begin
   undefine drain_wait;
 end;
 
--- ports as the environment drives them
+-- drive the ports
 function enqueue_ready(): boolean;
 begin
   return bank.count < BANK_DEPTH;
@@ -1275,7 +1282,7 @@ begin
   undefine input_link_busy;
 end;
 
--- a credit return, or another state bank holding the link write port, only where it changes something
+-- skip inputs that change nothing
 function useful(credit_return: boolean; link_busy: boolean): boolean;
 begin
   if draining then return false; end;
@@ -1294,7 +1301,10 @@ begin
   return true;
 end;
 
--- each cycle takes an enqueue, a completion or a credit, or else another bank takes the link write port
+-- run a cycle with its inputs
+-- A cycle takes an enqueue or a completion, and a credit. In a cycle without
+-- inputs another state bank can hold the link write port, up to
+-- LINK_STALL_MAX cycles in a row.
 ruleset credit_return: boolean; link_busy: boolean do
 
   rule "cycle"
@@ -1336,7 +1346,7 @@ ruleset credit_return: boolean; link_busy: boolean do
 
 end;
 
--- open tags plus tags waiting for their completion
+-- count open and uncompleted tags
 function progress(): 0..2 * TAG_COUNT;
 var n: 0..2 * TAG_COUNT;
 begin
@@ -1350,7 +1360,10 @@ begin
   return n;
 end;
 
--- drain: no enqueues, the oldest open tag completes and a credit returns every cycle
+-- drain the block
+-- From any state the drain stops enqueues, completes the oldest open tag and
+-- returns a credit in every cycle, and must release or complete a tag within
+-- DRAIN_LIMIT cycles.
 rule "drain cycle"
   !all_free()
 ==>
@@ -1381,7 +1394,7 @@ begin
   end;
   run(credit < CREDIT_MAX, false);
 
-  -- a release or a completion within the limit, or the drain is stuck
+  -- check drain progress
   if progress() != before | all_free() then
     drain_wait := 0;
   else

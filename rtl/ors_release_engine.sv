@@ -80,6 +80,16 @@ module ors_release_engine
   endfunction
 
   // round robin among requests, starting above the last grant
+  // next round-robin start, formed beside the grant rather than after it
+  function automatic context_set_t next_above(input context_set_t request, input context_set_t above_last);
+    context_set_t upper;
+    upper = request & above_last;
+    if (upper != '0) begin
+      return above(upper);
+    end
+    return above(request);
+  endfunction
+
   function automatic context_set_t round_robin(input context_set_t request, input context_set_t above_last);
     context_set_t upper;
     upper = request & above_last;
@@ -134,6 +144,7 @@ module ors_release_engine
   context_set_t first_q;
   context_set_t at_tail_q;
   context_set_t wait_visit_q;
+  context_set_t visit_pending_q;
   context_set_t done_ok_q;
   context_set_t peek_pending_q;
   context_set_t peek_wait_q;
@@ -204,42 +215,29 @@ module ors_release_engine
   endfunction
 
   // response capture and first-step requests
+  context_set_t eligible_release;
   context_set_t fast_state [2];
   context_set_t fast_desc  [2];
   context_set_t fast_link  [2];
   state_response_t state_lane_of [CONTEXTS];
   context_set_t visit_capture;
 
-  // visit start, held on its context until the bank takes it
-  logic [2:0]        visit_bank;
-  logic              visit_hold_q;
+  // A visit takes a free context at once. Its state read goes out in the
+  // same cycle where the bank's port is free and ready, and otherwise
+  // waits in the context for a state lane.
+  logic [2:0]             visit_bank;
   logic [STATE_BANKS-1:0] lane_busy_bank;
-  context_set_t      visit_context_q;
-  context_set_t      visit_context;
-  logic              visit_request;
-  logic              visit_fire;
+  context_set_t           visit_context;
+  logic                   visit_request;
+  logic                   visit_fire;
 
   assign visit_bank = state_bank_of(visit_start.domain);
 
-  // A context's own request goes first on its bank, so that a new visit
-  // never waits on the lane choice.
-  logic visit_free;
-
   always_comb begin
-    visit_context = visit_hold_q ? visit_context_q : first_one(~busy_q);
-    visit_free = visit_hold_q | (busy_q != '1);
-    visit_start_ready = visit_free & ~lane_busy_bank[visit_bank] & engine_request_ready[visit_bank];
-    visit_request = visit_start_valid & visit_free & ~lane_busy_bank[visit_bank];
+    visit_context = first_one(~busy_q);
+    visit_start_ready = busy_q != '1;
     visit_fire = visit_start_valid & visit_start_ready;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      visit_hold_q <= 1'b0;
-    end else begin
-      visit_hold_q <= visit_request & ~visit_fire;
-    end
-    visit_context_q <= visit_context;
+    visit_request = visit_fire & ~lane_busy_bank[visit_bank] & engine_request_ready[visit_bank];
   end
 
   // Request lanes leave from registers. A lane takes its next winner when
@@ -254,10 +252,11 @@ module ors_release_engine
   logic [STATE_BANKS-1:0]  state_out_bank_q [2];
   state_request_t [1:0]    state_out_q;
   context_set_t            state_lane_above_q [2];
+  context_set_t            state_lane_next_above [2];
   state_request_t [1:0]    state_lane_payload;
 
   always_comb begin
-    lane_busy_bank = banks_of(commit_pending_q | update_pending_q, bank_select);
+    lane_busy_bank = '0;
     for (int h = 0; h < 2; h++) begin
       if (state_out_valid_q[h]) begin
         lane_busy_bank = lane_busy_bank | state_out_bank_q[h];
@@ -266,7 +265,7 @@ module ors_release_engine
   end
 
   always_comb begin
-    state_request = commit_pending_q | update_pending_q;
+    state_request = commit_pending_q | update_pending_q | visit_pending_q;
     for (int h = 0; h < 2; h++) begin
       context_set_t eligible;
       eligible = '0;
@@ -274,11 +273,16 @@ module ors_release_engine
         eligible[c] = state_request[c] & ((h == 0) ? (bank_select[c][3:0] != '0) : (bank_select[c][7:4] != '0));
       end
       state_lane_grant[h] = round_robin(eligible, state_lane_above_q[h]);
+      state_lane_next_above[h] = next_above(eligible, state_lane_above_q[h]);
       state_lane_load[h] = (~state_out_valid_q[h] | state_lane_fire[h]) & (state_lane_grant[h] != '0) & (fast_state[h] == '0);
       state_lane_payload[h].domain = domain_of(state_lane_grant[h], domain_all);
       state_lane_payload[h].ctx = index_of(state_lane_grant[h]);
       state_lane_payload[h].deficit = deficit_of(state_lane_grant[h], deficit_all);
-      if ((state_lane_grant[h] & commit_pending_q) != '0) begin
+      if ((state_lane_grant[h] & visit_pending_q) != '0) begin
+        state_lane_payload[h].op = STATE_VISIT;
+        state_lane_payload[h].tag = '0;
+        state_lane_payload[h].deficit = '0;
+      end else if ((state_lane_grant[h] & commit_pending_q) != '0) begin
         state_lane_payload[h].op = STATE_COMMIT;
         state_lane_payload[h].tag = tag_of(state_lane_grant[h], tail0_all);
       end else begin
@@ -288,7 +292,7 @@ module ors_release_engine
     end
   end
 
-  // state ports, a new visit only where no lane holds or wants the bank
+  // state ports, a new visit only where no lane register drives the bank
   always_comb begin
     for (int b = 0; b < STATE_BANKS; b++) begin
       engine_request_valid[b] = 1'b0;
@@ -315,6 +319,7 @@ module ors_release_engine
   logic [1:0]            desc_out_valid_q;
   desc_request_t [1:0]   desc_out_q;
   context_set_t          desc_lane_above_q [2];
+  context_set_t          desc_lane_next_above [2];
 
   always_comb begin
     desc_read_valid = '0;
@@ -325,6 +330,7 @@ module ors_release_engine
         eligible[c] = desc_pending_q[c] & (head_q[c][2] == h[0]);
       end
       desc_lane_grant[h] = round_robin(eligible, desc_lane_above_q[h]);
+      desc_lane_next_above[h] = next_above(eligible, desc_lane_above_q[h]);
       desc_lane_load[h] = (~desc_out_valid_q[h] | desc_lane_fire[h]) & (desc_lane_grant[h] != '0) & (fast_desc[h] == '0);
       for (int b = 0; b < DESC_BANKS; b++) begin
         if (desc_out_valid_q[h] && desc_out_q[h].tag[2:0] == 3'(b)) begin
@@ -342,6 +348,7 @@ module ors_release_engine
   logic [1:0]            link_out_valid_q;
   link_read_t [1:0]      link_out_q;
   context_set_t          link_lane_above_q [2];
+  context_set_t          link_lane_next_above [2];
 
   always_comb begin
     link_read_valid = '0;
@@ -352,6 +359,7 @@ module ors_release_engine
         eligible[c] = link_pending_q[c] & (head_q[c][1] == h[0]);
       end
       link_lane_grant[h] = round_robin(eligible, link_lane_above_q[h]);
+      link_lane_next_above[h] = next_above(eligible, link_lane_above_q[h]);
       link_lane_load[h] = (~link_out_valid_q[h] | link_lane_fire[h]) & (link_lane_grant[h] != '0) & (fast_link[h] == '0);
       for (int b = 0; b < LINK_BANKS; b++) begin
         if (link_out_valid_q[h] && link_out_q[h].tag[1:0] == 2'(b)) begin
@@ -426,7 +434,7 @@ module ors_release_engine
           state_out_valid_q[h] <= 1'b1;
         end else if (state_lane_load[h]) begin
           state_out_valid_q[h] <= 1'b1;
-          state_lane_above_q[h] <= above(state_lane_grant[h]);
+          state_lane_above_q[h] <= state_lane_next_above[h];
         end else if (state_lane_fire[h]) begin
           state_out_valid_q[h] <= 1'b0;
         end
@@ -434,7 +442,7 @@ module ors_release_engine
           desc_out_valid_q[h] <= 1'b1;
         end else if (desc_lane_load[h]) begin
           desc_out_valid_q[h] <= 1'b1;
-          desc_lane_above_q[h] <= above(desc_lane_grant[h]);
+          desc_lane_above_q[h] <= desc_lane_next_above[h];
         end else if (desc_lane_fire[h]) begin
           desc_out_valid_q[h] <= 1'b0;
         end
@@ -442,7 +450,7 @@ module ors_release_engine
           link_out_valid_q[h] <= 1'b1;
         end else if (link_lane_load[h]) begin
           link_out_valid_q[h] <= 1'b1;
-          link_lane_above_q[h] <= above(link_lane_grant[h]);
+          link_lane_above_q[h] <= link_lane_next_above[h];
         end else if (link_lane_fire[h]) begin
           link_out_valid_q[h] <= 1'b0;
         end
@@ -496,7 +504,7 @@ module ors_release_engine
       peek_context_q <= '0;
     end else begin
       if (ts_peek_valid) begin
-        peek_above_q <= above(peek_grant);
+        peek_above_q <= next_above(peek_pending_q, peek_above_q);
       end
       peek_context_q <= peek_grant;
     end
@@ -518,7 +526,7 @@ module ors_release_engine
       reserve_context_q <= '0;
     end else begin
       if (reserve_grant != '0) begin
-        reserve_above_q <= above(reserve_grant);
+        reserve_above_q <= next_above(reserve_pending_q & ~ending_q, reserve_above_q);
       end
       reserve_context_q <= reserve_grant;
     end
@@ -544,7 +552,7 @@ module ors_release_engine
       drop_valid_q <= 1'b0;
     end else begin
       if (drop_grant != '0) begin
-        drop_above_q <= above(drop_grant);
+        drop_above_q <= next_above(drop_pending_q, drop_above_q);
       end
       drop_valid_q <= drop_grant != '0;
     end
@@ -554,19 +562,49 @@ module ors_release_engine
   assign reservation_drop_valid = drop_valid_q;
   assign reservation_drop_port = drop_port_q;
 
-  // keep decisions, sent when no release decision takes the bank
-  context_set_t      eligible_keep;
-  context_set_t      keep_grant;
-  context_set_t      keep_above_q;
-  context_set_t      keep_fire;
+  // Keep decisions are chosen a cycle ahead into a register and sent when
+  // no tail release could want the same bank's decision port.
+  context_set_t           eligible_keep;
+  context_set_t           keep_grant;
+  context_set_t           keep_above_q;
+  context_set_t           keep_fire;
+  logic                   keep_valid_q;
+  context_set_t           keep_context_q;
+  logic [STATE_BANKS-1:0] keep_bank_q;
+  logic [DEFICIT_W-1:0]   keep_deficit_q;
+  logic [STATE_BANKS-1:0] tail_release_bank;
+  logic                   keep_send;
+  logic                   keep_load;
 
   always_comb begin
-    eligible_keep = keep_pending_q & commit_have_q;
+    tail_release_bank = banks_of(eligible_release & at_tail_q, bank_select);
+    keep_send = keep_valid_q & ((keep_bank_q & tail_release_bank) == '0);
+    keep_fire = keep_send ? keep_context_q : '0;
+    eligible_keep = keep_pending_q & commit_have_q & ~keep_context_q;
     keep_grant = round_robin(eligible_keep, keep_above_q);
+    keep_load = (~keep_valid_q | keep_send) & (keep_grant != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_valid_q <= 1'b0;
+      keep_context_q <= '0;
+      keep_above_q <= '0;
+    end else if (keep_load) begin
+      keep_valid_q <= 1'b1;
+      keep_context_q <= keep_grant;
+      keep_above_q <= next_above(eligible_keep, keep_above_q);
+    end else if (keep_send) begin
+      keep_valid_q <= 1'b0;
+      keep_context_q <= '0;
+    end
+    if (keep_load) begin
+      keep_bank_q <= banks_of(keep_grant, bank_select);
+      keep_deficit_q <= deficit_of(keep_grant, deficit_all);
+    end
   end
 
   // release choice, with the commit decision of a released tail
-  context_set_t     eligible_release;
   context_set_t     release_grant;
   context_set_t     release_above_q;
   logic [CTX_W-1:0] release_index;
@@ -587,41 +625,30 @@ module ors_release_engine
   // Decisions leave from registers in the cycle the released tail is on
   // rel_valid, so the bank takes the decision before the tag can return.
   logic [STATE_BANKS-1:0] release_decision_bank;
-  logic [STATE_BANKS-1:0] keep_decision_bank;
   logic                   release_moved;
   logic [DEFICIT_W-1:0]   release_remainder;
-  logic [DEFICIT_W-1:0]   keep_deficit;
-  logic [CTX_W-1:0]       keep_index;
 
   always_comb begin
     release_decision_bank = banks_of(release_grant & at_tail_q, bank_select);
-    keep_decision_bank = banks_of(keep_grant, bank_select) & ~release_decision_bank;
-    keep_fire = ((keep_decision_bank != '0) ? keep_grant : '0);
     release_moved = (release_grant & moved_q) != '0;
     release_remainder = deficit_of(release_grant, remainder_all);
-    keep_deficit = deficit_of(keep_grant, deficit_all);
-    keep_index = index_of(keep_grant);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_decision_valid <= '0;
-      keep_above_q <= '0;
     end else begin
-      commit_decision_valid <= release_decision_bank | keep_decision_bank;
-      if (keep_fire != '0) begin
-        keep_above_q <= above(keep_grant);
-      end
+      commit_decision_valid <= release_decision_bank | (keep_send ? keep_bank_q : '0);
     end
     for (int b = 0; b < STATE_BANKS; b++) begin
       if (release_decision_bank[b]) begin
         commit_context[b] <= release_index;
         commit_decision[b].outcome <= release_moved ? COMMIT_MOVED : COMMIT_EMPTY;
         commit_decision[b].deficit <= release_moved ? release_remainder : '0;
-      end else if (keep_decision_bank[b]) begin
-        commit_context[b] <= keep_index;
+      end else if (keep_bank_q[b]) begin
+        commit_context[b] <= index_of(keep_context_q);
         commit_decision[b].outcome <= COMMIT_KEEP;
-        commit_decision[b].deficit <= keep_deficit;
+        commit_decision[b].deficit <= keep_deficit_q;
       end
     end
   end
@@ -644,7 +671,7 @@ module ors_release_engine
       rel_valid <= 1'b0;
     end else begin
       if (release_grant != '0) begin
-        release_above_q <= above(release_grant);
+        release_above_q <= next_above(eligible_release, release_above_q);
       end
       rel_valid <= release_grant != '0;
     end
@@ -736,6 +763,7 @@ module ors_release_engine
   context_set_t first_next;
   context_set_t at_tail_next;
   context_set_t wait_visit_next;
+  context_set_t visit_pending_next;
   context_set_t done_ok_next;
   context_set_t peek_pending_next;
   context_set_t peek_wait_next;
@@ -789,6 +817,7 @@ module ors_release_engine
     first_next = first_q;
     at_tail_next = at_tail_q;
     wait_visit_next = wait_visit_q;
+    visit_pending_next = visit_pending_q;
     done_ok_next = done_ok_q;
     peek_pending_next = peek_pending_q;
     peek_wait_next = peek_wait_q;
@@ -825,6 +854,7 @@ module ors_release_engine
         first_next[c] = 1'b1;
         at_tail_next[c] = 1'b0;
         wait_visit_next[c] = 1'b1;
+        visit_pending_next[c] = ~visit_request;
         done_ok_next[c] = 1'b0;
         desc_have_next[c] = 1'b0;
         link_have_next[c] = 1'b0;
@@ -859,7 +889,9 @@ module ors_release_engine
 
       // requests taken by the crossbars
       if (state_issue[c]) begin
-        if (commit_pending_q[c]) begin
+        if (visit_pending_q[c]) begin
+          visit_pending_next[c] = 1'b0;
+        end else if (commit_pending_q[c]) begin
           commit_pending_next[c] = 1'b0;
           commit_wait_next[c] = 1'b1;
         end else begin
@@ -996,7 +1028,7 @@ module ors_release_engine
       end
 
       // free the context once nothing is outstanding
-      if (busy_q[c] && ending_q[c] && !(update_pending_q[c] | keep_pending_q[c] | drop_pending_q[c] | commit_pending_q[c] | commit_wait_q[c] | commit_have_q[c] | desc_pending_q[c] | desc_wait_q[c] | link_pending_q[c] | link_wait_q[c] | peek_pending_q[c] | peek_wait_q[c] | reserve_wait_q[c] | wait_visit_q[c])) begin
+      if (busy_q[c] && ending_q[c] && !(update_pending_q[c] | keep_pending_q[c] | drop_pending_q[c] | commit_pending_q[c] | commit_wait_q[c] | commit_have_q[c] | desc_pending_q[c] | desc_wait_q[c] | link_pending_q[c] | link_wait_q[c] | peek_pending_q[c] | peek_wait_q[c] | reserve_wait_q[c] | wait_visit_q[c] | visit_pending_q[c])) begin
         busy_next[c] = 1'b0;
       end
     end
@@ -1009,6 +1041,7 @@ module ors_release_engine
       first_q <= '0;
       at_tail_q <= '0;
       wait_visit_q <= '0;
+      visit_pending_q <= '0;
       done_ok_q <= '0;
       peek_pending_q <= '0;
       peek_wait_q <= '0;
@@ -1036,6 +1069,7 @@ module ors_release_engine
       first_q <= first_next;
       at_tail_q <= at_tail_next;
       wait_visit_q <= wait_visit_next;
+      visit_pending_q <= visit_pending_next;
       done_ok_q <= done_ok_next;
       peek_pending_q <= peek_pending_next;
       peek_wait_q <= peek_wait_next;

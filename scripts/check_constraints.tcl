@@ -16,9 +16,11 @@ puts "sdc: reading $mode"
 read_constraints $mode
 puts "sdc: read $mode"
 
-# look for unconstrained endpoints, unclocked registers and loops
+# look for unconstrained endpoints, unclocked registers, ports without
+# delays and loops
+set checks {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_input_delay -no_output_delay}
 set file $build_dir/check_setup_$mode.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $file
+check_setup -verbose {*}$checks > $file
 set in [open $file]
 set findings [string trim [read $in]]
 close $in

@@ -26,9 +26,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test mode
-# Hold scan_en at 0 in the functional modes and at 1 in the shift modes,
-# because each mode times only its own use of the scan muxes and clock gates.
-set_case_analysis [expr {$shift ? 1 : 0}] [get_ports scan_en]
+# Hold scan_en at 0 in the functional modes, which time only the functional
+# paths. Leave it free in the shift modes: OpenSTA passes no clock edge
+# through a clock gate whose SE is held at 1, so a held scan_en would leave
+# every register behind a gate untimed. Free, it times shift and capture
+# paths together at the shift period.
+if {!$shift} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
