@@ -3,8 +3,9 @@
 SHELL := /bin/bash
 CONFIG := signoff/calabar_ors.toml
 JOBS ?= 8
+PYTHON_EXE ?= python3
 
-.PHONY: all ci ci_function function early bench lint clean help
+.PHONY: all ci ci_function function early bench lint picture clean help
 
 all: function
 
@@ -37,6 +38,12 @@ ci: lint ci_function
 
 ci_function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci_function
+
+# layout picture of the placed design, committed as runs/placement.png
+picture:
+	FLOW_BUILD=build/flow PICTURE_STAGE=4_place PICTURE_BOXES=build/flow/boxes.txt \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/flow/boxes.txt runs/placement.png
 
 -include model/model.mk
 -include flow/flow.mk

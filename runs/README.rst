@@ -6,8 +6,9 @@ time. Timing is setup at SS in the ``func`` mode with OCV and uncertainty,
 on placement parasitics and ideal clocks. Area is the placed standard-cell
 area and, in brackets, the design area with macros and its utilization of
 the core. Hold, global route overflow and DRC markers are not measured
-before routing. None of these runs was committed, so the commit column
-names the working tree.
+before routing. Runs S2 to P3 were made on a working tree before the first
+commit. P4 ran on the tree after commit 66d2c53, with the release engine
+edited since.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,26 @@ names the working tree.
      - n/a
      - n/a
      - 27,724 (43,318, 59%)
+   * - Placement and trial tree, later RTL
+     - P4
+     - after 66d2c53
+     - trial clock tree
+     - -793
+     - -2,673
+     - n/a
+     - n/a
+     - n/a
+     - 27,555 (43,149, 59%)
+   * - CI flow and trial tree from a clean clone
+     - C1
+     - 66d2c53
+     - trial clock tree
+     - -793
+     - -2,673
+     - n/a
+     - n/a
+     - n/a
+     - 27,555 (43,149, 59%)
 
 Records
 -------
@@ -90,10 +111,10 @@ Records
 - ``grid.rst``: how the power grid reaches every rail and macro.
 - ``place_fanout.rst``: runs P1 and P2, buffer chains from repair and the
   fanout limit that replaced them.
-- ``place_trial_tree.rst``: run P3, placed timing by unit and the trial
-  clock tree.
-- ``placement.png``: run P3 after detailed placement, with the supply
-  straps hidden.
+- ``place_trial_tree.rst``: runs P3 and P4, placed timing by unit and the
+  trial clock tree.
+- ``placement.png``: run C1 after detailed placement, drawn by
+  ``make picture``.
 
 Commands
 --------
@@ -106,7 +127,52 @@ of its inputs changes.
 
    make synth floorplan pdn place cts_trial
    make check_floorplan                # on build/flow/4_place.odb
-   make ci_flow                        # what CI runs, about 40 minutes
+   make ci_flow                        # what CI runs, about 25 minutes
 
-The picture was made with ``save_image`` in ``openroad -gui`` (with
-``QT_QPA_PLATFORM=offscreen``), power and ground nets hidden.
+The picture is drawn by ``make picture``, which dumps the placed instances
+with ``scripts/layout_picture.tcl`` and draws them with KLayout's Python
+module in ``scripts/layout_picture.py``.
+
+Run at commit 66d2c53
+---------------------
+
+Run C1 is ``make ci`` from a fresh clone of commit 66d2c53, followed by
+``make -f flow/flow.mk cts_trial``, on 8 threads while other jobs shared the
+machine. It took 1,585 s for CI (lint, the source checks and the flow
+through placement with its checks and the early sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 176,674 cells (Yosys count, buffers included), 37,728 um2 with macros
+   * - floorplan
+     - core 382.86 x 191.43 um, die 391.50 x 195.75 um, 51.9% utilization
+   * - placement
+     - 211,610 cells, 26,005 registers, 27,555 um2; LVT 35.5%, RVT 52.9%, SLVT 11.6%
+   * - ``func`` at SS
+     - WNS -793.4 ps, TNS -2,673 ns; worst endpoints in ``u_tag_status``, then ``u_release_engine``
+   * - ``func_aged`` at SS
+     - WNS -899.1 ps, TNS -3,719 ns
+   * - constraint check, every mode
+     - clean, unconstrained endpoints included
+   * - early sign-off
+     - SIGNOFF PARTIAL: lock, placement (taps), exceptions, constrained and sdc passed
+   * - trial tree, ``clk``
+     - 24,822 sinks, insertion 250.2 to 335.2 ps, skew 85.0 ps (limit 80)
+   * - trial tree, ``pclk``
+     - 943 sinks, insertion 235.6 to 239.5 ps, skew 4.0 ps
+   * - clock slew
+     - worst 66.2 ps (limit 60) at a leaf buffer's input
+   * - clock wires, global route estimate
+     - trunk 13,914 um, 100% on M6 and M7; leaves 36,161 um on M2 to M5
+
+The floorplan check passed on the placed design: 58.9% utilization with
+the macros, every register an ``SDFHx1``, eight chains of 3,546 flops on
+``clk`` and 943 on ``pclk``, the south band in order, every supply pin on
+its net. On the bad input in ``tests/cases`` it failed, as it must. The
+picture
+``placement.png`` is this run's placed design, drawn by ``make picture``
+(cells grey, registers blue, macros green).

@@ -139,6 +139,55 @@ before, whose setup WNS was -818 ps:
      - 67.3
      - 69.5
 
-The final run, on a later netlist, met all three limits, with skew only
-0.4 ps inside its limit. Hold, the clock tree's effect on setup, and the
-macros' own latency were not measured.
+Run P3, on a later netlist, met all three limits, with skew only 0.4 ps
+inside its limit.
+
+Run P4
+------
+
+Run P4 repeated the flow on the RTL after commit 66d2c53 (176,674 cells at
+synthesis, 211,610 placed). Setup was much the same, and the trial tree,
+unchanged, missed two limits by a few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P4
+     - Limit
+   * - ``func`` WNS, TNS
+     - -800.2 ps, -2,920 ns
+     - -793.4 ps, -2,673 ns
+     - -56 ps
+   * - ``func_aged`` WNS, TNS
+     - -905.2 ps, -3,964 ns
+     - -899.1 ps, -3,719 ns
+     - -56 ps
+   * - ``clk`` insertion
+     - 255.5 to 335.1 ps
+     - 250.2 to 335.2 ps
+     - 350 ps
+   * - ``clk`` skew
+     - 79.6 ps
+     - 85.0 ps
+     - 80 ps
+   * - worst clock slew
+     - 56.2 ps
+     - 66.2 ps, at a leaf buffer's input
+     - 60 ps
+   * - trunk and leaf wire
+     - 13,820 and 35,677 um
+     - 13,914 and 36,161 um
+     -
+   * - SLVT share after the tree
+     - 13.6%
+     - 14.0%
+     - 28%
+
+The worst endpoints of P4 by unit: ``u_tag_status`` -793.4 ps
+(``ts_peek_done``), ``u_release_engine`` -696.5 ps (``commit_pending_q[0]``),
+the state banks -599 to -390 ps, ``u_ready_finder`` -386.7 ps and
+``u_enqueue`` -376.1 ps. The trial tree's settings leave no margin on skew
+and slew, so the tree stage proper must tune them on the frozen RTL. Hold,
+the tree's effect on setup, and the macros' own latency were not measured.

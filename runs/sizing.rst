@@ -32,8 +32,27 @@ Bank queue depth
      - 25,065
 
 Each step of depth adds about 6,000 cells, so no depth from 2 to 8 comes
-near the planned 50,000. The nearest, depth 2, gives about 0.8 releases a
-cycle against the required 1.0, so the flow keeps the planned depth of 4.
+near the planned 50,000. The workload run of the testbench (``+test=workload
++seed=12``) was repeated with the depth's default changed in a scratch copy
+of the RTL at commit 66d2c53:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANK_QUEUE_DEPTH``
+     - ``release_permille``
+   * - 2
+     - 782
+   * - 4
+     - 928
+   * - 8
+     - 924
+
+Depth 2, the nearest to the planned size, loses 16% of the release rate and
+saves only 13,000 cells of 183,000, and depth 8 gains nothing, so the RTL
+keeps the planned depth of 4. The rate short of 1,000 is set elsewhere than
+in the queues.
+
 The size is set by the units, not by the queues. At depth 4 the flip-flops
 fall as follows: state banks 8,648, tag status 4,274, release engine 3,300,
 ready finder 3,280, descriptor banks 1,880, link banks 1,096, configuration
