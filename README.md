@@ -53,7 +53,13 @@ Figures come from the run named in the last column; runs are described in
   (the protocol models document, section Counterexamples). Their rules are
   now in the microarchitecture, but the RTL has not been checked against
   them and the directed tests that they call for are not written yet.
-- Not built yet: scan stitching, the final clock tree, routing, GDS, the
+- Weaknesses found so far: a scan chain may pass through a synchronizer's
+  first stage in mid-chain (only chain ends avoid it), and no shift
+  simulation has run; the outline grew with the cell count, so the channels
+  are 46 um against the plan's 20 to 28 um; the fanout limit of 16 that
+  repair needs is set in the placement stage, not in the constraints; hold,
+  IR drop and congestion with the signal nets are not measured.
+- Not built yet: the final clock tree, routing, GDS, the
   hand-off views, the full sign-off run, coverage and mutants in CI.
 
 ## Running
