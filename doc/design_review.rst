@@ -83,7 +83,7 @@ Murphi models (the message model and the pipeline model) run with
        Budgets).
      - ``+test=drr``, which returns credits one at a time and checks each
        domain's share and the deficit bound
-     - open: ``drr`` fails on visit order
+     - fixed: ``drr`` passes
    * - 6
      - 32 ports carry two domains each, ``p*128`` and ``p*128+1``. Banked on
        the low domain bits, all 64 fall in state banks 0 and 1, which give

@@ -57,6 +57,25 @@ module ors_ready_finder
     return request & ~below;
   endfunction
 
+  // index of the highest set bit of a leaf word, a tree of log depth
+  function automatic logic [5:0] highest_index(input leaf_t request);
+    logic [63:0]      present;
+    logic [63:0][5:0] index;
+    present = request;
+    index = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (64 >> (level + 1)); node++) begin
+        if (present[2*node+1]) begin
+          index[node] = index[2*node+1] | 6'(1 << level);
+        end else begin
+          index[node] = index[2*node];
+        end
+        present[node] = present[2*node] | present[2*node+1];
+      end
+    end
+    return index[0];
+  endfunction
+
   function automatic port_set_t ports_above(input port_set_t request);
     port_set_t result;
     result = request << 1;
@@ -134,7 +153,6 @@ module ors_ready_finder
   logic               result_valid_q;
   logic [WORD_W-1:0]  result_word_q;
   logic [5:0]         result_bit_q;
-  logic               result_wrapped_q;
   logic [PORT_W-1:0]  result_port_q;
 
   always_comb begin
@@ -156,6 +174,7 @@ module ors_ready_finder
   port_set_t          port_ready_q;
   port_set_t          prefer_q;
   logic [6:0]         pointer_q [PORTS];
+  port_set_t          more_q;
   word_set_t          pick_word;
   word_set_t          word_ready_next;
   port_set_t          port_ready_next;
@@ -181,10 +200,33 @@ module ors_ready_finder
     end
     for (int p = 0; p < PORTS; p++) begin
       port_ready_next[p] = word_ready_next[2*p] | word_ready_next[2*p+1];
-      if (word_ready_next[{PORT_W'(p), pointer_q[p][6]}]) begin
+      if (word_ready_next[{PORT_W'(p), pointer_q[p][6]}] && more_q[p]) begin
         prefer_next[p] = pointer_q[p][6];
-      end else begin
+      end else if (word_ready_next[{PORT_W'(p), ~pointer_q[p][6]}]) begin
         prefer_next[p] = ~pointer_q[p][6];
+      end else begin
+        prefer_next[p] = pointer_q[p][6];
+      end
+    end
+  end
+
+  // A port starts a new round, a pick below its pointer, only when none of
+  // its visits is still running, so that each ready domain of the port has
+  // one visit a round. A visit ends with its event, or with a pick that
+  // found nothing.
+  logic [4:0]  in_visit_q [PORTS];
+  port_set_t   port_idle;
+  port_set_t   wraps;
+  logic [1:0]  visit_ended [PORTS];
+
+  // a pick of the preferred word that would start a new round
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_idle[p] = in_visit_q[p] == '0;
+      if (prefer_q[p] == pointer_q[p][6]) begin
+        wraps[p] = ~more_q[p];
+      end else begin
+        wraps[p] = pointer_q[p][6];
       end
     end
   end
@@ -210,6 +252,7 @@ module ors_ready_finder
   // summary pick, round robin over open ports with a ready word
   logic        pick_enable_q;
   port_set_t   allowed_q;
+
   port_set_t   above_q;
   port_set_t   request;
   port_set_t   upper;
@@ -224,7 +267,7 @@ module ors_ready_finder
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    request = port_open & port_ready_q & allowed_q;
+    request = port_open & port_ready_q & allowed_q & ~(wraps & ~port_idle);
     upper = request & above_q;
     grant = (upper != '0) ? first_port(upper) : first_port(request);
     picked = request != '0;
@@ -291,6 +334,8 @@ module ors_ready_finder
   leaf_t             start_mask_q;
   logic              same_word_q;
   leaf_t             result_onehot_q;
+  leaf_t             result_effective_q;
+  logic [5:0]        result_highest_q;
 
   always_comb begin
     sampled_mask = '0;
@@ -325,12 +370,14 @@ module ors_ready_finder
   leaf_t       effective;
   leaf_t       after_pointer;
   logic        found;
-  logic        wrapped;
   logic [5:0]  chosen_bit;
 
   // One search over {all ready, ready at or after the pointer} finds the
   // domain after the pointer first and wraps to the lowest otherwise.
+  // the top bit, a domain below the pointer, is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]  search;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     effective = stage2_data_q ^ stage2_toggle_q;
@@ -340,7 +387,6 @@ module ors_ready_finder
     after_pointer = stage2_limit_q ? (effective & start_mask_q) : effective;
     search = lowest_index({effective, after_pointer});
     found = stage2_valid_q & (effective != '0);
-    wrapped = search[6];
     chosen_bit = search[5:0];
   end
 
@@ -353,21 +399,64 @@ module ors_ready_finder
     result_word_q <= stage2_word_q;
     result_bit_q <= chosen_bit;
     result_onehot_q <= leaf_t'(1) << chosen_bit;
-    result_wrapped_q <= wrapped;
+    result_effective_q <= effective;
+    result_highest_q <= highest_index(effective);
     result_port_q <= stage2_port_q;
   end
 
-  // port pointers follow the chosen domain
+  // Port pointers follow the chosen domain. A port reads its pointer's
+  // word while that word may hold a ready domain at or after the pointer,
+  // and the other word otherwise, which keeps the order over all 128.
+  logic      more_after;
+  port_set_t event_ahead;
+
+  always_comb begin
+    more_after = (result_effective_q != '0) & (result_highest_q > result_bit_q);
+    for (int p = 0; p < PORTS; p++) begin
+      event_ahead[p] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (lane_valid[k] && lane_word[k] == {PORT_W'(p), pointer_q[p][6]} && ready_event[k].domain[5:0] >= pointer_q[p][5:0]) begin
+          event_ahead[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (reset) begin
         pointer_q[p] <= '0;
+        more_q[p] <= 1'b1;
       end else if (result_valid_q && result_port_q == PORT_W'(p)) begin
-        if (result_wrapped_q) begin
-          pointer_q[p] <= {~result_word_q[0], 6'd0};
-        end else begin
-          pointer_q[p] <= {result_word_q[0], result_bit_q} + 1'b1;
+        pointer_q[p] <= {result_word_q[0], result_bit_q} + 1'b1;
+        more_q[p] <= more_after | (result_bit_q == 6'd63) | event_ahead[p];
+      end else if (event_ahead[p]) begin
+        more_q[p] <= 1'b1;
+      end
+    end
+  end
+
+  // ports with a visit in flight
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      visit_ended[p] = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (ready_event_valid[k] && event_ready_q && ready_event[k].kind != EVENT_SET && ready_event[k].domain[11:7] == PORT_W'(p)) begin
+          visit_ended[p] = visit_ended[p] + 2'd1;
         end
+      end
+      if (stage2_valid_q && !found && stage2_port_q == PORT_W'(p)) begin
+        visit_ended[p] = visit_ended[p] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (reset) begin
+        in_visit_q[p] <= '0;
+      end else begin
+        in_visit_q[p] <= in_visit_q[p] + 5'(grant[p]) - 5'(visit_ended[p]);
       end
     end
   end

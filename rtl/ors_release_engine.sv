@@ -79,7 +79,6 @@ module ors_release_engine
     return request & ~above(request);
   endfunction
 
-  // round robin among requests, starting above the last grant
   // next round-robin start, formed beside the grant rather than after it
   function automatic context_set_t next_above(input context_set_t request, input context_set_t above_last);
     context_set_t upper;
@@ -90,6 +89,7 @@ module ors_release_engine
     return above(request);
   endfunction
 
+  // round robin among requests, starting above the last grant
   function automatic context_set_t round_robin(input context_set_t request, input context_set_t above_last);
     context_set_t upper;
     upper = request & above_last;
@@ -148,6 +148,9 @@ module ors_release_engine
   context_set_t done_ok_q;
   context_set_t peek_pending_q;
   context_set_t peek_wait_q;
+  context_set_t peek_next_q;
+  context_set_t next_checked_q;
+  context_set_t next_done_q;
   context_set_t desc_pending_q;
   context_set_t desc_wait_q;
   context_set_t desc_have_q;
@@ -214,7 +217,7 @@ module ors_release_engine
     return result;
   endfunction
 
-  // response capture and first-step requests
+  // release, capture and first-step signals used across blocks
   context_set_t eligible_release;
   context_set_t fast_state [2];
   context_set_t fast_desc  [2];
@@ -487,6 +490,16 @@ module ors_release_engine
     end
   end
 
+  // The next head is peeked as soon as its link arrives, while the current
+  // head still waits for its release.
+  logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_all;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      peek_tag_all[c] = peek_next_q[c] ? next_q[c] : head_q[c];
+    end
+  end
+
   // peek lane, answered next cycle
   context_set_t     peek_grant;
   context_set_t     peek_above_q;
@@ -495,7 +508,7 @@ module ors_release_engine
   always_comb begin
     peek_grant = round_robin(peek_pending_q, peek_above_q);
     ts_peek_valid = peek_grant != '0;
-    ts_peek_tag = tag_of(peek_grant, head_all);
+    ts_peek_tag = tag_of(peek_grant, peek_tag_all);
   end
 
   always_ff @(posedge clk) begin
@@ -767,6 +780,11 @@ module ors_release_engine
   context_set_t done_ok_next;
   context_set_t peek_pending_next;
   context_set_t peek_wait_next;
+  context_set_t peek_next_next;
+  context_set_t next_checked_next;
+  context_set_t next_done_next;
+  context_set_t next_checked;
+  context_set_t next_done;
   context_set_t desc_pending_next;
   context_set_t desc_wait_next;
   context_set_t desc_have_next;
@@ -821,6 +839,9 @@ module ors_release_engine
     done_ok_next = done_ok_q;
     peek_pending_next = peek_pending_q;
     peek_wait_next = peek_wait_q;
+    peek_next_next = peek_next_q;
+    next_checked_next = next_checked_q;
+    next_done_next = next_done_q;
     desc_pending_next = desc_pending_q;
     desc_wait_next = desc_wait_q;
     desc_have_next = desc_have_q;
@@ -862,6 +883,8 @@ module ors_release_engine
         reserve_held_next[c] = 1'b1;
         reserve_denied_next[c] = 1'b0;
         fixup_next[c] = 1'b0;
+        peek_next_next[c] = 1'b0;
+        next_checked_next[c] = 1'b0;
       end
 
       // state read of the visit
@@ -927,6 +950,11 @@ module ors_release_engine
       if (link_capture[c]) begin
         link_wait_next[c] = 1'b0;
         link_have_next[c] = ~ending_q[c];
+        if (!ending_q[c] && !at_tail_q[c]) begin
+          peek_pending_next[c] = 1'b1;
+          peek_next_next[c] = 1'b1;
+          next_checked_next[c] = 1'b0;
+        end
       end
       if (commit_capture[c]) begin
         commit_wait_next[c] = 1'b0;
@@ -950,7 +978,12 @@ module ors_release_engine
       end
 
       // peek answer
-      if (peek_result[c]) begin
+      if (peek_result[c] && peek_next_q[c]) begin
+        peek_wait_next[c] = 1'b0;
+        peek_next_next[c] = 1'b0;
+        next_checked_next[c] = 1'b1;
+        next_done_next[c] = ts_peek_done;
+      end else if (peek_result[c]) begin
         peek_wait_next[c] = 1'b0;
         if (fixup_q[c]) begin
           ending_next[c] = 1'b1;
@@ -970,6 +1003,10 @@ module ors_release_engine
           deficit_next[c] = '0;
         end
       end
+
+      // the early peek, answered before or in this cycle
+      next_checked[c] = next_checked_q[c] | (peek_result[c] & peek_next_q[c]);
+      next_done[c] = (peek_result[c] & peek_next_q[c]) ? ts_peek_done : next_done_q[c];
 
       // stop on deficit or credit
       stop[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & (~covered_q[c] | (~reserve_held_q[c] & reserve_denied_q[c] & ~reserve_wait_q[c] & ~reserve_pending_q[c]));
@@ -1008,7 +1045,22 @@ module ors_release_engine
           end
         end else begin
           at_tail_next[c] = next_at_tail_q[c];
-          peek_pending_next[c] = 1'b1;
+          next_checked_next[c] = 1'b0;
+          if (next_checked[c] && next_done[c]) begin
+            done_ok_next[c] = 1'b1;
+            reserve_pending_next[c] = 1'b1;
+            desc_pending_next[c] = 1'b1;
+            link_pending_next[c] = ~next_at_tail_q[c];
+            commit_pending_next[c] = next_at_tail_q[c];
+          end else if (next_checked[c]) begin
+            ending_next[c] = 1'b1;
+            update_pending_next[c] = 1'b1;
+            deficit_next[c] = '0;
+          end else if (peek_pending_q[c] || peek_wait_q[c]) begin
+            peek_next_next[c] = 1'b0;
+          end else begin
+            peek_pending_next[c] = 1'b1;
+          end
         end
       end
 
@@ -1018,9 +1070,13 @@ module ors_release_engine
         commit_have_next[c] = 1'b0;
       end
 
-      // an ending visit gives back its reservation
+      // an ending visit gives back its reservation and its early peek
       if (ending_next[c] && !ending_q[c]) begin
         reserve_pending_next[c] = 1'b0;
+        if (peek_next_next[c] && peek_pending_q[c] && !peek_grant[c]) begin
+          peek_pending_next[c] = 1'b0;
+          peek_next_next[c] = 1'b0;
+        end
         if (reserve_held_next[c]) begin
           reserve_held_next[c] = 1'b0;
           drop_pending_next[c] = 1'b1;
@@ -1045,6 +1101,9 @@ module ors_release_engine
       done_ok_q <= '0;
       peek_pending_q <= '0;
       peek_wait_q <= '0;
+      peek_next_q <= '0;
+      next_checked_q <= '0;
+      next_done_q <= '0;
       desc_pending_q <= '0;
       desc_wait_q <= '0;
       desc_have_q <= '0;
@@ -1073,6 +1132,9 @@ module ors_release_engine
       done_ok_q <= done_ok_next;
       peek_pending_q <= peek_pending_next;
       peek_wait_q <= peek_wait_next;
+      peek_next_q <= peek_next_next;
+      next_checked_q <= next_checked_next;
+      next_done_q <= next_done_next;
       desc_pending_q <= desc_pending_next;
       desc_wait_q <= desc_wait_next;
       desc_have_q <= desc_have_next;

@@ -46,6 +46,6 @@ make --no-print-directory -f flow/flow.mk check_floorplan_bad FLOW_DIR="$FLOW_DI
 
 # run the early sign-off on the placed database
 echo "ci_flow: early sign-off"
-signoff run signoff/calabar_ors.toml --early "$FLOW_DIR/4_place.odb"
+signoff run signoff/calabar_ors.toml -j 8 --early "$FLOW_DIR/4_place.odb"
 
 echo "ci_flow: passed in $(( $(date +%s) - start )) s"

@@ -5,12 +5,12 @@ source [file dirname [info script]]/settings.tcl
 open_stage 3_pdn
 read_constraints func
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
 # Limit fanout to 16 for repair only. Without it, repair_design meets the
 # 100 ps slew on the wide decode nets with chains of a hundred buffers in
 # series (3.1 ns of WNS); with it, it builds trees.
 set_max_fanout 16 [current_design]
-set block [ord::get_db_block]
 
 # swap the flip-flops for scan flip-flops
 # Synthesis leaves DFFHQN flops (D, CLK, QN). SDFHx1 keeps D, CLK and QN
@@ -39,8 +39,9 @@ puts "scan: $swapped flip-flops swapped to SDFHx1"
 set others {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match SDFHx1_* [$master getName]] && ![string match ICG* [$master getName]]} {
-        lappend others "[$inst getName] ([$master getName])"
+    set name [$master getName]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFHx1_* $name] && ![string match ICG* $name]} {
+        lappend others "[$inst getName] ($name)"
     }
 }
 if {[llength $others]} {

@@ -50,8 +50,8 @@ proc read_constraints {mode} {
 
 # Set the wire models used for estimates.
 # M8 and M9 have no resistance in the platform, so they take the extraction
-# rules' values. Clock wires are estimated on M6 and M7, where the upper
-# levels of the tree are routed.
+# rules' values, with M7's capacitance. Clock wires are estimated on M6 and
+# M7, where the upper levels of the tree are routed.
 proc set_wire_models {} {
     global platform_dir
     source $platform_dir/setRC.tcl
@@ -75,11 +75,10 @@ proc save_stage {name} {
     puts "saved $build_dir/$name.odb"
 }
 
-# Report setup timing of one mode into the stage's report, with the worst
-# endpoint of each unit. A unit is the first level of a register's name.
+# Report setup timing of the mode whose constraints were read last, with the
+# worst endpoint of each unit. A unit is the first level of a register's name.
 proc report_mode_timing {stage mode} {
     global build_dir
-
     set file $build_dir/${stage}_timing_$mode.rpt
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
