@@ -18,6 +18,7 @@
     "rtl/ors_enqueue.sv",
     "rtl/ors_completion.sv",
     "rtl/ors_tag_status.sv",
+    "rtl/ors_finder_pending.sv",
     "rtl/ors_ready_finder.sv",
     "rtl/ors_release_engine.sv",
     "rtl/ors_credit.sv",

@@ -251,42 +251,60 @@ change from 0 to 1.
 Ready finder
 ------------
 
-Each leaf word holds 64 domains' ready bits, and port ``p`` owns words
-``2p`` and ``2p+1``. For each word the finder keeps the count of domains that
-are ready and not in a visit, and the summary bit is that count being
-nonzero.
+Each leaf word holds 64 domains, and port ``p`` owns words ``2p`` and
+``2p+1``. A leaf bit is 1 while its domain is ready and not in a visit. For
+each word the finder keeps a ready bit in a flip-flop, which is 1 while the
+word may hold such a domain.
 
 .. list-table::
    :header-rows: 1
 
    * - Event or action
      - Leaf bit
-     - Count
+     - Word ready bit
    * - ``EVENT_SET``
-     - 1
-     - plus one
-   * - summary pick of the word
-     - unchanged, domain masked
-     - minus one
+     - 1, held as a pending set
+     - set
    * - ``EVENT_UNMASK``
-     - unchanged, mask lifted
-     - plus one
+     - 1, held as a pending set
+     - set
    * - ``EVENT_CLEAR``
-     - 0, mask lifted
+     - unchanged, already 0
      - unchanged
+   * - domain chosen by a pick
+     - 0
+     - cleared when the read shows no other ready domain in the word
 
-The summary pick chooses a port round-robin among those with ``port_open``
-and a nonzero count, with the pointer update, in one cycle. It then reads the
-leaf word, overlays the pending updates and picks the first unmasked ready
-domain at or after the port's pointer.
+Accepted events are registered on entry. From the ready bits, the port
+pointers and the visits in flight, the finder registers one cycle ahead the
+word that each port would read. In the pick cycle only ``port_open`` and a
+round-robin search over these words, starting above the last grant, lie
+before ``pick``, and the same search gives the leaf read address. The
+finder then reads the word, overlays the pending sets and chooses the first
+ready domain at or after the port's pointer, or the lowest one when none is
+left after it. The pointer moves past the chosen domain. A port reads its
+pointer's word while that word may hold a ready domain at or after the
+pointer, and its other word otherwise, which keeps the order over all 128
+domains of the port.
 
-Leaf updates are held in 16 pending slots, each one word's address, a 64-bit
-toggle mask and 64-bit values. An event toggles its bit's mask and sets its
-value, so a set and the clear that follows it leave the mask at 0 and never
-reach the macro. A slot is written to the macro with its mask after it has
-been held 24 cycles, or at once when 12 or more slots are in use; one write
-retires every pending event of its word. A slot is not written while a read
-of its word is in flight. Reads see the slots.
+A port is not picked again until the read of its last pick has ended, so a
+port can be picked at most once in 4 cycles. Its ready bits are then exact
+when it is picked, and every pick finds a domain. A port starts a new round,
+a pick below its pointer, only when none of its visits is running. An event
+makes an idle port eligible in the next cycle, so ``visit_start_valid``
+rises 4 cycles after the event is accepted.
+
+Sets and unmasks are held as domain numbers in 12 pending entries, which
+every leaf read overlays. The pick of a pending domain removes its entry,
+so a set followed by the pick of its domain never reaches the macro. An
+entry is written after it has been held 25 to 36 cycles, or earlier once
+fewer than 4 entries would be free, one entry for each write, and events
+are accepted only while 2 more entries are free. The port whose word is
+written is not picked in the write cycle. The clear of a pick whose set
+has already been written goes to the macro in the cycle after the domain
+choice and takes the write port from an entry, which then stays pending.
+The port is not picked again before that clear has landed, so a read never
+sees the stale bit.
 
 Release engine
 --------------

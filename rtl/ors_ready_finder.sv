@@ -5,7 +5,10 @@ module ors_ready_finder
 (
   input  logic               clk,
   input  logic               reset,
+  // the finder has no clock gate, so scan enable is not used here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // tag status
   input  logic [1:0]         ready_event_valid,
@@ -24,70 +27,21 @@ module ors_ready_finder
   output logic               walk_done
 );
 
-  localparam int WORD_W       = 6;
-  localparam int COUNT_W      = 7;
-  localparam int SLOTS        = 16;
-  localparam int SLOT_W       = 5;
-  localparam int HOLD_CYCLES  = 24;
-  localparam int PRESSURE     = 12;
-  localparam int FIFO_DEPTH   = 4;
-  localparam int FIFO_W       = 3;
-  localparam int LANES        = 3;
+  localparam int WORD_W     = 6;
+  localparam int ENTRIES    = 12;
+  localparam int USED_W     = $clog2(ENTRIES + 1);
+  localparam int FREE_W     = USED_W + 2;
+  localparam int DRAIN_FREE = 4;
+  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_W     = 3;
 
   typedef logic [PORTS-1:0]      port_set_t;
   typedef logic [LEAF_WORDS-1:0] word_set_t;
-  typedef logic [SLOTS-1:0]      slot_set_t;
   typedef logic [63:0]           leaf_t;
-
-  function automatic port_set_t first_port(input port_set_t request);
-    port_set_t below;
-    below = request << 1;
-    for (int span = 1; span < PORTS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return request & ~below;
-  endfunction
-
-  function automatic slot_set_t first_slot(input slot_set_t request);
-    slot_set_t below;
-    below = request << 1;
-    for (int span = 1; span < SLOTS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return request & ~below;
-  endfunction
-
-  // index of the highest set bit of a leaf word, a tree of log depth
-  function automatic logic [5:0] highest_index(input leaf_t request);
-    logic [63:0]      present;
-    logic [63:0][5:0] index;
-    present = request;
-    index = '0;
-    for (int level = 0; level < 6; level++) begin
-      for (int node = 0; node < (64 >> (level + 1)); node++) begin
-        if (present[2*node+1]) begin
-          index[node] = index[2*node+1] | 6'(1 << level);
-        end else begin
-          index[node] = index[2*node];
-        end
-        present[node] = present[2*node] | present[2*node+1];
-      end
-    end
-    return index[0];
-  endfunction
-
-  function automatic port_set_t ports_above(input port_set_t request);
-    port_set_t result;
-    result = request << 1;
-    for (int span = 1; span < PORTS; span = span * 2) begin
-      result = result | (result << span);
-    end
-    return result;
-  endfunction
 
   // index of the lowest set bit, a tree of log depth
   function automatic logic [6:0] lowest_index(input logic [127:0] request);
-    logic [127:0]    present;
+    logic [127:0]      present;
     logic [127:0][6:0] index;
     present = request;
     index = '0;
@@ -102,6 +56,21 @@ module ors_ready_finder
       end
     end
     return index[0];
+  endfunction
+
+  // two or more bits set, a tree of log depth
+  function automatic logic several(input leaf_t request);
+    logic [63:0] present;
+    logic [63:0] two;
+    present = request;
+    two = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (64 >> (level + 1)); node++) begin
+        two[node] = two[2*node] | two[2*node+1] | (present[2*node] & present[2*node+1]);
+        present[node] = present[2*node] | present[2*node+1];
+      end
+    end
+    return two[0];
   endfunction
 
   // leaf memory
@@ -144,281 +113,138 @@ module ors_ready_finder
     end
   end
 
-  // events, a clear changes nothing here because the domain was masked
+  // Accepted events are registered before any use. Both lanes move
+  // together, so their order is kept. The idle path loses no cycle because
+  // an idle port is made eligible from the accepted event itself.
   logic               event_ready_q;
-  logic [LANES-1:0]   lane_valid;
-  logic [WORD_W-1:0]  lane_word [LANES];
-  leaf_t              lane_bit  [LANES];
+  logic [1:0]         event_valid_q;
+  ready_event_t [1:0] event_q;
+  port_set_t          event_port_q [2];
 
-  logic               result_valid_q;
-  logic [WORD_W-1:0]  result_word_q;
-  logic [5:0]         result_bit_q;
-  logic [PORT_W-1:0]  result_port_q;
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      lane_valid[k] = ready_event_valid[k] & event_ready_q & (ready_event[k].kind != EVENT_CLEAR);
-      lane_word[k] = ready_event[k].domain[11:6];
-      lane_bit[k] = leaf_t'(1) << ready_event[k].domain[5:0];
+      if (reset) begin
+        event_valid_q[k] <= 1'b0;
+        event_port_q[k] <= '0;
+      end else begin
+        event_valid_q[k] <= ready_event_valid[k] & event_ready_q;
+        event_port_q[k] <= '0;
+        event_port_q[k][ready_event[k].domain[11:7]] <= ready_event_valid[k] & event_ready_q;
+      end
     end
-    lane_valid[2] = result_valid_q;
-    lane_word[2] = result_word_q;
-    lane_bit[2] = leaf_t'(1) << result_bit_q;
+    event_q <= ready_event;
   end
 
   assign event_ready = event_ready_q;
 
-  // Ready count per leaf word, not counting domains in a visit. A pick is
-  // taken off the count a cycle later and off the summary at once.
-  logic [COUNT_W-1:0] count_q [LEAF_WORDS];
-  port_set_t          port_ready_q;
-  port_set_t          prefer_q;
-  logic [6:0]         pointer_q [PORTS];
-  port_set_t          more_q;
-  word_set_t          pick_word;
-  word_set_t          word_ready_next;
-  port_set_t          port_ready_next;
-  port_set_t          prefer_next;
-  logic [COUNT_W-1:0] count_next [LEAF_WORDS];
-  word_set_t          picked_word_q;
-  word_set_t          at_least_one;
-  word_set_t          at_least_two;
-
-  always_comb begin
-    for (int w = 0; w < LEAF_WORDS; w++) begin
-      logic [1:0] increment;
-      increment = 2'(lane_valid[0] & (lane_word[0] == WORD_W'(w))) + 2'(lane_valid[1] & (lane_word[1] == WORD_W'(w)));
-      count_next[w] = count_q[w] + COUNT_W'(increment) - COUNT_W'(picked_word_q[w]);
-      if (picked_word_q[w]) begin
-        at_least_one[w] = count_q[w] >= COUNT_W'(2);
-        at_least_two[w] = count_q[w] >= COUNT_W'(3);
-      end else begin
-        at_least_one[w] = count_q[w] != '0;
-        at_least_two[w] = count_q[w] >= COUNT_W'(2);
-      end
-      word_ready_next[w] = (increment != '0) | (pick_word[w] ? at_least_two[w] : at_least_one[w]);
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      port_ready_next[p] = word_ready_next[2*p] | word_ready_next[2*p+1];
-      if (word_ready_next[{PORT_W'(p), pointer_q[p][6]}] && more_q[p]) begin
-        prefer_next[p] = pointer_q[p][6];
-      end else if (word_ready_next[{PORT_W'(p), ~pointer_q[p][6]}]) begin
-        prefer_next[p] = ~pointer_q[p][6];
-      end else begin
-        prefer_next[p] = pointer_q[p][6];
-      end
-    end
-  end
-
-  // A port starts a new round, a pick below its pointer, only when none of
-  // its visits is still running, so that each ready domain of the port has
-  // one visit a round. A visit ends with its event, or with a pick that
-  // found nothing.
-  logic [4:0]  in_visit_q [PORTS];
-  port_set_t   port_idle;
-  port_set_t   wraps;
-  logic [1:0]  visit_ended [PORTS];
-
-  // a pick of the preferred word that would start a new round
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      port_idle[p] = in_visit_q[p] == '0;
-      if (prefer_q[p] == pointer_q[p][6]) begin
-        wraps[p] = ~more_q[p];
-      end else begin
-        wraps[p] = pointer_q[p][6];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      port_ready_q <= '0;
-      prefer_q <= '0;
-      picked_word_q <= '0;
-      for (int w = 0; w < LEAF_WORDS; w++) begin
-        count_q[w] <= '0;
-      end
-    end else begin
-      port_ready_q <= port_ready_next;
-      prefer_q <= prefer_next;
-      picked_word_q <= pick_word;
-      for (int w = 0; w < LEAF_WORDS; w++) begin
-        count_q[w] <= count_next[w];
-      end
-    end
-  end
-
-  // summary pick, round robin over open ports with a ready word
-  logic        pick_enable_q;
-  port_set_t   allowed_q;
-
-  port_set_t   above_q;
-  port_set_t   request;
-  port_set_t   upper;
-  port_set_t   grant;
-  logic        picked;
-  logic [PORT_W-1:0] pick_port;
-  word_set_t   request_word;
-  word_set_t   upper_word;
-  // the top bit, a pick below the pointer, is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0]  pick_search;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_comb begin
-    request = port_open & port_ready_q & allowed_q & ~(wraps & ~port_idle);
-    upper = request & above_q;
-    grant = (upper != '0) ? first_port(upper) : first_port(request);
-    picked = request != '0;
-    for (int w = 0; w < LEAF_WORDS; w++) begin
-      pick_word[w] = grant[w/2] & (prefer_q[w/2] == w[0]);
-      request_word[w] = request[w/2] & (prefer_q[w/2] == w[0]);
-      upper_word[w] = upper[w/2] & (prefer_q[w/2] == w[0]);
-    end
-    pick_search = lowest_index({request_word, upper_word});
-    pick_port = pick_search[WORD_W-1:1];
-    read_enable = picked;
-    read_address = pick_search[WORD_W-1:0];
-  end
-
-  assign pick = grant;
-
-  // ports above the grant start the next round
-  port_set_t above_grant;
-
-  // the ports above the first request are the ports above the whole request
-  assign above_grant = (upper != '0) ? ports_above(upper) : ports_above(request);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      above_q <= '0;
-    end else if (picked) begin
-      above_q <= above_grant;
-    end
-  end
-
-  // read in flight
+  // read pipeline and admission state
+  logic              pick_enable_q;
   logic              stage1_valid_q;
   logic [WORD_W-1:0] stage1_word_q;
-  logic [PORT_W-1:0] stage1_port_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage1_valid_q <= 1'b0;
-    end else begin
-      stage1_valid_q <= picked;
-    end
-    stage1_word_q <= read_address;
-    stage1_port_q <= pick_port;
-  end
-
-  // pending slots
-  logic               slot_valid_q [SLOTS];
-  logic [WORD_W-1:0]  slot_word_q  [SLOTS];
-  logic [SLOT_W-1:0]  slot_age_q   [SLOTS];
-  leaf_t              slot_mask_q  [SLOTS];
-  leaf_t              slot_value_q [SLOTS];
-  logic               retire_valid_q;
-  slot_set_t          retire_select_q;
-
-  // The slot mask of the word in flight is sampled in the cycle after the
-  // read, so a slot written from then on is still overlaid correctly.
-  leaf_t             sampled_mask;
-  leaf_t             stage2_toggle_q;
-  leaf_t             stage2_data_q;
   logic              stage2_valid_q;
   logic [WORD_W-1:0] stage2_word_q;
-  logic [PORT_W-1:0] stage2_port_q;
-  logic              stage2_limit_q;
-  leaf_t             start_mask_q;
-  logic              same_word_q;
-  leaf_t             result_onehot_q;
-  leaf_t             result_effective_q;
-  logic [5:0]        result_highest_q;
+  logic              found;
+  logic              result_valid_q;
+  logic [WORD_W-1:0] result_word_q;
+  logic [5:0]        result_bit_q;
+  logic              more_after_q;
+
+  // leaf changes, sets and unmasks from the events and the clear of a pick
+  logic [2:0]               change_valid;
+  logic [2:0][DOMAIN_W-1:0] change_domain;
 
   always_comb begin
-    sampled_mask = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_valid_q[s] && slot_word_q[s] == stage1_word_q) begin
-        sampled_mask = sampled_mask ^ slot_mask_q[s];
+    for (int k = 0; k < 2; k++) begin
+      change_valid[k] = event_valid_q[k] & (event_q[k].kind != EVENT_CLEAR);
+      change_domain[k] = event_q[k].domain;
+    end
+    change_valid[2] = result_valid_q;
+    change_domain[2] = {result_word_q, result_bit_q};
+  end
+
+  // A word's ready bit is set by a set or unmask in it and cleared when the
+  // read of a pick shows nothing else ready. A port is never picked while
+  // its last pick is still in the read pipeline, so the bit is exact
+  // whenever the port can be picked, and a pick always finds a domain.
+  word_set_t word_ready_q;
+  word_set_t word_ready_next;
+  word_set_t set_word;
+  logic      empty_q;
+  port_set_t picked_port;
+  port_set_t reading_port;
+
+  always_comb begin
+    for (int w = 0; w < LEAF_WORDS; w++) begin
+      set_word[w] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (event_port_q[k][w/2] && event_q[k].kind != EVENT_CLEAR && event_q[k].domain[6] == w[0]) begin
+          set_word[w] = 1'b1;
+        end
       end
     end
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_valid[l] && lane_word[l] == stage1_word_q) begin
-        sampled_mask = sampled_mask ^ lane_bit[l];
-      end
+    word_ready_next = word_ready_q | set_word;
+    if (empty_q) begin
+      word_ready_next[result_word_q] = set_word[result_word_q];
+    end
+    picked_port = '0;
+    picked_port[stage1_word_q[WORD_W-1:1]] = stage1_valid_q;
+    reading_port = picked_port;
+    if (stage2_valid_q) begin
+      reading_port[stage2_word_q[WORD_W-1:1]] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage2_valid_q <= 1'b0;
+      word_ready_q <= '0;
     end else begin
-      stage2_valid_q <= stage1_valid_q;
+      word_ready_q <= word_ready_next;
     end
-    stage2_data_q <= read_data;
-    stage2_toggle_q <= sampled_mask;
-    stage2_word_q <= stage1_word_q;
-    stage2_port_q <= stage1_port_q;
-    stage2_limit_q <= pointer_q[stage1_port_q][6] == stage1_word_q[0];
-    same_word_q <= stage2_valid_q & (stage2_word_q == stage1_word_q);
-    start_mask_q <= ~((leaf_t'(1) << pointer_q[stage1_port_q][5:0]) - 1'b1);
-  end
-
-  // domain choice at or after the port's pointer
-  leaf_t       effective;
-  leaf_t       after_pointer;
-  logic        found;
-  logic [5:0]  chosen_bit;
-
-  // One search over {all ready, ready at or after the pointer} finds the
-  // domain after the pointer first and wraps to the lowest otherwise.
-  // the top bit, a domain below the pointer, is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0]  search;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_comb begin
-    effective = stage2_data_q ^ stage2_toggle_q;
-    if (same_word_q && result_valid_q) begin
-      effective = effective & ~result_onehot_q;
-    end
-    after_pointer = stage2_limit_q ? (effective & start_mask_q) : effective;
-    search = lowest_index({effective, after_pointer});
-    found = stage2_valid_q & (effective != '0);
-    chosen_bit = search[5:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      result_valid_q <= 1'b0;
-    end else begin
-      result_valid_q <= found;
-    end
-    result_word_q <= stage2_word_q;
-    result_bit_q <= chosen_bit;
-    result_onehot_q <= leaf_t'(1) << chosen_bit;
-    result_effective_q <= effective;
-    result_highest_q <= highest_index(effective);
-    result_port_q <= stage2_port_q;
   end
 
   // Port pointers follow the chosen domain. A port reads its pointer's
   // word while that word may hold a ready domain at or after the pointer,
   // and the other word otherwise, which keeps the order over all 128.
-  logic      more_after;
-  port_set_t event_ahead;
+  logic [6:0] pointer_q [PORTS];
+  port_set_t  more_q;
+  logic [6:0] result_pointer;
+  logic [6:0] pointer_next [PORTS];
+  port_set_t  more_base;
+  port_set_t  event_ahead;
+
+  assign result_pointer = {result_word_q[0], result_bit_q} + 1'b1;
+
+  // move the pointer of the picked port
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      pointer_next[p] = pointer_q[p];
+      more_base[p] = more_q[p];
+      if (result_valid_q && result_word_q[WORD_W-1:1] == PORT_W'(p)) begin
+        pointer_next[p] = result_pointer;
+        more_base[p] = more_after_q | (result_bit_q == 6'd63);
+      end
+    end
+  end
+
+  // mark ports that get a set at or after their next pointer
+  logic [6:0] event_pointer [2];
+  logic [1:0] ahead;
 
   always_comb begin
-    more_after = (result_effective_q != '0) & (result_highest_q > result_bit_q);
-    for (int p = 0; p < PORTS; p++) begin
-      event_ahead[p] = 1'b0;
-      for (int k = 0; k < 2; k++) begin
-        if (lane_valid[k] && lane_word[k] == {PORT_W'(p), pointer_q[p][6]} && ready_event[k].domain[5:0] >= pointer_q[p][5:0]) begin
-          event_ahead[p] = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      event_pointer[k] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (event_port_q[k][p]) begin
+          event_pointer[k] = event_pointer[k] | pointer_q[p];
         end
       end
+      if (result_valid_q && result_word_q[WORD_W-1:1] == change_domain[k][11:7]) begin
+        event_pointer[k] = result_pointer;
+      end
+      ahead[k] = change_valid[k] & (change_domain[k][6] == event_pointer[k][6]) & (change_domain[k][5:0] >= event_pointer[k][5:0]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      event_ahead[p] = (ahead[0] & event_port_q[0][p]) | (ahead[1] & event_port_q[1][p]);
     end
   end
 
@@ -427,27 +253,35 @@ module ors_ready_finder
       if (reset) begin
         pointer_q[p] <= '0;
         more_q[p] <= 1'b1;
-      end else if (result_valid_q && result_port_q == PORT_W'(p)) begin
-        pointer_q[p] <= {result_word_q[0], result_bit_q} + 1'b1;
-        more_q[p] <= more_after | (result_bit_q == 6'd63) | event_ahead[p];
-      end else if (event_ahead[p]) begin
-        more_q[p] <= 1'b1;
+      end else begin
+        pointer_q[p] <= pointer_next[p];
+        more_q[p] <= more_base[p] | event_ahead[p];
       end
     end
   end
 
-  // ports with a visit in flight
+  // A port starts a new round, a pick below its pointer, only when none of
+  // its visits is still running, so that each ready domain of the port has
+  // one visit a round. A visit ends with its event, or with a pick that
+  // found nothing. A pick is counted here a cycle later.
+  logic [4:0] in_visit_q  [PORTS];
+  logic [1:0] visit_ended [PORTS];
+  logic [4:0] visit_base  [PORTS];
+  port_set_t  idle_next;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       visit_ended[p] = '0;
       for (int k = 0; k < 2; k++) begin
-        if (ready_event_valid[k] && event_ready_q && ready_event[k].kind != EVENT_SET && ready_event[k].domain[11:7] == PORT_W'(p)) begin
+        if (event_port_q[k][p] && event_q[k].kind != EVENT_SET) begin
           visit_ended[p] = visit_ended[p] + 2'd1;
         end
       end
-      if (stage2_valid_q && !found && stage2_port_q == PORT_W'(p)) begin
+      if (stage2_valid_q && !found && stage2_word_q[WORD_W-1:1] == PORT_W'(p)) begin
         visit_ended[p] = visit_ended[p] + 2'd1;
       end
+      visit_base[p] = in_visit_q[p] + 5'(picked_port[p]) - 5'(visit_ended[p]);
+      idle_next[p] = visit_base[p] == '0;
     end
   end
 
@@ -456,9 +290,241 @@ module ors_ready_finder
       if (reset) begin
         in_visit_q[p] <= '0;
       end else begin
-        in_visit_q[p] <= in_visit_q[p] + 5'(grant[p]) - 5'(visit_ended[p]);
+        in_visit_q[p] <= visit_base[p];
       end
     end
+  end
+
+  // Words that may be picked next cycle are registered, so that only the
+  // credit mask and the search lie between port_open and pick. An accepted
+  // event makes an idle port eligible at once and otherwise waits a cycle.
+  // A new ready word can move a pick off a round wrap but never onto one,
+  // so the wrap test may use the ready bits without this cycle's events.
+  // A set at or after the pointer selects the pointer's word, and it is
+  // applied last because it comes through the pointer multiplexer.
+  logic              block_valid;
+  logic [PORT_W-1:0] block_port;
+  port_set_t         grant;
+  word_set_t         event_word;
+  word_set_t         word_ready_now;
+  port_set_t         ready_next;
+  port_set_t         prefer_next;
+  port_set_t         wraps_next;
+  port_set_t         prefer_now;
+  port_set_t         eligible_next;
+  port_set_t         open_next;
+  word_set_t         eligible_word_next;
+  word_set_t         eligible_word_q;
+
+  always_comb begin
+    event_word = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (ready_event_valid[k] && event_ready_q && ready_event[k].kind != EVENT_CLEAR) begin
+        event_word[ready_event[k].domain[11:6]] = 1'b1;
+      end
+    end
+    word_ready_now = word_ready_next | event_word;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_next[p] = word_ready_next[2*p] | word_ready_next[2*p+1];
+      if (word_ready_next[{PORT_W'(p), pointer_next[p][6]}] && more_base[p]) begin
+        prefer_next[p] = pointer_next[p][6];
+      end else if (word_ready_next[{PORT_W'(p), ~pointer_next[p][6]}]) begin
+        prefer_next[p] = ~pointer_next[p][6];
+      end else begin
+        prefer_next[p] = pointer_next[p][6];
+      end
+      if (prefer_next[p] == pointer_next[p][6]) begin
+        wraps_next[p] = ~more_base[p];
+      end else begin
+        wraps_next[p] = pointer_next[p][6];
+      end
+      if (word_ready_now[{PORT_W'(p), pointer_next[p][6]}] && more_base[p]) begin
+        prefer_now[p] = pointer_next[p][6];
+      end else if (word_ready_now[{PORT_W'(p), ~pointer_next[p][6]}]) begin
+        prefer_now[p] = ~pointer_next[p][6];
+      end else begin
+        prefer_now[p] = pointer_next[p][6];
+      end
+      eligible_next[p] = (ready_next[p] & ~(wraps_next[p] & ~idle_next[p])) | ((event_word[2*p] | event_word[2*p+1]) & idle_next[p]);
+      if (reading_port[p] || (block_valid && block_port == PORT_W'(p))) begin
+        eligible_next[p] = 1'b0;
+        open_next[p] = 1'b0;
+      end else begin
+        open_next[p] = 1'b1;
+      end
+    end
+    for (int w = 0; w < LEAF_WORDS; w++) begin
+      if (event_ahead[w/2]) begin
+        eligible_word_next[w] = open_next[w/2] & (pointer_next[w/2][6] == w[0]);
+      end else begin
+        eligible_word_next[w] = eligible_next[w/2] & (prefer_now[w/2] == w[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eligible_word_q <= '0;
+    end else begin
+      eligible_word_q <= eligible_word_next;
+    end
+  end
+
+  // Summary pick, round robin over open ports. One search over {all
+  // requests, requests above the last grant} gives the word to read, and
+  // the grant is decoded from it.
+  logic [PORT_W-1:0] last_port_q;
+  word_set_t         request_word;
+  word_set_t         upper_word;
+  logic              picked;
+  // the top bit, a pick below the last grant, is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]        pick_search;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int w = 0; w < LEAF_WORDS; w++) begin
+      request_word[w] = port_open[w/2] & eligible_word_q[w] & pick_enable_q & ~picked_port[w/2];
+      upper_word[w] = request_word[w] & (PORT_W'(w/2) > last_port_q);
+    end
+    pick_search = lowest_index({request_word, upper_word});
+    picked = request_word != '0;
+    read_enable = picked;
+    read_address = pick_search[WORD_W-1:0];
+    grant = '0;
+    if (picked) begin
+      grant[read_address[WORD_W-1:1]] = 1'b1;
+    end
+  end
+
+  assign pick = grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_port_q <= '1;
+    end else if (picked) begin
+      last_port_q <= read_address[WORD_W-1:1];
+    end
+  end
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= picked;
+    end
+    stage1_word_q <= read_address;
+  end
+
+  // pending leaf updates, overlaid on the word read last cycle
+  logic [USED_W-1:0] used;
+  logic              drain;
+  leaf_t             overlay;
+  logic              pending_write_enable;
+  logic [WORD_W-1:0] pending_write_address;
+  leaf_t             pending_write_data;
+  leaf_t             pending_write_mask;
+
+  ors_finder_pending #(
+    .ENTRIES (ENTRIES)
+  ) u_pending (
+    .clk           (clk),
+    .reset         (reset),
+    .set_valid     (change_valid[1:0]),
+    .set_domain    (change_domain[1:0]),
+    .clear_valid   (change_valid[2]),
+    .clear_domain  (change_domain[2]),
+    .overlay_word  (stage1_word_q),
+    .overlay       (overlay),
+    .drain         (drain),
+    .used          (used),
+    .write_enable  (pending_write_enable),
+    .write_address (pending_write_address),
+    .write_data    (pending_write_data),
+    .write_mask    (pending_write_mask),
+    .block_valid   (block_valid),
+    .block_port    (block_port)
+  );
+
+  // leaf writes, the walk first
+  always_comb begin
+    if (walking_q) begin
+      write_enable = 1'b1;
+      write_address = walk_address_q;
+      write_data = '0;
+      write_mask = '1;
+    end else begin
+      write_enable = pending_write_enable;
+      write_address = pending_write_address;
+      write_data = pending_write_data;
+      write_mask = pending_write_mask;
+    end
+  end
+
+  // register the read with its overlay and the port's pointer
+  logic [6:0]        stage1_pointer;
+  leaf_t             stage2_data_q;
+  leaf_t             stage2_toggle_q;
+  logic              stage2_limit_q;
+  logic [5:0]        stage2_start_q;
+
+  assign stage1_pointer = pointer_q[stage1_word_q[WORD_W-1:1]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= stage1_valid_q;
+    end
+    stage2_data_q <= read_data;
+    stage2_toggle_q <= overlay;
+    stage2_word_q <= stage1_word_q;
+    stage2_limit_q <= stage1_pointer[6] == stage1_word_q[0];
+    stage2_start_q <= stage1_pointer[5:0];
+  end
+
+  // domain choice at or after the port's pointer
+  leaf_t      effective;
+  leaf_t      after_pointer;
+  logic [5:0] chosen_bit;
+  logic       more_after;
+  logic [6:0] search;
+
+  // One search over {all ready, ready at or after the pointer} finds the
+  // domain after the pointer first and wraps to the lowest otherwise.
+  always_comb begin
+    effective = stage2_data_q | stage2_toggle_q;
+    after_pointer = stage2_limit_q ? (effective & (leaf_t'('1) << stage2_start_q)) : effective;
+    search = lowest_index({effective, after_pointer});
+    found = stage2_valid_q & (effective != '0);
+    chosen_bit = search[5:0];
+    more_after = search[6] ? several(effective) : several(after_pointer);
+  end
+
+  // the word is empty after this pick unless a set arrives meanwhile
+  logic word_set_now;
+
+  always_comb begin
+    word_set_now = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (change_valid[k] && change_domain[k][11:6] == stage2_word_q) begin
+        word_set_now = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid_q <= 1'b0;
+      empty_q <= 1'b0;
+    end else begin
+      result_valid_q <= found;
+      empty_q <= stage2_valid_q & ~several(effective) & ~word_set_now;
+    end
+    result_word_q <= stage2_word_q;
+    result_bit_q <= chosen_bit;
+    more_after_q <= more_after;
   end
 
   // visit queue, head at entry 0
@@ -466,7 +532,6 @@ module ors_ready_finder
   logic [FIFO_W-1:0]   fifo_count_q;
   logic                push;
   logic                pop;
-  logic [FIFO_W-1:0]   in_flight;
 
   assign push = found;
   assign pop = visit_start_valid & visit_start_ready;
@@ -492,252 +557,27 @@ module ors_ready_finder
     end
   end
 
-  // allocation of slots to the three toggle lanes
-  slot_set_t lane_match [LANES];
-  logic [LANES-1:0] lane_hit;
-  slot_set_t free_slots;
-  slot_set_t free_first;
-  slot_set_t free_second;
-  slot_set_t free_third;
-  logic      new0;
-  logic      new1;
-  logic      new2;
-  logic      share10;
-  logic      share20;
-  logic      share21;
-  slot_set_t lane_slot [LANES];
-  slot_set_t allocated;
-  logic [WORD_W-1:0] allocated_word [SLOTS];
+  // Room is counted for the sets of this cycle and the events accepted
+  // now, and events are taken only with room for two more.
+  logic [FREE_W-1:0] free_after;
+  logic [FIFO_W-1:0] queued;
+  logic              queue_room;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        lane_match[l][s] = slot_valid_q[s] & (slot_word_q[s] == lane_word[l]);
-      end
-      lane_hit[l] = lane_valid[l] & (lane_match[l] != '0);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      free_slots[s] = ~slot_valid_q[s];
-    end
-    free_first = first_slot(free_slots);
-    free_second = first_slot(free_slots & ~free_first);
-    free_third = first_slot(free_slots & ~free_first & ~free_second);
-
-    new0 = lane_valid[0] & ~lane_hit[0];
-    share10 = lane_valid[1] & ~lane_hit[1] & new0 & (lane_word[1] == lane_word[0]);
-    new1 = lane_valid[1] & ~lane_hit[1] & ~share10;
-    share20 = lane_valid[2] & ~lane_hit[2] & new0 & (lane_word[2] == lane_word[0]);
-    share21 = lane_valid[2] & ~lane_hit[2] & new1 & (lane_word[2] == lane_word[1]) & ~share20;
-    new2 = lane_valid[2] & ~lane_hit[2] & ~share20 & ~share21;
-
-    lane_slot[0] = '0;
-    lane_slot[1] = '0;
-    lane_slot[2] = '0;
-    if (lane_hit[0]) begin
-      lane_slot[0] = lane_match[0];
-    end else if (new0) begin
-      lane_slot[0] = free_first;
-    end
-    if (lane_hit[1]) begin
-      lane_slot[1] = lane_match[1];
-    end else if (share10) begin
-      lane_slot[1] = free_first;
-    end else if (new1) begin
-      lane_slot[1] = new0 ? free_second : free_first;
-    end
-    if (lane_hit[2]) begin
-      lane_slot[2] = lane_match[2];
-    end else if (share20) begin
-      lane_slot[2] = free_first;
-    end else if (share21) begin
-      lane_slot[2] = lane_slot[1];
-    end else if (new2) begin
-      if (new0 && new1) begin
-        lane_slot[2] = free_third;
-      end else if (new0 || new1) begin
-        lane_slot[2] = free_second;
-      end else begin
-        lane_slot[2] = free_first;
-      end
-    end
-
-    allocated = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      allocated_word[s] = lane_word[0];
-      if (new2 && lane_slot[2][s]) begin
-        allocated[s] = 1'b1;
-        allocated_word[s] = lane_word[2];
-      end
-      if (new1 && lane_slot[1][s]) begin
-        allocated[s] = 1'b1;
-        allocated_word[s] = lane_word[1];
-      end
-      if (new0 && lane_slot[0][s]) begin
-        allocated[s] = 1'b1;
-        allocated_word[s] = lane_word[0];
-      end
-    end
-  end
-
-  // slot state
-  slot_set_t written;
-  slot_set_t touched;
-  slot_set_t zero_mask;
-  slot_set_t release_slot;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      written[s] = retire_valid_q & retire_select_q[s];
-      touched[s] = lane_slot[0][s] | lane_slot[1][s] | lane_slot[2][s];
-      zero_mask[s] = slot_mask_q[s] == '0;
-      release_slot[s] = (written[s] | zero_mask[s]) & ~touched[s];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (reset) begin
-        slot_valid_q[s] <= 1'b0;
-      end else begin
-        slot_valid_q[s] <= allocated[s] | (slot_valid_q[s] & ~release_slot[s]);
-      end
-      if (allocated[s]) begin
-        slot_word_q[s] <= allocated_word[s];
-      end
-      if (allocated[s] | written[s]) begin
-        slot_age_q[s] <= '0;
-      end else if (slot_age_q[s] != SLOT_W'(HOLD_CYCLES)) begin
-        slot_age_q[s] <= slot_age_q[s] + 1'b1;
-      end
-    end
-  end
-
-  // masks and values change only when touched, on gated clocks
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic  slot_clock;
-    leaf_t toggles;
-    leaf_t sets;
-    leaf_t clears;
-    leaf_t mask_r;
-    leaf_t value_r;
-
-    ors_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (touched[s] | written[s] | allocated[s]),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clock)
-    );
-
-    always_comb begin
-      sets = '0;
-      clears = '0;
-      if (lane_slot[0][s]) begin
-        sets = sets | lane_bit[0];
-      end
-      if (lane_slot[1][s]) begin
-        sets = sets | lane_bit[1];
-      end
-      if (lane_slot[2][s]) begin
-        clears = lane_bit[2];
-      end
-      toggles = sets ^ clears;
-    end
-
-    always_ff @(posedge slot_clock) begin
-      if (written[s] || allocated[s]) begin
-        mask_r <= toggles;
-      end else begin
-        mask_r <= mask_r ^ toggles;
-      end
-      value_r <= sets | (value_r & ~clears);
-    end
-
-    assign slot_mask_q[s] = mask_r;
-    assign slot_value_q[s] = value_r;
-  end
-
-  // retire one slot a cycle, aged ones first
-  logic [SLOT_W-1:0] used;
-  logic              pressure;
-  slot_set_t         retire_eligible;
-  slot_set_t         retire_aged;
-  slot_set_t         retire_next;
-  port_set_t         write_block_next;
-
-  always_comb begin
-    used = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      used = used + SLOT_W'(slot_valid_q[s]);
-    end
-    pressure = (used >= SLOT_W'(PRESSURE)) | ~event_ready_q;
-    for (int s = 0; s < SLOTS; s++) begin
-      retire_eligible[s] = slot_valid_q[s] & ~zero_mask[s] & ~written[s];
-      retire_aged[s] = retire_eligible[s] & (slot_age_q[s] == SLOT_W'(HOLD_CYCLES));
-    end
-    if (retire_aged != '0) begin
-      retire_next = first_slot(retire_aged);
-    end else if (pressure) begin
-      retire_next = first_slot(retire_eligible);
-    end else begin
-      retire_next = '0;
-    end
-    write_block_next = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (retire_next[s]) begin
-        write_block_next[slot_word_q[s][WORD_W-1:1]] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      retire_valid_q <= 1'b0;
-      retire_select_q <= '0;
-    end else begin
-      retire_valid_q <= retire_next != '0;
-      retire_select_q <= retire_next;
-    end
-  end
-
-  // leaf writes, the walk first
-  always_comb begin
-    write_enable = walking_q | retire_valid_q;
-    write_address = walk_address_q;
-    write_data = '0;
-    write_mask = '1;
-    if (!walking_q) begin
-      write_address = '0;
-      write_mask = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (retire_select_q[s]) begin
-          write_address = write_address | slot_word_q[s];
-          write_data = write_data | slot_value_q[s];
-          write_mask = write_mask | slot_mask_q[s];
-        end
-      end
-    end
-  end
-
-  // Room is counted before this cycle's frees. Events need room for
-  // themselves and for the picks still in flight, picks for themselves.
-  logic [SLOT_W:0] free_after;
-  logic            pick_enable_next;
-
-  always_comb begin
-    free_after = (SLOT_W+1)'(SLOTS) - (SLOT_W+1)'(used) - (SLOT_W+1)'(lane_valid[0]) - (SLOT_W+1)'(lane_valid[1]) - (SLOT_W+1)'(lane_valid[2]);
-    in_flight = fifo_count_q + FIFO_W'(stage1_valid_q) + FIFO_W'(stage2_valid_q) + FIFO_W'(pick_enable_q) - FIFO_W'(pop);
-    pick_enable_next = ~walking_q & ~free_after[SLOT_W] & (free_after >= (SLOT_W+1)'(4)) & (in_flight < FIFO_W'(FIFO_DEPTH));
+    free_after = FREE_W'(ENTRIES) - FREE_W'(used) - FREE_W'(change_valid[0]) - FREE_W'(change_valid[1]) - FREE_W'({event_ready_q, 1'b0});
+    queued = fifo_count_q + FIFO_W'(stage1_valid_q) + FIFO_W'(stage2_valid_q) + FIFO_W'(pick_enable_q);
+    queue_room = (queued < FIFO_W'(FIFO_DEPTH)) | (pop & (queued == FIFO_W'(FIFO_DEPTH)));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_ready_q <= 1'b0;
       pick_enable_q <= 1'b0;
-      allowed_q <= '0;
+      drain <= 1'b0;
     end else begin
-      event_ready_q <= ~walking_q & ~free_after[SLOT_W] & (free_after >= (SLOT_W+1)'(6));
-      pick_enable_q <= pick_enable_next;
-      allowed_q <= ~write_block_next & {PORTS{pick_enable_next}};
+      event_ready_q <= ~walking_q & ~free_after[FREE_W-1] & (free_after >= FREE_W'(2));
+      pick_enable_q <= ~walking_q & queue_room;
+      drain <= free_after[FREE_W-1] | (free_after < FREE_W'(DRAIN_FREE));
     end
   end
 
