@@ -167,7 +167,11 @@ State banks
   A bank takes one request a cycle and serves its queue in order. An operation
   that writes reads its word first, and results are forwarded between
   operations on one word that are in flight together. The two domains of a
-  word share it, so a word is the unit of forwarding.
+  word share it, so a word is the unit of forwarding. The queue holds
+  ``BANK_QUEUE_DEPTH`` waiting requests and the two in the read stages, which
+  keep their entries until they reach the modify stage. An operation that
+  cannot leave the modify stage is read again together with the one behind
+  it. The head change of a write leaves with the write and never before it.
 
 Enqueue
   The bank reads the word. If the domain is empty it writes head and tail to
@@ -181,10 +185,12 @@ Visit read
 Commit
   A context issues ``STATE_COMMIT`` together with the descriptor read of the
   tag that was the tail at its visit read (``tail0``). The bank reads the
-  word, returns the domain's half to the context and parks the operation. A
-  parked word blocks only later operations on the same word. The context
-  sends ``commit_decision`` once the descriptor and the credit check are
-  known, and the bank then writes:
+  word, returns the domain's half to the context and parks the operation in
+  one of two slots. A later operation on a parked word waits at the head of
+  the queue, and the requests behind it wait too. The context sends
+  ``commit_decision`` once the descriptor and the credit check are known,
+  and the bank then reads the word again, which nothing can have changed,
+  and writes:
 
   - ``COMMIT_KEEP``: head stays ``tail0``, the new deficit, tail kept; sends
     ``HEAD_VISIT_END`` with ``tail0``.
@@ -213,6 +219,10 @@ Descriptors
 Links
   A link bank serves reads and writes of one address in order. A read whose
   address matches a queued write is answered from the newest such write.
+  ``link_write_ready`` is a register of the link crossbar that stays high
+  until the crossbar takes a write. A state bank that sees it high in a cycle
+  in which it presents no link write knows that its next link write is taken
+  at once, and writes the new tail in that same cycle.
 
 Tag status
 ----------

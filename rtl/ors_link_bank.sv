@@ -24,7 +24,7 @@ module ors_link_bank
   output link_response_t   response
 );
 
-  localparam int COUNT_W = $clog2(BANK_QUEUE_DEPTH + 1);
+  localparam int DEPTH = BANK_QUEUE_DEPTH;
 
   // queued read, already answered when forwarded
   typedef struct packed {
@@ -35,35 +35,64 @@ module ors_link_bank
     logic [TAG_W-1:0] next;
   } read_entry_t;
 
-  // queues, entry 0 is the oldest
-  link_write_t [BANK_QUEUE_DEPTH-1:0] write_queue;
-  logic [COUNT_W-1:0]                 write_count;
-  read_entry_t [BANK_QUEUE_DEPTH-1:0] read_queue;
-  logic [COUNT_W-1:0]                 read_count;
+  function automatic logic [DEPTH-1:0] step(input logic [DEPTH-1:0] pointer);
+    return {pointer[DEPTH-2:0], pointer[DEPTH-1]};
+  endfunction
 
+  // Queues are rings with one-hot pointers, so that a pop moves a pointer
+  // and no entry.
+  link_write_t [DEPTH-1:0] write_queue;
+  logic [DEPTH-1:0]        write_held;
+  logic [DEPTH-1:0]        write_head;
+  logic [DEPTH-1:0]        write_tail;
+  read_entry_t [DEPTH-1:0] read_queue;
+  logic [DEPTH-1:0]        read_held;
+  logic [DEPTH-1:0]        read_head;
+  logic [DEPTH-1:0]        read_tail;
+
+  // oldest entries
   link_write_t oldest_write;
   read_entry_t oldest_read;
-
-  assign oldest_write = write_queue[0];
-  assign oldest_read  = read_queue[0];
-  assign write_ready  = write_count != COUNT_W'(BANK_QUEUE_DEPTH);
-  assign read_ready   = read_count != COUNT_W'(BANK_QUEUE_DEPTH);
-
-  // answer a new read from the newest queued write of its tag
-  read_entry_t read_entry;
+  logic        write_any;
+  logic        read_any;
 
   always_comb begin
+    oldest_write = '0;
+    oldest_read  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest_write = oldest_write | (write_queue[i] & {$bits(link_write_t){write_head[i]}});
+      oldest_read  = oldest_read | (read_queue[i] & {$bits(read_entry_t){read_head[i]}});
+    end
+  end
+
+  assign write_any   = |write_held;
+  assign read_any    = |read_held;
+  assign write_ready = !(&write_held);
+  assign read_ready  = !(&read_held);
+
+  // Answer a new read from the newest queued write of its tag. Each write
+  // entry keeps the set of entries written after it.
+  read_entry_t      read_entry;
+  logic [DEPTH-1:0] write_later [DEPTH];
+  logic [DEPTH-1:0] write_match;
+  logic [DEPTH-1:0] newest;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_match[i] = write_held[i] && write_queue[i].tag == read.tag;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      newest[i] = write_match[i] && (write_match & write_later[i]) == '0;
+    end
     read_entry.word    = read.tag[10:4];
     read_entry.lane    = read.tag[3:2];
     read_entry.ctx     = read.ctx;
-    read_entry.forward = read_forward;
+    read_entry.forward = read_forward || newest != '0;
     read_entry.next    = read_forward_next;
     if (!read_forward) begin
-      for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < write_count && write_queue[i].tag == read.tag) begin
-          read_entry.forward = 1'b1;
-          read_entry.next    = write_queue[i].next;
-        end
+      read_entry.next = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        read_entry.next = read_entry.next | (write_queue[i].next & {TAG_W{newest[i]}});
       end
     end
   end
@@ -74,8 +103,8 @@ module ors_link_bank
 
   always_comb begin
     write_blocked = 1'b0;
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      if (COUNT_W'(i) < read_count && !read_queue[i].forward
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_held[i] && !read_queue[i].forward
           && {read_queue[i].word, read_queue[i].lane} == oldest_write.tag[10:2]) begin
         write_blocked = 1'b1;
       end
@@ -91,44 +120,30 @@ module ors_link_bank
   logic conflict;
   logic write_waited;
 
-  assign conflict   = read_count != '0 && write_count != '0 && !oldest_read.forward
+  assign conflict   = read_any && write_any && !oldest_read.forward
                       && oldest_read.word == oldest_write.tag[10:4];
   assign write_push = write_valid && write_ready;
-  assign write_pop  = write_count != '0 && !write_blocked && !(conflict && !write_waited);
+  assign write_pop  = write_any && !write_blocked && !(conflict && !write_waited);
   assign read_push  = read_valid && read_ready;
-  assign read_pop   = read_count != '0 && !(conflict && write_pop);
+  assign read_pop   = read_any && !(conflict && write_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_waited <= 1'b0;
     end else begin
-      write_waited <= write_count != '0 && !write_pop;
+      write_waited <= write_any && !write_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      if (write_pop) begin
-        if (write_push && COUNT_W'(i + 1) == write_count) begin
-          write_queue[i] <= write;
-        end else if (i + 1 < BANK_QUEUE_DEPTH) begin
-          write_queue[i] <= write_queue[i + 1];
-        end
-      end else if (write_push && COUNT_W'(i) == write_count) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_push && write_tail[i]) begin
         write_queue[i] <= write;
+        write_later[i] <= '0;
+      end else if (write_push) begin
+        write_later[i] <= write_later[i] | write_tail;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      if (read_pop) begin
-        if (read_push && COUNT_W'(i + 1) == read_count) begin
-          read_queue[i] <= read_entry;
-        end else if (i + 1 < BANK_QUEUE_DEPTH) begin
-          read_queue[i] <= read_queue[i + 1];
-        end
-      end else if (read_push && COUNT_W'(i) == read_count) begin
+      if (read_push && read_tail[i]) begin
         read_queue[i] <= read_entry;
       end
     end
@@ -136,11 +151,27 @@ module ors_link_bank
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_count <= '0;
-      read_count  <= '0;
+      write_held <= '0;
+      write_head <= DEPTH'(1);
+      write_tail <= DEPTH'(1);
+      read_held  <= '0;
+      read_head  <= DEPTH'(1);
+      read_tail  <= DEPTH'(1);
     end else begin
-      write_count <= write_count + COUNT_W'(write_push) - COUNT_W'(write_pop);
-      read_count  <= read_count + COUNT_W'(read_push) - COUNT_W'(read_pop);
+      write_held <= (write_held & ~(write_pop ? write_head : '0)) | (write_push ? write_tail : '0);
+      read_held  <= (read_held & ~(read_pop ? read_head : '0)) | (read_push ? read_tail : '0);
+      if (write_pop) begin
+        write_head <= step(write_head);
+      end
+      if (write_push) begin
+        write_tail <= step(write_tail);
+      end
+      if (read_pop) begin
+        read_head <= step(read_head);
+      end
+      if (read_push) begin
+        read_tail <= step(read_tail);
+      end
     end
   end
 

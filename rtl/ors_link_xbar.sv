@@ -35,7 +35,9 @@ module ors_link_xbar
 );
 
   // One register per state bank takes its write, so that the state bank
-  // sees a ready that comes straight from a flip-flop.
+  // sees a ready that comes straight from a flip-flop. The ready must stay
+  // high until a write is taken, because a state bank that saw it high
+  // writes its new tail in the cycle it presents the next link write.
   logic [STATE_BANKS-1:0]        held;
   link_write_t [STATE_BANKS-1:0] held_write;
   logic [STATE_BANKS-1:0]        taken;

@@ -35,10 +35,11 @@ module ors_state_bank
   output logic             walk_done
 );
 
-  localparam int COUNT_W    = $clog2(BANK_QUEUE_DEPTH + 1);
-  // Two parked commits cover the decisions a bank waits for together at
-  // one release a cycle. A third commit waits in the queue.
+  // The queue keeps its entries for the two read stages as well.
+  localparam int ENTRIES    = BANK_QUEUE_DEPTH + 2;
+  localparam int COUNT_W    = $clog2(ENTRIES + 1);
   localparam int PARK_SLOTS = 2;
+  localparam int SLOT_W     = $clog2(PARK_SLOTS);
 
   // meaningful bits of one domain's half, the spare bits are always 0
   typedef struct packed {
@@ -54,11 +55,21 @@ module ors_state_bank
     half_t lower;
   } word_t;
 
-  // operation in the pipeline with its park slot
+  // Update and fix-up are the same write here.
+  typedef enum logic [1:0] {
+    KIND_ENQUEUE = 2'd0,
+    KIND_VISIT   = 2'd1,
+    KIND_COMMIT  = 2'd2,
+    KIND_WRITE   = 2'd3
+  } kind_e;
+
+  // queued request, extra holds the context of a read or the deficit of a write
   typedef struct packed {
-    logic           slot;
-    state_request_t request;
-  } operation_t;
+    kind_e                kind;
+    logic [DOMAIN_W-1:0]  domain;
+    logic [TAG_W-1:0]     tag;
+    logic [DEFICIT_W-1:0] extra;
+  } entry_t;
 
   function automatic half_t half_of(input word_t word, input logic upper);
     return upper ? word.upper : word.lower;
@@ -75,8 +86,17 @@ module ors_state_bank
     return result;
   endfunction
 
-  function automatic logic [127:0] macro_word(input word_t word);
-    return {26'd0, word.upper, 26'd0, word.lower};
+  function automatic logic [ENTRIES-1:0] step(input logic [ENTRIES-1:0] pointer);
+    return {pointer[ENTRIES-2:0], pointer[ENTRIES-1]};
+  endfunction
+
+  function automatic entry_t entry_at(input entry_t [ENTRIES-1:0] entries, input logic [ENTRIES-1:0] pointer);
+    entry_t result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result = result | (entries[i] & {$bits(entry_t){pointer[i]}});
+    end
+    return result;
   endfunction
 
   // memory
@@ -98,359 +118,363 @@ module ors_state_bank
     .read_data  (memory_read_data)
   );
 
-  // request queue in arrival order, entry 0 is the oldest
-  state_request_t [BANK_QUEUE_DEPTH-1:0] queue;
-  logic [COUNT_W-1:0]                    queue_count;
+  // An entry stays in the queue until it leaves the modify stage, so that
+  // a blocked operation and the one behind it can be read again. The queue
+  // is a ring with one-hot pointers.
+  entry_t [ENTRIES-1:0] queue;
+  logic [ENTRIES-1:0]   queue_head;
+  logic [ENTRIES-1:0]   queue_tail;
+  logic [COUNT_W-1:0]   queue_count;
 
-  // read pipeline
-  logic       read_valid;
-  operation_t read_operation;
-  logic       arrive_valid;
-  operation_t arrive_operation;
-  word_t      read_word;
-  logic       hold_valid [2];
-  operation_t hold_operation [2];
-  word_t      hold_word [2];
+  // read stages, each with a queue entry or a decided commit
+  logic               read_valid;
+  logic               read_park;
+  logic [ENTRIES-1:0] read_pointer;
+  word_t              read_word;
+  logic               modify_valid;
+  logic               modify_park;
+  entry_t             modify;
+  logic               modify_reads;
+  logic               modify_enqueue;
+  logic               modify_lower;
+  logic               modify_empty;
+  logic               modify_moved;
 
-  // write stage and the word it wrote last cycle
-  logic         write_valid;
-  logic [7:0]   write_address;
-  word_t        write_word;
-  logic         write_head_valid;
-  head_change_t write_head;
-  logic         last_valid;
-  logic [7:0]   last_address;
-  word_t        last_word;
+  // write stage, whose word stays as the last write after it fires
+  logic       write_valid;
+  logic [7:0] write_address;
+  word_t      write_word;
+  logic       forward;
+  logic       lost;
 
-  // Park slots, busy from the commit's issue to its write. A decision
-  // finds its slot by context, so the context sends it only after the
-  // commit's response.
+  // head changes waiting behind the output register
+  logic         spare_valid [2];
+  head_change_t spare [2];
+
+  // Park slots, taken when a commit leaves the modify stage. A decided
+  // commit reads its word again, which no other operation can have written.
   logic                 slot_busy [PARK_SLOTS];
-  logic                 slot_parked [PARK_SLOTS];
   logic                 slot_decided [PARK_SLOTS];
   logic [DOMAIN_W-1:0]  slot_domain [PARK_SLOTS];
   logic [TAG_W-1:0]     slot_tag [PARK_SLOTS];
   logic [CTX_W-1:0]     slot_context [PARK_SLOTS];
-  half_t                slot_other [PARK_SLOTS];
-  logic [TAG_W-1:0]     slot_tail [PARK_SLOTS];
-  logic                 slot_nonempty [PARK_SLOTS];
   commit_outcome_e      slot_outcome [PARK_SLOTS];
   logic [DEFICIT_W-1:0] slot_deficit [PARK_SLOTS];
+  logic                 park_active;
+  logic [SLOT_W-1:0]    park_slot;
 
   // clearing walk
   logic [7:0] walk_address;
 
-  // write stage and park writes
+  // write stage firing
 
-  logic head_free;
+  // A write waits until the link write of its enqueue is taken, at the
+  // latest in the same cycle. The link crossbar keeps its ready high until
+  // it takes a write, so a ready seen in a cycle without a link write
+  // holds in the next.
   logic write_fire;
+  logic link_sure;
 
-  assign head_free  = !head_change_valid || head_change_ready;
-  assign write_fire = write_valid && (!link_write_valid || link_write_ready) && (!write_head_valid || head_free);
+  assign write_fire = write_valid && (!link_write_valid || link_sure);
 
-  // pick a decided commit, lowest slot first
-  logic         park_found;
-  logic         park_slot;
-  logic         park_head_valid;
-  logic         park_fire;
-  half_t        park_half;
-  word_t        park_word;
-  head_change_t park_head;
-
-  always_comb begin
-    park_found = 1'b0;
-    park_slot  = 1'b0;
-    for (int s = PARK_SLOTS - 1; s >= 0; s--) begin
-      if (slot_busy[s] && slot_parked[s] && slot_decided[s]) begin
-        park_found = 1'b1;
-        park_slot  = 1'(s);
-      end
-    end
+  always_ff @(posedge clk) begin
+    link_sure <= link_write_ready && !link_write_valid;
   end
 
-  assign park_head_valid = slot_outcome[park_slot] != COMMIT_MOVED;
-  assign park_fire       = park_found && !write_fire && (!park_head_valid || head_free);
+  // modify stage
 
-  // build the word a decision writes
-  always_comb begin
-    park_half.tail = slot_tail[park_slot];
-    park_half.head = slot_tag[park_slot];
-    if (slot_outcome[park_slot] == COMMIT_EMPTY) begin
-      park_half.nonempty = 1'b0;
-      park_half.deficit  = '0;
-    end else begin
-      park_half.nonempty = slot_nonempty[park_slot];
-      park_half.deficit  = slot_deficit[park_slot];
-    end
-    park_word = with_half({slot_other[park_slot], slot_other[park_slot]}, slot_domain[park_slot][11], park_half);
-  end
-
-  always_comb begin
-    park_head.domain = slot_domain[park_slot];
-    park_head.tag    = slot_tag[park_slot];
-    if (slot_outcome[park_slot] == COMMIT_EMPTY) begin
-      park_head.kind = HEAD_EMPTY;
-    end else begin
-      park_head.kind = HEAD_VISIT_END;
-    end
-  end
-
-  // candidate for the modify step and its forwarding
-
-  logic       candidate_valid;
-  operation_t candidate;
-  word_t      candidate_stored;
-  logic       advance;
-  word_t      merged;
-  half_t      current;
+  // A write may leave only while the head change output has room for it.
+  // A read may pass a write of another word that waits for its link write.
+  // A blocked operation and the one behind it are read again, and so is
+  // one whose forwarded write was lost.
   logic       upper;
+  logic [7:0] modify_address;
+  logic       write_free;
+  logic       advance;
+  logic       replay;
+  logic       retire;
+  logic       reload;
 
-  assign candidate_valid  = hold_valid[0] || arrive_valid;
-  assign candidate        = hold_valid[0] ? hold_operation[0] : arrive_operation;
-  assign candidate_stored = hold_valid[0] ? hold_word[0] : read_word;
+  assign upper          = modify.domain[11];
+  assign modify_address = modify.domain[10:3];
+  assign write_free     = !write_valid || write_fire;
 
-  // The write stage is newer than last cycle's write, and both are newer
-  // than the word that was read.
-  always_comb begin
-    if (write_valid && write_address == candidate.request.domain[10:3]) begin
-      merged = write_word;
-    end else if (last_valid && last_address == candidate.request.domain[10:3]) begin
-      merged = last_word;
-    end else begin
-      merged = candidate_stored;
-    end
-  end
-
-  assign upper   = candidate.request.domain[11];
-  assign current = half_of(merged, upper);
-
-  // Operations leave the candidate position only once every older write has
-  // reached the memory in this cycle at the latest, so a visit never sees a
-  // tail whose link write is still waiting.
-  assign advance = candidate_valid && (!write_valid || write_fire);
+  assign advance = modify_valid && !lost
+                   && (modify_reads ? write_free || !(link_write_valid && forward)
+                                    : write_free && (!spare_valid[1] || modify_moved));
+  assign replay  = modify_valid && !advance;
+  assign retire  = advance && !modify_park;
+  assign reload  = advance && !modify_reads;
 
   // modify the domain's half
-  logic         candidate_writes;
-  logic         candidate_reads;
-  half_t        modified;
-  logic         candidate_link;
-  logic         candidate_head_valid;
-  head_change_t candidate_head;
+  word_t merged;
+  half_t current;
+  half_t modified;
+  logic  link_needed;
+  logic  head_needed;
+
+  assign merged  = forward ? write_word : read_word;
+  assign current = half_of(merged, upper);
 
   always_comb begin
-    modified             = current;
-    candidate_writes     = 1'b0;
-    candidate_reads      = 1'b0;
-    candidate_link       = 1'b0;
-    candidate_head_valid = 1'b0;
-    candidate_head.domain = candidate.request.domain;
-    candidate_head.tag    = candidate.request.tag;
-    candidate_head.kind   = HEAD_VISIT_END;
-    case (candidate.request.op)
-      STATE_ENQUEUE: begin
-        candidate_writes = 1'b1;
-        modified.nonempty = 1'b1;
-        modified.tail     = candidate.request.tag;
-        if (current.nonempty) begin
-          candidate_link = 1'b1;
-        end else begin
-          modified.head        = candidate.request.tag;
-          candidate_head_valid = 1'b1;
-          candidate_head.kind  = HEAD_ENQUEUE;
-        end
+    modified    = current;
+    link_needed = 1'b0;
+    head_needed = 1'b1;
+    if (modify_enqueue) begin
+      link_needed       = current.nonempty;
+      head_needed       = !current.nonempty;
+      modified.nonempty = 1'b1;
+      modified.tail     = modify.tag;
+      if (!current.nonempty) begin
+        modified.head = modify.tag;
       end
-      STATE_UPDATE, STATE_FIXUP: begin
-        candidate_writes     = 1'b1;
-        modified.head        = candidate.request.tag;
-        modified.deficit     = candidate.request.deficit;
-        candidate_head_valid = 1'b1;
+    end else begin
+      modified.head    = modify.tag;
+      modified.deficit = modify.extra;
+      if (modify_empty) begin
+        modified.nonempty = 1'b0;
       end
-      default: begin
-        candidate_reads = 1'b1;
+      if (modify_moved) begin
+        head_needed = 1'b0;
       end
-    endcase
+    end
   end
 
   // issue
 
-  logic [BANK_QUEUE_DEPTH-1:0] eligible;
-  logic [BANK_QUEUE_DEPTH-1:0] picked;
-  logic [BANK_QUEUE_DEPTH-1:0] removed;
-  logic                        found;
-  state_request_t              chosen;
-  logic [7:0]                  chosen_address;
-  logic                        slot_free;
-  logic                        free_slot;
-  logic [2:0]                  in_flight;
-  logic                        issue;
+  // Operations issue strictly in queue order behind those in flight. An
+  // entry waits while a commit of its word is in flight or parked, and a
+  // commit waits for a park slot that no older commit will take. A decided
+  // commit goes first.
+  logic [1:0]         in_flight;
+  logic [ENTRIES-1:0] issue_pointer;
+  entry_t             reading;
+  // only the kind and the word of the candidate are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t             candidate;
+  /* verilator lint_on UNUSEDSIGNAL */
+  kind_e              candidate_kind;
+  logic [7:0]         candidate_address;
+  logic               candidate_valid;
+  logic               candidate_parked;
+  logic [1:0]         slots_free;
+  logic [1:0]         commits_ahead;
+  logic               decided_found;
+  logic [SLOT_W-1:0]  decided_slot;
+  logic               port_free;
+  logic               park_issue;
+  logic               issue;
+
+  assign in_flight         = 2'(read_valid && !read_park) + 2'(modify_valid && !modify_park);
+  assign candidate         = entry_at(queue, issue_pointer);
+  assign reading           = entry_at(queue, read_pointer);
+  assign candidate_kind    = candidate.kind;
+  assign candidate_address = candidate.domain[10:3];
+  assign candidate_valid   = COUNT_W'(in_flight) < queue_count;
 
   always_comb begin
-    slot_free = 1'b0;
-    free_slot = 1'b0;
+    candidate_parked = 1'b0;
+    slots_free       = '0;
+    decided_found    = 1'b0;
+    decided_slot     = '0;
     for (int s = PARK_SLOTS - 1; s >= 0; s--) begin
+      if (slot_busy[s] && slot_domain[s][10:3] == candidate_address) begin
+        candidate_parked = 1'b1;
+      end
       if (!slot_busy[s]) begin
-        slot_free = 1'b1;
-        free_slot = 1'(s);
+        slots_free = slots_free + 2'd1;
+      end
+      if (slot_busy[s] && slot_decided[s]) begin
+        decided_found = 1'b1;
+        decided_slot  = SLOT_W'(s);
+      end
+    end
+    commits_ahead = '0;
+    if (modify_valid && !modify_park && modify.kind == KIND_COMMIT) begin
+      commits_ahead = commits_ahead + 2'd1;
+      if (modify_address == candidate_address) begin
+        candidate_parked = 1'b1;
+      end
+    end
+    if (read_valid && !read_park && reading.kind == KIND_COMMIT) begin
+      commits_ahead = commits_ahead + 2'd1;
+      if (reading.domain[10:3] == candidate_address) begin
+        candidate_parked = 1'b1;
       end
     end
   end
 
-  // An entry may go ahead of older entries on other words. It waits while
-  // an older entry of its word is queued, or while a commit of its word is
-  // in flight or parked, so that each word is served in order. Both
-  // conditions are kept in registers, which keeps the word compares off the
-  // path to the memory address.
-  logic same_word [BANK_QUEUE_DEPTH][BANK_QUEUE_DEPTH];
-  logic slot_wait [BANK_QUEUE_DEPTH][PARK_SLOTS];
+  assign port_free  = walk_done && !write_fire;
+  assign park_issue = port_free && decided_found && !park_active;
+  assign issue      = port_free && !park_issue && candidate_valid && !candidate_parked
+                      && (candidate_kind != KIND_COMMIT || slots_free > commits_ahead);
 
+  // drive the memory, writes first
   always_comb begin
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      eligible[i] = COUNT_W'(i) < queue_count && (queue[i].op != STATE_COMMIT || slot_free);
-      for (int s = 0; s < PARK_SLOTS; s++) begin
-        if (slot_wait[i][s]) begin
-          eligible[i] = 1'b0;
-        end
-      end
-      for (int j = 0; j < BANK_QUEUE_DEPTH; j++) begin
-        if (j < i && same_word[i][j]) begin
-          eligible[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // take the oldest eligible entry, entries behind it move up
-  always_comb begin
-    found  = 1'b0;
-    picked = '0;
-    chosen = '0;
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      picked[i]  = eligible[i] && !found;
-      found      = found || eligible[i];
-      removed[i] = found;
-      chosen     = chosen | ({$bits(state_request_t){picked[i]}} & queue[i]);
-    end
-  end
-
-  assign chosen_address = chosen.domain[10:3];
-
-  // Two hold slots take the words in flight when the write stage stalls.
-  assign in_flight = 3'(read_valid) + 3'(arrive_valid) + 3'(hold_valid[0]) + 3'(hold_valid[1]) - 3'(advance);
-
-  assign issue = walk_done && found && !write_fire && !park_fire && in_flight <= 3'd1;
-
-  // drive the memory
-  always_comb begin
-    memory_enable     = 1'b1;
-    memory_write      = 1'b1;
-    memory_address    = chosen_address;
-    memory_write_data = '0;
+    memory_enable  = issue || park_issue;
+    memory_write   = 1'b0;
+    memory_address = park_issue ? slot_domain[decided_slot][10:3] : candidate_address;
     if (!walk_done) begin
+      memory_enable  = 1'b1;
+      memory_write   = 1'b1;
       memory_address = walk_address;
     end else if (write_fire) begin
-      memory_address    = write_address;
-      memory_write_data = macro_word(write_word);
-    end else if (park_fire) begin
-      memory_address    = slot_domain[park_slot][10:3];
-      memory_write_data = macro_word(park_word);
-    end else begin
-      memory_write  = 1'b0;
-      memory_enable = issue;
+      memory_enable  = 1'b1;
+      memory_write   = 1'b1;
+      memory_address = write_address;
     end
   end
 
-  // accept a request while the queue has room
-  assign request_ready = walk_done && queue_count != COUNT_W'(BANK_QUEUE_DEPTH);
+  // the walk clears every list and deficit
+  always_comb begin
+    memory_write_data         = '0;
+    memory_write_data[101:64] = write_word.upper;
+    memory_write_data[37:0]   = write_word.lower;
+    memory_write_data[101]    = write_word.upper.nonempty && walk_done;
+    memory_write_data[100:86] = write_word.upper.deficit & {DEFICIT_W{walk_done}};
+    memory_write_data[37]     = write_word.lower.nonempty && walk_done;
+    memory_write_data[36:22]  = write_word.lower.deficit & {DEFICIT_W{walk_done}};
+  end
+
+  // operation that reaches the modify stage next
+  entry_t next;
+  logic   next_empty;
+  logic   next_moved;
+
+  always_comb begin
+    next       = reading;
+    next_empty = 1'b0;
+    next_moved = 1'b0;
+    if (read_park) begin
+      next.kind   = KIND_WRITE;
+      next.domain = slot_domain[park_slot];
+      next.tag    = slot_tag[park_slot];
+      next.extra  = slot_outcome[park_slot] == COMMIT_EMPTY ? '0 : slot_deficit[park_slot];
+      next_empty  = slot_outcome[park_slot] == COMMIT_EMPTY;
+      next_moved  = slot_outcome[park_slot] == COMMIT_MOVED;
+    end
+  end
+
+  // The half select is kept twice, once for the half read and once for the
+  // word written, because together they load it with well over a hundred
+  // inputs.
+  always_ff @(posedge clk) begin
+    modify         <= next;
+    modify_reads   <= next.kind == KIND_VISIT || next.kind == KIND_COMMIT;
+    modify_enqueue <= next.kind == KIND_ENQUEUE;
+    modify_lower   <= !next.domain[11];
+    modify_park    <= read_park;
+    modify_empty   <= next_empty;
+    modify_moved   <= next_moved;
+  end
+
+  // The write stage holds the newest write, pending or written last cycle.
+  // A write of last cycle that the stage has already replaced is lost to
+  // forwarding. Both cases are decided a cycle ahead to keep the compares
+  // out of the modify loop.
+  logic next_on_modify;
+  logic next_on_write;
+
+  assign next_on_modify = next.domain[10:3] == modify_address;
+  assign next_on_write  = next.domain[10:3] == write_address;
+
+  always_ff @(posedge clk) begin
+    forward <= reload ? next_on_modify : write_valid && next_on_write;
+    lost    <= reload && write_fire && next_on_write && !next_on_modify;
+  end
 
   // queue
-  logic push;
+  logic   push;
+  entry_t incoming;
 
   assign push = request_valid && request_ready;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
-      if (issue && removed[i]) begin
-        if (push && COUNT_W'(i + 1) == queue_count) begin
-          queue[i] <= request;
-        end else if (i + 1 < BANK_QUEUE_DEPTH) begin
-          queue[i] <= queue[i + 1];
-        end
-      end else if (push && COUNT_W'(i) == queue_count) begin
-        queue[i] <= request;
-      end
-    end
-  end
-
-  // keep the word relations of the entries as they move up
-  logic [BANK_QUEUE_DEPTH-1:0] shift;
-  logic [BANK_QUEUE_DEPTH-1:0] incoming_same;
-  logic                        commit_issue;
-  logic                        incoming_wait [PARK_SLOTS];
-  logic                        parked_same [BANK_QUEUE_DEPTH];
-
-  assign shift        = issue ? removed : '0;
-  assign commit_issue = issue && chosen.op == STATE_COMMIT;
-
   always_comb begin
-    for (int k = 0; k < BANK_QUEUE_DEPTH; k++) begin
-      incoming_same[k] = request.domain[10:3] == queue[k].domain[10:3];
-    end
-    for (int s = 0; s < PARK_SLOTS; s++) begin
-      incoming_wait[s] = (slot_busy[s] && slot_domain[s][10:3] == request.domain[10:3]
-                          && !(park_fire && park_slot == 1'(s)))
-                         || (commit_issue && free_slot == 1'(s) && |(picked & incoming_same));
-    end
-  end
-
-  // an entry younger than the issuing commit and on its word waits for it
-  always_comb begin
-    for (int o = 0; o < BANK_QUEUE_DEPTH; o++) begin
-      parked_same[o] = 1'b0;
-      for (int q = 0; q < BANK_QUEUE_DEPTH; q++) begin
-        if (q < o && picked[q] && same_word[o][q]) begin
-          parked_same[o] = 1'b1;
-        end
+    incoming.domain = request.domain;
+    incoming.tag    = request.tag;
+    incoming.extra  = request.deficit;
+    case (request.op)
+      STATE_ENQUEUE: begin
+        incoming.kind = KIND_ENQUEUE;
       end
-    end
+      STATE_VISIT: begin
+        incoming.kind  = KIND_VISIT;
+        incoming.extra = DEFICIT_W'(request.ctx);
+      end
+      STATE_COMMIT: begin
+        incoming.kind  = KIND_COMMIT;
+        incoming.extra = DEFICIT_W'(request.ctx);
+      end
+      default: begin
+        incoming.kind = KIND_WRITE;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < BANK_QUEUE_DEPTH; k++) begin
-      if (push && COUNT_W'(k) == queue_count - COUNT_W'(issue)) begin
-        for (int j = 0; j < BANK_QUEUE_DEPTH - 1; j++) begin
-          if (j < k) begin
-            same_word[k][j] <= shift[j] ? incoming_same[j + 1] : incoming_same[j];
-          end
-        end
-        for (int s = 0; s < PARK_SLOTS; s++) begin
-          slot_wait[k][s] <= incoming_wait[s];
-        end
-      end else if (shift[k]) begin
-        if (k + 1 < BANK_QUEUE_DEPTH) begin
-          for (int j = 0; j < BANK_QUEUE_DEPTH - 1; j++) begin
-            if (j < k) begin
-              same_word[k][j] <= shift[j] ? same_word[k + 1][j + 1] : same_word[k + 1][j];
-            end
-          end
-          for (int s = 0; s < PARK_SLOTS; s++) begin
-            slot_wait[k][s] <= (slot_wait[k + 1][s] && !(park_fire && park_slot == 1'(s)))
-                               || (commit_issue && free_slot == 1'(s) && parked_same[k + 1]);
-          end
-        end
-      end else begin
-        for (int s = 0; s < PARK_SLOTS; s++) begin
-          slot_wait[k][s] <= (slot_wait[k][s] && !(park_fire && park_slot == 1'(s)))
-                             || (commit_issue && free_slot == 1'(s) && parked_same[k]);
-        end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push && queue_tail[i]) begin
+        queue[i] <= incoming;
       end
     end
   end
+
+  logic [COUNT_W-1:0] count_next;
+
+  assign count_next = queue_count + COUNT_W'(push) - COUNT_W'(retire);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_count <= '0;
+      queue_head    <= ENTRIES'(1);
+      queue_tail    <= ENTRIES'(1);
+      queue_count   <= '0;
+      request_ready <= 1'b0;
     end else begin
-      queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(issue);
+      if (retire) begin
+        queue_head <= step(queue_head);
+      end
+      if (push) begin
+        queue_tail <= step(queue_tail);
+      end
+      queue_count   <= count_next;
+      request_ready <= walk_done && count_next != COUNT_W'(ENTRIES);
+    end
+  end
+
+  // read stages, dropped on a replay and issued again
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid   <= 1'b0;
+      modify_valid <= 1'b0;
+      park_active  <= 1'b0;
+    end else begin
+      read_valid   <= (issue || park_issue) && !replay;
+      modify_valid <= read_valid && !replay;
+      if (replay || (advance && modify_park)) begin
+        park_active <= 1'b0;
+      end else if (park_issue) begin
+        park_active <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_park    <= park_issue;
+    read_pointer <= issue_pointer;
+    if (park_issue) begin
+      park_slot <= decided_slot;
+    end
+  end
+
+  // Entries do not move, so the next entry to issue is the one after the
+  // last issued, or the oldest after a replay.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_pointer <= ENTRIES'(1);
+    end else if (replay) begin
+      issue_pointer <= queue_head;
+    end else if (issue) begin
+      issue_pointer <= step(issue_pointer);
     end
   end
 
@@ -460,97 +484,19 @@ module ors_state_bank
     read_word.lower <= memory_read_data[37:0];
   end
 
-  // read stages
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_valid   <= 1'b0;
-      arrive_valid <= 1'b0;
-    end else begin
-      read_valid   <= issue;
-      arrive_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_operation.request <= chosen;
-    read_operation.slot    <= free_slot;
-    arrive_operation       <= read_operation;
-  end
-
-  // Hold slots take an arriving word as read. No write can have happened
-  // since its read, because a write implies an advance, and the issue
-  // limit leaves at most one operation behind an advancing one.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hold_valid[0] <= 1'b0;
-      hold_valid[1] <= 1'b0;
-    end else if (hold_valid[0]) begin
-      if (advance) begin
-        hold_valid[0] <= hold_valid[1] || arrive_valid;
-        hold_valid[1] <= 1'b0;
-      end else begin
-        hold_valid[1] <= hold_valid[1] || arrive_valid;
-      end
-    end else begin
-      hold_valid[0] <= arrive_valid && !advance;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_valid[0]) begin
-      if (advance) begin
-        if (hold_valid[1]) begin
-          hold_operation[0] <= hold_operation[1];
-          hold_word[0]      <= hold_word[1];
-        end else begin
-          hold_operation[0] <= arrive_operation;
-          hold_word[0]      <= read_word;
-        end
-      end else begin
-        hold_word[0] <= merged;
-        if (arrive_valid) begin
-          hold_operation[1] <= arrive_operation;
-          hold_word[1]      <= read_word;
-        end
-      end
-    end else begin
-      hold_operation[0] <= arrive_operation;
-      hold_word[0]      <= merged;
-    end
-  end
-
   // write stage
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
-    end else if (advance && candidate_writes) begin
-      write_valid <= 1'b1;
-    end else if (write_fire) begin
-      write_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && candidate_writes) begin
-      write_address    <= candidate.request.domain[10:3];
-      write_word       <= with_half(merged, upper, modified);
-      write_head_valid <= candidate_head_valid;
-      write_head       <= candidate_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_valid <= 1'b0;
     end else begin
-      last_valid <= write_fire;
+      write_valid <= reload || (write_valid && !write_fire);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
-      last_address <= write_address;
-      last_word    <= write_word;
+    if (reload) begin
+      write_address <= modify_address;
+      write_word    <= with_half(merged, !modify_lower, modified);
     end
   end
 
@@ -559,26 +505,24 @@ module ors_state_bank
     if (reset) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= advance && candidate_reads;
+      response_valid <= advance && modify_reads;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      response.ctx            <= candidate.request.ctx;
-      response.state.spare    <= '0;
-      response.state.nonempty <= current.nonempty;
-      response.state.deficit  <= current.deficit;
-      response.state.tail     <= current.tail;
-      response.state.head     <= current.head;
-    end
+    response.ctx            <= modify.extra[CTX_W-1:0];
+    response.state.spare    <= '0;
+    response.state.nonempty <= current.nonempty;
+    response.state.deficit  <= current.deficit;
+    response.state.tail     <= current.tail;
+    response.state.head     <= current.head;
   end
 
   // link write, the state write waits for its acceptance
   always_ff @(posedge clk) begin
     if (reset) begin
       link_write_valid <= 1'b0;
-    end else if (advance && candidate_link) begin
+    end else if (advance && link_needed) begin
       link_write_valid <= 1'b1;
     end else if (link_write_ready) begin
       link_write_valid <= 1'b0;
@@ -586,69 +530,100 @@ module ors_state_bank
   end
 
   always_ff @(posedge clk) begin
-    if (advance && candidate_link) begin
+    if (!link_write_valid || link_sure) begin
       link_write.tag  <= current.tail;
-      link_write.next <= candidate.request.tag;
+      link_write.next <= modify.tag;
     end
   end
 
-  // head change
+  // Head changes leave with the operation that makes them. Its write is
+  // in the write stage then and reaches the memory in the next cycle,
+  // because a write with a head change never waits for a link write.
+  logic         head_push;
+  logic         head_free;
+  head_change_t head_new;
+
+  assign head_push       = reload && head_needed;
+  assign head_free       = !head_change_valid || head_change_ready;
+  assign head_new.domain = modify.domain;
+  assign head_new.tag    = modify.tag;
+
+  always_comb begin
+    if (modify_enqueue) begin
+      head_new.kind = HEAD_ENQUEUE;
+    end else if (modify_empty) begin
+      head_new.kind = HEAD_EMPTY;
+    end else begin
+      head_new.kind = HEAD_VISIT_END;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_change_valid <= 1'b0;
-    end else if ((write_fire && write_head_valid) || (park_fire && park_head_valid)) begin
-      head_change_valid <= 1'b1;
-    end else if (head_change_ready) begin
-      head_change_valid <= 1'b0;
+      spare_valid[0]    <= 1'b0;
+      spare_valid[1]    <= 1'b0;
+    end else if (head_free) begin
+      head_change_valid <= spare_valid[0] || head_push;
+      spare_valid[0]    <= spare_valid[1] || (spare_valid[0] && head_push);
+      spare_valid[1]    <= 1'b0;
+    end else if (head_push) begin
+      spare_valid[0] <= 1'b1;
+      spare_valid[1] <= spare_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire && write_head_valid) begin
-      head_change <= write_head;
-    end else if (park_fire && park_head_valid) begin
-      head_change <= park_head;
+    if (head_free) begin
+      head_change <= spare_valid[0] ? spare[0] : head_new;
+      spare[0]    <= spare_valid[1] ? spare[1] : head_new;
+    end else if (head_push && !spare_valid[0]) begin
+      spare[0] <= head_new;
+    end
+    if (head_push) begin
+      spare[1] <= head_new;
     end
   end
 
   // park slots
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < PARK_SLOTS; s++) begin
-      if (reset) begin
-        slot_busy[s]    <= 1'b0;
-        slot_parked[s]  <= 1'b0;
-        slot_decided[s] <= 1'b0;
-      end else begin
-        if (issue && chosen.op == STATE_COMMIT && free_slot == 1'(s)) begin
-          slot_busy[s]    <= 1'b1;
-          slot_parked[s]  <= 1'b0;
-          slot_decided[s] <= 1'b0;
-        end else if (park_fire && park_slot == 1'(s)) begin
-          slot_busy[s] <= 1'b0;
-        end
-        if (advance && candidate.request.op == STATE_COMMIT && candidate.slot == 1'(s)) begin
-          slot_parked[s] <= 1'b1;
-        end
-        if (decision_valid && slot_busy[s] && !slot_decided[s] && slot_context[s] == decision_context) begin
-          slot_decided[s] <= 1'b1;
-        end
+  logic              park_take;
+  logic [SLOT_W-1:0] free_slot;
+
+  assign park_take = retire && modify.kind == KIND_COMMIT;
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = PARK_SLOTS - 1; s >= 0; s--) begin
+      if (!slot_busy[s]) begin
+        free_slot = SLOT_W'(s);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < PARK_SLOTS; s++) begin
-      if (issue && chosen.op == STATE_COMMIT && free_slot == 1'(s)) begin
-        slot_domain[s]  <= chosen.domain;
-        slot_tag[s]     <= chosen.tag;
-        slot_context[s] <= chosen.ctx;
+      if (reset) begin
+        slot_busy[s]    <= 1'b0;
+        slot_decided[s] <= 1'b0;
+      end else if (park_take && free_slot == SLOT_W'(s)) begin
+        slot_busy[s]    <= 1'b1;
+        slot_decided[s] <= 1'b0;
+      end else if (advance && modify_park && park_slot == SLOT_W'(s)) begin
+        slot_busy[s] <= 1'b0;
+      end else if (decision_valid && slot_busy[s] && slot_context[s] == decision_context) begin
+        slot_decided[s] <= 1'b1;
       end
-      if (advance && candidate.request.op == STATE_COMMIT && candidate.slot == 1'(s)) begin
-        slot_other[s]    <= half_of(merged, !upper);
-        slot_tail[s]     <= current.tail;
-        slot_nonempty[s] <= current.nonempty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PARK_SLOTS; s++) begin
+      if (park_take && free_slot == SLOT_W'(s)) begin
+        slot_domain[s]  <= modify.domain;
+        slot_tag[s]     <= modify.tag;
+        slot_context[s] <= modify.extra[CTX_W-1:0];
       end
-      if (decision_valid && slot_busy[s] && !slot_decided[s] && slot_context[s] == decision_context) begin
+      if (decision_valid && !slot_decided[s] && slot_context[s] == decision_context) begin
         slot_outcome[s] <= decision.outcome;
         slot_deficit[s] <= decision.deficit;
       end
