@@ -340,8 +340,13 @@ Credits
 ``ors_credit`` keeps 32 credit counters of 12 bits, which saturate, and the
 count of reservations per port. A summary pick reserves one credit; the
 visit's first release uses the reservation, and further releases need a
-credit above the reservations. ``port_open[p]`` is credit above
-reservations, computed after the current cycle's pick, take and return.
+credit above the reservations. ``port_open[p]`` is registered and tells
+whether the credit exceeds the reservations, counting the picks and grants
+of the current cycle. Returns, takes and drops are registered where they
+enter the unit and reach the counters in the next cycle. A return therefore
+opens a port two cycles after it reaches the unit at the earliest. A take
+lowers the credit and the reservations together and leaves ``port_open``
+unchanged.
 
 Reset and start-up
 ------------------

@@ -180,7 +180,7 @@ module ors_release_engine
   logic [HANDLE_W-1:0]  handle_q       [CONTEXTS];
   logic                 covered_q      [CONTEXTS];
   logic [DEFICIT_W-1:0] remainder_q    [CONTEXTS];
-  logic [DEFICIT_W-1:0] kept_q         [CONTEXTS];
+  logic                 kept_plus_q    [CONTEXTS];
   logic [TAG_W-1:0]     next_q         [CONTEXTS];
   logic                 next_at_tail_q [CONTEXTS];
 
@@ -491,42 +491,22 @@ module ors_release_engine
   end
 
   // The next head is peeked as soon as its link arrives, while the current
-  // head still waits for its release.
-  logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_all;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      peek_tag_all[c] = peek_next_q[c] ? next_q[c] : head_q[c];
-    end
-  end
-
-  // peek lane, answered next cycle
+  // head still waits for its release. The peek of each cycle is chosen in
+  // the cycle before from the next pending set, into the output registers.
   context_set_t     peek_grant;
   context_set_t     peek_above_q;
   context_set_t     peek_context_q;
+  logic             peek_valid_q;
+  logic [TAG_W-1:0] peek_tag_q;
 
-  always_comb begin
-    peek_grant = round_robin(peek_pending_q, peek_above_q);
-    ts_peek_valid = peek_grant != '0;
-    ts_peek_tag = tag_of(peek_grant, peek_tag_all);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      peek_above_q <= '0;
-      peek_context_q <= '0;
-    end else begin
-      if (ts_peek_valid) begin
-        peek_above_q <= next_above(peek_pending_q, peek_above_q);
-      end
-      peek_context_q <= peek_grant;
-    end
-  end
+  assign ts_peek_valid = peek_valid_q;
+  assign ts_peek_tag = peek_tag_q;
 
   // extra reservations, asked one at a time
   context_set_t      reserve_grant;
   context_set_t      reserve_above_q;
   context_set_t      reserve_context_q;
+  logic              reserve_valid_q;
   logic [PORT_W-1:0] reserve_port_q;
 
   always_comb begin
@@ -537,16 +517,18 @@ module ors_release_engine
     if (reset) begin
       reserve_above_q <= '0;
       reserve_context_q <= '0;
+      reserve_valid_q <= 1'b0;
     end else begin
       if (reserve_grant != '0) begin
         reserve_above_q <= next_above(reserve_pending_q & ~ending_q, reserve_above_q);
       end
       reserve_context_q <= reserve_grant;
+      reserve_valid_q <= reserve_grant != '0;
     end
     reserve_port_q <= port_of(domain_of(reserve_grant, domain_all));
   end
 
-  assign credit_request_valid = reserve_context_q != '0;
+  assign credit_request_valid = reserve_valid_q;
   assign credit_request_port = reserve_port_q;
 
   // unused reservations back to the credit unit
@@ -752,12 +734,15 @@ module ors_release_engine
   end
 
   // descriptor arithmetic on capture
+  // A stop keeps the deficit with the quantum only where the first step fell
+  // short. Neither deficit register changes before the stop, so one bit per
+  // context records the choice.
   logic [LENGTH_W-1:0]  capture_length    [CONTEXTS];
   logic [DEFICIT_W:0]   keep_difference   [CONTEXTS];
   logic [DEFICIT_W:0]   plus_difference   [CONTEXTS];
   logic                 capture_covered   [CONTEXTS];
   logic [DEFICIT_W-1:0] capture_remainder [CONTEXTS];
-  logic [DEFICIT_W-1:0] capture_kept      [CONTEXTS];
+  logic                 capture_kept_plus [CONTEXTS];
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -766,7 +751,7 @@ module ors_release_engine
       plus_difference[c] = {1'b0, deficit_plus_q[c]} - (DEFICIT_W+1)'(capture_length[c]);
       capture_covered[c] = ~keep_difference[c][DEFICIT_W] | (first_q[c] & ~plus_difference[c][DEFICIT_W]);
       capture_remainder[c] = keep_difference[c][DEFICIT_W] ? plus_difference[c][DEFICIT_W-1:0] : keep_difference[c][DEFICIT_W-1:0];
-      capture_kept[c] = (first_q[c] & keep_difference[c][DEFICIT_W]) ? deficit_plus_q[c] : deficit_q[c];
+      capture_kept_plus[c] = first_q[c] & keep_difference[c][DEFICIT_W];
     end
   end
 
@@ -1014,7 +999,7 @@ module ors_release_engine
         ending_next[c] = 1'b1;
         desc_have_next[c] = 1'b0;
         deficit_enable[c] = 1'b1;
-        deficit_next[c] = kept_q[c];
+        deficit_next[c] = kept_plus_q[c] ? deficit_plus_q[c] : deficit_q[c];
         if (at_tail_q[c]) begin
           keep_pending_next[c] = 1'b1;
         end else begin
@@ -1164,6 +1149,43 @@ module ors_release_engine
     end
   end
 
+  // choose the peek of the next cycle
+  // The pointer is advanced by this cycle's peek first, so the choice is
+  // the one a round robin over the next pending set would make then.
+  context_set_t                   peek_above_next;
+  context_set_t                   peek_grant_next;
+  logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_next;
+
+  always_comb begin
+    peek_above_next = (peek_grant != '0) ? next_above(peek_pending_q, peek_above_q) : peek_above_q;
+    peek_grant_next = round_robin(peek_pending_next, peek_above_next);
+    // a link answer of this cycle is the tag of the next cycle
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!peek_next_next[c]) begin
+        peek_tag_next[c] = head_next[c];
+      end else if (link_capture[c]) begin
+        peek_tag_next[c] = link_lane_of[c].next;
+      end else begin
+        peek_tag_next[c] = next_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peek_above_q <= '0;
+      peek_grant <= '0;
+      peek_valid_q <= 1'b0;
+      peek_context_q <= '0;
+    end else begin
+      peek_above_q <= peek_above_next;
+      peek_grant <= peek_grant_next;
+      peek_valid_q <= peek_grant_next != '0;
+      peek_context_q <= peek_grant;
+    end
+    peek_tag_q <= tag_of(peek_grant_next, peek_tag_next);
+  end
+
   // data groups written by one event each, on gated clocks
   logic [QUANTUM_W-1:0] start_quantum;
 
@@ -1183,7 +1205,7 @@ module ors_release_engine
     logic [HANDLE_W-1:0]  handle_r;
     logic                 covered_r;
     logic [DEFICIT_W-1:0] remainder_r;
-    logic [DEFICIT_W-1:0] kept_r;
+    logic                 kept_plus_r;
     logic [TAG_W-1:0]     next_r;
     logic                 next_at_tail_r;
 
@@ -1231,7 +1253,7 @@ module ors_release_engine
       handle_r <= desc_lane_of[c].descriptor.handle;
       covered_r <= capture_covered[c];
       remainder_r <= capture_remainder[c];
-      kept_r <= capture_kept[c];
+      kept_plus_r <= capture_kept_plus[c];
     end
 
     always_ff @(posedge link_clock) begin
@@ -1247,7 +1269,7 @@ module ors_release_engine
     assign handle_q[c] = handle_r;
     assign covered_q[c] = covered_r;
     assign remainder_q[c] = remainder_r;
-    assign kept_q[c] = kept_r;
+    assign kept_plus_q[c] = kept_plus_r;
     assign next_q[c] = next_r;
     assign next_at_tail_q[c] = next_at_tail_r;
   end
