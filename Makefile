@@ -37,7 +37,7 @@ ci: lint ci_function
 	bash scripts/ci_flow.sh
 
 ci_function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/ci_function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
 
 # layout picture of the placed design, committed as runs/placement.png
 picture:

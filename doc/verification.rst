@@ -10,6 +10,11 @@ with a plusarg. A run prints a line for each of its phases and ends with
 ``BENCH PASS``, or stops at the first error with ``BENCH FAIL`` and the cycle
 and cause.
 
+A second testbench, ``ors_case_tb``, uses the same model and port checks and
+builds the traffic of the five counterexamples of the protocol models. The
+RTL carries assertions of the rules that close them, which read only the
+streams between units (sections Protocol case runs and Rule checks).
+
 Running the testbench
 ---------------------
 
@@ -28,6 +33,34 @@ with Verilator from the project's root:
 The kit's sequential cell models supply ``ICGx1_ASAP7_75t_R``, the one cell
 that the RTL instantiates. The sign-off command takes its cells from Liberty
 instead.
+
+The case bench is an extra bench of the same top in
+``signoff/calabar_ors.toml``, so the sign-off command runs it in its mutant
+and coverage checks but not in the bench check. To run it by hand, build it
+the same way with ``--top-module ors_case_tb`` and ``tb/ors_case_tb.sv`` in
+place of ``tb/ors_tb.sv``, and choose the run with ``+case=NAME``:
+
+.. code-block:: sh
+
+   obj_dir/Vors_case_tb +case=commit_wait +seed=1
+
+``+seed``, ``+period_ns`` and ``+verbose`` work as in the main bench.
+Two scripts go with the case bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``tests/protocol_cases/race_counts.sh [case|main]``
+     - builds the case bench (or the main bench) with Verilator's user
+       coverage and prints, for each run, how often each racing cycle of
+       section Racing cycles reached occurred
+   * - ``tests/protocol_cases/broken_rtl.sh [RULE...]``
+     - copies ``rtl/`` to ``build/broken_rtl/``, breaks one rule in the
+       copy, runs the case that builds its traffic and fails unless that
+       rule's assertion is the first failure
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +261,12 @@ those of the interface document unless another document is named.
      - 2, 13
    * - drr
      - ``+test=drr +seed=4``
-     - Serial visits of four domains (64, 1,500, 6,000 and 2,500 bytes,
-       ``Q`` = 1,500) with credit one at a time; a deficit pumped by three
+     - First, on every port, a domain of two tags with three credits and
+       two more domains whose heads complete 7 to 16 cycles after the
+       credit, so that their picks meet its second reservation (rule 5 of
+       the protocol models). Serial visits of four domains (64, 1,500,
+       6,000 and 2,500 bytes, ``Q`` = 1,500) with credit one at a time; a
+       deficit pumped by three
        one-credit visits at ``Q`` = 9,216 and probed at ``Q`` = 1; heads
        longer than the quantum with enqueues joining; last, long-run shares
        of 64-byte and 1,500-byte domains with plenty of credit.
@@ -239,7 +276,10 @@ those of the interface document unless another document is named.
      - ``+test=tag_reuse +seed=5``
      - Four tags over twelve domains, each reused in the cycle after its
        release; a released tail reused at once in another domain while a
-       tag joins behind it, swept over 24 offsets; two tags in one domain.
+       tag joins behind it, swept over 24 offsets; two tags in one domain;
+       last, 3,000 cycles of appends to 16 domains with tags whose
+       ``tag[1:0]`` is 2, so that the link read of a moved tail can meet its
+       own write in the link crossbar (rule 2 of the protocol models).
      - Requests that meet
      - 1, 2
    * - errors
@@ -303,6 +343,383 @@ Findings 7, 8, 10 and 11 of the design review concern the power grid, the
 clock tree, hold repair and derates, which the sign-off checks and the
 project's layout scripts cover rather than the bench.
 
+Protocol case runs
+------------------
+
+The protocol models found five cases that the first contract left open (the
+protocol models document, section Counterexamples), and the
+microarchitecture now has a rule for each (section Rules added by the
+protocol models). The case bench has one run for each case. It drives the
+block from its ports and reads no internal signal, so it does not depend on
+how a unit is built. Visits, commits and link reads cannot be seen at the
+ports, so each run builds the traffic in which its case arises and lets the
+reference model judge the releases. Every run ends with the final drain of
+the main bench and a check of ``DROP_COUNT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 49 24
+
+   * - Run
+     - Plusargs
+     - Traffic
+     - Passes when
+   * - commit_wait (rule 1)
+     - ``+case=commit_wait +seed=1``
+     - ``QUANTUM`` 64 on port 0. Domains D and D + 8 of one state bank
+       (D = 0 to 7, three rounds each) hold one tag of 64 to 255 bytes, so
+       their visits end on ``COMMIT_KEEP`` until the deficit covers it.
+       Enqueues to D + 2048 and D + 2056, the other halves of the same
+       state words, arrive in every cycle, then in 30% and in 50% of the
+       cycles.
+     - both tags leave, and every tag of the busy domains leaves in order
+       with its own descriptor
+   * - link_read (rule 2)
+     - ``+case=link_read +seed=2``
+     - Round r holds tags 8 + 16r and 9 + 16r in domain 1 + 4r while
+       appends behind tails of link bank 0 (two of them in the link word
+       of the first tag) run in port 9. The first tag is enqueued to domain
+       3 + 4r in the cycle after it leaves, with 12 + 16r behind it. Last,
+       3,000 cycles of appends to 16 domains over all state banks with tags
+       whose ``tag[1:0]`` is 2, so that every link write goes to link bank
+       2.
+     - domain 1 + 4r releases 9 + 16r next and domain 3 + 4r releases
+       8 + 16r then 12 + 16r; at least one reuse falls in the cycle after
+       the release
+   * - head_stall (rule 3)
+     - ``+case=head_stall +seed=3``
+     - Fourteen rounds. Single tags in 16 domains of leaf words 48 to 63
+       complete in consecutive cycles, and 0 to 13 cycles later so do the
+       heads of domains 0, 64 and so on to 960 (16 words of ports 0 to 7,
+       which get no credit until the singles have left). Each round ends
+       with a new head in all 32 domains that stays incomplete for 80
+       cycles.
+     - every tag leaves once and in order, and no head leaves before its
+       completion, which a domain left ready by mistake would do
+   * - tail_order (rule 4)
+     - ``+case=tail_order +seed=4``
+     - Tag 2 alone in domain 0. Tag 0 is enqueued to domain 0 from 0 to 39
+       cycles after tag 2 completes and is completed in the next cycle,
+       while 15 backlogged domains of ports 1 to 15 keep the release port
+       busy.
+     - tag 2 leaves before tag 0 at every offset
+   * - credit_pick (rule 5)
+     - ``+case=credit_pick +seed=5``
+     - ``QUANTUM`` 4096. Two 64-byte tags in domain 0 and one in domain 1,
+       two credits, and a third 0 to 31 cycles after the first release.
+       Then on each port in turn, a domain with two tags and three credits
+       and two more domains whose heads complete 7 to 16 cycles after the
+       credit. Last, 3,000 cycles in which three backlogged domains on
+       every port get credit one to three at a time.
+     - no port releases more than the credit it got, and every tag leaves
+
+All five runs pass, at their own seeds and at seeds 1 to 6, and no case
+run is a miss. The protocol models' tests name exact tags and domains. The
+runs keep them
+in their first round (tags 5, 8, 9, 12, 2 and 0, domains 0, 1, 3 and 2048)
+and vary them in the others, and they sweep the offsets in one run each
+instead of one run per offset, because the sign-off command allows a bench
+twelve runs. The sweep of tail_order covers 0 to 39 cycles rather than 1 to
+20, because with the release port busy, tag 2 leaves 18 to 34 cycles after
+its completion (seed 4), and the enqueue of tag 0 must also fall after it.
+
+Racing cycles reached
+~~~~~~~~~~~~~~~~~~~~~
+
+Whether a run reaches the cycle in which its case races cannot be seen at
+the ports, so ``rtl/ors_rule_checks.sv`` has cover points on the streams
+between units, and ``tests/protocol_cases/race_counts.sh`` counts them. The
+table gives the counts of each run in its own case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Run
+     - Racing cycle (cover point)
+     - Own run
+     - Main bench, 12 runs
+   * - commit_wait
+     - a keep visit's descriptor returns while its commit waits for the
+       bank's answer (``cover_case1_descriptor_before_commit_response``)
+     - 215
+     - 8,862
+   * - commit_wait
+     - a commit held at the state crossbar (``cover_case1_commit_waits``)
+     - 98
+     - 707
+   * - link_read
+     - a link read refused while its descriptor is back
+       (``cover_case2_link_read_waits_after_descriptor``)
+     - 0
+     - 0
+   * - link_read
+     - a link answer after the descriptor of its step
+       (``cover_case2_link_response_after_descriptor``)
+     - 1,547
+     - 16,398
+   * - link_read
+     - a link read answered from a write held in the link crossbar
+       (``cover_case2_link_read_forwarded_in_crossbar``)
+     - 4
+     - 3
+   * - head_stall
+     - a keep or empty decision while ``event_ready`` is 0
+       (``cover_case3_decision_while_events_stalled``)
+     - 27
+     - 2,793
+   * - head_stall
+     - a keep or empty decision while its bank's head change waits
+       (``cover_case3_decision_beside_waiting_head_change``)
+     - 45
+     - 1,938
+   * - tail_order
+     - an enqueue of a domain whose commit is open
+       (``cover_case4_enqueue_during_commit``)
+     - 479
+     - 405
+   * - tail_order
+     - a ``COMMIT_MOVED`` decision (``cover_case4_moved_decision``)
+     - 348
+     - 308
+   * - credit_pick
+     - an extra reservation asked beside a pick of its port
+       (``cover_case5_request_beside_pick``)
+     - 76
+     - 174
+   * - credit_pick
+     - the same, refused (``cover_case5_request_refused_beside_pick``)
+     - 39
+     - 32
+
+Every case but one reaches its racing cycle in its own run. The link read
+of rule 2 is never refused, because a link bank takes a read whenever its
+read queue has room and no run fills it, so the cycle in which the message
+model released a head before its link read was accepted does not arise in
+this RTL. The main bench reaches the racing cycles of rules 1, 3 and 5 more
+often than the case runs, through its random traffic, while the case runs
+reach them at known tags and check a stated outcome. The head_stall run
+reaches the stall only because its 16 words get no credit; with credit,
+each visit cancels its word's set in the pending slot before the slots
+fill.
+
+Rule checks
+-----------
+
+``rtl/ors_rule_checks.sv`` is instantiated in ``calabar_ors`` and reads only
+the top-level streams between units (``engine_request``, ``state_response``,
+``commit_decision``, ``link_read``, ``head_change``, ``pick``, the credit
+streams and the release port), so it does not depend on the signal names
+inside a unit. It keeps its own records of each context's commit, of link
+reads by tag, of head changes owed by decisions, of closed visits by domain
+and of each port's credit and reservations, and it checks them with
+concurrent assertions. Any failure stops the simulation with the rule's
+number, which fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Rule
+     - Assertions
+   * - 1
+     - A ``commit_decision`` goes to the bank that answered the context's
+       ``STATE_COMMIT``, in a later cycle than that ``state_response``.
+   * - 2
+     - A released tag had a link read accepted since its last release,
+       unless it is ``tail0`` leaving with its ``COMMIT_EMPTY`` decision.
+   * - 3
+     - A waiting ``head_change`` is held unchanged. Every ``COMMIT_KEEP``
+       and ``COMMIT_EMPTY`` gets its own head change (``HEAD_VISIT_END``
+       with ``tail0``, or ``HEAD_EMPTY``), no ``HEAD_EMPTY`` comes without
+       a decision, a domain is not decided again before that head change,
+       and a bank that owes one sends a head change within 1,000 cycles.
+   * - 4
+     - A ``COMMIT_EMPTY`` decision is sent in the cycle its ``tail0`` is on
+       the release port. A ``STATE_FIXUP`` is presented only after
+       ``tail0`` has left. No release of a domain follows the request or
+       decision that ended its visit, until its next ``STATE_VISIT``.
+   * - 5
+     - Counted from ``pick``, ``credit_grant``, ``credit_take``,
+       ``reservation_drop`` and the credit returns, the reservations of a
+       port never exceed its credit, every take has a credit and a
+       reservation, and every drop has a reservation.
+
+A context may start its next visit while the update or fix-up that ended
+its last visit still waits for its bank, so the checks take a context's
+domain from its ``STATE_VISIT`` and check a fix-up in the cycle it is first
+presented.
+
+The module has no outputs. The flow reads the RTL with
+``--ignore-assertions``, after which nothing of it is left: Yosys
+(``read_slang --ignore-assertions``, ``proc``, ``flatten``, ``opt -purge``)
+gives 45,991 generic cells for the top with and without the module. Read
+with its assertions, the RTL still elaborates (``read_slang``,
+``hierarchy -top calabar_ors``, ``proc``), and ``make lint`` is clean. Note
+that ``scripts/unit_timing.sh`` reads the RTL without
+``--ignore-assertions``, so a run on ``calabar_ors`` itself would keep the
+checks' logic and write their assertions into its netlist. Runs on single
+units are not affected. The
+mutants of the sign-off command are drawn from the RTL without assertions,
+so the checks do not catch mutants, and they cost simulation time: the
+twelve runs of the main bench took 14.1 s of simulation against 10.1 s
+without them (14.7 s with the two phases added for the mutants).
+
+``tests/protocol_cases/broken_rtl.sh`` shows each rule firing on a broken
+copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 34
+
+   * - Rule
+     - Fault in the copy
+     - Run
+     - First failure
+   * - 1
+     - ``ors_release_engine`` chooses a keep decision without waiting for
+       the commit's response
+     - commit_wait
+     - rule 1: bank 0 got a decision of context 0 before the commit's state
+       response
+   * - 2
+     - ``ors_release_engine`` releases without the link answer, and
+       ``ors_link_xbar`` refuses reads while a write waits for the bank
+     - link_read
+     - rule 2: tag 24 of domain 0x005 released before a link read of it was
+       accepted
+   * - 3
+     - ``ors_state_bank`` writes a decided commit without waiting for its
+       ``head_change`` output
+     - head_stall
+     - rule 3: bank 5 dropped or changed a head change that was waiting
+   * - 4
+     - ``ors_release_engine`` drives the release port one cycle after the
+       decisions
+     - tail_order
+     - rule 4: empty decision of context 8 without its tail0 on the release
+       port
+   * - 5
+     - ``ors_credit`` grants an extra reservation with one free credit
+       instead of two
+     - credit_pick
+     - rule 5: port 0 holds 3 reservations against 2 credits
+
+Only the first assertion to fail is shown for each rule, so the other
+assertions of rules 3 and 4 (an unowed ``HEAD_EMPTY``, the 1,000-cycle
+limit, a second decision, a fix-up before ``tail0`` left, a release after
+the visit ended) have not been seen to fire. A first fault for rule 4 that
+delayed only ``rel_valid`` stopped on rule 5 instead, because the credit
+take follows ``rel_valid``.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and a run that fails or hangs catches a mutant. The figures
+below come from ``signoff run signoff/calabar_ors.toml -j 3 --only
+design,bench,mutants``, on three cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Benches
+     - All (26 of 30 needed)
+     - Control (14 of 20 needed)
+     - Time of the check
+   * - main bench before the case runs
+     - 23 (fail)
+     - 15
+     - 1,235 s
+   * - main bench and case bench
+     - 26
+     - 15
+     - 1,232 s
+   * - main bench with its new phases, and case bench
+     - 26
+     - 15
+     - 1,177 s
+
+Three survivors of the first run were caught by new traffic, first in the
+case bench and then in two phases added to the main bench, so that they
+also count at a release, where the extra bench does not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Caught by
+   * - 2, forwarding of a held link write in the link crossbar (link bank 2)
+     - the appends through link bank 2 (tag_reuse, link_read)
+   * - 7, one bound of the free-credit count of port 19 lowered from 3 to 2
+     - the two picks across a second reservation on every port (drr,
+       credit_pick)
+   * - 27, no extra reservation after a late peek
+     - drr, and four of the five case runs
+
+The four survivors of the all-modules draw cannot be caught at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - 14, ``ors_enqueue`` buffer, ``pop`` inverted in the write of entry 1
+     - It changes that write only when an entry is pushed into a full
+       buffer. ``enq_ready`` lets a transfer through only when the buffer
+       will have room, so the buffer never holds two entries in a cycle
+       with a push.
+   * - 16, leaf macro read enable stuck at 1
+     - The finder registers the leaf data in every cycle but uses it only
+       in the cycle after a read of its own pick, so the extra reads reach
+       no output.
+   * - 24, one context of 16 never freed
+     - The engine works on with 15 contexts. Only the release rate changes,
+       which is a figure and not a pass condition.
+   * - 29, state bank 6 records the word relations of queue entry 3 also
+       on a push at one entry
+     - Entry 3 is empty then, and its relations are written again when an
+       entry is pushed into it, so the change reaches no output.
+
+Of the control survivors, 105 is equivalent, because lane 0 of the state
+requests serves banks 0 to 3 and bit 7 of its bank select is always 0, and
+109 changes only which waiting bank's head change is granted first.
+Survivors 96, 100 and 101 were not analysed.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/calabar_ors.toml -j 3 --only design,bench,coverage``
+gives 99.4% of the lines (2,016 of 2,028) and 98.8% of the branches (684
+of 692), with no exclusion, in 144 s. The main bench alone reaches the same
+figures. These points are not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Not reached
+   * - ``ors_release_engine.sv`` 1059 to 1062
+     - a release before the early peek of the next head has been issued
+   * - ``ors_ready_finder.sv`` 448 and 449
+     - a leaf pick that finds no ready domain in its word
+   * - ``ors_release_engine.sv`` 898 (else)
+     - a visit read that finds its domain empty
+   * - ``ors_release_engine.sv`` 416 (else)
+     - a first-step link read that finds its lane busy
+   * - ``ors_link_xbar.sv`` 77 (else)
+     - a link bank that refuses a write
+   * - ``ors_credit.sv`` 70 (then)
+     - a return and a take of one port in one cycle that saturate
+   * - ``ors_tag_status.sv`` 244
+     - one event popped from the event queue alone
+   * - ``ors_rule_checks.sv`` 457
+     - the refused link read of rule 2 (section Racing cycles reached)
+
 Figures
 -------
 
@@ -340,3 +757,13 @@ What is not checked
 - The ``rel_`` payload while ``rel_valid`` is 0, which has no meaning.
 - Byte shares while credit limits a port, beyond the serial case.
 - Scan, which has its own shift simulation.
+- Visits, which the ports do not show. The protocol models' test of rule 1
+  asks for tag 5 to leave on its fourth visit; commit_wait checks only that
+  it leaves, in order and within the deficit budget.
+- The racing cycle of rule 2 as the message model has it, a head released
+  while its link read waits at the link crossbar. The link banks take every
+  read in the cycle it is presented, so no run reaches it; link_read
+  reaches a link answer that arrives after the descriptor, and a read
+  answered from a write still held in the crossbar.
+- The rule checks in gate-level runs and in mutants, which are simulated
+  without assertions.

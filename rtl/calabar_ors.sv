@@ -535,6 +535,53 @@ module calabar_ors #(
   end
 
   // ---------------------------------------------------------------------
+  // Protocol rule checks
+
+  ors_rule_checks u_rule_checks (
+    .clk                    (clk),
+    .reset                  (core_reset),
+    .engine_request_valid   (engine_request_valid),
+    .engine_request_ready   (engine_request_ready),
+    .engine_request         (engine_request),
+    .state_response_valid   (state_response_valid),
+    .state_response         (state_response),
+    .commit_decision_valid  (commit_decision_valid),
+    .commit_decision        (commit_decision),
+    .commit_context         (commit_context),
+    .desc_response_valid    (desc_response_valid),
+    .desc_response          (desc_response),
+    .link_read_valid        (link_read_valid),
+    .link_read_ready        (link_read_ready),
+    .link_read              (link_read),
+    .link_response_valid    (link_response_valid),
+    .link_response          (link_response),
+    .link_bank_read_valid   (link_bank_read_valid),
+    .link_bank_read_ready   (link_bank_read_ready),
+    .link_bank_read_forward (link_bank_read_forward),
+    .enqueue_valid          (enqueue_valid),
+    .enqueue_ready          (enqueue_ready),
+    .enqueue_request        (enqueue_request),
+    .head_change_valid      (head_change_valid),
+    .head_change_ready      (head_change_ready),
+    .head_change            (head_change),
+    .event_ready            (event_ready),
+    .credit_return_valid    (credit_return_valid_q),
+    .credit_return_port     (credit_return_port_q),
+    .credit_return_count    (credit_return_count_q),
+    .pick                   (pick),
+    .credit_request_valid   (credit_request_valid),
+    .credit_request_port    (credit_request_port),
+    .credit_grant           (credit_grant),
+    .credit_take_valid      (credit_take_valid),
+    .credit_take_port       (credit_take_port),
+    .reservation_drop_valid (reservation_drop_valid),
+    .reservation_drop_port  (reservation_drop_port),
+    .rel_valid              (rel_valid),
+    .rel_domain             (rel_domain),
+    .rel_tag                (rel_tag)
+  );
+
+  // ---------------------------------------------------------------------
   // Scan
 
   // Chains are stitched after synthesis, which drives scan_out then.

@@ -49,7 +49,7 @@ echo "unit_timing: synthesizing $unit"
     for lib in "${libs[@]}" "${macros[@]}"; do
         echo "read_liberty -lib $lib"
     done
-    echo "read_slang --top $unit $sources"
+    echo "read_slang --ignore-assertions --top $unit $sources"
     echo "hierarchy -top $unit"
     echo "synth -top $unit -flatten"
     echo "opt -purge"

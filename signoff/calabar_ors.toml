@@ -48,3 +48,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+# directed runs of the protocol models' counterexamples
+[[extra_bench]]
+top = "ors_case_tb"
+files = ["tb/ors_ref_model.sv", "tb/ors_case_tb.sv"]
+plusargs = ["+case=commit_wait +seed=1", "+case=link_read +seed=2", "+case=head_stall +seed=3",
+            "+case=tail_order +seed=4", "+case=credit_pick +seed=5"]

@@ -948,14 +948,16 @@ module ors_tb;
     int waited = 0;
     gen_enable = 1'b0;
     @(negedge clk);
-    while (pending.size() > 0) begin
-      int tag = pending.pop_front();
-      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(pick_length()), injected: 1'b0});
-    end
     gen_credit_low    = 32;
     gen_credit_refill = 64;
     gen_credit_mode   = CREDIT_NEEDED;
     while (model.queued_tags > 0 || !streams_idle()) begin
+      // complete every pending tag, including one whose enqueue was still
+      // being presented when generation stopped
+      while (pending.size() > 0) begin
+        int tag = pending.pop_front();
+        cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(pick_length()), injected: 1'b0});
+      end
       @(negedge clk);
       waited++;
       if (waited > limit) begin
@@ -1340,6 +1342,47 @@ module ors_tb;
     longint high;
     longint limit;
 
+    // Domain A holds two tags and the port's three credits. B and C complete
+    // 7 to 16 cycles after the credit, around A's request for its second
+    // reservation, so that picks of both meet that grant in consecutive
+    // cycles. Every port has its own counters and takes the sweep.
+    phase("picks of two domains across a second reservation, on every port");
+    for (int port = 0; port < PORTS; port++) begin
+      for (int offset = 7; offset <= 16; offset++) begin
+        int tags[$];
+        int domains[$] = '{port_domain(port, 50), port_domain(port, 50), port_domain(port, 51), port_domain(port, 52)};
+        longint releases = model.port_releases[port];
+        longint start;
+        foreach (domains[j]) begin
+          tags.push_back(take_tag());
+          enqueue_manual(domains[j], tags[j]);
+        end
+        complete_manual(tags[0], 64);
+        complete_manual(tags[1], 64);
+        while (model.tag_state[tags[1]] != TAG_COMPLETE)
+          @(negedge clk);
+        cycles(12);
+        credit_now(port, 3);
+        wait_credits_taken();
+        start = cycle;
+        while (cycle < start + offset)
+          @(negedge clk);
+        complete_manual(tags[2], 64);
+        complete_manual(tags[3], 64);
+        while (model.port_releases[port] < releases + 3) begin
+          @(negedge clk);
+          if (cycle > start + 1000)
+            fail($sformatf("pick pair: port %0d did not use its three credits", port));
+        end
+        cycles(20);
+        if (model.port_releases[port] != releases + 3)
+          fail($sformatf("pick pair: port %0d released more than its three credits", port));
+        credit_now(port, 1);
+        foreach (tags[j])
+          wait_released(tags[j], 1000, "pick pair");
+      end
+    end
+
     phase("program quanta");
     set_quantum(serial_port, quantum);
     set_quantum(pump_port, QUANTUM_MAX);
@@ -1519,6 +1562,35 @@ module ors_tb;
     gen_tag_limit    = 3;
     gen_cpl_order    = ORDER_OLDEST;
     cycles(1500);
+
+    // Every tag of this phase has tag[1:0] = 2, so every append writes link
+    // bank 2, and a visit that meets an append can read the link of its
+    // moved tail while that write is still held in the link crossbar.
+    phase("appends of 16 domains through link bank 2");
+    drain_all(2000, "three domains");
+    credit_plenty_all();
+    gen_domains.delete();
+    for (int i = 0; i < 16; i++)
+      gen_domains.push_back(port_domain(4 * (i % 8) + i / 8, 9 * i));
+    gen_tag_limit    = TAGS;
+    gen_enq_permille = 0;
+    gen_cpl_permille = 1000;
+    gen_cpl_lag      = 3;
+    gen_len_min      = 0;
+    gen_len_max      = 300;
+    gen_enable       = 1'b1;
+    for (int step = 0; step < 3000; step++) begin
+      @(negedge clk);
+      if (enq_queue.size() < 2 && rng.chance(900)) begin
+        foreach (free_tags[i]) begin
+          if (free_tags[i] % 4 == 2) begin
+            enq_queue.push_back('{domain: 12'(gen_domains[rng.below(gen_domains.size())]), tag: 11'(free_tags[i]), manual: 1'b0});
+            free_tags.delete(i);
+            break;
+          end
+        end
+      end
+    end
   endtask
 
   // stray and duplicate completions
