@@ -15,6 +15,8 @@ help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make model      Murphi models of the ordering protocol (outside CI)"
 	@echo "make ci         everything that CI runs"
+	@echo "make checks     the project's own checks on build/flow/6_final.odb"
+	@echo "make checks_bad the same checks on their bad inputs, each expected to fail"
 
 # RTL lint
 # The clock gate cell's model is read where the kit keeps it.
@@ -33,7 +35,7 @@ function:
 
 # continuous integration: the source checks, then the flow through placement
 # with its constraint, floorplan and early sign-off checks
-ci: lint ci_function
+ci: lint ci_function checks_bad
 	bash scripts/ci_flow.sh
 
 ci_function:
@@ -47,6 +49,7 @@ picture:
 
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf build/signoff build/flow build/model

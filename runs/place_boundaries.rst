@@ -1,0 +1,71 @@
+Placement after the finder and bank rewrite (run R2)
+====================================================
+
+Run R2 is the flow through detailed placement on commit 27d306b, which has
+the rebuilt ready finder and state banks and the engine's registered peek.
+It was run with ``make -f flow/flow.mk place FLOW_DIR=build/flow_r2
+FLOW_CORES=6`` while other jobs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1 (66d2c53)
+     - R2 (27d306b)
+   * - cells at synthesis
+     - 176,674
+     - 142,332
+   * - core
+     - 382.86 x 191.43 um
+     - 359.64 x 179.82 um
+   * - placed cells, registers
+     - 211,610, 26,005
+     - 174,029, 20,759
+   * - SLVT share
+     - 11.6%
+     - 10.6%
+   * - ``func`` WNS, TNS
+     - -793 ps, -2,673 ns
+     - -744 ps, -1,714 ns
+   * - ``func_aged`` WNS, TNS
+     - -899 ps, -3,719 ns
+     - -849 ps, -2,311 ns
+
+The cell count fell by 34,000, below the size limit of 150,000 at
+synthesis, but the worst slack hardly moved. The paths that fail now are
+nearly all paths between units. They were grouped by the unit of their start
+and end point (``report`` lines below, worst slack in ps and path count
+among paths worse than -100 ps):
+
+.. code-block:: text
+
+   u_ready_finder   -> g_state_bank[*]    -743.8  fifo_q -> queue
+   g_state_bank[*]  -> u_release_engine   -724.8  response -> state_out_q
+   u_completion     -> u_tag_status       -610.9  ts_complete_tag -> ready_event
+   u_ready_finder   -> u_enqueue          -586.7  fifo_q -> buffer
+   u_completion     -> u_release_engine   -520.1  ts_complete_tag -> desc_pending_q
+   g_state_bank[*]  -> u_tag_status       -508.7  head_change -> pending_valid_q
+   u_release_engine -> u_tag_status       -460.7  desc_out_q -> head_change_ready
+   u_release_engine -> u_release_engine   -446.3  at_tail_q -> commit_decision
+   u_release_engine -> u_completion       -369.0  desc_out_q -> buffer
+   u_completion     -> g_desc_bank[*]     -230.3  ts_complete_tag -> oldest
+
+The worst path shows the pattern. ``visit_start`` leaves the finder from a
+flip-flop, crosses the block (about 450 ps of wire buffers), passes through
+the engine's bank hash and request logic and the state crossbar's
+arbitration, and crosses the block again (about 550 ps) into the bank's
+queue. Two such crossings never fit in 1.111 ns. The descriptor crossbar
+does the same between the completion unit and the engine: each side's
+ready depends on the other side's valid, so readies chain from unit to unit.
+
+The fix follows for the next runs. Every stream between units must start and
+end at flip-flops with only a few gates on either side: the engine's
+requests leave from registers, each crossbar source gets a registered ready,
+and answers from the banks meet little logic before a register. The idle
+latency (18 cycles against 20) leaves two cycles for these registers. The
+tag status unit's own paths (completion and head changes into the arrays)
+are being rebuilt at the same time.
+
+Not measured in this run: the clock tree, hold, routing and the early
+sign-off. The analysis used a script of OpenSTA commands that grouped the
+failing endpoints; it is not part of the flow.
