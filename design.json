@@ -24,6 +24,7 @@
     "rtl/ors_credit.sv",
     "rtl/ors_apb_regs.sv",
     "rtl/ors_config_sync.sv",
+    "rtl/ors_tag_read.sv",
     "rtl/ors_rule_checks.sv",
     "rtl/calabar_ors.sv"
   ],

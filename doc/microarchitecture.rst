@@ -239,17 +239,22 @@ Tag status
      - clear ``done`` and ``waiting``
      - none
    * - ``ts_complete``
-     - set ``done``; if ``waiting``, clear it
-     - ``EVENT_SET`` if ``waiting`` was set
+     - set ``done``
+     - ``EVENT_SET`` if ``waiting`` is set
    * - ``HEAD_ENQUEUE``
-     - if ``done``: nothing; else set ``waiting``
+     - set ``waiting``
      - ``EVENT_SET`` if ``done``
    * - ``HEAD_VISIT_END``
-     - if ``done``: nothing; else set ``waiting``
+     - set ``waiting``
      - ``EVENT_UNMASK`` if ``done``, else ``EVENT_CLEAR``
    * - ``HEAD_EMPTY``
      - none
      - ``EVENT_CLEAR``
+
+``waiting`` is set whether or not the tag is done. A second completion of a
+done tag is dropped by the completion unit and never reaches this unit, so a
+``waiting`` bit on a done tag is never read, and the next enqueue of the tag
+clears both bits.
 
 A completion and a head change of one tag in one cycle are settled as if the
 completion came first. Events leave in the order their causes were accepted,
@@ -257,6 +262,19 @@ at most two a cycle. When the finder cannot take events, the unit stops
 taking completions and head changes. A domain in a visit never gets
 ``EVENT_SET``: the visit's end decides its bit, so every set marks a real
 change from 0 to 1.
+
+Clears and completions are registered and reach the arrays one cycle after
+they are accepted. Head changes are registered in two lanes before they read
+``done``. Lane 0 takes the head changes of even tags and lane 1 those of odd
+tags, so that each lane reads and sets only its half of the arrays. The
+lookup, the peek and the lanes forward the writes in flight.
+
+A completion does not read ``waiting`` from the array. The unit keeps the
+``waiting`` bits of the last three lookups up to date, and the completion
+unit fires or drops each completion before three later lookups, because it
+holds at most three looked-up completions. ``ts_lookup_done`` and
+``ts_peek_done`` are loaded in every cycle and are valid in the cycle after
+their request.
 
 Ready finder
 ------------

@@ -33,7 +33,8 @@ module ors_completion
   output logic [15:0]         drop_count
 );
 
-  localparam int BUFFER_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int COUNT_W     = 2;
 
   typedef struct packed {
     logic [TAG_W-1:0]    tag;
@@ -41,130 +42,133 @@ module ors_completion
     descriptor_t         descriptor;
   } entry_t;
 
-  // register the pins
-  logic   port_valid;
-  logic   ready_seen;
-  entry_t port_entry;
-  logic   accepted;
+  // register the pins and look the tag up at once
+  logic   port_valid_q;
+  entry_t port_entry_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      ready_seen <= 1'b0;
+      port_valid_q <= 1'b0;
     end else begin
-      port_valid <= cpl_valid;
-      ready_seen <= cpl_ready;
+      port_valid_q <= cpl_valid & cpl_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_entry.tag               <= cpl_tag;
-    port_entry.domain            <= cpl_domain;
-    port_entry.descriptor.handle <= cpl_handle;
-    port_entry.descriptor.length <= cpl_length;
+    port_entry_q.tag               <= cpl_tag;
+    port_entry_q.domain            <= cpl_domain;
+    port_entry_q.descriptor.handle <= cpl_handle;
+    port_entry_q.descriptor.length <= cpl_length;
   end
 
-  // a transfer at the pins shows here one cycle later
-  assign accepted = port_valid && ready_seen;
+  assign ts_lookup_valid = port_valid_q;
+  assign ts_lookup_tag   = port_entry_q.tag;
 
-  // lookup stage
-  logic   lookup_valid;
-  logic   lookup_first;
-  entry_t lookup_entry;
-  logic   done;
-  logic   drop;
-  logic   fire;
-  logic   resolve;
-
-  // A done tag is dropped in its first cycle here, so a completion that
-  // waits for ready has done at 0.
-  assign done    = lookup_first && ts_lookup_done;
-  assign drop    = lookup_valid && done;
-  assign fire    = lookup_valid && !done && ts_complete_ready && desc_write_ready;
-  assign resolve = drop || fire;
-
-  assign ts_complete_valid  = lookup_valid && !done && desc_write_ready;
-  assign ts_complete_tag    = lookup_entry.tag;
-  assign ts_complete_domain = lookup_entry.domain;
+  // Looked-up completions wait here in order, in a ring that never shifts,
+  // so that the late fire decision steers only the pointers. The newest
+  // entry takes its done bit from the lookup port in the cycle after its
+  // lookup.
+  entry_t [QUEUE_DEPTH-1:0] entry_q;
+  logic [QUEUE_DEPTH-1:0]   entry_done_q;
+  logic [QUEUE_DEPTH-1:0]   read_q;
+  logic [QUEUE_DEPTH-1:0]   write_q;
+  logic [QUEUE_DEPTH-1:0]   newest_q;
+  logic [COUNT_W-1:0]       count_q;
+  logic                     fresh_q;
+  logic                     head_fresh_q;
+  entry_t                   head;
+  logic                     head_done_stored;
+  logic [QUEUE_DEPTH-1:0]   done_now;
 
   always_comb begin
-    desc_write_valid      = lookup_valid && !done && ts_complete_ready;
+    head = '0;
+    head_done_stored = 1'b0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (read_q[k]) begin
+        head = head | entry_q[k];
+        head_done_stored = head_done_stored | entry_done_q[k];
+      end
+      done_now[k] = (fresh_q && newest_q[k]) ? ts_lookup_done : entry_done_q[k];
+    end
+  end
+
+  // Fire the head in the cycle its done bit arrives, so that an idle
+  // completion loses no cycle. The two valids therefore pass two gates from
+  // ts_lookup_done and from the other side's ready.
+  logic head_valid;
+  logic head_done;
+  logic fire;
+  logic drop;
+  logic pop;
+
+  assign head_valid = count_q != '0;
+  assign head_done  = head_fresh_q ? ts_lookup_done : head_done_stored;
+  assign fire       = head_valid && !head_done && ts_complete_ready && desc_write_ready;
+  assign drop       = head_valid && head_done;
+  assign pop        = fire || drop;
+
+  assign ts_complete_valid  = head_valid && !head_done && desc_write_ready;
+  assign ts_complete_tag    = head.tag;
+  assign ts_complete_domain = head.domain;
+
+  always_comb begin
+    desc_write_valid      = head_valid && !head_done && ts_complete_ready;
     desc_write.write      = 1'b1;
-    desc_write.tag        = lookup_entry.tag;
+    desc_write.tag        = head.tag;
     desc_write.ctx        = '0;
-    desc_write.descriptor = lookup_entry.descriptor;
+    desc_write.descriptor = head.descriptor;
   end
 
-  // buffer for back-pressure, the port entry goes straight on when it is empty
-  entry_t     buffer [BUFFER_DEPTH];
-  logic [1:0] buffer_count;
-  entry_t     candidate;
-  logic       candidate_valid;
-  logic       lookup;
-  logic       pop;
-  logic       push;
+  // A completion looked up before the head fires did not see its done bit,
+  // so it is marked done here when its tag matches.
+  logic [QUEUE_DEPTH-1:0] same_tag;
+  logic [COUNT_W-1:0]     count_next;
 
-  assign candidate       = buffer_count != 2'd0 ? buffer[0] : port_entry;
-  assign candidate_valid = buffer_count != 2'd0 || accepted;
-
-  // A completion is looked up only when the one ahead of it resolves in
-  // the same cycle, so its done bit includes that completion's set.
-  assign lookup = candidate_valid && (!lookup_valid || resolve);
-  assign pop    = lookup && buffer_count != 2'd0;
-  assign push   = accepted && (buffer_count != 2'd0 || !lookup);
-
-  assign ts_lookup_valid = lookup;
-  assign ts_lookup_tag   = candidate.tag;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lookup_valid <= 1'b0;
-      lookup_first <= 1'b0;
-    end else begin
-      lookup_valid <= lookup || (lookup_valid && !resolve);
-      lookup_first <= lookup;
+  always_comb begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      same_tag[k] = entry_q[k].tag == head.tag;
     end
+    count_next = count_q - COUNT_W'(pop) + COUNT_W'(port_valid_q);
   end
 
   always_ff @(posedge clk) begin
-    if (lookup) begin
-      lookup_entry <= candidate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (pop) begin
-        if (push && 2'(i + 1) == buffer_count) begin
-          buffer[i] <= port_entry;
-        end else if (i + 1 < BUFFER_DEPTH) begin
-          buffer[i] <= buffer[i + 1];
-        end
-      end else if (push && 2'(i) == buffer_count) begin
-        buffer[i] <= port_entry;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      entry_done_q[k] <= done_now[k] | (fire & same_tag[k]);
+      if (port_valid_q && write_q[k]) begin
+        entry_q[k] <= port_entry_q;
       end
     end
   end
 
-  logic [1:0] count_next;
-
-  assign count_next = buffer_count + 2'(push) - 2'(pop);
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_count <= '0;
+      read_q <= QUEUE_DEPTH'(1);
+      write_q <= QUEUE_DEPTH'(1);
+      newest_q <= '0;
+      count_q <= '0;
+      fresh_q <= 1'b0;
+      head_fresh_q <= 1'b0;
     end else begin
-      buffer_count <= count_next;
+      if (pop) begin
+        read_q <= {read_q[QUEUE_DEPTH-2:0], read_q[QUEUE_DEPTH-1]};
+      end
+      if (port_valid_q) begin
+        write_q <= {write_q[QUEUE_DEPTH-2:0], write_q[QUEUE_DEPTH-1]};
+        newest_q <= write_q;
+      end
+      count_q <= count_next;
+      fresh_q <= port_valid_q;
+      head_fresh_q <= port_valid_q && (count_q == '0 || (count_q == COUNT_W'(1) && pop));
     end
   end
 
   // Ready assumes a transfer in this cycle whenever ready is high, so that
-  // the buffer always has room for what the pins may still send.
+  // the queue always has room for what the pins may still send.
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_ready <= 1'b0;
     end else begin
-      cpl_ready <= core_ready && 3'(count_next) + 3'(cpl_ready) + 3'd1 <= 3'(BUFFER_DEPTH);
+      cpl_ready <= core_ready && 3'(count_next) + 3'(cpl_ready) + 3'd1 <= 3'(QUEUE_DEPTH);
     end
   end
 

@@ -30,51 +30,54 @@ module ors_enqueue
     logic [TAG_W-1:0]    tag;
   } entry_t;
 
-  // register the pins
-  logic   port_valid;
-  logic   ready_seen;
-  entry_t port_entry;
-  logic   accepted;
+  // take the pins
+  logic   accept;
+  entry_t pin_entry;
+
+  assign accept           = enq_valid && enq_ready;
+  assign pin_entry.domain = enq_domain;
+  assign pin_entry.tag    = enq_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      ready_seen <= 1'b0;
+      ts_clear_valid <= 1'b0;
     end else begin
-      port_valid <= enq_valid;
-      ready_seen <= enq_ready;
+      ts_clear_valid <= accept;
+    end
+    ts_clear_tag <= enq_tag;
+  end
+
+  // Requests leave from the output register. The buffer behind it holds
+  // what arrives while the crossbar is not ready.
+  entry_t     buffer [BUFFER_DEPTH];
+  logic [1:0] buffer_count;
+  entry_t     outgoing_q;
+  logic       load;
+  logic       pop;
+  logic       push;
+
+  assign load = !request_valid || request_ready;
+  assign pop  = load && buffer_count != 2'd0;
+  assign push = accept && (buffer_count != 2'd0 || !load);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else if (load) begin
+      request_valid <= buffer_count != 2'd0 || accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_entry.domain <= enq_domain;
-    port_entry.tag    <= enq_tag;
+    if (load) begin
+      outgoing_q <= buffer_count != 2'd0 ? buffer[0] : pin_entry;
+    end
   end
-
-  // a transfer at the pins shows here one cycle later
-  assign accepted = port_valid && ready_seen;
-
-  assign ts_clear_valid = accepted;
-  assign ts_clear_tag   = port_entry.tag;
-
-  // buffer for back-pressure, the port entry goes straight out when it is empty
-  entry_t     buffer [BUFFER_DEPTH];
-  logic [1:0] buffer_count;
-  entry_t     outgoing;
-  logic       send;
-  logic       pop;
-  logic       push;
-
-  assign outgoing      = buffer_count != 2'd0 ? buffer[0] : port_entry;
-  assign request_valid = buffer_count != 2'd0 || accepted;
-  assign send          = request_valid && request_ready;
-  assign pop           = send && buffer_count != 2'd0;
-  assign push          = accepted && (buffer_count != 2'd0 || !request_ready);
 
   always_comb begin
     request.op      = STATE_ENQUEUE;
-    request.domain  = outgoing.domain;
-    request.tag     = outgoing.tag;
+    request.domain  = outgoing_q.domain;
+    request.tag     = outgoing_q.tag;
     request.deficit = '0;
     request.ctx     = '0;
   end
@@ -83,12 +86,12 @@ module ors_enqueue
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if (pop) begin
         if (push && 2'(i + 1) == buffer_count) begin
-          buffer[i] <= port_entry;
+          buffer[i] <= pin_entry;
         end else if (i + 1 < BUFFER_DEPTH) begin
           buffer[i] <= buffer[i + 1];
         end
       end else if (push && 2'(i) == buffer_count) begin
-        buffer[i] <= port_entry;
+        buffer[i] <= pin_entry;
       end
     end
   end
@@ -105,13 +108,12 @@ module ors_enqueue
     end
   end
 
-  // Ready assumes a transfer in this cycle whenever ready is high, so that
-  // the buffer always has room for what the pins may still send.
+  // keep ready while the buffer has room for one more
   always_ff @(posedge clk) begin
     if (reset) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= core_ready && 3'(count_next) + 3'(enq_ready) + 3'd1 <= 3'(BUFFER_DEPTH);
+      enq_ready <= core_ready && count_next < 2'(BUFFER_DEPTH);
     end
   end
 
