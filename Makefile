@@ -5,7 +5,7 @@ CONFIG := signoff/calabar_ors.toml
 JOBS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all ci ci_function function early bench lint picture clean help
+.PHONY: all ci ci_function function early bench lint picture clean help signoff
 
 all: function
 
@@ -15,6 +15,7 @@ help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make model      Murphi models of the ordering protocol (outside CI)"
 	@echo "make ci         everything that CI runs"
+	@echo "make signoff    every stage to the GDS, the full sign-off run and the project's checks (hours)"
 	@echo "make checks     the project's own checks on build/flow/6_final.odb"
 	@echo "make checks_bad the same checks on their bad inputs, each expected to fail"
 
@@ -40,6 +41,16 @@ ci: lint ci_function checks_bad
 
 ci_function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# full sign-off
+# The flow is rebuilt to the GDS, then the sign-off command and the
+# project's own checks both run, so that every miss of either is reported.
+signoff:
+	$(MAKE) --no-print-directory -f flow/flow.mk finish
+	@status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # layout picture of the placed design, committed as runs/placement.png
 picture:

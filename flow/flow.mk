@@ -107,3 +107,65 @@ check_floorplan_bad:
 
 ci_flow:
 	@FLOW_DIR=$(FLOW_DIR) bash scripts/ci_flow.sh
+
+# clock tree, routing and finishing
+# These stages run on six threads, a count that is part of their keys,
+# because the detailed router's result depends on it.
+FLOW_LAYOUT_CORES := 6
+FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
+FLOW_ROUTE_ITERATIONS ?= 64
+FLOW_TREE_KEY := $(call flow_key,$(FLOW_PLACE_KEY) $(FLOW_LAYOUT_CORES),$(FLOW_SCRIPTS)/cts.tcl)
+FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY) $(FLOW_ROUTE_ITERATIONS),$(FLOW_SCRIPTS)/route.tcl)
+FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_SCRIPTS)/finish.tcl)
+
+PYTHON_EXE ?= python3
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS := fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
+FLOW_GDS_FILES := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LEF_FILES := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+.PHONY: cts route finish
+
+cts: $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
+route: $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
+
+$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
+	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
+
+$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
+	@rm -f $(FLOW_DIR)/keys/tree-*
+	$(call flow_stage,cts,,5_1_tree)
+	$(call flow_stage,cts,FLOW_CTS_REPAIR=1,5_cts)
+	@touch $@
+
+$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
+	@rm -f $(FLOW_DIR)/keys/route-*
+	$(call flow_stage,route,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS),6_route)
+	@grep -E '^route' $(FLOW_DIR)/6_route.log || true
+	@touch $@
+
+# finishing
+# The GDS is streamed from the DEF by KLayout, with a technology file made
+# in the build folder beside the DEF. KLayout takes the file's LEF paths
+# from the DEF's folder, and with wrong paths the layout loses its vias
+# with only a warning. The macros have no GDS of their own and stay empty.
+$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+	@rm -f $(FLOW_DIR)/keys/finish-*
+	$(call flow_stage,finish,,6_final)
+	@grep -E '^views' $(FLOW_DIR)/6_final.log || true
+	$(call flow_stage,finish,FLOW_VIEW_CORNER=SS,6_final_view_SS)
+	$(call flow_stage,finish,FLOW_VIEW_CORNER=FF,6_final_view_FF)
+	@echo "flow: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/klayout.lyt --reference-dir $(abspath $(FLOW_DIR)) --lef-files $(FLOW_LEF_FILES)
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=calabar_ors -rd in_def=$(FLOW_DIR)/6_final.def \
+		-rd in_files="$(FLOW_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_DIR)/6_final.gds \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1 \
+		|| { tail -40 $(FLOW_DIR)/6_final_gds.log; echo "flow: gds failed, see $(FLOW_DIR)/6_final_gds.log"; exit 1; }
+	@if grep -E 'ERROR|WARN' $(FLOW_DIR)/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+		echo "flow: gds warns, see $(FLOW_DIR)/6_final_gds.log"; exit 1; fi
+	@ls -l $(FLOW_DIR)/6_final.gds
+	@touch $@

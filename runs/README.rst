@@ -6,7 +6,8 @@ time. Timing is setup at SS in the ``func`` mode with OCV and uncertainty,
 on placement parasitics and ideal clocks. Area is the placed standard-cell
 area and, in brackets, the design area with macros and its utilization of
 the core. Hold, global route overflow and DRC markers are not measured
-before routing. Runs S2 to P3 were made on a working tree before the first
+before routing. From run T1 the clocks are propagated through the built
+tree, and hold is timed at FF. Runs S2 to P3 were made on a working tree before the first
 commit. P4 ran on the tree after commit 66d2c53, with the release engine
 edited since.
 
@@ -103,6 +104,26 @@ edited since.
      - n/a
      - n/a
      - 27,555 (43,149, 59%)
+   * - Clock tree stage and its timing repair
+     - T1
+     - da6acc6, new stages
+     - clock tree
+     - -627
+     - -2,936
+     - +0.6 ps at FF, ``func_aged``
+     - n/a
+     - n/a
+     - 29,676
+   * - Global route of run T1
+     - R1
+     - da6acc6, new stages
+     - global route
+     - -890
+     - -4,407
+     - -4.8 ps at FF
+     - 0, ``scan_en`` left out
+     - n/a
+     - n/a
 
 Records
 -------
@@ -115,6 +136,10 @@ Records
   trial clock tree.
 - ``placement.png``: run C1 after detailed placement, drawn by
   ``make picture``.
+- ``clock_tree.rst``: run T1, the final tree, the settings tried and the
+  timing repair after it.
+- ``route_attempts.rst``: run R1, global routes that stalled on the scan
+  enable, and the one that ended without overflow.
 
 Commands
 --------
@@ -126,6 +151,7 @@ of its inputs changes.
 .. code-block:: sh
 
    make synth floorplan pdn place cts_trial
+   make cts route finish               # tree, routing, GDS and views
    make check_floorplan                # on build/flow/4_place.odb
    make ci_flow                        # what CI runs, about 25 minutes
 

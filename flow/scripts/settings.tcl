@@ -123,3 +123,138 @@ proc report_cell_counts {stage} {
         [expr {100.0 * [dict get $counts SL] / $cells}]]
     return $counts
 }
+
+# Open a saved stage with the timing views of several corners, slowest first.
+# Each corner reads its own Liberty, and the macros' typical view stands in
+# at every corner.
+proc open_stage_corners {name corners} {
+    global build_dir lib_dir vt_tags macro_names platform_dir
+    read_db $build_dir/$name.odb
+    define_corners {*}$corners
+    source $platform_dir/liberty_suppressions.tcl
+    set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    foreach corner $corners {
+        foreach vt $vt_tags {
+            set flavour [dict get {L LVT R RVT SL SLVT} $vt]
+            dict for {group date} $dates {
+                set name $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$date.lib
+                if {[file exists $name.gz]} { set name $name.gz }
+                read_liberty -corner $corner $name
+            }
+        }
+        foreach macro $macro_names {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+    set_wire_models
+}
+
+# Read the constraints of a mode after another in one session. read_sdc
+# adds to what is loaded, so the case analysis that func puts on scan_en
+# is taken off first, or shift would keep scan_en at 0.
+proc switch_constraints {mode} {
+    if {[string match shift* $mode]} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    read_constraints $mode
+}
+
+# Extract the routed wires with the kit's rules.
+proc extract_routed {} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# Report hold timing of the mode whose constraints were read last.
+proc report_mode_hold {stage mode} {
+    global build_dir
+    set wns [sta::worst_slack -min]
+    set tns [sta::total_negative_slack -min]
+    set count [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0]]
+    puts [format "timing %s %s hold: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $stage $mode $wns $tns $count]
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $build_dir/${stage}_hold_$mode.rpt
+    return [list $wns $tns $count]
+}
+
+# Report insertion delay and skew of each clock at the named corner, and the
+# worst slew on the clock nets. Latency is the midpoint of the early and late
+# arrival at each register's clock pin, as the port budgets take it.
+proc report_clock_tree {stage corner clock_nets} {
+    global build_dir
+    set report [open $build_dir/${stage}_clock.rpt w]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach clock {clk pclk} {
+        set latencies {}
+        dict for {pin corners} [dict get $all $clock] {
+            lappend latencies [sta::time_sta_ui [dict get $corners $corner]]
+        }
+        set latencies [lsort -real $latencies]
+        set line [format "%s: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $clock [llength $latencies] \
+            [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+        puts "clock tree $stage: $line"
+        puts $report $line
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach net $clock_nets {
+        foreach iterm [$net getITerms] {
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [$iterm getName]
+            }
+        }
+    }
+    set line [format "clock slew: worst %.1f ps at %s" $worst_slew $worst_pin]
+    puts "clock tree $stage: $line"
+    puts $report $line
+    close $report
+}
+
+# Return the nets of the clock network, from the clock ports through
+# buffers, inverters and clock gates down to the register and macro pins.
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {clk pclk} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set index 0
+    while {$index < [llength $nets]} {
+        set net [lindex $nets $index]
+        incr index
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Return the clock nets that drive no register or macro clock pin. These are
+# the trunk of the tree, above the leaf level.
+proc clock_trunk_nets {nets} {
+    set trunk {}
+    foreach net $nets {
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                incr sinks
+            }
+        }
+        if {!$sinks} { lappend trunk $net }
+    }
+    return $trunk
+}

@@ -1,0 +1,180 @@
+Clock tree stage
+================
+
+Run T1 built the clock tree of ``flow/scripts/cts.tcl`` on the placed
+database of run C1's flow (211,610 cells, RTL between commits 66d2c53 and
+645cc70), then repaired setup and hold on it. The tree is the trial tree of
+``place_trial_tree.rst`` with two changes: the trunk rule is assigned after
+timing repair, and the tree is built and repaired in two sessions.
+
+Trial tree measured without its rule
+------------------------------------
+
+The trial tree of run P4 seemed to miss skew (85.0 ps) and clock slew
+(66.2 ps at ``clkbuf_leaf_1210_clk_regs/A``). Those figures were estimated
+before the trunk nets got their double-width rule, so the trunk was timed
+at single width. Estimated with the rule in place, the same tree meets both
+limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate of the same tree
+     - ``clk`` insertion (ps)
+     - ``clk`` skew (ps)
+     - Worst clock slew (ps)
+   * - trunk at single width (run P4)
+     - 250.2 to 335.2
+     - 85.0
+     - 66.2
+   * - trunk with ``clock_trunk`` (double width and spacing)
+     - 239.3 to 317.0
+     - 77.6
+     - 56.3
+
+The latest sinks (``g_desc_bank[*].u_desc_bank.response``,
+``u_release_engine.deficit_q[0]``) hang on six leaf buffers south of the
+release engine. Their feed net (``net46058``) is a piece of a trunk net
+that ``repair_clock_nets`` split at 70 um, so they see one repeater more
+than the rest of the tree.
+
+Settings tried
+--------------
+
+Each setting was tried on this placement with the SS views alone, measured
+as in run P4, at single width. None did better than the trial settings, so
+they stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Skew (ps)
+     - Worst clock slew (ps)
+   * - trial settings
+     - 85.0
+     - 66.2
+   * - cluster diameter 30 um, cluster size 16
+     - 87.7
+     - 58.5
+   * - cluster diameter 40 um, buffers every 60 um, repeaters at 60 um
+     - 97.6
+     - 75.9
+   * - macro buffer beside its leaf buffer instead of halfway
+     - 85.0
+     - 88.8, at a state bank's ``clk`` pin
+   * - tree builder's own net repair, repeaters at 70 um
+     - 85.0
+     - 66.2
+   * - tree builder's own net repair, repeaters at 150 um
+     - 68.5
+     - 110.0, on a level-7 net spanning 90 um
+   * - port buffers inserted before the tree
+     - stopped
+     - the builder buffered the port nets with 395 buffers
+
+Two sessions
+------------
+
+With SS and FF loaded together the tree builder stops::
+
+   [ERROR CTS-0118] No phyiscal master cell found for dummy cell INVx5_ASAP7_75t_L.
+
+The stage therefore builds the tree with the SS views alone and saves
+``5_1_tree.odb``. A second session (``FLOW_CTS_REPAIR=1``) reads SS and FF,
+reads the constraints again with propagated clocks, repairs setup in
+``func``, then hold in ``func_aged`` and ``shift_aged``, and assigns the
+trunk rule.
+
+Before setup repair the session builds a tree for ``scan_en``. It is held
+at 0 in ``func``, so placement repair had left it one net of 26,006 pins
+(``scan_en_buffered227``), and the global route of run R1 stalled on it.
+``repair_design`` in ``shift`` had not finished that net after 21 minutes,
+so the stage splits it by hand: one ``BUFx4`` for the loads in each 8 um
+square (811 buffers) and one ``BUFx8`` for those in each 48 um square (36),
+which leaves 37 pins on the top net. ``repair_design`` in ``shift`` then
+took two minutes::
+
+   [INFO RSZ-0034] Found 1318 slew violations.
+   [INFO RSZ-0035] Found 674 fanout violations.
+   [INFO RSZ-0038] Inserted 4165 buffers in 1379 nets.
+
+Most fanout violations are the 8 um squares, which hold about 32 loads on
+average against the limit of 16. The slew violations in ``shift`` were not
+examined one by one. After the repair one port still fails in ``shift``:
+``apb_prdata[30]``, 799 ps against 100 ps.
+
+Setup repair works on the worst endpoint and stops after 50 moves. A first
+try on the same tree with the default effort made 40 moves in six minutes
+for 111 ps, with 14,613 endpoints failing, so a full repair was not run.
+
+Results
+-------
+
+Timing is on placement parasitics, setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Built tree
+     - After repair
+     - Limit
+   * - ``func`` WNS, TNS
+     - -813.1 ps, -3,150 ns
+     - -627.0 ps, -2,936 ns
+     - -56 ps
+   * - ``func_aged`` WNS, TNS
+     - not measured
+     - -726.3 ps, -4,154 ns
+     - -56 ps
+   * - ``func_aged`` hold at FF
+     - 4,100 endpoints
+     - +0.6 ps, none failing
+     - 0
+   * - ``func`` hold at FF
+     - 2,621 endpoints, about -74 ps
+     - +5.5 ps, none failing
+     - 0
+   * - ``shift_aged`` hold at FF, after ``func_aged``
+     - none failing
+     - +5.0 ps
+     - 0
+   * - ``clk`` insertion, skew
+     - 250.2 to 335.2 ps, 85.0 ps
+     - 239.3 to 317.0 ps, 77.6 ps
+     - 350 ps, 80 ps
+   * - ``pclk`` insertion, skew
+     - 235.6 to 239.5 ps, 4.0 ps
+     - 226.3 to 229.0 ps, 2.8 ps
+     -
+   * - worst clock slew
+     - 66.2 ps
+     - 56.3 ps at ``clkbuf_macro_11/Y``
+     - 60 ps
+   * - standard cells, area
+     - 211,610 placed
+     - 228,548, 29,676 um2 (5,979 hold buffers)
+     -
+   * - SLVT share
+     - 11.6% placed
+     - 14.0%
+     - 28%
+
+The built-tree column is estimated without the trunk rule, the repaired one
+with it. Hold was repaired in the aged modes, which cover the unaged ones,
+before the rule, and the final margin of 0.6 ps in ``func_aged`` (against
+the 5 ps asked) comes from the faster clock that the rule gives. A run that
+repaired hold in ``func`` and ``shift`` only (3,651 buffers) left
+``func_aged`` at -7.4 ps on 201 endpoints.
+
+Weaknesses
+----------
+
+- With two corners loaded, 28 arcs of the RVT FF library's XOR, XNOR and
+  half adder cells do not match the SS cells (``STA-1111``), so hold repair
+  at FF may time those arcs wrongly. Sign-off times one corner a session.
+- The ``scan_en`` tree is built and placed by the clock tree stage, after
+  placement, and the squares are a fixed size, not sized to the flops'
+  density.
+- Setup repair saw the clock without the trunk rule.
