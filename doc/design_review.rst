@@ -12,7 +12,7 @@ A critical finding loses or corrupts data or stops the block, a major one
 misses a target of the specification, and a minor one leaves a budget or a
 corner case open. Bench runs are selected with ``+test=NAME``, and the two
 Murphi models (the message model and the pipeline model) run with
-``make model``. The status names the bench runs and models that passed at commit 66d2c53, and what is still open or not yet run.
+``make model``. The status names the bench runs and models that passed at commit 66d2c53, or at the commit that a row names, and what is still open or not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -54,13 +54,14 @@ Murphi models (the message model and the pipeline model) run with
        costs a set and a clear of a leaf bit through the one write port of
        the leaf macro, so the rate settles near 0.5 per cycle.
      - critical
-     - Leaf events wait in pending slots that the finder's reads see, so a
-       set and the clear after it cancel before they reach the macro, and
-       the tag status unit sends up to two events a cycle (the
-       microarchitecture, section Ready finder).
+     - Sets wait as domain numbers in pending entries that the finder's
+       reads see, and the pick of a pending domain cancels its set, so a
+       domain picked within the hold never reaches the macro. The tag
+       status unit sends up to two events a cycle (the microarchitecture,
+       section Ready finder).
      - ``+test=workload``, whose release rate must reach the target of the
        interface, section Latency and rate
-     - open: ``workload`` gives 928 of 1,000
+     - open: ``workload`` gives 881 of 1,000 at d83515b
    * - 4
      - After ``rst_n`` rises, the egress side returns port 4's credits one
        edge before the block's reset synchronizer releases. The credit port
@@ -179,10 +180,11 @@ Murphi models (the message model and the pipeline model) run with
        returns, sets and clears are written to the leaf macro one at a
        time, and its write port holds the block at half rate.
      - major
-     - Pending slots are kept per leaf word with toggle masks, and one
-       masked write retires every pending event of its word.
+     - A pending set is cancelled by the pick of its domain, so after a
+       pause only the domains that wait longer than the hold cost a set and
+       a clear on the write port, and the others cost nothing.
      - ``+test=workload`` with a credit pause before its measured window
-     - open: ``workload`` gives 928 of 1,000
+     - open: ``workload`` gives 881 of 1,000 at d83515b
    * - 16
      - A core reset alone loses the programmed quanta, and nothing sends
        them again, so the core schedules with quanta that were never

@@ -249,20 +249,16 @@ Deficit width
   15 bits hold it.
 
 Pending leaf updates
-  A set and the clear that follows it cancel in their pending slot when both
-  arrive within its hold time. From the set entering the finder to the clear
-  entering it takes the pick and leaf read (4 cycles), the visit (up to 14)
-  and the head change back through the tag status (3), at most 21 cycles,
-  so a hold of 24 cycles leaves 3 to spare. A slot covers one leaf word. The
-  finder keeps 16 slots and writes one at once when 12 are in use, which
-  leaves 4 for up to two events a cycle while a slot waits for a leaf read
-  of its word to finish (2 cycles). With every ready domain in its own leaf
-  word and one set a cycle, full cancellation would take 21 slots. When the
-  slots run short, a set reaches the macro before its clear and the leaf
-  write port holds back the releases. The completions then get ahead until
-  each domain holds a complete tag behind the one released, and from then
-  on visits end with an unmask, which writes nothing to the leaf. The
-  workload run confirms the rate with these sizes.
+  Sets and unmasks wait as domain numbers in 12 pending entries, which every
+  leaf read overlays. The pick of a pending domain removes its entry, so a
+  set followed by the pick of its domain never reaches the macro, and a
+  domain picked within its hold costs no leaf write at all. An entry is
+  written after 25 to 36 cycles, or earlier once fewer than 4 entries would
+  be free. Only a domain that waits longer than that costs two writes, its
+  set and the clear at its pick. Up to two events arrive a cycle, so the
+  12 entries cover six cycles of events at the highest rate, and the early
+  write keeps 4 free for them. The workload run measures the rate with
+  these sizes.
 
 Cells and hold repair
   Hold repair after the clock tree adds about five buffers at each of the

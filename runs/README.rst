@@ -106,7 +106,7 @@ edited since.
      - 27,555 (43,149, 59%)
    * - Clock tree stage and its timing repair
      - T1
-     - da6acc6, new stages
+     - C1 placement, stages of 19cc132
      - clock tree
      - -627
      - -2,936
@@ -116,7 +116,7 @@ edited since.
      - 29,676
    * - Global route of run T1
      - R1
-     - da6acc6, new stages
+     - C1 placement, stages of 19cc132
      - global route
      - -890
      - -4,407
@@ -124,6 +124,26 @@ edited since.
      - 0, ``scan_en`` left out
      - n/a
      - n/a
+   * - Placement after the finder and bank rewrite
+     - R2
+     - 27d306b
+     - detailed placement
+     - -744
+     - -1,714
+     - n/a
+     - n/a
+     - n/a
+     - 22,422 (38,016, 59%)
+   * - Placement after the tag status rewrite
+     - R3
+     - d83515b
+     - detailed placement
+     - -838
+     - -1,433
+     - n/a
+     - n/a
+     - n/a
+     - 21,037 (36,631, 59%)
 
 Records
 -------
@@ -136,6 +156,8 @@ Records
   trial clock tree.
 - ``placement.png``: run C1 after detailed placement, drawn by
   ``make picture``.
+- ``place_boundaries.rst``: runs R2 and R3, the rewritten units placed and
+  the failing paths grouped by the units they join.
 - ``clock_tree.rst``: run T1, the final tree, the settings tried and the
   timing repair after it.
 - ``route_attempts.rst``: run R1, global routes that stalled on the scan

@@ -1,10 +1,12 @@
-Placement after the finder and bank rewrite (run R2)
-====================================================
+Placement of the rewritten units (runs R2 and R3)
+=================================================
 
 Run R2 is the flow through detailed placement on commit 27d306b, which has
 the rebuilt ready finder and state banks and the engine's registered peek.
-It was run with ``make -f flow/flow.mk place FLOW_DIR=build/flow_r2
-FLOW_CORES=6`` while other jobs shared the machine.
+Run R3 is the same on commit d83515b, which adds the rebuilt tag status,
+completion and enqueue units. Both were run with ``make -f flow/flow.mk
+place FLOW_DIR=build/flow_rN FLOW_CORES=6`` while other jobs shared the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -12,27 +14,35 @@ FLOW_CORES=6`` while other jobs shared the machine.
    * - Figure
      - C1 (66d2c53)
      - R2 (27d306b)
+     - R3 (d83515b)
    * - cells at synthesis
      - 176,674
      - 142,332
+     - 126,500
    * - core
      - 382.86 x 191.43 um
      - 359.64 x 179.82 um
+     - 353.70 x 176.85 um
    * - placed cells, registers
      - 211,610, 26,005
      - 174,029, 20,759
+     - 156,061, 20,947
    * - SLVT share
      - 11.6%
      - 10.6%
+     - 10.4%
    * - ``func`` WNS, TNS
      - -793 ps, -2,673 ns
      - -744 ps, -1,714 ns
+     - -838 ps, -1,433 ns
    * - ``func_aged`` WNS, TNS
      - -899 ps, -3,719 ns
      - -849 ps, -2,311 ns
+     - -948 ps, -1,787 ns
 
-The cell count fell by 34,000, below the size limit of 150,000 at
-synthesis, but the worst slack hardly moved. The paths that fail now are
+The cell count fell by 50,000, below the size limit of 150,000 at
+synthesis, and the total negative slack nearly halved, but the worst slack
+did not move. The paths that fail now are
 nearly all paths between units. They were grouped by the unit of their start
 and end point (``report`` lines below, worst slack in ps and path count
 among paths worse than -100 ps):
@@ -58,14 +68,32 @@ queue. Two such crossings never fit in 1.111 ns. The descriptor crossbar
 does the same between the completion unit and the engine: each side's
 ready depends on the other side's valid, so readies chain from unit to unit.
 
-The fix follows for the next runs. Every stream between units must start and
-end at flip-flops with only a few gates on either side: the engine's
-requests leave from registers, each crossbar source gets a registered ready,
-and answers from the banks meet little logic before a register. The idle
-latency (18 cycles against 20) leaves two cycles for these registers. The
-tag status unit's own paths (completion and head changes into the arrays)
-are being rebuilt at the same time.
+Run R3 gives the same picture with the tag status paths shorter. Its
+worst classes:
 
-Not measured in this run: the clock tree, hold, routing and the early
+.. code-block:: text
+
+   u_release_engine -> u_enqueue          -837.9  state_out_bank_q -> buffer
+   g_state_bank[*]  -> u_release_engine   -815.1  response -> ts_peek_tag
+   u_release_engine -> u_tag_status       -674.7  desc_out_q -> head_change_ready
+   u_release_engine -> g_state_bank[*]    -662.3  state_out_bank_q -> queue
+   u_release_engine -> u_release_engine   -433.1  at_tail_q -> commit_decision
+   u_tag_status     -> u_tag_status       -407.4  lane_low_q -> queue_q
+   g_desc_bank[*]   -> u_release_engine   -353.5  response -> remainder_r
+   u_ready_finder   -> u_credit           -303.1  stage1_word_q -> port_open
+
+The engine's requests now leave from registers, but the state crossbar
+still arbitrates them against the enqueue unit's request, and its ready
+reaches the enqueue unit's buffer in the same cycle. The pick path from the
+finder into the credit unit is the one the architecture keeps in a single
+cycle.
+
+For the next runs, every stream between units must start and end at
+flip-flops with only a few gates on either side: each crossbar source gets
+a registered ready, and answers from the banks meet little logic before a
+register. The idle
+latency (18 cycles against 20) leaves two cycles for these registers.
+
+Not measured in these runs: the clock tree, hold, routing and the early
 sign-off. The analysis used a script of OpenSTA commands that grouped the
 failing endpoints; it is not part of the flow.

@@ -98,3 +98,41 @@ The plan assumed 8,500 um2 of cells and a core near 304 x 152 um with
 channels of 20 to 28 um. With 2.6 times that cell area the outline grows
 to 383 x 191 um, and the floorplan gives the extra width to the channels
 and the extra height to the south strip.
+
+Rework of the largest units
+---------------------------
+
+The finder, the state banks and the tag status unit were rebuilt at commits
+1b67742, c9d6e94 and d83515b, each measured first on its own with
+``scripts/unit_timing.sh`` (LVT cells at SS, ideal wires).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flip-flops after
+   * - ``ors_ready_finder``
+     - 25,572
+     - 9,195
+     - 1,090
+   * - ``ors_state_bank`` (one of eight)
+     - 5,408
+     - 3,104
+     - 729
+   * - ``ors_tag_status``
+     - 27,286
+     - 18,359
+     - 4,444
+   * - ``ors_release_engine``
+     - 28,524
+     - 27,883
+     - 3,530
+
+The whole block then synthesizes to 126,500 cells (run R3, commit d83515b),
+within the limit of 150,000 at synthesis but still 2.5 times the plan's
+estimate. The release engine is now the largest unit, because each of its
+16 contexts captures the state, descriptor and link answers on its own. At
+52% the outline becomes 353.70 x 176.85 um. ``BANK_QUEUE_DEPTH`` stays at 4;
+the state bank's ring holds two entries more than the depth.
