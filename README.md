@@ -9,58 +9,74 @@ configured over APB3 on a clock of its own.
 
 ![Placed design](runs/placement.png)
 
-The block is not signed off. The RTL is complete at full size and the flow
-runs through placement and a trial clock tree, but placed timing misses the
-period by far and the design is three to four times the planned cell count.
-See [What is open](#what-is-open).
+The block is not signed off. The RTL is complete at full size and within
+the specification's cell limit, and the flow runs through placement, the
+clock tree and global routing. Placed timing still misses the period by
+more than 0.8 ns, on paths that join two units in one cycle, and no netlist
+has been routed in detail yet. See [What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`.
+`runs/README.rst`. Runs T1 and R1 were made on the placement of run C1
+(commit 66d2c53) with the stages of commit 19cc132.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 928 | bench workload, 66d2c53 |
-| Idle completion to release | at most 20 cycles | 18 cycles | bench workload, 66d2c53 |
-| Bench runs passing | 12 of 12 | 11 of 12 (`drr` fails) | sign-off bench, 66d2c53 |
-| Standard cells at synthesis | about 50,000 planned; 150,000 at most | 176,674 (flat, buffers included) | flow synth, 66d2c53 |
-| Placed WNS, `func` at SS | no worse than -56 ps | -793 ps | flow place, 66d2c53 |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -899 ps | flow place, 66d2c53 |
-| Starting utilization | 52% | 51.9% | flow floorplan, 66d2c53 |
-| Core outline, 2:1, long edge south | set at RTL freeze | 382.86 x 191.43 um (die 391.50 x 195.75 um) | flow floorplan, 66d2c53 |
-| Trial tree skew on `clk` | at most 80 ps | 85.0 ps | flow cts_trial, 66d2c53 |
-| Trial tree insertion delay on `clk` | at most 350 ps | 335.2 ps (latest sink) | flow cts_trial, 66d2c53 |
-| Clock slew at SS | at most 60 ps | 66.2 ps | flow cts_trial, 66d2c53 |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 100% of 13,914 um | flow cts_trial (global route estimate), 66d2c53 |
-| SLVT share of cells | at most 28% | 11.6% | flow place, 66d2c53 |
-| Setup and hold in every mode, IR drop, DRC, LVS | sign-off | not run | routing and GDS are not built yet |
+| Sustained release rate (`release_permille`) | at least 1,000 | 881 | bench workload, d83515b |
+| Idle completion to release | at most 20 cycles | 18 cycles | bench workload, d83515b |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, d83515b |
+| Mutants caught | 26 of 30, and 14 of 20 in control | MUTANTS_FIGURE | MUTANTS_RUN |
+| Line and branch coverage | 90% each | COVERAGE_FIGURE | COVERAGE_RUN |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 126,500 (flat, buffers included) | R3, d83515b |
+| Placed WNS, `func` at SS | no worse than -56 ps | -838 ps | R3, d83515b |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -948 ps | R3, d83515b |
+| Starting utilization | 52% | 52.0% (59% placed) | R3, d83515b |
+| Core outline, 2:1, long edge south | set at RTL freeze | 353.70 x 176.85 um (die 362.34 x 181.17 um) | R3, d83515b |
+| Clock skew on `clk` | at most 80 ps | 77.6 ps | T1 |
+| Clock insertion delay on `clk` | at most 350 ps | 239 to 317 ps | T1 |
+| Clock slew at SS | at most 60 ps | 56.3 ps | T1, `make checks` on its tree |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 92.9% | R1 (global route) |
+| Hold after the tree repair, `func_aged` at FF | no violation | +0.6 ps | T1 (placement parasitics) |
+| SLVT share of cells | at most 28% | 10.4% placed, 14.0% after the tree repair | R3, T1 |
+| Setup and hold on routed parasitics, IR drop, DRC, LVS | sign-off | not run | no detailed route yet |
 
 ## What is open
 
-- Placed timing: the worst endpoints lie in the tag status unit (the
-  head-change lanes into the 2,048-entry arrays), the release engine and the
-  state banks' queue and park logic (`runs/place_trial_tree.rst`). They are
-  to be fixed in the RTL, not in the flow.
-- Size: the first synthesis gave far more cells than the plan's estimate,
-  mostly pipeline registers of the state banks, the finder's pending slots
-  and the tag status read ports. `BANK_QUEUE_DEPTH` stays at 4 until the
-  count is brought down, because at 2 the release rate drops further.
-- Function: the `drr` run fails on the visit order inside a port, and the
-  workload run measures a release rate below one per cycle. Both stand in
-  `signoff/pending` with their causes.
-- The protocol models found five cases that the first contract left open
-  (the protocol models document, section Counterexamples). Their rules are
-  now in the microarchitecture, but the RTL has not been checked against
-  them and the directed tests that they call for are not written yet.
-- Weaknesses found so far: a scan chain may pass through a synchronizer's
-  first stage in mid-chain (only chain ends avoid it), and no shift
-  simulation has run; the outline grew with the cell count, so the channels
-  are 46 um against the plan's 20 to 28 um; the fanout limit of 16 that
-  repair needs is set in the placement stage, not in the constraints; hold,
-  IR drop and congestion with the signal nets are not measured.
-- Not built yet: the final clock tree, routing, GDS, the
-  hand-off views, the full sign-off run, coverage and mutants in CI.
+- Placed timing. After the unit rework nearly every failing path joins two
+  units in one cycle: the state and descriptor crossbars arbitrate one
+  unit's request against another's and return the ready in the same cycle,
+  and the banks' answers meet the engine's per-context logic before any
+  register (`runs/place_boundaries.rst`). The fix is registered crossbar
+  sources and registered answers, within the two cycles of idle latency
+  that are left.
+- Size. The block synthesizes to 126,500 cells, within the limit but 2.5
+  times the plan's estimate. The release engine (27,883 cells in the unit
+  estimate) is now the largest unit, because each of its 16 contexts
+  captures every answer on its own.
+- Rate. The workload run gives 881 releases per 1,000 cycles against 1,000.
+  Contexts wait on visits in the state read pipeline, and a state bank's
+  in-order queue stops behind a parked commit.
+- Layout. The clock tree meets skew, insertion and slew on the placement of
+  run C1, but its trunk has 92.9% of its wire on M6 and M7 against 95%.
+  Global routing needed the `scan_en` net split first; detailed routing,
+  antenna repair, the GDS from a routed design and the full sign-off run
+  have not been made. `make checks` therefore has no final database to read.
+- Verification. The rule assertions of `rtl/ors_rule_checks.sv` have not
+  all been seen to fire (rule 3's other checks, rule 4's and rule 5's drop
+  check), and the race of rule 2 is never reached because the link banks
+  take every read at once. The gate-level and mutant simulations run
+  without the assertions.
+- Weaknesses found so far: the finder can pick one port at most once in 4
+  cycles, which no run measures under a one-port load; the tag status
+  unit assumes that a completion's tag is among its last three lookups,
+  which no assertion checks; the channels are 41 um against the plan's 20
+  to 28 um; the fanout limit of 16 that repair needs is set in the
+  placement stage, not in the constraints; with SS and FF loaded together,
+  28 RVT arcs at FF do not match their SS cells, so hold through them may be
+  timed wrongly.
+- The hand-off views exist as a stage but have only been written from an
+  unrouted database, and RTL freeze has not been declared.
 
 ## Running
 
@@ -69,16 +85,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It lints the RTL, runs `signoff run signoff/calabar_ors.toml --only
-lock,design,bench`, then builds the flow through placement and checks the
-constraints of every mode, the floorplan and scan targets and the early
-sign-off. Other targets:
+lock,design,bench,mutants`, runs the project's checks on their bad inputs,
+then builds the flow through placement and checks the constraints of every
+mode, the floorplan and scan targets and the early sign-off. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | lock, design and bench by the sign-off command |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -f flow/flow.mk synth floorplan pdn place cts_trial` | the flow stages, into `build/flow/` |
+| `make -f flow/flow.mk synth floorplan pdn place cts route finish` | the flow stages, into `build/flow/` |
+| `make checks` | the project's own checks on `build/flow/6_final.odb` |
+| `make signoff` | every stage to the GDS, the full sign-off run and `make checks` (hours) |
+| `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
@@ -88,7 +107,8 @@ stage is redone when the content of its inputs changes.
 The project needs these tools as installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator 5, and, for `make model`, rumur (Debian
+Yosys with `read_slang`, Verilator 5, Icarus Verilog (scan shift and
+X-check simulations), KLayout (GDS), and, for `make model`, rumur (Debian
 package `rumur`).
 
 ## Layout of the repository
@@ -96,11 +116,12 @@ package `rumur`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the macros' behavioural models in `rtl/models/` |
-| `tb/` | the testbench and its transaction-level reference model |
+| `tb/` | the testbench, its transaction-level reference model, the directed bench of the protocol-model cases, and the simulation tops of the scan and X checks |
 | `model/` | Murphi models of the ordering protocol |
 | `flow/` | synthesis settings, constraints by mode, and the Tcl stages |
-| `scripts/` | the project's own checks of the placed design and the CI flow |
+| `scripts/` | the project's own checks, the unit timing estimate and the CI flow |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the plan, the microarchitecture, the interface, verification, the design review and the integration notes |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/cases/` | inputs written for the project's own checks |
+| `tests/cases/` | bad inputs written for the project's own checks |
+| `tests/protocol_cases/` | scripts that count the protocol-model races in the directed runs and break the RTL on purpose to see each rule assertion fire |
