@@ -27,7 +27,6 @@ FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY),$(FLOW_SCRIPTS)/settings
 FLOW_PDN_KEY := $(call flow_key,$(FLOW_FLOORPLAN_KEY),$(FLOW_SCRIPTS)/pdn.tcl)
 FLOW_GLOBAL_KEY := $(call flow_key,$(FLOW_PDN_KEY),$(FLOW_SCRIPTS)/place.tcl $(FLOW_SDC))
 FLOW_PLACE_KEY := $(call flow_key,$(FLOW_GLOBAL_KEY),)
-FLOW_CTS_KEY := $(call flow_key,$(FLOW_PLACE_KEY),$(FLOW_SCRIPTS)/cts_trial.tcl)
 
 # Run one Tcl stage into its log, print its summary lines, and fail with the log's tail.
 define flow_stage
@@ -37,14 +36,13 @@ define flow_stage
 	@grep -E '$(FLOW_SUMMARY)' $(FLOW_DIR)/$(3).log || true
 endef
 
-.PHONY: synth floorplan pdn place_global place cts_trial ci_flow check_floorplan check_floorplan_bad
+.PHONY: synth floorplan pdn place_global place ci_flow check_floorplan check_floorplan_bad
 
 synth: $(FLOW_DIR)/keys/synth-$(FLOW_SYNTH_KEY)
 floorplan: $(FLOW_DIR)/keys/floorplan-$(FLOW_FLOORPLAN_KEY)
 pdn: $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
 place_global: $(FLOW_DIR)/keys/global-$(FLOW_GLOBAL_KEY)
 place: $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
-cts_trial: $(FLOW_DIR)/keys/cts-$(FLOW_CTS_KEY)
 
 # synthesis
 # ORFS runs in a work folder of its own, emptied first so that its date
@@ -83,11 +81,6 @@ $(FLOW_DIR)/keys/global-$(FLOW_GLOBAL_KEY): $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
 $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY): $(FLOW_DIR)/keys/pdn-$(FLOW_PDN_KEY)
 	@rm -f $(FLOW_DIR)/keys/place-*
 	$(call flow_stage,place,,4_place)
-	@touch $@
-
-$(FLOW_DIR)/keys/cts-$(FLOW_CTS_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
-	@rm -f $(FLOW_DIR)/keys/cts-*
-	$(call flow_stage,cts_trial,,5_cts_trial)
 	@touch $@
 
 # checks

@@ -167,12 +167,13 @@ Commands
 --------
 
 The stages are make targets of ``flow/flow.mk``, which the top Makefile
-includes. Each writes to ``build/flow`` and is redone only when the content
+includes. The trial tree of runs P3 to C1 was a stage of its own until the
+full tree stage replaced it. Each writes to ``build/flow`` and is redone only when the content
 of its inputs changes.
 
 .. code-block:: sh
 
-   make synth floorplan pdn place cts_trial
+   make synth floorplan pdn place
    make cts route finish               # tree, routing, GDS and views
    make check_floorplan                # on build/flow/4_place.odb
    make ci_flow                        # what CI runs, about 25 minutes
