@@ -689,8 +689,46 @@ requests serves banks 0 to 3 and bit 7 of its bank select is always 0, and
 109 changes only which waiting bank's head change is granted first.
 Survivors 96, 100 and 101 were not analysed.
 
+The draw follows the text of the RTL, so the rework of the finder, the
+state banks, the tag status and the engine drew new mutants. On commit
+19cc132, the CI run (``--only lock,design,bench,mutants`` on eight cores,
+519 s) caught 26 of 30 and 16 of 20 in control logic. Its survivors have
+not been answered with new tests yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Change
+   * - 9
+     - ``ors_credit``, bit 0 of the constant in the free-credit threshold
+       ``at_least`` inverted
+   * - 16
+     - ``ors_enqueue`` buffer, ``pop`` inverted in the write of an entry,
+       as mutant 14 of the earlier draw
+   * - 18
+     - leaf macro read enable stuck at 1, as mutant 16 of the earlier draw
+   * - 26
+     - ``ors_release_engine``, a context's busy term stuck at 1
+   * - 94 (control)
+     - ``ors_release_engine``, ``stop[3]`` inverted in the keep decision
+   * - 101 (control)
+     - ``ors_link_bank``, the address match of a held read against the
+       oldest write stuck at 0
+   * - 103 (control)
+     - ``ors_apb_regs``, the access term ``!(apb_penable && pready_q)``
+       stuck at 1
+   * - 109 (control)
+     - ``ors_release_engine``, bit 7 of a state lane's bank select stuck at
+       0, as mutant 105 of the earlier draw
+
 Coverage
 ~~~~~~~~
+
+On commit 19cc132 the coverage check gives 99.5% of the lines and 99.1%
+of the branches by the main bench alone. The figures and the list below
+are from the earlier RTL.
 
 ``signoff run signoff/calabar_ors.toml -j 3 --only design,bench,coverage``
 gives 99.4% of the lines (2,016 of 2,028) and 98.8% of the branches (684

@@ -26,8 +26,8 @@ Figures come from the run named in the last column; runs are described in
 | Sustained release rate (`release_permille`) | at least 1,000 | 881 | bench workload, d83515b |
 | Idle completion to release | at most 20 cycles | 18 cycles | bench workload, d83515b |
 | Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, d83515b |
-| Mutants caught | 26 of 30, and 14 of 20 in control | MUTANTS_FIGURE | MUTANTS_RUN |
-| Line and branch coverage | 90% each | COVERAGE_FIGURE | COVERAGE_RUN |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 16 of 20 in control | CI run, 19cc132 |
+| Line and branch coverage | 90% each | 99.5% of lines, 99.1% of branches | coverage check, 19cc132 |
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 126,500 (flat, buffers included) | R3, d83515b |
 | Placed WNS, `func` at SS | no worse than -56 ps | -838 ps | R3, d83515b |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -948 ps | R3, d83515b |
@@ -62,7 +62,9 @@ Figures come from the run named in the last column; runs are described in
   Global routing needed the `scan_en` net split first; detailed routing,
   antenna repair, the GDS from a routed design and the full sign-off run
   have not been made. `make checks` therefore has no final database to read.
-- Verification. The rule assertions of `rtl/ors_rule_checks.sv` have not
+- Verification. Eight mutants survive (listed in the verification
+  document, section Mutants and coverage) and have not been answered with
+  new tests yet. The rule assertions of `rtl/ors_rule_checks.sv` have not
   all been seen to fire (rule 3's other checks, rule 4's and rule 5's drop
   check), and the race of rule 2 is never reached because the link banks
   take every read at once. The gate-level and mutant simulations run
