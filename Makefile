@@ -40,7 +40,7 @@ ci: lint ci_function checks_bad
 	bash scripts/ci_flow.sh
 
 ci_function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # full sign-off
 # The flow is rebuilt to the GDS, then the sign-off command and the

@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It lints the RTL, runs `signoff run signoff/calabar_ors.toml --only
-lock,design,bench,mutants`, runs the project's checks on their bad inputs,
+lock,design,bench,mutants,coverage`, runs the project's checks on their bad inputs,
 then builds the flow through placement and checks the constraints of every
 mode, the floorplan and scan targets and the early sign-off. Other targets:
 
