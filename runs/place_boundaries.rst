@@ -1,10 +1,13 @@
-Placement of the rewritten units (runs R2 and R3)
-=================================================
+Placement of the rewritten units (runs R2 to R4)
+================================================
 
 Run R2 is the flow through detailed placement on commit 27d306b, which has
 the rebuilt ready finder and state banks and the engine's registered peek.
 Run R3 is the same on commit d83515b, which adds the rebuilt tag status,
-completion and enqueue units. Both were run with ``make -f flow/flow.mk
+completion and enqueue units. Run R4, on commit 43cbeca, adds crossbars
+whose sources hand their requests to registered buffers and an engine that
+sends every request from a register and registers the banks' answers. All
+were run with ``make -f flow/flow.mk
 place FLOW_DIR=build/flow_rN FLOW_CORES=6`` while other jobs shared the
 machine.
 
@@ -15,30 +18,37 @@ machine.
      - C1 (66d2c53)
      - R2 (27d306b)
      - R3 (d83515b)
+     - R4 (43cbeca)
    * - cells at synthesis
      - 176,674
      - 142,332
      - 126,500
+     - 140,383
    * - core
      - 382.86 x 191.43 um
      - 359.64 x 179.82 um
      - 353.70 x 176.85 um
+     - 362.34 x 181.17 um
    * - placed cells, registers
      - 211,610, 26,005
      - 174,029, 20,759
      - 156,061, 20,947
+     - 170,650, 23,167
    * - SLVT share
      - 11.6%
      - 10.6%
      - 10.4%
+     - 10.7%
    * - ``func`` WNS, TNS
      - -793 ps, -2,673 ns
      - -744 ps, -1,714 ns
      - -838 ps, -1,433 ns
+     - -691 ps, -232 ns
    * - ``func_aged`` WNS, TNS
      - -899 ps, -3,719 ns
      - -849 ps, -2,311 ns
      - -948 ps, -1,787 ns
+     - -790 ps, -358 ns
 
 The cell count fell by 50,000, below the size limit of 150,000 at
 synthesis, and the total negative slack nearly halved, but the worst slack
@@ -93,6 +103,28 @@ flip-flops with only a few gates on either side: each crossbar source gets
 a registered ready, and answers from the banks meet little logic before a
 register. The idle
 latency (18 cycles against 20) leaves two cycles for these registers.
+
+Run R4 applies that fix. The total negative slack falls from 1,433 ns to
+232 ns and the crossings between units no longer lead the list. What is
+left lies mostly inside units:
+
+.. code-block:: text
+
+   u_tag_status     -> u_tag_status       -691.0  history_tag_q -> ready_event_valid
+   u_ready_finder   -> u_credit           -527.9  stage1_word_q -> reserve_q
+   u_release_engine -> u_release_engine   -360.0  desc_in_q -> commit_decision_valid
+   u_state_xbar     -> u_state_xbar       -285.9  out_valid -> tail_data
+   u_ready_finder   -> u_ready_finder     -282.9  stage1_word_q -> leaf raddr_in
+   u_desc_xbar      -> u_desc_xbar        -197.8  out_data -> tail_data
+   u_ready_finder   -> u_release_engine   -175.2  fifo_q -> quantum_r
+   g_state_bank[*]  -> g_state_bank[*]    -171.7  link_sure -> spare
+
+The tag status path runs from the completion history through the lane
+checks into the event valid. The pick path into the credit unit stays in
+one cycle by the architecture, so the credit unit must take the pick later
+in its cycle. The crossbar buffers' own paths are long because their
+entries are placed near their far ends. The idle latency is now 20 cycles,
+at its limit, and the workload rate 848.
 
 Not measured in these runs: the clock tree, hold, routing and the early
 sign-off. The analysis used a script of OpenSTA commands that grouped the
