@@ -12,7 +12,6 @@
     "rtl/ors_state_bank.sv",
     "rtl/ors_desc_bank.sv",
     "rtl/ors_link_bank.sv",
-    "rtl/ors_xbar_fifo.sv",
     "rtl/ors_state_xbar.sv",
     "rtl/ors_desc_xbar.sv",
     "rtl/ors_link_xbar.sv",
@@ -21,7 +20,6 @@
     "rtl/ors_tag_status.sv",
     "rtl/ors_finder_pending.sv",
     "rtl/ors_ready_finder.sv",
-    "rtl/ors_engine_lane.sv",
     "rtl/ors_release_engine.sv",
     "rtl/ors_credit.sv",
     "rtl/ors_apb_regs.sv",

@@ -211,18 +211,10 @@ Update and fix-up
   ``STATE_FIXUP`` does the same after ``COMMIT_MOVED``. Both are ordinary
   read-modify-write operations.
 
-Crossbars
-  Every source of a crossbar hands its request to a two-entry buffer whose
-  ready comes from a flip-flop, and the banks take requests from these
-  buffers, so no ready crosses the block in the cycle of its valid. A state
-  bank alternates between the enqueue buffer and the engine's.
-
 Descriptors
-  A completion's descriptor write is accepted by the crossbar's write buffer
-  in the same cycle that ``done`` is set. A read of the tag can only be
-  issued after ``done`` was seen, and a read waits while any write to its
-  bank is held in the crossbar, where writes go first, so every read of a
-  tag is served after its write.
+  A completion's descriptor write is accepted by the bank's queue in the same
+  cycle that ``done`` is set, so any later read of the tag, which can only be
+  issued after ``done`` was seen, is served after the write.
 
 Links
   A link bank serves reads and writes of one address in order. A read whose
@@ -230,10 +222,7 @@ Links
   ``link_write_ready`` is a register of the link crossbar that stays high
   until the crossbar takes a write. A state bank that sees it high in a cycle
   in which it presents no link write knows that its next link write is taken
-  at once, and writes the new tail in that same cycle. Reads wait in a
-  two-entry buffer per link bank and are matched against queued writes when
-  they leave it. No later write of the same tag can pass a held read,
-  because a head is released only after its link answer has returned.
+  at once, and writes the new tail in that same cycle.
 
 Tag status
 ----------

@@ -190,7 +190,6 @@ module ors_release_engine
   logic [CONTEXTS-1:0][DEFICIT_W-1:0] deficit_all;
   logic [CONTEXTS-1:0][DEFICIT_W-1:0] remainder_all;
   logic [CONTEXTS-1:0][HANDLE_W-1:0]  handle_all;
-  context_set_t                       next_at_tail_all;
   logic [CONTEXTS-1:0][LENGTH_W-1:0]  length_all;
   logic [CONTEXTS-1:0][STATE_BANKS-1:0] bank_select;
   logic [STATE_BANKS-1:0] bank_select_q [CONTEXTS];
@@ -204,7 +203,6 @@ module ors_release_engine
       deficit_all[c] = deficit_q[c];
       remainder_all[c] = remainder_q[c];
       handle_all[c] = handle_q[c];
-      next_at_tail_all[c] = next_at_tail_q[c];
       length_all[c] = length_q[c];
     end
   end
@@ -221,31 +219,19 @@ module ors_release_engine
 
   // release, capture and first-step signals used across blocks
   context_set_t eligible_release;
+  context_set_t fast_state [2];
+  context_set_t fast_desc  [2];
+  context_set_t fast_link  [2];
   state_response_t state_lane_of [CONTEXTS];
   context_set_t visit_capture;
-  context_set_t commit_capture;
-  context_set_t desc_capture;
-  desc_response_t desc_lane_of [CONTEXTS];
-  logic [LENGTH_W-1:0] capture_length [CONTEXTS];
-  logic capture_covered [CONTEXTS];
-  context_set_t first_state_fired_q;
-  context_set_t first_desc_fired_q;
-  context_set_t first_link_fired_q;
-  context_set_t step_desc_fired_q;
-  context_set_t step_link_fired_q;
-  logic [1:0]   step_desc_open;
-  logic [1:0]   step_link_open;
-  context_set_t peek_grant_next;
-  context_set_t peek_context_q;
-  context_set_t release_grant;
-  logic [TAG_W-1:0] peek_tag_q;
 
-  // A visit takes a free context at once. Its state read goes into the
-  // lane of its bank half when that lane has room and nothing else to
-  // load, and otherwise waits in the context for the lane's choice.
+  // A visit takes a free context at once. Its state read goes out in the
+  // same cycle where the bank's port is free and ready, and otherwise
+  // waits in the context for a state lane.
   logic [2:0]             visit_bank;
+  logic [STATE_BANKS-1:0] lane_busy_bank;
   context_set_t           visit_context;
-  logic [1:0]             visit_load;
+  logic                   visit_request;
   logic                   visit_fire;
 
   assign visit_bank = state_bank_of(visit_start.domain);
@@ -254,23 +240,32 @@ module ors_release_engine
     visit_context = first_one(~busy_q);
     visit_start_ready = busy_q != '1;
     visit_fire = visit_start_valid & visit_start_ready;
+    visit_request = visit_fire & ~lane_busy_bank[visit_bank] & engine_request_ready[visit_bank];
   end
 
-  // Requests leave from two-entry lane queues. A lane takes its next
-  // winner while it has room, and a refused request waits at its head.
+  // Request lanes leave from registers. A lane takes its next winner when
+  // it is empty or its request is taken, and holds a refused request.
 
   // state request lanes, one per half of the banks
   context_set_t            state_request;
   context_set_t            state_lane_grant [2];
   logic [1:0]              state_lane_load;
   logic [1:0]              state_lane_fire;
-  logic [1:0]              state_room;
   logic [1:0]              state_out_valid_q;
   logic [STATE_BANKS-1:0]  state_out_bank_q [2];
   state_request_t [1:0]    state_out_q;
   context_set_t            state_lane_above_q [2];
   context_set_t            state_lane_next_above [2];
   state_request_t [1:0]    state_lane_payload;
+
+  always_comb begin
+    lane_busy_bank = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (state_out_valid_q[h]) begin
+        lane_busy_bank = lane_busy_bank | state_out_bank_q[h];
+      end
+    end
+  end
 
   always_comb begin
     state_request = commit_pending_q | update_pending_q | visit_pending_q;
@@ -282,8 +277,7 @@ module ors_release_engine
       end
       state_lane_grant[h] = round_robin(eligible, state_lane_above_q[h]);
       state_lane_next_above[h] = next_above(eligible, state_lane_above_q[h]);
-      state_lane_load[h] = state_room[h] & (state_lane_grant[h] != '0);
-      visit_load[h] = visit_fire & (visit_bank[2] == h[0]) & state_room[h] & (state_lane_grant[h] == '0);
+      state_lane_load[h] = (~state_out_valid_q[h] | state_lane_fire[h]) & (state_lane_grant[h] != '0) & (fast_state[h] == '0);
       state_lane_payload[h].domain = domain_of(state_lane_grant[h], domain_all);
       state_lane_payload[h].ctx = index_of(state_lane_grant[h]);
       state_lane_payload[h].deficit = deficit_of(state_lane_grant[h], deficit_all);
@@ -301,11 +295,17 @@ module ors_release_engine
     end
   end
 
-  // state ports, each driven by the head of its half's lane
+  // state ports, a new visit only where no lane register drives the bank
   always_comb begin
     for (int b = 0; b < STATE_BANKS; b++) begin
       engine_request_valid[b] = 1'b0;
       engine_request[b] = '0;
+      if (visit_request && visit_bank == 3'(b)) begin
+        engine_request_valid[b] = 1'b1;
+        engine_request[b].op = STATE_VISIT;
+        engine_request[b].domain = visit_start.domain;
+        engine_request[b].ctx = index_of(visit_context);
+      end
       for (int h = 0; h < 2; h++) begin
         if (state_out_valid_q[h] && state_out_bank_q[h][b]) begin
           engine_request_valid[b] = 1'b1;
@@ -319,7 +319,6 @@ module ors_release_engine
   context_set_t          desc_lane_grant [2];
   logic [1:0]            desc_lane_load;
   logic [1:0]            desc_lane_fire;
-  logic [1:0]            desc_room;
   logic [1:0]            desc_out_valid_q;
   desc_request_t [1:0]   desc_out_q;
   context_set_t          desc_lane_above_q [2];
@@ -331,11 +330,11 @@ module ors_release_engine
     for (int h = 0; h < 2; h++) begin
       context_set_t eligible;
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = desc_pending_q[c] & ~step_desc_fired_q[c] & (head_q[c][2] == h[0]);
+        eligible[c] = desc_pending_q[c] & (head_q[c][2] == h[0]);
       end
       desc_lane_grant[h] = round_robin(eligible, desc_lane_above_q[h]);
       desc_lane_next_above[h] = next_above(eligible, desc_lane_above_q[h]);
-      desc_lane_load[h] = desc_room[h] & (desc_lane_grant[h] != '0);
+      desc_lane_load[h] = (~desc_out_valid_q[h] | desc_lane_fire[h]) & (desc_lane_grant[h] != '0) & (fast_desc[h] == '0);
       for (int b = 0; b < DESC_BANKS; b++) begin
         if (desc_out_valid_q[h] && desc_out_q[h].tag[2:0] == 3'(b)) begin
           desc_read_valid[b] = 1'b1;
@@ -349,7 +348,6 @@ module ors_release_engine
   context_set_t          link_lane_grant [2];
   logic [1:0]            link_lane_load;
   logic [1:0]            link_lane_fire;
-  logic [1:0]            link_room;
   logic [1:0]            link_out_valid_q;
   link_read_t [1:0]      link_out_q;
   context_set_t          link_lane_above_q [2];
@@ -361,11 +359,11 @@ module ors_release_engine
     for (int h = 0; h < 2; h++) begin
       context_set_t eligible;
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = link_pending_q[c] & ~step_link_fired_q[c] & (head_q[c][1] == h[0]);
+        eligible[c] = link_pending_q[c] & (head_q[c][1] == h[0]);
       end
       link_lane_grant[h] = round_robin(eligible, link_lane_above_q[h]);
       link_lane_next_above[h] = next_above(eligible, link_lane_above_q[h]);
-      link_lane_load[h] = link_room[h] & (link_lane_grant[h] != '0);
+      link_lane_load[h] = (~link_out_valid_q[h] | link_lane_fire[h]) & (link_lane_grant[h] != '0) & (fast_link[h] == '0);
       for (int b = 0; b < LINK_BANKS; b++) begin
         if (link_out_valid_q[h] && link_out_q[h].tag[1:0] == 2'(b)) begin
           link_read_valid[b] = 1'b1;
@@ -384,236 +382,112 @@ module ors_release_engine
     end
   end
 
-  // Early step requests
-  // A peek answer that starts the next step of a visit loads the step's
-  // descriptor and link reads into free lanes at the edge that registers
-  // the answer. That is either the peek of a released head, or the early
-  // peek of the next head when the current head is released in the same
-  // cycle. The context learns of it a cycle later, from the fired
-  // registers, as it does for the first requests below.
-  logic [TAG_W-1:0] peek_result_tag_q;
-  logic             step_after;
-  logic             step_beside;
-  logic             step_at_tail;
-  logic             step_go;
-  logic [1:0]       step_desc_load;
-  logic [1:0]       step_link_load;
+  // The first step's requests load the lanes straight from the captured
+  // state response, one per lane, the others wait for the lane choice.
+  context_set_t fast_issue_state;
+  context_set_t fast_issue_desc;
+  context_set_t fast_issue_link;
+  logic [CONTEXTS-1:0][TAG_W-1:0] captured_head;
+  logic [CONTEXTS-1:0][TAG_W-1:0] captured_tail;
 
   always_comb begin
-    step_after = (peek_context_q & busy_q & ~ending_q & ~peek_next_q & ~fixup_q) != '0;
-    step_beside = (peek_context_q & peek_next_q & ~at_tail_q & eligible_release) != '0;
-    step_at_tail = step_after ? (peek_context_q & at_tail_q) != '0 : (peek_context_q & next_at_tail_all) != '0;
-    step_go = ts_peek_done & (step_after | ((release_grant & peek_context_q) != '0));
+    fast_issue_state = '0;
+    fast_issue_desc = '0;
+    fast_issue_link = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      captured_head[c] = state_lane_of[c].state.head;
+      captured_tail[c] = state_lane_of[c].state.tail;
+    end
     for (int h = 0; h < 2; h++) begin
-      step_desc_open[h] = (step_after | step_beside) & (peek_result_tag_q[2] == h[0]) & desc_room[h] & (desc_lane_grant[h] == '0);
-      step_link_open[h] = (step_after | step_beside) & ~step_at_tail & (peek_result_tag_q[1] == h[0]) & link_room[h] & (link_lane_grant[h] == '0);
-      step_desc_load[h] = step_desc_open[h] & step_go;
-      step_link_load[h] = step_link_open[h] & step_go;
+      context_set_t state_candidates;
+      context_set_t desc_candidates;
+      context_set_t link_candidates;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic starts;
+        logic single;
+        starts = visit_capture[c] & state_lane_of[c].state.nonempty;
+        single = state_lane_of[c].state.head == state_lane_of[c].state.tail;
+        state_candidates[c] = starts & single & ((h == 0) ? (bank_select[c][3:0] != '0) : (bank_select[c][7:4] != '0));
+        desc_candidates[c] = starts & (captured_head[c][2] == h[0]);
+        link_candidates[c] = starts & ~single & (captured_head[c][1] == h[0]);
+      end
+      fast_state[h] = (~state_out_valid_q[h] | state_lane_fire[h]) ? first_one(state_candidates) : '0;
+      fast_desc[h] = (~desc_out_valid_q[h] | desc_lane_fire[h]) ? first_one(desc_candidates) : '0;
+      fast_link[h] = (~link_out_valid_q[h] | link_lane_fire[h]) ? first_one(link_candidates) : '0;
+      fast_issue_state = fast_issue_state | fast_state[h];
+      fast_issue_desc = fast_issue_desc | fast_desc[h];
+      fast_issue_link = fast_issue_link | fast_link[h];
     end
   end
 
+  // lane registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_desc_fired_q <= '0;
-      step_link_fired_q <= '0;
-    end else begin
-      step_desc_fired_q <= (step_desc_load != '0) ? peek_context_q : '0;
-      step_link_fired_q <= (step_link_load != '0) ? peek_context_q : '0;
-    end
-    peek_result_tag_q <= peek_tag_q;
-  end
-
-  // Early first requests
-  // One context whose visit read is out watches the state answers for it.
-  // Its commit, descriptor and link reads load the lanes at the edge that
-  // registers the answer, where the lanes have nothing else to load.
-  // The context learns of it a cycle later, from the fired registers.
-  context_set_t        first_watch_q;
-  logic [2:0]          first_watch_bank_q;
-  logic [CTX_W-1:0]    first_watch_index_q;
-  logic [DOMAIN_W-1:0] first_watch_domain_q;
-  context_set_t        first_watch_next;
-  state_response_t     first_answer;
-  logic                first_hit;
-  logic [STATE_BANKS-1:0] answer_single;
-  logic                first_single;
-  logic [1:0]          first_state_open;
-  logic [1:0]          first_desc_open;
-  logic [1:0]          first_link_open;
-  logic [1:0]          first_state_load;
-  logic [1:0]          first_desc_load;
-  logic [1:0]          first_link_load;
-
-  always_comb begin
-    first_watch_next = first_one(busy_q & wait_visit_q & ~visit_pending_q & ~first_state_fired_q & ~first_desc_fired_q & ~first_link_fired_q);
-    first_answer = state_response[first_watch_bank_q];
-    first_hit = state_response_valid[first_watch_bank_q] & (first_answer.ctx == first_watch_index_q)
-                & first_answer.state.nonempty & (first_watch_q != '0);
-    for (int b = 0; b < STATE_BANKS; b++) begin
-      answer_single[b] = state_response[b].state.head == state_response[b].state.tail;
-    end
-    first_single = answer_single[first_watch_bank_q];
-    for (int h = 0; h < 2; h++) begin
-      first_state_open[h] = (first_watch_q != '0) & (first_watch_bank_q[2] == h[0]) & state_room[h]
-                            & (state_lane_grant[h] == '0) & ~visit_load[h];
-      first_desc_open[h] = (first_watch_q != '0) & desc_room[h] & (desc_lane_grant[h] == '0) & ~step_desc_open[h];
-      first_link_open[h] = (first_watch_q != '0) & link_room[h] & (link_lane_grant[h] == '0) & ~step_link_open[h];
-      first_state_load[h] = first_state_open[h] & first_hit & first_single;
-      first_desc_load[h] = first_desc_open[h] & first_hit & (first_answer.state.head[2] == h[0]);
-      first_link_load[h] = first_link_open[h] & first_hit & ~first_single & (first_answer.state.head[1] == h[0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      first_watch_q <= '0;
-      first_state_fired_q <= '0;
-      first_desc_fired_q <= '0;
-      first_link_fired_q <= '0;
-    end else begin
-      first_watch_q <= first_watch_next;
-      first_state_fired_q <= (first_state_load != '0) ? first_watch_q : '0;
-      first_desc_fired_q <= (first_desc_load != '0) ? first_watch_q : '0;
-      first_link_fired_q <= (first_link_load != '0) ? first_watch_q : '0;
-    end
-    first_watch_bank_q <= 3'(index_of(banks_of(first_watch_next, bank_select)));
-    first_watch_index_q <= index_of(first_watch_next);
-    first_watch_domain_q <= domain_of(first_watch_next, domain_all);
-  end
-
-  // lane entries, in the priority of their sources
-  // The entry is chosen from the requests alone and not from the load
-  // decisions, because it is written into a free slot whether or not it is
-  // pushed.
-  typedef struct packed {
-    logic [STATE_BANKS-1:0] bank;
-    state_request_t         request;
-  } state_entry_t;
-
-  state_entry_t [1:0]  state_entry;
-  link_read_t [1:0]    desc_entry;
-  link_read_t [1:0]    link_entry;
-  logic [1:0]          state_push;
-  logic [1:0]          desc_push;
-  logic [1:0]          link_push;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      state_entry[h] = '0;
-      if (state_lane_grant[h] != '0) begin
-        state_entry[h].request = state_lane_payload[h];
-        state_entry[h].bank = banks_of(state_lane_grant[h], bank_select);
-      end else if (visit_fire && visit_bank[2] == h[0]) begin
-        state_entry[h].request.op = STATE_VISIT;
-        state_entry[h].request.domain = visit_start.domain;
-        state_entry[h].request.ctx = index_of(visit_context);
-        state_entry[h].bank = STATE_BANKS'(1) << visit_bank;
-      end else begin
-        state_entry[h].request.op = STATE_COMMIT;
-        state_entry[h].request.domain = first_watch_domain_q;
-        state_entry[h].request.tag = first_answer.state.tail;
-        state_entry[h].request.ctx = first_watch_index_q;
-        state_entry[h].bank = STATE_BANKS'(1) << first_watch_bank_q;
-      end
-      state_push[h] = state_lane_load[h] | visit_load[h] | first_state_load[h];
-
-      if (desc_lane_grant[h] != '0) begin
-        desc_entry[h].tag = tag_of(desc_lane_grant[h], head_all);
-        desc_entry[h].ctx = index_of(desc_lane_grant[h]);
-      end else if (step_desc_open[h]) begin
-        desc_entry[h].tag = peek_result_tag_q;
-        desc_entry[h].ctx = index_of(peek_context_q);
-      end else begin
-        desc_entry[h].tag = first_answer.state.head;
-        desc_entry[h].ctx = first_watch_index_q;
-      end
-      desc_push[h] = desc_lane_load[h] | step_desc_load[h] | first_desc_load[h];
-
-      if (link_lane_grant[h] != '0) begin
-        link_entry[h].tag = tag_of(link_lane_grant[h], head_all);
-        link_entry[h].ctx = index_of(link_lane_grant[h]);
-      end else if (step_link_open[h]) begin
-        link_entry[h].tag = peek_result_tag_q;
-        link_entry[h].ctx = index_of(peek_context_q);
-      end else begin
-        link_entry[h].tag = first_answer.state.head;
-        link_entry[h].ctx = first_watch_index_q;
-      end
-      link_push[h] = link_lane_load[h] | step_link_load[h] | first_link_load[h];
-    end
-  end
-
-  // round-robin pointers move with each lane choice
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (reset) begin
+      state_out_valid_q <= '0;
+      desc_out_valid_q <= '0;
+      link_out_valid_q <= '0;
+      for (int h = 0; h < 2; h++) begin
         state_lane_above_q[h] <= '0;
         desc_lane_above_q[h] <= '0;
         link_lane_above_q[h] <= '0;
-      end else begin
-        if (state_lane_load[h]) begin
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (fast_state[h] != '0) begin
+          state_out_valid_q[h] <= 1'b1;
+        end else if (state_lane_load[h]) begin
+          state_out_valid_q[h] <= 1'b1;
           state_lane_above_q[h] <= state_lane_next_above[h];
+        end else if (state_lane_fire[h]) begin
+          state_out_valid_q[h] <= 1'b0;
         end
-        if (desc_lane_load[h]) begin
+        if (fast_desc[h] != '0) begin
+          desc_out_valid_q[h] <= 1'b1;
+        end else if (desc_lane_load[h]) begin
+          desc_out_valid_q[h] <= 1'b1;
           desc_lane_above_q[h] <= desc_lane_next_above[h];
+        end else if (desc_lane_fire[h]) begin
+          desc_out_valid_q[h] <= 1'b0;
         end
-        if (link_lane_load[h]) begin
+        if (fast_link[h] != '0) begin
+          link_out_valid_q[h] <= 1'b1;
+        end else if (link_lane_load[h]) begin
+          link_out_valid_q[h] <= 1'b1;
           link_lane_above_q[h] <= link_lane_next_above[h];
+        end else if (link_lane_fire[h]) begin
+          link_out_valid_q[h] <= 1'b0;
         end
       end
     end
-  end
-
-  // lane queues
-  state_entry_t [1:0] state_head;
-  link_read_t [1:0]   desc_head;
-
-  for (genvar h = 0; h < 2; h++) begin : g_lane
-    ors_engine_lane #(
-      .WIDTH ($bits(state_entry_t))
-    ) u_state_lane (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (state_push[h]),
-      .push_data  (state_entry[h]),
-      .room       (state_room[h]),
-      .head_valid (state_out_valid_q[h]),
-      .head_data  (state_head[h]),
-      .pop        (state_lane_fire[h])
-    );
-
-    ors_engine_lane #(
-      .WIDTH ($bits(link_read_t))
-    ) u_desc_lane (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (desc_push[h]),
-      .push_data  (desc_entry[h]),
-      .room       (desc_room[h]),
-      .head_valid (desc_out_valid_q[h]),
-      .head_data  (desc_head[h]),
-      .pop        (desc_lane_fire[h])
-    );
-
-    ors_engine_lane #(
-      .WIDTH ($bits(link_read_t))
-    ) u_link_lane (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (link_push[h]),
-      .push_data  (link_entry[h]),
-      .room       (link_room[h]),
-      .head_valid (link_out_valid_q[h]),
-      .head_data  (link_out_q[h]),
-      .pop        (link_lane_fire[h])
-    );
-
-    assign state_out_q[h] = state_head[h].request;
-    assign state_out_bank_q[h] = state_head[h].bank;
-    assign desc_out_q[h].write = 1'b0;
-    assign desc_out_q[h].tag = desc_head[h].tag;
-    assign desc_out_q[h].ctx = desc_head[h].ctx;
-    assign desc_out_q[h].descriptor = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (fast_state[h] != '0) begin
+        state_out_q[h].op <= STATE_COMMIT;
+        state_out_q[h].domain <= domain_of(fast_state[h], domain_all);
+        state_out_q[h].tag <= tag_of(fast_state[h], captured_tail);
+        state_out_q[h].deficit <= '0;
+        state_out_q[h].ctx <= index_of(fast_state[h]);
+        state_out_bank_q[h] <= banks_of(fast_state[h], bank_select);
+      end else if (state_lane_load[h]) begin
+        state_out_q[h] <= state_lane_payload[h];
+        state_out_bank_q[h] <= banks_of(state_lane_grant[h], bank_select);
+      end
+      desc_out_q[h].write <= 1'b0;
+      desc_out_q[h].descriptor <= '0;
+      if (fast_desc[h] != '0) begin
+        desc_out_q[h].tag <= tag_of(fast_desc[h], captured_head);
+        desc_out_q[h].ctx <= index_of(fast_desc[h]);
+      end else if (desc_lane_load[h]) begin
+        desc_out_q[h].tag <= tag_of(desc_lane_grant[h], head_all);
+        desc_out_q[h].ctx <= index_of(desc_lane_grant[h]);
+      end
+      if (fast_link[h] != '0) begin
+        link_out_q[h].tag <= tag_of(fast_link[h], captured_head);
+        link_out_q[h].ctx <= index_of(fast_link[h]);
+      end else if (link_lane_load[h]) begin
+        link_out_q[h].tag <= tag_of(link_lane_grant[h], head_all);
+        link_out_q[h].ctx <= index_of(link_lane_grant[h]);
+      end
+    end
   end
 
   // The next head is peeked as soon as its link arrives, while the current
@@ -621,7 +495,9 @@ module ors_release_engine
   // the cycle before from the next pending set, into the output registers.
   context_set_t     peek_grant;
   context_set_t     peek_above_q;
+  context_set_t     peek_context_q;
   logic             peek_valid_q;
+  logic [TAG_W-1:0] peek_tag_q;
 
   assign ts_peek_valid = peek_valid_q;
   assign ts_peek_tag = peek_tag_q;
@@ -724,90 +600,21 @@ module ors_release_engine
   end
 
   // release choice, with the commit decision of a released tail
-  logic             release_any;
+  context_set_t     release_grant;
   context_set_t     release_above_q;
   logic [CTX_W-1:0] release_index;
-  context_set_t     tail_fired_q;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      eligible_release[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & covered_q[c] & reserve_held_q[c] & ~tail_fired_q[c];
+      eligible_release[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & covered_q[c] & reserve_held_q[c];
       if (at_tail_q[c]) begin
         eligible_release[c] = eligible_release[c] & commit_have_q[c] & (~moved_q[c] | link_have_q[c]);
       end else begin
         eligible_release[c] = eligible_release[c] & link_have_q[c];
       end
     end
-    release_any = eligible_release != '0;
     release_grant = round_robin(eligible_release, release_above_q);
     release_index = index_of(release_grant);
-  end
-
-  // Early tail release
-  // One context at its tail watches the state answers for its commit. If
-  // its descriptor is in hand, or registered in this cycle, and the answer
-  // shows the tail unmoved, the tail leaves at the edge that registers the
-  // answer, two cycles before the release choice could take it. The
-  // context's own release steps follow a cycle later, from tail_fired_q.
-  // The payload and decision data are loaded whenever the watch is armed,
-  // and only the valid flags wait for the answer, because the bank and the
-  // release port read no data without its valid.
-  context_set_t           tail_watch_q;
-  logic [2:0]             tail_watch_bank_q;
-  logic [CTX_W-1:0]       tail_watch_index_q;
-  logic [TAG_W-1:0]       tail_watch_tag_q;
-  context_set_t           tail_candidates;
-  context_set_t           tail_ready;
-  context_set_t           tail_covered;
-  context_set_t           tail_watch_next;
-  logic [STATE_BANKS-1:0] tail_match;
-  logic                   tail_answer;
-  logic                   tail_open;
-  logic                   tail_release;
-  logic [STATE_BANKS-1:0] tail_decision_bank;
-  logic [DOMAIN_W-1:0]    tail_domain;
-  logic [TAG_W-1:0]       tail_tag;
-  logic [HANDLE_W-1:0]    tail_handle;
-  logic [LENGTH_W-1:0]    tail_length;
-
-  always_comb begin
-    tail_candidates = busy_q & ~ending_q & at_tail_q & (commit_pending_q | commit_wait_q) & ~tail_fired_q;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      tail_ready[c] = busy_q[c] & ~ending_q[c] & at_tail_q[c] & commit_wait_q[c] & reserve_held_q[c] & ~tail_fired_q[c]
-                      & (desc_have_q[c] | desc_capture[c]);
-      tail_covered[c] = (desc_have_q[c] & covered_q[c]) | (desc_capture[c] & capture_covered[c]);
-    end
-    tail_watch_next = first_one(tail_candidates);
-    for (int b = 0; b < STATE_BANKS; b++) begin
-      tail_match[b] = state_response[b].state.tail == tail_watch_tag_q;
-    end
-    tail_answer = state_response_valid[tail_watch_bank_q]
-                  & (state_response[tail_watch_bank_q].ctx == tail_watch_index_q)
-                  & tail_match[tail_watch_bank_q];
-    tail_open = ((tail_watch_q & tail_ready) != '0) & ~(keep_send & keep_bank_q[tail_watch_bank_q]);
-    tail_release = tail_open & ~release_any & ((tail_watch_q & tail_covered) != '0) & tail_answer;
-    tail_decision_bank = tail_open ? STATE_BANKS'(1) << tail_watch_bank_q : '0;
-    tail_domain = domain_of(tail_watch_q, domain_all);
-    tail_tag = tag_of(tail_watch_q, head_all);
-    tail_handle = '0;
-    tail_length = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      tail_handle = tail_handle | (handle_all[c] & {HANDLE_W{tail_watch_q[c]}});
-      tail_length = tail_length | (length_all[c] & {LENGTH_W{tail_watch_q[c]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tail_watch_q <= '0;
-      tail_fired_q <= '0;
-    end else begin
-      tail_watch_q <= tail_watch_next;
-      tail_fired_q <= tail_release ? tail_watch_q : '0;
-    end
-    tail_watch_bank_q <= 3'(index_of(banks_of(tail_watch_next, bank_select)));
-    tail_watch_index_q <= index_of(tail_watch_next);
-    tail_watch_tag_q <= tag_of(tail_watch_next, tail0_all);
   end
 
   // Decisions leave from registers in the cycle the released tail is on
@@ -826,24 +633,17 @@ module ors_release_engine
     if (reset) begin
       commit_decision_valid <= '0;
     end else begin
-      commit_decision_valid <= release_decision_bank | (tail_release ? tail_decision_bank : '0) | (keep_send ? keep_bank_q : '0);
+      commit_decision_valid <= release_decision_bank | (keep_send ? keep_bank_q : '0);
     end
-    // Keep and early tail decisions never share a bank with an eligible
-    // tail release, so the data is chosen from those early flags and the
-    // release choice only reaches the valid bits and the data itself.
     for (int b = 0; b < STATE_BANKS; b++) begin
-      if (keep_send && keep_bank_q[b]) begin
-        commit_context[b] <= index_of(keep_context_q);
-        commit_decision[b].outcome <= COMMIT_KEEP;
-        commit_decision[b].deficit <= keep_deficit_q;
-      end else if (tail_decision_bank[b] && !tail_release_bank[b]) begin
-        commit_context[b] <= tail_watch_index_q;
-        commit_decision[b].outcome <= COMMIT_EMPTY;
-        commit_decision[b].deficit <= '0;
-      end else begin
+      if (release_decision_bank[b]) begin
         commit_context[b] <= release_index;
         commit_decision[b].outcome <= release_moved ? COMMIT_MOVED : COMMIT_EMPTY;
         commit_decision[b].deficit <= release_moved ? release_remainder : '0;
+      end else if (keep_bank_q[b]) begin
+        commit_context[b] <= index_of(keep_context_q);
+        commit_decision[b].outcome <= COMMIT_KEEP;
+        commit_decision[b].deficit <= keep_deficit_q;
       end
     end
   end
@@ -865,25 +665,17 @@ module ors_release_engine
       release_above_q <= '0;
       rel_valid <= 1'b0;
     end else begin
-      if (release_any) begin
+      if (release_grant != '0) begin
         release_above_q <= next_above(eligible_release, release_above_q);
       end
-      rel_valid <= release_any || tail_release;
+      rel_valid <= release_grant != '0;
     end
-    // The grant exists exactly when a release is eligible, and the flag is
-    // known well before the grant, so it selects the payload.
-    if (release_any) begin
+    if (release_grant != '0) begin
       rel_port <= port_of(domain_of(release_grant, domain_all));
       rel_domain <= domain_of(release_grant, domain_all);
       rel_tag <= tag_of(release_grant, head_all);
       rel_handle <= release_handle;
       rel_length <= release_length;
-    end else if (tail_open) begin
-      rel_port <= port_of(tail_domain);
-      rel_domain <= tail_domain;
-      rel_tag <= tail_tag;
-      rel_handle <= tail_handle;
-      rel_length <= tail_length;
     end
   end
 
@@ -891,35 +683,13 @@ module ors_release_engine
   assign credit_take_valid = rel_valid;
   assign credit_take_port = rel_port;
 
-  // Answers are registered where they enter, before any routing to the
-  // contexts. Only the first and tail watches look at an answer in the
-  // cycle it arrives, through a bank select and one compare.
-  logic [STATE_BANKS-1:0]            state_in_valid_q;
-  state_response_t [STATE_BANKS-1:0] state_in_q;
-  logic [DESC_BANKS-1:0]             desc_in_valid_q;
-  desc_response_t [DESC_BANKS-1:0]   desc_in_q;
-  logic [LINK_BANKS-1:0]             link_in_valid_q;
-  link_response_t [LINK_BANKS-1:0]   link_in_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      state_in_valid_q <= '0;
-      desc_in_valid_q <= '0;
-      link_in_valid_q <= '0;
-    end else begin
-      state_in_valid_q <= state_response_valid;
-      desc_in_valid_q <= desc_response_valid;
-      link_in_valid_q <= link_response_valid;
-    end
-    state_in_q <= state_response;
-    desc_in_q <= desc_response;
-    link_in_q <= link_response;
-  end
-
   // responses routed to their contexts
+  context_set_t commit_capture;
+  context_set_t desc_capture;
   context_set_t link_capture;
   context_set_t peek_result;
   context_set_t reserve_result;
+  desc_response_t  desc_lane_of  [CONTEXTS];
   link_response_t  link_lane_of  [CONTEXTS];
 
   // A context waits for at most one response of each kind, so the lane
@@ -930,28 +700,29 @@ module ors_release_engine
       logic [DESC_BANKS-1:0]  desc_hit;
       logic [LINK_BANKS-1:0]  link_hit;
       for (int b = 0; b < STATE_BANKS; b++) begin
-        state_hit[b] = state_in_valid_q[b] & (state_in_q[b].ctx == CTX_W'(c));
+        state_hit[b] = state_response_valid[b] & (state_response[b].ctx == CTX_W'(c));
       end
       for (int b = 0; b < DESC_BANKS; b++) begin
-        desc_hit[b] = desc_in_valid_q[b] & (desc_in_q[b].ctx == CTX_W'(c));
+        desc_hit[b] = desc_response_valid[b] & (desc_response[b].ctx == CTX_W'(c));
       end
       for (int b = 0; b < LINK_BANKS; b++) begin
-        link_hit[b] = link_in_valid_q[b] & (link_in_q[b].ctx == CTX_W'(c));
+        link_hit[b] = link_response_valid[b] & (link_response[b].ctx == CTX_W'(c));
       end
       state_lane_of[c] = '0;
       desc_lane_of[c] = '0;
       link_lane_of[c] = '0;
       for (int b = 0; b < STATE_BANKS; b++) begin
-        state_lane_of[c].state.head = state_lane_of[c].state.head | (state_in_q[b].state.head & {TAG_W{state_hit[b]}});
-        state_lane_of[c].state.tail = state_lane_of[c].state.tail | (state_in_q[b].state.tail & {TAG_W{state_hit[b]}});
-        state_lane_of[c].state.deficit = state_lane_of[c].state.deficit | (state_in_q[b].state.deficit & {DEFICIT_W{state_hit[b]}});
-        state_lane_of[c].state.nonempty = state_lane_of[c].state.nonempty | (state_in_q[b].state.nonempty & state_hit[b]);
+        state_lane_of[c].state.head = state_lane_of[c].state.head | (state_response[b].state.head & {TAG_W{state_hit[b]}});
+        state_lane_of[c].state.tail = state_lane_of[c].state.tail | (state_response[b].state.tail & {TAG_W{state_hit[b]}});
+        state_lane_of[c].state.deficit = state_lane_of[c].state.deficit | (state_response[b].state.deficit & {DEFICIT_W{state_hit[b]}});
+        state_lane_of[c].state.nonempty = state_lane_of[c].state.nonempty | (state_response[b].state.nonempty & state_hit[b]);
       end
       for (int b = 0; b < DESC_BANKS; b++) begin
-        desc_lane_of[c].descriptor.length = desc_lane_of[c].descriptor.length | (desc_in_q[b].descriptor.length & {LENGTH_W{desc_hit[b]}});
+        desc_lane_of[c].descriptor.length = desc_lane_of[c].descriptor.length | (desc_response[b].descriptor.length & {LENGTH_W{desc_hit[b]}});
+        desc_lane_of[c].descriptor.handle = desc_lane_of[c].descriptor.handle | (desc_response[b].descriptor.handle & {HANDLE_W{desc_hit[b]}});
       end
       for (int b = 0; b < LINK_BANKS; b++) begin
-        link_lane_of[c].next = link_lane_of[c].next | (link_in_q[b].next & {TAG_W{link_hit[b]}});
+        link_lane_of[c].next = link_lane_of[c].next | (link_response[b].next & {TAG_W{link_hit[b]}});
       end
       visit_capture[c] = (state_hit != '0) & wait_visit_q[c];
       commit_capture[c] = (state_hit != '0) & commit_wait_q[c];
@@ -966,8 +737,10 @@ module ors_release_engine
   // A stop keeps the deficit with the quantum only where the first step fell
   // short. Neither deficit register changes before the stop, so one bit per
   // context records the choice.
+  logic [LENGTH_W-1:0]  capture_length    [CONTEXTS];
   logic [DEFICIT_W:0]   keep_difference   [CONTEXTS];
   logic [DEFICIT_W:0]   plus_difference   [CONTEXTS];
+  logic                 capture_covered   [CONTEXTS];
   logic [DEFICIT_W-1:0] capture_remainder [CONTEXTS];
   logic                 capture_kept_plus [CONTEXTS];
 
@@ -1087,7 +860,7 @@ module ors_release_engine
         first_next[c] = 1'b1;
         at_tail_next[c] = 1'b0;
         wait_visit_next[c] = 1'b1;
-        visit_pending_next[c] = visit_load == '0;
+        visit_pending_next[c] = ~visit_request;
         done_ok_next[c] = 1'b0;
         desc_have_next[c] = 1'b0;
         link_have_next[c] = 1'b0;
@@ -1109,12 +882,12 @@ module ors_release_engine
         at_tail_next[c] = state_lane_of[c].state.head == state_lane_of[c].state.tail;
         if (state_lane_of[c].state.nonempty) begin
           done_ok_next[c] = 1'b1;
-          desc_pending_next[c] = ~first_desc_fired_q[c];
-          desc_wait_next[c] = first_desc_fired_q[c];
-          link_pending_next[c] = (state_lane_of[c].state.head != state_lane_of[c].state.tail) & ~first_link_fired_q[c];
-          link_wait_next[c] = first_link_fired_q[c];
-          commit_pending_next[c] = (state_lane_of[c].state.head == state_lane_of[c].state.tail) & ~first_state_fired_q[c];
-          commit_wait_next[c] = first_state_fired_q[c];
+          desc_pending_next[c] = ~fast_issue_desc[c];
+          desc_wait_next[c] = fast_issue_desc[c];
+          link_pending_next[c] = (state_lane_of[c].state.head != state_lane_of[c].state.tail) & ~fast_issue_link[c];
+          link_wait_next[c] = fast_issue_link[c];
+          commit_pending_next[c] = (state_lane_of[c].state.head == state_lane_of[c].state.tail) & ~fast_issue_state[c];
+          commit_wait_next[c] = fast_issue_state[c];
         end else begin
           ending_next[c] = 1'b1;
           reserve_held_next[c] = 1'b0;
@@ -1133,11 +906,11 @@ module ors_release_engine
           update_pending_next[c] = 1'b0;
         end
       end
-      if (desc_issue[c] || step_desc_fired_q[c]) begin
+      if (desc_issue[c]) begin
         desc_pending_next[c] = 1'b0;
         desc_wait_next[c] = 1'b1;
       end
-      if (link_issue[c] || step_link_fired_q[c]) begin
+      if (link_issue[c]) begin
         link_pending_next[c] = 1'b0;
         link_wait_next[c] = 1'b1;
       end
@@ -1235,7 +1008,7 @@ module ors_release_engine
       end
 
       // release the head
-      if (release_grant[c] || tail_fired_q[c]) begin
+      if (release_grant[c]) begin
         reserve_held_next[c] = 1'b0;
         reserve_denied_next[c] = 1'b0;
         desc_have_next[c] = 1'b0;
@@ -1285,7 +1058,7 @@ module ors_release_engine
       // an ending visit gives back its reservation and its early peek
       if (ending_next[c] && !ending_q[c]) begin
         reserve_pending_next[c] = 1'b0;
-        if (peek_next_next[c] && peek_pending_q[c] && !peek_grant[c] && !peek_grant_next[c]) begin
+        if (peek_next_next[c] && peek_pending_q[c] && !peek_grant[c]) begin
           peek_pending_next[c] = 1'b0;
           peek_next_next[c] = 1'b0;
         end
@@ -1377,20 +1150,24 @@ module ors_release_engine
   end
 
   // choose the peek of the next cycle
-  // The choice is made from the registered pending set and this cycle's
-  // link answers only, so a peek that a release or a fix-up asks for goes
-  // out a cycle later. Every peek is of the context's next tag, which is
-  // also its head once the head has been released.
+  // The pointer is advanced by this cycle's peek first, so the choice is
+  // the one a round robin over the next pending set would make then.
   context_set_t                   peek_above_next;
-  context_set_t                   peek_choice;
+  context_set_t                   peek_grant_next;
   logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_next;
 
   always_comb begin
     peek_above_next = (peek_grant != '0) ? next_above(peek_pending_q, peek_above_q) : peek_above_q;
-    peek_choice = (peek_pending_q & ~peek_grant) | (link_capture & ~ending_q & ~at_tail_q);
-    peek_grant_next = round_robin(peek_choice, peek_above_next);
+    peek_grant_next = round_robin(peek_pending_next, peek_above_next);
+    // a link answer of this cycle is the tag of the next cycle
     for (int c = 0; c < CONTEXTS; c++) begin
-      peek_tag_next[c] = link_capture[c] ? link_lane_of[c].next : next_q[c];
+      if (!peek_next_next[c]) begin
+        peek_tag_next[c] = head_next[c];
+      end else if (link_capture[c]) begin
+        peek_tag_next[c] = link_lane_of[c].next;
+      end else begin
+        peek_tag_next[c] = next_q[c];
+      end
     end
   end
 
@@ -1409,29 +1186,6 @@ module ors_release_engine
     peek_tag_q <= tag_of(peek_grant_next, peek_tag_next);
   end
 
-  // The length and handle are written as the descriptor arrives, a cycle
-  // before the context takes the answer, so that both are in their
-  // registers when an early tail release reads them.
-  context_set_t        desc_arrival;
-  logic [LENGTH_W-1:0] arrival_length [CONTEXTS];
-  logic [HANDLE_W-1:0] arrival_handle [CONTEXTS];
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      logic [DESC_BANKS-1:0] hit;
-      for (int b = 0; b < DESC_BANKS; b++) begin
-        hit[b] = desc_response_valid[b] & (desc_response[b].ctx == CTX_W'(c));
-      end
-      desc_arrival[c] = (hit != '0) & desc_wait_q[c];
-      arrival_length[c] = '0;
-      arrival_handle[c] = '0;
-      for (int b = 0; b < DESC_BANKS; b++) begin
-        arrival_length[c] = arrival_length[c] | (desc_response[b].descriptor.length & {LENGTH_W{hit[b]}});
-        arrival_handle[c] = arrival_handle[c] | (desc_response[b].descriptor.handle & {HANDLE_W{hit[b]}});
-      end
-    end
-  end
-
   // data groups written by one event each, on gated clocks
   logic [QUANTUM_W-1:0] start_quantum;
 
@@ -1440,7 +1194,6 @@ module ors_release_engine
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic                 start_clock;
     logic                 visit_clock;
-    logic                 arrival_clock;
     logic                 desc_clock;
     logic                 link_clock;
     logic [DOMAIN_W-1:0]  domain_r;
@@ -1470,13 +1223,6 @@ module ors_release_engine
       .gated_clk   (visit_clock)
     );
 
-    ors_clock_gate u_arrival_gate (
-      .clk         (clk),
-      .enable      (desc_arrival[c]),
-      .test_enable (test_enable),
-      .gated_clk   (arrival_clock)
-    );
-
     ors_clock_gate u_desc_gate (
       .clk         (clk),
       .enable      (desc_capture[c]),
@@ -1502,12 +1248,9 @@ module ors_release_engine
       deficit_plus_r <= state_lane_of[c].state.deficit + DEFICIT_W'(quantum_r);
     end
 
-    always_ff @(posedge arrival_clock) begin
-      length_r <= arrival_length[c];
-      handle_r <= arrival_handle[c];
-    end
-
     always_ff @(posedge desc_clock) begin
+      length_r <= capture_length[c];
+      handle_r <= desc_lane_of[c].descriptor.handle;
       covered_r <= capture_covered[c];
       remainder_r <= capture_remainder[c];
       kept_plus_r <= capture_kept_plus[c];
