@@ -144,7 +144,7 @@ edited since.
      - n/a
      - n/a
      - 21,037 (36,631, 59%)
-   * - Placement with registered crossbars and engine
+   * - Placement with registered crossbars and engine, reverted
      - R4
      - 43cbeca
      - detailed placement
@@ -164,7 +164,7 @@ Records
   fanout limit that replaced them.
 - ``place_trial_tree.rst``: runs P3 and P4, placed timing by unit and the
   trial clock tree.
-- ``placement.png``: run R4 after detailed placement, drawn by
+- ``placement.png``: run R3 after detailed placement, drawn by
   ``make picture``.
 - ``place_boundaries.rst``: runs R2 to R4, the rewritten units placed and
   the failing paths grouped by the units they join.
@@ -232,5 +232,5 @@ The floorplan check passed on the placed design: 58.9% utilization with
 the macros, every register an ``SDFHx1``, eight chains of 3,546 flops on
 ``clk`` and 943 on ``pclk``, the south band in order, every supply pin on
 its net. On the bad input in ``tests/cases`` it failed, as it must.
-``placement.png`` now shows run R4 (cells grey, registers blue, macros
+``placement.png`` now shows run R3 (cells grey, registers blue, macros
 green), drawn by the same commands on ``build/flow_r3``.

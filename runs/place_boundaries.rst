@@ -126,6 +126,13 @@ in its cycle. The crossbar buffers' own paths are long because their
 entries are placed near their far ends. The idle latency is now 20 cycles,
 at its limit, and the workload rate 848.
 
+Commit 43cbeca was reverted before landing. Its RTL draws new mutants, and
+the CI run from a clean clone caught only 25 of 30 and 13 of 20 in control
+logic, below the bars of 26 and 14. Among the survivors are the release
+grant's ``tail_open`` condition and the tail register of the crossbar
+buffer, which need traffic that fills a buffer while its bank is busy. The
+change returns with those tests.
+
 Not measured in these runs: the clock tree, hold, routing and the early
 sign-off. The analysis used a script of OpenSTA commands that grouped the
 failing endpoints; it is not part of the flow.

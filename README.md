@@ -12,7 +12,7 @@ configured over APB3 on a clock of its own.
 The block is not signed off. The RTL is complete at full size and within
 the specification's cell limit, and the flow runs through placement, the
 clock tree and global routing. Placed timing still misses the period by
-0.69 ns, and no netlist has been routed in detail yet. See [What is open](#what-is-open).
+0.84 ns, and no netlist has been routed in detail yet. See [What is open](#what-is-open).
 
 ## Targets
 
@@ -22,39 +22,42 @@ Figures come from the run named in the last column; runs are described in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 848 | bench workload, 43cbeca |
-| Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 43cbeca |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, 43cbeca |
+| Sustained release rate (`release_permille`) | at least 1,000 | 881 | bench workload, d83515b |
+| Idle completion to release | at most 20 cycles | 18 cycles | bench workload, d83515b |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, d83515b |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 16 of 20 in control | CI run, 19cc132 |
 | Line and branch coverage | 90% each | 99.5% of lines, 99.1% of branches | coverage check, 19cc132 |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 140,383 (flat, buffers included) | R4, 43cbeca |
-| Placed WNS, `func` at SS | no worse than -56 ps | -691 ps | R4, 43cbeca |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -790 ps | R4, 43cbeca |
-| Starting utilization | 52% | 52.1% (59% placed) | R4, 43cbeca |
-| Core outline, 2:1, long edge south | set at RTL freeze | 362.34 x 181.17 um (die 370.98 x 185.49 um) | R4, 43cbeca |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 126,500 (flat, buffers included) | R3, d83515b |
+| Placed WNS, `func` at SS | no worse than -56 ps | -838 ps | R3, d83515b |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -948 ps | R3, d83515b |
+| Starting utilization | 52% | 52.0% (59% placed) | R3, d83515b |
+| Core outline, 2:1, long edge south | set at RTL freeze | 353.70 x 176.85 um (die 362.34 x 181.17 um) | R3, d83515b |
 | Clock skew on `clk` | at most 80 ps | 77.6 ps | T1 |
 | Clock insertion delay on `clk` | at most 350 ps | 239 to 317 ps | T1 |
 | Clock slew at SS | at most 60 ps | 56.3 ps | T1, `make checks` on its tree |
 | Clock wire above the leaves on M6 and M7 | at least 95% | 92.9% | R1 (global route) |
 | Hold after the tree repair, `func_aged` at FF | no violation | +0.6 ps | T1 (placement parasitics) |
-| SLVT share of cells | at most 28% | 10.7% placed, 14.0% after the tree repair | R4, T1 |
+| SLVT share of cells | at most 28% | 10.4% placed, 14.0% after the tree repair | R3, T1 |
 | Setup and hold on routed parasitics, IR drop, DRC, LVS | sign-off | not run | no detailed route yet |
 
 ## What is open
 
-- Placed timing. Run R4 misses the period by 691 ps, but the total
-  negative slack has fallen from 2,673 ns to 232 ns since the unit rework.
-  The streams between units now start and end at registers, and what is
-  left lies mostly inside units: the tag status unit's completion history
-  into its event valid, the pick into the credit unit (one cycle by the
-  architecture), the engine's descriptor answer into its commit decision,
-  and the crossbar buffers (`runs/place_boundaries.rst`). The idle latency
-  is at its limit of 20 cycles, so later registers must win cycles back.
-- Size. The block synthesizes to 140,383 cells, within the limit of
-  150,000 but 2.8 times the plan's estimate. The release engine (31,824
+- Placed timing. Run R3 misses the period by 838 ps. After the unit
+  rework nearly every failing path joins two units in one cycle: the
+  crossbars arbitrate one unit's request against another's and return the
+  ready in the same cycle, and the banks' answers meet the engine's
+  per-context logic before any register (`runs/place_boundaries.rst`).
+  Commit 43cbeca registered the crossbar sources and the engine's requests
+  and answers. In run R4 that brought the total negative slack from
+  1,433 ns to 232 ns and the worst slack to -691 ps, with the idle latency
+  at its limit of 20 cycles. It was reverted because its new RTL drew
+  mutants that the benches catch only 25 of 30 and 13 of 20 times, below
+  the bars. It returns once those survivors have better tests.
+- Size. The block synthesizes to 126,500 cells, within the limit of
+  150,000 but 2.5 times the plan's estimate. The release engine (27,883
   cells in the unit estimate) is the largest unit, because each of its 16
-  contexts holds its own answers, and the crossbar buffers add about 7,400.
-- Rate. The workload run gives 848 releases per 1,000 cycles against 1,000.
+  contexts captures every answer on its own.
+- Rate. The workload run gives 881 releases per 1,000 cycles against 1,000.
   Contexts wait on visits in the state read pipeline, and a state bank's
   in-order queue stops behind a parked commit.
 - Layout. The clock tree meets skew, insertion and slew on the placement of
@@ -67,10 +70,8 @@ Figures come from the run named in the last column; runs are described in
   new tests yet. The rule assertions of `rtl/ors_rule_checks.sv` have not
   all been seen to fire (rule 3's other checks, rule 4's and rule 5's drop
   check), and the race of rule 2 is never reached because the link banks
-  take every read at once. Since the crossbars hold requests in buffers,
-  the race of rule 1 (a decision waiting for its commit's answer) is no
-  longer reached either, because the commit waits in the crossbar where the
-  checks cannot see it. The gate-level and mutant simulations run without
+  take every read at once. With the crossbar buffers of 43cbeca the race
+  of rule 1 was no longer reached either. The gate-level and mutant simulations run without
   the assertions.
 - Weaknesses found so far: the finder can pick one port at most once in 4
   cycles, which no run measures under a one-port load; the tag status
@@ -79,8 +80,7 @@ Figures come from the run named in the last column; runs are described in
   to 28 um; the fanout limit of 16 that repair needs is set in the
   placement stage, not in the constraints; with SS and FF loaded together,
   28 RVT arcs at FF do not match their SS cells, so hold through them may be
-  timed wrongly; a descriptor read can wait without limit while writes to
-  its bank keep arriving, which no run provokes.
+  timed wrongly.
 - The hand-off views exist as a stage but have only been written from an
   unrouted database, and RTL freeze has not been declared.
 
