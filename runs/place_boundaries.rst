@@ -136,3 +136,66 @@ change returns with those tests.
 Not measured in these runs: the clock tree, hold, routing and the early
 sign-off. The analysis used a script of OpenSTA commands that grouped the
 failing endpoints; it is not part of the flow.
+
+Setup repair after placement (run R5)
+-------------------------------------
+
+Until run R4 the placement stage ran ``repair_design`` only, and setup was
+first repaired after the clock tree, on the worst endpoint and for 50 moves.
+The failing paths of R4 spend 300 to 500 ps in fanout trees of ``BUFx2``
+to ``BUFx4`` cells and in wire repeaters, which sizing and Vt swaps can
+shorten. A trial on R4's placed database (``repair_timing -setup`` on three
+threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ns)
+     - Time
+   * - placed, R4
+     - -691
+     - -232
+     -
+   * - worst endpoint only (``-repair_tns 0``), legalized
+     - -326
+     - -56
+     - 3 minutes
+   * - then every failing endpoint (``-repair_tns 100``), legalized
+     - -185
+     - -1.1
+     - 12 minutes
+
+The placement stage now runs both steps before it legalizes. Run R5 is that
+stage on the netlist of run R3 (``make -f flow/flow.mk place
+FLOW_DIR=build/flow_r5``, 8 threads, 30 minutes for placement on a shared
+machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R3
+     - R5
+   * - WNS, ``func`` at SS
+     - -838 ps
+     - -329 ps
+   * - TNS, ``func`` at SS
+     - -1,433 ns
+     - -372 ns
+   * - WNS, ``func_aged`` at SS
+     - -948 ps
+     - -406 ps
+   * - placed cells
+     - 156,061
+     - 156,107
+   * - SLVT share
+     - 10.4%
+     - 12.9%
+
+Most moves were Vt swaps (4,311) and upsizing (1,262); 886 buffers were
+removed and 922 added. The worst endpoint of R5 is the engine's
+``ts_peek_tag`` register. The repair does not
+replace the RTL work: the paths it cannot shorten still need the
+registered boundaries.

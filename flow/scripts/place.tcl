@@ -174,6 +174,14 @@ repair_design
 global_connect
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# repair setup
+# The worst endpoint is repaired first, then every failing endpoint. Most
+# moves are Vt swaps and upsizing on the fanout trees of wide decodes.
+repair_timing -setup -repair_tns 0 -max_passes 200
+repair_timing -setup -repair_tns 100 -max_passes 50
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 save_stage 4_place
