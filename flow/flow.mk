@@ -108,7 +108,8 @@ FLOW_LAYOUT_CORES := 6
 FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
 FLOW_ROUTE_ITERATIONS ?= 64
 FLOW_TREE_KEY := $(call flow_key,$(FLOW_PLACE_KEY) $(FLOW_LAYOUT_CORES),$(FLOW_SCRIPTS)/cts.tcl)
-FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY) $(FLOW_ROUTE_ITERATIONS),$(FLOW_SCRIPTS)/route.tcl)
+FLOW_GROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY),$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/wires.tcl)
+FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_GROUTE_KEY) $(FLOW_ROUTE_ITERATIONS),$(FLOW_SCRIPTS)/detail_route.tcl)
 FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_SCRIPTS)/finish.tcl)
 
 PYTHON_EXE ?= python3
@@ -119,13 +120,15 @@ FLOW_LEF_FILES := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 
-.PHONY: cts route finish
+.PHONY: cts groute route finish
 
 cts: $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
+groute: $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY)
 route: $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
 finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
 
-$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
+$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY) \
+	$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
 	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
@@ -134,9 +137,15 @@ $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
 	$(call flow_stage,cts,FLOW_CTS_REPAIR=1,5_cts)
 	@touch $@
 
-$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
+$(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY): $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
+	@rm -f $(FLOW_DIR)/keys/groute-*
+	$(call flow_stage,route,,6_1_groute)
+	@grep -E '^route' $(FLOW_DIR)/6_1_groute.log || true
+	@touch $@
+
+$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY)
 	@rm -f $(FLOW_DIR)/keys/route-*
-	$(call flow_stage,route,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS),6_route)
+	$(call flow_stage,detail_route,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS),6_route)
 	@grep -E '^route' $(FLOW_DIR)/6_route.log || true
 	@touch $@
 

@@ -1,0 +1,65 @@
+# Calabar-ORS detailed routing
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/wires.tcl
+
+open_stage 6_1_groute
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# route in detail
+# The router stops after FLOW_ROUTE_ITERATIONS passes, so that a run that
+# does not converge ends with its markers counted rather than running on.
+set iterations $::env(FLOW_ROUTE_ITERATIONS)
+detailed_route -droute_end_iter $iterations \
+    -output_drc $build_dir/6_route_drc.rpt -verbose 1
+
+# check antennas
+# The kit's technology LEF has no antenna rules and the kit has no diode,
+# so the check is expected to find nothing, and a repair would fail.
+set antennas [check_antennas -report_file $build_dir/6_route_antenna.rpt]
+if {![string is integer -strict $antennas]} {
+    error "route: check_antennas gave no count"
+}
+puts "route: $antennas antenna violations"
+if {$antennas} {
+    repair_antennas -iterations 5
+    detailed_route -droute_end_iter $iterations \
+        -output_drc $build_dir/6_route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $build_dir/6_route_antenna.rpt]
+    puts "route: $antennas antenna violations after repair"
+}
+
+# count the router's markers
+set markers [drt::detailed_route_num_drvs]
+puts "route: $markers DRC markers after detailed route"
+
+# report the routed clock wires by layer
+set trunk [clock_trunk_nets [clock_network_nets]]
+set leaf {}
+foreach net [clock_network_nets] {
+    if {$net ni $trunk} { lappend leaf $net }
+}
+set report [open $build_dir/6_route_clock_layers.rpt a]
+foreach {group nets} [list trunk $trunk leaf $leaf] {
+    set line [layer_share "$group, routed" [layer_lengths $nets routed]]
+    puts "clock wires: $line"
+    puts $report $line
+}
+close $report
+
+# check the signal layers
+# No signal or clock wire may lie on M8 or M9, which carry the grid.
+set high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set lengths [layer_lengths [list $net] routed]
+    if {[dict exists $lengths M8] || [dict exists $lengths M9]} { incr high }
+}
+puts "route: $high signal nets with wire on M8 or M9"
+
+global_connect
+save_stage 6_route
+if {$high || $antennas} {
+    error "route: $high nets on M8 or M9, $antennas antenna violations"
+}
