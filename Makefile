@@ -45,10 +45,12 @@ ci_function:
 # full sign-off
 # The flow is rebuilt to the GDS, then the sign-off command and the
 # project's own checks both run, so that every miss of either is reported.
+# The command records its main figures in runs/signoff.csv, which is
+# committed with the run's record.
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk finish
 	@status=0; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -3,6 +3,10 @@
 include = "signoff/calabar_ors.limits.toml"
 design = "design.json"
 
+# Give each tool three times its usual time. The flat netlist has about
+# 170,000 cells after the tree and repair.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
