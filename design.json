@@ -12,6 +12,7 @@
     "rtl/ors_state_bank.sv",
     "rtl/ors_desc_bank.sv",
     "rtl/ors_link_bank.sv",
+    "rtl/ors_xbar_fifo.sv",
     "rtl/ors_state_xbar.sv",
     "rtl/ors_desc_xbar.sv",
     "rtl/ors_link_xbar.sv",

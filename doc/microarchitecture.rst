@@ -211,10 +211,18 @@ Update and fix-up
   ``STATE_FIXUP`` does the same after ``COMMIT_MOVED``. Both are ordinary
   read-modify-write operations.
 
+Crossbars
+  Every source of a crossbar hands its request to a two-entry buffer whose
+  ready comes from a flip-flop, and the banks take requests from these
+  buffers, so no ready crosses the block in the cycle of its valid. A state
+  bank alternates between the enqueue buffer and the engine's.
+
 Descriptors
-  A completion's descriptor write is accepted by the bank's queue in the same
-  cycle that ``done`` is set, so any later read of the tag, which can only be
-  issued after ``done`` was seen, is served after the write.
+  A completion's descriptor write is accepted by the crossbar's write buffer
+  in the same cycle that ``done`` is set. A read of the tag can only be
+  issued after ``done`` was seen, and a read waits while any write to its
+  bank is held in the crossbar, where writes go first, so every read of a
+  tag is served after its write.
 
 Links
   A link bank serves reads and writes of one address in order. A read whose
@@ -222,7 +230,10 @@ Links
   ``link_write_ready`` is a register of the link crossbar that stays high
   until the crossbar takes a write. A state bank that sees it high in a cycle
   in which it presents no link write knows that its next link write is taken
-  at once, and writes the new tail in that same cycle.
+  at once, and writes the new tail in that same cycle. Reads wait in a
+  two-entry buffer per link bank and are matched against queued writes when
+  they leave it. No later write of the same tag can pass a held read,
+  because a head is released only after its link answer has returned.
 
 Tag status
 ----------
@@ -342,7 +353,9 @@ list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
 ``link[head]``; the next head's ``done`` is peeked before its step. The head
 is released while it is done, the deficit covers its length and a credit is
 granted. The quantum is added once, at the first step, and only if the kept
-deficit does not cover the head's length. The visit ends:
+deficit does not cover the head's length. The peek port is busy in nearly
+every cycle under load, so the next head is peeked only once the current
+head's length is known to be covered. The visit ends:
 
 - on a head that is not done, or when the deficit or the credit runs out,
   with ``STATE_UPDATE`` (or ``COMMIT_KEEP`` at ``tail0``);
@@ -351,6 +364,14 @@ deficit does not cover the head's length. The visit ends:
 
 The deficit is cleared when the visit ends on an empty list or on a head that
 is not done, and kept otherwise. It never exceeds the quantum plus 16,383.
+
+The release choice is registered. In the next cycle the chosen head's
+payload, and its commit decision when it is ``tail0``, are selected from
+that register into the output registers. A ``tail0`` whose commit answer
+arrives while its descriptor is in hand leaves at the edge that registers
+the answer. The engine's state takes the core reset a cycle late from a
+register of its own. Only ``rel_valid`` takes ``core_reset`` directly, so
+that it falls within four edges of ``rst_n``.
 
 Credits
 -------

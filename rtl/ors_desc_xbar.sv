@@ -28,36 +28,85 @@ module ors_desc_xbar
   input  desc_response_t [DESC_BANKS-1:0]     bank_response
 );
 
-  logic [2:0] write_bank;
+  localparam int REQUEST_W = $bits(desc_request_t);
 
-  assign write_bank = desc_write.tag[2:0];
-
-  // Each bank alternates between the completion stream and its context
-  // port when both have a request.
-  logic [DESC_BANKS-1:0] prefer_write;
+  // completion writes
+  logic                  write_head_valid;
+  logic                  write_head_ready;
+  desc_request_t         write_head;
   logic [DESC_BANKS-1:0] write_here;
-  logic [DESC_BANKS-1:0] write_wins;
+
+  ors_xbar_fifo #(
+    .WIDTH (REQUEST_W)
+  ) u_write_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (desc_write_valid),
+    .in_ready  (desc_write_ready),
+    .in_data   (desc_write),
+    .out_valid (write_head_valid),
+    .out_ready (write_head_ready),
+    .out_data  (write_head)
+  );
 
   always_comb begin
     for (int b = 0; b < DESC_BANKS; b++) begin
-      write_here[b]         = write_bank == 3'(b);
-      write_wins[b]         = desc_write_valid && write_here[b] && (!desc_read_valid[b] || prefer_write[b]);
-      bank_request_valid[b] = desc_read_valid[b] || (desc_write_valid && write_here[b]);
-      bank_request[b]       = write_wins[b] ? desc_write : desc_read[b];
-      desc_read_ready[b]    = bank_request_ready[b] && !(desc_write_valid && write_here[b] && prefer_write[b]);
+      write_here[b] = write_head_valid && write_head.tag[2:0] == 3'(b);
     end
   end
 
-  assign desc_write_ready = bank_request_ready[write_bank] && (!desc_read_valid[write_bank] || prefer_write[write_bank]);
+  assign write_head_ready = (write_here & bank_request_ready) != '0;
 
-  // give the other source priority after each transfer
+  // writes held for each bank
+  // The tag status sets done when the completion hands its write to this
+  // buffer, and a read of the tag can only be issued after done was seen.
+  // A read therefore waits while any write to its bank is held here, and a
+  // write always goes first at its bank, so no read passes an older write.
+  logic [DESC_BANKS-1:0][1:0] writes_held;
+  logic [DESC_BANKS-1:0]      write_waits;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < DESC_BANKS; b++) begin
+      logic added;
+      logic removed;
+      added   = desc_write_valid && desc_write_ready && desc_write.tag[2:0] == 3'(b);
+      removed = write_here[b] && bank_request_ready[b];
       if (reset) begin
-        prefer_write[b] <= 1'b0;
-      end else if (bank_request_valid[b] && bank_request_ready[b]) begin
-        prefer_write[b] <= !write_wins[b];
+        writes_held[b] <= '0;
+        write_waits[b] <= 1'b0;
+      end else begin
+        writes_held[b] <= writes_held[b] + 2'(added) - 2'(removed);
+        write_waits[b] <= (writes_held[b] + 2'(added) - 2'(removed)) != '0;
       end
+    end
+  end
+
+  // context reads
+  logic [DESC_BANKS-1:0]          port_valid;
+  logic [DESC_BANKS-1:0]          port_ready;
+  desc_request_t [DESC_BANKS-1:0] port_request;
+
+  for (genvar b = 0; b < DESC_BANKS; b++) begin : g_port
+    ors_xbar_fifo #(
+      .WIDTH (REQUEST_W)
+    ) u_port_buffer (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (desc_read_valid[b]),
+      .in_ready  (desc_read_ready[b]),
+      .in_data   (desc_read[b]),
+      .out_valid (port_valid[b]),
+      .out_ready (port_ready[b]),
+      .out_data  (port_request[b])
+    );
+  end
+
+  // bank choice, writes first
+  always_comb begin
+    for (int b = 0; b < DESC_BANKS; b++) begin
+      bank_request_valid[b] = write_here[b] || (port_valid[b] && !write_waits[b]);
+      bank_request[b]       = write_here[b] ? write_head : port_request[b];
+      port_ready[b]         = bank_request_ready[b] && !write_waits[b];
     end
   end
 

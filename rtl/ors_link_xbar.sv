@@ -108,26 +108,46 @@ module ors_link_xbar
     end
   end
 
+  // context reads
+  // A read waits here only while its link bank is full. No later write of
+  // its tag can arrive meanwhile, because a head leaves, and its tag can be
+  // enqueued again, only after the link answer of its step has returned.
+  logic [LINK_BANKS-1:0]      port_valid;
+  link_read_t [LINK_BANKS-1:0] port_read;
+
+  for (genvar l = 0; l < LINK_BANKS; l++) begin : g_port
+    ors_xbar_fifo #(
+      .WIDTH ($bits(link_read_t))
+    ) u_port_buffer (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (link_read_valid[l]),
+      .in_ready  (link_read_ready[l]),
+      .in_data   (link_read[l]),
+      .out_valid (port_valid[l]),
+      .out_ready (bank_read_ready[l]),
+      .out_data  (port_read[l])
+    );
+  end
+
   // A read of a tag whose write is still held here takes that write's next
   // tag, because the state bank has already written the new tail. At most
   // one write of a tag is held at a time, since a tag is written again
   // only after its release.
   always_comb begin
     for (int l = 0; l < LINK_BANKS; l++) begin
-      bank_read_valid[l]        = link_read_valid[l];
-      bank_read[l]              = link_read[l];
+      bank_read_valid[l]        = port_valid[l];
+      bank_read[l]              = port_read[l];
       bank_read_forward[l]      = 1'b0;
       bank_read_forward_next[l] = '0;
       for (int i = 0; i < STATE_BANKS; i++) begin
-        if (held[i] && held_write[i].tag == link_read[l].tag) begin
+        if (held[i] && held_write[i].tag == port_read[l].tag) begin
           bank_read_forward[l]      = 1'b1;
           bank_read_forward_next[l] = bank_read_forward_next[l] | held_write[i].next;
         end
       end
     end
   end
-
-  assign link_read_ready = bank_read_ready;
 
   // responses stay on their bank's port
   assign link_response_valid = bank_response_valid;

@@ -573,14 +573,17 @@ module ors_state_bank
     end
   end
 
+  // An empty stage takes the offered head change in every cycle, so the
+  // late push decision reaches only the valid flags. The second stage is
+  // never offered a change while full, because a write waits for it.
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_change <= spare_valid[0] ? spare[0] : head_new;
-      spare[0]    <= spare_valid[1] ? spare[1] : head_new;
-    end else if (head_push && !spare_valid[0]) begin
-      spare[0] <= head_new;
     end
-    if (head_push) begin
+    if (head_free || !spare_valid[0]) begin
+      spare[0] <= spare_valid[1] ? spare[1] : head_new;
+    end
+    if (!spare_valid[1]) begin
       spare[1] <= head_new;
     end
   end

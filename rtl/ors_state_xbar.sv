@@ -36,9 +36,57 @@ module ors_state_xbar
   output logic [STATE_BANKS-1:0][CTX_W-1:0]        bank_decision_context
 );
 
-  logic [2:0] enqueue_bank;
+  localparam int REQUEST_W = $bits(state_request_t);
 
-  assign enqueue_bank = state_bank_of(enqueue.domain);
+  // Enqueues wait in a buffer of their own with the bank already decoded,
+  // so that neither source's ready depends on the other source.
+  typedef struct packed {
+    logic [STATE_BANKS-1:0] bank;
+    state_request_t         request;
+  } enqueue_entry_t;
+
+  enqueue_entry_t         enqueue_in;
+  enqueue_entry_t         enqueue_head;
+  logic                   enqueue_head_valid;
+  logic                   enqueue_head_ready;
+
+  assign enqueue_in.bank    = STATE_BANKS'(1) << state_bank_of(enqueue.domain);
+  assign enqueue_in.request = enqueue;
+
+  ors_xbar_fifo #(
+    .WIDTH ($bits(enqueue_entry_t))
+  ) u_enqueue_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (enqueue_valid),
+    .in_ready  (enqueue_ready),
+    .in_data   (enqueue_in),
+    .out_valid (enqueue_head_valid),
+    .out_ready (enqueue_head_ready),
+    .out_data  (enqueue_head)
+  );
+
+  // engine ports
+  // Each port keeps its requests in order, and a bank serves its queue in
+  // order, so a context's requests to one bank are never reordered here.
+  logic [STATE_BANKS-1:0]           port_valid;
+  logic [STATE_BANKS-1:0]           port_ready;
+  state_request_t [STATE_BANKS-1:0] port_request;
+
+  for (genvar b = 0; b < STATE_BANKS; b++) begin : g_port
+    ors_xbar_fifo #(
+      .WIDTH (REQUEST_W)
+    ) u_port_buffer (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (engine_valid[b]),
+      .in_ready  (engine_ready[b]),
+      .in_data   (engine_request[b]),
+      .out_valid (port_valid[b]),
+      .out_ready (port_ready[b]),
+      .out_data  (port_request[b])
+    );
+  end
 
   // Each bank alternates between the enqueue stream and its context port
   // when both have a request.
@@ -48,15 +96,15 @@ module ors_state_xbar
 
   always_comb begin
     for (int b = 0; b < STATE_BANKS; b++) begin
-      enqueue_here[b]       = enqueue_bank == 3'(b);
-      enqueue_wins[b]       = enqueue_valid && enqueue_here[b] && (!engine_valid[b] || prefer_enqueue[b]);
-      bank_request_valid[b] = engine_valid[b] || (enqueue_valid && enqueue_here[b]);
-      bank_request[b]       = enqueue_wins[b] ? enqueue : engine_request[b];
-      engine_ready[b]       = bank_request_ready[b] && !(enqueue_valid && enqueue_here[b] && prefer_enqueue[b]);
+      enqueue_here[b]       = enqueue_head_valid && enqueue_head.bank[b];
+      enqueue_wins[b]       = enqueue_here[b] && (!port_valid[b] || prefer_enqueue[b]);
+      bank_request_valid[b] = port_valid[b] || enqueue_here[b];
+      bank_request[b]       = enqueue_wins[b] ? enqueue_head.request : port_request[b];
+      port_ready[b]         = bank_request_ready[b] && !(enqueue_here[b] && prefer_enqueue[b]);
     end
   end
 
-  assign enqueue_ready = bank_request_ready[enqueue_bank] && (!engine_valid[enqueue_bank] || prefer_enqueue[enqueue_bank]);
+  assign enqueue_head_ready = (enqueue_wins & bank_request_ready) != '0;
 
   // give the other source priority after each transfer
   always_ff @(posedge clk) begin

@@ -270,11 +270,25 @@ module ors_tag_status
     .value         (lookup_stored)
   );
 
+  // Register the newest lookup's decoded selects beside its tag, so that the
+  // waiting read starts from one-hot lines and not from a decode.
+  logic [HIGHS-1:0]   waiting_high_q;
+  logic [15:0]        waiting_low_q;
+  logic [COLUMNS-1:0] waiting_column_q;
+
+  always_ff @(posedge clk) begin
+    if (ts_lookup_valid) begin
+      waiting_high_q <= lookup_high;
+      waiting_low_q <= lookup_low;
+      waiting_column_q <= lookup_column;
+    end
+  end
+
   ors_tag_read #(.ROWS(ROWS), .COLUMNS(COLUMNS)) u_waiting_read (
     .bits          (waiting_all),
-    .row_high      (decode_high(history_tag_q[0][TAG_W-1:COLUMN_W+4])),
-    .row_low       (decode_low(history_tag_q[0][COLUMN_W+3:COLUMN_W])),
-    .column_select (decode_column(history_tag_q[0][COLUMN_W-1:0])),
+    .row_high      (waiting_high_q),
+    .row_low       (waiting_low_q),
+    .column_select (waiting_column_q),
     .value         (fresh_waiting_stored)
   );
 
