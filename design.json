@@ -60,7 +60,9 @@
       "tb/ors_ref_model.sv",
       "tb/ors_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -24,7 +24,7 @@ with Verilator from the project's root:
 
 .. code-block:: sh
 
-   verilator --binary --timing -Wno-fatal --top-module ors_tb -Irtl \
+   verilator --binary --timing -Wno-fatal --top-module ors_tb -Irtl -Itb \
      rtl/ors_pkg.sv rtl/*.sv rtl/models/*.v \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
      tb/ors_ref_model.sv tb/ors_tb.sv
@@ -617,8 +617,9 @@ Mutants and coverage
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and a run that fails or hangs catches a mutant. The figures
-below come from ``signoff run signoff/calabar_ors.toml -j 3 --only
-design,bench,mutants``, on three cores.
+below are for the RTL with registered crossbar buffers and engine requests,
+from ``signoff run signoff/calabar_ors.toml -j 3 --only
+design,bench,mutants,coverage`` on three cores.
 
 .. list-table::
    :header-rows: 1
@@ -627,113 +628,109 @@ design,bench,mutants``, on three cores.
    * - Benches
      - All (26 of 30 needed)
      - Control (14 of 20 needed)
-     - Time of the check
-   * - main bench before the case runs
-     - 23 (fail)
-     - 15
-     - 1,235 s
-   * - main bench and case bench
+     - Time of the mutant check
+   * - before the three checks below
+     - 25 (fail)
+     - 13 (fail)
+     - 1,170 s
+   * - with the credit spend and ``SYNC_BUSY`` checks
+     - 25 (fail)
+     - 15 (14 by the main bench)
+     - 1,190 s
+   * - with the credit bound sweep as well
      - 26
-     - 15
-     - 1,232 s
-   * - main bench with its new phases, and case bench
-     - 26
-     - 15
-     - 1,177 s
+     - 15 (14 by the main bench)
+     - 1,179 s
 
-Three survivors of the first run were caught by new traffic, first in the
-case bench and then in two phases added to the main bench, so that they
-also count at a release, where the extra bench does not:
+Both benches include ``tb/ors_harness.svh``, which holds the ports, the
+clocks, the resets and their checks, the stream drivers, the APB master and
+the steps that the runs share. These checks were added for this draw:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+- Every run of both benches ends by spending the credit that each port has
+  left, up to 64, with one short tag for each credit, and fails unless every
+  tag leaves. A visit that never gave back its reservation would leave the
+  last credit of its port unused. A copy of the RTL in which ``ors_credit``
+  ignores every ``reservation_drop`` passes the traffic and errors runs up
+  to this step and fails there. The step catches mutant 93 in the
+  tail_order case run.
+- The apb run writes a lone ``QUANTUM`` eight times and reads ``STATUS``
+  four times back to back after each write. ``SYNC_BUSY`` must read 1 first
+  and 0 last. One handshake, with two flops on ``clk`` for the request and
+  two on ``pclk`` for the acknowledge, ends within 6 ``pclk`` cycles, and
+  the fourth read comes 8 ``pclk`` cycles after the write. A write that
+  also queued a second transfer holds ``SYNC_BUSY`` at 1 through the fifth
+  read, which is how mutant 104 (the APB access term stuck at 1) fails.
+- The traffic run sweeps every port but the saturated one with the credit
+  bound round. Domains A and B hold two 64-byte tags each and C one, and
+  the port gets four credits, so A and B are picked with two credits free.
+  Sixteen completions to the descriptor bank of A's and B's heads then
+  hold both descriptor reads, which leave together, so that both visits ask
+  for their second reservation in consecutive cycles. C completes 3 to 7
+  cycles after the stream, so that its pick meets the second grant. No port
+  may release more than its four credits. This catches mutant 8 (the
+  free-credit threshold of 3 lowered to 2 on port 19) at the offset of 5
+  cycles, at seeds 1 to 6.
 
-   * - Mutant
-     - Caught by
-   * - 2, forwarding of a held link write in the link crossbar (link bank 2)
-     - the appends through link bank 2 (tag_reuse, link_read)
-   * - 7, one bound of the free-credit count of port 19 lowered from 3 to 2
-     - the two picks across a second reservation on every port (drr,
-       credit_pick)
-   * - 27, no extra reservation after a late peek
-     - drr, and four of the five case runs
-
-The four survivors of the all-modules draw cannot be caught at the ports:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Mutant
-     - Reason
-   * - 14, ``ors_enqueue`` buffer, ``pop`` inverted in the write of entry 1
-     - It changes that write only when an entry is pushed into a full
-       buffer. ``enq_ready`` lets a transfer through only when the buffer
-       will have room, so the buffer never holds two entries in a cycle
-       with a push.
-   * - 16, leaf macro read enable stuck at 1
-     - The finder registers the leaf data in every cycle but uses it only
-       in the cycle after a read of its own pick, so the extra reads reach
-       no output.
-   * - 24, one context of 16 never freed
-     - The engine works on with 15 contexts. Only the release rate changes,
-       which is a figure and not a pass condition.
-   * - 29, state bank 6 records the word relations of queue entry 3 also
-       on a push at one entry
-     - Entry 3 is empty then, and its relations are written again when an
-       entry is pushed into it, so the change reaches no output.
-
-Of the control survivors, 105 is equivalent, because lane 0 of the state
-requests serves banks 0 to 3 and bit 7 of its bank select is always 0, and
-109 changes only which waiting bank's head change is granted first.
-Survivors 96, 100 and 101 were not analysed.
-
-The draw follows the text of the RTL, so the rework of the finder, the
-state banks, the tag status and the engine drew new mutants. On commit
-19cc132, the CI run (``--only lock,design,bench,mutants`` on eight cores,
-519 s) caught 26 of 30 and 16 of 20 in control logic. Its survivors have
-not been answered with new tests yet:
+The survivors cannot be caught at the ports, or only through traffic that
+no run reaches:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 16 84
 
    * - Mutant
-     - Change
-   * - 9
-     - ``ors_credit``, bit 0 of the constant in the free-credit threshold
-       ``at_least`` inverted
-   * - 16
-     - ``ors_enqueue`` buffer, ``pop`` inverted in the write of an entry,
-       as mutant 14 of the earlier draw
+     - Change, and why it survives
    * - 18
-     - leaf macro read enable stuck at 1, as mutant 16 of the earlier draw
-   * - 26
-     - ``ors_release_engine``, a context's busy term stuck at 1
-   * - 94 (control)
-     - ``ors_release_engine``, ``stop[3]`` inverted in the keep decision
-   * - 101 (control)
-     - ``ors_link_bank``, the address match of a held read against the
-       oldest write stuck at 0
-   * - 103 (control)
-     - ``ors_apb_regs``, the access term ``!(apb_penable && pready_q)``
-       stuck at 1
-   * - 109 (control)
-     - ``ors_release_engine``, bit 7 of a state lane's bank select stuck at
-       0, as mutant 105 of the earlier draw
+     - ``ors_enqueue``, ``pop`` inverted in the write of buffer entry 1. It
+       matters only for a push into a full buffer, which ``enq_ready``
+       forbids.
+   * - 20
+     - Leaf macro read enable stuck at 1. The finder uses leaf data only in
+       the cycle after a read of its own pick, so the extra reads reach no
+       output.
+   * - 27
+     - ``ors_release_engine``, context 11 never taken as the first watch,
+       so its visits issue their first requests the ordinary way. Only the
+       release rate changes (849 against 848 per mille in the workload
+       run).
+   * - 30
+     - ``ors_release_engine``, one context never freed. The engine goes on
+       with 15 contexts and the workload run gives 823 per mille, which is
+       a figure and not a pass condition.
+   * - 99
+     - ``ors_release_engine``, ``nonempty`` of a state answer stuck at 1. It
+       is read only for a visit read that finds its domain empty, which
+       does not occur because a visit starts only on a ready domain. The
+       branch is not covered either.
+   * - 100
+     - ``ors_link_bank``, the address match of ``write_blocked`` stuck at 0.
+       It matters only for a write queued behind an unanswered read of the
+       same tag. A tag's link is written again only after its release,
+       which waits for the link answer, so no legal traffic gives that
+       order.
+   * - 102
+     - ``ors_release_engine``, ``tail_open`` stuck at 1 where it loads the
+       release payload. It changes the ``rel_`` outputs only while
+       ``rel_valid`` is 0, when they have no meaning.
+   * - 103, 109
+     - ``ors_xbar_fifo`` in read ports 1 and 2 of the link crossbar, the
+       data and the ready of the second entry. That entry fills only while
+       its link bank holds four queued reads. A probe of the link banks saw
+       at most two in the traffic, out_of_order, tag_reuse and workload
+       runs, because a read waits only for a write to the same link word,
+       and then for one cycle.
+
+Mutant 93 (``stop[3]`` inverted where it sets ``keep_pending``) is caught
+only by the case bench, so at a release, where the extra bench does not
+count, the control draw stands one lower.
 
 Coverage
 ~~~~~~~~
 
-On commit 19cc132 the coverage check gives 99.5% of the lines and 99.1%
-of the branches by the main bench alone. The figures and the list below
-are from the earlier RTL.
-
-``signoff run signoff/calabar_ors.toml -j 3 --only design,bench,coverage``
-gives 99.4% of the lines (2,016 of 2,028) and 98.8% of the branches (684
-of 692), with no exclusion, in 144 s. The main bench alone reaches the same
-figures. These points are not reached:
+The coverage check of the same command gives 99.6% of the lines (2,221 of
+2,231) and 99.1% of the branches (686 of 692), with no exclusion, in 437 s.
+The main bench alone reaches the same figures. These branches are not
+reached:
 
 .. list-table::
    :header-rows: 1
@@ -741,20 +738,17 @@ figures. These points are not reached:
 
    * - Place
      - Not reached
-   * - ``ors_release_engine.sv`` 1059 to 1062
-     - a release before the early peek of the next head has been issued
-   * - ``ors_ready_finder.sv`` 448 and 449
-     - a leaf pick that finds no ready domain in its word
-   * - ``ors_release_engine.sv`` 898 (else)
-     - a visit read that finds its domain empty
-   * - ``ors_release_engine.sv`` 416 (else)
-     - a first-step link read that finds its lane busy
-   * - ``ors_link_xbar.sv`` 77 (else)
+   * - ``ors_link_bank.sv`` 251 (then)
+     - a link answer taken from a queued or held write instead of the
+       memory
+   * - ``ors_link_xbar.sv`` 79 (else)
      - a link bank that refuses a write
-   * - ``ors_credit.sv`` 70 (then)
-     - a return and a take of one port in one cycle that saturate
-   * - ``ors_tag_status.sv`` 244
-     - one event popped from the event queue alone
+   * - ``ors_ready_finder.sv`` 280
+     - a leaf pick that finds no ready domain in its word
+   * - ``ors_release_engine.sv`` 1110 (else)
+     - a visit read that finds its domain empty
+   * - ``ors_release_engine.sv`` 1271 (else)
+     - a release before the early peek of the next head has been issued
    * - ``ors_rule_checks.sv`` 457
      - the refused link read of rule 2 (section Racing cycles reached)
 

@@ -57,5 +57,6 @@ reason = "scan chains are stitched by location after placement; the RTL ties sca
 [[extra_bench]]
 top = "ors_case_tb"
 files = ["tb/ors_ref_model.sv", "tb/ors_case_tb.sv"]
+inc = ["tb"]
 plusargs = ["+case=commit_wait +seed=1", "+case=link_read +seed=2", "+case=head_stall +seed=3",
             "+case=tail_order +seed=4", "+case=credit_pick +seed=5"]

@@ -6,129 +6,23 @@ module ors_case_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam longint WATCHDOG    = 120000;
-  localparam int     READY_LIMIT = 400;
-
-  // stream items
-  typedef struct packed {
-    logic [11:0] domain;
-    logic [10:0] tag;
-  } enq_item_t;
-
-  typedef struct packed {
-    logic [10:0] tag;
-    logic [11:0] domain;
-    logic [19:0] handle;
-    logic [13:0] length;
-  } cpl_item_t;
-
-  typedef struct packed {
-    logic [4:0] port;
-    logic [8:0] count;
-  } crd_item_t;
+  localparam longint WATCHDOG = 120000;
 
   // ------------------------------------------------------------------------
-  // ports
+  // harness
 
-  logic        clk         = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        pclk        = 1'b0;
-  logic        presetn     = 1'b0;
-  logic        scan_en     = 1'b0;
-  logic [7:0]  scan_in     = '0;
-  wire  [7:0]  scan_out;
-  logic        apb_psel    = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite  = 1'b0;
-  logic [11:0] apb_paddr   = '0;
-  logic [31:0] apb_pwdata  = '0;
-  wire  [31:0] apb_prdata;
-  wire         apb_pready;
-  wire         apb_pslverr;
-  logic        enq_valid   = 1'b0;
-  wire         enq_ready;
-  logic [11:0] enq_domain  = '0;
-  logic [10:0] enq_tag     = '0;
-  logic        cpl_valid   = 1'b0;
-  wire         cpl_ready;
-  logic [10:0] cpl_tag     = '0;
-  logic [11:0] cpl_domain  = '0;
-  logic [19:0] cpl_handle  = '0;
-  logic [13:0] cpl_length  = '0;
-  wire         rel_valid;
-  wire  [4:0]  rel_port;
-  wire  [11:0] rel_domain;
-  wire  [10:0] rel_tag;
-  wire  [19:0] rel_handle;
-  wire  [13:0] rel_length;
-  logic        crd_valid   = 1'b0;
-  wire         crd_ready;
-  logic [4:0]  crd_port    = '0;
-  logic [8:0]  crd_count   = '0;
-
-  calabar_ors dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .enq_valid   (enq_valid),
-    .enq_ready   (enq_ready),
-    .enq_domain  (enq_domain),
-    .enq_tag     (enq_tag),
-    .cpl_valid   (cpl_valid),
-    .cpl_ready   (cpl_ready),
-    .cpl_tag     (cpl_tag),
-    .cpl_domain  (cpl_domain),
-    .cpl_handle  (cpl_handle),
-    .cpl_length  (cpl_length),
-    .rel_valid   (rel_valid),
-    .rel_port    (rel_port),
-    .rel_domain  (rel_domain),
-    .rel_tag     (rel_tag),
-    .rel_handle  (rel_handle),
-    .rel_length  (rel_length),
-    .crd_valid   (crd_valid),
-    .crd_ready   (crd_ready),
-    .crd_port    (crd_port),
-    .crd_count   (crd_count)
-  );
+  `include "ors_harness.svh"
 
   // ------------------------------------------------------------------------
   // run state
 
-  ors_ref_model model;
-  ors_random    rng;
   string        case_name = "";
-  int           seed = 1;
-  bit           verbose = 1'b0;
-  real          clk_period = 1.111;
-  real          pclk_period = 10.0;
-  longint       cycle = 0;
-  bit           live = 1'b0;
 
-  // stream queues; reuse items go ahead of the others
+  // reuse items go ahead of the directed ones
   enq_item_t    enq_reuse[$];
-  enq_item_t    enq_queue[$];
-  cpl_item_t    cpl_queue[$];
-  crd_item_t    crd_queue[$];
-  bit           enq_taken = 1'b0;
-  bit           cpl_taken = 1'b0;
-  bit           crd_taken = 1'b0;
 
-  // tags: the pool, tags the case keeps for itself, and automatic
-  // completions of background traffic
-  int           free_tags[$];
+  // tags the case keeps for itself, and automatic completions of
+  // background traffic
   bit           kept[TAGS];
   int           auto_length[TAGS];
   int           auto_lag = 2;
@@ -139,117 +33,47 @@ module ors_case_tb;
   int           reuse_domain[TAGS];
   int           reuse_follow[TAGS];
 
-  // per-tag record
-  longint       enq_cycle[TAGS];
-  longint       cpl_cycle[TAGS];
-  longint       rel_cycle[TAGS];
-
   // credit kept topped up on these ports
   int           plenty_ports[$];
   int           plenty_low = 8;
   int           plenty_refill = 32;
 
   // ------------------------------------------------------------------------
-  // messages
-
-  function automatic void fail(string reason);
-    bench_fail(cycle, reason);
-  endfunction
-
-  function automatic void note(string text);
-    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
-  endfunction
-
-  // ------------------------------------------------------------------------
-  // clocks and start
+  // start
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    if ($value$plusargs("period_ns=%f", clk_period)) begin
-      if (clk_period < 0.2 || clk_period > 100.0)
-        fail($sformatf("bad +period_ns=%f", clk_period));
-    end
-    rng   = new(longint'(seed));
-    model = new();
+    harness_setup();
     for (int t = 0; t < TAGS; t++) begin
       kept[t]         = 1'b0;
       auto_length[t]  = -1;
       reuse_domain[t] = -1;
       reuse_follow[t] = -1;
-      enq_cycle[t]    = 0;
-      cpl_cycle[t]    = 0;
-      rel_cycle[t]    = 0;
     end
-    pclk_period = 10.0 + 0.001 * rng.range(3, 37);
-    note($sformatf("case %s seed %0d clk %.3f ns pclk %.3f ns", case_name, seed, clk_period, pclk_period));
+    start_clocks($sformatf("case %s", case_name));
     fork
-      run_clk();
-      run_pclk();
       run_case();
     join_none
   end
 
-  task automatic run_clk();
-    int period_ps = int'(clk_period * 1000.0);
-    int high_ps = period_ps / 2;
-    forever begin
-      #((period_ps - high_ps) * 1ps);
-      clk = 1'b1;
-      #(high_ps * 1ps);
-      clk = 1'b0;
-    end
-  endtask
+  function automatic void flush_bench();
+    enq_reuse.delete();
+    auto_due_tag.delete();
+    auto_due_cycle.delete();
+  endfunction
 
-  task automatic run_pclk();
-    int period_ps = int'(pclk_period * 1000.0);
-    int high_ps = period_ps / 2;
-    #(rng.range(1, period_ps - 1) * 1ps);
-    forever begin
-      pclk = 1'b1;
-      #(high_ps * 1ps);
-      pclk = 1'b0;
-      #((period_ps - high_ps) * 1ps);
-    end
-  endtask
+  function automatic bit bench_idle();
+    return enq_reuse.size() == 0 && auto_due_tag.size() == 0;
+  endfunction
 
   // ------------------------------------------------------------------------
-  // core side: sample at the rising edge, drive at the falling edge
+  // transfers seen at the rising edge
 
-  always @(posedge clk) begin
-    model.cycle = cycle;
-    if (cycle > WATCHDOG)
-      fail("watchdog: the run did not end");
-    if (live) begin
-      if (rel_valid)
-        take_release();
-      if (enq_valid && enq_ready)
-        take_enqueue();
-      if (cpl_valid && cpl_ready)
-        take_completion();
-      if (crd_valid && crd_ready)
-        take_credit();
-    end
-    cycle = cycle + 1;
-  end
-
-  always @(negedge clk) begin
-    drive_enqueue();
-    drive_completion();
-    drive_credit();
-  end
-
-  function automatic void take_release();
-    int tag = int'(rel_tag);
-    if (verbose)
-      note($sformatf("release tag %0d domain 0x%03h length %0d", tag, rel_domain, rel_length));
-    model.release_check(int'(rel_port), int'(rel_domain), tag, int'(rel_handle), int'(rel_length));
-    rel_cycle[tag] = cycle;
+  function automatic void released(int tag, int port);
     if (reuse_domain[tag] >= 0) begin
-      enq_reuse.push_back('{domain: 12'(reuse_domain[tag]), tag: 11'(tag)});
+      enq_reuse.push_back('{domain: 12'(reuse_domain[tag]), tag: 11'(tag), manual: 1'b0});
       if (reuse_follow[tag] >= 0)
-        enq_reuse.push_back('{domain: 12'(reuse_domain[tag]), tag: 11'(reuse_follow[tag])});
+        enq_reuse.push_back('{domain: 12'(reuse_domain[tag]), tag: 11'(reuse_follow[tag]), manual: 1'b0});
       reuse_domain[tag] = -1;
       reuse_follow[tag] = -1;
     end else if (!kept[tag]) begin
@@ -257,178 +81,61 @@ module ors_case_tb;
     end
   endfunction
 
-  function automatic void take_enqueue();
-    int tag = int'(enq_tag);
-    if (verbose)
-      note($sformatf("enqueue tag %0d domain 0x%03h", tag, enq_domain));
-    model.enqueue(int'(enq_domain), tag);
-    enq_cycle[tag] = cycle;
+  function automatic void enqueued(int tag);
     if (auto_length[tag] >= 0) begin
       auto_due_tag.push_back(tag);
       auto_due_cycle.push_back(cycle + auto_lag);
     end
-    enq_taken = 1'b1;
   endfunction
 
-  function automatic void take_completion();
-    int tag = int'(cpl_tag);
-    if (verbose)
-      note($sformatf("completion tag %0d domain 0x%03h length %0d", tag, cpl_domain, cpl_length));
-    void'(model.complete(tag, int'(cpl_domain), int'(cpl_handle), int'(cpl_length)));
-    cpl_cycle[tag] = cycle;
-    cpl_taken = 1'b1;
+  function automatic void completed(int tag);
   endfunction
 
-  function automatic void take_credit();
-    if (verbose)
-      note($sformatf("credit port %0d count %0d", crd_port, crd_count));
-    model.credit_return(int'(crd_port), int'(crd_count));
-    crd_taken = 1'b1;
-  endfunction
+  // ------------------------------------------------------------------------
+  // stream sources
 
-  function automatic void drive_enqueue();
-    enq_item_t item;
-    if (enq_taken) begin
-      enq_valid = 1'b0;
-      enq_taken = 1'b0;
-    end
-    if (enq_valid)
-      return;
+  function automatic bit next_enqueue(output enq_item_t item);
     if (enq_reuse.size() > 0)
       item = enq_reuse.pop_front();
     else if (enq_queue.size() > 0)
       item = enq_queue.pop_front();
     else
-      return;
-    enq_valid  = 1'b1;
-    enq_domain = item.domain;
-    enq_tag    = item.tag;
+      return 1'b0;
+    return 1'b1;
   endfunction
 
   // automatic completions come after the queued ones
-  function automatic void drive_completion();
-    cpl_item_t item;
-    if (cpl_taken) begin
-      cpl_valid = 1'b0;
-      cpl_taken = 1'b0;
-    end
-    if (cpl_valid)
-      return;
+  function automatic bit next_completion(output cpl_item_t item);
     if (cpl_queue.size() > 0) begin
       item = cpl_queue.pop_front();
     end else if (auto_due_tag.size() > 0 && auto_due_cycle[0] <= cycle) begin
       int tag = auto_due_tag.pop_front();
       void'(auto_due_cycle.pop_front());
-      item = '{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(auto_length[tag])};
+      item = '{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(auto_length[tag]), injected: 1'b0};
       auto_length[tag] = -1;
     end else begin
-      return;
+      return 1'b0;
     end
-    cpl_valid  = 1'b1;
-    cpl_tag    = item.tag;
-    cpl_domain = item.domain;
-    cpl_handle = item.handle;
-    cpl_length = item.length;
+    return 1'b1;
   endfunction
 
-  function automatic void drive_credit();
-    crd_item_t item;
-    if (crd_taken) begin
-      crd_valid = 1'b0;
-      crd_taken = 1'b0;
-    end
-    if (crd_valid)
-      return;
+  function automatic bit next_credit(output crd_item_t item);
+    int port = -1;
     if (crd_queue.size() > 0) begin
       item = crd_queue.pop_front();
-    end else begin
-      int port = -1;
-      foreach (plenty_ports[i])
-        if (port < 0 && model.credit[plenty_ports[i]] < plenty_low)
-          port = plenty_ports[i];
-      if (port < 0)
-        return;
-      item = '{port: 5'(port), count: 9'(plenty_refill)};
+      return 1'b1;
     end
-    crd_valid = 1'b1;
-    crd_port  = item.port;
-    crd_count = item.count;
+    foreach (plenty_ports[i])
+      if (port < 0 && model.credit[plenty_ports[i]] < plenty_low)
+        port = plenty_ports[i];
+    if (port < 0)
+      return 1'b0;
+    item = '{port: 5'(port), count: 9'(plenty_refill)};
+    return 1'b1;
   endfunction
-
-  // ------------------------------------------------------------------------
-  // APB master, one access at a time
-
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
-    bit error = apb_error_expected(write, address, data);
-    @(negedge pclk);
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = write;
-    apb_paddr   = address;
-    apb_pwdata  = data;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    do
-      @(posedge pclk);
-    while (!apb_pready);
-    read_data = apb_prdata;
-    if (apb_pslverr !== error)
-      fail($sformatf("APB access of 0x%03h: pslverr %b, expected %b", address, apb_pslverr, error));
-    if (write && !error && is_quantum_address(address))
-      model.quantum_write((int'(address) - int'(ADDR_QUANTUM)) / 4, int'(data));
-    @(negedge pclk);
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
-  task automatic set_quantum(int port, int value);
-    logic [31:0] ignored;
-    apb_access(1'b1, ADDR_QUANTUM + 12'(4 * port), 32'(value), ignored);
-  endtask
-
-  task automatic sync_quanta();
-    logic [31:0] status;
-    for (int i = 0; i < 64; i++) begin
-      apb_access(1'b0, ADDR_STATUS, 32'd0, status);
-      if (status[0] && !status[1]) begin
-        model.quanta_synced();
-        return;
-      end
-    end
-    fail($sformatf("STATUS 0x%08h: the quantum table is not acknowledged", status));
-  endtask
-
-  task automatic check_drop_count();
-    logic [31:0] count;
-    for (int i = 0; i < 16; i++) begin
-      apb_access(1'b0, ADDR_DROP_COUNT, 32'd0, count);
-      if (count == 32'(model.drop_count))
-        return;
-    end
-    fail($sformatf("DROP_COUNT reads %0d, expected %0d", count, model.drop_count));
-  endtask
 
   // ------------------------------------------------------------------------
   // common steps
-
-  task automatic cycles(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic phase(string text);
-    @(negedge clk);
-    note(text);
-  endtask
-
-  function automatic int port_domain(int port, int index);
-    return port * PORT_DOMAINS + index;
-  endfunction
-
-  function automatic int take_tag();
-    if (free_tags.size() == 0)
-      fail("bench error: no free tag");
-    return free_tags.pop_front();
-  endfunction
 
   // keep tags out of the pool for the case's own use
   function automatic void keep_tags(int tags[$]);
@@ -443,55 +150,12 @@ module ors_case_tb;
   endfunction
 
   function automatic void enqueue(int domain, int tag);
-    enq_queue.push_back('{domain: 12'(domain), tag: 11'(tag)});
+    enq_queue.push_back('{domain: 12'(domain), tag: 11'(tag), manual: 1'b0});
   endfunction
 
   function automatic void enqueue_auto(int domain, int tag, int length);
     auto_length[tag] = length;
     enqueue(domain, tag);
-  endfunction
-
-  function automatic void complete(int tag, int length);
-    cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(length)});
-  endfunction
-
-  function automatic void credit_now(int port, int count);
-    crd_queue.push_back('{port: 5'(port), count: 9'(count)});
-  endfunction
-
-  task automatic wait_queued(int tag);
-    int waited = 0;
-    while (model.tag_state[tag] == TAG_FREE) begin
-      @(negedge clk);
-      if (++waited > 2000)
-        fail($sformatf("enqueue of tag %0d not accepted", tag));
-    end
-  endtask
-
-  task automatic wait_complete(int tag);
-    int waited = 0;
-    while (model.tag_state[tag] != TAG_COMPLETE) begin
-      @(negedge clk);
-      if (++waited > 2000)
-        fail($sformatf("completion of tag %0d not accepted", tag));
-    end
-  endtask
-
-  task automatic wait_released(int tag, int limit, string what);
-    int waited = 0;
-    while (model.tag_state[tag] != TAG_FREE) begin
-      @(negedge clk);
-      if (++waited > limit)
-        fail($sformatf("%s: tag %0d of domain 0x%03h not released after %0d cycles (%s, port credit %0d)",
-                       what, tag, model.tag_domain[tag], limit,
-                       model.tag_state[tag] == TAG_COMPLETE ? "complete" : "not complete",
-                       model.credit[model.tag_domain[tag] / PORT_DOMAINS]));
-    end
-  endtask
-
-  function automatic bit streams_idle();
-    return enq_reuse.size() == 0 && enq_queue.size() == 0 && cpl_queue.size() == 0 && crd_queue.size() == 0
-        && auto_due_tag.size() == 0 && !enq_valid && !cpl_valid && !crd_valid;
   endfunction
 
   // complete what waits, credit every port that needs it and wait for
@@ -516,24 +180,8 @@ module ors_case_tb;
   // ------------------------------------------------------------------------
   // start and end
 
-  task automatic bring_up();
-    logic [31:0] status;
-    int waited = 0;
-    phase("reset");
-    rst_n   = 1'b0;
-    presetn = 1'b0;
-    #(8.0 * pclk_period);
-    presetn = 1'b1;
-    #(rng.range(0, 20) * 1.0);
-    rst_n = 1'b1;
-    while (!(enq_ready && cpl_ready && crd_ready)) begin
-      @(negedge clk);
-      if (++waited > READY_LIMIT)
-        fail($sformatf("ready outputs still low %0d cycles after the resets", READY_LIMIT));
-    end
-    live = 1'b1;
-    note($sformatf("core ready %0d cycles after the resets", waited));
-    sync_quanta();
+  task automatic bring_up_case();
+    bring_up();
     for (int t = 0; t < TAGS; t++)
       if (!kept[t])
         free_tags.push_back(t);
@@ -542,6 +190,9 @@ module ors_case_tb;
   task automatic finish_run();
     phase("final drain");
     drain(20000, "final drain");
+    plenty_ports.delete();
+    phase("credit left on each port spent to 0");
+    spend_credit(64, 2000, "credit spent to 0");
     cycles(64);
     if (model.queued_tags != 0)
       fail("lists not empty at the end");
@@ -552,7 +203,7 @@ module ors_case_tb;
   endtask
 
   task automatic run_case();
-    bring_up();
+    bring_up_case();
     case (case_name)
       "commit_wait":    case_commit_wait();
       "link_read":      case_link_read();
@@ -619,14 +270,14 @@ module ors_case_tb;
       enqueue(quiet[1], tags[1]);
       credit_now(0, 2);
       wait_queued(tags[1]);
-      complete(tags[0], lengths[round]);
-      complete(tags[1], lengths[23 - round]);
+      complete_tag(tags[0], lengths[round]);
+      complete_tag(tags[1], lengths[23 - round]);
       wait_complete(tags[1]);
       start = cycle;
       foreach (tags[i])
         wait_released(tags[i], 3000, "commit wait");
       note($sformatf("tags %0d and %0d released %0d and %0d cycles after their completions",
-                     tags[0], tags[1], rel_cycle[tags[0]] - start, rel_cycle[tags[1]] - start));
+                     tags[0], tags[1], tag_rel_cycle[tags[0]] - start, tag_rel_cycle[tags[1]] - start));
       busy_enqueues = 1'b0;
       drain(6000, "commit wait");
     end
@@ -696,15 +347,15 @@ module ors_case_tb;
       enqueue(source, first);
       enqueue(source, second);
       wait_queued(second);
-      complete(first, 300);
+      complete_tag(first, 300);
       cycles(round % 6);
-      complete(second, 400);
+      complete_tag(second, 400);
       wait_released(first, 1000, "link read");
       wait_queued(follower);
-      if (enq_cycle[first] == rel_cycle[first] + 1)
+      if (tag_enq_cycle[first] == tag_rel_cycle[first] + 1)
         next_cycle_reuses++;
-      complete(first, 500);
-      complete(follower, 600);
+      complete_tag(first, 500);
+      complete_tag(follower, 600);
       wait_released(second, 1000, "link read");
       wait_released(follower, 1000, "link read");
       busy_enqueues = 1'b0;
@@ -739,7 +390,7 @@ module ors_case_tb;
         enqueue_auto(busy[rng.below(busy.size())], tag, rng.range(0, 300));
       end
       for (int t = 2; t < TAGS; t += 4)
-        if (kept[t] && model.tag_state[t] == TAG_FREE && rel_cycle[t] == cycle - 1)
+        if (kept[t] && model.tag_state[t] == TAG_FREE && tag_rel_cycle[t] == cycle - 1)
           shared.push_back(t);
     end
     note($sformatf("%0d releases after the appends through link bank 2", model.releases));
@@ -784,12 +435,12 @@ module ors_case_tb;
       wait_queued(single_tags[15]);
       cycles(30);
       foreach (single_tags[i])
-        complete(single_tags[i], 64);
+        complete_tag(single_tags[i], 64);
       while (cpl_queue.size() > 0)
         @(negedge clk);
       cycles(round);
       foreach (flood_tags[i])
-        complete(flood_tags[i], 64);
+        complete_tag(flood_tags[i], 64);
       foreach (single_tags[i])
         wait_released(single_tags[i], 2000, "head stall");
       for (int p = 0; p < 8; p++)
@@ -812,7 +463,7 @@ module ors_case_tb;
         credit_now(p, 2);
       cycles(80);
       foreach (probe_tags[i])
-        complete(probe_tags[i], rng.range(0, 1500));
+        complete_tag(probe_tags[i], rng.range(0, 1500));
       foreach (probe_tags[i])
         wait_released(probe_tags[i], 2000, "head stall probe");
     end
@@ -860,19 +511,19 @@ module ors_case_tb;
       enqueue(0, old_tail);
       wait_queued(old_tail);
       cycles(4);
-      complete(old_tail, rng.range(0, 1500));
+      complete_tag(old_tail, rng.range(0, 1500));
       wait_complete(old_tail);
       cycles(offset);
-      enq_reuse.push_back('{domain: 12'd0, tag: 11'(new_tag)});
+      enq_reuse.push_back('{domain: 12'd0, tag: 11'(new_tag), manual: 1'b0});
       wait_queued(new_tag);
-      complete(new_tag, rng.range(0, 1500));
+      complete_tag(new_tag, rng.range(0, 1500));
       wait_released(old_tail, 2000, "tail order");
       wait_released(new_tag, 2000, "tail order");
-      if (cpl_cycle[new_tag] == enq_cycle[new_tag] + 1)
+      if (tag_cpl_cycle[new_tag] == tag_enq_cycle[new_tag] + 1)
         next_cycle_completions++;
-      if (rel_cycle[old_tail] >= rel_cycle[new_tag])
-        fail($sformatf("tag %0d left in cycle %0d, before tag %0d in cycle %0d", new_tag, rel_cycle[new_tag], old_tail, rel_cycle[old_tail]));
-      note($sformatf("tag %0d enqueued %0d cycles before tag %0d left", new_tag, rel_cycle[old_tail] - enq_cycle[new_tag], old_tail));
+      if (tag_rel_cycle[old_tail] >= tag_rel_cycle[new_tag])
+        fail($sformatf("tag %0d left in cycle %0d, before tag %0d in cycle %0d", new_tag, tag_rel_cycle[new_tag], old_tail, tag_rel_cycle[old_tail]));
+      note($sformatf("tag %0d enqueued %0d cycles before tag %0d left", new_tag, tag_rel_cycle[old_tail] - tag_enq_cycle[new_tag], old_tail));
     end
     busy_enqueues = 1'b0;
     note($sformatf("tag %0d completed in the cycle after its enqueue at %0d of %0d offsets", new_tag, next_cycle_completions, offsets));
@@ -904,7 +555,7 @@ module ors_case_tb;
       end
       wait_queued(tags[2]);
       foreach (tags[i])
-        complete(tags[i], 64);
+        complete_tag(tags[i], 64);
       wait_complete(tags[2]);
       cycles(30);
       releases = model.port_releases[0];
@@ -920,48 +571,17 @@ module ors_case_tb;
         fail($sformatf("port 0 keeps %0d credits after three releases of three returned", model.credit[0]));
     end
 
-    // Domain A holds two tags and the port's three credits. B and C complete
-    // at offsets around A's request for its second reservation, so that
-    // picks of both meet that grant in consecutive cycles. At seed 5 the
-    // request falls 11 to 12 cycles after the credit; every port has its
-    // own counters, so each port takes the sweep.
+    // At seed 5 the second reservation is asked 11 to 12 cycles after the
+    // credit, and every port has its own counters, so each port takes the
+    // sweep.
     for (int p = 0; p < PORTS; p++)
       if (p != 0)
         set_quantum(p, 4096);
     sync_quanta();
     for (int port = 0; port < PORTS; port++) begin
       phase($sformatf("port %0d: picks of two domains swept across a second reservation", port));
-      for (int offset = 7; offset <= 16; offset++) begin
-        int tags[$];
-        int domains[$] = '{port_domain(port, 40), port_domain(port, 40), port_domain(port, 41), port_domain(port, 42)};
-        longint releases = model.port_releases[port];
-        longint start;
-        foreach (domains[j]) begin
-          tags.push_back(take_tag());
-          enqueue(domains[j], tags[j]);
-        end
-        wait_queued(tags[3]);
-        complete(tags[0], 64);
-        complete(tags[1], 64);
-        wait_complete(tags[1]);
-        cycles(12);
-        credit_now(port, 3);
-        while (crd_queue.size() > 0 || crd_valid)
-          @(negedge clk);
-        start = cycle;
-        while (cycle < start + offset)
-          @(negedge clk);
-        complete(tags[2], 64);
-        complete(tags[3], 64);
-        while (model.port_releases[port] < releases + 3)
-          @(negedge clk);
-        cycles(20);
-        if (model.port_releases[port] != releases + 3)
-          fail($sformatf("port %0d released more than its three credits", port));
-        credit_now(port, 1);
-        foreach (tags[j])
-          wait_released(tags[j], 1000, "pick pair");
-      end
+      for (int offset = 7; offset <= 16; offset++)
+        pick_pair(port, 40, offset);
     end
 
     // Three backlogged domains on every port, and credit returned a little

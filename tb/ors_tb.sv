@@ -6,11 +6,6 @@ module ors_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // limits of the specification
-  localparam int READY_LIMIT     = 400;
-  localparam int RESET_EDGES     = 4;
-  localparam int APB_RESET_EDGES = 4;
-
   // bench settings
   localparam int     SERIAL_QUIET = 40;
   localparam longint WATCHDOG     = 250000;
@@ -28,141 +23,15 @@ module ors_tb;
   localparam int CREDIT_SERIAL = 3;
   localparam int CREDIT_NEEDED = 4;
 
-  // stream items
-  typedef struct packed {
-    logic [11:0] domain;
-    logic [10:0] tag;
-    logic        manual;
-  } enq_item_t;
-
-  typedef struct packed {
-    logic [10:0] tag;
-    logic [11:0] domain;
-    logic [19:0] handle;
-    logic [13:0] length;
-    logic        injected;
-  } cpl_item_t;
-
-  typedef struct packed {
-    logic [4:0] port;
-    logic [8:0] count;
-  } crd_item_t;
-
-  typedef struct packed {
-    logic        write;
-    logic [11:0] address;
-    logic [31:0] data;
-  } apb_request_t;
-
-  typedef struct packed {
-    logic [31:0] data;
-    logic        error;
-  } apb_result_t;
-
   // ------------------------------------------------------------------------
-  // ports
+  // harness
 
-  logic        clk         = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        pclk        = 1'b0;
-  logic        presetn     = 1'b0;
-  logic        scan_en     = 1'b0;
-  logic [7:0]  scan_in     = '0;
-  wire  [7:0]  scan_out;
-  logic        apb_psel    = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite  = 1'b0;
-  logic [11:0] apb_paddr   = '0;
-  logic [31:0] apb_pwdata  = '0;
-  wire  [31:0] apb_prdata;
-  wire         apb_pready;
-  wire         apb_pslverr;
-  logic        enq_valid   = 1'b0;
-  wire         enq_ready;
-  logic [11:0] enq_domain  = '0;
-  logic [10:0] enq_tag     = '0;
-  logic        cpl_valid   = 1'b0;
-  wire         cpl_ready;
-  logic [10:0] cpl_tag     = '0;
-  logic [11:0] cpl_domain  = '0;
-  logic [19:0] cpl_handle  = '0;
-  logic [13:0] cpl_length  = '0;
-  wire         rel_valid;
-  wire  [4:0]  rel_port;
-  wire  [11:0] rel_domain;
-  wire  [10:0] rel_tag;
-  wire  [19:0] rel_handle;
-  wire  [13:0] rel_length;
-  logic        crd_valid   = 1'b0;
-  wire         crd_ready;
-  logic [4:0]  crd_port    = '0;
-  logic [8:0]  crd_count   = '0;
-
-  calabar_ors dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .enq_valid   (enq_valid),
-    .enq_ready   (enq_ready),
-    .enq_domain  (enq_domain),
-    .enq_tag     (enq_tag),
-    .cpl_valid   (cpl_valid),
-    .cpl_ready   (cpl_ready),
-    .cpl_tag     (cpl_tag),
-    .cpl_domain  (cpl_domain),
-    .cpl_handle  (cpl_handle),
-    .cpl_length  (cpl_length),
-    .rel_valid   (rel_valid),
-    .rel_port    (rel_port),
-    .rel_domain  (rel_domain),
-    .rel_tag     (rel_tag),
-    .rel_handle  (rel_handle),
-    .rel_length  (rel_length),
-    .crd_valid   (crd_valid),
-    .crd_ready   (crd_ready),
-    .crd_port    (crd_port),
-    .crd_count   (crd_count)
-  );
+  `include "ors_harness.svh"
 
   // ------------------------------------------------------------------------
   // run state
 
-  ors_ref_model model;
-  ors_random    rng;
   string        test_name = "";
-  int           seed = 1;
-  bit           verbose = 1'b0;
-  real          clk_period = 1.111;
-  real          pclk_period = 10.0;
-  longint       cycle = 0;
-
-  // core reset tracking
-  bit           bench_live = 1'b0;
-  bit           core_up = 1'b0;
-  bit           core_waking = 1'b0;
-  int           core_low_edges = 0;
-  int           ready_wait = 0;
-  int           ready_cycles = 0;
-  bit           flush_request = 1'b0;
-  realtime      core_fall_time = 0;
-  realtime      apb_fall_time = -1000.0;
-  int           apb_writes_in_reset = 0;
-
-  // APB reset tracking
-  int           apb_low_edges = 0;
-  int           apb_high_edges = 0;
 
   // generator knobs
   bit           gen_enable = 1'b0;
@@ -187,213 +56,41 @@ module ors_tb;
   int           credit_rr = 0;
   longint       serial_credit_cycle = 0;
 
-  // directed items, served before the generator
-  enq_item_t    enq_queue[$];
-  cpl_item_t    cpl_queue[$];
-  crd_item_t    crd_queue[$];
+  // first items offered after a core reset
   enq_item_t    reset_enq_queue[$];
   cpl_item_t    reset_cpl_queue[$];
   crd_item_t    reset_crd_queue[$];
 
-  // stream slots
-  bit           enq_taken = 1'b0;
-  bit           enq_manual = 1'b0;
-  bit           cpl_taken = 1'b0;
-  bit           cpl_injected = 1'b0;
-  bit           crd_taken = 1'b0;
-
   // tag bookkeeping
-  int           free_tags[$];
   int           pending[$];
   int           recent_complete[$];
   bit           tag_hold[TAGS];
   bit           tag_held_free[TAGS];
-  longint       tag_enq_cycle[TAGS];
-  longint       tag_cpl_cycle[TAGS];
-  longint       tag_rel_cycle[TAGS];
 
   // release statistics
   longint       last_release_cycle[PORTS];
-  longint       release_total = 0;
-
-  // APB master
-  typedef enum {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_e;
-  apb_state_e   apb_state = APB_IDLE;
-  bit           apb_finished = 1'b0;
-  apb_request_t apb_queue[$];
-  apb_result_t  apb_results[$];
-  longint       apb_accesses = 0;
-  event         apb_done_event;
 
   // ------------------------------------------------------------------------
-  // messages
-
-  function automatic void fail(string reason);
-    bench_fail(cycle, reason);
-  endfunction
-
-  function automatic void note(string text);
-    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
-  endfunction
-
-  // ------------------------------------------------------------------------
-  // clocks
+  // start
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    if ($value$plusargs("period_ns=%f", clk_period)) begin
-      if (clk_period < 0.2 || clk_period > 100.0)
-        fail($sformatf("bad +period_ns=%f", clk_period));
-    end
-    rng   = new(longint'(seed));
-    model = new();
+    harness_setup();
     for (int t = 0; t < TAGS; t++) begin
       tag_hold[t]      = 1'b0;
       tag_held_free[t] = 1'b0;
-      tag_enq_cycle[t] = 0;
-      tag_cpl_cycle[t] = 0;
-      tag_rel_cycle[t] = 0;
     end
     for (int p = 0; p < PORTS; p++)
       last_release_cycle[p] = 0;
     rebuild_pool();
-
-    // pclk runs up to 0.4% slow so that its phase drifts against clk
-    pclk_period = 10.0 + 0.001 * rng.range(3, 37);
-    note($sformatf("test %s seed %0d clk %.3f ns pclk %.3f ns", test_name, seed, clk_period, pclk_period));
+    start_clocks($sformatf("test %s", test_name));
     fork
-      run_clk();
-      run_pclk();
       run_test();
     join_none
   end
 
-  task automatic run_clk();
-    int period_ps = int'(clk_period * 1000.0);
-    int high_ps = period_ps / 2;
-    forever begin
-      #((period_ps - high_ps) * 1ps);
-      clk = 1'b1;
-      #(high_ps * 1ps);
-      clk = 1'b0;
-    end
-  endtask
-
-  task automatic run_pclk();
-    int period_ps = int'(pclk_period * 1000.0);
-    int high_ps = period_ps / 2;
-    #(rng.range(1, period_ps - 1) * 1ps);
-    forever begin
-      pclk = 1'b1;
-      #(high_ps * 1ps);
-      pclk = 1'b0;
-      #((period_ps - high_ps) * 1ps);
-    end
-  endtask
-
-  // ------------------------------------------------------------------------
-  // core side: sample at the rising edge, drive at the falling edge
-
-  always @(posedge clk) begin
-    model.cycle = cycle;
-    if (cycle > WATCHDOG)
-      fail("watchdog: the run did not end");
-    track_core_reset();
-    if (bench_live) begin
-      if (rel_valid)
-        take_release();
-      if (enq_valid && enq_ready)
-        take_enqueue();
-      if (cpl_valid && cpl_ready)
-        take_completion();
-      if (crd_valid && crd_ready)
-        take_credit();
-    end
-    cycle = cycle + 1;
-  end
-
-  always @(negedge clk) begin
-    if (flush_request)
-      flush_streams();
-    drive_enqueue();
-    drive_completion();
-    drive_credit();
-  end
-
-  // Outputs follow rst_n from the fourth edge after it falls. The model is
-  // reset there, so a release in the first edges is still checked against the
-  // state before the reset.
-  function automatic void track_core_reset();
-    if (!rst_n) begin
-      if (core_low_edges == 0) begin
-        core_up = 1'b0;
-        core_fall_time = $realtime;
-        apb_writes_in_reset = 0;
-      end
-      core_low_edges++;
-      if (core_low_edges > RESET_EDGES) begin
-        if (enq_ready || cpl_ready || crd_ready)
-          fail($sformatf("a ready output is high %0d edges into the core reset", core_low_edges - 1));
-        if (rel_valid)
-          fail($sformatf("rel_valid is high %0d edges into the core reset", core_low_edges - 1));
-      end
-      if (core_low_edges == RESET_EDGES + 1)
-        core_reset_point();
-      return;
-    end
-
-    if (core_low_edges > 0 && core_low_edges <= RESET_EDGES)
-      fail("bench error: rst_n shorter than the minimum");
-    core_low_edges = 0;
-
-    if (core_waking) begin
-      if (enq_ready || cpl_ready || crd_ready) begin
-        core_waking  = 1'b0;
-        core_up      = 1'b1;
-        ready_cycles = ready_wait;
-        if (!crd_ready)
-          fail("enq_ready or cpl_ready rose before crd_ready");
-      end else begin
-        if (rel_valid)
-          fail("rel_valid before the core is ready");
-        if (rst_n && presetn)
-          ready_wait++;
-        else
-          ready_wait = 0;
-        if (ready_wait > READY_LIMIT + 1)
-          fail($sformatf("ready outputs still low %0d cycles after the resets rose", READY_LIMIT));
-      end
-    end else if (core_up && !crd_ready) begin
-      fail("crd_ready fell while the core is ready");
-    end
-  endfunction
-
-  function automatic void core_reset_point();
-    bit exact;
-
-    // The resent table holds the registers unless an APB write or reset came
-    // close to the core reset, when either table may arrive first.
-    exact = apb_writes_in_reset == 0 && apb_fall_time < core_fall_time - 4.0 * pclk_period;
-    model.reset_core();
-    if (!exact)
-      for (int p = 0; p < PORTS; p++)
-        model.raise_quantum(p, QUANTUM_MAX);
-    flush_request = 1'b1;
-    bench_live    = 1'b1;
-    core_waking   = 1'b1;
-    ready_wait    = 0;
-  endfunction
-
-  // drop every item of the old state and offer the first items after reset
-  function automatic void flush_streams();
-    enq_valid = 1'b0;
-    cpl_valid = 1'b0;
-    crd_valid = 1'b0;
-    enq_taken = 1'b0;
-    cpl_taken = 1'b0;
-    crd_taken = 1'b0;
+  // drop the generator's state and offer the first items after reset
+  function automatic void flush_bench();
     pending.delete();
     recent_complete.delete();
     for (int t = 0; t < TAGS; t++) begin
@@ -407,7 +104,6 @@ module ors_tb;
     reset_cpl_queue.delete();
     reset_crd_queue.delete();
     rebuild_pool();
-    flush_request = 1'b0;
   endfunction
 
   // every tag not named by a queued item, in a seeded order
@@ -434,15 +130,8 @@ module ors_tb;
   // ------------------------------------------------------------------------
   // transfers seen at the rising edge
 
-  function automatic void take_release();
-    int tag = int'(rel_tag);
-    int port = int'(rel_port);
-    if (verbose)
-      note($sformatf("release tag %0d domain 0x%03h port %0d handle 0x%05h length %0d", tag, rel_domain, port, rel_handle, rel_length));
-    model.release_check(port, int'(rel_domain), tag, int'(rel_handle), int'(rel_length));
+  function automatic void released(int tag, int port);
     last_release_cycle[port] = cycle;
-    tag_rel_cycle[tag] = cycle;
-    release_total++;
 
     // stray completion of the tag just released
     if (gen_enable && gen_error_permille > 0 && rng.chance(gen_error_permille)) begin
@@ -457,23 +146,12 @@ module ors_tb;
       free_tags.push_back(tag);
   endfunction
 
-  function automatic void take_enqueue();
-    int tag = int'(enq_tag);
-    if (verbose)
-      note($sformatf("enqueue tag %0d domain 0x%03h", tag, enq_domain));
-    model.enqueue(int'(enq_domain), tag);
-    tag_enq_cycle[tag] = cycle;
+  function automatic void enqueued(int tag);
     if (!enq_manual)
       pending.push_back(tag);
-    enq_taken = 1'b1;
   endfunction
 
-  function automatic void take_completion();
-    int tag = int'(cpl_tag);
-    if (verbose)
-      note($sformatf("completion tag %0d domain 0x%03h handle 0x%05h length %0d%s", tag, cpl_domain, cpl_handle, cpl_length,
-                     model.tag_done[tag] ? ", dropped" : ""));
-    void'(model.complete(tag, int'(cpl_domain), int'(cpl_handle), int'(cpl_length)));
+  function automatic void completed(int tag);
     if (cpl_injected) begin
       tag_hold[tag] = 1'b0;
       if (tag_held_free[tag]) begin
@@ -481,65 +159,14 @@ module ors_tb;
         free_tags.push_back(tag);
       end
     end else begin
-      tag_cpl_cycle[tag] = cycle;
       recent_complete.push_back(tag);
       if (recent_complete.size() > 32)
         void'(recent_complete.pop_front());
     end
-    cpl_taken = 1'b1;
   endfunction
 
-  function automatic void take_credit();
-    if (verbose)
-      note($sformatf("credit port %0d count %0d", crd_port, crd_count));
-    model.credit_return(int'(crd_port), int'(crd_count));
-    crd_taken = 1'b1;
-  endfunction
-
-  // ------------------------------------------------------------------------
-  // stream drivers
-
-  function automatic void drive_enqueue();
-    enq_item_t item;
-    if (enq_taken) begin
-      enq_valid = 1'b0;
-      enq_taken = 1'b0;
-    end
-    if (enq_valid || !next_enqueue(item))
-      return;
-    enq_valid  = 1'b1;
-    enq_domain = item.domain;
-    enq_tag    = item.tag;
-    enq_manual = item.manual;
-  endfunction
-
-  function automatic void drive_completion();
-    cpl_item_t item;
-    if (cpl_taken) begin
-      cpl_valid = 1'b0;
-      cpl_taken = 1'b0;
-    end
-    if (cpl_valid || !next_completion(item))
-      return;
-    cpl_valid    = 1'b1;
-    cpl_tag      = item.tag;
-    cpl_domain   = item.domain;
-    cpl_handle   = item.handle;
-    cpl_length   = item.length;
-    cpl_injected = item.injected;
-  endfunction
-
-  function automatic void drive_credit();
-    crd_item_t item;
-    if (crd_taken) begin
-      crd_valid = 1'b0;
-      crd_taken = 1'b0;
-    end
-    if (crd_valid || !next_credit(item))
-      return;
-    crd_valid = 1'b1;
-    crd_port  = item.port;
-    crd_count = item.count;
+  function automatic bit bench_idle();
+    return 1'b1;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -661,205 +288,7 @@ module ors_tb;
   endfunction
 
   // ------------------------------------------------------------------------
-  // APB side: drive at the falling edge of pclk, sample at the rising edge
-
-  always @(negedge pclk) begin
-    apb_request_t request;
-    if (apb_state == APB_ACCESS && apb_finished) begin
-      apb_state    = APB_IDLE;
-      apb_finished = 1'b0;
-    end
-    case (apb_state)
-      APB_IDLE: begin
-        if (apb_queue.size() > 0) begin
-          request     = apb_queue.pop_front();
-          apb_psel    = 1'b1;
-          apb_penable = 1'b0;
-          apb_pwrite  = request.write;
-          apb_paddr   = request.address;
-          apb_pwdata  = request.data;
-          apb_state   = APB_SETUP;
-        end else begin
-          apb_psel    = 1'b0;
-          apb_penable = 1'b0;
-        end
-      end
-      APB_SETUP: begin
-        apb_penable = 1'b1;
-        apb_state   = APB_ACCESS;
-      end
-      default: ;
-    endcase
-  end
-
-  always @(posedge pclk) begin
-    if (presetn) begin
-      apb_high_edges++;
-      apb_low_edges = 0;
-    end else begin
-      apb_low_edges++;
-      apb_high_edges = 0;
-    end
-    if (apb_psel && apb_penable && apb_state == APB_ACCESS && !apb_finished) begin
-      if (apb_pready) begin
-        if (apb_low_edges > APB_RESET_EDGES)
-          fail("apb_pready is 1 while the APB side is in reset");
-        apb_complete();
-        -> apb_done_event;
-      end else begin
-        if (apb_high_edges > APB_RESET_EDGES)
-          fail($sformatf("APB wait state on address 0x%03h outside an APB reset", apb_paddr));
-      end
-    end
-  end
-
-  // check the response against the register map and apply a quantum write
-  function automatic void apb_complete();
-    bit error = apb_error_expected(apb_pwrite, apb_paddr, apb_pwdata);
-    string what = $sformatf("APB %s of 0x%03h", apb_pwrite ? "write" : "read", apb_paddr);
-    int port = (int'(apb_paddr) - int'(ADDR_QUANTUM)) / 4;
-
-    if (apb_pslverr !== error)
-      fail($sformatf("%s: pslverr %b, expected %b", what, apb_pslverr, error));
-    if (!apb_pwrite) begin
-      if (error && apb_prdata !== 32'd0)
-        fail($sformatf("%s: refused read returned 0x%08h", what, apb_prdata));
-      if (apb_paddr == ADDR_ID && apb_prdata !== ID_VALUE)
-        fail($sformatf("%s: ID 0x%08h", what, apb_prdata));
-      if (apb_paddr == ADDR_STATUS && apb_prdata[31:2] !== '0)
-        fail($sformatf("%s: unnamed STATUS bits set, 0x%08h", what, apb_prdata));
-      if (apb_paddr == ADDR_DROP_COUNT && apb_prdata[31:16] !== '0)
-        fail($sformatf("%s: unnamed DROP_COUNT bits set, 0x%08h", what, apb_prdata));
-      if (is_quantum_address(apb_paddr) && apb_prdata !== 32'(model.quantum_reg[port]))
-        fail($sformatf("%s: QUANTUM[%0d] reads %0d, expected %0d", what, port, apb_prdata, model.quantum_reg[port]));
-    end else if (!error && is_quantum_address(apb_paddr)) begin
-      model.quantum_write(port, int'(apb_pwdata));
-      if (!rst_n || core_waking)
-        apb_writes_in_reset++;
-    end
-    apb_results.push_back('{data: apb_prdata, error: apb_pslverr});
-    apb_finished  = 1'b1;
-    apb_accesses++;
-  endfunction
-
-  task automatic apb_post(bit write, logic [11:0] address, logic [31:0] data);
-    apb_queue.push_back('{write: write, address: address, data: data});
-  endtask
-
-  task automatic apb_collect(output logic [31:0] data, output bit error);
-    apb_result_t result;
-    while (apb_results.size() == 0)
-      @(negedge pclk);
-    result = apb_results.pop_front();
-    data   = result.data;
-    error  = result.error;
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    bit error;
-    apb_post(1'b0, address, 32'd0);
-    apb_collect(data, error);
-  endtask
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] ignored;
-    bit error;
-    apb_post(1'b1, address, data);
-    apb_collect(ignored, error);
-  endtask
-
-  // returns at the rising edge of pclk that completes the write
-  task automatic set_quantum_at_edge(int port, int value);
-    logic [31:0] data;
-    bit error;
-    apb_post(1'b1, ADDR_QUANTUM + 12'(4 * port), 32'(value));
-    @(apb_done_event);
-    apb_collect(data, error);
-  endtask
-
-  task automatic set_quantum(int port, int value);
-    apb_write(ADDR_QUANTUM + 12'(4 * port), 32'(value));
-  endtask
-
-  // SYNC_BUSY at 0 after a write means the core holds the written values
-  task automatic sync_quanta();
-    logic [31:0] status;
-    for (int i = 0; i < 64; i++) begin
-      apb_read(ADDR_STATUS, status);
-      if (!status[1]) begin
-        model.quanta_synced();
-        return;
-      end
-    end
-    fail("SYNC_BUSY stays 1: the quantum table is not acknowledged");
-  endtask
-
-  // READY at 1 and SYNC_BUSY at 0, then DROP_COUNT as the model has it
-  task automatic wait_status_ready();
-    logic [31:0] status;
-    for (int i = 0; i < 100; i++) begin
-      apb_read(ADDR_STATUS, status);
-      if (status[0] && !status[1]) begin
-        model.quanta_synced();
-        check_drop_count();
-        return;
-      end
-    end
-    fail($sformatf("STATUS does not reach READY with SYNC_BUSY clear (last 0x%08h)", status));
-  endtask
-
-  // DROP_COUNT lags the core by a few pclk cycles, so poll it
-  task automatic check_drop_count();
-    logic [31:0] count;
-    for (int i = 0; i < 16; i++) begin
-      apb_read(ADDR_DROP_COUNT, count);
-      if (count == 32'(model.drop_count))
-        return;
-    end
-    fail($sformatf("DROP_COUNT reads %0d, expected %0d", count, model.drop_count));
-  endtask
-
-  // ------------------------------------------------------------------------
   // common steps of the runs
-
-  task automatic cycles(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic phase(string text);
-    @(negedge clk);
-    note(text);
-  endtask
-
-  function automatic int take_tag();
-    if (free_tags.size() == 0)
-      fail("bench error: no free tag");
-    return free_tags.pop_front();
-  endfunction
-
-  // take a released tag back out of the pool for a directed reuse
-  function automatic void claim_tag(int tag);
-    foreach (free_tags[i])
-      if (free_tags[i] == tag) begin
-        free_tags.delete(i);
-        return;
-      end
-    fail($sformatf("bench error: tag %0d is not free", tag));
-  endfunction
-
-  task automatic wait_credits_taken();
-    while (crd_queue.size() > 0 || crd_valid)
-      @(negedge clk);
-  endtask
-
-  task automatic wait_completions_taken();
-    while (cpl_queue.size() > 0 || cpl_valid)
-      @(negedge clk);
-  endtask
-
-  function automatic int port_domain(int port, int index);
-    return port * PORT_DOMAINS + index;
-  endfunction
 
   function automatic void gen_reset();
     gen_enable          = 1'b0;
@@ -902,46 +331,6 @@ module ors_tb;
       @(negedge clk);
   endtask
 
-  task automatic complete_manual(int tag, int length);
-    cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(length), injected: 1'b0});
-  endtask
-
-  task automatic credit_now(int port, int count);
-    crd_queue.push_back('{port: 5'(port), count: 9'(count)});
-  endtask
-
-  function automatic bit streams_idle();
-    return enq_queue.size() == 0 && cpl_queue.size() == 0 && crd_queue.size() == 0
-        && !enq_valid && !cpl_valid && !crd_valid;
-  endfunction
-
-  // everything completed and credited leaves within the limit
-  task automatic wait_drained(int limit, string what);
-    int waited = 0;
-    while (!(model.drained() && streams_idle())) begin
-      @(negedge clk);
-      waited++;
-      if (waited > limit) begin
-        int port = model.first_stuck_port();
-        fail($sformatf("%s: not drained after %0d cycles (port %0d credit %0d, domain 0x%03h ready)",
-                       what, limit, port, port >= 0 ? model.credit[port] : 0,
-                       port >= 0 ? model.first_stuck_domain(port) : 0));
-      end
-    end
-  endtask
-
-  task automatic wait_released(int tag, int limit, string what);
-    int waited = 0;
-    while (model.tag_state[tag] != TAG_FREE) begin
-      @(negedge clk);
-      waited++;
-      if (waited > limit)
-        fail($sformatf("%s: tag %0d not released after %0d cycles (domain 0x%03h, port credit %0d, %s)",
-                       what, tag, limit, model.tag_domain[tag], model.credit[model.tag_domain[tag] / PORT_DOMAINS],
-                       model.tag_state[tag] == TAG_COMPLETE ? "complete" : "not complete"));
-    end
-  endtask
-
   // complete every tag, return credit where it is needed and wait for empty
   // lists
   task automatic drain_all(int limit, string what);
@@ -972,6 +361,8 @@ module ors_tb;
   task automatic finish_run();
     phase("final drain");
     drain_all(20000, "final drain");
+    phase("credit left on each port spent to 0");
+    spend_credit(64, 2000, "credit spent to 0");
     cycles(64);
     check_drop_count();
     wait_status_ready();
@@ -984,27 +375,6 @@ module ors_tb;
 
   // ------------------------------------------------------------------------
   // resets
-
-  // hold both resets, then release presetn and rst_n in a random order
-  task automatic bring_up();
-    phase("reset");
-    rst_n   = 1'b0;
-    presetn = 1'b0;
-    #(8.0 * pclk_period);
-    if (rng.chance(500)) begin
-      presetn = 1'b1;
-      #(rng.range(0, 20) * 1.0);
-      rst_n = 1'b1;
-    end else begin
-      rst_n = 1'b1;
-      #(rng.range(0, 20) * 1.0);
-      presetn = 1'b1;
-    end
-    while (!core_up)
-      @(negedge clk);
-    note($sformatf("core ready %0d cycles after the resets", ready_cycles));
-    wait_status_ready();
-  endtask
 
   function automatic real core_reset_minimum();
     return (4.0 * pclk_period > 4.0 * clk_period) ? 4.0 * pclk_period : 4.0 * clk_period;
@@ -1036,7 +406,7 @@ module ors_tb;
     int domain = port_domain(probe_port, 9);
     while (model.tag_state[tag] == TAG_FREE)
       @(negedge clk);
-    complete_manual(tag, PROBE_LENGTH);
+    complete_tag(tag, PROBE_LENGTH);
     cycles(3 * PROBE_LENGTH);
     set_quantum(probe_port, QUANTUM_MAX);
     sync_quanta();
@@ -1055,7 +425,7 @@ module ors_tb;
   task automatic liveness_probe(int port, string what);
     int tag = take_tag();
     enqueue_manual(port_domain(port, 17), tag);
-    complete_manual(tag, 9000);
+    complete_tag(tag, 9000);
     credit_now(port, 1);
     wait_released(tag, 1500, what);
   endtask
@@ -1104,11 +474,20 @@ module ors_tb;
     for (int i = 0; i < 40; i++) begin
       int tag = take_tag();
       enqueue_manual(port_domain(saturate_port, rng.below(PORT_DOMAINS)), tag);
-      complete_manual(tag, rng.range(0, LENGTH_MAX));
+      complete_tag(tag, rng.range(0, LENGTH_MAX));
     end
     wait_drained(4000, "credit saturation");
     if (model.credit[saturate_port] != CREDIT_MAX - 40)
       fail("bench error: saturation count");
+
+    // The stream ends 16 cycles after the credit, and C completes 3 to 7
+    // cycles later, where its pick meets the second of two extra
+    // reservations granted at two free credits.
+    phase("credit at the bound on every port, descriptor reads held by completions");
+    for (int port = 0; port < PORTS; port++)
+      if (port != saturate_port)
+        for (int offset = 19; offset <= 23; offset++)
+          credit_bound_round(port, offset, 16);
 
     phase("random traffic");
     random_domains(150, saturate_port);
@@ -1163,7 +542,7 @@ module ors_tb;
     end
     for (int j = 19; j >= 0; j--)
       for (int i = 0; i < 24; i++)
-        complete_manual(tags[i][j], rng.range(0, 2048));
+        complete_tag(tags[i][j], rng.range(0, 2048));
     wait_drained(6000, "reverse order");
     if (model.queued_tags != 0)
       fail("reverse order: tags left in lists");
@@ -1180,11 +559,11 @@ module ors_tb;
         list.push_back(tag);
       end
       for (int j = 1; j < 16; j++)
-        complete_manual(list[j], rng.range(0, 1500));
+        complete_tag(list[j], rng.range(0, 1500));
       cycles(60);
       if (model.list[domain].size() != 16)
         fail("hole at the head: a tag left before the head");
-      complete_manual(list[0], rng.range(0, 1500));
+      complete_tag(list[0], rng.range(0, 1500));
       wait_drained(1000, "hole at the head");
     end
 
@@ -1198,18 +577,18 @@ module ors_tb;
       int third = take_tag();
       enqueue_manual(domain, first);
       enqueue_manual(domain, second);
-      complete_manual(first, rng.range(0, 1500));
+      complete_tag(first, rng.range(0, 1500));
       while (model.tag_state[first] != TAG_COMPLETE)
         @(negedge clk);
       cycles(offset);
-      complete_manual(second, rng.range(0, 1500));
+      complete_tag(second, rng.range(0, 1500));
       wait_drained(500, "completion across a visit");
       cycles(30);
       enqueue_manual(domain, third);
       cycles(30);
       if (model.tag_state[third] != TAG_QUEUED)
         fail("completion across a visit: tag left before its completion");
-      complete_manual(third, 64);
+      complete_tag(third, 64);
       wait_released(third, 200, "completion across a visit");
     end
 
@@ -1259,13 +638,13 @@ module ors_tb;
       int second = take_tag();
       enqueue_manual(domain, first);
       cycles(2);
-      complete_manual(first, rng.range(0, 1500));
+      complete_tag(first, rng.range(0, 1500));
       while (model.tag_state[first] != TAG_COMPLETE)
         @(negedge clk);
       cycles(offset);
       enqueue_manual(domain, second);
       cycles(rng.range(1, 3));
-      complete_manual(second, rng.range(0, 1500));
+      complete_tag(second, rng.range(0, 1500));
       wait_drained(500, "enqueue against visit start");
       if (!model.domain_empty(domain))
         fail("enqueue against visit start: domain not empty");
@@ -1281,12 +660,12 @@ module ors_tb;
       int first = take_tag();
       int second = take_tag();
       enqueue_manual(other, first);
-      complete_manual(first, rng.range(0, 1500));
+      complete_tag(first, rng.range(0, 1500));
       cycles(30);
       credit_now(other_port, 2);
       cycles(offset);
       enqueue_manual(other, second);
-      complete_manual(second, rng.range(0, 1500));
+      complete_tag(second, rng.range(0, 1500));
       wait_drained(500, "enqueue against credit");
       if (!model.domain_empty(other) || model.credit[other_port] != 0)
         fail("enqueue against credit: domain not empty");
@@ -1301,12 +680,12 @@ module ors_tb;
     for (int round = 0; round < 6; round++) begin
       int tag = take_tag();
       enqueue_manual(domain, tag);
-      complete_manual(tag, 9000);
+      complete_tag(tag, 9000);
       if (round % 2 == 1) begin
         int follower = take_tag();
         cycles(rng.range(5, 40));
         enqueue_manual(domain, follower);
-        complete_manual(follower, rng.range(0, 1500));
+        complete_tag(follower, rng.range(0, 1500));
       end
       wait_drained(2000, "long tag under a small quantum");
       if (!model.domain_empty(domain))
@@ -1342,46 +721,13 @@ module ors_tb;
     longint high;
     longint limit;
 
-    // Domain A holds two tags and the port's three credits. B and C complete
-    // 7 to 16 cycles after the credit, around A's request for its second
-    // reservation, so that picks of both meet that grant in consecutive
-    // cycles. Every port has its own counters and takes the sweep.
+    // Every port has its own counters and takes the sweep, in which the
+    // completions of B and C meet A's second reservation (rule 5 of the
+    // protocol models).
     phase("picks of two domains across a second reservation, on every port");
-    for (int port = 0; port < PORTS; port++) begin
-      for (int offset = 7; offset <= 16; offset++) begin
-        int tags[$];
-        int domains[$] = '{port_domain(port, 50), port_domain(port, 50), port_domain(port, 51), port_domain(port, 52)};
-        longint releases = model.port_releases[port];
-        longint start;
-        foreach (domains[j]) begin
-          tags.push_back(take_tag());
-          enqueue_manual(domains[j], tags[j]);
-        end
-        complete_manual(tags[0], 64);
-        complete_manual(tags[1], 64);
-        while (model.tag_state[tags[1]] != TAG_COMPLETE)
-          @(negedge clk);
-        cycles(12);
-        credit_now(port, 3);
-        wait_credits_taken();
-        start = cycle;
-        while (cycle < start + offset)
-          @(negedge clk);
-        complete_manual(tags[2], 64);
-        complete_manual(tags[3], 64);
-        while (model.port_releases[port] < releases + 3) begin
-          @(negedge clk);
-          if (cycle > start + 1000)
-            fail($sformatf("pick pair: port %0d did not use its three credits", port));
-        end
-        cycles(20);
-        if (model.port_releases[port] != releases + 3)
-          fail($sformatf("pick pair: port %0d released more than its three credits", port));
-        credit_now(port, 1);
-        foreach (tags[j])
-          wait_released(tags[j], 1000, "pick pair");
-      end
-    end
+    for (int port = 0; port < PORTS; port++)
+      for (int offset = 7; offset <= 16; offset++)
+        pick_pair(port, 50, offset);
 
     phase("program quanta");
     set_quantum(serial_port, quantum);
@@ -1401,7 +747,7 @@ module ors_tb;
       for (int j = 0; j < count; j++) begin
         int tag = take_tag();
         enqueue_manual(serial_domains[i], tag);
-        complete_manual(tag, serial_lengths[i]);
+        complete_tag(tag, serial_lengths[i]);
       end
     end
     wait_completions_taken();
@@ -1430,7 +776,7 @@ module ors_tb;
     for (int j = 0; j < 200; j++) begin
       int tag = take_tag();
       enqueue_manual(pump_domain, tag);
-      complete_manual(tag, 64);
+      complete_tag(tag, 64);
     end
     wait_completions_taken();
     gen_serial_port = pump_port;
@@ -1480,12 +826,12 @@ module ors_tb;
     for (int j = 0; j < 700; j++) begin
       int tag = take_tag();
       enqueue_manual(share_domains[0], tag);
-      complete_manual(tag, 64);
+      complete_tag(tag, 64);
     end
     for (int j = 0; j < 60; j++) begin
       int tag = take_tag();
       enqueue_manual(share_domains[1], tag);
-      complete_manual(tag, 1500);
+      complete_tag(tag, 1500);
     end
     wait_completions_taken();
     model.share_begin(share_port, share_domains);
@@ -1536,7 +882,7 @@ module ors_tb;
       int second = take_tag();
       int third = take_tag();
       enqueue_manual(domain_d, first);
-      complete_manual(first, 200);
+      complete_tag(first, 200);
       while (model.tag_state[first] != TAG_COMPLETE)
         @(negedge clk);
       cycles(offset);
@@ -1546,9 +892,9 @@ module ors_tb;
       claim_tag(first);
       enqueue_manual(domain_f, first);
       enqueue_manual(domain_f, third);
-      complete_manual(third, 300);
-      complete_manual(second, 400);
-      complete_manual(first, 500);
+      complete_tag(third, 300);
+      complete_tag(second, 400);
+      complete_tag(first, 500);
       wait_drained(600, "released tail reuse");
     end
 
@@ -1620,7 +966,7 @@ module ors_tb;
       enqueue_manual(port_domain(i, 3), early[i]);
     cycles(80);
     foreach (early[i])
-      complete_manual(early[i], 700);
+      complete_tag(early[i], 700);
     wait_drained(1000, "early completions");
 
     // a stray completion of a released tag must not complete its next use
@@ -1629,14 +975,14 @@ module ors_tb;
       int tag = take_tag();
       int domain = port_domain(9, 20 + i);
       enqueue_manual(domain, tag);
-      complete_manual(tag, 64);
+      complete_tag(tag, 64);
       wait_released(tag, 300, "stray setup");
       claim_tag(tag);
       cpl_queue.push_back('{tag: 11'(tag), domain: 12'(domain), handle: 20'(rng.next()), length: 14'(77), injected: 1'b1});
       wait_completions_taken();
       enqueue_manual(port_domain(10, i), tag);
       cycles(60);
-      complete_manual(tag, 65);
+      complete_tag(tag, 65);
       wait_released(tag, 300, "stray reuse");
     end
     check_drop_count();
@@ -1649,12 +995,12 @@ module ors_tb;
       int domain = port_domain(12, i);
       enqueue_manual(domain, blocker);
       enqueue_manual(domain, tag);
-      complete_manual(tag, 300);
+      complete_tag(tag, 300);
       cycles(3);
       cpl_queue.push_back('{tag: 11'(tag), domain: 12'(domain), handle: 20'(rng.next()), length: 14'(9999), injected: 1'b1});
       wait_completions_taken();
       cycles(20);
-      complete_manual(blocker, 10);
+      complete_tag(blocker, 10);
       wait_released(tag, 300, "duplicate");
     end
     check_drop_count();
@@ -1840,7 +1186,7 @@ module ors_tb;
       phase("QUANTUM 2048 reaches the core, the first-cycle credit counts");
       start_background(probe_port);
       gen_error_permille = 0;
-      complete_manual(tag, 9000);
+      complete_tag(tag, 9000);
       wait_released(tag, 1500, "first-cycle items after both resets");
 
       phase("the done bit set by the first-cycle completion holds");
@@ -1853,7 +1199,7 @@ module ors_tb;
         fail("bench error: stray count");
       enqueue_manual(port_domain(probe_port, 60), stray);
       cycles(40);
-      complete_manual(stray, 60);
+      complete_tag(stray, 60);
       wait_released(stray, 200, "stray after reset");
       gen_credit_mode = CREDIT_NONE;
     end
@@ -1960,6 +1306,29 @@ module ors_tb;
     end
     sync_quanta();
 
+    // A lone write is acknowledged in one handshake. Its request crosses two
+    // flops on clk and its acknowledge two flops on pclk, which with the
+    // registers at both ends takes at most 6 pclk cycles, so the fourth of
+    // four back-to-back STATUS reads, 8 pclk cycles after the write, must
+    // find SYNC_BUSY at 0. A write that also queued a second transfer would
+    // hold it at 1 for twice as long.
+    phase("SYNC_BUSY of a lone write, one handshake");
+    for (int i = 0; i < 8; i++) begin
+      string seen = "";
+      cycles(rng.range(0, 40));
+      apb_post(1'b1, ADDR_QUANTUM + 12'(4 * rng.below(PORTS)), 32'(rng.range(1, QUANTUM_MAX)));
+      for (int j = 0; j < 4; j++)
+        apb_post(1'b0, ADDR_STATUS, 32'd0);
+      apb_collect(data, error);
+      for (int j = 0; j < 4; j++) begin
+        apb_collect(data, error);
+        seen = {seen, data[1] ? "1" : "0"};
+      end
+      if (seen[0] != "1" || seen[3] != "0")
+        fail($sformatf("SYNC_BUSY over four back-to-back reads after a lone write: %s, expected 1 first and 0 last", seen));
+      sync_quanta();
+    end
+
     phase("refused quantum values");
     foreach (values[p]) begin
       logic [31:0] bad;
@@ -2013,7 +1382,7 @@ module ors_tb;
       int tag = take_tag();
       enqueue_manual(port_domain(probe_port, 1), tag);
       credit_now(probe_port, 1);
-      complete_manual(tag, PROBE_LENGTH);
+      complete_tag(tag, PROBE_LENGTH);
       cycles(3 * PROBE_LENGTH);
       set_quantum(probe_port, QUANTUM_MAX);
       sync_quanta();
@@ -2030,7 +1399,7 @@ module ors_tb;
       int tag = take_tag();
       enqueue_manual(port_domain(probe_port, 2), tag);
       credit_now(probe_port, 1);
-      complete_manual(tag, PROBE_LENGTH);
+      complete_tag(tag, PROBE_LENGTH);
       cycles(3 * PROBE_LENGTH);
       set_quantum(probe_port, QUANTUM_MAX);
       sync_quanta();
@@ -2096,7 +1465,7 @@ module ors_tb;
         credit_now(port, 4);
       enqueue_manual(port_domain(port, 5 + i * 13), tag);
       cycles(30);
-      complete_manual(tag, 64);
+      complete_tag(tag, 64);
       wait_released(tag, 200, "idle latency");
       latency = int'(tag_rel_cycle[tag] - tag_cpl_cycle[tag]);
       if (latency > latency_max)

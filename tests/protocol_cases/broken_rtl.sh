@@ -90,7 +90,7 @@ for rule in $rules; do
     echo "broken_rtl: rule $rule, building"
     files=$(for f in $rtl; do echo "$dir/$f"; done)
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --Mdir "$dir/obj" \
-            --top-module ors_case_tb -o bench -I"$dir/rtl" rtl/models/*.v "$cells" $files \
+            --top-module ors_case_tb -o bench -I"$dir/rtl" -Itb rtl/models/*.v "$cells" $files \
             tb/ors_ref_model.sv tb/ors_case_tb.sv > "$dir/build.log" 2>&1; then
         echo "broken_rtl: rule $rule, build failed, see $dir/build.log"
         status=1

@@ -23,7 +23,7 @@ fi
 # build with the cover points counted
 echo "race_counts: building $top with user coverage"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --coverage-user -j 3 \
-    --Mdir "$out/obj" --top-module $top -o bench -Irtl \
+    --Mdir "$out/obj" --top-module $top -o bench -Irtl -Itb \
     rtl/models/*.v "$cells" $rtl $files > "$out/build.log" 2>&1
 
 # run each case and read its counts
