@@ -10,8 +10,10 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # route in detail
 # The router stops after FLOW_ROUTE_ITERATIONS passes, so that a run that
 # does not converge ends with its markers counted rather than running on.
+# Its markers are written after every pass, so that a long run can be
+# judged by where they lie before it ends.
 set iterations $::env(FLOW_ROUTE_ITERATIONS)
-detailed_route -droute_end_iter $iterations \
+detailed_route -droute_end_iter $iterations -drc_report_iter_step 1 \
     -output_drc $build_dir/6_route_drc.rpt -verbose 1
 
 # check antennas

@@ -179,8 +179,11 @@ estimate_parasitics -placement
 # repair setup
 # The worst endpoint is repaired first, then every failing endpoint. Most
 # moves are Vt swaps and upsizing on the fanout trees of wide decodes.
+# Repair reads the aged constraints, whose slower cells cover func.
+read_constraints func_aged
 repair_timing -setup -repair_tns 0 -max_passes 200
 repair_timing -setup -repair_tns 100 -max_passes 50
+read_constraints func
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
