@@ -280,7 +280,9 @@ they are accepted. Head changes are registered in two lanes before they read
 tags, so that each lane reads and sets only its half of the arrays. The
 lookup, the peek and the lanes forward the writes in flight.
 
-A completion does not read ``waiting`` from the array. The unit keeps the
+A completion does not read ``waiting`` from the array. The newest lookup's
+``waiting`` bit is read in the cycle after the lookup, from row and column
+selects that were decoded and registered with its tag. The unit keeps the
 ``waiting`` bits of the last three lookups up to date, and the completion
 unit fires or drops each completion before three later lookups, because it
 holds at most three looked-up completions. ``ts_lookup_done`` and

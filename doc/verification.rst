@@ -616,10 +616,12 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and a run that fails or hangs catches a mutant. The figures
-below are for the RTL with registered crossbar buffers and engine requests,
-from ``signoff run signoff/calabar_ors.toml -j 3 --only
-design,bench,mutants,coverage`` on three cores.
+control logic, and a run that fails or hangs catches a mutant. The first
+three rows below are for the RTL with registered crossbar buffers and engine
+requests as first written, from ``signoff run signoff/calabar_ors.toml -j 3
+--only design,bench,mutants,coverage`` on three cores. The last row is the
+RTL of commit 6e3c76e with the benches of commit 421ab21, from the same
+command on six cores.
 
 .. list-table::
    :header-rows: 1
@@ -641,6 +643,10 @@ design,bench,mutants,coverage`` on three cores.
      - 26
      - 15 (14 by the main bench)
      - 1,179 s
+   * - commit 6e3c76e, all three checks
+     - 27
+     - 16
+     - 654 s
 
 Both benches include ``tb/ors_harness.svh``, which holds the ports, the
 clocks, the resets and their checks, the stream drivers, the APB master and
@@ -671,8 +677,8 @@ the steps that the runs share. These checks were added for this draw:
   free-credit threshold of 3 lowered to 2 on port 19) at the offset of 5
   cycles, at seeds 1 to 6.
 
-The survivors cannot be caught at the ports, or only through traffic that
-no run reaches:
+The survivors of commit 6e3c76e cannot be caught at the ports, or only
+through traffic that no run reaches. The earlier draws left the same kinds.
 
 .. list-table::
    :header-rows: 1
@@ -680,57 +686,51 @@ no run reaches:
 
    * - Mutant
      - Change, and why it survives
-   * - 18
+   * - 17
      - ``ors_enqueue``, ``pop`` inverted in the write of buffer entry 1. It
        matters only for a push into a full buffer, which ``enq_ready``
        forbids.
-   * - 20
+   * - 19
      - Leaf macro read enable stuck at 1. The finder uses leaf data only in
        the cycle after a read of its own pick, so the extra reads reach no
        output.
-   * - 27
+   * - 26
      - ``ors_release_engine``, context 11 never taken as the first watch,
        so its visits issue their first requests the ordinary way. Only the
-       release rate changes (849 against 848 per mille in the workload
-       run).
-   * - 30
-     - ``ors_release_engine``, one context never freed. The engine goes on
-       with 15 contexts and the workload run gives 823 per mille, which is
-       a figure and not a pass condition.
-   * - 99
+       release rate can change, which is a figure and not a pass condition.
+   * - 91 (control)
+     - ``ors_release_engine``, the load of state lane 1 inverted where it
+       moves the lane's round-robin pointer. It changes only which waiting
+       context the lane serves first. Not analysed further.
+   * - 101 (control)
      - ``ors_release_engine``, ``nonempty`` of a state answer stuck at 1. It
        is read only for a visit read that finds its domain empty, which
        does not occur because a visit starts only on a ready domain. The
        branch is not covered either.
-   * - 100
+   * - 102 (control)
      - ``ors_link_bank``, the address match of ``write_blocked`` stuck at 0.
        It matters only for a write queued behind an unanswered read of the
        same tag. A tag's link is written again only after its release,
        which waits for the link answer, so no legal traffic gives that
        order.
-   * - 102
+   * - 105 (control)
      - ``ors_release_engine``, ``tail_open`` stuck at 1 where it loads the
        release payload. It changes the ``rel_`` outputs only while
        ``rel_valid`` is 0, when they have no meaning.
-   * - 103, 109
-     - ``ors_xbar_fifo`` in read ports 1 and 2 of the link crossbar, the
-       data and the ready of the second entry. That entry fills only while
-       its link bank holds four queued reads. A probe of the link banks saw
-       at most two in the traffic, out_of_order, tag_reuse and workload
-       runs, because a read waits only for a write to the same link word,
-       and then for one cycle.
 
-Mutant 93 (``stop[3]`` inverted where it sets ``keep_pending``) is caught
-only by the case bench, so at a release, where the extra bench does not
-count, the control draw stands one lower.
+Mutant 94 (``stop[3]`` inverted where it sets ``keep_pending``) was first
+caught by the tail_order case run. In the earlier draw the same change was
+caught only by the case bench, so at a release, where the extra bench does
+not count, the control draw may stand one lower. This was not checked for
+the draw of commit 6e3c76e.
 
 Coverage
 ~~~~~~~~
 
-The coverage check of the same command gives 99.6% of the lines (2,221 of
-2,231) and 99.1% of the branches (686 of 692), with no exclusion, in 437 s.
-The main bench alone reaches the same figures. These branches are not
-reached:
+The coverage check of the run on commit 6e3c76e gives 99.6% of the lines
+(2,246 of 2,256) and 99.3% of the branches (691 of 696), with no exclusion,
+in 346 s. The main bench alone reaches 99.6% and 99.1%. These branches are
+not reached:
 
 .. list-table::
    :header-rows: 1
@@ -738,17 +738,14 @@ reached:
 
    * - Place
      - Not reached
-   * - ``ors_link_bank.sv`` 251 (then)
-     - a link answer taken from a queued or held write instead of the
-       memory
    * - ``ors_link_xbar.sv`` 79 (else)
      - a link bank that refuses a write
    * - ``ors_ready_finder.sv`` 280
      - a leaf pick that finds no ready domain in its word
-   * - ``ors_release_engine.sv`` 1110 (else)
+   * - ``ors_release_engine.sv`` 1211 (else)
      - a visit read that finds its domain empty
-   * - ``ors_release_engine.sv`` 1271 (else)
-     - a release before the early peek of the next head has been issued
+   * - ``ors_release_engine.sv`` 1372 (else)
+     - a release while the peek of the next head is pending or waiting
    * - ``ors_rule_checks.sv`` 457
      - the refused link read of rule 2 (section Racing cycles reached)
 

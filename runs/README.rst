@@ -154,6 +154,56 @@ edited since.
      - n/a
      - n/a
      - 22,898 (38,492, 59%)
+   * - R3 netlist with setup repair after placement
+     - R5
+     - d83515b netlist, stages of 73b6286
+     - detailed placement
+     - -329
+     - -372
+     - n/a
+     - n/a
+     - n/a
+     - 21,077 (36,671, 59%)
+   * - R3 netlist into detailed routing, stopped
+     - F1
+     - R3 placement, stages of 405448a
+     - first pass of detailed route, stopped at 80%
+     - -788 at global route
+     - -1,521
+     - +5.0 ps at FF, ``func_aged``
+     - 0
+     - 75,803 violations when stopped
+     - n/a
+   * - Registered boundaries, repair in ``func``
+     - R6
+     - 6e3c76e without the tag status's registered selects
+     - detailed placement
+     - -121
+     - -0.6
+     - n/a
+     - n/a
+     - n/a
+     - 22,490 (38,084, 59%)
+   * - Registered boundaries and selects, repair in ``func``
+     - R7
+     - 6e3c76e
+     - detailed placement
+     - -4.1 (``func_aged`` -64.8)
+     - -0.04
+     - n/a
+     - n/a
+     - n/a
+     - 22,663 (38,257, 59%)
+   * - Repair in ``func_aged``
+     - R8
+     - 6e3c76e netlist, stages of 521dbe0
+     - detailed placement
+     - +49.8 (``func_aged`` -6.3)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 22,665 (38,259, 59%)
 
 Records
 -------
@@ -164,14 +214,17 @@ Records
   fanout limit that replaced them.
 - ``place_trial_tree.rst``: runs P3 and P4, placed timing by unit and the
   trial clock tree.
-- ``placement.png``: run R3 after detailed placement, drawn by
-  ``make picture``.
-- ``place_boundaries.rst``: runs R2 to R4, the rewritten units placed and
-  the failing paths grouped by the units they join.
+- ``placement.png``: run R8 after detailed placement, drawn by the
+  commands of ``make picture`` on its build folder.
+- ``place_boundaries.rst``: runs R2 to R8, the rewritten units placed, the
+  failing paths grouped by the units they join, and the setup repair after
+  placement.
 - ``clock_tree.rst``: run T1, the final tree, the settings tried and the
   timing repair after it.
 - ``route_attempts.rst``: run R1, global routes that stalled on the scan
-  enable, and the one that ended without overflow.
+  enable, and the one that ended without overflow; run F1, the R3 netlist
+  through a new tree and global route into a detailed route that was
+  stopped in its first pass.
 
 Commands
 --------
@@ -184,7 +237,7 @@ of its inputs changes.
 .. code-block:: sh
 
    make synth floorplan pdn place
-   make cts route finish               # tree, routing, GDS and views
+   make cts groute route finish        # tree, global and detailed routing, GDS and views
    make check_floorplan                # on build/flow/4_place.odb
    make ci_flow                        # what CI runs, about 25 minutes
 
@@ -232,5 +285,5 @@ The floorplan check passed on the placed design: 58.9% utilization with
 the macros, every register an ``SDFHx1``, eight chains of 3,546 flops on
 ``clk`` and 943 on ``pclk``, the south band in order, every supply pin on
 its net. On the bad input in ``tests/cases`` it failed, as it must.
-``placement.png`` now shows run R3 (cells grey, registers blue, macros
-green), drawn by the same commands on ``build/flow_r3``.
+``placement.png`` now shows run R8 (cells grey, registers blue, macros
+green), drawn by the same commands on ``build/flow_r8``.

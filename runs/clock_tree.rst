@@ -178,3 +178,34 @@ Weaknesses
   placement, and the squares are a fixed size, not sized to the flops'
   density.
 - Setup repair saw the clock without the trunk rule.
+
+Tree on the placement of run R5
+-------------------------------
+
+The first session of the tree stage (tree, port buffers and macro clocks,
+before repair) was run on the placement of run R5, which has the setup
+repair, on 4 threads. Figures at SS on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R3 placement (run F1)
+     - R5 placement
+   * - ``clk`` insertion
+     - 244.4 to 335.5 ps
+     - 259.6 to 323.8 ps
+   * - ``clk`` skew
+     - 91.1 ps
+     - 64.2 ps
+   * - ``pclk`` skew
+     - 4.6 ps
+     - 4.8 ps
+   * - worst clock slew
+     - 66.9 ps
+     - 55.9 ps
+
+A second build with ``-balance_levels`` gave the same tree to the tenth of
+a picosecond, so the option was not taken. Both trees were built with the same
+settings, so the lower skew on R5 comes with its placement. The repair session
+was not run on this tree.

@@ -199,3 +199,80 @@ removed and 922 added. The worst endpoint of R5 is the engine's
 ``ts_peek_tag`` register. The repair does not
 replace the RTL work: the paths it cannot shorten still need the
 registered boundaries.
+
+Registered boundaries with setup repair (runs R6 and R7)
+--------------------------------------------------------
+
+Run R6 is the placement stage with setup repair on the registered crossbar
+buffers and engine of commit 6e3c76e, before its last change to the tag
+status. Run R7 is commit 6e3c76e itself, which also registers the decoded
+selects of the tag status's newest lookup, so that the read of its
+``waiting`` bit starts from one-hot lines. Both were made with ``make -f
+flow/flow.mk place`` on 8 (R6) and 6 (R7) threads beside other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - R7
+   * - cells at synthesis
+     - 135,900
+     - 137,205
+   * - core
+     - 360.18 x 180.09 um
+     - 361.26 x 180.63 um
+   * - placed cells, registers
+     - 165,861, 23,232
+     - 167,992, 23,272
+   * - SLVT share
+     - 9.4%
+     - 10.0%
+   * - WNS, TNS, ``func`` at SS
+     - -121.4 ps, -0.6 ns
+     - -4.1 ps, -0.04 ns
+   * - WNS, TNS, ``func_aged`` at SS
+     - -179.8 ps, -23.9 ns
+     - -64.8 ps, -23.1 ns
+
+The worst path of R6 ran from the newest lookup's tag through the decode,
+the 2,048-bit read of ``waiting`` and the completion match into the event
+count. With the decode registered, ``func`` fails at four endpoints by at
+most 4.1 ps, in the descriptor banks' queues and a state bank's write word.
+In ``func_aged`` the same paths fail by up to 64.8 ps, and the worst
+endpoints spread over the descriptor and state banks, the tag status, the
+engine's deficits and the credit counters (-65 to -43 ps). Setup repair had
+read the ``func`` constraints only.
+
+Setup repair in the aged view (run R8)
+--------------------------------------
+
+Run R8 is the netlist of run R7 placed by the stage of commit 521dbe0,
+which repairs setup with the ``func_aged`` constraints read, since the aged
+view slows every cell by a further 6% and so covers ``func``. The
+synthesis, floorplan and grid of R7 were reused (their inputs are
+unchanged), and placement ran on 6 threads in 18 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R8
+   * - WNS, TNS, ``func`` at SS
+     - -4.1 ps, -0.04 ns
+     - +49.8 ps, 0
+   * - WNS, TNS, ``func_aged`` at SS
+     - -64.8 ps, -23.1 ns
+     - -6.3 ps, -0.12 ns
+   * - placed cells
+     - 167,992
+     - 167,985
+   * - SLVT share
+     - 10.0%
+     - 10.2%
+
+The repair left ``func_aged`` at +0.1 ps, and legalization took it to
+-6.3 ps at a few endpoints in the tag status's event queue, the engine's
+peek, a state crossbar buffer and a credit counter. Both modes are within
+the 56 ps (5% of the period) that placed timing may miss by.

@@ -2,8 +2,10 @@ Routing attempts
 ================
 
 Run R1 took the repaired tree of run T1 into ``flow/scripts/route.tcl``.
-No attempt reached detailed routing, so no routed database, GDS or
-hand-off view was made, and ``flow/scripts/finish.tcl`` has not run.
+Run F1, at the end of this record, took the netlist of run R3 through a
+new tree and global route into detailed routing, which was stopped in its
+first pass. No routed database, GDS from a routed design or hand-off view
+has been made.
 
 Pin access
 ----------
@@ -132,3 +134,66 @@ run on this design, because pin access and global route alone take about
 half an hour and detailed routing of 226,000 cells would not have ended in
 the time left. The hold repair at global route and the overflow stop were
 not exercised either. No routed picture was drawn.
+
+Run F1: the R3 netlist into detailed routing
+--------------------------------------------
+
+Run F1 is ``make signoff`` in ``build/flow`` on the netlist and placement of
+run R3 (commit ae0ab37, placement without the setup repair of run R5), with
+the tree stage of commit 19cc132 and the routing stages of commit 405448a.
+The layout stages ran on 6 threads beside other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree, ``clk``
+     - 19,780 sinks, insertion 244.4 to 335.5 ps, skew 91.1 ps (limit 80)
+   * - tree, ``pclk``
+     - 943 sinks, insertion 202.8 to 207.4 ps, skew 4.6 ps
+   * - clock slew at SS
+     - worst 66.9 ps at the input of a macro's clock buffer (limit 60)
+   * - ``scan_en``
+     - 637 leaf buffers and 29 branch buffers, 30 pins left on the top net
+   * - tree repair
+     - 5,678 hold buffers; 170,705 cells, SLVT 13.2%
+   * - after the tree repair
+     - ``clk`` insertion 234.8 to 321.0 ps, skew 86.2 ps, slew 55.7 ps;
+       ``func`` WNS -661.6 ps, TNS -1,285 ns; ``func_aged`` WNS -766.8 ps;
+       hold +5.5 ps in ``func`` and +2.0 ps in ``func_aged``
+   * - global route
+     - no overflow, 1,591,349 um
+   * - clock wires, global route
+     - trunk 19,024 um, 92.8% on M6 and M7 (M2 1,368); leaves 41,957 um
+   * - timing at global route
+     - ``func`` WNS -770.6 ps; hold -59.5 ps at 10 endpoints in
+       ``func_aged`` before repair, +5.0 ps after 123 hold buffers
+   * - detailed route
+     - stopped in the first pass, see below
+
+The earliest sinks of ``clk`` are registers of the tag status arrays (235
+ps) and the latest are in the release engine (321 ps); most lie between 270
+and 300 ps.
+
+The first global route, with a quarter of every layer held back, was
+stopped in its extra iterations after 20 minutes. A route of the same
+database limited to three extra iterations left 717 overflows, 558 of them
+on M6 in the middle of the core, where the trunk's double-width rule runs,
+while M7 was 4% used. With M6 and M7 held back by a tenth instead, the same
+trial left 33, and the stage's full route ended without overflow. The route
+stage now sets M6 and M7 apart.
+
+The first detailed route stopped at once on an error of this OpenROAD
+(DRT-0509), which no longer takes the layer flags of ``detailed_route``.
+Routing is now two stages, ``route`` for the global route and its hold
+repair and ``detail_route`` from the saved global route, so that the second
+was restarted without repeating the first. The saved global route of the
+first attempt was reused, because the split left its commands unchanged.
+
+The second detailed route found every access point in 9 minutes and then
+ran its first pass for 51 minutes, to 80% of the design, with 75,803
+violations and 44 GB of memory on 6 threads. That is nearly all of the
+machine's memory, so it was stopped there, and no routed database exists.
+The next attempt needs the machine to itself, and the violations of its
+first pass must be located (``-drc_report_iter_step 1``) before it goes on.
