@@ -122,6 +122,8 @@ gate.
 Status
 ------
 
-Sign-off has not been run yet, and no view has been built. RTL freeze has not
-been declared, so the outline and the pin positions can still change. Every
-figure in these notes that depends on the macros is an estimate.
+The RTL is frozen at commit 6e3c76e. Its die is 369.90 x 184.95 um
+(68,413 um2), with the core 361.26 x 180.63 um, and the stream pins keep the
+order above. Sign-off has not been run yet, because no netlist has been
+routed in detail, and no view has been built from a routed database. Every
+figure in these notes that depends on the layout is an estimate.

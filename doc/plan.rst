@@ -235,6 +235,9 @@ Idle latency
      * - total
        - 18
 
+  The registered crossbar sources and engine requests of commit 6e3c76e
+  spend the two spare cycles, so the bench measures 20.
+
 Visit contexts
   A visit holds its context from the visit start to the commit decision,
   10 cycles in the table above, and 14 when the tail moved and a link read
@@ -462,6 +465,28 @@ project's own script counts the share on every routed run.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. At freeze the outline, the pin order
-and ``BANK_QUEUE_DEPTH`` are fixed and the outline joins the specification's
-limits.
+The RTL is frozen at commit 6e3c76e, with ``BANK_QUEUE_DEPTH`` at 4. Its
+placement met the allowed setup miss in ``func`` and ``func_aged`` at SS
+(run R8), its benches pass and its mutant and coverage checks meet their
+bars. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason.
+
+The floorplan stage sizes the core from the netlist's cell area, so the
+frozen netlist fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at freeze
+   * - core
+     - 361.26 x 180.63 um
+   * - die
+     - 369.90 x 184.95 um (68,413 um2)
+   * - starting utilization
+     - 51.9%
+   * - south pin band
+     - the order of the interface, section Pin order
+
+A later RTL change that would move the outline must set this one in the
+floorplan stage instead.

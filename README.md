@@ -9,80 +9,90 @@ configured over APB3 on a clock of its own.
 
 ![Placed design](runs/placement.png)
 
-The block is not signed off. The RTL is complete at full size and within
-the specification's cell limit, and the flow runs through placement, the
-clock tree and global routing. Placed timing still misses the period by
-0.84 ns, and no netlist has been routed in detail yet. See [What is open](#what-is-open).
+The block is not signed off. The RTL is complete at full size, within the
+specification's cell limit, and frozen at commit 6e3c76e. Placed timing
+meets the allowance of 5% of the period in `func` and `func_aged` at SS
+(run R8). The flow runs through the clock tree and global routing, but no
+netlist has been routed in detail yet, so there is no GDS of a routed
+design and no full sign-off run. See [What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Runs T1 and R1 were made on the placement of run C1
-(commit 66d2c53) with the stages of commit 19cc132.
+`runs/README.rst`. Run F1 took the netlist and placement of run R3 (commit
+d83515b) through the tree and global routing stages of commit 405448a.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 881 | bench workload, d83515b |
-| Idle completion to release | at most 20 cycles | 18 cycles | bench workload, d83515b |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, d83515b |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 16 of 20 in control | CI run, 19cc132 |
-| Line and branch coverage | 90% each | 99.5% of lines, 99.1% of branches | coverage check, 19cc132 |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 126,500 (flat, buffers included) | R3, d83515b |
-| Placed WNS, `func` at SS | no worse than -56 ps | -838 ps | R3, d83515b |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -948 ps | R3, d83515b |
-| Starting utilization | 52% | 52.0% (59% placed) | R3, d83515b |
-| Core outline, 2:1, long edge south | set at RTL freeze | 353.70 x 176.85 um (die 362.34 x 181.17 um) | R3, d83515b |
-| Clock skew on `clk` | at most 80 ps | 77.6 ps | T1 |
-| Clock insertion delay on `clk` | at most 350 ps | 239 to 317 ps | T1 |
-| Clock slew at SS | at most 60 ps | 56.3 ps | T1, `make checks` on its tree |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 92.9% | R1 (global route) |
-| Hold after the tree repair, `func_aged` at FF | no violation | +0.6 ps | T1 (placement parasitics) |
-| SLVT share of cells | at most 28% | 10.4% placed, 14.0% after the tree repair | R3, T1 |
+| Sustained release rate (`release_permille`) | at least 1,000 | 848 | bench workload, 6e3c76e |
+| Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, 421ab21 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants, 421ab21 |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | coverage check, 421ab21 |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | R7, 6e3c76e |
+| Placed WNS, `func` at SS | no worse than -56 ps | +49.8 ps | R8, 521dbe0 |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -6.3 ps | R8, 521dbe0 |
+| Starting utilization | 52% | 51.9% (59% placed) | R7, 6e3c76e |
+| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | R7, 6e3c76e |
+| Clock skew on `clk` | at most 80 ps | 86.2 ps after the tree repair (64.2 ps for the tree alone on the placement of R5) | F1; R5 |
+| Clock insertion delay on `clk` | at most 350 ps | 234.8 to 321.0 ps | F1 |
+| Clock slew at SS | at most 60 ps | 55.7 ps after the tree repair, placement parasitics | F1 |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 92.8% | F1, global route |
+| Hold after repair, `func_aged` at FF | no violation | +5.0 ps | F1, global route |
+| SLVT share of cells | at most 28% | 10.2% placed, 13.2% after the tree repair | R8; F1 |
 | Setup and hold on routed parasitics, IR drop, DRC, LVS | sign-off | not run | no detailed route yet |
 
 ## What is open
 
-- Placed timing. Run R3 misses the period by 838 ps. After the unit
-  rework nearly every failing path joins two units in one cycle: the
-  crossbars arbitrate one unit's request against another's and return the
-  ready in the same cycle, and the banks' answers meet the engine's
-  per-context logic before any register (`runs/place_boundaries.rst`).
-  Commit 43cbeca registered the crossbar sources and the engine's requests
-  and answers. In run R4 that brought the total negative slack from
-  1,433 ns to 232 ns and the worst slack to -691 ps, with the idle latency
-  at its limit of 20 cycles. It was reverted because its new RTL drew
-  mutants that the benches catch only 25 of 30 and 13 of 20 times, below
-  the bars. It returns once those survivors have better tests.
-- Size. The block synthesizes to 126,500 cells, within the limit of
-  150,000 but 2.5 times the plan's estimate. The release engine (27,883
-  cells in the unit estimate) is the largest unit, because each of its 16
-  contexts captures every answer on its own.
-- Rate. The workload run gives 881 releases per 1,000 cycles against 1,000.
-  Contexts wait on visits in the state read pipeline, and a state bank's
-  in-order queue stops behind a parked commit.
-- Layout. The clock tree meets skew, insertion and slew on the placement of
-  run C1, but its trunk has 92.9% of its wire on M6 and M7 against 95%.
-  Global routing needed the `scan_en` net split first; detailed routing,
-  antenna repair, the GDS from a routed design and the full sign-off run
-  have not been made. `make checks` therefore has no final database to read.
-- Verification. Eight mutants survive (listed in the verification
-  document, section Mutants and coverage) and have not been answered with
-  new tests yet. The rule assertions of `rtl/ors_rule_checks.sv` have not
-  all been seen to fire (rule 3's other checks, rule 4's and rule 5's drop
-  check), and the race of rule 2 is never reached because the link banks
-  take every read at once. With the crossbar buffers of 43cbeca the race
-  of rule 1 was no longer reached either. The gate-level and mutant simulations run without
-  the assertions.
+- Layout. Run F1 took the R3 netlist through the tree and global routing
+  without overflow, once M6 and M7 were given more room. Its detailed route
+  needed 44 GB of memory on 6 threads and was stopped in its first pass, at
+  80% with 75,803 violations (`runs/route_attempts.rst`). So there is no
+  routed database, antenna check, routed extraction, GDS of a routed
+  design, hand-off view from a routed database or full sign-off run, and
+  `make checks` has no final database to read. The frozen RTL has been
+  placed (run R8) but has not gone through the tree or routing.
+- Clock tree. After the tree repair of run F1 the skew on `clk` is 86.2 ps
+  against 80 ps, with the tag status's arrays earliest and the release
+  engine latest. The tree alone on the placement of run R5 had 64.2 ps.
+  The trunk has 92.8% of its global-route wire on M6 and M7 against 95%.
+- Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
+  and the idle latency is at its limit of 20 cycles. The engine's single
+  peek port is busy about 98% of the time in the workload's window, so a
+  higher rate needs a second peek port or a peek that answers for two
+  tags, which the interfaces between units do not have now.
+- Size. The block synthesizes to 137,205 cells, within the limit of
+  150,000 but 2.7 times the plan's estimate.
+- Verification. Seven mutants survive; each is listed with its reason in
+  the verification document, section Mutants and coverage, and the
+  all-modules draw is caught with one mutant to spare. The rule assertions
+  of `rtl/ors_rule_checks.sv` have not all been seen to fire (rule 3's
+  other checks, rule 4's and rule 5's drop check). The races of rules 1 and
+  2 are not reached, because the crossbar buffers and the link banks take
+  every request at once, and the race counts were not measured again on
+  the new benches. The gate-level and mutant simulations run without the
+  assertions.
 - Weaknesses found so far: the finder can pick one port at most once in 4
   cycles, which no run measures under a one-port load; the tag status
   unit assumes that a completion's tag is among its last three lookups,
-  which no assertion checks; the channels are 41 um against the plan's 20
+  which no assertion checks; the channels are 42 um against the plan's 20
   to 28 um; the fanout limit of 16 that repair needs is set in the
   placement stage, not in the constraints; with SS and FF loaded together,
   28 RVT arcs at FF do not match their SS cells, so hold through them may be
-  timed wrongly.
-- The hand-off views exist as a stage but have only been written from an
-  unrouted database, and RTL freeze has not been declared.
+  timed wrongly; the release engine leaves reset one edge after the other
+  units (only `rel_valid` keeps the direct reset), which relies on nothing
+  arriving in the first cycle after reset; the credit-spend check skips
+  ports with more than 64 credits left.
+- Placed timing swings by up to 300 ps between near-identical netlists in
+  the paths that cross units, so the margin of run R8 may not hold for the
+  next change. Reset fans out from one synchronizer to the whole block, and
+  in some trial placements paths from it failed by up to 145 ps.
+- Duplication. The descriptor and link read lanes of the release engine
+  repeat one shape, and `duplicates` lists them. They are not folded.
+- A rework of the tag status and ready finder (registered pick, one-hot
+  event queue) was tried and not taken: before setup repair its placed
+  runs ranged from -292 to -640 ps, and it had not been through the mutant
+  check.
 
 ## Running
 
@@ -100,7 +110,7 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | lock, design and bench by the sign-off command |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -f flow/flow.mk synth floorplan pdn place cts route finish` | the flow stages, into `build/flow/` |
+| `make -f flow/flow.mk synth floorplan pdn place cts groute route finish` | the flow stages, into `build/flow/` |
 | `make checks` | the project's own checks on `build/flow/6_final.odb` |
 | `make signoff` | every stage to the GDS, the full sign-off run and `make checks` (hours) |
 | `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
