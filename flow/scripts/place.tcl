@@ -185,6 +185,7 @@ repair_timing -setup -repair_tns 0 -max_passes 200
 repair_timing -setup -repair_tns 100 -max_passes 50
 read_constraints func
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 save_stage 4_place
