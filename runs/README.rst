@@ -204,6 +204,16 @@ edited since.
      - n/a
      - n/a
      - 22,665 (38,259, 59%)
+   * - Tree and global route of the frozen RTL
+     - T2
+     - R8 placement, stages of 521dbe0
+     - global route
+     - -43.3
+     - -6.1
+     - +5.0 ps at FF, ``func_aged``
+     - 0
+     - n/a
+     - 24,546 after the tree
 
 Records
 -------
@@ -220,7 +230,8 @@ Records
   failing paths grouped by the units they join, and the setup repair after
   placement.
 - ``clock_tree.rst``: run T1, the final tree, the settings tried and the
-  timing repair after it.
+  timing repair after it; the tree on the placement of run R5; run T2, the
+  tree and global route of the frozen RTL.
 - ``route_attempts.rst``: run R1, global routes that stalled on the scan
   enable, and the one that ended without overflow; run F1, the R3 netlist
   through a new tree and global route into a detailed route that was

@@ -209,3 +209,44 @@ A second build with ``-balance_levels`` gave the same tree to the tenth of
 a picosecond, so the option was not taken. Both trees were built with the same
 settings, so the lower skew on R5 comes with its placement. The repair session
 was not run on this tree.
+
+Tree and global route of the frozen RTL (run T2)
+------------------------------------------------
+
+Run T2 took the placement of run R8 (commit 6e3c76e) through ``make -f
+flow/flow.mk cts`` and the global route stage, on 6 threads. The route
+stage was started by hand on the tree's database, because the placement
+stage had changed since R8 only by a ``global_connect``. Figures at SS on
+placement parasitics, and on global route parasitics for the last rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T2
+   * - ``clk`` sinks, insertion, skew
+     - 22,057; 229.0 to 289.0 ps; 60.0 ps
+   * - ``pclk`` insertion, skew
+     - 224.4 to 226.8 ps; 2.4 ps
+   * - worst clock slew
+     - 74.9 ps at the clock pin of state bank 1's macro (limit 60)
+   * - hold buffers at the tree, at global route
+     - 5,413; 265
+   * - cells, SLVT share after the tree
+     - 183,143; 12.5%
+   * - after the tree repair
+     - ``func`` WNS +5.0 ps; ``func_aged`` WNS -62.4 ps; hold +6.0 ps in
+       ``func`` and +1.9 ps in ``func_aged``
+   * - global route
+     - no overflow
+   * - clock wires, global route
+     - trunk 19,905 um, 92.0% on M6 and M7 (M2 1,598); leaves 43,372 um
+   * - after the hold repair at global route
+     - ``func`` WNS -43.3 ps, TNS -6.1 ns; hold +5.0 ps in ``func_aged``
+       and ``shift_aged``, +6.0 ps in ``func``
+
+Skew and insertion meet their limits. The slew miss is on the wire from a
+macro's own clock buffer, which stands halfway between the leaf buffer and
+the macro's pin, to the pin. The tree repair still repairs setup in
+``func`` only, so ``func_aged`` is left 62.4 ps short. Detailed routing was
+not started.

@@ -12,15 +12,16 @@ configured over APB3 on a clock of its own.
 The block is not signed off. The RTL is complete at full size, within the
 specification's cell limit, and frozen at commit 6e3c76e. Placed timing
 meets the allowance of 5% of the period in `func` and `func_aged` at SS
-(run R8). The flow runs through the clock tree and global routing, but no
-netlist has been routed in detail yet, so there is no GDS of a routed
-design and no full sign-off run. See [What is open](#what-is-open).
+(run R8), and the frozen netlist has gone through the clock tree and global
+routing without overflow (run T2). No netlist has been routed in detail
+yet, so there is no GDS of a routed design and no full sign-off run. See
+[What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Run F1 took the netlist and placement of run R3 (commit
-d83515b) through the tree and global routing stages of commit 405448a.
+`runs/README.rst`. Run T2 took the placement of run R8 through the tree and
+global routing stages of commit 521dbe0.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -34,12 +35,12 @@ d83515b) through the tree and global routing stages of commit 405448a.
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -6.3 ps | R8, 521dbe0 |
 | Starting utilization | 52% | 51.9% (59% placed) | R7, 6e3c76e |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | R7, 6e3c76e |
-| Clock skew on `clk` | at most 80 ps | 86.2 ps after the tree repair (64.2 ps for the tree alone on the placement of R5) | F1; R5 |
-| Clock insertion delay on `clk` | at most 350 ps | 234.8 to 321.0 ps | F1 |
-| Clock slew at SS | at most 60 ps | 55.7 ps after the tree repair, placement parasitics | F1 |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 92.8% | F1, global route |
-| Hold after repair, `func_aged` at FF | no violation | +5.0 ps | F1, global route |
-| SLVT share of cells | at most 28% | 10.2% placed, 13.2% after the tree repair | R8; F1 |
+| Clock skew on `clk` | at most 80 ps | 60.0 ps after the tree repair | T2, 6e3c76e |
+| Clock insertion delay on `clk` | at most 350 ps | 229.0 to 289.0 ps | T2 |
+| Clock slew at SS | at most 60 ps | 74.9 ps at one macro's clock pin, placement parasitics | T2 |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 92.0% | T2, global route |
+| Hold after repair, `func_aged` at FF | no violation | +5.0 ps | T2, global route |
+| SLVT share of cells | at most 28% | 10.2% placed, 12.5% after the tree repair | R8; T2 |
 | Setup and hold on routed parasitics, IR drop, DRC, LVS | sign-off | not run | no detailed route yet |
 
 ## What is open
@@ -50,12 +51,14 @@ d83515b) through the tree and global routing stages of commit 405448a.
   80% with 75,803 violations (`runs/route_attempts.rst`). So there is no
   routed database, antenna check, routed extraction, GDS of a routed
   design, hand-off view from a routed database or full sign-off run, and
-  `make checks` has no final database to read. The frozen RTL has been
-  placed (run R8) but has not gone through the tree or routing.
-- Clock tree. After the tree repair of run F1 the skew on `clk` is 86.2 ps
-  against 80 ps, with the tag status's arrays earliest and the release
-  engine latest. The tree alone on the placement of run R5 had 64.2 ps.
-  The trunk has 92.8% of its global-route wire on M6 and M7 against 95%.
+  `make checks` has no final database to read. The frozen RTL has gone
+  through the tree and global routing (run T2) but not further.
+- Clock tree. On the frozen RTL (run T2) skew and insertion meet their
+  limits, but the clock slew at one macro's clock pin is 74.9 ps against
+  60 ps, and the trunk has 92.0% of its global-route wire on M6 and M7
+  against 95%. The tree repair still repairs setup in `func` only, which
+  leaves `func_aged` at -62.4 ps after the tree. The project's own clock
+  checks have not been run on these databases.
 - Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
   and the idle latency is at its limit of 20 cycles. The engine's single
   peek port is busy about 98% of the time in the workload's window, so a
