@@ -37,18 +37,7 @@ set markers [drt::detailed_route_num_drvs]
 puts "route: $markers DRC markers after detailed route"
 
 # report the routed clock wires by layer
-set trunk [clock_trunk_nets [clock_network_nets]]
-set leaf {}
-foreach net [clock_network_nets] {
-    if {$net ni $trunk} { lappend leaf $net }
-}
-set report [open $build_dir/6_route_clock_layers.rpt a]
-foreach {group nets} [list trunk $trunk leaf $leaf] {
-    set line [layer_share "$group, routed" [layer_lengths $nets routed]]
-    puts "clock wires: $line"
-    puts $report $line
-}
-close $report
+report_clock_layers routed routed a
 
 # check the signal layers
 # No signal or clock wire may lie on M8 or M9, which carry the grid.

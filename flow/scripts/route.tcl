@@ -29,19 +29,7 @@ write_guides $build_dir/6_route.guide
 puts "route: global route without overflow"
 
 # report the clock wires by layer after global route
-set clock_nets [clock_network_nets]
-set trunk [clock_trunk_nets $clock_nets]
-set leaf {}
-foreach net $clock_nets {
-    if {$net ni $trunk} { lappend leaf $net }
-}
-set report [open $build_dir/6_route_clock_layers.rpt w]
-foreach {group nets} [list trunk $trunk leaf $leaf] {
-    set line [layer_share "$group, global route" [layer_lengths $nets global]]
-    puts "clock wires: $line"
-    puts $report $line
-}
-close $report
+report_clock_layers "global route" global w
 
 # time the global route
 estimate_parasitics -global_routing

@@ -47,3 +47,21 @@ proc layer_share {group lengths} {
     }
     return $line
 }
+
+# Write the trunk's and the leaves' wire by layer to the report and the log.
+proc report_clock_layers {label source access} {
+    global build_dir
+    set clock_nets [clock_network_nets]
+    set trunk [clock_trunk_nets $clock_nets]
+    set leaf {}
+    foreach net $clock_nets {
+        if {$net ni $trunk} { lappend leaf $net }
+    }
+    set report [open $build_dir/6_route_clock_layers.rpt $access]
+    foreach {group nets} [list trunk $trunk leaf $leaf] {
+        set line [layer_share "$group, $label" [layer_lengths $nets $source]]
+        puts "clock wires: $line"
+        puts $report $line
+    }
+    close $report
+}
