@@ -53,6 +53,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
 
+# APB read data bits that only the identification word drives
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]",
+         "apb_prdata[23]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 31 to 16 of a read carry only the identification word 4F525301h, whose zero bits are constant"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.table_request_q", "u_config_sync.table_acknowledge_q",
+        "u_config_sync.status_request_q", "u_config_sync.status_acknowledge_q"]
+reason = "request and acknowledge of the four-phase handshakes that carry the quantum table to clk and the status to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.table_hold_q", "u_config_sync.status_hold_ready_q", "u_config_sync.status_hold_drop_count_q"]
+reason = "hold registers, stable from before the request is raised until the acknowledge returns, and captured only while the synchronised request is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1_q", "u_core_reset_sync_pclk.u_sync.stage1_q"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.stage1_q"]
+reason = "the APB reset is asserted asynchronously and released through a two-stage synchroniser in pclk"
+
 # directed runs of the protocol models' counterexamples
 [[extra_bench]]
 top = "ors_case_tb"
