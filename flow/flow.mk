@@ -107,9 +107,14 @@ ci_flow:
 FLOW_LAYOUT_CORES := 6
 FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
 FLOW_ROUTE_ITERATIONS ?= 64
+# Detailed routing runs on twelve threads of its own, a count that is part of
+# its key, with jemalloc in place of the C library's allocator: with the
+# C library's, the first pass of run F1 grew to 44 GB on 6 threads.
+FLOW_ROUTE_CORES := 12
+FLOW_JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_TREE_KEY := $(call flow_key,$(FLOW_PLACE_KEY) $(FLOW_LAYOUT_CORES),$(FLOW_SCRIPTS)/cts.tcl)
 FLOW_GROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY),$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/wires.tcl)
-FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_GROUTE_KEY) $(FLOW_ROUTE_ITERATIONS),$(FLOW_SCRIPTS)/detail_route.tcl)
+FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_GROUTE_KEY) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/detail_route.tcl)
 FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_SCRIPTS)/finish.tcl)
 
 PYTHON_EXE ?= python3
@@ -128,8 +133,10 @@ route: $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
 finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY) \
-	$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
+	$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
 	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
+$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): \
+	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
 	@rm -f $(FLOW_DIR)/keys/tree-*
@@ -145,6 +152,7 @@ $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY): $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KE
 
 $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY)
 	@rm -f $(FLOW_DIR)/keys/route-*
+	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	$(call flow_stage,detail_route,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS),6_route)
 	@grep -E '^route' $(FLOW_DIR)/6_route.log || true
 	@touch $@
