@@ -5,7 +5,7 @@ CONFIG := signoff/calabar_ors.toml
 JOBS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all ci ci_function function early bench lint picture clean help signoff
+.PHONY: all ci ci_function function early bench lint picture route_picture clean help signoff
 
 all: function
 
@@ -54,11 +54,16 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# layout picture of the placed design, committed as runs/placement.png
+# layout pictures, committed as runs/placement.png and runs/layout.png
 picture:
 	FLOW_BUILD=build/flow PICTURE_STAGE=4_place PICTURE_BOXES=build/flow/boxes.txt \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/flow/boxes.txt runs/placement.png
+
+route_picture:
+	FLOW_BUILD=build/flow PICTURE_STAGE=6_final PICTURE_BOXES=build/flow/boxes_final.txt \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/route_picture.py build/flow/6_final.gds build/flow/boxes_final.txt runs/layout.png
 
 -include model/model.mk
 -include flow/flow.mk
