@@ -102,7 +102,9 @@ Murphi models (the message model and the pipeline model) run with
        pad, and the grid is sized for the block's full power (the plan,
        section Power grid).
      - static IR check of the sign-off run, with that source model
-     - not run: no routed grid yet
+     - open: run S1 fed the grid at its 39 M9 pin shapes, not by bump
+       points, and read 49.7% at the ready finder's leaf macro, with no
+       standard cell over 1.8%
    * - 8
      - A hand-built M6 and M7 trunk with the tree builder below it leaves
        gated branches unbalanced. On ASAP7 that gave 84 ps of skew with 72

@@ -214,6 +214,16 @@ edited since.
      - 0
      - n/a
      - 24,546 after the tree
+   * - Detailed route, three passes, and finishing
+     - D1
+     - T2 global route, stages of 878c736
+     - GDS and full sign-off run (S1)
+     - -64.3 (``func_aged`` -135.6)
+     - -12.9
+     - -10.7 ps at FF, ``func_aged``, 44 endpoints
+     - 0
+     - 48,121 markers
+     - 24,565 (40,159, 62%)
 
 Records
 -------
@@ -236,6 +246,9 @@ Records
   enable, and the one that ended without overflow; run F1, the R3 netlist
   through a new tree and global route into a detailed route that was
   stopped in its first pass.
+- ``full_pass.rst``: run D1, the detailed route and finishing of the frozen
+  netlist, and sign-off run S1 with the project's checks on its final
+  database.
 
 Commands
 --------

@@ -29,6 +29,13 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# estimated macro power for the IR analysis, per instance
+[power]
+macro_mw.fakeram_256x128 = 4.5
+macro_mw.fakeram7_256x34 = 2.0
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.5
+
 # operating modes and their aged view, one constraint file
 [[mode]]
 name = "func"

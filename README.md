@@ -7,58 +7,82 @@ domains, serving the 32 egress ports by deficit round-robin under per-port
 credits. It is one flat ASAP7 block clocked at 900 MHz, with 21 SRAM macros,
 configured over APB3 on a clock of its own.
 
-![Placed design](runs/placement.png)
+![Routed design, M2 to M7](runs/layout.png)
 
 The block is not signed off. The RTL is complete at full size, within the
-specification's cell limit, and frozen at commit 6e3c76e. Placed timing
-meets the allowance of 5% of the period in `func` and `func_aged` at SS
-(run R8), and the frozen netlist has gone through the clock tree and global
-routing without overflow (run T2). No netlist has been routed in detail
-yet, so there is no GDS of a routed design and no full sign-off run. See
+specification's cell limit, and frozen at commit 6e3c76e. Its netlist has
+been routed and finished to a GDS (run D1), but the detailed route was cut
+after three passes with 48,121 router markers, setup misses by 64 ps in
+`func` and 136 ps in `func_aged` on routed parasitics, and the clock slew
+and trunk layer targets are missed. The full sign-off run on that database
+(run S1) and the project's checks list every miss in `signoff/pending`. See
 [What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Run T2 took the placement of run R8 through the tree and
-global routing stages of commit 521dbe0.
+`runs/README.rst`. Run D1 took the global route of run T2 (the R8
+placement through the tree and global routing stages of commit 521dbe0)
+through detailed routing and finishing at commit 878c736. Run S1 is the
+full sign-off run and `make checks` on its final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained release rate (`release_permille`) | at least 1,000 | 848 | bench workload, 6e3c76e |
 | Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb` | sign-off bench, 421ab21 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants, 421ab21 |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | coverage check, 421ab21 |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb`; all 12 on both netlists from 3 random starts and all ones | S1 bench and gatesim |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | S1 mutants |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.1% of branches | S1 coverage |
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | R7, 6e3c76e |
 | Placed WNS, `func` at SS | no worse than -56 ps | +49.8 ps | R8, 521dbe0 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -6.3 ps | R8, 521dbe0 |
-| Starting utilization | 52% | 51.9% (59% placed) | R7, 6e3c76e |
+| Routed WNS, `func` and `func_aged` at SS | 0 | -64.3 ps and -135.6 ps | S1 on D1 |
+| Routed hold at FF | 0 | -5.0 ps | S1 on D1 |
+| Starting utilization | 52% | 51.9% (59% placed, 61.2% final) | R7, 6e3c76e; D1 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | R7, 6e3c76e |
-| Clock skew on `clk` | at most 80 ps | 60.0 ps after the tree repair | T2, 6e3c76e |
-| Clock insertion delay on `clk` | at most 350 ps | 229.0 to 289.0 ps | T2 |
-| Clock slew at SS | at most 60 ps | 74.9 ps at one macro's clock pin, placement parasitics | T2 |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 92.0% | T2, global route |
-| Hold after repair, `func_aged` at FF | no violation | +5.0 ps | T2, global route |
-| SLVT share of cells | at most 28% | 10.2% placed, 12.5% after the tree repair | R8; T2 |
-| Setup and hold on routed parasitics, IR drop, DRC, LVS | sign-off | not run | no detailed route yet |
+| Clock skew on `clk` | at most 80 ps | 65.7 ps, `func` at SS | D1, `make checks` |
+| Clock insertion delay on `clk` | at most 350 ps | 239.0 to 304.7 ps | D1, `make checks` |
+| Clock slew, every corner and mode | at most 60 ps | 76.7 ps at one macro's clock pin at SS, 9 pins over | D1, `make checks` |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.7% | D1, `make checks` |
+| SLVT share of cells | at most 28% | 13.1% | D1, `make checks` |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | D1, `make checks` |
+| Control outputs after reset, four-state | none unknown | none unknown | D1, `make checks` |
+| Router markers after detailed routing | 0 | 48,121 after three passes | D1 |
+| LVS (metal traced to cell pins) | clean | 964 shorts | S1 |
+| DRC, kit deck | clean beyond a stock block's classes | 19 of 22 items fail | S1 |
+| Static IR drop per rail | at most 3% | VDD 49.7%, VSS 9.6%, at register-file macros' supply nodes; cells at most 1.8% | S1, `ir` run on its own |
 
 ## What is open
 
-- Layout. Run F1 took the R3 netlist through the tree and global routing
-  without overflow, once M6 and M7 were given more room. Its detailed route
-  needed 44 GB of memory on 6 threads and was stopped in its first pass, at
-  80% with 75,803 violations (`runs/route_attempts.rst`). So there is no
-  routed database, antenna check, routed extraction, GDS of a routed
-  design, hand-off view from a routed database or full sign-off run, and
-  `make checks` has no final database to read. The frozen RTL has gone
-  through the tree and global routing (run T2) but not further.
-- Clock tree. On the frozen RTL (run T2) skew and insertion meet their
-  limits, but the clock slew at one macro's clock pin is 74.9 ps against
-  60 ps, and the trunk has 92.0% of its global-route wire on M6 and M7
-  against 95%. The tree repair still repairs setup in `func` only, which
-  leaves `func_aged` at -62.4 ps after the tree. The project's own clock
-  checks have not been run on these databases.
+- Layout. Run D1 routed the frozen netlist in three passes of the
+  detailed router, about 50 minutes each on 12 threads, and stopped with
+  48,121 markers (`runs/full_pass.rst`). Most of them (30,460) break the
+  rectangle rule on M4 and M5, on 212 clock nets that the tree stage gives
+  the trunk's double-width rule although the router puts them on the lower
+  layers. The rest lie where cells are densest, south of the middle. The
+  sign-off LVS traces 964 shorts in the GDS, one of them between VDD and
+  VSS at a V8 via that the database does not have.
+- DRC and IR drop. The sign-off DRC finds the trunk rule's double-width
+  wires on M4 and M5, which the kit's even-width and bend rules forbid,
+  and spacing faults where the route stopped. With the specification's
+  macro power, the static drop is 49.7% at the supply node of the ready
+  finder's leaf macro, with the grid fed at its M9 pins rather than at
+  bump points, while no standard cell drops more than 1.8%.
+- Timing. On routed parasitics `func` misses setup by 64.3 ps and
+  `func_aged` by 135.6 ps at SS, and hold misses by 5.0 ps at FF. The tree
+  stage still repairs setup in `func` only, and no repair runs after the
+  global route's hold repair. An ECO stage on the routed database is not
+  written yet.
+- Clock tree. Skew (65.7 ps) and insertion (304.7 ps) meet their limits in `func` at SS, but
+  the clock slew reaches 76.7 ps at state bank 1's macro clock pin at SS
+  (9 pins over 60 ps), and the trunk has 88.7% of its routed wire on M6 and
+  M7 against 95%.
+- Logic. The sign-off `rtl` check fails: 649 registers of the RTL have no
+  partner among the netlist's flip-flops, 302 of which carry names that
+  synthesis made up, so the next states of 6,396 registers are not
+  matched. The final netlist is proved equal to the synthesized one, and
+  the bench passes on both netlists from three random starts and from all
+  ones. Synthesis must keep the register names for the proof to close.
 - Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
   and the idle latency is at its limit of 20 cycles. The engine's single
   peek port is busy about 98% of the time in the workload's window, so a
@@ -115,11 +139,14 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -f flow/flow.mk synth floorplan pdn place cts groute route finish` | the flow stages, into `build/flow/` |
 | `make checks` | the project's own checks on `build/flow/6_final.odb` |
+| `make picture`, `make route_picture` | the placed and the routed layout pictures, `runs/placement.png` and `runs/layout.png` |
 | `make signoff` | every stage to the GDS, the full sign-off run and `make checks` (hours) |
 | `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
 
 `build/` holds every result and is rebuilt from the committed files; a
-stage is redone when the content of its inputs changes.
+stage is redone when the content of its inputs changes. The detailed route
+stage peaks at about 48 GB on its 12 threads, so give a machine of 48 GB a
+swap file, and each of its passes takes about 50 minutes.
 
 ## Tools
 
@@ -127,8 +154,9 @@ The project needs these tools as installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator 5, Icarus Verilog (scan shift and
-X-check simulations), KLayout (GDS), and, for `make model`, rumur (Debian
-package `rumur`).
+X-check simulations), KLayout (GDS and pictures), jemalloc (Debian package
+`libjemalloc2`, loaded by the detailed route stage), and, for `make model`,
+rumur (Debian package `rumur`).
 
 ## Layout of the repository
 
