@@ -166,6 +166,12 @@ files, so that their results came in while the timing of S1 ran.
    * - lvs
      - fail: 964 shorts, one of them VDD to VSS at a V8 via at
        (280.652, 160.224) um that the database does not have
+   * - routing
+     - fail (``--only`` run): 4 of 48 items pass; its counts by rule and
+       layer equal the router's markers, such as 4,394 end-of-line
+       keep-outs on M2 and 347 cut spacing markers on V3
+   * - macros
+     - pass
    * - drc
      - fail (``--only`` run), 3 of 22 items pass, on the 141 windows of 703
        that the deck draws: M5 may not bend (3,945), M4 may not bend
@@ -189,6 +195,10 @@ files, so that their results came in while the timing of S1 ran.
      - setup -64.3 ps in ``func`` (496 endpoints) and -135.6 ps in
        ``func_aged`` (1,471 endpoints) at SS; hold -5.0 ps in ``func`` and
        -11.0 ps in ``shift_aged`` at FF
+   * - electrical, from the timing reports of S1
+     - 18,422 pins over the 100 ps transition limit in ``func`` at SS,
+       worst 952 ps at the ``apb_prdata[12]`` port and about 690 ps at the
+       scan enable's branch inputs; no capacitance or fanout misses
    * - antenna
      - not applicable: the kit has no antenna rules
 

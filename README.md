@@ -37,7 +37,8 @@ full sign-off run and `make checks` on its final database.
 | Placed WNS, `func` at SS | no worse than -56 ps | +49.8 ps | R8, 521dbe0 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -6.3 ps | R8, 521dbe0 |
 | Routed WNS, `func` and `func_aged` at SS | 0 | -64.3 ps and -135.6 ps | S1 on D1 |
-| Routed hold at FF | 0 | -5.0 ps | S1 on D1 |
+| Routed hold at FF | 0 | -5.0 ps in `func`, -11.0 ps in `func_aged` and `shift_aged` | S1 on D1 |
+| Max transition on data nets at SS | 100 ps | 18,422 pins over, worst 952 ps at `apb_prdata[12]` | S1 on D1 |
 | Starting utilization | 52% | 51.9% (59% placed, 61.2% final) | R7, 6e3c76e; D1 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | R7, 6e3c76e |
 | Clock skew on `clk` | at most 80 ps | 65.7 ps, `func` at SS | D1, `make checks` |
@@ -69,9 +70,10 @@ full sign-off run and `make checks` on its final database.
   finder's leaf macro, with the grid fed at its M9 pins rather than at
   bump points, while no standard cell drops more than 1.8%.
 - Timing. On routed parasitics `func` misses setup by 64.3 ps and
-  `func_aged` by 135.6 ps at SS, and hold misses by 5.0 ps at FF. The tree
+  `func_aged` by 135.6 ps at SS, and hold misses by up to 11.0 ps at FF. The tree
   stage still repairs setup in `func` only, and no repair runs after the
-  global route's hold repair. An ECO stage on the routed database is not
+  global route's hold repair. 18,422 pins exceed the 100 ps transition
+  limit at SS, the worst at the APB read data ports. An ECO stage on the routed database is not
   written yet.
 - Clock tree. Skew (65.7 ps) and insertion (304.7 ps) meet their limits in `func` at SS, but
   the clock slew reaches 76.7 ps at state bank 1's macro clock pin at SS
