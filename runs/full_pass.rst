@@ -192,13 +192,18 @@ files, so that their results came in while the timing of S1 ran.
      - pass; 0.121 W on VDD from the workload's activity, 0.184 W with
        the macro power estimates
    * - slack
-     - setup -64.3 ps in ``func`` (496 endpoints) and -135.6 ps in
-       ``func_aged`` (1,471 endpoints) at SS; hold -5.0 ps in ``func`` and
-       -11.0 ps in ``shift_aged`` at FF
-   * - electrical, from the timing reports of S1
-     - 18,422 pins over the 100 ps transition limit in ``func`` at SS,
-       worst 952 ps at the ``apb_prdata[12]`` port and about 690 ps at the
-       scan enable's branch inputs; no capacitance or fanout misses
+     - fail, 8 of 72 items: setup -64.3 ps in ``func`` (496 endpoints)
+       and -135.6 ps in ``func_aged`` (1,471 endpoints) at SS; hold -5.0
+       ps in ``func`` and ``shift`` and -11.0 ps in the aged modes at FF
+       (38 endpoints), on scan inputs of the release engine's head
+       registers
+   * - parasitics, corners
+     - pass
+   * - electrical
+     - fail, 12 of 25 items: 18,422 pins over the 100 ps transition limit
+       at SS, 367 at TT and 167 at FF, in every mode, worst 952 ps at the
+       ``apb_prdata[12]`` port and about 690 ps at the scan enable's branch
+       inputs
    * - antenna
      - not applicable: the kit has no antenna rules
 
