@@ -207,6 +207,17 @@ files, so that their results came in while the timing of S1 ran.
    * - antenna
      - not applicable: the kit has no antenna rules
 
+S1 had not ended when this record was written, 100 minutes after it
+started. By then 24 checks had given a verdict (those above, and lock,
+size, placement, macros, parasitics and corners, which pass, with
+``frozen`` and ``rebuilt`` not applicable). Its own ``routing``, ``ir``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and
+``record`` had not, so S1 has no verdict line and ``runs/signoff.csv`` was
+not written. The ``routing`` and ``ir`` rows above come from the runs of
+their own on the same files. ``sdc``, ``constrained`` and ``exceptions``
+passed in CI's early sign-off on the placed database, and ``clocks`` (port
+skew and clock edges) has no result on this layout.
+
 The width and bend markers confirm the cause found in the router's
 markers. The trunk rule doubles the wire width, and on M4 and M5 the kit
 forbids widths that are even multiples of the minimum, so the trunk rule

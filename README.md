@@ -15,7 +15,10 @@ been routed and finished to a GDS (run D1), but the detailed route was cut
 after three passes with 48,121 router markers, setup misses by 64 ps in
 `func` and 136 ps in `func_aged` on routed parasitics, and the clock slew
 and trunk layer targets are missed. The full sign-off run on that database
-(run S1) and the project's checks list every miss in `signoff/pending`. See
+(run S1) and the project's checks list every miss in `signoff/pending`.
+S1 had not ended its routing, IR, clock, constraint and goal checks when
+this was written, so it has no verdict and `runs/signoff.csv` is not yet
+written; routing and IR were run on their own on the same files. See
 [What is open](#what-is-open).
 
 ## Targets
