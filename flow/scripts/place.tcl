@@ -164,6 +164,37 @@ if {[info exists ::env(FLOW_STOP_AFTER_GLOBAL)] && $::env(FLOW_STOP_AFTER_GLOBAL
     exit
 }
 
+# move the port buffers to their pins
+# Global placement leaves each port's buffer beside the logic that it
+# serves, and nothing then repairs the wire from there to the pin: in run
+# S1, apb_prdata[12] had 952 ps of slew at SS, its buffer 320 um from the
+# pin. Each buffer that a port drives or is driven by alone is put at its
+# pin, inside the core, so that repair_design buffers the wire on the
+# logic's side, where the limits of every pin apply.
+proc move_port_buffers {block} {
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+puts "ports: [move_port_buffers $block] port buffers moved to their pins"
+
 # repair slew, capacitance and fanout
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L -separation 2
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H -separation 2
