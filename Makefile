@@ -45,13 +45,17 @@ ci_function:
 # full sign-off
 # The flow is rebuilt to the GDS, then the sign-off command and the
 # project's own checks both run, so that every miss of either is reported.
-# The command records its main figures in runs/signoff.csv, which is
-# committed with the run's record.
+# The checks run beside the command, on one thread each, with their output
+# kept until both have ended. The command records its main figures in
+# runs/signoff.csv, which is committed with the run's record.
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk finish
-	@status=0; \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory checks > build/signoff_checks.log 2>&1 & checks=$$!; \
+	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff_checks.log; \
 	exit $$status
 
 # layout pictures, committed as runs/placement.png and runs/layout.png

@@ -97,7 +97,13 @@ if {[info exists ::env(FLOW_CTS_REPAIR)]} {
     global_connect
 
     # assign the trunk rule
-    create_ndr -name clock_trunk -width {*2} -spacing {*2}
+    # The rule doubles width and spacing on M6 and M7 only, where the trunk
+    # is routed. In run D1 it doubled them on every layer, and the trunk's
+    # wire on M2 to M5 gave 30,460 of the router's 48,121 markers, on 212
+    # nets: the kit allows no even multiple of the width, and no bend, on
+    # M4 and M5.
+    create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} \
+        -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
     foreach net $trunk {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }

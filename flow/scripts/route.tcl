@@ -38,14 +38,30 @@ report_mode_hold 6_groute func
 switch_constraints func_aged
 report_mode_hold 6_groute func_aged
 
-# repair hold on global route parasitics
-# The aged modes again, as at the tree. Moved and new cells are routed
-# again incrementally.
+# repair on global route parasitics
+# Moved and new cells are routed again incrementally.
 global_route -start_incremental
+
+# Slew, capacitance and fanout: in run S1, repaired last on placement
+# estimates, 18,422 pins read over 100 ps of slew at SS. Shift comes first,
+# where scan_en and its tree are free, and a tenth of margin stands for the
+# gap between the global route's wires and the extracted ones.
+switch_constraints shift
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+switch_constraints func
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup in the aged view, whose slower cells cover func: the worst
+# endpoints only, in a bounded number of passes, as at placement.
 switch_constraints func_aged
-repair_timing -hold -hold_margin 5
+repair_timing -setup -repair_tns 0 -max_passes 100
+
+# Hold in the aged modes, as at the tree. Run S1 missed hold by up to
+# 11 ps after a repair with 5 ps of margin, so the margin is 15 ps.
+repair_timing -hold -hold_margin 15
 switch_constraints shift_aged
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_incremental.rpt
 estimate_parasitics -global_routing
