@@ -38,27 +38,34 @@ report_mode_hold 6_groute func
 switch_constraints func_aged
 report_mode_hold 6_groute func_aged
 
-# repair on global route parasitics
+# repair after global route
 # Moved and new cells are routed again incrementally.
 global_route -start_incremental
 
-# Slew, capacitance and fanout: in run S1, repaired last on placement
-# estimates, 18,422 pins read over 100 ps of slew at SS. Shift comes first,
-# where scan_en and its tree are free, and a tenth of margin stands for the
-# gap between the global route's wires and the extracted ones.
+# Slew, capacitance and fanout: in run S1, repaired last at the tree on
+# placement estimates with no margin, 18,422 pins read over 100 ps of slew
+# at SS. Shift comes first, where scan_en and its tree are free. The repair
+# runs on placement estimates, with a fifth of margin for the gap between
+# them and the routed wires: on the global route's parasitics every new
+# buffer reroutes its nets at once, and a first attempt (run M1) had not
+# ended the shift repair after 12 minutes.
 switch_constraints shift
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 switch_constraints func
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup in the aged view, whose slower cells cover func: the worst
-# endpoints only, in a bounded number of passes, as at placement.
+# endpoints only, in a bounded number of passes, as at placement. On
+# placement estimates, with 40 ps of margin: in run M1, func read +0.4 ps
+# after the tree on those estimates and -39.9 ps on the global route.
 switch_constraints func_aged
-repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -setup -setup_margin 40 -repair_tns 0 -max_passes 100
 
-# Hold in the aged modes, as at the tree. Run S1 missed hold by up to
-# 11 ps after a repair with 5 ps of margin, so the margin is 15 ps.
+# Hold in the aged modes on the global route's parasitics, as at the tree.
+# Run S1 missed hold by up to 11 ps after a repair with 5 ps of margin, so
+# the margin is 15 ps.
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
 switch_constraints shift_aged
 repair_timing -hold -hold_margin 15
