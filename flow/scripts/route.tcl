@@ -62,13 +62,16 @@ repair_design -slew_margin 20 -cap_margin 20
 switch_constraints func_aged
 repair_timing -setup -setup_margin 40 -repair_tns 0 -max_passes 100
 
-# Hold in the aged modes on the global route's parasitics, as at the tree.
-# Run S1 missed hold by up to 11 ps after a repair with 5 ps of margin, so
-# the margin is 15 ps.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15
+# Hold in the aged modes, on placement estimates as well, with 25 ps of
+# margin. On the global route's parasitics each hold buffer reroutes its
+# nets too, and with 15 ps of margin run M1 found 8,336 endpoints to repair
+# and had not ended its first pass after 3 minutes. In run M1, hold read +3.1 ps
+# after the tree's repair on these estimates and -9.2 ps on the global
+# route, and in run D1 it fell from +5.0 ps at the global route to -10.7 ps
+# when routed: 28 ps in all, of which the margin covers most.
+repair_timing -hold -hold_margin 25
 switch_constraints shift_aged
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_incremental.rpt
 estimate_parasitics -global_routing
