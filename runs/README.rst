@@ -224,6 +224,16 @@ edited since.
      - 0
      - 48,121 markers
      - 24,565 (40,159, 62%)
+   * - Full run from a clean clone, ``make signoff``
+     - M1
+     - 20873c6, stages to the tree built at f53e5ba with the same keys
+     - GDS and full sign-off run
+     - -16.5 (``func_aged`` -85.5)
+     - -0.07
+     - +8.3 ps at FF, ``func_aged``; +11.9 in sign-off
+     - 0
+     - 18,143 markers after two passes
+     - 27,006 (42,600, 65%)
 
 Records
 -------
@@ -249,6 +259,9 @@ Records
 - ``full_pass.rst``: run D1, the detailed route and finishing of the frozen
   netlist, and sign-off run S1 with the project's checks on its final
   database.
+- ``clean_run.rst``: run M1, ``make signoff`` from a fresh clone, with the
+  repairs after global route, and the synthesis trial Y1 on register
+  names.
 
 Commands
 --------

@@ -10,84 +10,95 @@ configured over APB3 on a clock of its own.
 ![Routed design, M2 to M7](runs/layout.png)
 
 The block is not signed off. The RTL is complete at full size, within the
-specification's cell limit, and frozen at commit 6e3c76e. Its netlist has
-been routed and finished to a GDS (run D1), but the detailed route was cut
-after three passes with 48,121 router markers, setup misses by 64 ps in
-`func` and 136 ps in `func_aged` on routed parasitics, and the clock slew
-and trunk layer targets are missed. The full sign-off run on that database
-(run S1) and the project's checks list every miss in `signoff/pending`.
-S1 had not ended its routing, IR, clock, constraint and goal checks when
-this was written, so it has no verdict and `runs/signoff.csv` is not yet
-written; routing and IR were run on their own on the same files. See
-[What is open](#what-is-open).
+specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
+has run from a fresh clone (run M1, `runs/clean_run.rst`): every stage to
+the GDS, the sign-off command and the project's checks. Its detailed route
+stopped after two passes with 18,143 router markers, setup misses by
+16.5 ps in `func` and 85.5 ps in `func_aged` on routed parasitics, hold is
+met in every mode, and the clock slew and trunk layer targets are missed.
+Every miss of the sign-off run and the project's checks is listed in
+`signoff/pending`. The sign-off run had not ended when this was written: its drc, rtl and lvs
+checks are open on the pending list and every other check that had given a
+verdict passed, but routing, IR, slack, electrical, corners, parasitics,
+clocks, crossings, macros, the constraint checks, goals and the record had
+not, so it has no verdict line and `runs/signoff.csv` is not yet written. See [What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Run D1 took the global route of run T2 (the R8
-placement through the tree and global routing stages of commit 521dbe0)
-through detailed routing and finishing at commit 878c736. Run S1 is the
-full sign-off run and `make checks` on its final database.
+`runs/README.rst`. Run M1 is `make signoff JOBS=14` in a fresh clone of
+commit 20873c6: the flow from synthesis to the GDS, the full sign-off run
+on its final database and `make checks` beside it (`runs/clean_run.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained release rate (`release_permille`) | at least 1,000 | 848 | bench workload, 6e3c76e |
 | Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb`; all 12 on both netlists from 3 random starts and all ones | S1 bench and gatesim |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | S1 mutants |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.1% of branches | S1 coverage |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | R7, 6e3c76e |
-| Placed WNS, `func` at SS | no worse than -56 ps | +49.8 ps | R8, 521dbe0 |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -6.3 ps | R8, 521dbe0 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | -64.3 ps and -135.6 ps | S1 on D1 |
-| Routed hold at FF | 0 | -5.0 ps in `func`, -11.0 ps in `func_aged` and `shift_aged` | S1 on D1 |
-| Max transition on data nets at SS | 100 ps | 18,422 pins over, worst 952 ps at `apb_prdata[12]` | S1 on D1 |
-| Starting utilization | 52% | 51.9% (59% placed, 61.2% final) | R7, 6e3c76e; D1 |
-| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | R7, 6e3c76e |
-| Clock skew on `clk` | at most 80 ps | 65.7 ps, `func` at SS | D1, `make checks` |
-| Clock insertion delay on `clk` | at most 350 ps | 239.0 to 304.7 ps | D1, `make checks` |
-| Clock slew, every corner and mode | at most 60 ps | 76.7 ps at one macro's clock pin at SS, 9 pins over | D1, `make checks` |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.7% | D1, `make checks` |
-| SLVT share of cells | at most 28% | 13.1% | D1, `make checks` |
-| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | D1, `make checks` |
-| Control outputs after reset, four-state | none unknown | none unknown | D1, `make checks` |
-| Router markers after detailed routing | 0 | 48,121 after three passes | D1 |
-| LVS (metal traced to cell pins) | clean | 964 shorts | S1 |
-| DRC, kit deck | clean beyond a stock block's classes | 19 of 22 items fail | S1 |
-| Static IR drop per rail | at most 3% | VDD 49.7%, VSS 9.6%, at register-file macros' supply nodes; cells at most 1.8% | S1, `ir` run on its own |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb`; all 12 on the synthesized and the final netlist from 3 random starts and all ones | M1, 20873c6 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control (15 by the design's own bench alone) | M1, 20873c6 |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.1% of branches | M1, 20873c6 |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | M1, 20873c6 |
+| Placed WNS, `func` at SS | no worse than -56 ps | +50.4 ps | M1, 20873c6 |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M1, 20873c6 |
+| Routed WNS, `func` and `func_aged` at SS | 0 | -16.5 ps (10 endpoints) and -85.5 ps (557 endpoints) | M1, 20873c6 |
+| Routed hold at FF | 0 | met in the 11 of 12 views read, worst +11.9 ps in `func_aged` | M1, 20873c6 |
+| Max transition on data nets at SS | 100 ps | 465 pins over, worst 246 ps (58 at TT, 37 at FF) | M1, 20873c6 |
+| Starting utilization | 52% | 51.9% (65% final) | M1, 20873c6 |
+| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M1, 20873c6 |
+| Clock skew on `clk` | at most 80 ps | 66.6 ps, `func` at SS | M1, `make checks` |
+| Clock insertion delay on `clk` | at most 350 ps | 303.3 ps at most | M1, `make checks` |
+| Clock slew, every corner and mode | at most 60 ps | 76.5 ps at one macro's clock pin at SS, 10 pins over | M1, `make checks` |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.4% | M1, `make checks` |
+| SLVT share of cells | at most 28% | 11.5% of 206,718 cells | M1, `make checks` |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | M1, `make checks` |
+| Control outputs after reset, four-state | none unknown | none unknown | M1, `make checks` |
+| Router markers after detailed routing | 0 | 18,143 after two passes | M1, 20873c6 |
+| LVS (metal traced to cell pins) | clean | 928 shorts, one VDD to VSS at a V8 via that the database does not have | M1, 20873c6 |
+| DRC, kit deck | clean beyond a stock block's classes | 13 of 16 judged items fail, among them even-multiple widths and bends of the trunk on M6 and M7 | M1, 20873c6 |
+| Static IR drop per rail | at most 3% | no verdict when this was written (run S1: VDD 49.7% at register-file macros' supply nodes) | M1, 20873c6 |
 
 ## What is open
 
-- Layout. Run D1 routed the frozen netlist in three passes of the
-  detailed router, about 50 minutes each on 12 threads, and stopped with
-  48,121 markers (`runs/full_pass.rst`). Most of them (30,460) break the
-  rectangle rule on M4 and M5, on 212 clock nets that the tree stage gives
-  the trunk's double-width rule although the router puts them on the lower
-  layers. The rest lie where cells are densest, south of the middle. The
-  sign-off LVS traces 964 shorts in the GDS, one of them between VDD and
-  VSS at a V8 via that the database does not have.
-- DRC and IR drop. The sign-off DRC finds the trunk rule's double-width
-  wires on M4 and M5, which the kit's even-width and bend rules forbid,
-  and spacing faults where the route stopped. With the specification's
-  macro power, the static drop is 49.7% at the supply node of the ready
-  finder's leaf macro, with the grid fed at its M9 pins rather than at
-  bump points, while no standard cell drops more than 1.8%.
-- Timing. On routed parasitics `func` misses setup by 64.3 ps and
-  `func_aged` by 135.6 ps at SS, and hold misses by up to 11.0 ps at FF. The tree
-  stage still repairs setup in `func` only, and no repair runs after the
-  global route's hold repair. 18,422 pins exceed the 100 ps transition
-  limit at SS, the worst at the APB read data ports. An ECO stage on the routed database is not
-  written yet.
-- Clock tree. Skew (65.7 ps) and insertion (304.7 ps) meet their limits in `func` at SS, but
-  the clock slew reaches 76.7 ps at state bank 1's macro clock pin at SS
-  (9 pins over 60 ps), and the trunk has 88.7% of its routed wire on M6 and
-  M7 against 95%.
-- Logic. The sign-off `rtl` check fails: 649 registers of the RTL have no
-  partner among the netlist's flip-flops, 302 of which carry names that
-  synthesis made up, so the next states of 6,396 registers are not
-  matched. The final netlist is proved equal to the synthesized one, and
-  the bench passes on both netlists from three random starts and from all
-  ones. Synthesis must keep the register names for the proof to close.
+- Layout. Run M1 routed in two passes of the detailed router, about 21
+  minutes each on 12 threads, and stopped with 18,143 markers
+  (`runs/clean_run.rst`). With the trunk's double-width rule on M6 and M7
+  only, the 28,700 rectangle-rule markers that run D1 had on M2 to M5 are
+  gone; 1,630 remain on M6 and M7, where the trunk's wide wires bend. The
+  rest lie where cells are densest, south of the middle. Passes of this
+  length leave room for more of them, and for an ECO stage on the routed
+  database, which is not written yet. The sign-off LVS traces 928 shorts in the GDS, one of them between VDD and VSS at a V8 via at (280.652, 160.224) um that the database does not have, at the same place as in run S1, so it does not come from the router.
+- DRC and IR drop. The sign-off DRC finds the trunk's double-width wires on M6 and
+  M7, whose widths the kit forbids as even multiples of the minimum there
+  as on M4 and M5 (1,061 and 100 markers), and their bends (392): the trunk
+  rule needs an odd multiple, such as three times the width. In the
+  windows drawn, the first spacing markers on M4 to M6 that it lists lie
+  at x = 230 to 240 um. The IR
+  analysis of run M1 had not ended when this was written; in run S1, with
+  the specification's macro power, the static drop was 49.7% at the supply
+  node of the ready finder's leaf macro, with the grid fed at its M9 pins
+  rather than at bump points, while no standard cell dropped more than
+  1.8%.
+- Timing. On routed parasitics `func` misses setup by 16.5 ps and
+  `func_aged` by 85.5 ps at SS; hold is met in every mode. The global
+  route stage now repairs slew, setup in `func_aged` and hold on placement
+  estimates with margins, because on the global route's own parasitics
+  each inserted buffer reroutes its nets at once, which did not end in
+  reasonable time. The routed wires took more than the 40 ps setup margin
+  on the worst paths. The hold margin of 25 ps took 26,442 hold buffers,
+  4.8% of the cell area, mostly on the scan chains' links. 465 pins exceed the 100 ps transition limit at SS, against 18,422 in run S1.
+- Clock tree. Skew and insertion meet their limits, but the clock slew
+  reaches 76.5 ps at state bank 1's macro clock pin at SS, and the trunk
+  has 88.4% of its routed wire on M6 and M7 against 95%: the router takes
+  parts of it down to M2 to M5, and its pins' stubs are on M2.
+- Logic. The sign-off `rtl` check fails: 652 registers of the RTL have no
+  partner among the netlist's flip-flops, and 305 flip-flops have none in
+  the RTL, so the next states of 6,396 registers are not matched. Many
+  names, such as the banks' `queue_count` and `queue_tail`, stand on both
+  sides of that list, so the pairing fails on more than names. The final
+  netlist is proved equal to the synthesized one, and the bench passes on
+  both netlists from three random starts and from all ones. The renaming
+  step that the sign-off's help advises left the flip-flop names unchanged
+  in a synthesis trial (run Y1).
 - Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
   and the idle latency is at its limit of 20 cycles. The engine's single
   peek port is busy about 98% of the time in the workload's window, so a
@@ -150,8 +161,9 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes. The detailed route
-stage peaks at about 48 GB on its 12 threads, so give a machine of 48 GB a
-swap file, and each of its passes takes about 50 minutes.
+stage peaked at 26 GB on its 12 threads in run M1 and at 46 GB in run D1,
+so give a machine of 48 GB a swap file; each of its two passes took about
+21 minutes in run M1. `make signoff` reached the sign-off command 3 h 37 min after it first started there, two stops of its route stage included, and the command had run for more than 90 minutes without ending when this was written.
 
 ## Tools
 
