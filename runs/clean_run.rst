@@ -269,16 +269,22 @@ written. The checks that had given a verdict by then:
    * - antenna, rebuilt, frozen
      - not applicable: the kit has no antenna rules, and the configuration
        lists no rebuilt view and freezes nothing
-   * - timing views (read from the run's own reports before ``slack``
-       and ``electrical`` gave a verdict)
-     - setup at SS: ``func`` -16.5 ps (10 endpoints), ``func_aged`` -85.5 ps
-       (557 endpoints), ``shift`` and ``shift_aged`` +4.7 ns and more; hold
-       met in the 11 of 12 views written, worst +11.9 ps (``func_aged`` at
-       FF); 465 pins over the 100 ps transition limit at SS (worst 246 ps),
-       58 at TT and 37 at FF, where run S1 had 18,422, 367 and 167
+   * - parasitics, corners, crossings
+     - pass
+   * - slack
+     - open, 70 of 72 items pass: setup -16.5 ps in ``func`` at SS (10 of
+       47,870 endpoints, 72 ps in all) and -85.5 ps in ``func_aged`` at SS
+       (557 endpoints, 15.4 ns in all); ``shift`` and ``shift_aged`` meet
+       setup by 4.7 ns and more, and hold is met in every mode and corner,
+       worst +11.9 ps (``func_aged`` at FF)
+   * - electrical
+     - open, 13 of 25 items pass: the 12 slew items fail, with 465 pins
+       over the 100 ps limit at SS (worst 246 ps at an unnamed gate's
+       input), 58 at TT and 37 at FF (worst the ``scan_out[1]`` port, 201
+       and 198 ps), where run S1 had 18,422, 367 and 167; capacitance and
+       fanout pass
 
-The checks ``routing``, ``ir``, ``slack``, ``electrical``, ``corners``,
-``parasitics``, ``clocks``, ``crossings``, ``macros``, ``sdc``,
+The checks ``routing``, ``ir``, ``clocks``, ``macros``, ``sdc``,
 ``constrained``, ``exceptions``, ``goals``, ``levels``, ``faults`` and
 ``record`` had not.
 
