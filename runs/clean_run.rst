@@ -269,7 +269,7 @@ written. The checks that had given a verdict by then:
    * - antenna, rebuilt, frozen
      - not applicable: the kit has no antenna rules, and the configuration
        lists no rebuilt view and freezes nothing
-   * - parasitics, corners, crossings
+   * - parasitics, corners, crossings, macros
      - pass
    * - slack
      - open, 70 of 72 items pass: setup -16.5 ps in ``func`` at SS (10 of
@@ -284,7 +284,7 @@ written. The checks that had given a verdict by then:
        and 198 ps), where run S1 had 18,422, 367 and 167; capacitance and
        fanout pass
 
-The checks ``routing``, ``ir``, ``clocks``, ``macros``, ``sdc``,
+The checks ``routing``, ``ir``, ``clocks``, ``sdc``,
 ``constrained``, ``exceptions``, ``goals``, ``levels``, ``faults`` and
 ``record`` had not.
 

@@ -19,7 +19,7 @@ met in every mode, and the clock slew and trunk layer targets are missed.
 Every miss of the sign-off run and the project's checks is listed in
 `signoff/pending`. The sign-off run had not ended when this was written: its drc, rtl, lvs,
 slack and electrical checks are open on the pending list and every other
-check that had given a verdict passed, but routing, IR, clocks, macros, the
+check that had given a verdict passed, but routing, IR, clocks, the
 constraint checks, goals and the record had not, so it has no verdict line
 and `runs/signoff.csv` is not yet written. See [What is open](#what-is-open).
 
