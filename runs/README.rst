@@ -227,7 +227,7 @@ edited since.
    * - Full run from a clean clone, ``make signoff``
      - M1
      - 20873c6, stages to the tree built at f53e5ba with the same keys
-     - GDS and full sign-off run
+     - GDS and full sign-off run, SIGNOFF FAIL (``clocks`` not yet listed)
      - -16.5 (``func_aged`` -85.5)
      - -0.07
      - +8.3 ps at FF, ``func_aged``; +11.9 in sign-off
@@ -260,8 +260,9 @@ Records
   netlist, and sign-off run S1 with the project's checks on its final
   database.
 - ``clean_run.rst``: run M1, ``make signoff`` from a fresh clone, with the
-  repairs after global route, and the synthesis trial Y1 on register
-  names.
+  repairs after global route, its full sign-off run and the synthesis
+  trial Y1 on register names.
+- ``signoff.csv``: the figures that run M1's sign-off run recorded.
 
 Commands
 --------

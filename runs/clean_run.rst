@@ -234,10 +234,22 @@ Sign-off run
 
 ``signoff run signoff/calabar_ors.toml -j 14 --record --out
 build/signoff/full`` started on the final database, GDS and synthesized
-netlist at 21:01 UTC, 3 h 37 min after ``make signoff`` first started, the two stops included.
-It had not ended when this record was written, 90 minutes after it
-started, so it has no verdict line and ``runs/signoff.csv`` was not
-written. The checks that had given a verdict by then:
+netlist at 21:01 UTC, 3 h 37 min after ``make signoff`` first started, the
+two stops included. The session ended before it did. The same clone was
+then brought to commit 7c4d67c, which changes only the record, the README
+and the pending list, and ``make signoff JOBS=8`` was run again there. Its
+flow stages had the same content keys and did nothing, so the sign-off
+command (version 1.6d) and the project's checks ran in full on run M1's
+database. The command took 2 h 51 min and ended with this line::
+
+    SIGNOFF FAIL calabar_ors (not signed off): 19 passed; failed: clocks;
+    open: rtl, routing, ir, drc, lvs, slack, electrical, goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``clocks`` check failed because its miss was not yet on the pending
+list, which now has it. ``runs/signoff.csv`` holds the figures that the
+run recorded, among them 185.4 mW of power, 26,769 um2 of cell area and
+1.35 m of wire.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +267,8 @@ written. The checks that had given a verdict by then:
      - pass
    * - drc
      - open (on the pending list), 3 of 16 items pass, on 141 of the die's
-       703 windows: M6 and M7 widths that are even multiples of the minimum
+       703 windows: 5,265 V6 cuts closer than 45 nm in the grid's via
+       stacks, M6 and M7 widths that are even multiples of the minimum
        (1,061 and 100), M6 and M7 bends (351 and 41), M4 bends (88), spacing
        on M4 to M6 (30 to 270 each) and V3 to V5 (2 to 30); 93,941 markers
        lie in 19 rules that stock blocks break too and are not judged
@@ -264,8 +277,10 @@ written. The checks that had given a verdict by then:
        registers' next states and 17 of 2,200 macro inputs differ from the
        RTL; 652 registers of the RTL and 305 of the netlist have no partner
    * - lvs
-     - open, 6 of 7 items pass: 928 shorts, one of them VDD to VSS at a V8
-       via at (280.652, 160.224) um that the database does not have
+     - open, 6 of 7 items pass: 928 shorts; the one that joins VDD and VSS
+       runs through the signal nets ``_000000_`` and ``_000051_``, and the
+       V8 via that it names at (280.652, 160.224) um is in the VSS grid's
+       via stack onto state bank 5, which the database has as a block via
    * - antenna, rebuilt, frozen
      - not applicable: the kit has no antenna rules, and the configuration
        lists no rebuilt view and freezes nothing
@@ -284,19 +299,42 @@ written. The checks that had given a verdict by then:
        and 198 ps), where run S1 had 18,422, 367 and 167; capacitance and
        fanout pass
 
-The checks ``routing``, ``ir``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``goals``, ``levels``, ``faults`` and
-``record`` had not.
+   * - exceptions, constrained, sdc
+     - pass
+   * - clocks
+     - fail, 28 of 32 items pass: the clock slew is 69.0 ps at TT in every
+       mode, against 60 ps, at ``deficit_plus_r[14]`` of the release
+       engine's context 15 (7 of 23,000 pins over)
+   * - routing
+     - open, 4 of 38 items pass: 2,208 shorts, and markers in 33 rules,
+       among them 7,526 end-of-line keep-outs on M2 to M5, spacing on M1
+       to M7 (3,167), shorts on M2 to M6 (2,540) and 1,624 rectangle-rule
+       markers on M6 and M7; no signal net is open
+   * - ir
+     - open, 0 of 2 items pass: 49.7% (348 mV) on VDD at the ready
+       finder's leaf macro and 9.6% on VSS at link bank 2's, fed at the
+       M9 pin shapes
+   * - goals
+     - open: 848 releases per 1,000 cycles against 1,000
+   * - levels, faults, record
+     - not applicable; the record wrote 16 figures
 
-In the ``rtl`` check's list of registers without a partner, many names
-stand on both sides, such as the banks' ``queue_count`` and
-``queue_tail`` (24 and 48 bits on each side) and the release engine's
-``link_lane_above_q``, so the pairing fails there on more than names; the
-check's ``points.txt`` gives each point, and its reading is left for the
-next change to synthesis.
+The V6 markers come from the grid's via stacks. pdngen puts the two V6
+cuts of each stack 34 nm apart, where the deck asks for 45 nm, and the
+grid has one stack at each crossing of a rail with an M9 strap.
+
+The ``rtl`` check's ``points.txt`` lists 652 registers only in the RTL
+and 305 only in the final netlist. 216 names stand on both sides, such as
+the banks' ``queue_count`` and ``queue_tail`` and the release engine's
+``link_lane_above_q``, so the pairing fails there on more than names. Of
+the RTL's other 436, the ready finder's ``in_visit_q`` and the credit
+unit's ``reserve_q`` (150 each) have no flip-flop of that name at all,
+which points to registers that synthesis merged or found constant. 36 of
+the netlist's names were made up by synthesis. The cause is not found yet.
 
 The project's checks (``make checks``), run beside the command on one
-thread, took 60 minutes:
+thread, took 60 minutes the first time and gave the same results the
+second:
 
 .. list-table::
    :header-rows: 1

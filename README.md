@@ -12,23 +12,25 @@ configured over APB3 on a clock of its own.
 The block is not signed off. The RTL is complete at full size, within the
 specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
 has run from a fresh clone (run M1, `runs/clean_run.rst`): every stage to
-the GDS, the sign-off command and the project's checks. Its detailed route
+the GDS, the full sign-off run and the project's checks. The sign-off
+command ended with SIGNOFF FAIL: 19 checks pass, and the `clocks` check
+failed on a miss that was not yet listed. Its other misses, in rtl,
+routing, ir, drc, lvs, slack, electrical and goals, are open on the
+pending list, which now lists the `clocks` miss too. The detailed route
 stopped after two passes with 18,143 router markers, setup misses by
 16.5 ps in `func` and 85.5 ps in `func_aged` on routed parasitics, hold is
-met in every mode, and the clock slew and trunk layer targets are missed.
-Every miss of the sign-off run and the project's checks is listed in
-`signoff/pending`. The sign-off run had not ended when this was written: its drc, rtl, lvs,
-slack and electrical checks are open on the pending list and every other
-check that had given a verdict passed, but routing, IR, clocks, the
-constraint checks, goals and the record had not, so it has no verdict line
-and `runs/signoff.csv` is not yet written. See [What is open](#what-is-open).
+met in every mode, and the clock slew, trunk layer and IR drop targets are
+missed. Every miss of the sign-off run and the project's checks is listed
+in `signoff/pending`, and the run's figures are in `runs/signoff.csv`. See
+[What is open](#what-is-open).
 
 ## Targets
 
 Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Run M1 is `make signoff JOBS=14` in a fresh clone of
-commit 20873c6: the flow from synthesis to the GDS, the full sign-off run
-on its final database and `make checks` beside it (`runs/clean_run.rst`).
+`runs/README.rst`. Run M1 is `make signoff` in a fresh clone of commit
+20873c6: the flow from synthesis to the GDS, the full sign-off run on its
+final database (signoff 1.6d) and `make checks` beside it
+(`runs/clean_run.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -53,31 +55,35 @@ on its final database and `make checks` beside it (`runs/clean_run.rst`).
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | M1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | M1, `make checks` |
 | Router markers after detailed routing | 0 | 18,143 after two passes | M1, 20873c6 |
-| LVS (metal traced to cell pins) | clean | 928 shorts, one VDD to VSS at a V8 via that the database does not have | M1, 20873c6 |
-| DRC, kit deck | clean beyond a stock block's classes | 13 of 16 judged items fail, among them even-multiple widths and bends of the trunk on M6 and M7 | M1, 20873c6 |
-| Static IR drop per rail | at most 3% | no verdict when this was written (run S1: VDD 49.7% at register-file macros' supply nodes) | M1, 20873c6 |
+| LVS (metal traced to cell pins) | clean | 928 shorts, one of them VDD to VSS through two signal nets | M1, 20873c6 |
+| DRC, kit deck | clean beyond a stock block's classes | 13 of 16 judged items fail: 5,265 V6 cuts too close in the grid's via stacks, even-multiple widths and bends of the trunk on M6 and M7, spacing where the router left markers | M1, 20873c6 |
+| Static IR drop per rail | at most 3% | VDD 49.7% at the ready finder's macro, VSS 9.6% at link bank 2's, fed at the M9 pins | M1, 20873c6 |
+| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch | M1, 20873c6 |
 
 ## What is open
 
 - Layout. Run M1 routed in two passes of the detailed router, about 21
   minutes each on 12 threads, and stopped with 18,143 markers
-  (`runs/clean_run.rst`). With the trunk's double-width rule on M6 and M7
-  only, the 28,700 rectangle-rule markers that run D1 had on M2 to M5 are
-  gone; 1,630 remain on M6 and M7, where the trunk's wide wires bend. The
-  rest lie where cells are densest, south of the middle. Passes of this
-  length leave room for more of them, and for an ECO stage on the routed
-  database, which is not written yet. The sign-off LVS traces 928 shorts in the GDS, one of them between VDD and VSS at a V8 via at (280.652, 160.224) um that the database does not have, at the same place as in run S1, so it does not come from the router.
-- DRC and IR drop. The sign-off DRC finds the trunk's double-width wires on M6 and
-  M7, whose widths the kit forbids as even multiples of the minimum there
-  as on M4 and M5 (1,061 and 100 markers), and their bends (392): the trunk
-  rule needs an odd multiple, such as three times the width. In the
-  windows drawn, the first spacing markers on M4 to M6 that it lists lie
-  at x = 230 to 240 um. The IR
-  analysis of run M1 had not ended when this was written; in run S1, with
-  the specification's macro power, the static drop was 49.7% at the supply
-  node of the ready finder's leaf macro, with the grid fed at its M9 pins
-  rather than at bump points, while no standard cell dropped more than
-  1.8%.
+  (`runs/clean_run.rst`). The sign-off routing check finds 2,208 shorts
+  and markers in 33 rules, most of them end-of-line keep-outs and spacing
+  on M2 to M4 where the cells are densest, and 1,624 rectangle-rule
+  markers on M6 and M7 where the trunk's double-width wires bend. No
+  signal net is open. The sign-off LVS traces 928 shorts in the GDS, and
+  the one between VDD and VSS runs through two signal nets. No ECO stage
+  runs on the routed database yet.
+- DRC. The sign-off DRC finds 5,265 V6 cuts closer than the kit's 45 nm in
+  the grid's via stacks, where pdngen puts the two cuts of each V6 34 nm
+  apart. It also finds the trunk's double-width wires on M6 and M7, whose
+  widths the kit forbids as even multiples of the minimum (1,061 and 100
+  markers), and their bends (392), and spacing markers on M4 to M6 where
+  the router left its own, most of them beside state bank 4's pins.
+- IR drop. With the specification's macro power, the static drop is 49.7%
+  (348 mV) on VDD at the ready finder's leaf macro and 9.6% on VSS at link
+  bank 2's, with the grid fed at its M9 pins. The macro grid's M8 stripes
+  of each supply blocked the other supply's via stacks onto the macros'
+  bars, so that macro had one stack on VDD. The sign-off run does not yet
+  feed the grid at bump points as the plan sets out, because without
+  straps across the rows only the M9 straps under a pad would be fed.
 - Timing. On routed parasitics `func` misses setup by 16.5 ps and
   `func_aged` by 85.5 ps at SS; hold is met in every mode. The global
   route stage now repairs slew, setup in `func_aged` and hold on placement
@@ -85,9 +91,11 @@ on its final database and `make checks` beside it (`runs/clean_run.rst`).
   each inserted buffer reroutes its nets at once, which did not end in
   reasonable time. The routed wires took more than the 40 ps setup margin
   on the worst paths. The hold margin of 25 ps took 26,442 hold buffers,
-  4.8% of the cell area, mostly on the scan chains' links. 465 pins exceed the 100 ps transition limit at SS, against 18,422 in run S1.
+  4.8% of the cell area, mostly on the scan chains' links. 465 pins exceed
+  the 100 ps transition limit at SS, against 18,422 in run S1.
 - Clock tree. Skew and insertion meet their limits, but the clock slew
-  reaches 76.5 ps at state bank 1's macro clock pin at SS, and the trunk
+  reaches 76.5 ps at state bank 1's macro clock pin at SS and 69.0 ps at
+  the registers of one gated branch in the sign-off `clocks` check, and the trunk
   has 88.4% of its routed wire on M6 and M7 against 95%: the router takes
   parts of it down to M2 to M5, and its pins' stubs are on M2.
 - Logic. The sign-off `rtl` check fails: 652 registers of the RTL have no
@@ -159,11 +167,13 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 | `make signoff` | every stage to the GDS, the full sign-off run and `make checks` (hours) |
 | `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
 
-`build/` holds every result and is rebuilt from the committed files; a
+`build/` holds every result and is rebuilt from the committed files. A
 stage is redone when the content of its inputs changes. The detailed route
 stage peaked at 26 GB on its 12 threads in run M1 and at 46 GB in run D1,
-so give a machine of 48 GB a swap file; each of its two passes took about
-21 minutes in run M1. `make signoff` reached the sign-off command 3 h 37 min after it first started there, two stops of its route stage included, and the command had run for more than 90 minutes without ending when this was written.
+so give a machine of 48 GB a swap file. Each router pass took about 21
+minutes in run M1. There `make signoff` reached the sign-off command
+3 h 37 min after it first started, two stops of its route stage included,
+and the command then took 2 h 51 min with `JOBS=8`.
 
 ## Tools
 
