@@ -400,10 +400,13 @@ Pin band
 Power grid
 ----------
 
-The power mesh is on M8 and M9, with standard-cell rails on M1 and M2 and
-only via stacks between, so that M6 and M7 stay free for the clock trunks and
-the long buses. The macros' power pins are reached by via stacks from the M8
-straps. Signals and clocks route on M1 to M7.
+The power mesh has vertical straps on M9, with standard-cell rails on M1 and
+M2 and only via stacks between, so that M6 and M7 stay free for the clock
+trunks and the long buses. The macros' M4 supply bars are reached by via
+stacks from the M9 straps, one at each bar that a strap of the same supply
+crosses. M8 carries no straps. Over the rows an M8 strap would cut off the
+rails of the other supply beneath it, and over the macros the M8 straps of
+run M1 blocked three stacks in four. Signals and clocks route on M1 to M7.
 
 The grid is fed at M9 from a bump array of 50 um pitch per rail. In the IR
 analysis each bump is a set of points on the M9 straps under a 16 um pad,
@@ -420,8 +423,10 @@ Clock tree
 
 Each clock enters at the north edge. The tree builder builds the whole tree
 of each clock, gated branches included, so that they are balanced. Its levels
-above the leaves are routed on M6 and M7 by layer assignment and a
-double-width rule. The macros' clock pins, both of them on a two-port macro,
+above the leaves are routed on M6 and M7 by layer assignment and a rule of
+double spacing at the minimum width. ASAP7 allows no wire width that is an
+even multiple of the minimum and no bend on M4 to M7, so the double-width
+rule of the first plan broke the GDS rules 1,553 times in run M1. The macros' clock pins, both of them on a two-port macro,
 hang on the register tree. Clock gates are ASAP7 ICG cells behind
 ``ors_clock_gate``.
 

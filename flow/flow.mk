@@ -106,12 +106,11 @@ ci_flow:
 # because the detailed router's result depends on it.
 FLOW_LAYOUT_CORES := 6
 FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
-# The router stops after its passes 0 to FLOW_ROUTE_ITERATIONS. Each pass
-# over this design took 45 to 60 minutes on twelve threads in run D1, so
-# the stock 64 would not end in a working day, and its third pass took
-# 51 minutes to remove 3.7% of the markers (49,951 to 48,121). The full run
-# routes with two passes and counts the markers that remain.
-FLOW_ROUTE_ITERATIONS ?= 1
+# The router stops after its passes 0 to FLOW_ROUTE_ITERATIONS, so that the
+# full run ends in hours and counts the markers that remain. In run M1 its
+# two passes took about 21 minutes each on twelve threads and left 18,143
+# markers, 75,371 after the first.
+FLOW_ROUTE_ITERATIONS ?= 3
 # Detailed routing runs on twelve threads of its own, a count that is part of
 # its key, with jemalloc in place of the C library's allocator: with the
 # C library's, the first pass of run F1 grew to 44 GB on 6 threads.

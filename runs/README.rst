@@ -234,6 +234,18 @@ edited since.
      - 0
      - 18,143 markers after two passes
      - 27,006 (42,600, 65%)
+   * - Grid without macro M8, trunk spacing rule, leaf and macro clock
+       buffers moved, four router passes
+     - M2
+     - 000c1de and the changes of the next commit, stages to the
+       floorplan of M1
+     - GDS, with the sign-off checks that its changes touch
+     - -0.1 (``func_aged`` -67.4)
+     - -0.0001
+     - +9.1 ps at FF, ``func_aged``
+     - 0
+     - 683 markers after four passes
+     - 26,975 (42,569, 65%)
 
 Records
 -------
@@ -263,6 +275,8 @@ Records
   repairs after global route, its full sign-off run and the synthesis
   trial Y1 on register names.
 - ``signoff.csv``: the figures that run M1's sign-off run recorded.
+- ``grid_and_tree.rst``: run M2, the grid's macro stacks, the trunk's
+  spacing rule, the moved clock buffers and four router passes.
 
 Commands
 --------

@@ -97,12 +97,14 @@ if {[info exists ::env(FLOW_CTS_REPAIR)]} {
     global_connect
 
     # assign the trunk rule
-    # The rule doubles width and spacing on M6 and M7 only, where the trunk
-    # is routed. In run D1 it doubled them on every layer, and the trunk's
-    # wire on M2 to M5 gave 30,460 of the router's 48,121 markers, on 212
-    # nets: the kit allows no even multiple of the width, and no bend, on
-    # M4 and M5.
-    create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} \
+    # The rule doubles the spacing on M6 and M7, where the trunk is routed,
+    # and keeps the kit's single width. The kit allows no width that is an
+    # even multiple of the minimum and no bend on M4 to M7: in run D1 a
+    # double width on every layer gave 30,460 of the router's 48,121
+    # markers on M2 to M5, and in run M1 a double width on M6 and M7 alone
+    # broke the width rule 1,161 times and the bend rule 392 times in the
+    # GDS, with 1,630 of the router's markers where the wide wires bend.
+    create_ndr -name clock_trunk -width {M1:Pad *1} \
         -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
     foreach net $trunk {
         assign_ndr -ndr clock_trunk -net [$net getName]
@@ -199,6 +201,38 @@ proc drives_registers {net} {
     return 0
 }
 
+# pull far leaf buffers onto their registers
+# In run M1 the tree builder left 64 leaf buffers more than 10 um from the
+# centre of their registers, up to 29 um on the release engine's gated
+# branches, whose leaf wires then reached 70 ps of slew at SS. Each is
+# moved to that centre, so that the long wire is on the branch above.
+set leaf_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![drives_registers $net]} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [$driver getAvgXY] found x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $leaf_reach} {
+        [$driver getInst] setLocation $centre_x $centre_y
+        incr moved
+    }
+}
+puts "clock tree: $moved leaf buffers moved to their registers"
+detailed_placement
+
 # buffer the clock ports
 # A strong buffer at each clock pin drives the wire to the root of the tree,
 # which the tree builder places among the sinks. Wires over 70 um then get
@@ -219,8 +253,9 @@ repair_clock_nets -max_wire_length 70
 # Each macro gets a clock buffer of its own, driven by the net that feeds
 # the nearest leaf buffer of its branch, so that it sits at the registers'
 # depth. Its 25 fF of clock pins then stay off the registers' leaf nets.
-# The buffer stands halfway between that leaf buffer and the macro's clock
-# pin, which splits the long wire between its input and output.
+# The buffer stands beside the macro's clock pin, so that the long wire is
+# on its input, on the trunk's layers. In run M1 it stood halfway, and the
+# 36 um of leaf wire from it reached 76.5 ps of slew at the pin at SS.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set hung {}
 foreach entry $macro_clocks {
@@ -243,15 +278,18 @@ foreach entry $macro_clocks {
             }
         }
         set feed $root
-        set place_x $x
-        set place_y $y
         if {$best ne "" && $best ne $root} {
             set leaf_buffer [[$best getFirstOutput] getInst]
             set feed [[$leaf_buffer findITerm A] getNet]
-            lassign [$leaf_buffer getLocation] leaf_x leaf_y
-            set place_x [expr {($x + $leaf_x) / 2}]
-            set place_y [expr {($y + $leaf_y) / 2}]
         }
+        set box [$inst getBBox]
+        set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+        if {2 * $x < [$box xMin] + [$box xMax]} {
+            set place_x [expr {[$box xMin] - $gap}]
+        } else {
+            set place_x [expr {[$box xMax] + $gap}]
+        }
+        set place_y $y
         set name "clkbuf_macro_[dict size $hung]"
         set buffer [odb::dbInst_create $block $macro_buffer $name]
         set clock_net [odb::dbNet_create $block "${name}_net"]

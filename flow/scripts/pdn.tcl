@@ -23,17 +23,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 # build the macro grids
-# M8 crosses M9 only above the macros. Over a row it would cut off the rails
-# of the other supply beneath it, whose stacks must pass through M8. The
-# macros' M4 supply bars rise to M9 through stacks as the rails do. The grids
-# have no halo, because pdngen takes a neighbour's halo as an obstruction and
-# drops every stack near the shared edge of columns that stand back to back.
+# The macros' M4 supply bars rise to the M9 straps through stacks as the
+# rails do, one at every bar that a strap of its supply crosses. The grids
+# have no M8 stripes: in run M1 the M8 stripes of each supply stood in the
+# way of the other supply's stacks, and pdngen dropped three stacks in four
+# (the ready finder's 64x64 register file had 1 on VDD and 7 on VSS, and
+# run S1 read 49.7% of IR drop at its supply node; without the stripes it
+# has 18 and 19, and each 256x128 has 218 and 220 in place of 50 and 36).
+# The grids have no halo, because pdngen takes a neighbour's halo as an
+# obstruction and drops every stack near the shared edge of columns that
+# stand back to back.
 define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.99 -pitch 9.18 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
-# Space the M8 to M9 cuts 0.114 um apart, because the default arrays break the GDS rules.
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
