@@ -20,7 +20,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.99 -pitch 9.18 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+
+# Space the stacks' cuts 0.114 um apart. With the default arrays the two V6
+# cuts of each stack stood 34 nm apart, against the 45 nm of the GDS rules
+# (5,265 markers in run M1's sign-off DRC).
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # build the macro grids
 # The macros' M4 supply bars rise to the M9 straps through stacks as the
@@ -35,7 +39,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 # stand back to back.
 define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 
 pdngen
 
