@@ -86,3 +86,57 @@ parts of it to M3 to M5 (1,881 um) and reaches its pins on M2 (474 um).
 The worst ``func_aged`` path at SS now runs inside the tag status unit,
 from ``lane_high_q[4]`` to ``ready_event[21]``, the same endpoint as the
 worst ``func`` path (-0.1 ps).
+
+Checks on run M2
+----------------
+
+``make checks`` ran in full on run M2's final database. Seven sign-off
+checks ran beside it, each with ``signoff run signoff/calabar_ors.toml -j 3
+--only CHECK --out build/signoff/m2_CHECK``, the last with ``clocks``,
+``slack`` and ``electrical`` together. No full sign-off run was made, so
+run M1's stays the last verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run M2
+     - Run M1
+   * - ir
+     - open, 1 of 2 items: VDD 2.76%, VSS 3.05% (21.3 mV), both at the
+       ready finder's leaf macro
+     - VDD 49.7%, VSS 9.6%
+   * - lvs
+     - open, 6 of 7 items: 59 shorts
+     - 928 shorts
+   * - routing
+     - open, 4 of 30 items: 163 shorts, markers in 25 rules, no open net
+     - 4 of 38 items, 2,208 shorts
+   * - drc
+     - open, 3 of 9 items: V6 spacing 5,443 in the grid's stacks; M4
+       bends 12, spacing on M4, M5 and M6 12, 4 and 2, V4 spacing 2
+     - 3 of 16 items, with the trunk's 1,161 width and 392 bend markers
+   * - slack
+     - open, 70 of 72 items: ``func`` -0.1 ps (1 endpoint), ``func_aged``
+       -67.4 ps (622 endpoints, 15.7 ns), both at SS from the tag status
+       unit's ``lane_high_q[4]`` to ``ready_event[21]``; hold met, worst
+       +9.2 ps at FF in the aged modes
+     - -16.5 and -85.5 ps, hold +11.9 ps
+   * - electrical
+     - open, 13 of 25 items: 444 pins over 100 ps at SS, 40 at TT and 21
+       at FF, worst ``scan_out[1]`` at 306 ps
+     - 465, 58 and 37 pins
+   * - clocks
+     - had not ended when this record was written
+     - fail, 69.0 ps at TT
+   * - project checks
+     - clock slew pass (55.6 ps at SS, 52.3 ps at FF); clock wires fail
+       (88.8%); skew 61.7 ps and insertion 294.8 ps pass; SLVT 11.5% of
+       206,288 cells; scan and X check pass
+     - clock slew fail (76.5 ps), clock wires 88.4%
+
+The V6 markers are the grid's, and commit 0d4aca5 spaces the stacks' cuts
+0.114 um apart, which the grid stage on run M1's floorplan showed to give
+82 nm between V6 cuts with the same stacks on every macro. No routed run
+has that grid yet. The worst transitions are the scan outputs, which the
+last flops of chains 1 and 7 drive straight to the ports.

@@ -16,12 +16,16 @@ the GDS, the full sign-off run and the project's checks. The sign-off
 command ended with SIGNOFF FAIL: 19 checks pass, and the `clocks` check
 failed on a miss that was not yet listed. Its other misses, in rtl,
 routing, ir, drc, lvs, slack, electrical and goals, are open on the
-pending list, which now lists the `clocks` miss too. The detailed route
-stopped after two passes with 18,143 router markers, setup misses by
-16.5 ps in `func` and 85.5 ps in `func_aged` on routed parasitics, hold is
-met in every mode, and the clock slew, trunk layer and IR drop targets are
-missed. Every miss of the sign-off run and the project's checks is listed
-in `signoff/pending`, and the run's figures are in `runs/signoff.csv`. See
+pending list, which now lists the `clocks` miss too, and the run's figures
+are in `runs/signoff.csv`.
+
+Run M2 (`runs/grid_and_tree.rst`) then took run M1's placement through a
+new grid, clock tree and route at commit d785730. It meets setup in
+`func` within 0.1 ps and misses `func_aged` by 67.4 ps, leaves 683 router
+markers after four passes, passes the project's clock slew check, and
+brings the IR drop from 49.7% to 3.05%. It ran only the sign-off checks
+that its changes touch, so run M1 stays the last full sign-off run. Every
+miss of both runs is listed in `signoff/pending`. See
 [What is open](#what-is-open).
 
 ## Targets
@@ -30,7 +34,10 @@ Figures come from the run named in the last column; runs are described in
 `runs/README.rst`. Run M1 is `make signoff` in a fresh clone of commit
 20873c6: the flow from synthesis to the GDS, the full sign-off run on its
 final database (signoff 1.6d) and `make checks` beside it
-(`runs/clean_run.rst`).
+(`runs/clean_run.rst`). Run M2 is the flow of commit d785730 from run
+M1's floorplan to the GDS, with `make checks` and the sign-off checks ir,
+drc, lvs, routing, clocks, slack and electrical, each run on its own
+(`runs/grid_and_tree.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,62 +49,69 @@ final database (signoff 1.6d) and `make checks` beside it
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | M1, 20873c6 |
 | Placed WNS, `func` at SS | no worse than -56 ps | +50.4 ps | M1, 20873c6 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M1, 20873c6 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | -16.5 ps (10 endpoints) and -85.5 ps (557 endpoints) | M1, 20873c6 |
-| Routed hold at FF | 0 | met in every mode and corner, worst +11.9 ps in `func_aged` | M1, 20873c6 |
-| Max transition on data nets at SS | 100 ps | 465 pins over, worst 246 ps (58 at TT, 37 at FF) | M1, 20873c6 |
-| Starting utilization | 52% | 51.9% (65% final) | M1, 20873c6 |
+| Routed WNS, `func` and `func_aged` at SS | 0 | -0.1 ps (1 endpoint) and -67.4 ps (622 endpoints) | M2, d785730 |
+| Routed hold at FF | 0 | met in every mode and corner, worst +9.2 ps in the aged modes | M2, d785730 |
+| Max transition on data nets at SS | 100 ps | 444 pins over, worst 306 ps at `scan_out[1]` (40 at TT, 21 at FF) | M2, d785730 |
+| Starting utilization | 52% | 51.9% (65% final) | M2, d785730 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M1, 20873c6 |
-| Clock skew on `clk` | at most 80 ps | 66.6 ps, `func` at SS | M1, `make checks` |
-| Clock insertion delay on `clk` | at most 350 ps | 303.3 ps at most | M1, `make checks` |
-| Clock slew, every corner and mode | at most 60 ps | 76.5 ps at one macro's clock pin at SS, 10 pins over | M1, `make checks` |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.4% | M1, `make checks` |
-| SLVT share of cells | at most 28% | 11.5% of 206,718 cells | M1, `make checks` |
-| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | M1, `make checks` |
-| Control outputs after reset, four-state | none unknown | none unknown | M1, `make checks` |
-| Router markers after detailed routing | 0 | 18,143 after two passes | M1, 20873c6 |
-| LVS (metal traced to cell pins) | clean | 928 shorts, one of them VDD to VSS through two signal nets | M1, 20873c6 |
-| DRC, kit deck | clean beyond a stock block's classes | 13 of 16 judged items fail: 5,265 V6 cuts too close in the grid's via stacks, even-multiple widths and bends of the trunk on M6 and M7, spacing where the router left markers | M1, 20873c6 |
-| Static IR drop per rail | at most 3% | VDD 49.7% at the ready finder's macro, VSS 9.6% at link bank 2's, fed at the M9 pins | M1, 20873c6 |
-| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch | M1, 20873c6 |
+| Clock skew on `clk` | at most 80 ps | 61.7 ps, `func` at SS | M2, `make checks` |
+| Clock insertion delay on `clk` | at most 350 ps | 294.8 ps at most | M2, `make checks` |
+| Clock slew, every corner and mode | at most 60 ps | 55.6 ps at SS, at a macro's clock buffer | M2, `make checks` |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.8% | M2, `make checks` |
+| SLVT share of cells | at most 28% | 11.5% of 206,288 cells | M2, `make checks` |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | M2, `make checks` |
+| Control outputs after reset, four-state | none unknown | none unknown | M2, `make checks` |
+| Router markers after detailed routing | 0 | 683 after four passes | M2, d785730 |
+| LVS (metal traced to cell pins) | clean | 59 shorts, two of them joining a supply to signal nets | M2, d785730 |
+| DRC, kit deck | clean beyond a stock block's classes | 6 of 9 judged items fail: 5,443 V6 cuts too close in the grid's via stacks (spaced in 0d4aca5, not yet routed), and 2 to 12 spacing and bend markers each where the router left its own | M2, d785730 |
+| Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | M2, d785730 |
+| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch (run M2's check had not ended when this was written) | M1, 20873c6 |
 
 ## What is open
 
-- Layout. Run M1 routed in two passes of the detailed router, about 21
-  minutes each on 12 threads, and stopped with 18,143 markers
-  (`runs/clean_run.rst`). The sign-off routing check finds 2,208 shorts
-  and markers in 33 rules, most of them end-of-line keep-outs and spacing
-  on M2 to M4 where the cells are densest, and 1,624 rectangle-rule
-  markers on M6 and M7 where the trunk's double-width wires bend. No
-  signal net is open. The sign-off LVS traces 928 shorts in the GDS, and
-  the one between VDD and VSS runs through two signal nets. No ECO stage
-  runs on the routed database yet.
-- DRC. The sign-off DRC finds 5,265 V6 cuts closer than the kit's 45 nm in
-  the grid's via stacks, where pdngen puts the two cuts of each V6 34 nm
-  apart. It also finds the trunk's double-width wires on M6 and M7, whose
-  widths the kit forbids as even multiples of the minimum (1,061 and 100
-  markers), and their bends (392), and spacing markers on M4 to M6 where
-  the router left its own, most of them beside state bank 4's pins.
-- IR drop. With the specification's macro power, the static drop is 49.7%
-  (348 mV) on VDD at the ready finder's leaf macro and 9.6% on VSS at link
-  bank 2's, with the grid fed at its M9 pins. The macro grid's M8 stripes
-  of each supply blocked the other supply's via stacks onto the macros'
-  bars, so that macro had one stack on VDD. The sign-off run does not yet
-  feed the grid at bump points as the plan sets out, because without
-  straps across the rows only the M9 straps under a pad would be fed.
-- Timing. On routed parasitics `func` misses setup by 16.5 ps and
-  `func_aged` by 85.5 ps at SS; hold is met in every mode. The global
-  route stage now repairs slew, setup in `func_aged` and hold on placement
-  estimates with margins, because on the global route's own parasitics
-  each inserted buffer reroutes its nets at once, which did not end in
-  reasonable time. The routed wires took more than the 40 ps setup margin
-  on the worst paths. The hold margin of 25 ps took 26,442 hold buffers,
-  4.8% of the cell area, mostly on the scan chains' links. 465 pins exceed
-  the 100 ps transition limit at SS, against 18,422 in run S1.
-- Clock tree. Skew and insertion meet their limits, but the clock slew
-  reaches 76.5 ps at state bank 1's macro clock pin at SS and 69.0 ps at
-  the registers of one gated branch in the sign-off `clocks` check, and the trunk
-  has 88.4% of its routed wire on M6 and M7 against 95%: the router takes
-  parts of it down to M2 to M5, and its pins' stubs are on M2.
+- Layout. Run M2 routed in four passes of the detailed router (25, 27, 24
+  and 11 minutes on 12 threads) and stopped with 683 markers, against
+  18,143 after the two passes of run M1. The sign-off routing check finds
+  163 shorts and markers in 25 rules, end-of-line keep-outs on M2 to M5
+  (274), shorts on M2 to M6 (176) and spacing on M1 to M7 (133) among them,
+  and no open net. The sign-off LVS traces 59 shorts (928 in run M1), two
+  of them joining VDD and VSS each to signal nets. More passes, or an ECO
+  stage's router run, should take most of the rest. No ECO stage runs on
+  the routed database yet. A trial one on run M1's database repaired
+  `func_aged` to -0.7 ps and left 44 slew misses on estimates, but its
+  detailed route did not finish, so it is not in the flow.
+- DRC. In run M1 the sign-off DRC found 5,265 V6 cuts closer than the
+  kit's 45 nm in the grid's via stacks, and the trunk's double-width wires
+  on M6 and M7 (1,161 width and 392 bend markers). Run M2 has the trunk at
+  single width with double spacing, and commit 0d4aca5 spaces the stacks'
+  cuts 0.114 um apart, which no routed run has yet. Run M2's DRC passes 3
+  of 9 items: the V6 cuts (5,443) remain, and spacing and bend markers on
+  M4 to M6 and V4 (2 to 12 each) lie where the router left its own. No
+  width or bend marker of the trunk is left.
+- IR drop. With the specification's macro power, run M2 reads 2.76% on VDD
+  and 3.05% on VSS, both at the ready finder's leaf macro, against 49.7%
+  and 9.6% in run M1, whose macro grid's M8 stripes had blocked three
+  stacks in four onto the macros. The drop is fed at the M9 pins. The plan
+  feeds the grid at bump points, and the sign-off run does not do so yet,
+  because without straps across the rows only the M9 straps under a pad
+  would be fed.
+- Timing. On run M2's routed parasitics the sign-off slack check reads
+  -0.1 ps in `func` (1 endpoint) and -67.4 ps in `func_aged` (622
+  endpoints) at SS, both worst inside the tag status unit, and hold is met
+  in every mode and corner (worst +9.2 ps). 444 pins exceed the 100 ps
+  transition limit at SS, worst the `scan_out[1]` and `scan_out[7]`
+  ports (306 and 259 ps), which their chains' last flops drive unbuffered.
+  The global route stage repairs slew, setup in
+  `func_aged` and hold on placement estimates with margins, because on
+  the global route's own parasitics each inserted buffer reroutes its nets
+  at once, which did not end in reasonable time. The hold margin of 25 ps
+  took 26,404 hold buffers, 4.8% of the cell area, mostly on the scan
+  chains' links.
+- Clock tree. Skew, insertion and the project's clock slew check pass in
+  run M2 (61.7 ps, 294.8 ps and 55.6 ps), but the trunk has 88.8% of its
+  routed wire on M6 and M7 against 95%. The router takes parts of it down
+  to M3 to M5 and reaches its pins on M2. The trunk rule is double spacing
+  at single width, because the kit forbids the plan's double width.
 - Logic. The sign-off `rtl` check fails: 652 registers of the RTL have no
   partner among the netlist's flip-flops, and 305 flip-flops have none in
   the RTL, so the next states of 6,396 registers are not matched. Many
