@@ -94,3 +94,9 @@ min = 1000
 [[goal]]
 figure = "bench_ready_latency_cycles"
 max = 20
+
+# die outline fixed at RTL freeze: core 361.26 x 180.63 um (2:1, 52% starting
+# utilization), die 369.90 x 184.95 um
+[[goal]]
+figure = "die_area_um2"
+max = 68413.5
