@@ -102,6 +102,29 @@ proc port_side_net {bterm} {
     return $net
 }
 
+# Put a buffer at an output port's pin, between the port and its net, and
+# return the buffer's input. buffer_ports leaves out the scan outputs, which
+# the RTL ties low, and in run M2 their chains' last flops drove the pins
+# unbuffered (306 ps of slew at SS on scan_out[1]).
+proc buffer_output_port {block bterm name} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $old
+    set core [$block getCoreArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
 # stitch the scan chains
 # Chains 0 to 6 share the clk flops in equal parts and chain 7 takes the
 # pclk flops, each cut from a serpentine through the placed flops. No chain
@@ -143,10 +166,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous [$output getNet]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    set feed $out
     set driver [[$out getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set feed [[$driver getInst] findITerm A]
+    } else {
+        set feed [buffer_output_port $block $out scan_out_buffer_$chain]
     }
     set old [$feed getNet]
     $feed disconnect
