@@ -102,13 +102,14 @@ budgets. No path runs through the block from an input to an output.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on its M8 and M9 mesh.
-It expects bumps over the whole outline at the pitch and pad size of the
-plan, section Power grid, where the bump model of its IR analysis is
-described. The block's IR drop is held to the
-specification's limit within the block alone. Your chip-level drop above
-the bumps adds to it, so it needs a budget of its own. The block uses every
-layer up to M9, so you route no signal over it.
+The block has one supply pair, ``VDD`` and ``VSS``, on its M9 straps, which
+are its supply pins: 1.6 um wide and 9.18 um apart for each supply, over the
+full height of the core. Connect your grid to every strap. The block's
+static IR drop is held to the specification's limit of 3% per rail within
+the block alone, fed at those pins, with the macro power of the plan,
+section Power grid. Your chip-level drop above the pins adds to it, so it
+needs a budget of its own. The block uses every layer up to M9, so you route
+no signal over it.
 
 Scan
 ----

@@ -408,15 +408,23 @@ crosses. M8 carries no straps. Over the rows an M8 strap would cut off the
 rails of the other supply beneath it, and over the macros the M8 straps of
 run M1 blocked three stacks in four. Signals and clocks route on M1 to M7.
 
-The grid is fed at M9 from a bump array of 50 um pitch per rail. In the IR
-analysis each bump is a set of points on the M9 straps under a 16 um pad,
-not one point, because a single feed point overstates the drop at this
-density. The grid is sized for 110 mW: the macros take 63.5 mW (4.5 mW for
+The straps of each supply stand 9.18 um apart, 1.6 um wide, so every macro's
+8.2 um of supply bars meets one strap of each supply. The 64x64 register
+file has a bar every 1.536 um, half the density of the other macros for its
+power, so its stacks are eight cuts wide where the others have two. In run
+M2, with two-cut stacks, its VSS node read 21.3 mV against 10.6 mV at the
+link banks in the same column. The stacks' cuts stand 0.114 um apart,
+because the default arrays put the two V6 cuts of a stack 34 nm apart
+against the 45 nm of the layout rules.
+
+The block is fed from the chip's grid at its M9 supply pins, which are the
+straps themselves, and the static IR check of the sign-off run feeds it
+there. The grid is sized for 110 mW: the macros take 63.5 mW (4.5 mW for
 each 256x128, 2.0 for each 256x34, 2.5 for each 128x64 and 1.5 for the
 64x64) and the logic and clock about 45 mW. The block is flat, so the whole
 IR budget of 3% per rail (the specification's limit) belongs to its own
-grid, and the static IR check of the sign-off run measures it with that
-source model.
+grid. The drop of the chip's grid above the pins comes on top of it and
+needs a budget of its own.
 
 Clock tree
 ----------
