@@ -62,16 +62,19 @@ repair_design -slew_margin 20 -cap_margin 20
 switch_constraints func_aged
 repair_timing -setup -setup_margin 40 -repair_tns 0 -max_passes 100
 
-# Hold in the aged modes, on placement estimates as well, with 25 ps of
-# margin. On the global route's parasitics each hold buffer reroutes its
-# nets too, and with 15 ps of margin run M1 found 8,336 endpoints to repair
-# and had not ended its first pass after 3 minutes. In run M1, hold read +3.1 ps
-# after the tree's repair on these estimates and -9.2 ps on the global
-# route, and in run D1 it fell from +5.0 ps at the global route to -10.7 ps
-# when routed: 28 ps in all, of which the margin covers most.
-repair_timing -hold -hold_margin 25
+# Hold on placement estimates as well, with 5 ps of margin. shift_aged
+# times the D and the SI paths together, because scan_en is free there,
+# and its aged cells delay the capturing clock, so its hold checks cover
+# those of every mode. func_aged goes first all the same, because only
+# there does repair see the D paths' setup at the functional period and
+# keep its buffers off critical paths. In run M2 a margin of 25 ps sent
+# 22,782 endpoints of func_aged and 2,074 more of shift_aged to repair, for
+# 26,404 buffers, where the global route's own parasitics showed 34
+# endpoints failing in func_aged (worst -9.0 ps). What the estimates miss
+# is repaired on the extracted wires in the routed ECO.
+repair_timing -hold -hold_margin 5
 switch_constraints shift_aged
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_incremental.rpt
 estimate_parasitics -global_routing
