@@ -31,12 +31,13 @@ if {[llength $macros] != 21} {
 }
 
 # size the core
-# The core is a 2:1 rectangle at 52% utilization and a whole number of rows
-# tall. The margins are whole rows and M4 tracks (2.16 um), twice as wide on
-# the long edges' ends, so the die is 2:1 too.
+# The outline was fixed at the RTL freeze: a 2:1 core of 669 rows, sized
+# then for 52% utilization. It stays so while later netlists change the
+# cell area a little, and the utilization is reported. The margins are whole
+# rows and M4 tracks (2.16 um), twice as wide on the long edges' ends, so
+# the die is 2:1 too.
 set row_height 0.27
-set utilization 0.52
-set core_height [expr {$row_height * round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
+set core_height [expr {669 * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 set margin_y 2.16
 set margin_x [expr {2 * $margin_y}]
