@@ -33,6 +33,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # stitcher and the unit reports read.
 export SYNTH_HIERARCHICAL = 0
 
+# register names
+# Register arrays are mapped to flip-flops as soon as the RTL is read, so that
+# each flip-flop is named after its word and bit of the RTL's array.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/scripts/synth_arrays.tcl
+
 # macros
 MACRO_NAMES = fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
