@@ -112,15 +112,23 @@ drc, lvs, routing, clocks, slack and electrical, each run on its own
   routed wire on M6 and M7 against 95%. The router takes parts of it down
   to M3 to M5 and reaches its pins on M2. The trunk rule is double spacing
   at single width, because the kit forbids the plan's double width.
-- Logic. The sign-off `rtl` check fails: 652 registers of the RTL have no
-  partner among the netlist's flip-flops, and 305 flip-flops have none in
-  the RTL, so the next states of 6,396 registers are not matched. Many
-  names, such as the banks' `queue_count` and `queue_tail`, stand on both
-  sides of that list, so the pairing fails on more than names. The final
-  netlist is proved equal to the synthesized one, and the bench passes on
-  both netlists from three random starts and from all ones. The renaming
-  step that the sign-off's help advises left the flip-flop names unchanged
-  in a synthesis trial (run Y1).
+- Logic. The sign-off `rtl` check fails on run M2's final database: 652
+  registers of the RTL have no partner among the netlist's flip-flops and
+  305 flip-flops have none in the RTL, so the next states of 6,396
+  registers are not matched (run E1, `runs/rtl_check.rst`). Synthesis had
+  renamed the words and bits of register arrays and given 44 flip-flops
+  made-up names, and the check then gave up registers with the right names
+  that read them. Since commit 7ecf053 the arrays are mapped to flip-flops
+  before synthesis. That netlist (run Y2) keeps the RTL's names and passes
+  the bench from three random starts and from all ones, and the check on
+  it leaves 63 and 48 registers without a partner and 722 of 23,478 next
+  states (run E3). These come from registers that synthesis merged with
+  equal ones, such as `rel_port` with bits of `rel_domain`, which small
+  cases of the same merges pass. The new netlist has not been laid out, so
+  the check on a final database is still run E1's, and the floorplan would
+  size a core one row smaller than the frozen outline from it. In run M1
+  the final netlist was proved equal to the synthesized one, and the bench
+  passed on both netlists from three random starts and from all ones.
 - Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
   and the idle latency is at its limit of 20 cycles. The engine's single
   peek port is busy about 98% of the time in the workload's window, so a
