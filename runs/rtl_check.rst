@@ -177,6 +177,16 @@ to pair a correct netlist wrongly, and no tool entry is drafted. In the
 full design it does not find the partners that it finds in the small
 cases.
 
+Run E4 repeats run E3 with the merged registers listed under
+``[[retimed]]`` in an edited copy of the configuration (``rel_port``,
+``apb_prdata``, the completion unit's ``fresh_q``, ``write_q`` and
+``newest_q``, the engine's ``keep_above_q`` and the descriptor write
+buffer's ``slot``). The completion unit's 117 differences are then gone,
+but 581 of 23,452 next states stay unmatched, 77 and 62 registers have no
+partner, and ``u_credit.take_hit_q`` differs, so the check fails before
+its random runs. Listing the merged registers is therefore no way out
+either, and the configuration is unchanged.
+
 Run Y2's netlist passes the sign-off ``gatesim`` check (24 of 24 items,
 the 12 bench runs from three random starts and from all ones), run with
 the configuration of run E3 and ``--only gatesim``, so that the same
