@@ -35,9 +35,7 @@ export SYNTH_HIERARCHICAL = 0
 
 # register names
 # Register arrays are mapped to flip-flops as soon as the RTL is read, so that
-# each flip-flop is named after its word and bit of the RTL's array. The
-# synthesis key of flow.mk hashes this file but not the hook, so edit both
-# together.
+# each flip-flop is named after its word and bit of the RTL's array.
 export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/scripts/synth_arrays.tcl
 
 # macros

@@ -22,7 +22,7 @@ FLOW_SUMMARY := ^(netlist|core|channels|macros|pins|scan|timing|cells|clock|save
 # Return a short hash of the given text and of the content of the given files.
 flow_key = $(shell (echo '$(1)'; cat /dev/null $(2)) | sha256sum | cut -c1-16)
 
-FLOW_SYNTH_KEY := $(call flow_key,$(BANK_QUEUE_DEPTH) $(FLOW_DONT_USE) $(FLOW_RTL),$(FLOW_RTL) flow/config.mk)
+FLOW_SYNTH_KEY := $(call flow_key,$(BANK_QUEUE_DEPTH) $(FLOW_DONT_USE) $(FLOW_RTL),$(FLOW_RTL) flow/config.mk $(FLOW_SCRIPTS)/synth_arrays.tcl)
 FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY),$(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/floorplan.tcl)
 FLOW_PDN_KEY := $(call flow_key,$(FLOW_FLOORPLAN_KEY),$(FLOW_SCRIPTS)/pdn.tcl)
 FLOW_GLOBAL_KEY := $(call flow_key,$(FLOW_PDN_KEY),$(FLOW_SCRIPTS)/place.tcl $(FLOW_SDC))
@@ -106,20 +106,24 @@ ci_flow:
 # because the detailed router's result depends on it.
 FLOW_LAYOUT_CORES := 6
 FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
-# The router stops after its passes 0 to FLOW_ROUTE_ITERATIONS, so that the
-# full run ends in hours and counts the markers that remain. In run M1 its
-# two passes took about 21 minutes each on twelve threads and left 18,143
-# markers, 75,371 after the first.
-FLOW_ROUTE_ITERATIONS ?= 3
+# The router stops after its passes 0 to FLOW_ROUTE_ITERATIONS, or earlier
+# when no marker is left, so that a run that does not converge still ends
+# with its markers counted. In run M2 four passes took 25, 27, 24 and 11
+# minutes on twelve threads and left 72,502, 15,794, 13,227 and 683
+# markers. Later passes work only around the markers that remain.
+FLOW_ROUTE_ITERATIONS ?= 15
 # Detailed routing runs on twelve threads of its own, a count that is part of
 # its key, with jemalloc in place of the C library's allocator: with the
 # C library's, the first pass of run F1 grew to 44 GB on 6 threads.
 FLOW_ROUTE_CORES := 12
+# The ECO's router stops after passes 0 to FLOW_ECO_ITERATIONS in the same way.
+FLOW_ECO_ITERATIONS ?= 15
 FLOW_JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_TREE_KEY := $(call flow_key,$(FLOW_PLACE_KEY) $(FLOW_LAYOUT_CORES),$(FLOW_SCRIPTS)/cts.tcl)
 FLOW_GROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY),$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/wires.tcl)
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_GROUTE_KEY) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/detail_route.tcl)
-FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_SCRIPTS)/finish.tcl)
+FLOW_ECO_KEY := $(call flow_key,$(FLOW_ROUTE_KEY) $(FLOW_ECO_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/eco.tcl)
+FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ECO_KEY),$(FLOW_SCRIPTS)/finish.tcl)
 
 PYTHON_EXE ?= python3
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -129,17 +133,18 @@ FLOW_LEF_FILES := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 
-.PHONY: cts groute route finish
+.PHONY: cts groute route eco finish
 
 cts: $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY)
 groute: $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY)
 route: $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+eco: $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY)
 finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY) \
 	$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
 	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
-$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): \
+$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): \
 	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
@@ -161,12 +166,28 @@ $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_
 	@grep -E '^route' $(FLOW_DIR)/6_route.log || true
 	@touch $@
 
+# routed ECO
+# Slew, capacitance, fanout, setup and hold are repaired on the extracted
+# wires, and the changed nets are routed again. Extraction leaves the wires
+# in a state that the detailed router reads as broken, so the stage runs in
+# three sessions: extraction, repair with the incremental global route, and
+# detailed routing, each saving its result.
+$(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+	@rm -f $(FLOW_DIR)/keys/eco-*
+	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	$(call flow_stage,eco,FLOW_ECO_STEP=extract,6_eco_extract)
+	$(call flow_stage,eco,FLOW_ECO_STEP=repair,6_eco_repair)
+	@grep -E '^eco' $(FLOW_DIR)/6_eco_repair.log || true
+	$(call flow_stage,eco,FLOW_ECO_STEP=route FLOW_ECO_ITERATIONS=$(FLOW_ECO_ITERATIONS),6_eco)
+	@grep -E '^eco' $(FLOW_DIR)/6_eco.log || true
+	@touch $@
+
 # finishing
 # The GDS is streamed from the DEF by KLayout, with a technology file made
 # in the build folder beside the DEF. KLayout takes the file's LEF paths
 # from the DEF's folder, and with wrong paths the layout loses its vias
 # with only a warning. The macros have no GDS of their own and stay empty.
-$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY)
 	@rm -f $(FLOW_DIR)/keys/finish-*
 	$(call flow_stage,finish,,6_final)
 	@grep -E '^views' $(FLOW_DIR)/6_final.log || true

@@ -197,14 +197,13 @@ the change.
 
 Other effects of the change:
 
-- The floorplan stage sizes the core from the netlist's cell area. Run
-  Y2's netlist gives 18,242 um2 of cells against 18,290, which makes the
-  core 360.72 x 180.36 um, one row less than the frozen 361.26 x 180.63
-  um. The die area goal allows it, but the outline of the next layout
-  will not be the frozen one unless the floorplan holds it.
-- The synthesis key in ``flow/flow.mk`` hashes ``flow/config.mk`` and the
-  RTL, not the hook file. An edit of ``synth_arrays.tcl`` alone does not
-  redo synthesis.
+- The floorplan stage sized the core from the netlist's cell area. Run
+  Y2's netlist gives 18,242 um2 of cells against 18,290, which would have
+  made the core 360.72 x 180.36 um, one row less than the frozen 361.26 x
+  180.63 um. The floorplan now holds the frozen 669 rows whatever the cell
+  area (commit 1e175be).
+- The synthesis key in ``flow/flow.mk`` hashes the hook file too, so an
+  edit of ``synth_arrays.tcl`` alone redoes synthesis.
 - The change of ``flow/config.mk`` changes that key, so the next flow run
   redoes every stage from synthesis. The layout, the full sign-off run and
   the ``rtl`` check on a final database of the new netlist have not been

@@ -125,8 +125,8 @@ drc, lvs, routing, clocks, slack and electrical, each run on its own
   states (run E3). These come from registers that synthesis merged with
   equal ones, such as `rel_port` with bits of `rel_domain`, which small
   cases of the same merges pass. The new netlist has not been laid out, so
-  the check on a final database is still run E1's, and the floorplan would
-  size a core one row smaller than the frozen outline from it. In run M1
+  the check on a final database is still run E1's. The floorplan holds the
+  frozen outline for it. In run M1
   the final netlist was proved equal to the synthesized one, and the bench
   passed on both netlists from three random starts and from all ones.
 - Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
