@@ -36,7 +36,12 @@ if {!$shift} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the inputs undriven when a block timing model is written, because
+# write_timing_model would add the driving cell's delay to every arc, the
+# clock ports' included. The hand-off scripts set ::timing_model_view.
+if {!([info exists ::timing_model_view] && $::timing_model_view)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # on-chip variation and aging
