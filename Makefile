@@ -18,6 +18,8 @@ help:
 	@echo "make signoff    every stage to the GDS, the full sign-off run and the project's checks (hours)"
 	@echo "make checks     the project's own checks on build/flow/6_final.odb"
 	@echo "make checks_bad the same checks on their bad inputs, each expected to fail"
+	@echo "make handoff    hand-off views and timing reports of the final database, into build/handoff"
+	@echo "make views      the abstract and timing models, copied into views/ to be committed"
 
 # RTL lint
 # The clock gate cell's model is read where the kit keeps it.
@@ -48,14 +50,19 @@ ci_function:
 # The checks run beside the command, on one thread each, with their output
 # kept until both have ended. The command records its main figures in
 # runs/signoff.csv, which is committed with the run's record.
+# The abstract and timing models are built ahead of the command, which
+# compares them with the committed views. The rest of the hand-off takes
+# the command's parasitics, so it comes last, whatever the verdict.
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk finish
+	$(MAKE) --no-print-directory handoff_views
 	@mkdir -p build
 	@$(MAKE) --no-print-directory checks > build/signoff_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff_checks.log; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=build/signoff/full || status=1; \
 	exit $$status
 
 # layout pictures, committed as runs/placement.png and runs/layout.png
@@ -71,7 +78,8 @@ route_picture:
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 clean:
-	rm -rf build/signoff build/flow build/model
+	rm -rf build/signoff build/flow build/model build/handoff
