@@ -98,3 +98,12 @@ files = ["tb/ors_ref_model.sv", "tb/ors_case_tb.sv"]
 inc = ["tb"]
 plusargs = ["+case=commit_wait +seed=1", "+case=link_read +seed=2", "+case=head_stall +seed=3",
             "+case=tail_order +seed=4", "+case=credit_pick +seed=5"]
+
+# hand-off views, committed by make views and built again by make handoff_views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/views/*.lib"
