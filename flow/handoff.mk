@@ -28,6 +28,10 @@ HANDOFF_SUMMARY := $(HANDOFF_DIR)/summary.rpt
 
 .PHONY: handoff handoff_views views
 
+# Remove a view or report whose recipe failed, so that a partial file is
+# never taken as built.
+.DELETE_ON_ERROR:
+
 handoff: handoff_views $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SUMMARY)
 	@echo "handoff: views, reports and summary in $(HANDOFF_DIR)"
 
