@@ -211,6 +211,10 @@ Checks seen to fail
      - one arc of ``func_aged_SS`` 2% slower, and the LEF 0.25 um taller
      - FAIL, 3 of 5 items pass
 
+A fresh clone of commit 6457efb, with the same database linked into its
+``build/flow``, rebuilt the five committed views with ``make -j 2 views``
+in 18 minutes, equal byte for byte to those of this run.
+
 Not done
 --------
 
