@@ -191,8 +191,6 @@ $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY)
 	@rm -f $(FLOW_DIR)/keys/finish-*
 	$(call flow_stage,finish,,6_final)
 	@grep -E '^views' $(FLOW_DIR)/6_final.log || true
-	$(call flow_stage,finish,FLOW_VIEW_CORNER=SS,6_final_view_SS)
-	$(call flow_stage,finish,FLOW_VIEW_CORNER=FF,6_final_view_FF)
 	@echo "flow: gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 		--output $(FLOW_DIR)/klayout.lyt --reference-dir $(abspath $(FLOW_DIR)) --lef-files $(FLOW_LEF_FILES)

@@ -1,24 +1,8 @@
-# Calabar-ORS finishing and hand-off views
+# Calabar-ORS finishing
 
 source [file dirname [info script]]/settings.tcl
 
-# write one corner's timing model
-# Each corner's Liberty model is written in a session of its own, because
-# with several corners loaded the fast model gets the slow delays and hides
-# hold misses.
-if {[info exists ::env(FLOW_VIEW_CORNER)]} {
-    set corner $::env(FLOW_VIEW_CORNER)
-    open_stage 6_final $corner
-    read_spef $build_dir/6_final.spef
-    set ::clock_tree_built 1
-    read_constraints func_aged
-    set model $build_dir/6_final_func_aged_$corner.lib
-    write_timing_model -library_name calabar_ors_func_aged_$corner -cell_name calabar_ors $model
-    puts "views: $model"
-    exit
-}
-
-open_stage_corners 6_route {SS FF}
+open_stage_corners 6_eco {SS FF}
 report_design_area
 report_cell_counts 6_final
 
@@ -44,7 +28,7 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 puts "views: $build_dir/6_final.spef"
 
-# write the netlist, the constraints and the abstract
+# write the netlist and the constraints
 # The netlist leaves out fillers and taps, which have no function.
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 puts "views: $build_dir/6_final.v"
@@ -52,15 +36,44 @@ set ::clock_tree_built 1
 switch_constraints func
 write_sdc -no_timestamp $build_dir/6_final.sdc
 puts "views: $build_dir/6_final.sdc"
-write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
-puts "views: $build_dir/6_final.lef"
+
+# Return the worst setup slack of each endpoint within 150 ps of failing.
+proc endpoint_slacks {} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+        -slack_max 150] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
 
 # report the final design
 report_clock_tree 6_final SS [clock_network_nets]
 report_mode_timing 6_final func
 report_mode_hold 6_final func
+set func_slacks [endpoint_slacks]
 switch_constraints func_aged
 report_mode_timing 6_final func_aged
 report_mode_hold 6_final func_aged
+set aged_slacks [endpoint_slacks]
+
+# compare func with func_aged
+# Setup is repaired in func_aged alone, on the grounds that its late
+# derate covers func on every path. Every endpoint near failing in func
+# must therefore be as close or closer in func_aged.
+set report [open $build_dir/6_final_aged_cover.rpt w]
+set uncovered 0
+dict for {pin slack} $func_slacks {
+    if {![dict exists $aged_slacks $pin] || [dict get $aged_slacks $pin] > $slack + 0.05} {
+        set aged [expr {[dict exists $aged_slacks $pin] ? [dict get $aged_slacks $pin] : "above 150"}]
+        puts $report "$pin: func $slack ps, func_aged $aged ps"
+        incr uncovered
+    }
+}
+set line [format "aged cover: %d of %d endpoints within 150 ps of failing in func are less critical in func_aged" \
+    $uncovered [dict size $func_slacks]]
+puts $report $line
+close $report
+puts $line
 switch_constraints shift
 report_mode_hold 6_final shift

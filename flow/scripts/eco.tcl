@@ -1,0 +1,237 @@
+# Calabar-ORS routed ECO
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/wires.tcl
+
+set step $::env(FLOW_ECO_STEP)
+if {$step ni {extract repair route}} {
+    error "eco: unknown FLOW_ECO_STEP '$step'"
+}
+
+# Read the routed wires at each corner. The kit's rules have one process
+# corner, so both corners read the same file.
+proc read_routed_parasitics {name} {
+    global build_dir
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+# Report the pins over their transition or capacitance limit, at any corner.
+proc report_limits {stage} {
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    set over [expr {max(0.0, -[sta::max_slew_check_slack])}]
+    puts [format "eco %s: %d pins over the transition limit, worst by %.1f ps, %d over the capacitance limit" \
+        $stage $slew $over $cap]
+}
+
+# Report setup in func and func_aged, and hold in func and shift_aged.
+# The session is left in func_aged.
+proc report_modes {stage} {
+    switch_constraints func
+    report_mode_timing $stage func
+    report_mode_hold $stage func
+    switch_constraints shift_aged
+    report_mode_hold $stage shift_aged
+    switch_constraints func_aged
+    report_mode_timing $stage func_aged
+}
+
+# extract the routed wires
+# Extraction leaves the wires in a state that the detailed router then
+# reads as broken: on run M1's database its first pass showed 2,981,245
+# markers at 30%. The wires are extracted in a session of their own, and
+# the repair reads the file.
+if {$step eq "extract"} {
+    open_stage 6_route
+    extract_routed
+    write_spef $build_dir/6_eco_route.spef
+    puts "eco: wrote $build_dir/6_eco_route.spef"
+    exit
+}
+
+# route the repaired design
+# The database holds the incremental global route's guides. The router
+# stops when no marker is left or after FLOW_ECO_ITERATIONS passes; its
+# later passes work only around the markers.
+if {$step eq "route"} {
+    open_stage 6_eco_repair
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set iterations $::env(FLOW_ECO_ITERATIONS)
+    detailed_route -droute_end_iter $iterations -drc_report_iter_step 1 \
+        -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    puts "eco: $markers DRC markers after detailed route"
+    report_clock_layers "after the ECO" routed w
+
+    # check the signal layers
+    # No signal or clock wire may lie on M8 or M9, which carry the grid.
+    set high 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set lengths [layer_lengths [list $net] routed]
+        if {[dict exists $lengths M8] || [dict exists $lengths M9]} { incr high }
+    }
+    puts "eco: $high signal nets with wire on M8 or M9"
+    global_connect
+    save_stage 6_eco
+    if {$high} {
+        error "eco: $high nets on M8 or M9"
+    }
+    exit
+}
+
+open_stage_corners 6_route {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# time the routed design
+read_routed_parasitics 6_eco_route
+report_limits 6_route
+report_modes 6_route
+
+# record the netlist
+# Each net is kept with its pins, so that the nets whose pins change can
+# be found and routed again.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [net_pins $net]
+}
+
+# repair slew, capacitance and fanout
+# Shift comes first, where scan_en and its tree are free. Moved and new
+# cells are routed again incrementally.
+global_route -start_incremental
+switch_constraints shift
+repair_design -slew_margin 10 -cap_margin 10
+switch_constraints func
+repair_design -slew_margin 10 -cap_margin 10
+report_limits 6_eco_design
+
+# swap the flops of failing paths to SLVT
+# repair_timing leaves the flops' threshold alone, even with SDFHx1 free
+# to use. The scan chain check takes SDFHx1 of any threshold but no other
+# size.
+switch_constraints func_aged
+set flops {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        if {[regexp {^SDFHx1_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
+            dict set flops [get_full_name $inst] $inst
+        }
+    }
+}
+dict for {name inst} $flops {
+    replace_cell $inst SDFHx1_ASAP7_75t_SL
+}
+puts "eco: [dict size $flops] flops of failing paths swapped to SLVT"
+
+# repair setup in the aged view
+# Its late derate covers func on every path. Sizing and threshold swaps
+# come before buffering. Buffers are not removed: repair has no estimates
+# for the nets it changes (EST-0027), so a merged net would be timed
+# without its wire.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -max_passes 100
+report_mode_timing 6_eco_repair func_aged
+
+# repair hold
+# shift_aged times the D and the SI paths together, because scan_en is
+# free there, and its aged cells delay the capturing clock, so its hold
+# checks cover those of every mode. func_aged goes first, where repair
+# sees the D paths' setup at the functional period.
+repair_timing -hold -hold_margin 5 -max_passes 100
+switch_constraints shift_aged
+repair_timing -hold -hold_margin 5 -max_passes 100
+report_mode_hold 6_eco_repair shift_aged
+switch_constraints func_aged
+
+# sort the changed cells
+# A threshold swap keeps the cell's layout, so it keeps its place and wires.
+set added {}
+set resized {}
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+    } elseif {[dict get $masters $name] ne $master} {
+        set stem {_ASAP7_75t_(L|R|SL)$}
+        if {[regsub $stem [dict get $masters $name] {}] eq [regsub $stem $master {}]} {
+            incr swapped
+        } else {
+            lappend resized $inst
+        }
+    }
+}
+set removed [expr {[dict size $masters] + [llength $added] - [llength [$block getInsts]]}]
+puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped threshold swaps, $removed removed"
+
+# place the new and resized cells
+# The other cells are locked, so that only those move, and get their
+# status back afterwards.
+set moving {}
+foreach inst [concat $added $resized] {
+    dict set moving [$inst getName] $inst
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# unroute the nets whose pins changed, moved or were resized
+set unrouted {}
+dict for {name inst} $moving {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set unrouted [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        dict set unrouted $name $net
+    }
+}
+dict for {name net} $unrouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $unrouted] nets to route again"
+
+# route the changed nets globally
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+global_connect
+report_cell_counts 6_eco_repair
+save_stage 6_eco_repair
