@@ -409,13 +409,14 @@ rails of the other supply beneath it, and over the macros the M8 straps of
 run M1 blocked three stacks in four. Signals and clocks route on M1 to M7.
 
 The straps of each supply stand 9.18 um apart, 1.6 um wide, so every macro's
-8.2 um of supply bars meets one strap of each supply. The 64x64 register
-file has a bar every 1.536 um, half the density of the other macros for its
-power, so its stacks are eight cuts wide where the others have two. In run
-M2, with two-cut stacks, its VSS node read 21.3 mV against 10.6 mV at the
-link banks in the same column. The stacks' cuts stand 0.114 um apart,
-because the default arrays put the two V6 cuts of a stack 34 nm apart
-against the 45 nm of the layout rules.
+8.2 um of supply bars meets one strap of each supply. Each stack is two cuts
+wide. Its cuts stand 0.114 um apart, because the default arrays put the two
+V6 cuts of a stack 34 nm apart against the 45 nm of the layout rules. The
+64x64 register file has a bar every 1.536 um, half the density of the other
+macros for its power, and in run M2 its VSS node read 21.3 mV against
+10.6 mV at the link banks in the same column. Wider stacks there are not an
+answer: pdngen then fills the whole strap width, and the 1.6 um pads break
+the 640 nm width limit of M7.
 
 The block is fed from the chip's grid at its M9 supply pins, which are the
 straps themselves, and the static IR check of the sign-off run feeds it

@@ -37,18 +37,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # The grids have no halo, because pdngen takes a neighbour's halo as an
 # obstruction and drops every stack near the shared edge of columns that
 # stand back to back.
-define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_names fakeregfile_64x64] \
-    -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
-
-# The 64x64 register file has a supply bar every 1.536 um, half as many as
-# the others for its power, and each bar meets one strap of each supply, so
-# in run M2 its VSS node read 21.3 mV against 10.6 mV at the link banks in
-# the same column. Its stacks are eight cuts wide, which shortens the bar
-# to the stack and divides the stack's resistance by four.
-define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_connect -grid register_files -layers {M4 M9} -max_columns 8 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 
 pdngen
 
