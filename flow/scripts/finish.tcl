@@ -23,9 +23,14 @@ write_def $build_dir/6_final.def
 puts "views: $build_dir/6_final.def"
 
 # extract the routed wires
+# Read the wires at each corner. Read once without a corner, the FF corner
+# took less wire capacitance than the file holds, and its hold read about
+# 1.7 ps low on every endpoint of run M2.
 extract_routed
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 puts "views: $build_dir/6_final.spef"
 
 # write the netlist and the constraints
