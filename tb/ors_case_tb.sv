@@ -192,7 +192,7 @@ module ors_case_tb;
     drain(20000, "final drain");
     plenty_ports.delete();
     phase("credit left on each port spent to 0");
-    spend_credit(64, 2000, "credit spent to 0");
+    spend_credit(2000, "credit spent to 0");
     cycles(64);
     if (model.queued_tags != 0)
       fail("lists not empty at the end");

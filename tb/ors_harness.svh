@@ -784,33 +784,61 @@
 
   // A reservation that a visit never gave back would keep the last credits
   // of its port unused. Spend what each port has left, one short tag for
-  // each credit, and expect every credit to be used.
-  task automatic spend_credit(int most, int limit, string what);
+  // each credit, and expect every credit to be used. A port can hold up to
+  // 4,095 credits, more than the tag pool, so the tags go in batches.
+  task automatic spend_credit(int limit, string what);
+    int batch = 1024;
     int tags[$];
+    longint spent = 0;
     for (int p = 0; p <= PORTS; p++) begin
       int count = (p < PORTS) ? model.credit[p] : 0;
+      while (count > 0 || (p == PORTS && tags.size() > 0)) begin
+        int take = count;
 
-      // release the tags gathered so far when the pool runs low or at the end
-      if (p == PORTS || free_tags.size() < count + 16) begin
-        foreach (tags[i])
-          wait_queued(tags[i]);
-        foreach (tags[i])
-          complete_tag(tags[i], rng.range(0, 64));
-        foreach (tags[i])
-          wait_released(tags[i], limit, what);
-        tags.delete();
-      end
-      if (count == 0 || count > most)
-        continue;
-      for (int i = 0; i < count; i++) begin
-        int tag = take_tag();
-        enq_queue.push_back('{domain: 12'(port_domain(p, 127 - i % 3)), tag: 11'(tag), manual: 1'b1});
-        tags.push_back(tag);
+        // release the tags gathered so far when the batch is full or at the end
+        if (p == PORTS || tags.size() + take > batch) begin
+          if (take > batch)
+            take = batch;
+          foreach (tags[i])
+            wait_queued(tags[i]);
+          foreach (tags[i])
+            complete_tag(tags[i], rng.range(0, 64));
+          foreach (tags[i])
+            wait_released(tags[i], limit, what);
+          spent += tags.size();
+          tags.delete();
+          if (p == PORTS)
+            break;
+        end
+        for (int i = 0; i < take; i++) begin
+          int tag = take_tag();
+          enq_queue.push_back('{domain: 12'(port_domain(p, 127 - i % 16)), tag: 11'(tag), manual: 1'b1});
+          tags.push_back(tag);
+        end
+        count -= take;
       end
     end
     for (int p = 0; p < PORTS; p++)
-      if (model.credit[p] != 0 && model.credit[p] <= most)
+      if (model.credit[p] != 0)
         fail($sformatf("%s: bench error, port %0d keeps %0d credits", what, p, model.credit[p]));
+    note($sformatf("%0d credits spent", spent));
+
+    // A counter that kept more than the model, for example one that went
+    // above 4,095, would release these tags without credit, which the model
+    // rejects.
+    for (int p = 0; p < PORTS; p++) begin
+      tags.push_back(take_tag());
+      enq_queue.push_back('{domain: 12'(port_domain(p, 127)), tag: 11'(tags[p]), manual: 1'b1});
+    end
+    foreach (tags[i])
+      wait_queued(tags[i]);
+    foreach (tags[i])
+      complete_tag(tags[i], 64);
+    cycles(200);
+    for (int p = 0; p < PORTS; p++)
+      credit_now(p, 1);
+    foreach (tags[i])
+      wait_released(tags[i], limit, what);
   endtask
 
   // everything completed and credited leaves within the limit

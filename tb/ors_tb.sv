@@ -362,7 +362,7 @@ module ors_tb;
     phase("final drain");
     drain_all(20000, "final drain");
     phase("credit left on each port spent to 0");
-    spend_credit(64, 2000, "credit spent to 0");
+    spend_credit(2000, "credit spent to 0");
     cycles(64);
     check_drop_count();
     wait_status_ready();
