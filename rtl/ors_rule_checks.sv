@@ -488,3 +488,66 @@ module ors_rule_checks
     cover property (@(posedge clk) disable iff (reset) credit_take_valid && pick[credit_take_port]);
 
 endmodule
+
+// Completion lookup window
+
+module ors_lookup_checks
+  import ors_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             lookup_valid,
+  input  logic [TAG_W-1:0] lookup_tag,
+  input  logic             complete_valid,
+  input  logic             complete_ready,
+  input  logic [TAG_W-1:0] complete_tag
+);
+
+  // tags of the last three lookups, newest first
+  logic [2:0]            seen_valid;
+  logic [2:0][TAG_W-1:0] seen_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen_valid <= '0;
+    end else if (lookup_valid) begin
+      seen_valid <= {seen_valid[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      seen_tag <= {seen_tag[1:0], lookup_tag};
+    end
+  end
+
+  logic [2:0] seen_match;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      seen_match[k] = seen_valid[k] && seen_tag[k] == complete_tag;
+    end
+  end
+
+  // The tag status reads the waiting bit of a completion from the last
+  // three lookups made before the completion's cycle, so its tag must be
+  // among them.
+  assert property (@(posedge clk) disable iff (reset)
+    !(complete_valid && complete_ready) || seen_match != '0)
+    else $error("lookup window: completion of tag %0d is not among the last three lookups (%0d, %0d, %0d)",
+                complete_tag, seen_tag[0], seen_tag[1], seen_tag[2]);
+
+  cover_lookup_oldest:
+    cover property (@(posedge clk) disable iff (reset) complete_valid && complete_ready && seen_match == 3'b100);
+
+endmodule
+
+bind ors_completion ors_lookup_checks u_lookup_checks (
+  .clk            (clk),
+  .reset          (reset),
+  .lookup_valid   (ts_lookup_valid),
+  .lookup_tag     (ts_lookup_tag),
+  .complete_valid (ts_complete_valid),
+  .complete_ready (ts_complete_ready),
+  .complete_tag   (ts_complete_tag)
+);

@@ -33,6 +33,11 @@ module ors_case_tb;
   int           reuse_domain[TAGS];
   int           reuse_follow[TAGS];
 
+  // items offered in the first cycle after a core reset
+  enq_item_t    reset_enq_queue[$];
+  crd_item_t    reset_crd_queue[$];
+  bit           reset_tag[TAGS];
+
   // credit kept topped up on these ports
   int           plenty_ports[$];
   int           plenty_low = 8;
@@ -49,6 +54,7 @@ module ors_case_tb;
       auto_length[t]  = -1;
       reuse_domain[t] = -1;
       reuse_follow[t] = -1;
+      reset_tag[t]    = 1'b0;
     end
     start_clocks($sformatf("case %s", case_name));
     fork
@@ -56,10 +62,25 @@ module ors_case_tb;
     join_none
   end
 
+  // A core reset discards every tag in flight, so the pool is rebuilt and
+  // nothing queued before the reset is offered after it.
   function automatic void flush_bench();
     enq_reuse.delete();
     auto_due_tag.delete();
     auto_due_cycle.delete();
+    enq_queue = reset_enq_queue;
+    cpl_queue.delete();
+    crd_queue = reset_crd_queue;
+    reset_enq_queue.delete();
+    reset_crd_queue.delete();
+    free_tags.delete();
+    for (int t = 0; t < TAGS; t++) begin
+      auto_length[t]  = -1;
+      reuse_domain[t] = -1;
+      reuse_follow[t] = -1;
+      if (!kept[t] && !reset_tag[t])
+        free_tags.push_back(t);
+    end
   endfunction
 
   function automatic bit bench_idle();
@@ -210,6 +231,13 @@ module ors_case_tb;
       "head_stall":     case_head_stall();
       "tail_order":     case_tail_order();
       "credit_pick":    case_credit_pick();
+      "peek_race":      case_peek_race();
+      "repick":         case_repick();
+      "reset_visit":    case_reset_visit();
+      "latency":        case_latency();
+      "one_port":       case_one_port();
+      "lookup_window":  case_lookup_window();
+      "rate":           case_rate();
       default:          fail($sformatf("unknown +case=%s", case_name));
     endcase
     finish_run();
@@ -604,6 +632,528 @@ module ors_case_tb;
     end
     busy_enqueues = 1'b0;
     note($sformatf("%0d releases under trickled credit", model.releases));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Shared steps of the release-rate cases
+
+  // a free tag whose low bits are the given residue
+  function automatic int take_tag_with(int residue, int modulus);
+    foreach (free_tags[i])
+      if (free_tags[i] % modulus == residue) begin
+        int tag = free_tags[i];
+        free_tags.delete(i);
+        return tag;
+      end
+    fail($sformatf("bench error: no free tag with residue %0d of %0d", residue, modulus));
+    return 0;
+  endfunction
+
+  task automatic wait_port_release(int port, longint releases, int limit, string what);
+    int waited = 0;
+    while (model.port_releases[port] == releases) begin
+      @(negedge clk);
+      if (++waited > limit)
+        fail($sformatf("%s: no release on port %0d after %0d cycles", what, port, limit));
+    end
+  endtask
+
+  // rst_n low for its minimum length, from a time off the clock edges
+  task automatic pulse_core_reset();
+    real length = (4.0 * pclk_period > 4.0 * clk_period) ? 4.0 * pclk_period : 4.0 * clk_period;
+    #(rng.range(0, 1110) * 0.001);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    while (!core_up)
+      @(negedge clk);
+    note($sformatf("core ready %0d cycles after rst_n rose", ready_cycles));
+  endtask
+
+  // one enqueue a cycle, in turn over the domains, each completed a few
+  // cycles later in order, with at most 512 tags waiting so that the drain
+  // stays short
+  task automatic feed_domains(int domains[$], int length_min, int length_max);
+    int index = 0;
+    while (busy_enqueues) begin
+      @(negedge clk);
+      if (enq_queue.size() < 2 && free_tags.size() > 64 && model.queued_tags < 512) begin
+        enqueue_auto(domains[index], take_tag(), rng.range(length_min, length_max));
+        index = (index + 1) % domains.size();
+      end
+    end
+  endtask
+
+  // releases per 1,000 cycles of one port, or of all ports when port < 0,
+  // over a window that follows an egress pause and a warm-up
+  task automatic measure_rate(int domains[$], int ports[$], int length_min, int length_max, int window,
+                              string figure, output int permille);
+    longint start;
+    longint count = 0;
+    plenty_ports.delete();
+    plenty_low    = 64;
+    plenty_refill = 256;
+    auto_lag      = 2;
+    busy_enqueues = 1'b1;
+    fork
+      feed_domains(domains, length_min, length_max);
+    join_none
+    cycles(160);
+    plenty_ports = ports;
+    cycles(600);
+    start = model.releases;
+    cycles(window);
+    count = model.releases - start;
+    permille = int'((1000 * count + window / 2) / window);
+    note($sformatf("%0d releases in %0d cycles over %0d domains, backlog %0d tags", count, window, domains.size(), model.queued_tags));
+    $display("FIGURE %s %0d", figure, permille);
+    busy_enqueues = 1'b0;
+    cycles(2);
+    drain(20000, figure);
+    plenty_ports.delete();
+    plenty_low    = 8;
+    plenty_refill = 32;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Completions that meet the peek or lookup of the head they complete. The
+  // next head of a domain completes at offsets swept across the step of the
+  // head before it, and the tail at another offset, first on a quiet block
+  // and then beside 15 backlogged ports that keep the peek ports loaded.
+  // Then several heads of one domain become complete together while a visit
+  // walks them, and last all of them at once with the head last.
+
+  task automatic next_head_sweep(int port, int offsets, string what);
+    for (int offset = 0; offset < offsets; offset++) begin
+      int domain = port_domain(port, 8 * (offset % 16) + offset / 16);
+      int tags[$];
+      for (int i = 0; i < 3; i++) begin
+        tags.push_back(take_tag_with((offset + i) % 2, 2));
+        enqueue(domain, tags[i]);
+      end
+      wait_queued(tags[2]);
+      cycles(24);
+      complete_tag(tags[0], rng.range(0, 1500));
+      wait_complete(tags[0]);
+      cycles(offset);
+      complete_tag(tags[1], rng.range(0, 1500));
+      if (offset % 4 == 1)
+        cpl_queue.push_back('{tag: 11'(tags[0]), domain: 12'(domain), handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1});
+      cycles((offset * 7) % offsets);
+      complete_tag(tags[2], rng.range(0, 1500));
+      foreach (tags[i])
+        wait_released(tags[i], 2000, what);
+      if (verbose)
+        note($sformatf("offset %0d: tags %0d, %0d and %0d left %0d, %0d and %0d cycles after the first completion", offset,
+                       tags[0], tags[1], tags[2], tag_rel_cycle[tags[0]] - tag_cpl_cycle[tags[0]],
+                       tag_rel_cycle[tags[1]] - tag_cpl_cycle[tags[0]], tag_rel_cycle[tags[2]] - tag_cpl_cycle[tags[0]]));
+    end
+  endtask
+
+  task automatic case_peek_race();
+    int busy[$];
+
+    phase("peek race: next head completed across the step of its head, quiet block");
+    plenty_ports = '{0};
+    next_head_sweep(0, 40, "peek race, quiet");
+
+    phase("peek race: the same beside 15 backlogged ports");
+    for (int p = 1; p < 16; p++)
+      busy.push_back(port_domain(p, 10));
+    foreach (busy[i])
+      plenty_ports.push_back(busy[i] / PORT_DOMAINS);
+    auto_lag = 2;
+    busy_enqueues = 1'b1;
+    fork
+      keep_backlog(busy, 6);
+    join_none
+    cycles(100);
+    next_head_sweep(0, 40, "peek race, busy");
+
+    phase("peek race: seven heads completed together while a visit walks them");
+    for (int offset = 0; offset < 16; offset++) begin
+      int domain = port_domain(0, 100 + offset % 8);
+      int tags[$];
+      for (int i = 0; i < 8; i++) begin
+        tags.push_back(take_tag());
+        enqueue(domain, tags[i]);
+      end
+      wait_queued(tags[7]);
+      cycles(24);
+      complete_tag(tags[0], 64);
+      wait_complete(tags[0]);
+      cycles(offset);
+      for (int i = 7; i >= 1; i--)
+        complete_tag(tags[i], rng.range(0, 256));
+      foreach (tags[i])
+        wait_released(tags[i], 2000, "heads completed together");
+    end
+
+    phase("peek race: eight tags completed newest first, the head last");
+    for (int round = 0; round < 8; round++) begin
+      int domain = port_domain(0, 110 + round);
+      int tags[$];
+      for (int i = 0; i < 8; i++) begin
+        tags.push_back(take_tag());
+        enqueue(domain, tags[i]);
+      end
+      wait_queued(tags[7]);
+      cycles(24);
+      for (int i = 7; i >= 0; i--)
+        complete_tag(tags[i], rng.range(0, 256));
+      foreach (tags[i])
+        wait_released(tags[i], 2000, "head completed last");
+    end
+    busy_enqueues = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // A domain picked again right after its visit ends. Visits end on the
+  // deficit under QUANTUM 64 with the next head complete, on the credit with
+  // one credit returned at offsets swept after each release, and on a head
+  // that completes at offsets swept across the end of the visit.
+
+  task automatic case_repick();
+    int deficit_port = 2;
+    int credit_port = 3;
+    int deficit_tags[$];
+    int credit_domains[$];
+    longint releases;
+
+    phase("repick: visits end on the deficit under QUANTUM 64, next head complete");
+    set_quantum(deficit_port, 64);
+    set_quantum(credit_port, QUANTUM_MAX);
+    sync_quanta();
+    plenty_ports = '{deficit_port};
+    auto_lag = 2;
+    for (int j = 0; j < 12; j++)
+      for (int i = 0; i < 8; i++) begin
+        int tag = take_tag();
+        deficit_tags.push_back(tag);
+        enqueue_auto(port_domain(deficit_port, 16 * i + 3), tag, j % 3 == 0 ? 64 : rng.range(1, 128));
+      end
+    foreach (deficit_tags[i])
+      wait_released(deficit_tags[i], 4000, "repick on the deficit");
+
+    phase("repick: visits end on the credit, one credit at offsets after each release");
+    for (int i = 0; i < 4; i++)
+      credit_domains.push_back(port_domain(credit_port, 30 * i + 7));
+    for (int j = 0; j < 10; j++)
+      foreach (credit_domains[i])
+        enqueue_auto(credit_domains[i], take_tag(), rng.range(0, 1500));
+    wait_completions_taken();
+    cycles(40);
+    releases = model.port_releases[credit_port];
+    for (int offset = 0; offset < 24; offset++) begin
+      credit_now(credit_port, 1 + offset % 2);
+      wait_port_release(credit_port, releases, 1000, "repick on the credit");
+      releases = model.port_releases[credit_port];
+      cycles(offset);
+    end
+    drain(4000, "repick on the credit");
+
+    phase("repick: next head completed across the end of the visit");
+    plenty_ports = '{credit_port};
+    for (int offset = 0; offset < 30; offset++) begin
+      int domain = port_domain(credit_port, 50 + offset % 8);
+      int first = take_tag();
+      int second = take_tag();
+      enqueue(domain, first);
+      enqueue(domain, second);
+      wait_queued(second);
+      cycles(24);
+      complete_tag(first, rng.range(0, 1500));
+      wait_released(first, 500, "repick across the visit end");
+      cycles(offset);
+      complete_tag(second, rng.range(0, 1500));
+      wait_released(second, 500, "repick across the visit end");
+    end
+    plenty_ports.delete();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Core reset in the middle of a visit. A domain holds nine complete tags
+  // behind its head, and rst_n falls 0 to 46 cycles after the head
+  // completes, across the visit that walks them, while four other ports
+  // stay busy. An enqueue and a credit wait in the first cycle after each
+  // reset, and their tag must leave alone.
+
+  task automatic case_reset_visit();
+    int port = 4;
+    int busy[$];
+
+    phase("reset in a visit: rst_n swept across a visit of ten tags");
+    for (int p = 5; p < 9; p++)
+      busy.push_back(port_domain(p, 10));
+    auto_lag = 2;
+    busy_enqueues = 1'b1;
+    fork
+      keep_backlog(busy, 4);
+    join_none
+    for (int step = 0; step < 24; step++) begin
+      int offset = 2 * step;
+      int domain = port_domain(port, 5 + step);
+      int tags[$];
+      int first;
+      int left = 0;
+      longint start;
+      plenty_ports = '{port, 5, 6, 7, 8};
+      for (int i = 0; i < 10; i++) begin
+        tags.push_back(take_tag());
+        enqueue(domain, tags[i]);
+      end
+      wait_queued(tags[9]);
+      for (int i = 1; i < 10; i++)
+        complete_tag(tags[i], rng.range(0, 1500));
+      wait_completions_taken();
+      cycles(24);
+      complete_tag(tags[0], rng.range(0, 1500));
+      wait_complete(tags[0]);
+      start = cycle;
+      cycles(offset);
+
+      first = tags[step % 10];
+      reset_tag[first] = 1'b1;
+      reset_enq_queue.push_back('{domain: 12'(domain), tag: 11'(first), manual: 1'b0});
+      reset_crd_queue.push_back('{port: 5'(port), count: 9'd1});
+      plenty_ports.delete();
+      pulse_core_reset();
+      foreach (tags[i])
+        if (tag_rel_cycle[tags[i]] >= start)
+          left++;
+      wait_status_ready();
+      reset_tag[first] = 1'b0;
+      note($sformatf("rst_n %0d cycles after the head completed, %0d of 10 tags had left", offset, left));
+      wait_queued(first);
+      if (model.list[domain].size() != 1)
+        fail("bench error: the domain holds more than the first-cycle tag");
+      cycles(24);
+      complete_tag(first, 64);
+      wait_released(first, 500, "first-cycle tag after a reset in a visit");
+    end
+    plenty_ports = '{5, 6, 7, 8};
+    cycles(200);
+    busy_enqueues = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Idle latency at the specification's limit of 20 cycles, over tags of
+  // every descriptor bank, link bank and lane, and domains of every state
+  // bank and port: first heads that joined an empty domain, then heads left
+  // by a visit that stopped on them.
+
+  task automatic case_latency();
+    int worst = 0;
+    int worst_tag = 0;
+    int worst_domain = 0;
+    int limit = 20;
+    int count = 0;
+
+    phase("latency: heads of empty domains");
+    for (int i = 0; i < 64; i++) begin
+      int port = (i * 5) % PORTS;
+      int domain = port_domain(port, (i * 37) % PORT_DOMAINS);
+      int tag = take_tag_with(i % 16, 16);
+      int latency;
+      if (model.credit[port] == 0)
+        credit_now(port, 2);
+      enqueue(domain, tag);
+      wait_queued(tag);
+      cycles(24);
+      complete_tag(tag, rng.range(0, QUANTUM_RESET));
+      wait_released(tag, 200, "idle latency");
+      latency = int'(tag_rel_cycle[tag] - tag_cpl_cycle[tag]);
+      count++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_tag = tag;
+        worst_domain = domain;
+      end
+      cycles(24);
+    end
+
+    phase("latency: heads left by a visit that stopped on them");
+    for (int i = 0; i < 32; i++) begin
+      int port = (i * 7 + 3) % PORTS;
+      int domain = port_domain(port, (i * 53 + 11) % PORT_DOMAINS);
+      int first = take_tag_with((i + 3) % 16, 16);
+      int second = take_tag_with(i % 16, 16);
+      int latency;
+      if (model.credit[port] < 2)
+        credit_now(port, 2);
+      enqueue(domain, first);
+      enqueue(domain, second);
+      wait_queued(second);
+      cycles(24);
+      complete_tag(first, 64);
+      wait_released(first, 200, "idle latency");
+      cycles(30);
+      complete_tag(second, rng.range(0, QUANTUM_RESET));
+      wait_released(second, 200, "idle latency");
+      latency = int'(tag_rel_cycle[second] - tag_cpl_cycle[second]);
+      count++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_tag = second;
+        worst_domain = domain;
+      end
+      cycles(24);
+    end
+    note($sformatf("worst idle latency %0d cycles over %0d heads, tag %0d of domain 0x%03h", worst, count, worst_tag, worst_domain));
+    $display("FIGURE idle_latency_worst_cycles %0d", worst);
+    if (worst > limit)
+      fail($sformatf("idle latency of %0d cycles for tag %0d of domain 0x%03h, above %0d", worst, worst_tag, worst_domain, limit));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // All traffic to one egress port, whose ready finder picks it at most once
+  // in 4 cycles. The rate is printed, not judged: the specification sets no
+  // rate for one port.
+
+  task automatic case_one_port();
+    int port = 6;
+    int domains[$];
+    int permille;
+
+    phase("one port: 64 domains of port 6, one enqueue a cycle");
+    set_quantum(port, QUANTUM_MAX);
+    sync_quanta();
+    for (int i = 0; i < 64; i++)
+      domains.push_back(port_domain(port, 2 * i));
+    measure_rate(domains, '{port}, 64, 1518, 4000, "one_port_release_permille", permille);
+
+    phase("one port: 4 domains of port 6");
+    domains = '{port_domain(port, 1), port_domain(port, 33), port_domain(port, 65), port_domain(port, 97)};
+    measure_rate(domains, '{port}, 64, 1518, 2000, "one_port_4_domains_release_permille", permille);
+
+    phase("one port: 64 domains of port 6, packets of 0 to 63 bytes");
+    domains.delete();
+    for (int i = 0; i < 64; i++)
+      domains.push_back(port_domain(port, 2 * i + 1));
+    measure_rate(domains, '{port}, 0, 63, 2000, "one_port_short_release_permille", permille);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // The tag status keeps the waiting bits of the last three lookups, and
+  // ors_rule_checks asserts that each completion is among them. Completions
+  // arrive in every cycle, with duplicates that are looked up and dropped,
+  // while head changes of the same tags land and the finder stalls events.
+
+  longint cpl_waits = 0;
+
+  always @(posedge clk)
+    if (core_up && cpl_valid && !cpl_ready)
+      cpl_waits++;
+
+  task automatic case_lookup_window();
+    int order[$];
+    int recent[$];
+    int next = 0;
+    int tags[$];
+    longint waits;
+
+    phase("lookup window: heads enqueued and completed in the next cycle, no credit, with duplicates");
+    for (int i = 0; i < DOMAINS; i++)
+      order.push_back((i % 32) * PORT_DOMAINS + (i / 32));
+    auto_lag = 1;
+    waits = cpl_waits;
+    for (int step = 0; step < 1600; step++) begin
+      @(negedge clk);
+      if (enq_queue.size() < 2 && free_tags.size() > 200) begin
+        int tag = take_tag();
+        enqueue_auto(order[next], tag, rng.range(0, 1500));
+        tags.push_back(tag);
+        next++;
+      end
+      if (step % 5 == 2 && tags.size() > 8) begin
+        int tag = tags[tags.size() - 1 - rng.below(6)];
+        if (model.tag_state[tag] == TAG_COMPLETE)
+          cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1});
+      end
+    end
+    note($sformatf("%0d heads, completions waited on cpl_ready in %0d cycles", tags.size(), cpl_waits - waits));
+    drain(20000, "lookup window");
+
+    phase("lookup window: completions beside visit ends in both lanes under QUANTUM 64");
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, 64);
+    sync_quanta();
+    tags.delete();
+    waits = cpl_waits;
+    for (int i = 0; i < 256; i++)
+      for (int j = 0; j < 3; j++) begin
+        int tag = take_tag();
+        tags.push_back(tag);
+        enqueue(order[i], tag);
+      end
+    wait_queued(tags[$]);
+    for (int i = 0; i < 256; i++)
+      complete_tag(tags[3 * i], rng.range(65, 200));
+    for (int step = 0; step < 2000; step++) begin
+      int port = rng.below(PORTS);
+      @(negedge clk);
+      if (crd_queue.size() == 0 && model.credit[port] < 2)
+        credit_now(port, rng.range(1, 3));
+      if (cpl_queue.size() < 2) begin
+        int index = rng.below(tags.size());
+        int tag = tags[index];
+        if (model.tag_state[tag] == TAG_QUEUED)
+          complete_tag(tag, rng.range(1, 200));
+        else if (model.tag_state[tag] == TAG_COMPLETE)
+          cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1});
+      end
+    end
+    note($sformatf("completions waited on cpl_ready in %0d cycles", cpl_waits - waits));
+    foreach (tags[i])
+      if (model.tag_state[tags[i]] == TAG_QUEUED)
+        complete_tag(tags[i], rng.range(1, 200));
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, QUANTUM_MAX);
+    sync_quanta();
+    drain(20000, "lookup window");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // The sustained rate of the specification, 1,000 releases per 1,000
+  // cycles, on traffic other than the workload run's: 128 domains over all
+  // ports, packets of 0 to 63 bytes, and 64 domains on 8 ports.
+
+  task automatic case_rate();
+    int domains[$];
+    int ports[$];
+    int rates[$];
+    int permille;
+    string labels[$] = '{"rate_128_domains_release_permille", "rate_short_release_permille", "rate_8_ports_release_permille"};
+
+    for (int p = 0; p < PORTS; p++)
+      ports.push_back(p);
+
+    phase("rate: 128 domains, four in each port");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        domains.push_back(port_domain(p, 32 * i + 2));
+    measure_rate(domains, ports, 64, 1518, 2000, labels[0], permille);
+    rates.push_back(permille);
+
+    phase("rate: 64 domains, two in each port, packets of 0 to 63 bytes");
+    domains.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      domains.push_back(port_domain(p, 4));
+      domains.push_back(port_domain(p, 5));
+    end
+    measure_rate(domains, ports, 0, 63, 2000, labels[1], permille);
+    rates.push_back(permille);
+
+    phase("rate: 64 domains on ports 0 to 7");
+    domains.delete();
+    for (int i = 0; i < 64; i++)
+      domains.push_back(port_domain(i % 8, 6 + i / 8));
+    measure_rate(domains, '{0, 1, 2, 3, 4, 5, 6, 7}, 64, 1518, 2000, labels[2], permille);
+    rates.push_back(permille);
+
+    foreach (rates[i])
+      if (rates[i] < 1000)
+        fail($sformatf("%s is %0d, below 1,000", labels[i], rates[i]));
   endtask
 
 endmodule

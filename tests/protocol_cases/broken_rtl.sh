@@ -6,7 +6,8 @@ set -uo pipefail
 out=build/broken_rtl
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-rules=${*:-1 2 3 4 5}
+rules=${*:-1 2 3 3empty 3again 3limit 4 5 5drop lookup spend probe}
+jobs=${BUILD_JOBS:-3}
 status=0
 
 # replace one exact text in a copied file, and fail if it is not there
@@ -26,6 +27,8 @@ for rule in $rules; do
     rm -rf "$dir"
     mkdir -p "$dir"
     cp -r rtl "$dir/rtl"
+    bench=ors_case_tb
+    expect="Assertion failed.*rule ${rule:0:1}:"
 
     # break the rule in a scratch copy
     case $rule in
@@ -79,6 +82,64 @@ for rule in $rules; do
             edit "$dir/rtl/ors_credit.sv" \
                 "assign credit_grant = credit_request_valid & spare_q[credit_request_port];" \
                 "assign credit_grant = credit_request_valid & open_q[credit_request_port];" ;;
+        3empty)
+            run="+case=commit_wait +seed=1"
+            expect="Assertion failed.*rule 3: bank [0-9]+ sent HEAD_EMPTY"
+            edit "$dir/rtl/ors_state_bank.sv" \
+                "      head_new.kind = HEAD_VISIT_END;" \
+                "      head_new.kind = HEAD_EMPTY;" ;;
+        3again)
+            run="+case=credit_pick +seed=5"
+            expect="Assertion failed.*rule 3: domain .* decided again"
+            edit "$dir/rtl/ors_state_bank.sv" \
+                "assign head_push       = reload && head_needed;" \
+                "assign head_push       = reload && head_needed && !modify_empty;" ;;
+        3limit)
+            run="+case=tail_order +seed=4"
+            expect="Assertion failed.*rule 3: bank [0-9]+ owes"
+            edit "$dir/rtl/ors_state_bank.sv" \
+                "assign head_push       = reload && head_needed;" \
+                "logic head_lost;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_lost <= 1'b0;
+    end else if (reload && head_needed && modify_empty) begin
+      head_lost <= 1'b1;
+    end
+  end
+
+  assign head_push       = reload && head_needed && !head_lost;" ;;
+        5drop)
+            run="+case=commit_wait +seed=1"
+            expect="Assertion failed.*rule 5: reservation drop"
+            edit "$dir/rtl/ors_release_engine.sv" \
+                "    drop_port_q <= port_of(domain_of(drop_grant, domain_all));" \
+                "    drop_port_q <= port_of(domain_of(drop_grant, domain_all)) + 5'd1;" ;;
+        lookup)
+            run="+case=lookup_window +seed=11"
+            expect="Assertion failed.*lookup window:"
+            edit "$dir/rtl/ors_completion.sv" \
+                "  localparam int QUEUE_DEPTH = 3;
+  localparam int COUNT_W     = 2;" \
+                "  localparam int QUEUE_DEPTH = 4;
+  localparam int COUNT_W     = 3;" ;;
+        spend)
+            bench=ors_tb
+            run="+test=traffic +seed=1"
+            expect="BENCH FAIL.*credit spent to 0"
+            edit "$dir/rtl/ors_credit.sv" \
+                "      drop_hit[p] = drop_valid_q & (drop_port_q == PORT_W'(p));" \
+                "      drop_hit[p] = 1'b0;" ;;
+        probe)
+            bench=ors_tb
+            run="+test=traffic +seed=1"
+            expect="BENCH FAIL.*port has no credit"
+            edit "$dir/rtl/ors_credit.sv" \
+                "    if ((take_hit_q & return_hit_q) != '0) begin
+      return_sum = return_sum - 1'b1;
+    end" \
+                "" ;;
         *)  echo "broken_rtl: no fault for rule $rule"; status=1; continue ;;
     esac
     if [ $? -ne 0 ]; then
@@ -86,23 +147,23 @@ for rule in $rules; do
         continue
     fi
 
-    # build the case bench on the broken copy
-    echo "broken_rtl: rule $rule, building"
+    # build the bench on the broken copy
+    echo "broken_rtl: rule $rule, building $bench"
     files=$(for f in $rtl; do echo "$dir/$f"; done)
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --Mdir "$dir/obj" \
-            --top-module ors_case_tb -o bench -I"$dir/rtl" -Itb rtl/models/*.v "$cells" $files \
-            tb/ors_ref_model.sv tb/ors_case_tb.sv > "$dir/build.log" 2>&1; then
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --Mdir "$dir/obj" \
+            --top-module $bench -o bench -I"$dir/rtl" -Itb rtl/models/*.v "$cells" $files \
+            tb/ors_ref_model.sv tb/$bench.sv > "$dir/build.log" 2>&1; then
         echo "broken_rtl: rule $rule, build failed, see $dir/build.log"
         status=1
         continue
     fi
 
-    # the run must stop on the rule's own assertion
+    # the run must stop on the fault's own check
     echo "broken_rtl: rule $rule, running $run"
     "$dir/obj/bench" $run +period_ns=1.111 > "$dir/run.log" 2>&1
     first=$(grep -m 1 -E "Assertion failed|BENCH FAIL" "$dir/run.log" || true)
-    if grep -q "Assertion failed.*rule $rule:" <<< "$first"; then
-        echo "broken_rtl: rule $rule fired: ${first#*rule }"
+    if grep -q -E "$expect" <<< "$first"; then
+        echo "broken_rtl: rule $rule fired: ${first#*Assertion failed in }"
     else
         echo "broken_rtl: rule $rule did not fire first; first failure: ${first:-none}"
         status=1

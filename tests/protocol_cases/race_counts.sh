@@ -35,5 +35,5 @@ while read -r plusargs; do
     tail -n 1 "$out/$name.log" | grep -q "BENCH PASS" || grep -q "BENCH PASS" "$out/$name.log" \
         || { echo "race_counts: $plusargs did not pass"; exit 1; }
     tr '\001\002' '|=' < "$out/$name.dat" \
-        | sed -n "s/.*|o=\(cover_case[^|]*\)|.*' \([0-9]*\)$/  \1 \2/p" | sort
+        | sed -n "s/.*|o=\(cover_[^|]*\)|.*' \([0-9]*\)$/  \1 \2/p" | sort
 done <<< "$runs"
