@@ -6,7 +6,7 @@ set -uo pipefail
 out=build/broken_rtl
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-rules=${*:-1 2 3 3empty 3again 3limit 4 5 5drop lookup spend probe}
+rules=${*:-1 2 3 3empty 3again 3limit 4 4fixup 4after 5 5drop lookup spend probe}
 jobs=${BUILD_JOBS:-3}
 status=0
 
@@ -28,39 +28,47 @@ for rule in $rules; do
     mkdir -p "$dir"
     cp -r rtl "$dir/rtl"
     bench=ors_case_tb
+    asserts=--assert
     expect="Assertion failed.*rule ${rule:0:1}:"
 
     # break the rule in a scratch copy
     case $rule in
         1)  run="+case=commit_wait +seed=1"
             edit "$dir/rtl/ors_release_engine.sv" \
-                "eligible_keep = keep_pending_q & commit_have_q & ~keep_context_q;" \
-                "eligible_keep = keep_pending_q & ~keep_context_q;" ;;
+                "    eligible_keep = keep_pending_q & commit_have_q;" \
+                "    eligible_keep = keep_pending_q;" ;;
         2)  run="+case=link_read +seed=2"
             edit "$dir/rtl/ors_release_engine.sv" \
                 "eligible_release[c] = eligible_release[c] & link_have_q[c];" \
                 "eligible_release[c] = eligible_release[c];" &&
             edit "$dir/rtl/ors_link_xbar.sv" \
-                "assign link_read_ready = bank_read_ready;" \
-                "assign link_read_ready = bank_read_ready & ~bank_write_valid;" ;;
+                "  logic [LINK_BANKS-1:0]      port_valid;" \
+                "  logic [LINK_BANKS-1:0]      port_valid;
+  logic [LINK_BANKS-1:0]      buffer_ready;
+
+  assign link_read_ready = buffer_ready & ~bank_write_valid;" &&
+            edit "$dir/rtl/ors_link_xbar.sv" \
+                "      .in_valid  (link_read_valid[l])," \
+                "      .in_valid  (link_read_valid[l] & ~bank_write_valid[l])," &&
+            edit "$dir/rtl/ors_link_xbar.sv" \
+                "      .in_ready  (link_read_ready[l])," \
+                "      .in_ready  (buffer_ready[l])," ;;
         3)  run="+case=head_stall +seed=3"
             edit "$dir/rtl/ors_state_bank.sv" \
-                "assign park_fire       = park_found && !write_fire && (!park_head_valid || head_free);" \
-                "assign park_fire       = park_found && !write_fire;" ;;
-        4)  run="+case=tail_order +seed=4"
+                "    if (head_free) begin
+      head_change <= spare_valid[0] ? spare[0] : head_new;" \
+                "    if (head_free || head_push) begin
+      head_change <= spare_valid[0] ? spare[0] : head_new;" ;;
+        4)
+            # The release port runs a cycle behind the engine, with the
+            # credit take, which follows rel_valid.
+            run="+case=tail_order +seed=4"
+            expect="Assertion failed.*rule 4: empty decision"
+            delay=1
             engine=$dir/rtl/ors_release_engine.sv
-            edit "$engine" "      rel_valid <= 1'b0;" "      early_valid <= 1'b0;" &&
-            edit "$engine" "      rel_valid <= release_grant != '0;" "      early_valid <= release_grant != '0;" &&
-            edit "$engine" "      rel_port <= port_of(domain_of(release_grant, domain_all));
-      rel_domain <= domain_of(release_grant, domain_all);
-      rel_tag <= tag_of(release_grant, head_all);" \
-                "      early_port <= port_of(domain_of(release_grant, domain_all));
-      early_domain <= domain_of(release_grant, domain_all);
-      early_tag <= tag_of(release_grant, head_all);" &&
-            edit "$engine" "      rel_handle <= release_handle;
-      rel_length <= release_length;" \
-                "      early_handle <= release_handle;
-      early_length <= release_length;" &&
+            count=$(grep -cE "\brel_(valid|port|domain|tag|handle|length) <=" "$engine")
+            sed -i -E "s/\brel_(valid|port|domain|tag|handle|length) <=/early_\1 <=/" "$engine"
+            [ "$count" = 12 ] &&
             edit "$engine" "  logic [LENGTH_W-1:0] release_length;" \
                 "  logic [LENGTH_W-1:0] release_length;
   logic                early_valid;
@@ -69,15 +77,65 @@ for rule in $rules; do
   logic [TAG_W-1:0]    early_tag;
   logic [HANDLE_W-1:0] early_handle;
   logic [LENGTH_W-1:0] early_length;
+  logic [$delay:0]               line_valid;
+  logic [$delay:0][PORT_W-1:0]   line_port;
+  logic [$delay:0][DOMAIN_W-1:0] line_domain;
+  logic [$delay:0][TAG_W-1:0]    line_tag;
+  logic [$delay:0][HANDLE_W-1:0] line_handle;
+  logic [$delay:0][LENGTH_W-1:0] line_length;
+
+  always_comb begin
+    line_valid[0]  = early_valid;
+    line_port[0]   = early_port;
+    line_domain[0] = early_domain;
+    line_tag[0]    = early_tag;
+    line_handle[0] = early_handle;
+    line_length[0] = early_length;
+    rel_valid  = line_valid[$delay];
+    rel_port   = line_port[$delay];
+    rel_domain = line_domain[$delay];
+    rel_tag    = line_tag[$delay];
+    rel_handle = line_handle[$delay];
+    rel_length = line_length[$delay];
+  end
 
   always_ff @(posedge clk) begin
-    rel_valid  <= early_valid && !reset;
-    rel_port   <= early_port;
-    rel_domain <= early_domain;
-    rel_tag    <= early_tag;
-    rel_handle <= early_handle;
-    rel_length <= early_length;
+    for (int k = 1; k <= $delay; k++) begin
+      line_valid[k]  <= line_valid[k-1] && !reset;
+      line_port[k]   <= line_port[k-1];
+      line_domain[k] <= line_domain[k-1];
+      line_tag[k]    <= line_tag[k-1];
+      line_handle[k] <= line_handle[k-1];
+      line_length[k] <= line_length[k-1];
+    end
   end" ;;
+        4after)
+            run="+case=peek_race +seed=6"
+            expect="Assertion failed.*rule 4: tag .* released after its visit ended"
+            edit "$dir/rtl/ors_release_engine.sv" \
+                "      if (release_fired_q[c] || tail_fired[c]) begin
+        reserve_held_next[c] = 1'b0;" \
+                "      if (release_fired_q[c] || tail_fired[c]) begin
+        update_pending_next[c] = ~at_tail_q[c];
+        reserve_held_next[c] = 1'b0;" ;;
+        4fixup)
+            run="+case=tail_order +seed=4"
+            expect="Assertion failed.*rule 4: fix-up of context"
+            edit "$dir/rtl/ors_release_engine.sv" \
+                "        moved_next[c] = state_lane_of[c].state.tail != tail0_q[c];" \
+                "        moved_next[c] = state_lane_of[c].state.tail != tail0_q[c];
+        if (state_lane_of[c].state.tail != tail0_q[c]) begin
+          fixup_next[c] = 1'b1;
+          update_pending_next[c] = 1'b1;
+        end" ;;
+        3again)
+            run="+case=commit_wait +seed=1"
+            expect="Assertion failed.*rule 3: domain .* decided again"
+            edit "$dir/rtl/ors_release_engine.sv" \
+                "    end else if (keep_send) begin
+      keep_valid_q <= 1'b0;" \
+                "    end else if (keep_send) begin
+      keep_valid_q <= 1'b1;" ;;
         5)  run="+case=credit_pick +seed=5"
             edit "$dir/rtl/ors_credit.sv" \
                 "assign credit_grant = credit_request_valid & spare_q[credit_request_port];" \
@@ -88,12 +146,6 @@ for rule in $rules; do
             edit "$dir/rtl/ors_state_bank.sv" \
                 "      head_new.kind = HEAD_VISIT_END;" \
                 "      head_new.kind = HEAD_EMPTY;" ;;
-        3again)
-            run="+case=credit_pick +seed=5"
-            expect="Assertion failed.*rule 3: domain .* decided again"
-            edit "$dir/rtl/ors_state_bank.sv" \
-                "assign head_push       = reload && head_needed;" \
-                "assign head_push       = reload && head_needed && !modify_empty;" ;;
         3limit)
             run="+case=tail_order +seed=4"
             expect="Assertion failed.*rule 3: bank [0-9]+ owes"
@@ -109,7 +161,7 @@ for rule in $rules; do
     end
   end
 
-  assign head_push       = reload && head_needed && !head_lost;" ;;
+  assign head_push       = reload && head_needed && !head_lost && !modify_empty;" ;;
         5drop)
             run="+case=commit_wait +seed=1"
             expect="Assertion failed.*rule 5: reservation drop"
@@ -126,6 +178,7 @@ for rule in $rules; do
   localparam int COUNT_W     = 3;" ;;
         spend)
             bench=ors_tb
+            asserts=--no-assert
             run="+test=traffic +seed=1"
             expect="BENCH FAIL.*credit spent to 0"
             edit "$dir/rtl/ors_credit.sv" \
@@ -133,6 +186,7 @@ for rule in $rules; do
                 "      drop_hit[p] = 1'b0;" ;;
         probe)
             bench=ors_tb
+            asserts=--no-assert
             run="+test=traffic +seed=1"
             expect="BENCH FAIL.*port has no credit"
             edit "$dir/rtl/ors_credit.sv" \
@@ -150,7 +204,7 @@ for rule in $rules; do
     # build the bench on the broken copy
     echo "broken_rtl: rule $rule, building $bench"
     files=$(for f in $rtl; do echo "$dir/$f"; done)
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --Mdir "$dir/obj" \
+    if ! verilator --binary --timing $asserts -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --Mdir "$dir/obj" \
             --top-module $bench -o bench -I"$dir/rtl" -Itb rtl/models/*.v "$cells" $files \
             tb/ors_ref_model.sv tb/$bench.sv > "$dir/build.log" 2>&1; then
         echo "broken_rtl: rule $rule, build failed, see $dir/build.log"
