@@ -201,8 +201,11 @@ module ors_case_tb;
   // ------------------------------------------------------------------------
   // start and end
 
+  // the reset of the bring-up has filled the pool already, so fill it again
+  // here in order
   task automatic bring_up_case();
     bring_up();
+    free_tags.delete();
     for (int t = 0; t < TAGS; t++)
       if (!kept[t])
         free_tags.push_back(t);
@@ -721,7 +724,9 @@ module ors_case_tb;
   // head before it, and the tail at another offset, first on a quiet block
   // and then beside 15 backlogged ports that keep the peek ports loaded.
   // Then several heads of one domain become complete together while a visit
-  // walks them, and last all of them at once with the head last.
+  // walks them, all of them at once with the head last, sixteen visits at
+  // once on either peek port, and tags enqueued again after a stray
+  // completion.
 
   task automatic next_head_sweep(int port, int offsets, string what);
     for (int offset = 0; offset < offsets; offset++) begin
@@ -805,6 +810,64 @@ module ors_case_tb;
         wait_released(tags[i], 2000, "head completed last");
     end
     busy_enqueues = 1'b0;
+    cycles(40);
+
+    // Peek port k takes tags whose bit 0 is k. Sixteen visits start
+    // together, with second tags all even, all odd, or mixed, so that the
+    // contexts queue on one port or share both.
+    for (int mode = 0; mode < 3; mode++) begin
+      int tags[$];
+      phase($sformatf("peek race: sixteen visits at once, second tags %s", mode == 0 ? "even" : mode == 1 ? "odd" : "mixed"));
+      for (int p = 0; p < 16; p++) begin
+        int domain = port_domain(p + 16, 20 + mode);
+        if (model.credit[p + 16] < 4)
+          credit_now(p + 16, 4);
+        for (int i = 0; i < 4; i++) begin
+          int parity = (mode == 2) ? (p + i) % 2 : (i == 1) ? mode : rng.below(2);
+          tags.push_back(take_tag_with(parity, 2));
+          enqueue(domain, tags[$]);
+        end
+      end
+      wait_queued(tags[$]);
+      cycles(24);
+      for (int i = tags.size() - 1; i >= 0; i--)
+        if (i % 4 != 0)
+          complete_tag(tags[i], rng.range(0, 256));
+      wait_completions_taken();
+      for (int i = 0; i < tags.size(); i += 4)
+        complete_tag(tags[i], rng.range(0, 256));
+      foreach (tags[i])
+        wait_released(tags[i], 2000, "visits at once");
+    end
+
+    // The first head of a visit is not peeked. A tag keeps its done bit
+    // after its release, and a stray completion of it is dropped there, so
+    // its next enqueue must clear the bit before its head change reads it.
+    // A visit that trusted the old bit would release the tag before its
+    // own completion, which the model rejects.
+    phase("peek race: a tag enqueued again 1 to 16 cycles after a stray completion");
+    for (int offset = 1; offset <= 16; offset++) begin
+      int tag = take_tag();
+      int first = port_domain(1, 40 + offset % 4);
+      int second = port_domain(2, 40 + offset);
+      if (model.credit[1] < 2)
+        credit_now(1, 4);
+      if (model.credit[2] < 2)
+        credit_now(2, 4);
+      enqueue(first, tag);
+      wait_queued(tag);
+      complete_tag(tag, 64);
+      wait_released(tag, 200, "stray before reuse");
+      claim_tag(tag);
+      cpl_queue.push_back('{tag: 11'(tag), domain: 12'(first), handle: 20'(rng.next()), length: 14'(77), injected: 1'b1});
+      wait_completions_taken();
+      cycles(offset - 1);
+      enqueue(second, tag);
+      wait_queued(tag);
+      cycles(40);
+      complete_tag(tag, 64);
+      wait_released(tag, 200, "stray before reuse");
+    end
   endtask
 
   // ------------------------------------------------------------------------
