@@ -10,10 +10,13 @@ with a plusarg. A run prints a line for each of its phases and ends with
 ``BENCH PASS``, or stops at the first error with ``BENCH FAIL`` and the cycle
 and cause.
 
-A second testbench, ``ors_case_tb``, uses the same model and port checks and
-builds the traffic of the five counterexamples of the protocol models. The
-RTL carries assertions of the rules that close them, which read only the
-streams between units (sections Protocol case runs and Rule checks).
+A second testbench, ``ors_case_tb``, uses the same model and port checks.
+Five of its runs build the traffic of the counterexamples of the protocol
+models, and seven more aim at the release engine and the tag status, which
+carry the release rate (sections Protocol case runs and Release-rate case
+runs). The RTL carries assertions of the rules that close the protocol
+cases, and of the lookup window of the tag status, which read only the
+streams between units (section Rule checks).
 
 Running the testbench
 ---------------------
@@ -35,8 +38,11 @@ that the RTL instantiates. The sign-off command takes its cells from Liberty
 instead.
 
 The case bench is an extra bench of the same top in
-``signoff/calabar_ors.toml``, so the sign-off command runs it in its mutant
-and coverage checks but not in the bench check. To run it by hand, build it
+``signoff/calabar_ors.toml``, so the sign-off command runs eleven of its
+runs in its mutant and coverage checks but not in the bench check. The
+twelfth, rate, stays out of the configuration while it fails (section
+Release-rate case runs), because a run that fails with no mutant inserted
+stops the mutant check. To run the case bench by hand, build it
 the same way with ``--top-module ors_case_tb`` and ``tb/ors_case_tb.sv`` in
 place of ``tb/ors_tb.sv``, and choose the run with ``+case=NAME``:
 
@@ -57,10 +63,11 @@ Two scripts go with the case bench:
      - builds the case bench (or the main bench) with Verilator's user
        coverage and prints, for each run, how often each racing cycle of
        section Racing cycles reached occurred
-   * - ``tests/protocol_cases/broken_rtl.sh [RULE...]``
-     - copies ``rtl/`` to ``build/broken_rtl/``, breaks one rule in the
-       copy, runs the case that builds its traffic and fails unless that
-       rule's assertion is the first failure
+   * - ``tests/protocol_cases/broken_rtl.sh [FAULT...]``
+     - copies ``rtl/`` to ``build/broken_rtl/``, puts one fault in the
+       copy, runs the run that builds its traffic and fails unless the
+       check aimed at is the first failure (section Rule checks);
+       ``BUILD_JOBS`` sets the compile threads, 3 by default
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +247,8 @@ those of the interface document unless another document is named.
      - Random domains, tags, lengths (0 to 16,383) and credits (counts 0
        to 12) over 150 domains, credit starvation then a burst, back-to-back
        transfers. First, 4,116 credits on an idle port must saturate at
-       4,095 and then serve 40 packets.
+       4,095 and then serve 40 packets, and the credit spend at the end
+       must use exactly the 4,055 left.
      - Release rules, Credits, Transfers
      - 2
    * - out_of_order
@@ -503,6 +511,95 @@ reaches the stall only because its 16 words get no credit; with credit,
 each visit cancels its word's set in the pending slot before the slots
 fill.
 
+Release-rate case runs
+----------------------
+
+The release engine and the tag status set the release rate, and their
+races meet on one tag or one domain: a completion that arrives while the
+engine peeks the tag or the completion unit looks it up, several heads of
+one domain that become complete together, and a domain picked again as its
+visit ends. The case bench has a run for each, together with a core reset
+swept across a visit, the idle latency over every bank and lane, and the
+rate under a one-port load. Like the protocol case runs, they drive the
+ports alone and let the reference model judge every release, and each ends
+with the final drain and the credit spend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 48 24
+
+   * - Run
+     - Plusargs
+     - Traffic
+     - Passes when
+   * - peek_race
+     - ``+case=peek_race +seed=6``
+     - Domains of port 0 hold three tags. The second completes 0 to 39
+       cycles after the first, with a duplicate of the first at one offset
+       in four, and the third at another offset, first on a quiet block and
+       then beside 15 backlogged ports that load the peek. Then seven tags
+       of a domain complete in consecutive cycles, 0 to 15 cycles after its
+       head, and last eight tags complete newest first, the head last. The
+       tags alternate between even and odd, so both lanes of the tag
+       status are used.
+     - every tag leaves in order, and the duplicates are counted
+   * - repick
+     - ``+case=repick +seed=7``
+     - Eight domains of port 2 under ``QUANTUM`` 64 hold twelve tags of 1
+       to 128 bytes, so that visits end on the deficit with the next head
+       complete. Four backlogged domains of port 3 get one or two credits
+       at a time, 0 to 23 cycles after each release, so that visits end on
+       the credit. Last, the second tag of a domain completes 0 to 29
+       cycles after the first leaves, across the end of its visit.
+     - every tag leaves in order, within the deficit budget
+   * - reset_visit
+     - ``+case=reset_visit +seed=8``
+     - A domain of port 4 holds ten tags, the last nine complete. Its head
+       completes and ``rst_n`` falls 0 to 46 cycles later, in steps of 2,
+       while four other ports stay busy. An enqueue of one of the ten tags
+       and one credit wait from the reset on.
+     - after the reset the domain holds only that tag, which leaves once
+       it is completed
+   * - latency
+     - ``+case=latency +seed=9``
+     - 64 heads of empty domains and 32 heads left by a visit that stopped
+       on them, on tags of every residue modulo 16 (every descriptor bank,
+       link bank and lane) and domains of every port and state bank, each
+       measured on a quiet block as the interface document defines idle
+       latency.
+     - no idle latency is above 20 cycles
+   * - one_port
+     - ``+case=one_port +seed=10``
+     - All traffic on port 6 under ``QUANTUM`` 9216, one enqueue a cycle
+       with at most 512 tags waiting: to 64 domains with lengths of 64 to
+       1,518 bytes, then to 4 domains, then to 64 domains with lengths of 0
+       to 63 bytes. Each window follows 160 cycles of egress pause and a
+       warm-up of 600 cycles.
+     - every tag leaves; the rates are printed and not judged
+   * - lookup_window
+     - ``+case=lookup_window +seed=11``
+     - 1,600 tags enqueued to empty domains and completed in the next
+       cycle, with no credit and a duplicate of a recent tag in one cycle
+       of five. Then 256 domains of three tags under ``QUANTUM`` 64 with
+       credit trickled to every port, so that visits end on the deficit in
+       both lanes, and a completion or a duplicate in nearly every cycle.
+     - every tag leaves, and the lookup window check holds
+   * - rate
+     - ``+case=rate +seed=12``
+     - The workload's traffic over other sets of domains: 128 domains, four
+       in each port, then 64 domains with lengths of 0 to 63 bytes, then 64
+       domains on ports 0 to 7. Each window of 2,000 cycles follows an
+       egress pause and a warm-up.
+     - every rate is at least 1,000
+
+The one-port rate is a figure only, because the specification sets the
+sustained rate for traffic over 64 or more domains and none for one port.
+The ready finder picks a port at most once in 4 cycles, and the case shows
+what that costs. The rate case applies the specification's 1,000 releases
+per 1,000 cycles to spreads of domains that the workload run does not
+measure. It fails on the RTL of commit 6e3c76e only because of the rate,
+and it stays out of the sign-off configuration while it fails.
+
 Rule checks
 -----------
 
@@ -544,6 +641,19 @@ number, which fails the run.
        ``reservation_drop`` and the credit returns, the reservations of a
        port never exceed its credit, every take has a credit and a
        reservation, and every drop has a reservation.
+   * - lookup window
+     - Every completion that the tag status takes (``ts_complete`` valid
+       and ready) names a tag among the last three ``ts_lookup`` tags
+       before its cycle, which is where the tag status keeps the
+       ``waiting`` bits that the completion reads (the microarchitecture
+       document, section Tag status).
+
+The lookup window check is the module ``ors_lookup_checks`` in the same
+file, bound to every instance of ``ors_completion`` by a ``bind``
+statement, because the lookup and completion streams do not reach
+``ors_rule_checks``. It reads only the ports of ``ors_completion``, and its
+cover point ``cover_lookup_oldest`` counts completions whose tag is only
+the oldest of the three.
 
 A context may start its next visit while the update or fix-up that ended
 its last visit still waits for its bank, so the checks take a context's
@@ -565,52 +675,105 @@ so the checks do not catch mutants, and they cost simulation time: the
 twelve runs of the main bench took 14.1 s of simulation against 10.1 s
 without them (14.7 s with the two phases added for the mutants).
 
-``tests/protocol_cases/broken_rtl.sh`` shows each rule firing on a broken
-copy of the RTL:
+``tests/protocol_cases/broken_rtl.sh`` shows each check firing on a broken
+copy of the RTL. Each fault is named on the command line, and the script
+fails unless the check it aims at gives the first failure of its run. The
+faults below are written for the RTL of commit 6e3c76e, and the table gives
+the first failure of each on that RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 44 14 34
+   :widths: 9 45 13 33
 
-   * - Rule
-     - Fault in the copy
+   * - Fault
+     - Change in the copy
      - Run
      - First failure
    * - 1
      - ``ors_release_engine`` chooses a keep decision without waiting for
-       the commit's response
+       the commit's answer
      - commit_wait
      - rule 1: bank 0 got a decision of context 0 before the commit's state
        response
    * - 2
-     - ``ors_release_engine`` releases without the link answer, and
+     - ``ors_release_engine`` releases a head without its link answer, and
        ``ors_link_xbar`` refuses reads while a write waits for the bank
      - link_read
-     - rule 2: tag 24 of domain 0x005 released before a link read of it was
-       accepted
+     - none of rule 2 (see below)
    * - 3
-     - ``ors_state_bank`` writes a decided commit without waiting for its
-       ``head_change`` output
+     - ``ors_state_bank`` loads a new head change over one that waits
      - head_stall
-     - rule 3: bank 5 dropped or changed a head change that was waiting
-   * - 4
-     - ``ors_release_engine`` drives the release port one cycle after the
-       decisions
+     - rule 3: bank 0 dropped or changed a head change that was waiting
+   * - 3empty
+     - ``ors_state_bank`` sends ``HEAD_EMPTY`` for every visit end
+     - commit_wait
+     - rule 3: bank 0 sent HEAD_EMPTY of domain 0x000 without an empty
+       decision
+   * - 3again
+     - ``ors_release_engine`` keeps a keep decision valid after sending it,
+       so it is sent again
+     - commit_wait
+     - rule 3: domain 0x000 decided again before the head change of its
+       last decision left
+   * - 3limit
+     - ``ors_state_bank`` drops every ``HEAD_EMPTY``, and every head change
+       after the first of them
      - tail_order
-     - rule 4: empty decision of context 8 without its tail0 on the release
+     - rule 3: bank 0 owes 1 head changes of decisions and sent none for
+       1000 cycles
+   * - 4
+     - ``ors_release_engine`` drives the release port, and with it the
+       credit take, one cycle after the decisions
+     - tail_order
+     - rule 4: empty decision of context 4 without its tail0 on the release
        port
+   * - 4fixup
+     - ``ors_release_engine`` sends the fix-up as soon as the commit's
+       answer shows the tail moved
+     - tail_order
+     - rule 4: fix-up of context 0 before its tail0 left
+   * - 4after
+     - ``ors_release_engine`` sends ``STATE_UPDATE`` at every release of a
+       head that is not ``tail0``, and walks on
+     - peek_race
+     - rule 4: tag 1 of domain 0x000 released after its visit ended
    * - 5
      - ``ors_credit`` grants an extra reservation with one free credit
        instead of two
      - credit_pick
      - rule 5: port 0 holds 3 reservations against 2 credits
+   * - 5drop
+     - ``ors_release_engine`` sends each reservation drop to the next port
+     - commit_wait
+     - rule 5: reservation drop on port 1 that holds none
+   * - lookup
+     - ``ors_completion`` holds four looked-up completions instead of three
+     - lookup_window
+     - lookup window: completion of tag 1717 is not among the last three
+       lookups (1726, 1723, 1720)
+   * - spend
+     - ``ors_credit`` ignores every ``reservation_drop`` (built without
+       assertions)
+     - traffic (main bench)
+     - credit spent to 0: tag 743 not released after 2000 cycles
+   * - probe
+     - ``ors_credit`` loses a take that meets a return of the same port
+       (built without assertions)
+     - traffic (main bench)
+     - release of tag 1367 domain 0x07f port 0: port has no credit
 
-Only the first assertion to fail is shown for each rule, so the other
-assertions of rules 3 and 4 (an unowed ``HEAD_EMPTY``, the 1,000-cycle
-limit, a second decision, a fix-up before ``tail0`` left, a release after
-the visit ended) have not been seen to fire. A first fault for rule 4 that
-delayed only ``rel_valid`` stopped on rule 5 instead, because the credit
-take follows ``rel_valid``.
+Every rule assertion but rule 2's has now been seen to fire first on a
+fault of its own. The rule 2 fault of the earlier RTL no longer applies,
+and on this RTL a head released before its link answer leaves the context
+without a next head, so the engine releases a stale tag and the reference
+model stops the run first (tag 1080 of domain 0x482 released twice, cycle
+630). Rule 2 did fire in one trial, a copy that sent releases and decisions
+4 cycles late, but on the exemption of an empty ``tail0`` whose context had
+begun its next visit before the late decision, not on a link read, so that
+trial is not kept as its fault. A fault that releases the right head
+before its link read is accepted needs a second change in the engine's
+step, which was not written. The faults of the release engine name its
+lines and must be written again when the engine changes.
 
 Mutants and coverage
 --------------------
@@ -652,13 +815,24 @@ Both benches include ``tb/ors_harness.svh``, which holds the ports, the
 clocks, the resets and their checks, the stream drivers, the APB master and
 the steps that the runs share. These checks were added for this draw:
 
-- Every run of both benches ends by spending the credit that each port has
-  left, up to 64, with one short tag for each credit, and fails unless every
-  tag leaves. A visit that never gave back its reservation would leave the
-  last credit of its port unused. A copy of the RTL in which ``ors_credit``
-  ignores every ``reservation_drop`` passes the traffic and errors runs up
-  to this step and fails there. The step catches mutant 93 in the
-  tail_order case run.
+- Every run of both benches ends by spending all the credit that each port
+  has left, with one short tag for each credit over 16 domains of the
+  port, in batches of at most 1,024 tags, and fails unless every tag
+  leaves. A visit that never gave back its reservation would leave the
+  last credit of its port unused. The step then offers one tag on every
+  port, which now has no credit, and waits 200 cycles before it returns one
+  credit to each, so a counter that holds more than the model releases a
+  tag without credit, which the model rejects. A copy of the RTL in which
+  ``ors_credit`` ignores every ``reservation_drop`` passes the traffic run
+  up to this step and fails there, and a copy that loses a take in the
+  cycle of a return to the same port fails on the tags offered without
+  credit (faults spend and probe of ``broken_rtl.sh``, built without
+  assertions, because the rule 5 check would stop the second first). The
+  step catches mutant 93 in the tail_order case run. It once skipped ports
+  with more than 64 credits, to keep the runs short. Spending everything
+  adds about 52,000 cycles to the twelve runs of the main bench, 21% more
+  than before, and the traffic run, which ends with 4,055 credits on one
+  port, grows the most.
 - The apb run writes a lone ``QUANTUM`` eight times and reads ``STATUS``
   four times back to back after each write. ``SYNC_BUSY`` must read 1 first
   and 0 last. One handshake, with two flops on ``clk`` for the request and
@@ -772,14 +946,31 @@ Figures
      - Core cycles of the run.
 
 The bench fails only on functional errors, and prints both figures whatever
-their values.
+their values. The sign-off command judges them against the specification's
+goals. The case bench prints these figures, which the sign-off command does
+not read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (run)
+     - Measurement
+   * - ``idle_latency_worst_cycles`` (latency)
+     - The largest of the run's 96 idle latencies. The run fails above 20.
+   * - ``one_port_release_permille``, ``one_port_4_domains_release_permille``,
+       ``one_port_short_release_permille`` (one_port)
+     - Releases per 1,000 cycles on port 6 alone, over 4,000, 2,000 and
+       2,000 cycles, with 64, 4 and 64 domains.
+   * - ``rate_128_domains_release_permille``, ``rate_short_release_permille``,
+       ``rate_8_ports_release_permille`` (rate)
+     - Releases per 1,000 cycles over windows of 2,000 cycles. The run
+       fails below 1,000.
 
 What is not checked
 -------------------
 
 - ``DROP_COUNT`` saturation at 65,535, which takes 65,535 drops.
-- The exact credit limit of 4,095. The bench shows that a counter does not
-  wrap, not that it stops at 4,095 rather than above.
 - The outcome of the protocol violations that the interface leaves
   undefined: a completion in its enqueue's cycle or with another domain, an
   enqueue of a tag in use, resets below their minimum length.
