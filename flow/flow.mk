@@ -170,16 +170,18 @@ $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_
 # Slew, capacitance, fanout, setup and hold are repaired on the extracted
 # wires, and the changed nets are routed again. Extraction leaves the wires
 # in a state that the detailed router reads as broken, so the stage runs in
-# three sessions: extraction, repair with the incremental global route, and
-# detailed routing, each saving its result.
+# four sessions, each saving its result: extraction, repair with the
+# incremental global route, detailed routing, and threshold swaps on the
+# wires extracted once more.
 $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
 	@rm -f $(FLOW_DIR)/keys/eco-*
 	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	$(call flow_stage,eco,FLOW_ECO_STEP=extract,6_eco_extract)
 	$(call flow_stage,eco,FLOW_ECO_STEP=repair,6_eco_repair)
 	@grep -E '^eco' $(FLOW_DIR)/6_eco_repair.log || true
-	$(call flow_stage,eco,FLOW_ECO_STEP=route FLOW_ECO_ITERATIONS=$(FLOW_ECO_ITERATIONS),6_eco)
-	@grep -E '^eco' $(FLOW_DIR)/6_eco.log || true
+	$(call flow_stage,eco,FLOW_ECO_STEP=route FLOW_ECO_ITERATIONS=$(FLOW_ECO_ITERATIONS),6_eco_route)
+	@grep -E '^eco' $(FLOW_DIR)/6_eco_route.log || true
+	$(call flow_stage,eco,FLOW_ECO_STEP=swap,6_eco)
 	@touch $@
 
 # finishing

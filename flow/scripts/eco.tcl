@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/wires.tcl
 
 set step $::env(FLOW_ECO_STEP)
-if {$step ni {extract repair route}} {
+if {$step ni {extract repair route swap}} {
     error "eco: unknown FLOW_ECO_STEP '$step'"
 }
 
@@ -76,10 +76,64 @@ if {$step eq "route"} {
     }
     puts "eco: $high signal nets with wire on M8 or M9"
     global_connect
-    save_stage 6_eco
+    save_stage 6_eco_routed
     if {$high} {
         error "eco: $high nets on M8 or M9"
     }
+    exit
+}
+
+# swap thresholds on the routed wires
+# The first pass of the ECO's router reroutes the whole design, and the
+# buffers that repair placed were timed on estimates, so the routed result
+# misses setup again (run X1: -58.0 ps in func_aged, from +6.5 ps on
+# estimates). A threshold swap keeps the cell's layout and pins, so it
+# needs no routing: only swaps are made, on the extracted wires. The
+# session opens an incremental global route first, because the resizer's
+# swap reaches the global router's callbacks, which crash without one.
+if {$step eq "swap"} {
+    open_stage_corners 6_eco_routed {SS FF}
+    set ::clock_tree_built 1
+    read_constraints func_aged
+    set_dont_use $dont_use_cells
+    extract_routed
+    write_spef $build_dir/6_eco_routed.spef
+    read_routed_parasitics 6_eco_routed
+    report_limits 6_eco_routed
+    report_mode_timing 6_eco_routed func_aged
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -max_passes 200
+
+    # undo every change that is not a threshold swap
+    # In run X1 the repair also sized 12 cells up, which then overlapped
+    # their neighbours. Those go back to their old masters.
+    set stem {_ASAP7_75t_(L|R|SL)$}
+    set swapped 0
+    set undone 0
+    foreach inst [$block getInsts] {
+        set old [dict get $masters [$inst getName]]
+        if {[$inst getMaster] eq $old} continue
+        if {[regsub $stem [$old getName] {}] eq [regsub $stem [[$inst getMaster] getName] {}]} {
+            incr swapped
+        } else {
+            $inst swapMaster $old
+            incr undone
+        }
+    }
+    puts "eco: $swapped threshold swaps kept, $undone other changes undone"
+    check_placement -verbose
+    report_mode_timing 6_eco func_aged
+    switch_constraints shift_aged
+    report_mode_hold 6_eco shift_aged
+    switch_constraints func
+    report_mode_timing 6_eco func
+    report_cell_counts 6_eco
+    save_stage 6_eco
     exit
 }
 
