@@ -34,8 +34,10 @@ at a time on 2 threads. The sessions are:
 Hold paths were listed with ``find_timing_paths -path_delay min
 -endpoint_path_count 1`` for every endpoint under 150 ps of slack, and single
 endpoints with ``report_checks -path_delay min -to PIN -format
-full_clock_expanded``. Slacks are at FF unless a table says otherwise. The
-scripts live in the build folder and are not committed.
+full_clock_expanded``. Slacks are at FF unless a table says otherwise. Each
+session ran as ``FLOW_BUILD=build/flow FLOW_SDC=flow/sdc/calabar_ors.sdc
+openroad -no_init -threads 2 -exit SCRIPT`` from the repository's root, and
+the scripts live in the build folder and are not committed.
 
 Unmatched FF arcs
 -----------------
@@ -83,10 +85,11 @@ endpoints with less than 30 ps (FF alone, ``func_aged`` or ``shift_aged``,
 which give the same paths). All 76 are D pins, 74 in the release engine's
 deficit and remainder registers and 2 in the credit unit.
 
-A plain ``read_spef`` in a session with both corners annotates SS only in
-full. The FF corner then carries less wire capacitance than the SPEF gives
-(0.76 to 0.95 fF in place of 1.72 fF on one leaf clock net, and none on the
-``clk`` port's net), and every FF delay comes out a few percent short. The
+A plain ``read_spef`` in a session with both corners leaves the FF corner
+short of the SPEF's wires. FF then carries less wire capacitance than the
+SPEF gives (0.76 to 0.95 fF in place of 1.72 fF on one leaf clock net, and
+none on the ``clk`` port's net), and every FF delay comes out a few percent
+short. The
 comparison was therefore made twice: once as the finishing stage reads the
 parasitics, and once with ``read_spef -corner SS`` and ``read_spef -corner
 FF``, which gives FF the same parasitics as the FF-alone session.
@@ -243,11 +246,12 @@ one-corner view and up to 5.8 ps more optimistically when SS is loaded
 beside FF, because the two-corner view keeps only the conditional groups.
 Both views meet hold here, the lowest such endpoint by 20.89 ps, so no
 endpoint depends on which view is taken. Note that the flow's global route
-stage repairs hold in the two-corner view, so an endpoint through these
+stage repairs hold in the two-corner view (on placement estimates), so an endpoint through these
 arcs could pass there and fail in the sign-off command's view, by up to
 about 6 ps. The finishing stage's FF hold reports
-(``6_final_hold_*.rpt``, +9.1 ps) were made with the plain ``read_spef``
-and read low by about 1.7 ps for the same reason.
+(``6_final_hold_*.rpt``, +9.1 ps) were made after a plain ``read_spef`` and
+read about 1.7 ps low. When you time a routed database with both corners
+loaded, read the SPEF once for each corner with ``-corner``.
 
 Excepted endpoints
 ------------------
@@ -317,12 +321,12 @@ clock, so the SE pins reach the bounds between the clocks in place of the
 case analysis. Every mode therefore excepts the same 23,744 endpoints: the
 23,272 SE pins, 450 and 20 D pins on the crossings, and 2 reset
 synchronizer stages that no crossing covers. The total is 94,976, which is
-1,896 (2.0%) under run M1's 96,872. 1,896 is twice 948. The cause was
-not found. The registers and ports of run M1 are those of run M2, and the
+1,896 (2.0%) under run M1's 96,872, and the cause of the gap was not
+found. The registers and ports of run M1 are those of run M2, and the
 timed endpoints agree exactly, so the gap most likely lies in how the
 sign-off command counts, for instance an endpoint counted once for each
 exception or each clock that reaches it in some of the modes, and not in
-the design. SIGNOFF_M2
+the design.
 
 What a hold requirement is made of
 ----------------------------------
@@ -418,10 +422,12 @@ slack on the routed SPEF, both on the final placement.
      - 23.47 to 42.94
 
 The clock derate weighs most where the two flip-flops share little of the
-tree (22 ps at most). The skew still holds the spread of early and late
-slews, about 6 ps of pessimism in the common path that the derate-free run
-keeps. The data path's own early derate (0.95) is not part of the
-requirement.
+tree (22 ps at most, and a correlation of -0.97 with the pessimism removed
+on the common path). OpenSTA carries separate early and late slews, so
+the derate-free run still has about 6 ps of pessimism on the common path in
+the median. That part is removed with the rest of the common path, and the
+same spread on the paths not shared stays in the skew. The data path's own
+early derate (0.95) is not part of the requirement.
 
 Taking out the delay of the global route stage's hold buffers on each
 sample's path gives a slack of 14.4 ps in the median (10th percentile
