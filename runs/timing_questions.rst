@@ -372,7 +372,12 @@ and the clock gate above it.
    * - No launching flip-flop found
      - 1
 
-So 16,207 of the repaired links (79%) cross between clock branches.
+So 16,207 of the repaired links (79%) cross between clock branches. The
+netlist has 22,992 scan links from one flip-flop to the next (8 more start
+at the ``scan_in`` ports), and the same trace over all of them finds 4,923 on
+one leaf buffer and 18,069 across branches. The repair took 85% of the
+former and 90% of the latter, so it buffered nearly every link, whatever its
+branches.
 
 A sample of 200 endpoints was drawn at random (Tcl ``srand(20261226)``)
 among the 20,544, and gave 198 SI pins, 1 D pin and 1 macro pin. Each was
