@@ -464,6 +464,8 @@ What was not checked
   finishing stage at SS may be affected in the same way.
 - In ``shift_aged``, 4,883 SE pins reached from ``scan_en`` differ by up to
   2.5 ps between the FF-alone session and the annotated two-corner session,
-  and 329 more are listed under 150 ps in the latter. The two sessions read
-  the modes in a different order (``func_aged`` first in the FF-alone
-  session). These paths start at a port and were not followed further.
+  and 329 more are listed under 150 ps in the latter. The FF-alone session
+  read the ``shift_aged`` constraints on placement estimates, before the
+  SPEF, and the port budgets take their reference from the clock arrivals at
+  the time the constraints are read, which is the likely cause. Only these
+  port paths are affected, and none of them passes the 14 arcs.
