@@ -2,9 +2,9 @@ Hold and exception questions on run M2
 ======================================
 
 This record answers three questions about the routed database of run M2
-(commit d785730): ``build/flow/6_final.odb`` with its netlist, constraints
-and ``6_final.spef``, extracted by the finishing stage. Nothing was built or
-changed. Every figure comes from OpenROAD sessions that read that database
+(commit d785730), which is ``build/flow/6_final.odb`` with its netlist and
+constraints and the ``6_final.spef`` that the finishing stage extracted.
+Nothing was built or changed. Every figure comes from OpenROAD sessions that read that database
 with ``flow/scripts/settings.tcl`` and the committed constraints, one session
 at a time on 2 threads. The sessions are:
 
@@ -440,9 +440,10 @@ sample's path gives a slack of 14.4 ps in the median (10th percentile
 driver, so it is an estimate. By it, none of the 200 would fail on the routed
 wires without repair, and all 200 were under the 25 ps margin. Since the
 placement estimate is within 2.4 ps of the routed slack for nine endpoints in
-ten, the margin, not the estimate, made the repair insert its buffers: it
-asked for 25 ps of slack above a requirement that is itself 18 ps in the
-median, on scan links that mostly cross clock branches.
+ten, the margin and not the estimate made the repair insert its buffers.
+It asked for 25 ps of slack above a requirement that is itself 18 ps in the
+median, and without the buffers the sampled links had 14 ps of slack in the
+median.
 
 What was not checked
 --------------------
