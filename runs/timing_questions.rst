@@ -450,6 +450,10 @@ What was not checked
 
 - Run M1's database is gone, so the exception count was made on run M2's
   final database, whose registers and ports are those of run M1.
+- ``signoff run signoff/calabar_ors.toml --only exceptions -j 1`` was started
+  on run M2's database to see whether it records 96,872 there too. It was
+  stopped after 85 minutes, in its second mode of four, so the gap of 1,896
+  endpoints is not settled.
 - The clock skew part keeps the early and late slew spread and any remaining
   pessimism of the common path. No typical-corner or
   single-slew skew was measured.
