@@ -10,36 +10,218 @@ interface, and the block's structure and floorplan in the plan.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout with the installed
-tools and writes it under ``build/``. The target name will change when the
-Makefile's targets are settled, and these notes will follow.
+The views of the routed block are built from its final database by
+``make handoff``, which writes them under ``build/handoff/``. The abstract
+and the timing models are also committed under ``views/``, and
+``make views`` builds them again and copies them there. The figures below
+come from run H1, on the database of run M2 (commit d785730), at commit
+53a3cf7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 32 50
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block, macros included
+     - ``gds/calabar_ors.gds``
+     - the routed block as the flow streams it, with filler cells in
+       every row and no metal fill. The 21 SRAMs are empty cells, because
+       the kit's macros have no layout.
    * - LEF
-     - abstract with the outline, pins, and obstructions on every layer up to
-       M9
+     - ``views/calabar_ors.lef``
+     - outline 369.90 x 184.95 um, 265 signal pins on M5 (163 on the south
+       edge, 102 on the north edge), the VDD and VSS straps on M9 as supply
+       pins, and obstructions on M1 to M8 over the whole outline
    * - Liberty
-     - timing model of the aged view (``func_aged``) at the SS corner
+     - ``views/calabar_ors_func_SS.lib``, ``_func_FF``,
+       ``_func_aged_SS``, ``_func_aged_FF``
+     - timing models of the unaged and the aged view, one per corner
    * - netlist
-     - the final Verilog netlist with scan stitched
+     - ``netlist/calabar_ors.v``
+     - the final netlist with scan stitched, without fillers, taps or
+       supply ports
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``spef/calabar_ors_SS.spef``, ``_TT``, ``_FF``
+     - the sign-off extraction of the routed block. The kit has one set
+       of RC rules, so the three files hold the same parasitics.
    * - SDC
-     - the block's constraints, one file for each of ``func``,
-       ``func_aged``, ``shift`` and ``shift_aged``
+     - ``sdc/calabar_ors_func.sdc``, ``_shift``, ``_func_aged``,
+       ``_shift_aged``
+     - the block's constraints in each mode, as the timer holds them after
+       reading the block's SDC
    * - timing reports
-     - setup and hold in the unaged and aged views, with the clock wire
-       length by layer
+     - ``reports/unaged/``, ``reports/aged/``
+     - setup at SS and hold at FF in each mode of the view, with the clock
+       wire length by layer
 
-The macros have only typical models, so the Liberty view and every timing
-figure that depends on them are estimates.
+The obstructions cover M8 as well, because the grid's via stacks land on
+it between M2 and M9, so you must not route over the block below M9. At
+each pin the M5 obstruction leaves a notch one spacing wide on each side
+and one spacing deeper than the pin, so that your wire reaches the pin
+without touching it.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Mode
+     - Corner
+     - Use
+   * - ``calabar_ors_func_SS``
+     - ``func``
+     - SS
+     - setup, unaged
+   * - ``calabar_ors_func_aged_SS``
+     - ``func_aged``
+     - SS
+     - setup with the 6% aging derate on late cell delays
+   * - ``calabar_ors_func_FF``
+     - ``func``
+     - FF
+     - hold, unaged
+   * - ``calabar_ors_func_aged_FF``
+     - ``func_aged``
+     - FF
+     - hold with the aged capture clock
+
+Time setup with the SS models and hold with the FF models. The clock-to-output
+delays of an SS model are the latest arrivals and those of an FF model the
+earliest, so an FF model is not meant for setup.
+
+Each model was written in a session with one corner loaded, from the block's
+SDC with the inputs undriven, so the driving cell you give your own SDC is
+the only one counted. Every arc carries the block's derates as sign-off
+applies them: 5% each way on cells and nets, 10% each way on the SRAMs,
+and in the aged models 6% more on late cell delays. Do not derate the
+block's instance again. If your SDC derates every cell, set the block
+instance's cell derates back to 1.0. The flow's ``write_timing_model`` leaves
+all derates out, so every arc is measured again in the same session with
+the derates and replaced. At unit derates the measured setup and hold
+constraints and clock insertion delays equal the tool's own within 0.5 ps.
+The clock-to-output delays at the SDC's 4 fF load are taken from the
+timer's arrivals, which run up to 15.5 ps from the tool's tables, and the
+tables keep their slope against the load.
+
+.. list-table:: Figures of the models (ps, outputs at 4 fF)
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` to output
+     - ``pclk`` to output
+     - Worst setup, ``clk`` / ``pclk``
+     - Worst hold, ``clk`` / ``pclk``
+     - ``clk`` insertion, min to max
+   * - ``func_SS``
+     - 435.2 to 765.4
+     - 593.9 to 680.7
+     - 314.2 / 939.3
+     - 169.9 / 77.4
+     - 207.7 to 324.7
+   * - ``func_aged_SS``
+     - 458.2 to 807.2
+     - 625.2 to 713.9
+     - 343.6 / 1,001.4
+     - 184.0 / 88.8
+     - 207.7 to 341.0
+   * - ``func_FF``
+     - 236.0 to 389.8
+     - 302.4 to 373.0
+     - 128.9 / 494.0
+     - 128.0 / 60.9
+     - 141.8 to 220.2
+   * - ``func_aged_FF``
+     - 236.0 to 389.8
+     - 302.4 to 373.0
+     - 143.4 / 526.1
+     - 136.6 / 67.6
+     - 141.8 to 229.7
+
+The longest ``clk`` output is ``rel_port[1]`` and the shortest
+``rel_handle[14]``. The largest setup requirement is at ``enq_valid`` and
+the largest hold requirement at ``scan_in[1]`` (SS) and ``cpl_handle[4]``
+(FF).
+
+The models cover the functional modes. ``scan_en`` is held at 0 there, so
+they have no arc at ``scan_en``, and no model of the shift modes is built.
+To time scan shift at the top, use the netlist, the SPEF and the ``shift``
+SDC.
+
+Timing of the block
+~~~~~~~~~~~~~~~~~~~
+
+The reports time the block alone on the sign-off parasitics, with the
+budgets of the interface at its ports. Each figure equals the sign-off
+command's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, WNS (ps)
+     - Failing endpoints
+     - Hold at FF, WNS (ps)
+   * - ``func``
+     - -0.1
+     - 1
+     - +15.2
+   * - ``shift``
+     - +4,798.1
+     - 0
+     - +15.2
+   * - ``func_aged``
+     - -67.4
+     - 622
+     - +9.2
+   * - ``shift_aged``
+     - +4,724.1
+     - 0
+     - +9.2
+
+Setup in ``func_aged`` misses by up to 67.4 ps inside the tag status unit,
+state crossbar and release engine, and no port path is among the failing
+ones. Until it is closed, the block does not run at 900 MHz at the end of
+its aged life, whatever the models say at its ports.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have only a typical Liberty view, which the block's timing reads
+at every corner with 10% derates each way. Every figure of a path that
+starts or ends at an SRAM is therefore an estimate, in the timing reports
+and in the internal slack that the models do not show. No port path starts
+or ends at an SRAM in any mode (the reports count them), so the models'
+arcs run through standard cells alone and are not estimates for that
+reason. Inside the block, hold at the SRAM inputs (17.7 ps at a descriptor
+bank's address pin in ``func_aged`` at FF, for example) and setup on the
+paths that read an SRAM are estimates. The SS and FF corners are the kit's,
+and the aging derate is a flat 6% on late cell delays, not a measured
+degradation.
+
+Regenerating the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a new final database is made, ``make views`` builds the abstract and
+the four models again from ``build/flow`` and copies them into ``views/``,
+to be committed. The rest of the hand-off needs the sign-off run of the new
+database and comes with ``make handoff`` (``make signoff`` runs both). The
+sign-off ``rebuilt`` check fails while the committed views differ from the
+rebuilt ones.
+
+Fill
+~~~~
+
+Every one of the 2,609 row segments is filled end to end (685,438 filler
+cells), and the GDS holds the same filler count as the database. The GDS
+has no metal fill, because the kit's DRC deck has no density rule and its
+layer map no fill layer. If the process that you take the block to needs
+metal fill, add it at the top, or in the finish stage with OpenROAD's
+``density_fill`` and that process's rules file before the DEF is written
+and streamed.
 
 Clocks
 ------
