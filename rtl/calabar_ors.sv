@@ -231,9 +231,9 @@ module calabar_ors #(
   logic [STATE_BANKS-1:0]         head_change_valid;
   logic [STATE_BANKS-1:0]         head_change_ready;
   head_change_t [STATE_BANKS-1:0] head_change;
-  logic                           ts_peek_valid;
-  logic [TAG_W-1:0]               ts_peek_tag;
-  logic                           ts_peek_done;
+  logic [1:0]                     ts_peek_valid;
+  logic [1:0][TAG_W-1:0]          ts_peek_tag;
+  logic [1:0]                     ts_peek_done;
   logic [1:0]                     ready_event_valid;
   ready_event_t [1:0]             ready_event;
   logic                           event_ready;
