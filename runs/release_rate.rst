@@ -1,0 +1,194 @@
+Release rate with two peek ports
+================================
+
+The workload run of the testbench (``+test=workload +seed=12``) gave 848
+releases per 1,000 cycles at commit fe629db against the specification's
+1,000. The release engine peeked each next head through the single peek
+port of the tag status unit, and a probe of the engine's signals in a
+scratch bench counted 6,871 peeks in the 8,000 cycles of the measured
+window, so the port was busy in 86% of them.
+
+Run Q1, at commit f5ac4ae, split the peek port in two by tag bit 0
+(Calabar-ORS microarchitecture, sections Tag status and Release engine).
+Port 0 answers even tags and port 1 odd tags, each from its half of
+``done``, so the read logic stays that of one port. The engine chooses a peek for each port in
+every cycle, round robin among the contexts that wait for it. The rate rose
+to 858, short of the target, because the peek port was not what held the
+rate.
+
+Results
+-------
+
+The bench figures come from ``signoff run signoff/calabar_ors.toml -j 3
+--only lock,design,bench --out build/signoff/bench``, which ran the 12 runs
+of ``ors_tb`` in 140 s. That command does not run the extra bench, so the 5
+directed runs of ``ors_case_tb`` were built with the same Verilator
+options and run with their plusargs by hand, and each ended with BENCH
+PASS. The cells come from ``make -f flow/flow.mk synth FLOW_DIR=build/flow
+FLOW_CORES=3``, read from ``build/flow/1_synth.log``. The synthesized area rose from 33,552 to
+33,618 um2 with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fe629db
+     - Run Q1
+   * - ``release_permille``
+     - 848
+     - 858
+   * - idle completion to release (cycles)
+     - 20
+     - 20
+   * - bench runs passing
+     - 12 of 12, 5 of 5 directed
+     - 12 of 12, 5 of 5 directed
+   * - peeks in the window
+     - 6,871 (86% of cycles)
+     - 6,826 (43% of each port's cycles, two in 1,021 cycles)
+   * - cells after synthesis
+     - 137,205
+     - 137,318
+
+Unit timing
+-----------
+
+``scripts/unit_timing.sh`` maps one unit on its own at SS with ideal wires.
+The engine's worst path in that estimate starts at its reset register,
+which drives 451 loads unbuffered before the change and more after it. The
+figure beside it leaves that register out. The last two rows time the peek
+itself on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, path group
+     - fe629db (ps)
+     - Run Q1 (ps)
+   * - ``ors_tag_status``, register to register
+     - +200.6
+     - +227.7
+   * - ``ors_tag_status``, from inputs
+     - +17.0 (``event_ready``)
+     - +9.1 (``event_ready``)
+   * - ``ors_tag_status``, cells
+     - 18,419
+     - 18,630
+   * - ``ors_release_engine``, register to register
+     - -765.6 (reset), +156.5 without it
+     - -919.9 (reset), +165.8 without it
+   * - ``ors_release_engine``, from inputs
+     - +106.1 (``state_response``)
+     - +77.4 (``state_response``)
+   * - ``ors_release_engine``, cells
+     - 30,599
+     - 31,514
+   * - ``ors_tag_status``, from ``ts_peek_tag``
+     - +50.7
+     - +72.2
+   * - ``ors_release_engine``, from ``ts_peek_done``
+     - +217.6
+     - +197.7
+
+Each half of the peek reads 8 columns instead of 16, which gains 21.5 ps
+in the tag status. The ``event_ready`` path and the engine's
+``state_response`` path pass no logic that changed, and their losses of
+7.9 and 28.7 ps come from a different mapping of the same logic. The
+completion tag now feeds the forwarding of two peek tags, and its input
+path lost 21.7 ps to +119.7 ps. The engine's peek answer passes one more
+select before the context logic and lost 19.9 ps.
+
+The pipeline protocol model now lets the input hold a context's peek for a
+cycle, as if its port were taken by another context. ``make model
+MODEL_THREADS=3`` found no error in 53,020,383 states and 259,600,281 rules
+in 2,048 s, and the new cover (peek waits for its port) was hit with every
+other cover. The message model did not change and passed again in 207 s.
+No faulty variant of the new input was run to see the model fail.
+
+What holds the rate
+-------------------
+
+A probe in a scratch copy of the bench counted the engine's states in each
+cycle of the measured window of run Q1. All 16 contexts were busy in almost
+every cycle, and 2,826 visits made 6,867 releases, so a visit held its
+context for 45 cycles and released 2.4 heads. On average 3.0 contexts
+waited for their visit read, 6.7 for a descriptor and 6.2 for a link, and
+the release port was idle in 1,133 cycles. In a trace of one context a step
+waited 4 to 5 cycles for its descriptor and 6 for its link, and the peek of
+the next head added 2. The contexts and the latency of the state,
+descriptor and link banks set the rate, and a second peek port removes
+only the waits for the port.
+
+The enqueue stream also falls short of one a cycle. In run Q1 enqueues
+were taken in 7,514 of the window's 8,000 cycles, and the enqueue buffer of
+the state crossbar was refused in the other 486. In 413 of them the bank it
+waited for served a context request, because a bank alternates between the
+two sources. The credit pause adds at most 160 tags to the backlog, one
+for each of its cycles. Once the release side is faster than the enqueues,
+it drains that backlog, and a rate of 1,000 over the 8,000 cycles of the
+window then needs the enqueue stream to keep up within that margin.
+
+Trials in scratch copies of the RTL, none of them committed, gave these
+rates. Enqueue priority means that a state bank always takes a waiting
+enqueue first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``release_permille``
+     - Enqueues taken in the window
+     - Backlog at the window's end
+   * - fe629db
+     - 848
+     - 7,556
+     - 1,029
+   * - run Q1
+     - 858
+     - 7,514
+     - 912
+   * - run Q1, peek from the link answer without waiting for cover
+     - 854, then a functional error of the trial's own logic
+     - 7,502
+     - 921
+   * - run Q1, next step's reads loaded at the release
+     - 860
+     - 7,462
+     - 823
+   * - run Q1, 20 contexts
+     - 849
+     - 6,749
+     - 131
+   * - fe629db, enqueue priority
+     - 851
+     - 7,971
+     - 1,469
+   * - run Q1, enqueue priority
+     - 860
+     - 7,965
+     - 1,370
+   * - run Q1, enqueue priority, 20 contexts
+     - 941
+     - 7,708
+     - 385
+   * - run Q1, enqueue priority, 24 contexts
+     - 804
+     - 6,337
+     - 69
+
+With 20 contexts alone the enqueue stream fell to 6,749 and drained the
+backlog, so the rate followed the enqueues. With enqueue priority 20
+contexts reached 941, but 24 contexts fell to 804, because more visits
+found short lists and ended in commits. A parked commit holds its bank's
+queue, and the enqueue buffer waited on full banks in 1,665 cycles.
+
+Not done
+--------
+
+The rate of 1,000 is not met. The state crossbar's arbitration lies
+outside the release engine and the tag status, and more contexts would add
+to an engine of 31,514 cells for 16 contexts (unit estimate) and would need
+the commit parking to hold the banks for less time. Neither was changed,
+and the cells of a larger engine were not counted. The trials above ran
+only the workload run, with the seed of the bench, and their figures come
+from the probe, not from the sign-off command.
