@@ -182,6 +182,22 @@ contexts reached 941, but 24 contexts fell to 804, because more visits
 found short lists and ended in commits. A parked commit holds its bank's
 queue, and the enqueue buffer waited on full banks in 1,665 cycles.
 
+Checks of the sources
+---------------------
+
+``signoff run signoff/calabar_ors.toml -j 3 --only
+lock,design,bench,mutants,coverage --out build/signoff/ci_function`` on
+commit f5ac4ae passed every check in 21 minutes. The mutants were caught
+26 of 30 in the draw over all modules, exactly the bar and one fewer than
+in run M1, and 16 of 20 in control logic. Survivor 29 is new and lies in
+the new logic. It holds row select 50 of the odd peek port at 0, so the
+odd tags 801 to 815 always peek as not done. Such a visit ends on that head with its deficit cleared,
+and the next visit releases it in order, so no run sees the change. A test
+of the deficit carried past such a head would catch it. Coverage reached
+99.5% of lines and 99.1% of branches. One branch is newly unreached, a
+reservation granted to a context that is already ending
+(``ors_release_engine.sv`` line 1304).
+
 Not done
 --------
 
