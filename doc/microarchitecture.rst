@@ -168,8 +168,11 @@ State banks
   that writes reads its word first, and results are forwarded between
   operations on one word that are in flight together. The two domains of a
   word share it, so a word is the unit of forwarding. The queue holds
-  ``BANK_QUEUE_DEPTH`` waiting requests and the two in the read stages, which
-  keep their entries until they reach the modify stage. An operation that
+  ``BANK_QUEUE_DEPTH + 2`` waiting requests (6) and the two in the read
+  stages, which keep their entries until they reach the modify stage. The
+  two entries beyond the descriptor and link banks' depth take the requests
+  that collect behind a parked commit, so that the bank keeps taking
+  enqueues while the decision is on its way. An operation that
   cannot leave the modify stage is read again together with the one behind
   it. The head change of a write leaves with the write and never before it.
 
@@ -215,7 +218,11 @@ Crossbars
   Every source of a crossbar hands its request to a two-entry buffer whose
   ready comes from a flip-flop, and the banks take requests from these
   buffers, so no ready crosses the block in the cycle of its valid. A state
-  bank alternates between the enqueue buffer and the engine's.
+  bank takes a waiting enqueue before the engine's request, because a
+  refused enqueue stalls the whole enqueue stream and a refused context
+  request only its own bank. An engine request that has lost to enqueues in
+  three transfers in a row goes next, so a stream of enqueues to one bank
+  cannot hold back the visits and commits of that bank.
 
 Descriptors
   A completion's descriptor write is accepted by the crossbar's write buffer
@@ -356,7 +363,7 @@ sees the stale bit.
 Release engine
 --------------
 
-Sixteen contexts run visits. A visit reads the state once, then walks the
+Twenty contexts run visits. A visit reads the state once, then walks the
 list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
 ``link[head]``; the next head's ``done`` is peeked before its step. The first
 head of a visit is not peeked, because the event that made its domain ready
