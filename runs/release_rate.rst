@@ -441,6 +441,31 @@ margin needs either more contexts than the cell limit allows, or a context
 that overlaps its next step with its release, which needs a second set of
 head data per context and a change of the pipeline model.
 
+Checks of the sources
+---------------------
+
+On commit eb489d9, ``signoff run signoff/calabar_ors.toml -j 3 --only
+mutants --out build/signoff/mutants`` passed in 1,200 s, and ``--only
+coverage --out build/signoff/coverage`` passed in 349 s. The draw over all
+modules caught 26 of 30 mutants (23 failed a run and 3 hung), exactly the
+bar, and the control draw 16 of 20, both as in run Q1 and by the design's
+own bench alone. The survivors are the kinds that the verification
+document lists, under new numbers: 17, 19 and 26 of the earlier draws, the
+odd peek port's row select 50 held at 0 (29 in run Q1, 28 now), and in
+control the lane pointer (91), the link bank's ``write_blocked`` match
+(101), ``tail_open`` where it loads the payload (104) and ``nonempty`` of a
+state answer stuck at 1 (106). None lies in the changed logic.
+
+Coverage reached 99.6% of lines (2,265 of 2,275) and 99.3% of branches (693
+of 698) with no exclusion. The unreached branches are the link crossbar's
+refused write (``ors_link_xbar.sv`` line 79), the finder's stage-two match
+(``ors_ready_finder.sv`` line 280), a visit read of an empty domain
+(``ors_release_engine.sv`` line 1229), a release whose next peek is still
+pending or out (line 1390) and one condition of the rule checks. The bound
+on the engine's wait at the state banks is a condition and not a branch, so
+coverage does not show that a run reaches it, and no run checks that a
+stream of enqueues to one bank lets its context requests through.
+
 Not done
 --------
 
