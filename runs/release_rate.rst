@@ -1,6 +1,12 @@
 Release rate with two peek ports
 ================================
 
+Neither attempt below is in the design. Their specification, model and RTL
+commits are kept on a side branch of the history, joined by merge be60ca5
+without their changes, so the design, the microarchitecture document and
+the benches on the main line stay at the microarchitecture of 6e3c76e. A
+third attempt is needed before the rate is listed as missed for good.
+
 The workload run of the testbench (``+test=workload +seed=12``) gave 848
 releases per 1,000 cycles at commit fe629db against the specification's
 1,000. The release engine peeked each next head through the single peek
