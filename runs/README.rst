@@ -277,6 +277,13 @@ Records
 - ``signoff.csv``: the figures that run M1's sign-off run recorded.
 - ``grid_and_tree.rst``: run M2, the grid's macro stacks, the trunk's
   spacing rule, the moved clock buffers and four router passes.
+- ``rtl_check.rst``: runs E1 to E4 and Y2, the sign-off ``rtl`` check's
+  unpaired registers by cause, and the register arrays mapped before
+  synthesis.
+- ``handoff_views.rst``: run H1, the hand-off views and timing reports of
+  run M2's database.
+- ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
+  M3, the hold margin after global route.
 
 Commands
 --------

@@ -11,22 +11,29 @@ configured over APB3 on a clock of its own.
 
 The block is not signed off. The RTL is complete at full size, within the
 specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
-has run from a fresh clone (run M1, `runs/clean_run.rst`): every stage to
-the GDS, the full sign-off run and the project's checks. The sign-off
-command ended with SIGNOFF FAIL: 19 checks pass, and the `clocks` check
-failed on a miss that was not yet listed. Its other misses, in rtl,
-routing, ir, drc, lvs, slack, electrical and goals, are open on the
-pending list, which now lists the `clocks` miss too, and the run's figures
-are in `runs/signoff.csv`.
+has run from a fresh clone once (run M1, `runs/clean_run.rst`): every
+stage to the GDS, the full sign-off run and the project's checks, which
+ended with SIGNOFF FAIL. Every miss of that run is on the pending list, and
+its figures are in `runs/signoff.csv`. No full sign-off run has been made
+since, so run M1's is the last full verdict.
 
-Run M2 (`runs/grid_and_tree.rst`) then took run M1's placement through a
-new grid, clock tree and route at commit d785730. It meets setup in
-`func` within 0.1 ps and misses `func_aged` by 67.4 ps, leaves 683 router
-markers after four passes, passes the project's clock slew check, and
-brings the IR drop from 49.7% to 3.05%. It ran only the sign-off checks
-that its changes touch, so run M1 stays the last full sign-off run. Every
-miss of both runs is listed in `signoff/pending`. See
-[What is open](#what-is-open).
+Two runs have since taken the same netlist further, and each ran only the
+sign-off checks that its changes touch (`runs/routed_eco.rst`):
+
+- Run X1 is the routed ECO stage, now part of the flow, on run M2's routed
+  database (`runs/grid_and_tree.rst`). It repairs slew, setup and hold on
+  the extracted wires, routes the changed nets and then swaps thresholds on
+  the routed wires. It took `func_aged` from -67.4 ps to -5.2 ps and the
+  router's markers from 683 to 21, and the sign-off LVS from 59 shorts to 1.
+- Run M3 repairs hold after global route with 5 ps of margin in place of
+  25, which took the hold buffers from 26,404 to 208 and the cells from
+  214,409 to 188,259, and buffers each scan output at its pin. Its router
+  left 2 markers, and the sign-off LVS passes on it. Its ECO stage has not
+  been run, so it still misses setup and hold.
+
+The sustained release rate stays at 848 per 1,000 cycles against 1,000.
+Two attempts (858 and 952) are recorded in `runs/release_rate.rst` and are
+not in the design. See [What is open](#what-is-open).
 
 ## Targets
 
@@ -69,49 +76,48 @@ drc, lvs, routing, clocks, slack and electrical, each run on its own
 
 ## What is open
 
-- Layout. Run M2 routed in four passes of the detailed router (25, 27, 24
-  and 11 minutes on 12 threads) and stopped with 683 markers, against
-  18,143 after the two passes of run M1. The sign-off routing check finds
-  163 shorts and markers in 25 rules, end-of-line keep-outs on M2 to M5
-  (274), shorts on M2 to M6 (176) and spacing on M1 to M7 (133) among them,
-  and no open net. The sign-off LVS traces 59 shorts (928 in run M1), two
-  of them joining VDD and VSS each to signal nets. More passes, or an ECO
-  stage's router run, should take most of the rest. No ECO stage runs on
-  the routed database yet. A trial one on run M1's database repaired
-  `func_aged` to -0.7 ps and left 44 slew misses on estimates, but its
-  detailed route did not finish, so it is not in the flow.
-- DRC. In run M1 the sign-off DRC found 5,265 V6 cuts closer than the
-  kit's 45 nm in the grid's via stacks, and the trunk's double-width wires
-  on M6 and M7 (1,161 width and 392 bend markers). Run M2 has the trunk at
-  single width with double spacing, and commit 0d4aca5 spaces the stacks'
-  cuts 0.114 um apart, which no routed run has yet. Run M2's DRC passes 3
-  of 9 items: the V6 cuts (5,443) remain, and spacing and bend markers on
-  M4 to M6 and V4 (2 to 12 each) lie where the router left its own. No
-  width or bend marker of the trunk is left.
-- IR drop. With the specification's macro power, run M2 reads 2.76% on VDD
-  and 3.05% on VSS, both at the ready finder's leaf macro, against 49.7%
-  and 9.6% in run M1, whose macro grid's M8 stripes had blocked three
-  stacks in four onto the macros. The drop is fed at the M9 pins. The plan
-  feeds the grid at bump points, and the sign-off run does not do so yet,
-  because without straps across the rows only the M9 straps under a pad
-  would be fed.
-- Timing. On run M2's routed parasitics the sign-off slack check reads
-  -0.1 ps in `func` (1 endpoint) and -67.4 ps in `func_aged` (622
-  endpoints) at SS, both worst inside the tag status unit, and hold is met
-  in every mode and corner (worst +9.2 ps). 444 pins exceed the 100 ps
-  transition limit at SS, worst the `scan_out[1]` and `scan_out[7]`
-  ports (306 and 259 ps), which their chains' last flops drive unbuffered.
-  The global route stage repairs slew, setup in
-  `func_aged` and hold on placement estimates with margins, because on
-  the global route's own parasitics each inserted buffer reroutes its nets
-  at once, which did not end in reasonable time. The hold margin of 25 ps
-  took 26,404 hold buffers, 4.8% of the cell area, mostly on the scan
-  chains' links.
-- Clock tree. Skew, insertion and the project's clock slew check pass in
-  run M2 (61.7 ps, 294.8 ps and 55.6 ps), but the trunk has 88.8% of its
-  routed wire on M6 and M7 against 95%. The router takes parts of it down
-  to M3 to M5 and reaches its pins on M2. The trunk rule is double spacing
-  at single width, because the kit forbids the plan's double width.
+- Sign-off. No full sign-off run has been made since run M1. The closing
+  run needs the final RTL, which waits on the release rate, and a layout of
+  it through the whole flow with the ECO stage: about 4 hours of flow and 3
+  of sign-off on this machine.
+- Layout. Run X1's router left 21 markers after 16 passes of its ECO route
+  (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
+  net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
+  router left 2 markers after 16 passes, where 26,196 fewer hold buffers
+  crowd the logic, and its LVS passes. The routing checks of both runs are
+  in `runs/routed_eco.rst`.
+- DRC. The sign-off DRC of run M2 found 5,443 V6 cuts too close in the
+  grid's stacks. A DRC run on run M3's grid alone, streamed from the grid
+  stage, found no V6 marker in the 141 windows that the deck drew, with
+  the cuts 0.114 um apart. It found six M7 markers of the 640 nm width
+  limit at the 64x64 register file, whose stacks that grid had widened,
+  and that change is taken back. The DRC of run M3's routed design is in
+  `runs/routed_eco.rst`.
+- IR drop. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at the
+  ready finder's 64x64 register file, fed at the M9 pins. That macro has
+  half the supply bars of the others for its power, and each bar meets one
+  strap of each supply. Wider stacks there break M7's width limit, so a
+  second stack position on each bar (an extra strap pair over that macro)
+  is the next attempt.
+- Timing. On run X1's final database the flow's report reads +57.1 ps in
+  `func` and -5.2 ps in `func_aged` at SS (TNS -19 ps), and +10.0 ps of
+  hold at FF. The ECO's router reroutes the whole design in its first
+  pass, so the buffers that its repair times on estimates come out slower
+  than estimated. The swaps on the routed wires then recover most of it,
+  and a second round of the ECO would be needed for the rest. Every
+  endpoint near failing in `func` is as close or closer in `func_aged`, so
+  setup is repaired in `func_aged` alone. Hold is repaired in `func_aged`
+  and then `shift_aged`, which times the D and SI paths together with the
+  aged capture clock. The ECO's repair leaves the three scan outputs that
+  run M2 drove unbuffered (306 ps at `scan_out[1]`), which run M3 buffers
+  at their pins.
+- Clock tree. Skew, insertion and clock slew pass the project's checks in
+  run X1 (59.1 ps, 292.2 ps and 55.7 ps at SS), but 88.7% of the trunk's
+  wire is on M6 and M7 against 95%. The wire below M6 lies at the trunk's
+  sink pins: jogs of 0.5 to 0.8 um on M2 to M5 at each of about 3,300
+  pins, and links of 1 to 2.5 um between leaf buffers that stand close to
+  their driver. No net detours. Fewer sink pins per um of trunk is the
+  next attempt, and none has been made.
 - Logic. The sign-off `rtl` check fails on run M2's final database: 652
   registers of the RTL have no partner among the netlist's flip-flops and
   305 flip-flops have none in the RTL, so the next states of 6,396
@@ -129,33 +135,37 @@ drc, lvs, routing, clocks, slack and electrical, each run on its own
   frozen outline for it. In run M1
   the final netlist was proved equal to the synthesized one, and the bench
   passed on both netlists from three random starts and from all ones.
-- Rate. The workload run gives 848 releases per 1,000 cycles against 1,000,
-  and the idle latency is at its limit of 20 cycles. The engine's single
-  peek port is busy about 98% of the time in the workload's window, so a
-  higher rate needs a second peek port or a peek that answers for two
-  tags, which the interfaces between units do not have now.
+- Rate. The workload run gives 848 releases per 1,000 cycles against
+  1,000, and the idle latency is at its limit of 20 cycles. The peek port
+  is not the limit: every context of the release engine is busy nearly
+  every cycle, a visit holding its context about 45 cycles for 2.4
+  releases, and the state crossbar turns enqueues away. Two peek ports
+  gave 858 (run Q1), and enqueue-first state banks with queues of 6 and
+  twenty contexts 952 at 148,785 cells (run Q2). Both are kept on a side
+  branch and recorded in `runs/release_rate.rst`. A third attempt needs a
+  context that overlaps its next step with its release.
 - Size. The block synthesizes to 137,205 cells, within the limit of
   150,000 but 2.7 times the plan's estimate.
-- Verification. Seven mutants survive; each is listed with its reason in
-  the verification document, section Mutants and coverage, and the
-  all-modules draw is caught with one mutant to spare. The rule assertions
-  of `rtl/ors_rule_checks.sv` have not all been seen to fire (rule 3's
-  other checks, rule 4's and rule 5's drop check). The races of rules 1 and
-  2 are not reached, because the crossbar buffers and the link banks take
-  every request at once, and the race counts were not measured again on
-  the new benches. The gate-level and mutant simulations run without the
+- Verification. Seven mutants survive, each listed with its reason in the
+  verification document, section Mutants and coverage. Every rule
+  assertion of `rtl/ors_rule_checks.sv` now fires first on a broken copy
+  of its own, but for rule 2, whose fault the reference model catches
+  first. A check asserts that a completion's tag is among the tag status's
+  last three lookups, and it has not fired in any run. The credit spend at
+  the end of every run now covers every port. Under a one-port load the
+  block releases 826 per 1,000 cycles over 64 domains and 258 over 4, far
+  below what the finder's one pick in 4 cycles allows, so the finder is not
+  what limits it. The gate-level and mutant simulations run without the
   assertions.
-- Weaknesses found so far: the finder can pick one port at most once in 4
-  cycles, which no run measures under a one-port load; the tag status
-  unit assumes that a completion's tag is among its last three lookups,
-  which no assertion checks; the channels are 42 um against the plan's 20
-  to 28 um; the fanout limit of 16 that repair needs is set in the
-  placement stage, not in the constraints; with SS and FF loaded together,
-  28 RVT arcs at FF do not match their SS cells, so hold through them may be
-  timed wrongly; the release engine leaves reset one edge after the other
-  units (only `rel_valid` keeps the direct reset), which relies on nothing
-  arriving in the first cycle after reset; the credit-spend check skips
-  ports with more than 64 credits left.
+- Weaknesses found so far: the channels are 42 um against the plan's 20 to
+  28 um; the fanout limit of 16 that repair needs is set in the placement
+  stage, not in the constraints; the release engine leaves reset one edge
+  after the other units (only `rel_valid` keeps the direct reset), which
+  relies on nothing arriving in the first cycle after reset. With SS and
+  FF loaded together, the 14 arcs of the XOR2, XNOR2 and HAxp5 RVT cells
+  that the FF library adds read up to 5.8 ps more hold slack than with FF
+  alone, as the sign-off command times it, so the flow's hold repair is
+  that much optimistic through them (`runs/timing_questions.rst`).
 - Placed timing swings by up to 300 ps between near-identical netlists in
   the paths that cross units, so the margin of run R8 may not hold for the
   next change. Reset fans out from one synchronizer to the whole block, and
@@ -183,10 +193,12 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | lock, design and bench by the sign-off command |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -f flow/flow.mk synth floorplan pdn place cts groute route finish` | the flow stages, into `build/flow/` |
+| `make -f flow/flow.mk synth floorplan pdn place cts groute route eco finish` | the flow stages, into `build/flow/` |
+| `make handoff` | the hand-off views and timing reports of the final database, into `build/handoff/`, after a sign-off run |
+| `make views` | the abstract and the timing models, copied into `views/` to be committed |
 | `make checks` | the project's own checks on `build/flow/6_final.odb` |
 | `make picture`, `make route_picture` | the placed and the routed layout pictures, `runs/placement.png` and `runs/layout.png` |
-| `make signoff` | every stage to the GDS, the full sign-off run and `make checks` (hours) |
+| `make signoff` | every stage to the GDS, the full sign-off run, `make checks` and `make handoff` (hours) |
 | `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
 
 `build/` holds every result and is rebuilt from the committed files. A
@@ -195,7 +207,10 @@ stage peaked at 26 GB on its 12 threads in run M1 and at 46 GB in run D1,
 so give a machine of 48 GB a swap file. Each router pass took about 21
 minutes in run M1. There `make signoff` reached the sign-off command
 3 h 37 min after it first started, two stops of its route stage included,
-and the command then took 2 h 51 min with `JOBS=8`.
+and the command then took 2 h 51 min with `JOBS=8`. The ECO stage added
+since costs about as much as the detailed route again, because its
+router's first pass reroutes the whole design (2 h 0 min on 8 threads in
+run X1, 25 GB at its peak).
 
 ## Tools
 
