@@ -40,13 +40,7 @@ puts "route: $markers DRC markers after detailed route"
 report_clock_layers routed routed a
 
 # check the signal layers
-# No signal or clock wire may lie on M8 or M9, which carry the grid.
-set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set lengths [layer_lengths [list $net] routed]
-    if {[dict exists $lengths M8] || [dict exists $lengths M9]} { incr high }
-}
+set high [grid_layer_nets $block]
 puts "route: $high signal nets with wire on M8 or M9"
 
 global_connect

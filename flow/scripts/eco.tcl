@@ -67,13 +67,7 @@ if {$step eq "route"} {
     report_clock_layers "after the ECO" routed w
 
     # check the signal layers
-    # No signal or clock wire may lie on M8 or M9, which carry the grid.
-    set high 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set lengths [layer_lengths [list $net] routed]
-        if {[dict exists $lengths M8] || [dict exists $lengths M9]} { incr high }
-    }
+    set high [grid_layer_nets $block]
     puts "eco: $high signal nets with wire on M8 or M9"
     global_connect
     save_stage 6_eco_routed

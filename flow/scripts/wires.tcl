@@ -65,3 +65,15 @@ proc report_clock_layers {label source access} {
     }
     close $report
 }
+
+# Return the number of signal and clock nets with wire on M8 or M9, which
+# carry the grid.
+proc grid_layer_nets {block} {
+    set high 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set lengths [layer_lengths [list $net] routed]
+        if {[dict exists $lengths M8] || [dict exists $lengths M9]} { incr high }
+    }
+    return $high
+}
