@@ -42,37 +42,41 @@ Figures come from the run named in the last column; runs are described in
 20873c6: the flow from synthesis to the GDS, the full sign-off run on its
 final database (signoff 1.6d) and `make checks` beside it
 (`runs/clean_run.rst`). Run M2 is the flow of commit d785730 from run
-M1's floorplan to the GDS, with `make checks` and the sign-off checks ir,
-drc, lvs, routing, clocks, slack and electrical, each run on its own
-(`runs/grid_and_tree.rst`).
+M1's floorplan to the GDS (`runs/grid_and_tree.rst`). Run X1 is the ECO
+stage of commit fd5585c on run M2's routed database, finished as commit
+d5ac8bc finishes, and run M3 the flow of commit 45438c7 from run M2's
+floorplan through detailed routing, finished without the ECO stage
+(`runs/routed_eco.rst`). Runs M2, X1 and M3 ran `make checks` or the
+sign-off checks that their changes touch, each with `--only`, as the last
+column says.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 848 | bench workload, 6e3c76e |
+| Sustained release rate (`release_permille`) | at least 1,000 | 848 (952 in run Q2, not in the design) | bench workload, 6e3c76e |
 | Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 5 directed runs of `ors_case_tb`; all 12 on the synthesized and the final netlist from 3 random starts and all ones | M1, 20873c6 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control (15 by the design's own bench alone) | M1, 20873c6 |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.1% of branches | M1, 20873c6 |
+| Bench runs passing | 12 of 12 | 12 of 12, and the 11 directed runs of `ors_case_tb`; all 12 on the synthesized and the final netlist from 3 random starts and all ones in run M1 | sign-off bench, e22eb32 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants, 6e3c76e with the benches of e22eb32 |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | M1, 20873c6 |
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | M1, 20873c6 |
-| Placed WNS, `func` at SS | no worse than -56 ps | +50.4 ps | M1, 20873c6 |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M1, 20873c6 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | -0.1 ps (1 endpoint) and -67.4 ps (622 endpoints) | M2, d785730 |
-| Routed hold at FF | 0 | met in every mode and corner, worst +9.2 ps in the aged modes | M2, d785730 |
-| Max transition on data nets at SS | 100 ps | 444 pins over, worst 306 ps at `scan_out[1]` (40 at TT, 21 at FF) | M2, d785730 |
-| Starting utilization | 52% | 51.9% (65% final) | M2, d785730 |
-| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M1, 20873c6 |
-| Clock skew on `clk` | at most 80 ps | 61.7 ps, `func` at SS | M2, `make checks` |
-| Clock insertion delay on `clk` | at most 350 ps | 294.8 ps at most | M2, `make checks` |
-| Clock slew, every corner and mode | at most 60 ps | 55.6 ps at SS, at a macro's clock buffer | M2, `make checks` |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.8% | M2, `make checks` |
-| SLVT share of cells | at most 28% | 11.5% of 206,288 cells | M2, `make checks` |
-| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | M2, `make checks` |
+| Placed WNS, `func` at SS | no worse than -56 ps | +44.5 ps | M3, 45438c7 |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M3, 45438c7 |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +57.1 ps and -5.2 ps (TNS -19 ps), the flow's final report | X1, fd5585c |
+| Routed hold at FF | 0 | +10.0 ps in `func_aged`, the flow's final report | X1, fd5585c |
+| Max transition on data nets at SS | 100 ps | 48 pins over after the ECO's route, worst 306 ps at `scan_out[1]` (run M2: 444) | X1, fd5585c |
+| Starting utilization | 52% | 51.9% (62% final in run M3, 65% in run X1) | M3, 45438c7 |
+| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
+| Clock skew on `clk` | at most 80 ps | 62.8 ps, `func` at SS | X1, `make checks` |
+| Clock insertion delay on `clk` | at most 350 ps | 295.8 ps at most | X1, `make checks` |
+| Clock slew, every corner and mode | at most 60 ps | within 60 ps in all 12 runs | X1, `make checks` |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.7% | X1, `make checks` |
+| SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943 | X1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | M2, `make checks` |
-| Router markers after detailed routing | 0 | 683 after four passes | M2, d785730 |
-| LVS (metal traced to cell pins) | clean | 59 shorts, two of them joining a supply to signal nets | M2, d785730 |
-| DRC, kit deck | clean beyond a stock block's classes | 6 of 9 judged items fail: 5,443 V6 cuts too close in the grid's via stacks (spaced in 0d4aca5, not yet routed), and 2 to 12 spacing and bend markers each where the router left its own | M2, d785730 |
-| Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | M2, d785730 |
-| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch (run M2's check had not ended when this was written) | M1, 20873c6 |
+| Router markers after detailed routing | 0 | 21 after the ECO's 16 passes (X1), 2 after 16 passes (M3) | X1, fd5585c; M3, 45438c7 |
+| LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
+| DRC, kit deck | clean beyond a stock block's classes | run M2: 5,443 V6 cuts too close in the grid's stacks and 2 to 12 router markers a rule; run M3's grid alone: no V6 marker | M2; M3's grid, sign-off drc |
+| Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
+| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch | M1, 20873c6 |
 
 ## What is open
 
