@@ -246,6 +246,30 @@ edited since.
      - 0
      - 683 markers after four passes
      - 26,975 (42,569, 65%)
+   * - Routed ECO on run M2's routed database: repair on the extracted
+       wires, route of the changed nets, threshold swaps
+     - X1
+     - 8ae107e and fd5585c (the swap step), finished as d5ac8bc does
+     - GDS, with the sign-off checks lvs, ir, routing, clocks, slack and
+       electrical, and ``make checks``
+     - +57.1 (``func_aged`` -5.2)
+     - -0.019 in ``func_aged``
+     - +10.0 ps at FF, ``func_aged``
+     - 0
+     - 21 markers after 16 passes
+     - 27,028 (42,623, 65%)
+   * - Hold repair after global route at 5 ps of margin, scan outputs
+       buffered at their pins, wider stacks at the 64x64 register file
+     - M3
+     - 45438c7 with the grid of 46d3e47, stages to the floorplan of M2
+     - detailed route and finishing without the ECO stage, with the
+       sign-off checks lvs, routing and drc
+     - -4.5 (``func_aged`` -69.1)
+     - -14.3 in ``func_aged``
+     - -7.6 ps at FF, ``func_aged``, 22 endpoints
+     - 0
+     - 2 markers after 16 passes
+     - 25,068 (40,662, 62%)
 
 Records
 -------
