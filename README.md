@@ -70,9 +70,9 @@ column says.
 | Clock slew, every corner and mode | at most 60 ps | within 60 ps in all 12 runs | X1, `make checks` |
 | Clock wire above the leaves on M6 and M7 | at least 95% | 88.7% | X1, `make checks` |
 | SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
-| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943 | X1, `make checks` |
-| Control outputs after reset, four-state | none unknown | none unknown | M2, `make checks` |
-| Router markers after detailed routing | 0 | 21 after the ECO's 16 passes (X1), 2 after 16 passes (M3) | X1, fd5585c; M3, 45438c7 |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
+| Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
+| Router markers after detailed routing | 0 | 21 after the ECO's 16 passes (X1), 2 after 16 passes (M3); sign-off routing check on run M3: 2 spacing markers on M6 | X1, fd5585c; M3, 45438c7 |
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M2: 5,443 V6 cuts too close in the grid's stacks and 2 to 12 router markers a rule; run M3's grid alone: no V6 marker | M2; M3's grid, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
@@ -88,8 +88,10 @@ column says.
   (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
   net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
   router left 2 markers after 16 passes, where 26,196 fewer hold buffers
-  crowd the logic, and its LVS passes. The routing checks of both runs are
-  in `runs/routed_eco.rst`.
+  crowd the logic, and its LVS passes. Its sign-off routing check passes 5
+  of 6 items and finds 2 spacing markers on M6, between the supplies'
+  stacks and signal nets at (221.050, 72.126) and (216.460, 78.578) um,
+  against 163 markers in 25 rules in run M2.
 - DRC. The sign-off DRC of run M2 found 5,443 V6 cuts too close in the
   grid's stacks. A DRC run on run M3's grid alone, streamed from the grid
   stage, found no V6 marker in the 141 windows that the deck drew, with
