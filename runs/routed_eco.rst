@@ -180,3 +180,47 @@ linked in its place), to read its routed figures.
 
 Run M3's setup and hold misses are what the routed ECO is for, and its ECO
 was not run in this session. Neither was ``make checks`` on it.
+
+Sign-off checks
+---------------
+
+Each check ran with ``signoff run signoff/calabar_ors.toml --only ...`` in
+a clone whose ``build/flow`` linked the run's final files, beside the other
+runs of the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run X1
+     - Run M3
+   * - lvs
+     - 6 of 7 items: 1 short, VSS to ``_052534_`` at a V8 of run M2's
+       grid at (23.612, 92.340) um (run M2: 59 shorts)
+     - passes
+   * - routing
+     - had not ended at landing
+     - 5 of 6 items: 2 spacing markers on M6, a supply stack and a signal
+       net at (221.050, 72.126) and (216.460, 78.578) um (run M2: 163
+       markers in 25 rules)
+   * - ir
+     - 1 of 2 items: VSS 3.05%, VDD 2.76%, the same as run M2
+     - not run
+   * - clocks, slack, electrical
+     - had not ended at landing
+     - not run
+   * - drc
+     - had not ended at landing
+     - had not ended at landing
+
+A DRC run on run M3's grid alone, streamed to GDS from the grid stage,
+found no V6 marker in the 141 of 703 windows that the deck drew, with the
+stacks' cuts 0.114 um apart, where run M2's DRC had found 5,443. It found
+six M7.W.2 markers (the 640 nm width limit) at the wider stacks of the
+64x64 register file, which commit 07181d9 takes back.
+
+``make checks`` on run X1's final database passed every check but the
+clock wires: clock slew within 60 ps in all 12 corner and mode runs, skew
+62.8 ps and insertion 295.8 ps, SLVT 12.2%, the eight chains shift, and no
+control output is unknown after reset. 88.7% of the trunk's 19,746 um is on
+M6 and M7.
