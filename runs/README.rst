@@ -308,6 +308,8 @@ Records
   run M2's database.
 - ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
   M3, the hold margin after global route.
+- ``layout.png``: run M3's routed design, drawn by the commands of
+  ``make route_picture`` on its build folder.
 
 Commands
 --------
