@@ -48,7 +48,9 @@ d5ac8bc finishes, and run M3 the flow of commit 45438c7 from run M2's
 floorplan through detailed routing, finished without the ECO stage
 (`runs/routed_eco.rst`). Runs M2, X1 and M3 ran `make checks` or the
 sign-off checks that their changes touch, each with `--only`, as the last
-column says.
+column says. Run X1's timing figures are read from the reports of its
+sign-off slack and electrical checks, whose run had timed `func`,
+`func_aged` and `shift` at every corner but had not ended at landing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -60,9 +62,9 @@ column says.
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | M1, 20873c6 |
 | Placed WNS, `func` at SS | no worse than -56 ps | +44.5 ps | M3, 45438c7 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M3, 45438c7 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +57.1 ps and -5.2 ps (TNS -19 ps), the flow's final report | X1, fd5585c |
-| Routed hold at FF | 0 | +10.0 ps in `func_aged`, the flow's final report | X1, fd5585c |
-| Max transition on data nets at SS | 100 ps | 48 pins over after the ECO's route, worst 306 ps at `scan_out[1]` (run M2: 444) | X1, fd5585c |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +57.1 ps and -5.2 ps (5 paths fail, TNS -19 ps) | X1, sign-off slack reports |
+| Routed hold at FF | 0 | met, +15.9 ps in `func` and `shift`, +10.0 ps in `func_aged` | X1, sign-off slack reports |
+| Max transition on data nets at SS | 100 ps | 45 pins over (11 at TT, 8 at FF), worst 306 ps at `scan_out[1]` (run M2: 444) | X1, sign-off slack reports |
 | Starting utilization | 52% | 51.9% (62% final in run M3, 65% in run X1) | M3, 45438c7 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
 | Clock skew on `clk` | at most 80 ps | 62.8 ps, `func` at SS | X1, `make checks` |
@@ -105,9 +107,10 @@ column says.
   strap of each supply. Wider stacks there break M7's width limit, so a
   second stack position on each bar (an extra strap pair over that macro)
   is the next attempt.
-- Timing. On run X1's final database the flow's report reads +57.1 ps in
-  `func` and -5.2 ps in `func_aged` at SS (TNS -19 ps), and +10.0 ps of
-  hold at FF. The ECO's router reroutes the whole design in its first
+- Timing. On run X1's final database the sign-off timing reports read
+  +57.1 ps in `func` and -5.2 ps in `func_aged` at SS (5 paths, TNS
+  -19 ps), and hold is met at FF (+10.0 ps in `func_aged`). 45 pins exceed
+  the 100 ps transition limit at SS, 11 at TT and 8 at FF. The ECO's router reroutes the whole design in its first
   pass, so the buffers that its repair times on estimates come out slower
   than estimated. The swaps on the routed wires then recover most of it,
   and a second round of the ECO would be needed for the rest. Every
