@@ -206,7 +206,14 @@ runs of the session.
    * - ir
      - 1 of 2 items: VSS 3.05%, VDD 2.76%, the same as run M2
      - not run
-   * - clocks, slack, electrical
+   * - slack and electrical
+     - had not ended at landing; their reports for ``func``,
+       ``func_aged`` and ``shift`` at every corner read setup +57.1 ps
+       (``func``) and -5.2 ps on 5 paths (``func_aged``, TNS -19 ps) at SS,
+       hold +15.9 and +10.0 ps at FF, and 45 pins over the transition limit
+       at SS (11 at TT, 8 at FF), worst ``scan_out[1]`` at 306 ps
+     - not run
+   * - clocks
      - had not ended at landing
      - not run
    * - drc
