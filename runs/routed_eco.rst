@@ -218,7 +218,8 @@ runs of the session.
      - not run
    * - drc
      - had not ended at landing
-     - had not ended at landing
+     - 3 of 4 items on 141 of 703 windows: 2 M6.S.1 markers at
+       (221.05, 72.12) um where the router left its own, no V6 marker
 
 A DRC run on run M3's grid alone, streamed to GDS from the grid stage,
 found no V6 marker in the 141 of 703 windows that the deck drew, with the

@@ -76,7 +76,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
 | Router markers after detailed routing | 0 | 21 after the ECO's 16 passes (X1), 2 after 16 passes (M3); sign-off routing check on run M3: 2 spacing markers on M6 | X1, fd5585c; M3, 45438c7 |
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
-| DRC, kit deck | clean beyond a stock block's classes | run M2: 5,443 V6 cuts too close in the grid's stacks and 2 to 12 router markers a rule; run M3's grid alone: no V6 marker | M2; M3's grid, sign-off drc |
+| DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
 | Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch | M1, 20873c6 |
 
@@ -99,8 +99,10 @@ sign-off slack and electrical checks, whose run had timed `func`,
   stage, found no V6 marker in the 141 windows that the deck drew, with
   the cuts 0.114 um apart. It found six M7 markers of the 640 nm width
   limit at the 64x64 register file, whose stacks that grid had widened,
-  and that change is taken back. The DRC of run M3's routed design is in
-  `runs/routed_eco.rst`.
+  and that change is taken back. The DRC of run M3's routed design passes
+  3 of 4 items: it finds no V6 marker, and 2 M6 spacing markers at
+  (221.05, 72.12) um, where the router left its own. Its deck ran on 141
+  of the die's 703 windows.
 - IR drop. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at the
   ready finder's 64x64 register file, fed at the M9 pins. That macro has
   half the supply bars of the others for its power, and each bar meets one
@@ -139,8 +141,10 @@ sign-off slack and electrical checks, whose run had timed `func`,
   it leaves 63 and 48 registers without a partner and 722 of 23,478 next
   states (run E3). These come from registers that synthesis merged with
   equal ones, such as `rel_port` with bits of `rel_domain`, which small
-  cases of the same merges pass. The new netlist has not been laid out, so
-  the check on a final database is still run E1's. The floorplan holds the
+  cases of the same merges pass. The new netlist has been placed only, in a
+  CI run from a clean clone of commit 1113c2a (166,283 cells, `func`
+  +34.7 ps and `func_aged` -5.2 ps), so the check on a final database is
+  still run E1's. The floorplan holds the
   frozen outline for it. In run M1
   the final netlist was proved equal to the synthesized one, and the bench
   passed on both netlists from three random starts and from all ones.
