@@ -184,7 +184,9 @@ sign-off slack and electrical checks, whose run had timed `func`,
   next change. Reset fans out from one synchronizer to the whole block, and
   in some trial placements paths from it failed by up to 145 ps.
 - Duplication. The descriptor and link read lanes of the release engine
-  repeat one shape, and `duplicates` lists them. They are not folded.
+  repeat one shape, as do the two phases of the case bench's latency run
+  and the session openings of the routing and ECO scripts, and
+  `duplicates` lists them. They are not folded.
 - A rework of the tag status and ready finder (registered pick, one-hot
   event queue) was tried and not taken: before setup repair its placed
   runs ranged from -292 to -640 ps, and it had not been through the mutant
