@@ -144,7 +144,7 @@ finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY) \
 	$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
 	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
-$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY) $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): \
+$(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): \
 	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
 
 $(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY): $(FLOW_DIR)/keys/place-$(FLOW_PLACE_KEY)
@@ -172,15 +172,32 @@ $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_
 # in a state that the detailed router reads as broken, so the stage runs in
 # four sessions, each saving its result: extraction, repair with the
 # incremental global route, detailed routing, and threshold swaps on the
-# wires extracted once more.
-$(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
-	@rm -f $(FLOW_DIR)/keys/eco-*
+# wires extracted once more. Each session has a key of its own, so that a
+# stopped stage goes on from the last session that ended.
+FLOW_ECO_EXTRACT := $(FLOW_DIR)/keys/eco_extract-$(FLOW_ECO_KEY)
+FLOW_ECO_REPAIR := $(FLOW_DIR)/keys/eco_repair-$(FLOW_ECO_KEY)
+FLOW_ECO_ROUTE := $(FLOW_DIR)/keys/eco_route-$(FLOW_ECO_KEY)
+
+$(FLOW_ECO_EXTRACT) $(FLOW_ECO_REPAIR) $(FLOW_ECO_ROUTE) $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): \
+	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
+
+$(FLOW_ECO_EXTRACT): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
+	@rm -f $(FLOW_DIR)/keys/eco-* $(FLOW_DIR)/keys/eco_*
 	@test -f $(FLOW_JEMALLOC) || { echo "flow: $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	$(call flow_stage,eco,FLOW_ECO_STEP=extract,6_eco_extract)
+	@touch $@
+
+$(FLOW_ECO_REPAIR): $(FLOW_ECO_EXTRACT)
 	$(call flow_stage,eco,FLOW_ECO_STEP=repair,6_eco_repair)
 	@grep -E '^eco' $(FLOW_DIR)/6_eco_repair.log || true
+	@touch $@
+
+$(FLOW_ECO_ROUTE): $(FLOW_ECO_REPAIR)
 	$(call flow_stage,eco,FLOW_ECO_STEP=route FLOW_ECO_ITERATIONS=$(FLOW_ECO_ITERATIONS),6_eco_route)
 	@grep -E '^eco' $(FLOW_DIR)/6_eco_route.log || true
+	@touch $@
+
+$(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): $(FLOW_ECO_ROUTE)
 	$(call flow_stage,eco,FLOW_ECO_STEP=swap,6_eco)
 	@touch $@
 

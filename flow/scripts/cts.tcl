@@ -72,14 +72,17 @@ if {[info exists ::env(FLOW_CTS_REPAIR)]} {
     repair_design
     switch_constraints func
 
-    # repair setup in func
-    # Repair works on the worst endpoint only and stops after 50 moves. The
-    # netlist misses setup by far more than sizing can recover, and a full
-    # repair of every failing endpoint would run for hours.
-    repair_timing -setup -repair_tns 0 -max_iterations 50
+    # repair setup in func_aged
+    # The aged view's slower cells cover func on every path, as at
+    # placement. Repaired in func alone, run M3 left the tree at +0.4 ps in
+    # func and -66.1 ps in func_aged, TNS -16.2 ns, which the global route's
+    # repair of the worst endpoints could not recover.
+    switch_constraints func_aged
+    repair_timing -setup -repair_tns 0 -max_passes 200
+    repair_timing -setup -repair_tns 100 -max_passes 50
     detailed_placement
     estimate_parasitics -placement
-    report_mode_timing 5_cts_setup func
+    report_mode_timing 5_cts_setup func_aged
 
     # repair hold in the aged modes
     # Hold is repaired in the aged view, whose late derate delays the

@@ -37,9 +37,18 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # The grids have no halo, because pdngen takes a neighbour's halo as an
 # obstruction and drops every stack near the shared edge of columns that
 # stand back to back.
-define_pdn_grid -name macros -macro -cells $macro_names -voltage_domains CORE \
-    -halo {0 0 0 0}
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macro_names fakeregfile_64x64] \
+    -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+
+# The 64x64 register file has a supply bar every 1.536 um, half the density
+# of the others for its power, and each bar meets one strap of each supply.
+# Its stacks are four cuts wide, which takes a stack from about 29 to 20 ohm
+# (V5 stays a single cut) and keeps the M7 landing 0.374 um wide, within
+# the 0.64 um width limit that eight cuts broke.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+    -halo {0 0 0 0}
+add_pdn_connect -grid register_files -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 
 pdngen
 

@@ -81,6 +81,7 @@ estimate_parasitics -global_routing
 report_mode_hold 6_groute_repaired shift_aged
 switch_constraints func_aged
 report_mode_hold 6_groute_repaired func_aged
+report_mode_timing 6_groute_repaired func_aged
 switch_constraints func
 report_mode_hold 6_groute_repaired func
 report_mode_timing 6_groute_repaired func
