@@ -38,6 +38,38 @@ proc report_modes {stage} {
     report_mode_timing $stage func_aged
 }
 
+# Swap the flops of failing paths to SLVT.
+# repair_timing leaves the flops' threshold alone, even with SDFHx1 free
+# to use. The scan chain check takes SDFHx1 of any threshold but no other
+# size.
+proc swap_failing_flops {} {
+    set flops {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0] {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[$pin is_top_level_port]} continue
+            set inst [$pin instance]
+            if {[regexp {^SDFHx1_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
+                dict set flops [get_full_name $inst] $inst
+            }
+        }
+    }
+    dict for {name inst} $flops {
+        replace_cell $inst SDFHx1_ASAP7_75t_SL
+    }
+    puts "eco: [dict size $flops] flops of failing paths swapped to SLVT"
+}
+
+# Return the flops that launch paths under the given hold slack, in ps.
+proc hold_miss_starts {slack} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -slack_max $slack] {
+        set pin [get_property $path startpoint]
+        if {[$pin is_top_level_port]} continue
+        dict set names [get_full_name [$pin instance]] 1
+    }
+    return [dict keys $names]
+}
+
 # extract the routed wires
 # Extraction leaves the wires in a state that the detailed router then
 # reads as broken: on run M1's database its first pass showed 2,981,245
@@ -101,6 +133,10 @@ if {$step eq "swap"} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [$inst getMaster]
     }
+
+    # In run X1 the first path left after the swaps started at an LVT flop,
+    # which the repair's swaps do not reach.
+    swap_failing_flops
     repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -max_passes 200
 
     # undo every change that is not a threshold swap
@@ -120,6 +156,22 @@ if {$step eq "swap"} {
         }
     }
     puts "eco: $swapped threshold swaps kept, $undone other changes undone"
+
+    # undo the swaps of flops that launch a hold miss
+    # A flop swapped to SLVT launches earlier, and its next flop on the
+    # chain may then miss hold, which this step can't buffer.
+    set restored 0
+    foreach mode {shift_aged func_aged} {
+        switch_constraints $mode
+        foreach name [hold_miss_starts 0.0] {
+            set inst [$block findInst $name]
+            if {[$inst getMaster] ne [dict get $masters $name]} {
+                $inst swapMaster [dict get $masters $name]
+                incr restored
+            }
+        }
+    }
+    puts "eco: $restored flop swaps undone for hold"
     check_placement -verbose
     report_mode_timing 6_eco func_aged
     switch_constraints shift_aged
@@ -171,25 +223,8 @@ switch_constraints func
 repair_design -slew_margin 10 -cap_margin 10
 report_limits 6_eco_design
 
-# swap the flops of failing paths to SLVT
-# repair_timing leaves the flops' threshold alone, even with SDFHx1 free
-# to use. The scan chain check takes SDFHx1 of any threshold but no other
-# size.
 switch_constraints func_aged
-set flops {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0] {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-        if {[$pin is_top_level_port]} continue
-        set inst [$pin instance]
-        if {[regexp {^SDFHx1_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
-            dict set flops [get_full_name $inst] $inst
-        }
-    }
-}
-dict for {name inst} $flops {
-    replace_cell $inst SDFHx1_ASAP7_75t_SL
-}
-puts "eco: [dict size $flops] flops of failing paths swapped to SLVT"
+swap_failing_flops
 
 # repair setup in the aged view
 # Its late derate covers func on every path. Sizing and threshold swaps

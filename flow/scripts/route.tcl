@@ -56,11 +56,14 @@ switch_constraints func
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup in the aged view, whose slower cells cover func: the worst
-# endpoints only, in a bounded number of passes, as at placement. On
-# placement estimates, with 40 ps of margin: in run M1, func read +0.4 ps
-# after the tree on those estimates and -39.9 ps on the global route.
+# endpoints first, then every endpoint within 20 ps, each in a bounded
+# number of passes. On placement estimates, with margin: in run M1, func
+# read +0.4 ps after the tree on those estimates and -39.9 ps on the
+# global route, and in run M3 the routed func_aged read -69.1 ps and
+# TNS -14.3 ns after a repair of the worst endpoints alone.
 switch_constraints func_aged
 repair_timing -setup -setup_margin 40 -repair_tns 0 -max_passes 100
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 
 # Hold on placement estimates as well, with 5 ps of margin. shift_aged
 # times the D and the SI paths together, because scan_en is free there,
