@@ -250,3 +250,50 @@ macro's own clock buffer, which stands halfway between the leaf buffer and
 the macro's pin, to the pin. The tree repair still repairs setup in
 ``func`` only, so ``func_aged`` is left 62.4 ps short. Detailed routing was
 not started.
+
+Larger leaf clusters, probed at the tree
+----------------------------------------
+
+In run M3's routed database the trunk (every clock net that drives no
+register or macro) has 842 nets and 3,566 input pins, and 2,309 of its
+19,726 um lie below M6, 0.65 um for each input pin. The wire below M6 is
+the access at those pins, so the share on M6 and M7 rises only with fewer
+trunk pins for each um of trunk. The tree session of ``flow/scripts/cts.tcl``
+was run again on run M3's placement, in scratch copies, with larger leaf
+clusters. The routed share is estimated from the counts: 0.65 um below M6
+for each trunk input pin, and the trunk's routed length scaled from its
+half-perimeter by run M3's ratio of 1.236.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Trunk nets
+     - Trunk input pins
+     - Leaf nets
+     - Trunk half-perimeter (um)
+     - Estimated share on M6 and M7
+   * - run M3 (default clusters), routed
+     - 842
+     - 3,566
+     - 2,628
+     - 15,964
+     - 88.3% (routed)
+   * - clusters of 30, 60 um across
+     - 773
+     - 2,193
+     - 1,390
+     - 13,811
+     - 91.7%
+   * - clusters of 40, 80 um across
+     - 706
+     - 1,984
+     - 1,252
+     - 12,350
+     - 91.5%
+
+Neither setting reaches 95% in the estimate, because the trunk's length
+falls with its pin count. The 257 gated branches of 11 to 34 registers
+each keep at least one leaf net of their own whatever the cluster size.
+The settings were not taken into the flow, and neither tree was timed,
+routed or checked for clock slew.
