@@ -293,7 +293,7 @@ half-perimeter by run M3's ratio of 1.236.
      - 91.5%
 
 Neither setting reaches 95% in the estimate, because the trunk's length
-falls with its pin count. The 257 gated branches of 11 to 34 registers
-each keep at least one leaf net of their own whatever the cluster size.
+falls with its pin count. The 256 gated clock nets, of 11 to 34 registers
+each, keep at least one leaf net of their own whatever the cluster size.
 The settings were not taken into the flow, and neither tree was timed,
 routed or checked for clock slew.
