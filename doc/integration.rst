@@ -2,10 +2,457 @@ Calabar-ORS integration notes
 =============================
 
 ``calabar_ors`` is placed as one hard block in each of the eight slices of
-the router NPU, against the slice's ring stop on its south edge. These notes
-tell you what you receive, how to connect and clock it, and what it expects
-of the logic around it. The behaviour at the ports is specified in the
-interface, and the block's structure and floorplan in the plan.
+the router NPU, against the slice's ring stop on its south edge. It is a
+flat ASAP7 block of 369.90 x 184.95 um with 21 SRAM macros, clocked by
+``clk`` at 900 MHz and configured over APB3 on ``pclk``. These notes tell
+you how to connect, clock, reset and test it, what you receive, and what is
+still open. The behaviour at the ports is specified in the interface, and
+the floorplan, grid and clock tree are derived in the plan.
+
+The block is not signed off. The last full sign-off run is that of run M1
+(commit 20873c6), which ended with SIGNOFF FAIL. Later runs ran only the
+sign-off checks that their changes touch, and section Open misses lists
+what each of them left. The committed views are those of run M2.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die
+edge, on a pitch of 1.344 um (28 M5 tracks). The positions below are pin
+centres in the committed LEF view, measured from the die's south-west
+corner.
+
+The four streams form one contiguous band of 163 pins on the south edge,
+in the ring stop's order. The band runs from x = 76.092 to 293.820 um and
+is centred on the die. Each bus is placed LSB first, west to east.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Positions
+     - Pins
+     - x of the first and last pin (um)
+   * - 0 to 1
+     - ``enq_valid``, ``enq_ready``
+     - 76.092, 77.436
+   * - 2 to 13
+     - ``enq_domain[0]`` to ``enq_domain[11]``
+     - 78.780 to 93.564
+   * - 14 to 24
+     - ``enq_tag[0]`` to ``enq_tag[10]``
+     - 94.908 to 108.348
+   * - 25 to 26
+     - ``cpl_valid``, ``cpl_ready``
+     - 109.692, 111.036
+   * - 27 to 37
+     - ``cpl_tag[0]`` to ``cpl_tag[10]``
+     - 112.380 to 125.820
+   * - 38 to 49
+     - ``cpl_domain[0]`` to ``cpl_domain[11]``
+     - 127.164 to 141.948
+   * - 50 to 69
+     - ``cpl_handle[0]`` to ``cpl_handle[19]``
+     - 143.292 to 168.828
+   * - 70 to 83
+     - ``cpl_length[0]`` to ``cpl_length[13]``
+     - 170.172 to 187.644
+   * - 84
+     - ``rel_valid``
+     - 188.988
+   * - 85 to 89
+     - ``rel_port[0]`` to ``rel_port[4]``
+     - 190.332 to 195.708
+   * - 90 to 101
+     - ``rel_domain[0]`` to ``rel_domain[11]``
+     - 197.052 to 211.836
+   * - 102 to 112
+     - ``rel_tag[0]`` to ``rel_tag[10]``
+     - 213.180 to 226.620
+   * - 113 to 132
+     - ``rel_handle[0]`` to ``rel_handle[19]``
+     - 227.964 to 253.500
+   * - 133 to 146
+     - ``rel_length[0]`` to ``rel_length[13]``
+     - 254.844 to 272.316
+   * - 147 to 148
+     - ``crd_valid``, ``crd_ready``
+     - 273.660, 275.004
+   * - 149 to 153
+     - ``crd_port[0]`` to ``crd_port[4]``
+     - 276.348 to 281.724
+   * - 154 to 162
+     - ``crd_count[0]`` to ``crd_count[8]``
+     - 283.068 to 293.820
+
+The other 102 signal pins are on the north edge at the same pitch, from
+x = 107.004 to 242.748 um. ``clk`` is at the centre, with the APB inputs,
+``presetn`` and ``pclk`` to its west and ``rst_n`` and the APB outputs to
+its east. The scan pins take the two ends.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - Positions
+     - Pins
+     - x of the first and last pin (um)
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - 107.004 to 116.412
+   * - 8 to 11
+     - ``scan_en``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 117.756 to 121.788
+   * - 12 to 23
+     - ``apb_paddr[0]`` to ``apb_paddr[11]``
+     - 123.132 to 137.916
+   * - 24 to 55
+     - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+     - 139.260 to 180.924
+   * - 56 to 58
+     - ``presetn``, ``pclk``, ``clk``
+     - 182.268, 183.612, 184.956
+   * - 59 to 61
+     - ``rst_n``, ``apb_pready``, ``apb_pslverr``
+     - 186.300 to 188.988
+   * - 62 to 93
+     - ``apb_prdata[0]`` to ``apb_prdata[31]``
+     - 190.332 to 231.996
+   * - 94 to 101
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 233.340 to 242.748
+
+The supply pins are the M9 straps (section Power). Each input pin drives
+one buffer placed at the pin inside the core, and each output pin is driven
+by one. The scan outputs of run M2's database, whose views are committed,
+are the exception: their chains' last flip-flops drive them through a
+buffer about 150 um away. Since commit 45438c7 (run M3) each scan output
+has its own buffer at the pin.
+
+Port timing
+-----------
+
+The budgets are the share of each cycle that belongs to your logic. An input
+budget is the latest time after the clock edge at which your logic may
+change an input at the block's pin, and an output budget is the time your
+logic may take from the block's output pin to its capturing flip-flop,
+setup included. The minimum is 0 for every port in every mode, so the block
+meets hold for an input that changes at the clock edge, and your logic must
+meet hold for an output that changes at it. The block's constraints count
+each budget from the mean arrival of the clock at the block's registers, so
+the block's insertion delay is not part of your share.
+
+.. list-table:: Latest arrival or required time outside the block (ns)
+   :header-rows: 1
+   :widths: 40 10 18 18
+
+   * - Ports
+     - Clock
+     - ``func``, ``func_aged``
+     - ``shift``, ``shift_aged``
+   * - ``enq_valid``, ``enq_domain``, ``enq_tag``
+     - ``clk``
+     - 0.400
+     - 4.0
+   * - ``cpl_valid``, ``cpl_tag``, ``cpl_domain``, ``cpl_handle``,
+       ``cpl_length``
+     - ``clk``
+     - 0.450
+     - 4.0
+   * - ``crd_valid``, ``crd_port``, ``crd_count``
+     - ``clk``
+     - 0.500
+     - 4.0
+   * - ``enq_ready``, ``cpl_ready``, ``crd_ready``, every ``rel_`` output
+     - ``clk``
+     - 0.450
+     - 4.0
+   * - APB inputs and outputs
+     - ``pclk``
+     - 4.0
+     - 4.0
+   * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - ``clk``
+     - 0.444
+     - 4.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 4.0
+     - 4.0
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
+     - held at 0
+     - 4.0 on each clock
+   * - ``rst_n``
+     - ``clk``
+     - 0.444, and at most 1.111 to the first synchronizer stage
+     - 4.0, and at most 10
+   * - ``presetn``
+     - ``pclk``
+     - 4.0, and at most 10 to the first synchronizer stage
+     - 4.0, and at most 10
+
+In every mode each input is timed as driven by ``BUFx4_ASAP7_75t_R`` and
+each output as loaded by 4 fF. Drive each input at least as strongly, and
+load each output no more heavily, or time the port again with your own
+driver and load. Keep the transition at each pin within 100 ps at SS on
+data and 60 ps on the clocks, the limits of the block's constraints. In the
+shift modes every port has 40% of the period of its clock each way, which
+is 4.0 ns at the shift period of 10 ns.
+
+Inside the block, after the 30 ps of setup uncertainty, the budgets leave
+681 ps from an enqueue pin to its register, 631 ps from a completion pin,
+581 ps from a credit pin and 631 ps from the clock to an output pin. The
+APB ports keep about 6 ns of their 10 ns period. No path runs through the
+block from an input to an output.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``, ``func_aged``
+     - Period in ``shift``, ``shift_aged``
+     - Sinks
+     - Skew and insertion at SS
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 22,057 flip-flops and the 21 SRAMs
+     - 62.8 ps and 295.8 ps at most (run X1, ``make checks``)
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 943 flip-flops
+     - 4.5 ps and 220.3 ps at most (run M1, ``make checks``)
+
+``clk`` and ``pclk`` are asynchronous and need no phase relation. Only the
+quantum table crosses from ``pclk`` to ``clk`` and only the status crosses
+back, each by a request and acknowledge handshake through two-flop
+synchronizers with the data held until the acknowledge. The block's
+constraints bound every path between the clocks to one ``clk`` period and
+drop hold between them. Both clocks carry 30 ps of setup and 8 ps of hold
+uncertainty in every mode.
+
+Each clock pin drives a strong buffer 3 um inside the pin, and the block's
+own tree takes the clock from there (the plan, section Clock tree). The
+timing models carry the insertion delay, 207.7 to 324.7 ps on ``clk`` at SS
+in the ``func`` model, so you balance your tree against the block's clock
+pin with that latency.
+
+``pclk`` must run whenever you release the core reset, because the quanta
+cross on it and the block accepts no traffic until they have arrived.
+
+In scan shift you drive both clocks from the tester at the shift period of
+10 ns. No chain mixes the clocks, so you may pulse them together, as the
+shift simulation does. ``scan_en`` enables every clock gate, so every
+register sees every pulse while it is high.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are
+asynchronous at the pins and active low. ``rst_n`` is synchronized by two
+stages on ``clk`` and by two more on ``pclk``, so that the APB side sees a
+core reset and sends the quanta again. ``presetn`` is synchronized by two
+stages on ``pclk``. Every flip-flop has a synchronous reset or none, so a
+reset takes effect only while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 4 ``clk`` periods and 4 ``pclk`` periods, 40 ns at the nominal
+       clocks
+   * - ``presetn``
+     - 4 ``pclk`` periods
+   * - both
+     - as for each alone
+
+The two are independent, and a reset of one side alone leaves the other
+running. From the fourth rising edge of ``clk`` after ``rst_n`` falls,
+``enq_ready``, ``cpl_ready``, ``crd_ready`` and ``rel_valid`` are 0 until
+the core is ready. While ``presetn`` is low, and for at most 4 ``pclk``
+cycles after it rises, ``apb_pready`` is 0, so an access waits.
+
+After ``rst_n`` rises, with ``pclk`` running and ``presetn`` high, the
+block comes up in the steps below. The counts are taken from the RTL of
+commit 6e3c76e (the microarchitecture, section Reset and start-up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - ``clk`` cycles
+   * - ``rst_n`` passes the two synchronizer stages on ``clk``
+     - 2, or 3 when the first stage resolves late
+   * - each state bank writes zero to its 256 words, one a cycle, while the
+       ready finder clears its 64 leaf words
+     - 256
+   * - in parallel, ``rst_n`` passes the two stages on ``pclk``, the table
+       request is raised on the next ``pclk`` edge, passes two stages on
+       ``clk`` and is captured on the next edge
+     - about 21 to 40 at the nominal clocks, hidden by the walk
+   * - the core's ready flag is registered, and ``crd_ready`` follows it
+     - 1
+   * - ``enq_ready`` and ``cpl_ready`` are registered from that flag
+     - 1
+   * - total from ``rst_n`` rising to ``enq_ready`` and ``cpl_ready``
+     - 260, or 261
+   * - limit of the interface, section Resets
+     - 400
+
+When both resets are applied, the count starts at the later of the two to
+rise, because the table is sent only once the APB side is out of reset.
+The quanta take the longer path only if ``pclk`` runs slower than about
+70 ns a period, when the walk no longer hides them. ``STATUS.READY`` reads
+1 a few ``pclk`` cycles after the ready outputs rise, once the status has
+crossed back.
+
+Your logic holds its valid and payload until a ready output rises. Credits
+returned at once after a core reset wait on ``crd_ready`` and are not lost.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFHx1``) in one of eight chains.
+Each chain is clocked by one clock alone.
+
+.. list-table:: Chains of run X1 (``make checks``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Input and output pins
+   * - 0 to 6
+     - ``clk``
+     - 3,151 each
+     - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+   * - 7
+     - ``pclk``
+     - 943
+     - ``scan_in[7]``, ``scan_out[7]``
+
+``SDFHx1`` has only an inverted output, and each flip-flop's scan input is
+fed from the previous flip-flop's ``QN``. The chains therefore invert at
+every flip-flop. A bit driven on ``scan_in`` at cycle k leaves ``scan_out``
+at cycle k + n for a chain of n flip-flops, inverted because both lengths
+are odd. The value held by the flip-flop at position i (1 next to
+``scan_in``) is the bit that entered inverted i - 1 times, so your patterns
+must apply that inversion.
+
+To shift, do the following:
+
+1. Hold ``rst_n`` and ``presetn`` high and every functional input at a
+   constant level.
+2. Set ``scan_en`` to 1. It selects the scan input of every flip-flop and
+   enables every clock gate.
+3. Drive ``scan_in`` and pulse ``clk`` and ``pclk`` together at 10 ns for
+   3,151 cycles, the length of the longest chain. Chain 7 needs 943 of them.
+4. Set ``scan_en`` to 0 for the capture pulse and back to 1 to unload,
+   shifting the next pattern in at the same time.
+
+The shift modes time shift and capture together at the 10 ns period, so
+capture at 900 MHz is not constrained. The chain order follows the
+placement and changes with every layout, so take it from the delivered
+netlist, which holds the stitched chains. No chain description file is
+delivered. No test patterns and no fault coverage have been made. Only the
+shift has been simulated, through every chain of the final netlist, by
+``make checks``. Hold ``scan_en`` and every ``scan_in`` at 0 in functional
+operation.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
+the M9 straps, which run the full height of the core, and you connect your
+grid to every one of them.
+
+.. list-table:: Supply pins of the committed LEF view
+   :header-rows: 1
+
+   * - Net
+     - Straps on M9
+     - Width
+     - x of the first and last strap (um)
+     - y extent (um)
+   * - ``VSS``
+     - 40
+     - 1.6 um
+     - 4.52 to 364.14
+     - 2.12 to 182.80
+   * - ``VDD``
+     - 39
+     - 1.6 um
+     - 9.11 to 359.55
+     - 2.15 to 182.83
+
+The straps of each supply stand 9.18 um apart, and the two supplies
+alternate 4.59 um apart. Inside, the standard-cell rails are on M1 and M2,
+and via stacks two cuts wide rise from them to the straps. The macros' M4
+supply bars reach the straps through stacks of their own. M8 carries no
+stripe, and M3 to M7 carry no supply wire between the stacks. The LEF
+obstructs M1 to M8 over the whole block, so you route no signal over it.
+
+The block's static IR drop is held to the specification's 3% per rail
+within the block alone, fed at its M9 pins. Your chip-level drop above the
+pins adds to it, so it needs a budget of its own.
+
+.. list-table:: Static IR drop, fed at the M9 pins
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst node
+     - Run
+   * - ``VDD``
+     - 2.76%
+     - the ready finder's 64x64 register file
+     - X1, sign-off ``ir`` (run M2 read the same)
+   * - ``VSS``
+     - 3.05% (21.3 mV), over the 3% limit
+     - the ready finder's 64x64 register file
+     - X1, sign-off ``ir`` (run M2 read the same)
+
+The grid was sized for the specification's macro power estimates, and the
+sign-off power of each macro is higher. The sign-off figures below are
+those that the IR run assumed.
+
+.. list-table:: Macro power (mW per instance)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Estimate of the plan, section Power grid
+     - Sign-off
+   * - ``fakeram_256x128`` (state bank)
+     - 8
+     - 4.5
+     - 7.06
+   * - ``fakeram7_256x34`` (descriptor bank)
+     - 8
+     - 2.0
+     - 4.57
+   * - ``fakeregfile_128x64`` (link bank)
+     - 4
+     - 2.5
+     - 7.48
+   * - ``fakeregfile_64x64`` (ready finder)
+     - 1
+     - 1.5
+     - 6.48
+
+The 64x64 register file has a supply bar every 1.536 um, half the density
+of the other macros for its power, so its node reads twice the drop of the
+link banks in the same column. Since commit 45e2df9 its stacks are four
+cuts wide, which takes each stack from about 29 to 20 ohm. No sign-off IR
+run of that grid exists yet, so the 3.05% above is that of the two-cut
+stacks, and the effect of the change on the sign-off figure is not known.
+The change moves no M9 strap, so the supply pins stay as they are.
 
 Hand-off views
 --------------
@@ -13,9 +460,12 @@ Hand-off views
 The views of the routed block are built from its final database by
 ``make handoff``, which writes them under ``build/handoff/``. The abstract
 and the timing models are also committed under ``views/``, and
-``make views`` builds them again and copies them there. The figures below
-come from run H1, on the database of run M2 (commit d785730), at commit
-53a3cf7.
+``make views`` builds them again and copies them there. The committed views
+are those of run M2's database (commit d785730), built by run H1 at commit
+53a3cf7, and the figures of this section come from that run. No view has
+been built from the databases of runs X1 and M3, so the views still carry
+run M2's timing (section Timing of the block) and not the better figures
+of run X1.
 
 .. list-table::
    :header-rows: 1
@@ -147,16 +597,17 @@ the largest hold requirement at ``scan_in[1]`` (SS) and ``cpl_handle[4]``
 (FF).
 
 The models cover the functional modes. ``scan_en`` is held at 0 there, so
-they have no arc at ``scan_en``, and no model of the shift modes is built.
-To time scan shift at the top, use the netlist, the SPEF and the ``shift``
-SDC.
+they have no arc at ``scan_en``, and no model of the shift modes or of TT
+is built. To time scan shift at the top, use the netlist, the SPEF and the
+``shift`` SDC. The models were read back by OpenROAD, but no top has been
+timed with them, and no router has reached the abstract's pins.
 
 Timing of the block
 ~~~~~~~~~~~~~~~~~~~
 
-The reports time the block alone on the sign-off parasitics, with the
-budgets of the interface at its ports. Each figure equals the sign-off
-command's own.
+The reports of run H1 time run M2's block alone on the sign-off parasitics,
+with the budgets of the interface at its ports. Each figure equals the
+sign-off command's own.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +636,9 @@ command's own.
 Setup in ``func_aged`` misses by up to 67.4 ps inside the tag status unit,
 state crossbar and release engine, and no port path is among the failing
 ones. Until it is closed, the block does not run at 900 MHz at the end of
-its aged life, whatever the models say at its ports.
+its aged life, whatever the models say at its ports. Run X1 takes the same
+database to -5.2 ps (section Open misses), but its views have not been
+built.
 
 Estimates
 ~~~~~~~~~
@@ -198,9 +651,9 @@ or ends at an SRAM in any mode (the reports count them), so the models'
 arcs run through standard cells alone and are not estimates for that
 reason. Inside the block, hold at the SRAM inputs (17.7 ps at a descriptor
 bank's address pin in ``func_aged`` at FF, for example) and setup on the
-paths that read an SRAM are estimates. The SS and FF corners are the kit's,
-and the aging derate is a flat 6% on late cell delays, not a measured
-degradation.
+paths that read an SRAM are estimates. The SRAMs' power in the IR run is an
+estimate for the same reason. The SS and FF corners are the kit's, and the
+aging derate is a flat 6% on late cell delays, not a measured degradation.
 
 Regenerating the views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -223,90 +676,94 @@ metal fill, add it at the top, or in the finish stage with OpenROAD's
 ``density_fill`` and that process's rules file before the DEF is written
 and streamed.
 
-Clocks
-------
+Open misses
+-----------
 
-``clk`` is the slice's core clock and ``pclk`` the configuration bus clock.
-The two are asynchronous and need no phase relation, because the block
-synchronizes everything that crosses between them. Their frequencies in each
-mode are in the interface, section Ports. In scan shift you drive both from
-the tester at the shift period. Each clock enters at the north edge, and the
-block's own tree, with its insertion delay and skew limits, is described in
-the plan, section Clock tree. The Liberty view carries the insertion delay,
-so you balance your tree against it.
+Every miss below is open on the project's pending list. Runs X1 and M3
+start from run M2's netlist, grid and placement. Run X1 is the routed ECO
+stage on run M2's routed database, and run M3 a new route of the same
+netlist with hold repaired at 5 ps of margin, finished without the ECO
+stage. Neither ran the full sign-off.
 
-``pclk`` must run whenever you release the core reset, because the quanta
-cross on it and the block accepts no traffic until they have arrived.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
 
-Resets
-------
+   * - Item
+     - Limit
+     - Figure
+     - Run
+   * - Sustained release rate
+     - at least 1,000
+     - 848 releases per 1,000 cycles
+     - bench workload, RTL of 6e3c76e
+   * - Routed setup, ``func_aged`` at SS
+     - 0
+     - -5.2 ps on 5 paths, TNS -19 ps (``func`` +57.1 ps, hold met with
+       +10.0 ps at FF)
+     - X1, reports of the sign-off ``slack`` check, which had not ended
+   * - Transition on data nets at SS
+     - 100 ps
+     - 45 pins over (11 at TT, 8 at FF), worst ``scan_out[1]`` at 306 ps
+     - X1, reports of the sign-off ``electrical`` check, which had not
+       ended
+   * - Static IR drop on ``VSS``
+     - 3%
+     - 3.05% at the 64x64 register file, with two-cut stacks there
+     - X1, sign-off ``ir``
+   * - Clock wire above the leaves on M6 and M7
+     - at least 95%
+     - 88.7% of 19,746 um
+     - X1, ``make checks``
+   * - Sign-off ``rtl`` check
+     - every next state matched
+     - 6,396 of 22,821 registers not matched on run M2's database (run
+       E1); 722 of 23,478 on the netlist of commit 7ecf053 (run E3), which
+       has been placed only
+     - E1, E3
+   * - Router markers after detailed routing
+     - 0
+     - 21 after 16 passes (X1), 2 after 16 passes (M3); the sign-off
+       routing check finds 2 spacing markers on M6 in run M3
+     - X1, M3
+   * - LVS
+     - clean
+     - 1 short in run X1, ``VSS`` to a signal net at a grid stack at
+       (23.612, 92.340) um; clean in run M3
+     - X1, M3, sign-off ``lvs``
+   * - DRC, kit deck
+     - no class beyond a stock block's
+     - 2 M6 spacing markers at (221.05, 72.12) um in run M3, on the 141 of
+       703 windows that the deck drew; run X1's DRC had not ended
+     - M3, sign-off ``drc``
+   * - Sign-off ``clocks`` check
+     - clock slew at most 60 ps
+     - 69.0 ps at TT at 7 registers of one gated branch; the check has not
+       run to its end on any database since
+     - M1
+   * - Full sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, the last full run
+     - M1
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized
-inside, so you may assert and release them at any time. Hold each low for at
-least its minimum length (the interface, section Resets). The two are
-independent, and a reset of one side alone leaves the other running. After a
-core reset the ready outputs stay low until the block is ready, so your logic
-holds its valid and payload until they rise. The egress side may return
-credits at once after a reset, and none is lost.
+Run M3 has not been through the ECO stage, so it still misses setup
+(``func_aged`` -69.1 ps) and hold (-7.6 ps at 22 endpoints at FF), and
+``make checks`` has not run on it. The flow changes of commits 45e2df9 and
+bbeb299 (setup repair at the tree in ``func_aged``, four-cut stacks at the
+64x64 register file, a wider setup repair after global route and SLVT
+launching flops in the ECO) have not been through any run.
 
-Pin order
----------
+Note also the following weaknesses:
 
-Every stream pin is in one contiguous band on the south edge, matching the
-ring stop's order. From west to east, each bus LSB first:
-
-``enq_valid``, ``enq_ready``, ``enq_domain[0:11]``, ``enq_tag[0:10]``,
-``cpl_valid``, ``cpl_ready``, ``cpl_tag[0:10]``, ``cpl_domain[0:11]``,
-``cpl_handle[0:19]``, ``cpl_length[0:13]``, ``rel_valid``, ``rel_port[0:4]``,
-``rel_domain[0:11]``, ``rel_tag[0:10]``, ``rel_handle[0:19]``,
-``rel_length[0:13]``, ``crd_valid``, ``crd_ready``, ``crd_port[0:4]``,
-``crd_count[0:8]``.
-
-The position of each pin is in the interface, section Pin order. APB, clocks,
-resets and scan pins are on the north edge, and the LEF view gives their
-positions.
-
-Port budgets
-------------
-
-The budgets in the interface, section Ports, are the share of each cycle that
-belongs to your logic. An input budget is the latest time after the clock
-edge at which your logic may change an input at the block's pin, and an
-output budget is the time your logic may take from the block's output pin to
-its capturing flip-flop, setup included. The minimum of both is 0, so the
-block meets hold for an input that changes at the clock edge, and your logic
-must meet hold for an output that changes at it. Drive each input at least as
-strongly, and load each output no more heavily, than the driver and load
-that the interface assumes in the same section, or retime the budgets. Keep
-the transition at each pin within the data limit of the plan, section Timing
-budgets. No path runs through the block from an input to an output.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, on its M9 straps, which
-are its supply pins: 1.6 um wide and 9.18 um apart for each supply, over the
-full height of the core. Connect your grid to every strap. The block's
-static IR drop is held to the specification's limit of 3% per rail within
-the block alone, fed at those pins, with the macro power of the plan,
-section Power grid. Your chip-level drop above the pins adds to it, so it
-needs a budget of its own. The block uses every layer up to M9, so you route
-no signal over it.
-
-Scan
-----
-
-The eight chains come out on ``scan_out`` and enter on ``scan_in``, chains 0
-to 6 on ``clk`` and chain 7 on ``pclk``. The chains invert (the plan, section
-Scan), so your patterns must account for it. Hold ``scan_en`` and ``scan_in``
-at 0 in functional operation, because ``scan_en`` also enables every clock
-gate.
-
-Status
-------
-
-The RTL is frozen at commit 6e3c76e. Its die is 369.90 x 184.95 um
-(68,413 um2), with the core 361.26 x 180.63 um, and the stream pins keep the
-order above. Sign-off has not been run yet, because no netlist has been
-routed in detail, and no view has been built from a routed database. Every
-figure in these notes that depends on the layout is an estimate.
+- With SS and FF loaded together, as the flow's hold repair times them, 14
+  arcs of the XOR2, XNOR2 and HAxp5 RVT cells read up to 5.8 ps more hold
+  slack than with FF alone, so the flow's hold margin is that much
+  optimistic through them. The sign-off hold figures above are not
+  affected.
+- The release engine leaves reset one ``clk`` edge after the other units.
+  This relies on nothing arriving in the first cycle after reset, which the
+  ready outputs guarantee at the ports, since they stay low for about 260
+  cycles.
+- Reset fans out from one synchronizer to the whole block. Paths from it
+  have failed by up to 145 ps in trial placements, and placed timing swings
+  by up to 300 ps between near-identical netlists.
