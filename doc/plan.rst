@@ -91,7 +91,9 @@ see the run records.
      - 50,500 planned
 
 Hold repair after the clock tree adds cells on top of the synthesized count
-(section Budgets). The specification's ceiling is 100,000 cells.
+(section Budgets). The specification sets a size of 100,000 cells, and
+sign-off allows synthesis 1.5 times that, 150,000 cells. The frozen RTL
+synthesizes to 137,205 cells (run M1), 2.7 times the total above.
 
 Memories
 --------
@@ -268,7 +270,9 @@ Cells and hold repair
   2,174 signal inputs of the macros (clock pins not counted, from their LEF
   views) and about 3,300 on scan paths, some 14,000 cells. At the average
   synthesized cell area of the estimate (8,500 um2 for 50,500 cells) that is
-  about 2,400 um2, placed beside the macro pin edges.
+  about 2,400 um2, placed beside the macro pin edges. As built, the hold
+  repair after global route added 26,404 buffers at 25 ps of margin (run
+  M2) and 208 at 5 ps (run M3), as section Timing repair describes.
 
 Pins
   The south band carries the four streams: enqueue 25 pins (valid, ready,
@@ -293,8 +297,8 @@ Resets.
 Sign-off uses four modes with these names. The aged modes read the same
 constraints as the others, with a variable that adds the aging derate. Late
 derates apply to setup and to the capture clock in hold, and early derates
-are 0.95 in every mode. Every mode is timed at the kit's SS, TT and FF
-corners, SS being 0.63 V and 100 C.
+are 0.95 on cells and nets in every mode, 0.90 on the macros. Every mode is
+timed at the kit's SS, TT and FF corners, SS being 0.63 V and 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +325,21 @@ corners, SS being 0.63 V and 100 C.
      - 1.10 x 1.06
 
 The 1.05 is the 5% on-chip variation, the 1.06 the aging of the long-life
-grade, and the 1.10 on macros covers their typical-only model.
+grade, and the 1.10 on macros covers their typical-only model. Nets take
+1.05 late in every mode.
+
+Both clocks carry 30 ps of setup and 8 ps of hold uncertainty in every
+mode. The functional modes hold ``scan_en`` at 0 by case analysis. The shift
+modes leave it free, because the timer passes no clock edge through a clock
+gate whose test enable is held at 1, so they time the shift and capture
+paths together at the shift period. Paths between the clocks are bounded to
+one ``clk`` period without clock latency, and their hold checks are
+dropped. Each reset pin is bounded to one period of the clock that first
+synchronizes it, and hold from the reset pins is dropped.
+
+The fanout limit of 16 that repair needs is set in the placement stage and
+not in the constraints, so the constraints that sign-off reads carry no
+fanout limit.
 
 Timing budgets
 --------------
@@ -343,138 +361,329 @@ Timing budgets
      - about 240 ps with its derate
    * - port budgets
      - the interface, section Ports
+   * - port drive and load
+     - ``BUFx4_ASAP7_75t_R`` on every input, 4 fF on every output
 
 At SS in ``func_aged`` a register-to-register path has 1,081 ps after the
 setup uncertainty. Every cell delay carries 1.113, so the path must fit
 about 971 ps of underated delay. A macro read leaves no room for logic, so a
-macro output meets only a flip-flop in the same cycle. Long paths are fixed
-in the RTL before the first full pass.
+macro output meets only a flip-flop in the same cycle. Long paths were fixed
+in the RTL before the freeze (run R8).
 
-The port budgets leave the following inside the block after the 30 ps of
-uncertainty: 681 ps from an enqueue pin to its register, 631 ps from a
-completion pin, 581 ps from a credit pin and 631 ps from a clock edge to an
-output pin. The outputs are the tightest because the clock insertion delay
-(section Clock tree) counts against them, which leaves under 300 ps for the
-clock-to-output delay and the wire. Every port register is therefore placed
-in the south strip under its pin. The APB ports keep almost 6 ns of their
-10 ns period.
+The port budgets count from the mean arrival of the clock at the block's
+registers, as sign-off takes them, so the clock insertion delay does not
+count against them. After the 30 ps of uncertainty they leave 681 ps from an
+enqueue pin to its register, 631 ps from a completion pin, 581 ps from a
+credit pin and 631 ps from the clock to an output pin, less the skew of the
+port register against the mean. Each port's buffer is moved to its pin
+after global placement, so that repair buffers the wire to the port
+register on the logic's side, where the limits of every pin apply. The APB
+ports keep almost 6 ns of their 10 ns period.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edge south. Its area is the
-macro area plus the cell area, over the 52% starting utilization. The 21
-macros take 15,594 um2 from their LEF views (8 of 16.72 by 84 um, 8 of 8.93
-by 42 um, 4 of 8.36 by 33.6 um and one of 8.36 by 28 um). With the estimated
-8,500 um2 of cells the core is about 46,300 um2, near 304 by 152 um. The
-outline is set by the first synthesis; see the run records. It is fixed at
-RTL freeze.
+.. figure:: ../runs/layout.png
+   :width: 100%
+
+   Routed design of run M3 (commit 45438c7), wires on M2 to M7, with the
+   macros outlined
+
+The outline is a 2:1 rectangle with its long edge south, fixed at the RTL
+freeze. The core is 669 rows of 0.27 um, so 180.63 um tall and 361.26 um
+wide, which the frozen netlist's cells and macros filled to 51.9%, against
+the 52% starting utilization. Margins of 2.16 um north and south and
+4.32 um east and west, whole rows and M4 tracks, give a die of
+369.90 x 184.95 um (68,413 um2), also 2:1. The first estimate of 8,500 um2
+of cells gave a core near 304 x 152 um. The frozen netlist has 2.7 times
+the estimated cell count, and its utilization after routing is 62% in run
+M3 and 65% in run X1. The 21 macros take 15,594 um2 from their LEF views
+(8 of 16.72 by 84 um, 8 of 8.93 by 42 um, 4 of 8.36 by 33.6 um and one of
+8.36 by 28 um).
 
 Macro columns
-  The macros stand in ten columns from the north edge. Eight columns each
-  hold one state bank above one descriptor bank, 126 um tall. Two narrow
-  columns hold the four link banks and the leaf macro, two link banks in
-  each and the leaf macro below one pair, beside the release engine and the
-  finder. Macros are only mirrored (N or FN), never rotated.
+  The macros stand in ten columns from the north edge. From west to east
+  they are banks 0 to 3, two narrow columns and banks 4 to 7. Each bank's
+  column holds its state bank above its descriptor bank, 126 um tall. The
+  first narrow column holds link banks 0 and 1, and the second link banks 2
+  and 3 above the leaf macro. Macros stand on a 2.16 um grid in y so that
+  their M4 pins lie on M4 tracks, which puts the state banks at 97.2 to
+  181.2 um and the descriptor banks at 54.0 to 96.0 um. The macros of a
+  column share its back edge, so the space beside a narrower macro opens
+  into the channel, where the grid reaches it. Macros are only mirrored (N
+  or FN), never rotated, and a halo of 2.16 um keeps rows and taps away from
+  them. Taps stand every 25 um.
 
 Channels
   Every macro has its signal pins on M4 along its west long edge, so a
-  macro placed FN faces east. Columns stand back to back in pairs, so each channel serves two pin edges, and the two
-  outermost columns face inward. Five channels of 20 to 28 um and 150.5 um
-  of macro width fit the 304 um width with margin. Each bank's queue and
-  registers sit in its channel beside its pins, with the room for hold
-  repair.
+  macro placed FN faces east. The even columns are placed FN and the odd
+  ones N, so columns stand back to back in pairs, each channel serves two
+  pin edges, and the two outermost columns face inward. The five channels
+  share the width that the columns leave, (361.26 - 150.48) / 5 = 42.16 um,
+  rounded down to the 0.054 um site, and the middle channel takes the
+  rounding, so each is about 42.1 um wide. That is more than the 20 to
+  28 um first planned, because the core was sized for the real cell area.
+  The floorplan stage stops if a channel would be narrower than 20 um.
 
 South strip
-  A strip about 25 um tall under the columns holds the port registers, the
-  ingress and egress units, the tag status array and the horizontal
-  crossbar spine. The 126 um columns and the strip fill the 152 um height.
+  The bank columns end at 54.0 um and the narrow columns at 86.4 um, so the
+  south strip under them is 51.84 um tall, against about 25 um first
+  planned. It holds standard cells only, and no region binds a unit to it,
+  so the timing-driven placer decides where the port logic, the tag status
+  array and the crossbar spine go.
 
 Pin band
-  The stream pins form one contiguous band on the south edge, centred on
-  the crossbar spine, on the kit's vertical pin layer M5. APB, clocks,
-  resets and scan pins are on the north edge, the clocks near its centre.
-  The pin placement script finds the ports by name and places them in the
-  order of the interface, section Pin order.
+  The 163 stream pins stand on the kit's vertical pin layer M5, on tracks
+  at 0.012 + k x 0.048 um. Their pitch of 1.344 um (28 tracks) is the
+  largest whole-track pitch that keeps the band within 60% of the die's
+  width. The band runs from 76.09 to 293.82 um, 217.7 um centred on the
+  die, in the order of the interface, section Pin order. The 102 north pins
+  take the same pitch from 107.00 to 242.75 um. From west to east they hold
+  ``scan_in`` and ``scan_en``, the APB inputs, ``presetn``, ``pclk``, then
+  ``clk`` at the centre, and ``rst_n``, the APB outputs and ``scan_out``.
+  The pin placement script finds the ports by name and stops if a port is
+  left unplaced.
 
 Power grid
 ----------
 
-The power mesh has vertical straps on M9, with standard-cell rails on M1 and
-M2 and only via stacks between, so that M6 and M7 stay free for the clock
-trunks and the long buses. The macros' M4 supply bars are reached by via
-stacks from the M9 straps, one at each bar that a strap of the same supply
-crosses. M8 carries no straps. Over the rows an M8 strap would cut off the
-rails of the other supply beneath it, and over the macros the M8 straps of
-run M1 blocked three stacks in four. Signals and clocks route on M1 to M7.
-
-The straps of each supply stand 9.18 um apart, 1.6 um wide, so every macro's
-8.2 um of supply bars meets one strap of each supply. Each stack is two cuts
-wide. Its cuts stand 0.114 um apart, because the default arrays put the two
-V6 cuts of a stack 34 nm apart against the 45 nm of the layout rules. The
-64x64 register file has a bar every 1.536 um, half the density of the other
-macros for its power, and in run M2 its VSS node read 21.3 mV against
-10.6 mV at the link banks in the same column. Wider stacks there are not an
-answer: pdngen then fills the whole strap width, and the 1.6 um pads break
-the 640 nm width limit of M7.
-
-The block is fed from the chip's grid at its M9 supply pins, which are the
-straps themselves, and the static IR check of the sign-off run feeds it
-there. The grid is sized for 110 mW: the macros take 63.5 mW (4.5 mW for
-each 256x128, 2.0 for each 256x34, 2.5 for each 128x64 and 1.5 for the
-64x64) and the logic and clock about 45 mW. The block is flat, so the whole
-IR budget of 3% per rail (the specification's limit) belongs to its own
-grid. The drop of the chip's grid above the pins comes on top of it and
-needs a budget of its own.
-
-Clock tree
-----------
-
-Each clock enters at the north edge. The tree builder builds the whole tree
-of each clock, gated branches included, so that they are balanced. Its levels
-above the leaves are routed on M6 and M7 by layer assignment and a rule of
-double spacing at the minimum width. ASAP7 allows no wire width that is an
-even multiple of the minimum and no bend on M4 to M7, so the double-width
-rule of the first plan broke the GDS rules 1,553 times in run M1. The macros' clock pins, both of them on a two-port macro,
-hang on the register tree. Clock gates are ASAP7 ICG cells behind
-``ors_clock_gate``.
+The power mesh has straps on M9 and standard-cell rails on M1 and M2, joined
+by via stacks alone, so that M3 to M7 stay free for the signals, the clock
+trunk and the long buses. Signals and clocks route on M2 to M7.
 
 .. list-table::
    :header-rows: 1
 
+   * - Item
+     - As built
+   * - rails
+     - M1 and M2, 0.018 um wide, along every row
+   * - straps
+     - M9, 1.6 um wide and 2.99 um apart, 9.18 um pitch for each supply,
+       40 of ``VSS`` and 39 of ``VDD``
+   * - stacks at the rails
+     - M2 to M9, two cuts wide, cuts 0.114 um apart
+   * - stacks at the macros
+     - M4 supply bars to M9, at every bar that a strap of the same supply
+       crosses, two cuts wide, and four at the 64x64 register file since
+       commit 45e2df9
+   * - M8
+     - no stripe
+
+A macro's supply bars span 8.2 um, and a strap 1.6 um wide on a 9.18 um
+pitch overlaps any window of 8.2 um by at least 8.2 + 1.6 - 9.18 =
+0.62 um, so every macro meets one strap of each supply wherever it stands.
+
+The stacks' cuts are spaced 0.114 um apart, because the default arrays put
+the two V6 cuts of a stack 34 nm apart, against the 45 nm of the layout
+rules (5,265 markers in run M1's sign-off DRC, 5,443 in run M2's). At
+0.114 um they stand 82 nm apart, and run M3's sign-off DRC found no V6
+marker in the 141 of 703 windows that the deck drew.
+
+M8 carries no stripe. Over the rows an M8 strap cuts off the rails of the
+other supply beneath it, because their stacks must pass through M8 where
+the strap lies, and pdngen stops with PDN-0179. Over the macros, in run M1,
+the M8 stripes of each supply stood in the way of the other supply's
+stacks, and pdngen dropped three stacks in four. The 64x64 register file
+then had 1 stack on ``VDD`` and 7 on ``VSS`` and read 49.7% of drop.
+Without the stripes it has 18 and 19. The macro grids have no halo, because
+pdngen takes a neighbour's halo as an obstruction and drops the stacks near
+the shared edge of columns that stand back to back.
+
+The 64x64 register file has a supply bar every 1.536 um, half the density
+of the other macros for its power, and each bar meets one strap of each
+supply. Since commit 45e2df9 its stacks are four cuts wide, which takes a
+stack from about 29 to 20 ohm (V5 stays a single cut) with an M7 landing
+0.374 um wide, within the 0.64 um width limit of M7. Stacks of eight cuts
+(commit 46d3e47) filled the whole strap width and broke that limit six
+times, and were taken back. An OpenROAD drop estimate on the grid alone,
+with the macros' power only, lowered the register file's node by 19% at
+commit 45e2df9. No sign-off IR run of that grid exists yet.
+
+The block is fed from the chip's grid at its M9 supply pins, which are the
+straps themselves, and the static IR check of the sign-off run feeds it
+there. The grid was sized for 110 mW: the specification's macro estimates
+of 63.5 mW (4.5 mW for each 256x128, 2.0 for each 256x34, 2.5 for each
+128x64 and 1.5 for the 64x64) and about 45 mW of logic and clock. The
+sign-off power is higher. Run M1's sign-off run read 185.4 mW for the
+block, and the IR check of run X1 took 7.06 mW for each 256x128, 4.57 for
+each 256x34, 7.48 for each 128x64 and 6.48 for the 64x64, 129.4 mW for the
+21 macros. It read 2.76% on ``VDD`` and 3.05% (21.3 mV) on ``VSS``, both at
+the 64x64 register file, whose power is 4.3 times its estimate. The block is
+flat, so the whole IR budget of 3% per rail (the specification's limit)
+belongs to its own grid. The drop of the chip's grid above the pins comes on
+top of it and needs a budget of its own.
+
+Clock tree
+----------
+
+Each clock enters at the north edge, where an SLVT ``BUFx16f`` port buffer
+stands 3 um inside the pin and drives the wire to the root. The tree builder
+builds the whole tree of each clock at once, gated branches included, so
+that they are balanced. It uses SLVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12f``) and a ``BUFx16f`` root, which keep the insertion under 350 ps,
+and it clusters the sinks. Wires over 70 um then get repeaters, which keeps
+the clock slew under 60 ps at SS. A shorter limit splits trunk nets inside
+the tree and costs skew. Clock gates are ASAP7 ICG cells behind
+``ors_clock_gate``, swapped from ``ICGx1`` to SLVT ``ICGx3`` before the
+tree, because ``ICGx1`` drives a gated branch's root wire at over 60 ps of
+slew.
+
+The macros' clock pins, both of them on a two-port macro, are taken off
+before the tree is built, because the builder would give them a tree of
+their own clocked well before the registers. Afterwards each macro gets an
+SLVT ``BUFx12f`` fed from the net that feeds the nearest leaf buffer of its
+branch, so that it sits at the registers' depth and its 25 fF of clock pins
+stay off the registers' leaf nets. The buffer stands 2 um beside the
+macro's clock pin, so that the long wire is on its input. In run M1 it
+stood halfway, and 36 um of leaf wire from it reached 76.5 ps of slew at
+the pin.
+
+Each leaf buffer that the builder leaves more than 10 um from the centre of
+its registers is then moved to that centre, so that the long wire is on the
+branch above (64 of 2,696 leaf nets in run M1's tree, up to 29 um away on
+the release engine's gated branches). After timing repair the nets above
+the leaf level get a rule of double spacing on M6 and M7 at the kit's
+single width, and the global router takes them on M6 and M7 alone. The leaf
+nets route as signals. ASAP7 allows no wire width that is an even multiple
+of the minimum and no bend on M4 to M7, so the double-width rule first
+planned broke the GDS rules 1,553 times in run M1. The rule is assigned
+after repair, because repair on a tree with rules stops with ODB-0445.
+
+.. list-table:: ``clk`` tree of run X1 (``make checks``)
+   :header-rows: 1
+
    * - Limit
      - Value
+     - Measured
    * - skew
      - 80 ps
+     - 62.8 ps, ``func`` at SS
    * - insertion delay
      - 350 ps
-   * - clock slew at SS
-     - the clock-net transition of section Timing budgets
-   * - wire length above the leaf level on M6 and M7
+     - 295.8 ps at most
+   * - clock slew
+     - 60 ps at every corner and mode
+     - within 60 ps in all 12 runs
+   * - wire above the leaf level on M6 and M7
      - at least 95%
+     - 88.7% of 19,746 um
 
-A trial tree at the first placement measures skew before RTL freeze. The
-project's own scripts measure skew, insertion delay, clock slew at SS and the
-clock wire length by layer on every routed run.
+The tree keeps 54 ps of the insertion limit and 17 ps of the skew limit.
+The trunk misses its layer share at its sink pins. The router reaches each
+of about 3,300 of them with a jog of 0.5 to 0.8 um on M2 to M5, some 1,650
+to 2,640 um, or 8% to 13% of the trunk's wire, which accounts for most of
+the 11.3% below M6. Fewer sink pins per um of trunk is the next attempt,
+and none has been made. The sign-off ``clocks`` check has not run to its
+end on any database since run M1, where it read 69.0 ps at TT before the
+leaf buffers were moved.
 
 Scan
 ----
 
 Scan is full, with eight chains: chains 0 to 6 on ``clk`` and chain 7 on
-``pclk``. No chain mixes clocks, so no lockup latch is needed. After
-synthesis every flip-flop is swapped to ``SDFHx1`` and the chains are stitched
-by location. ``SDFHx1`` has only a QN output, so each chain inverts between
-its flip-flops and a shift pattern must account for it. ``scan_en`` drives
-the test enable of every clock gate, so that all clocks run during shift.
-Shift runs at the shift period of section Timing budgets. The chain lengths follow from the
-flip-flop count, which is set by the first synthesis; see the run records.
-A scan shift simulation through every chain checks the stitching.
+``pclk``. No chain mixes clocks, so no lockup latch is needed. At placement
+every flip-flop that synthesis left (``DFFHQNx``, with D, CLK and QN) is
+rebuilt in place as an ``SDFHx1`` of the same threshold, with SE on
+``scan_en``, and the stage stops if any other register is left. After
+global placement the chains are stitched by location. The ``clk``
+flip-flops are ordered in a serpentine through bands 10 um tall, south to
+north, and cut into seven equal parts, and the ``pclk`` flip-flops form
+chain 7 the same way. No chain ends on a synchronizer's first stage, which
+would give that stage a second load at ``scan_out``. The 22,057 ``clk`` and
+943 ``pclk`` flip-flops of the frozen netlist make chains of exactly 3,151
+and 943 (run X1, ``make checks``).
+
+``SDFHx1`` has only a QN output, so each chain inverts between its
+flip-flops and a shift pattern must account for it. Both lengths are odd,
+so every chain's output is its input inverted. ``scan_en`` drives the test
+enable of every clock gate, so that all clocks run during shift. Shift runs
+at the 10 ns period of section Timing budgets, and the longest chain takes
+3,151 cycles, 31.5 us a load. The ECO stage swaps flip-flops to SLVT but
+keeps them ``SDFHx1``.
+
+Each scan output gets an LVT ``BUFx4`` at its pin when the chains are
+stitched (since commit 45438c7, run M3), because the port buffering leaves
+out the outputs that the RTL ties low. In run M2 the last flip-flops drove
+them through a ``BUFx16f`` 150 um from the pin, which gave 306 ps of slew at
+``scan_out[1]``.
+
+The port buffer of ``scan_en`` is inserted by hand, because the port
+buffering leaves out a port under case analysis. Held at 0 in ``func``,
+``scan_en`` is left by placement repair as one net of 26,006 pins, which
+stalls the global router. The tree stage therefore builds its tree, a
+``BUFx4`` for the loads in each 8 um square and a ``BUFx8`` for those
+buffers in each 48 um square, and repairs the top net in ``shift``.
+
+A scan shift simulation of ``make checks`` shifts a random stream through
+every chain of the final netlist and checks each chain's length and
+inversion.
 
 Threshold voltage
 -----------------
 
 SLVT cells are held to at most 28% of the cells and LVT is not limited. The
-project's own script counts the share on every routed run.
+clock tree and clock gates are SLVT, and timing repair swaps thresholds. The
+project's own script counts the share on every routed run, 12.2% of 206,806
+cells in run X1.
+
+Timing repair
+-------------
+
+Setup is repaired in ``func_aged`` alone, whose late derate of 1.113 covers
+``func`` on every path. On run X1's final database every endpoint within
+150 ps of failing in ``func`` is as close or closer to failing in
+``func_aged`` (2,323 endpoints). Hold is repaired in ``func_aged`` first,
+where repair sees the D paths' setup at the functional period and keeps its
+buffers off critical paths, and then in ``shift_aged``. That mode leaves
+``scan_en`` free, so it times the D and SI paths together, and its aged
+derate delays the capture clock, so its hold checks cover those of every
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 34 24
+
+   * - Stage
+     - Slew, capacitance, fanout
+     - Setup in ``func_aged``
+     - Hold, ``func_aged`` then ``shift_aged``
+   * - placement
+     - fanout limit 16
+     - worst endpoints, then every failing one
+     - none
+   * - clock tree
+     - the ``scan_en`` tree in ``shift``
+     - as at placement, since commit 45e2df9
+     - 5 ps of margin
+   * - after global route, on placement estimates
+     - ``shift`` then ``func``, 20% margin
+     - the worst endpoints at 40 ps of margin, then every endpoint within
+       20 ps (since commit bbeb299)
+     - 5 ps of margin
+   * - routed ECO, on the extracted wires
+     - ``shift`` then ``func``, 10% margin
+     - flip-flops of failing paths to SLVT, repair at 10 ps of margin, and
+       after the ECO's route threshold swaps alone at 5 ps
+     - 5 ps of margin
+
+Repair after global route works on placement estimates, because on the
+global route's parasitics every new buffer reroutes its nets at once, and
+the shift repair of run M1 had not ended after 12 minutes there. Its hold
+margin is 5 ps. In run M2 a margin of 25 ps sent 22,782 endpoints of
+``func_aged`` and 2,074 of ``shift_aged`` to repair, for 26,404 buffers,
+where the global route's own parasitics showed 34 failing endpoints. With
+5 ps, run M3 added 208.
+
+The routed ECO stage repairs what the estimates miss (run X1 in the run
+records). It extracts the routed wires in a session of its own,
+repairs on them, routes the changed nets and then swaps thresholds alone on
+the extracted wires of the new route. A swap keeps the cell's layout and
+pins, so it needs no routing. The stage undoes every other change of its
+last step, and every flip-flop swap that launches a hold miss, since it can
+add no buffer there. In run X1 it took ``func_aged`` on run M2's routed
+database from -67.4 ps to -5.2 ps. The changes of commits 45e2df9 and
+bbeb299 have not been through a run.
 
 RTL freeze
 ----------
@@ -485,8 +694,8 @@ placement met the allowed setup miss in ``func`` and ``func_aged`` at SS
 bars. After the freeze an RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.
 
-The floorplan stage sizes the core from the netlist's cell area, so the
-frozen netlist fixes the outline:
+The floorplan stage sized the core from the frozen netlist's cell area,
+which fixed the outline:
 
 .. list-table::
    :header-rows: 1
@@ -502,5 +711,5 @@ frozen netlist fixes the outline:
    * - south pin band
      - the order of the interface, section Pin order
 
-A later RTL change that would move the outline must set this one in the
-floorplan stage instead.
+Later netlists keep this outline, which the floorplan stage now sets as 669
+rows, and report their own utilization.
