@@ -680,10 +680,12 @@ Open misses
 -----------
 
 Every miss below is open on the project's pending list. Runs X1 and M3
-start from run M2's netlist, grid and placement. Run X1 is the routed ECO
-stage on run M2's routed database, and run M3 a new route of the same
-netlist with hold repaired at 5 ps of margin, finished without the ECO
-stage. Neither ran the full sign-off.
+start from run M2's netlist and placement. Run X1 is the routed ECO stage
+on run M2's routed database. Run M3 routes the same netlist again with hold
+repaired at 5 ps of margin and the scan outputs buffered, on a grid with
+the eight-cut stacks of commit 46d3e47 at the 64x64 register file, since
+taken back, and was finished without the ECO stage. Neither ran the full
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -717,28 +719,28 @@ stage. Neither ran the full sign-off.
      - X1, ``make checks``
    * - Sign-off ``rtl`` check
      - every next state matched
-     - 6,396 of 22,821 registers not matched on run M2's database (run
-       E1); 722 of 23,478 on the netlist of commit 7ecf053 (run E3), which
-       has been placed only
+     - the next states of 6,396 of 22,821 registers not matched on run
+       M2's database (run E1), and 722 of 23,478 on the netlist of commit
+       7ecf053 (run E3), which has been placed only
      - E1, E3
    * - Router markers after detailed routing
      - 0
-     - 21 after 16 passes (X1), 2 after 16 passes (M3); the sign-off
+     - 21 after 16 passes (X1), 2 after 16 passes (M3). The sign-off
        routing check finds 2 spacing markers on M6 in run M3
      - X1, M3
    * - LVS
      - clean
      - 1 short in run X1, ``VSS`` to a signal net at a grid stack at
-       (23.612, 92.340) um; clean in run M3
+       (23.612, 92.340) um. Clean in run M3
      - X1, M3, sign-off ``lvs``
    * - DRC, kit deck
      - no class beyond a stock block's
      - 2 M6 spacing markers at (221.05, 72.12) um in run M3, on the 141 of
-       703 windows that the deck drew; run X1's DRC had not ended
+       703 windows that the deck drew. Run X1's DRC had not ended
      - M3, sign-off ``drc``
    * - Sign-off ``clocks`` check
      - clock slew at most 60 ps
-     - 69.0 ps at TT at 7 registers of one gated branch; the check has not
+     - 69.0 ps at TT at 7 registers of one gated branch. The check has not
        run to its end on any database since
      - M1
    * - Full sign-off
