@@ -40,8 +40,8 @@ The RTL is one module per file, each with the prefix ``ors_``. The cell
 counts are the plan's estimates, and the first synthesis replaces them.
 ``BANK_QUEUE_DEPTH`` sizes the bank request queues and moves the cell count
 most. It may lie between 2 and 8, with 4 planned, and at 2 the sustained rate
-drops to about 0.8 releases a cycle. Its value is set by the first synthesis;
-see the run records.
+drops to about 0.8 releases a cycle. The frozen RTL keeps it at 4, where
+the block synthesizes to 137,205 cells (run M1).
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +87,13 @@ see the run records.
      - ``ors_sram_*``, ``ors_sync``, ``ors_reset_sync``, ``ors_clock_gate``
      - 500
    * - total
-     - set by the first synthesis; see the run records
+     - 137,205 at synthesis (run M1)
      - 50,500 planned
 
 Hold repair after the clock tree adds cells on top of the synthesized count
 (section Budgets). The specification sets a size of 100,000 cells, and
 sign-off allows synthesis 1.5 times that, 150,000 cells. The frozen RTL
-synthesizes to 137,205 cells (run M1), 2.7 times the total above.
+synthesizes to 2.7 times the planned total.
 
 Memories
 --------
@@ -490,15 +490,15 @@ Without the stripes it has 18 and 19. The macro grids have no halo, because
 pdngen takes a neighbour's halo as an obstruction and drops the stacks near
 the shared edge of columns that stand back to back.
 
-The 64x64 register file has a supply bar every 1.536 um, half the density
-of the other macros for its power, and each bar meets one strap of each
-supply. Since commit 45e2df9 its stacks are four cuts wide, which takes a
-stack from about 29 to 20 ohm (V5 stays a single cut) with an M7 landing
-0.374 um wide, within the 0.64 um width limit of M7. Stacks of eight cuts
-(commit 46d3e47) filled the whole strap width and broke that limit six
-times, and were taken back. An OpenROAD drop estimate on the grid alone,
-with the macros' power only, lowered the register file's node by 19% at
-commit 45e2df9. No sign-off IR run of that grid exists yet.
+The 64x64 register file has a supply bar every 1.536 um, half the density of
+the other macros for its power, and each bar meets one strap of each supply.
+Since commit 45e2df9 its stacks are four cuts wide, which takes a stack from
+about 29 to 20 ohm (V5 stays a single cut) with an M7 landing 0.374 um wide,
+within the 0.64 um width limit of M7. Stacks of eight cuts (commit 46d3e47)
+filled the whole strap width and broke that limit six times in a DRC run on
+run M3's grid, and were taken back. An OpenROAD drop estimate on the grid
+alone, with the macros' power only, lowered the register file's node by 19%
+at commit 45e2df9. No sign-off IR run of that grid exists yet.
 
 The block is fed from the chip's grid at its M9 supply pins, which are the
 straps themselves, and the static IR check of the sign-off run feeds it
