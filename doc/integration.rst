@@ -543,19 +543,19 @@ Time setup with the SS models and hold with the FF models. The clock-to-output
 delays of an SS model are the latest arrivals and those of an FF model the
 earliest, so an FF model is not meant for setup.
 
-Each model was written in a session with one corner loaded, from the block's
-SDC with the inputs undriven, so the driving cell you give your own SDC is
-the only one counted. Every arc carries the block's derates as sign-off
-applies them: 5% each way on cells and nets, 10% each way on the SRAMs,
-and in the aged models 6% more on late cell delays. Do not derate the
+Each model was written by an OpenROAD process with one corner loaded, from
+the block's SDC with the inputs undriven, so the driving cell you give your
+own SDC is the only one counted. Every arc carries the block's derates as
+sign-off applies them: 5% each way on cells and nets, 10% each way on the
+SRAMs, and in the aged models 6% more on late cell delays. Do not derate the
 block's instance again. If your SDC derates every cell, set the block
-instance's cell derates back to 1.0. The flow's ``write_timing_model`` leaves
-all derates out, so every arc is measured again in the same session with
-the derates and replaced. At unit derates the measured setup and hold
+instance's cell derates back to 1.0. The flow's ``write_timing_model``
+leaves all derates out, so every arc is measured again in the same process
+with the derates and replaced. At unit derates the measured setup and hold
 constraints and clock insertion delays equal the tool's own within 0.5 ps.
-The clock-to-output delays at the SDC's 4 fF load are taken from the
-timer's arrivals, which run up to 15.5 ps from the tool's tables, and the
-tables keep their slope against the load.
+The clock-to-output delays at the SDC's 4 fF load are taken from the timer's
+arrivals, which run up to 15.5 ps from the tool's tables, and the tables
+keep their slope against the load.
 
 .. list-table:: Figures of the models (ps, outputs at 4 fF)
    :header-rows: 1

@@ -676,7 +676,7 @@ where the global route's own parasitics showed 34 failing endpoints. With
 5 ps, run M3 added 208.
 
 The routed ECO stage repairs what the estimates miss (run X1 in the run
-records). It extracts the routed wires in a session of its own,
+records). It extracts the routed wires in an OpenROAD process of its own,
 repairs on them, routes the changed nets and then swaps thresholds alone on
 the extracted wires of the new route. A swap keeps the cell's layout and
 pins, so it needs no routing. The stage undoes every other change of its
