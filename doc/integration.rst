@@ -738,11 +738,6 @@ sign-off.
      - 2 M6 spacing markers at (221.05, 72.12) um in run M3, on the 141 of
        703 windows that the deck drew. Run X1's DRC had not ended
      - M3, sign-off ``drc``
-   * - Sign-off ``clocks`` check
-     - clock slew at most 60 ps
-     - 69.0 ps at TT at 7 registers of one gated branch. The check has not
-       run to its end on any database since
-     - M1
    * - Full sign-off
      - SIGNOFF PASS
      - SIGNOFF FAIL, the last full run

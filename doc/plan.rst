@@ -573,10 +573,12 @@ The tree keeps 54 ps of the insertion limit and 17 ps of the skew limit.
 The trunk misses its layer share at its sink pins. The router reaches each
 of about 3,300 of them with a jog of 0.5 to 0.8 um on M2 to M5, some 1,650
 to 2,640 um, or 8% to 13% of the trunk's wire, which accounts for most of
-the 11.3% below M6. Fewer sink pins per um of trunk is the next attempt,
-and none has been made. The sign-off ``clocks`` check has not run to its
-end on any database since run M1, where it read 69.0 ps at TT before the
-leaf buffers were moved.
+the 11.3% below M6. A probe of larger leaf clusters at the tree cut the
+trunk's pins to 2,193 and 1,984, for an estimated 91.7% and 91.5%, so
+fewer pins alone do not reach 95% (the clock tree record, section Larger
+leaf clusters). The sign-off ``clocks`` check passes every clock item on
+run M3, with 29.0 ps of clock slew at TT (run M1 read 69.0 ps before the
+leaf buffers were moved).
 
 Scan
 ----

@@ -215,11 +215,21 @@ runs of the session.
      - not run
    * - clocks
      - had not ended at landing
-     - not run
+     - 32 of 33 items, every clock item passes: clock slew 29.0 ps at TT
+       in every mode, skew of the port registers 22.0 ps against 55.6 ps in
+       ``func`` at SS; the one failure is the pending row, which finds
+       nothing left to fail
    * - drc
      - had not ended at landing
      - 3 of 4 items on 141 of 703 windows: 2 M6.S.1 markers at
        (221.05, 72.12) um where the router left its own, no V6 marker
+
+Run M3's ``clocks`` check ran later, on 2 threads beside the next
+session's runs, and took 7,133 s. It is the first run of that check to its
+end since run M1, whose 69.0 ps came from a leaf buffer left 26 um from
+its registers. The flow has moved such buffers onto their registers since
+run M2, and the worst clock pin of run M3 is at a register of the release
+engine's context 1.
 
 A DRC run on run M3's grid alone, streamed to GDS from the grid stage,
 found no V6 marker in the 141 of 703 windows that the deck drew, with the

@@ -78,7 +78,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
-| Clock slew, sign-off `clocks` check | at most 60 ps | 69.0 ps at TT at 7 registers of one gated branch | M1, 20873c6 |
+| Clock slew, sign-off `clocks` check | at most 60 ps | 29.0 ps at TT in every mode, and every other clock item passes (run M1: 69.0 ps) | M3, sign-off clocks |
 
 ## What is open
 
