@@ -575,10 +575,10 @@ of about 3,300 of them with a jog of 0.5 to 0.8 um on M2 to M5, some 1,650
 to 2,640 um, or 8% to 13% of the trunk's wire, which accounts for most of
 the 11.3% below M6. A probe of larger leaf clusters at the tree cut the
 trunk's pins to 2,193 and 1,984, for an estimated 91.7% and 91.5%, so
-fewer pins alone do not reach 95% (the clock tree record, section Larger
-leaf clusters). The sign-off ``clocks`` check passes every clock item on
-run M3, with 29.0 ps of clock slew at TT (run M1 read 69.0 ps before the
-leaf buffers were moved).
+fewer pins alone do not reach 95% (the run record Clock tree stage,
+section Larger leaf clusters, probed at the tree). The sign-off ``clocks``
+check passes every clock item on run M3, with 29.0 ps of clock slew at TT
+(run M1 read 69.0 ps before the leaf buffers were moved).
 
 Scan
 ----
