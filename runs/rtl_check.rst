@@ -208,3 +208,24 @@ Other effects of the change:
   redoes every stage from synthesis. The layout, the full sign-off run and
   the ``rtl`` check on a final database of the new netlist have not been
   run.
+
+Registers kept through synthesis
+--------------------------------
+
+Merging needs two registers that synthesis sees as equal, so a ``keep``
+attribute on every register, set in the same hook after the arrays are
+mapped, would leave each one with its RTL name. Two syntheses were tried
+in scratch clones with ``setattr -set keep 1`` on every flip-flop cell, and
+neither ended:
+
+- The first stopped in Yosys's ``check`` pass after the flatten, killed
+  after 28 minutes.
+- The second, run beside the next layout, spent about 15 minutes in each
+  ``check`` pass and was stopped after 1 h 52 min in ABC, whose input held
+  3,058,785 gates (377 MB of BLIF). The synthesis of commit bbeb299 without
+  the attribute takes 8 minutes in all (136,425 cells).
+
+The attribute also keeps the flip-flops that synthesis would otherwise
+fold into enables or constants, which is the likely cause of the growth.
+It is not in the flow, and the 722 unmatched next states of run E3 stay
+open.
