@@ -270,6 +270,17 @@ edited since.
      - 0
      - 2 markers after 16 passes
      - 25,068 (40,662, 62%)
+   * - Closing run: setup repaired in ``func_aged`` at the tree, four-cut
+       stacks at the 64x64 register file, arrays mapped before synthesis
+     - M4
+     - bbeb299 (synthesis and floorplan at 45e2df9, same inputs)
+     - ECO repair; its detailed route had started
+     - +13.2 (``func_aged`` -52.6), extracted, before the ECO
+     - -2.85 in ``func_aged``
+     - -3.3 ps at FF, ``shift_aged``, 21 endpoints
+     - 0
+     - 4 markers after 16 passes
+     - 24,915 at detailed route
 
 Records
 -------
@@ -308,6 +319,8 @@ Records
   run M2's database.
 - ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
   M3, the hold margin after global route.
+- ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
+  the flow's repairs in ``func_aged`` at every stage, to the ECO's repair.
 - ``layout.png``: run M3's routed design, drawn by the commands of
   ``make route_picture`` on its build folder.
 

@@ -1,0 +1,93 @@
+Closing run M4
+===============
+
+Run M4 is ``make signoff JOBS=8`` in a fresh clone with an empty build
+folder, on the netlist whose register arrays are mapped before synthesis
+(136,425 cells, the netlist of run Y2). It started at commit 45e2df9 and
+was restarted at commit bbeb299 during the grid stage, after the global
+route's repair and the ECO's swap step had changed. Synthesis and the
+floorplan, whose inputs the two commits share, were taken by their keys.
+The later stages ran at bbeb299.
+
+The flow changes that it is the first run of:
+
+- Setup is repaired in ``func_aged`` at the tree, as at placement, where
+  run M3 repaired ``func`` alone and left ``func_aged`` at -66.1 ps.
+- The global route stage repairs every ``func_aged`` endpoint within 20 ps
+  after the worst ones.
+- The 64x64 register file's grid stacks are four cuts wide.
+- The ECO's swap step swaps the launching flops of failing paths to SLVT.
+- Each ECO step has a key of its own, so a stopped stage resumes.
+
+Stages
+------
+
+Times are on 8 threads for synthesis and placement, 6 for the tree and the
+global route, and 12 for detailed routing and the ECO. Timing is setup at
+SS and hold at FF, on the estimates of each stage, and on the extracted
+wires after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+     - Run M3
+   * - synthesis
+     - 8 min
+     - 136,425 cells, 33,504 um2 with the macros
+     - 137,205 cells
+   * - floorplan, grid, placement
+     - 15 min
+     - 166,283 cells, 58% of the core; ``func`` +34.7 ps, ``func_aged``
+       -5.2 ps (TNS -39.2 ps)
+     - ``func`` +44.5 ps, ``func_aged`` -5.6 ps
+   * - clock tree and its repair
+     - 20 min
+     - 180,741 cells, 4,787 hold buffers; ``func`` +38.5 ps,
+       ``func_aged`` -1.7 ps (TNS -4.7 ps); skew 72.5 ps, insertion 240.0
+       to 312.5 ps, clock slew 61.8 ps on estimates
+     - ``func`` +0.4 ps, ``func_aged`` -66.1 ps (TNS -16.2 ns)
+   * - global route and its repair
+     - 32 min
+     - no overflow; ``func_aged`` -19.8 ps (TNS -168.4 ps), ``func``
+       +45.4 ps, hold -5.6 ps at 10 endpoints; trunk 92.3% on M6 and M7
+     - ``func`` +1.3 ps, ``func_aged`` not reported
+   * - detailed route
+     - 1 h 46 min
+     - 4 markers after 16 passes (69,129 after the first), peak 24.6 GB;
+       trunk 87.9% of 19,141 um on M6 and M7
+     - 2 markers after 16 passes
+   * - extracted wires, before the ECO
+     - 2 min
+     - 186,330 cells; ``func`` +13.2 ps, ``func_aged`` -52.6 ps (TNS
+       -2.85 ns), hold -3.3 ps at 21 endpoints in ``shift_aged``; 281
+       pins over the transition limit
+     - ``func`` -4.5 ps, ``func_aged`` -69.1 ps (TNS -14.3 ns), hold
+       -7.6 ps
+   * - ECO repair
+     - 15 min
+     - 264 flops of failing paths to SLVT, 886 cells added, 135 resized,
+       359 threshold swaps, 1,968 nets to route again; on estimates
+       ``func_aged`` +10.0 ps, hold +5.0 ps, 19 pins over the transition
+       limit
+     - not run
+
+The repair at the tree in ``func_aged`` took the aged view from -66.1 ps to
+-1.7 ps on the same estimates, so the routed design missed by 52.6 ps
+instead of 69.1 ps, with a fifth of the total negative slack. The global
+route stage still lost 18 ps against the tree on its own parasitics, and
+the extraction 33 ps more. The worst extracted paths run in the release
+engine, from ``ending_q[2]`` to ``tail_watch_tag_q``, where run M3's ran in
+the tag status unit. The ECO stage is what repairs the rest.
+
+Not done
+--------
+
+The ECO's detailed route had started and the swap step, finishing, the
+hand-off views, the sign-off command and ``make checks`` had not run when
+the results above were recorded. Their keys are not written, so the next
+``make signoff`` in a clone of a commit with the same flow inputs takes
+the finished stages and goes on from the ECO's route. No sign-off figure of
+this run exists yet, and the IR drop of the four-cut stacks is unmeasured.
