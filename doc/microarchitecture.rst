@@ -100,9 +100,9 @@ Units and their connections
      - ``event_ready`` is one registered signal for both lanes
    * - ``ors_release_engine``
      - ``ors_tag_status``
-     - ``ts_peek``
+     - ``ts_peek[2]``
      - tag
-     - no ready; ``ts_peek_done`` one cycle later, no state change
+     - no ready; port ``k`` takes tags whose bit 0 is ``k``; ``ts_peek_done[k]`` one cycle later, no state change
    * - ``ors_ready_finder``
      - ``ors_credit``
      - ``pick``
@@ -168,8 +168,11 @@ State banks
   that writes reads its word first, and results are forwarded between
   operations on one word that are in flight together. The two domains of a
   word share it, so a word is the unit of forwarding. The queue holds
-  ``BANK_QUEUE_DEPTH`` waiting requests and the two in the read stages, which
-  keep their entries until they reach the modify stage. An operation that
+  ``BANK_QUEUE_DEPTH + 2`` waiting requests (6) and the two in the read
+  stages, which keep their entries until they reach the modify stage. The
+  two entries beyond the descriptor and link banks' depth take the requests
+  that collect behind a parked commit, so that the bank keeps taking
+  enqueues while the decision is on its way. An operation that
   cannot leave the modify stage is read again together with the one behind
   it. The head change of a write leaves with the write and never before it.
 
@@ -215,7 +218,11 @@ Crossbars
   Every source of a crossbar hands its request to a two-entry buffer whose
   ready comes from a flip-flop, and the banks take requests from these
   buffers, so no ready crosses the block in the cycle of its valid. A state
-  bank alternates between the enqueue buffer and the engine's.
+  bank takes a waiting enqueue before the engine's request, because a
+  refused enqueue stalls the whole enqueue stream and a refused context
+  request only its own bank. An engine request that has lost to enqueues in
+  three transfers in a row goes next, so a stream of enqueues to one bank
+  cannot hold back the visits and commits of that bank.
 
 Descriptors
   A completion's descriptor write is accepted by the crossbar's write buffer
@@ -277,17 +284,23 @@ change from 0 to 1.
 Clears and completions are registered and reach the arrays one cycle after
 they are accepted. Head changes are registered in two lanes before they read
 ``done``. Lane 0 takes the head changes of even tags and lane 1 those of odd
-tags, so that each lane reads and sets only its half of the arrays. The
-lookup, the peek and the lanes forward the writes in flight.
+tags, so that each lane reads and sets only its half of the arrays.
+
+The release engine has two peek ports, split in the same way. Port 0 answers
+only even tags and port 1 only odd tags, and each reads its half of
+``done``, so the two ports together cost as much read logic as one port over
+the whole array. A tag sent to the other port gets an undefined answer. The
+lookup, both peeks and the lanes forward the writes in flight, so a peek
+answer includes every clear and set of the peek cycle.
 
 A completion does not read ``waiting`` from the array. The newest lookup's
 ``waiting`` bit is read in the cycle after the lookup, from row and column
 selects that were decoded and registered with its tag. The unit keeps the
 ``waiting`` bits of the last three lookups up to date, and the completion
 unit fires or drops each completion before three later lookups, because it
-holds at most three looked-up completions. ``ts_lookup_done`` and
-``ts_peek_done`` are loaded in every cycle and are valid in the cycle after
-their request.
+holds at most three looked-up completions. ``ts_lookup_done`` and both
+``ts_peek_done`` bits are loaded in every cycle and are valid in the cycle
+after their request.
 
 Ready finder
 ------------
@@ -350,14 +363,14 @@ sees the stale bit.
 Release engine
 --------------
 
-Sixteen contexts run visits. A visit reads the state once, then walks the
+Twenty contexts run visits. A visit reads the state once, then walks the
 list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
-``link[head]``; the next head's ``done`` is peeked before its step. The head
-is released while it is done, the deficit covers its length and a credit is
-granted. The quantum is added once, at the first step, and only if the kept
-deficit does not cover the head's length. The peek port is busy in nearly
-every cycle under load, so the next head is peeked only once the current
-head's length is known to be covered. The visit ends:
+``link[head]``; the next head's ``done`` is peeked before its step. The first
+head of a visit is not peeked, because the event that made its domain ready
+shows it done. The head is released while it is done, the deficit covers its
+length and a credit is granted. The quantum is added once, at the first step,
+and only if the kept deficit does not cover the head's length. The visit
+ends:
 
 - on a head that is not done, or when the deficit or the credit runs out,
   with ``STATE_UPDATE`` (or ``COMMIT_KEEP`` at ``tail0``);
@@ -366,6 +379,21 @@ head's length is known to be covered. The visit ends:
 
 The deficit is cleared when the visit ends on an empty list or on a head that
 is not done, and kept otherwise. It never exceeds the quantum plus 16,383.
+
+Every peek is of the context's next tag, which becomes its head once the
+current head is released, and it goes to the peek port of the tag's bit 0.
+The next head is peeked only once the current head's length is known to be
+covered, so a visit that stops on its deficit spends no peek on the head
+after it. After ``COMMIT_MOVED`` and the release of ``tail0``, the new head
+is peeked to decide the deficit of the fix-up. Each port's peek is chosen a
+cycle ahead, round robin among the contexts that wait for that port, so up
+to two peeks are issued in a cycle, one of an even tag and one of an odd tag.
+
+A peek answer that starts a step loads the step's descriptor and link reads
+into free request lanes at the edge that registers the answer. When both
+answers of a cycle could load the same lane, the answer of port 0 takes it
+and the other step's read waits for the lane's round robin, at least one
+cycle later.
 
 The release choice is registered. In the next cycle the chosen head's
 payload, and its commit decision when it is ``tail0``, are selected from

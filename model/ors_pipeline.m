@@ -213,6 +213,7 @@ var
   input_completion_length: length_t;
   input_credit: boolean;
   input_link_busy: boolean;
+  input_peek_loser: 0..CONTEXT_COUNT;
   draining: boolean;
   drain_wait: 0..DRAIN_LIMIT;
   link_stall: 0..LINK_STALL_MAX;
@@ -1057,10 +1058,15 @@ begin
   end;
 
   -- answer the peeks
+  -- Each of the two peek ports takes one tag parity. The model has neither
+  -- parity nor the other contexts of the design, so the input may hold one
+  -- context's peek for a cycle, as if its port were taken.
   for k := 0 to CONTEXT_COUNT - 1 do
     c := k;
     if context[c].phase = PEEK then
-      if done[context[c].head] then
+      if input_peek_loser = c then
+        cover "peek waits for its port" true;
+      elsif done[context[c].head] then
         step(c);
       else
         context[c].deficit := 0;
@@ -1267,10 +1273,11 @@ begin
   return LENGTH_SHORT;
 end;
 
-procedure run(credit_return: boolean; link_busy: boolean);
+procedure run(credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT);
 begin
   input_credit := credit_return;
   input_link_busy := link_busy;
+  input_peek_loser := peek_loser;
   cycle();
   undefine input_enqueue;
   undefine input_enqueue_tag;
@@ -1280,12 +1287,20 @@ begin
   undefine input_completion_length;
   undefine input_credit;
   undefine input_link_busy;
+  undefine input_peek_loser;
 end;
 
 -- skip inputs that change nothing
-function useful(credit_return: boolean; link_busy: boolean): boolean;
+function useful(credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT): boolean;
 begin
   if draining then return false; end;
+  -- only a context that can reach PEEK in this cycle waits for a port
+  if peek_loser < CONTEXT_COUNT then
+    if context[peek_loser].phase != PEEK &
+       !(context[peek_loser].phase = NEXT & context[peek_loser].link = HAVE) then
+      return false;
+    end;
+  end;
   if credit_return & credit = CREDIT_MAX then return false; end;
   if link_busy & (link_bank.write_count = 0 | link_stall = LINK_STALL_MAX | credit_return) then
     return false;
@@ -1304,21 +1319,22 @@ end;
 -- run a cycle with its inputs
 -- A cycle takes an enqueue or a completion, and a credit. In a cycle without
 -- inputs another state bank can hold the link write port, up to
--- LINK_STALL_MAX cycles in a row.
-ruleset credit_return: boolean; link_busy: boolean do
+-- LINK_STALL_MAX cycles in a row. A context about to peek can find its
+-- peek port taken, and peek_loser names it.
+ruleset credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT do
 
   rule "cycle"
-    useful(credit_return, link_busy)
+    useful(credit_return, link_busy, peek_loser)
   ==>
   begin
     input_enqueue := false;
     input_completion := false;
-    run(credit_return, link_busy);
+    run(credit_return, link_busy, peek_loser);
   end;
 
   ruleset t: tag_t; d: domain_t do
     rule "cycle with enqueue"
-      useful(credit_return, link_busy) & !link_busy &
+      useful(credit_return, link_busy, peek_loser) & !link_busy &
       isundefined(owner[t]) & enqueue_ready()
     ==>
     begin
@@ -1326,13 +1342,13 @@ ruleset credit_return: boolean; link_busy: boolean do
       input_enqueue_tag := t;
       input_enqueue_domain := d;
       input_completion := false;
-      run(credit_return, link_busy);
+      run(credit_return, link_busy, peek_loser);
     end;
   end;
 
   ruleset t: tag_t; long: boolean do
     rule "cycle with completion"
-      useful(credit_return, link_busy) & !link_busy &
+      useful(credit_return, link_busy, peek_loser) & !link_busy &
       may_complete(t) & completion_ready()
     ==>
     begin
@@ -1340,7 +1356,7 @@ ruleset credit_return: boolean; link_busy: boolean do
       input_completion := true;
       input_completion_tag := t;
       input_completion_length := length_of(long);
-      run(credit_return, link_busy);
+      run(credit_return, link_busy, peek_loser);
     end;
   end;
 
@@ -1392,7 +1408,7 @@ begin
       end;
     end;
   end;
-  run(credit < CREDIT_MAX, false);
+  run(credit < CREDIT_MAX, false, CONTEXT_COUNT);
 
   -- check drain progress
   if progress() != before | all_free() then

@@ -231,9 +231,9 @@ module calabar_ors #(
   logic [STATE_BANKS-1:0]         head_change_valid;
   logic [STATE_BANKS-1:0]         head_change_ready;
   head_change_t [STATE_BANKS-1:0] head_change;
-  logic                           ts_peek_valid;
-  logic [TAG_W-1:0]               ts_peek_tag;
-  logic                           ts_peek_done;
+  logic [1:0]                     ts_peek_valid;
+  logic [1:0][TAG_W-1:0]          ts_peek_tag;
+  logic [1:0]                     ts_peek_done;
   logic [1:0]                     ready_event_valid;
   ready_event_t [1:0]             ready_event;
   logic                           event_ready;
@@ -377,6 +377,10 @@ module calabar_ors #(
   // ---------------------------------------------------------------------
   // Domain state
 
+  // A state bank holds two more waiting requests than the other banks,
+  // because a parked commit stops its queue and the enqueues behind it.
+  localparam int STATE_QUEUE_DEPTH = BANK_QUEUE_DEPTH + 2;
+
   logic [STATE_BANKS-1:0]                 state_bank_request_valid;
   logic [STATE_BANKS-1:0]                 state_bank_request_ready;
   state_request_t [STATE_BANKS-1:0]       state_bank_request;
@@ -415,7 +419,7 @@ module calabar_ors #(
 
   for (genvar b = 0; b < STATE_BANKS; b++) begin : g_state_bank
     ors_state_bank #(
-      .BANK_QUEUE_DEPTH (BANK_QUEUE_DEPTH)
+      .BANK_QUEUE_DEPTH (STATE_QUEUE_DEPTH)
     ) u_state_bank (
       .clk               (clk),
       .reset             (core_reset),

@@ -39,10 +39,10 @@ module ors_release_engine
   input  logic [LINK_BANKS-1:0]                link_response_valid,
   input  link_response_t [LINK_BANKS-1:0]      link_response,
 
-  // tag status
-  output logic                                 ts_peek_valid,
-  output logic [TAG_W-1:0]                     ts_peek_tag,
-  input  logic                                 ts_peek_done,
+  // tag status, peek port k for tags whose bit 0 is k
+  output logic [1:0]                           ts_peek_valid,
+  output logic [1:0][TAG_W-1:0]                ts_peek_tag,
+  input  logic [1:0]                           ts_peek_done,
 
   // credits
   output logic                                 credit_request_valid,
@@ -247,13 +247,15 @@ module ors_release_engine
   context_set_t first_link_fired;
   context_set_t step_desc_fired_q;
   context_set_t step_link_fired_q;
-  logic [1:0]   step_desc_open;
-  logic [1:0]   step_link_open;
-  context_set_t peek_grant_next;
-  context_set_t peek_context_q;
+  logic [1:0]   step_desc_open [2];
+  logic [1:0]   step_link_open [2];
+  context_set_t peek_grant_next [2];
+  context_set_t peek_context_q [2];
+  context_set_t peek_granted;
+  context_set_t peek_granted_next;
   context_set_t release_grant;
   context_set_t release_fired_q;
-  logic [TAG_W-1:0] peek_tag_q;
+  logic [TAG_W-1:0] peek_tag_q [2];
 
   // A visit takes a free context at once. Its state read goes into the
   // lane of its bank half when that lane has room and nothing else to
@@ -437,25 +439,32 @@ module ors_release_engine
   // the answer. That is either the peek of a released head, or the early
   // peek of the next head when the current head is released in the same
   // cycle. The context learns of it a cycle later, from the fired
-  // registers, as it does for the first requests below.
-  logic [TAG_W-1:0] peek_result_tag_q;
-  logic             step_after;
-  logic             step_beside;
-  logic             step_at_tail;
-  logic             step_go;
-  logic [1:0]       step_desc_load;
-  logic [1:0]       step_link_load;
+  // registers, as it does for the first requests below. The answer of
+  // peek port 0 goes first where both answers want one lane.
+  logic [TAG_W-1:0] peek_result_tag_q [2];
+  logic [1:0]       step_after;
+  logic [1:0]       step_beside;
+  logic [1:0]       step_at_tail;
+  logic [1:0]       step_go;
+  logic [1:0]       step_desc_load [2];
+  logic [1:0]       step_link_load [2];
 
   always_comb begin
-    step_after = (peek_context_q & busy_q & ~ending_q & ~peek_next_q & ~fixup_q) != '0;
-    step_beside = (peek_context_q & peek_next_q & ~at_tail_q & release_fired_q) != '0;
-    step_at_tail = step_after ? (peek_context_q & at_tail_q) != '0 : (peek_context_q & next_at_tail_all) != '0;
-    step_go = ts_peek_done & (step_after | step_beside);
-    for (int h = 0; h < 2; h++) begin
-      step_desc_open[h] = (step_after | step_beside) & (peek_result_tag_q[2] == h[0]) & desc_room[h] & (desc_lane_grant[h] == '0);
-      step_link_open[h] = (step_after | step_beside) & ~step_at_tail & (peek_result_tag_q[1] == h[0]) & link_room[h] & (link_lane_grant[h] == '0);
-      step_desc_load[h] = step_desc_open[h] & step_go;
-      step_link_load[h] = step_link_open[h] & step_go;
+    for (int k = 0; k < 2; k++) begin
+      step_after[k] = (peek_context_q[k] & busy_q & ~ending_q & ~peek_next_q & ~fixup_q) != '0;
+      step_beside[k] = (peek_context_q[k] & peek_next_q & ~at_tail_q & release_fired_q) != '0;
+      step_at_tail[k] = step_after[k] ? (peek_context_q[k] & at_tail_q) != '0 : (peek_context_q[k] & next_at_tail_all) != '0;
+      step_go[k] = ts_peek_done[k] & (step_after[k] | step_beside[k]);
+      for (int h = 0; h < 2; h++) begin
+        step_desc_open[k][h] = (step_after[k] | step_beside[k]) & (peek_result_tag_q[k][2] == h[0]) & desc_room[h] & (desc_lane_grant[h] == '0);
+        step_link_open[k][h] = (step_after[k] | step_beside[k]) & ~step_at_tail[k] & (peek_result_tag_q[k][1] == h[0]) & link_room[h] & (link_lane_grant[h] == '0);
+        if (k == 1) begin
+          step_desc_open[k][h] = step_desc_open[k][h] & ~step_desc_open[0][h];
+          step_link_open[k][h] = step_link_open[k][h] & ~step_link_open[0][h];
+        end
+        step_desc_load[k][h] = step_desc_open[k][h] & step_go[k];
+        step_link_load[k][h] = step_link_open[k][h] & step_go[k];
+      end
     end
   end
 
@@ -464,8 +473,8 @@ module ors_release_engine
       step_desc_fired_q <= '0;
       step_link_fired_q <= '0;
     end else begin
-      step_desc_fired_q <= (step_desc_load != '0) ? peek_context_q : '0;
-      step_link_fired_q <= (step_link_load != '0) ? peek_context_q : '0;
+      step_desc_fired_q <= ((step_desc_load[0] != '0) ? peek_context_q[0] : '0) | ((step_desc_load[1] != '0) ? peek_context_q[1] : '0);
+      step_link_fired_q <= ((step_link_load[0] != '0) ? peek_context_q[0] : '0) | ((step_link_load[1] != '0) ? peek_context_q[1] : '0);
     end
     peek_result_tag_q <= peek_tag_q;
   end
@@ -507,8 +516,8 @@ module ors_release_engine
     for (int h = 0; h < 2; h++) begin
       first_state_open[h] = (first_watch_q != '0) & (first_watch_banks_q[h*4 +: 4] != '0) & state_room[h]
                             & (state_pick_q[h] == '0) & ~visit_load[h];
-      first_desc_open[h] = (first_watch_q != '0) & desc_room[h] & (desc_lane_grant[h] == '0) & ~step_desc_open[h];
-      first_link_open[h] = (first_watch_q != '0) & link_room[h] & (link_lane_grant[h] == '0) & ~step_link_open[h];
+      first_desc_open[h] = (first_watch_q != '0) & desc_room[h] & (desc_lane_grant[h] == '0) & ~step_desc_open[0][h] & ~step_desc_open[1][h];
+      first_link_open[h] = (first_watch_q != '0) & link_room[h] & (link_lane_grant[h] == '0) & ~step_link_open[0][h] & ~step_link_open[1][h];
       first_state_load[h] = first_state_open[h] & first_hit & first_single;
       first_desc_load[h] = first_desc_open[h] & first_hit & (first_answer.state.head[2] == h[0]);
       first_link_load[h] = first_link_open[h] & first_hit & ~first_single & (first_answer.state.head[1] == h[0]);
@@ -583,26 +592,32 @@ module ors_release_engine
       if (desc_lane_grant[h] != '0) begin
         desc_entry[h].tag = tag_of(desc_lane_grant[h], head_all);
         desc_entry[h].ctx = index_of(desc_lane_grant[h]);
-      end else if (step_desc_open[h]) begin
-        desc_entry[h].tag = peek_result_tag_q;
-        desc_entry[h].ctx = index_of(peek_context_q);
+      end else if (step_desc_open[0][h]) begin
+        desc_entry[h].tag = peek_result_tag_q[0];
+        desc_entry[h].ctx = index_of(peek_context_q[0]);
+      end else if (step_desc_open[1][h]) begin
+        desc_entry[h].tag = peek_result_tag_q[1];
+        desc_entry[h].ctx = index_of(peek_context_q[1]);
       end else begin
         desc_entry[h].tag = first_answer.state.head;
         desc_entry[h].ctx = first_watch_index_q;
       end
-      desc_push[h] = desc_lane_load[h] | step_desc_load[h] | first_desc_load[h];
+      desc_push[h] = desc_lane_load[h] | step_desc_load[0][h] | step_desc_load[1][h] | first_desc_load[h];
 
       if (link_lane_grant[h] != '0) begin
         link_entry[h].tag = tag_of(link_lane_grant[h], head_all);
         link_entry[h].ctx = index_of(link_lane_grant[h]);
-      end else if (step_link_open[h]) begin
-        link_entry[h].tag = peek_result_tag_q;
-        link_entry[h].ctx = index_of(peek_context_q);
+      end else if (step_link_open[0][h]) begin
+        link_entry[h].tag = peek_result_tag_q[0];
+        link_entry[h].ctx = index_of(peek_context_q[0]);
+      end else if (step_link_open[1][h]) begin
+        link_entry[h].tag = peek_result_tag_q[1];
+        link_entry[h].ctx = index_of(peek_context_q[1]);
       end else begin
         link_entry[h].tag = first_answer.state.head;
         link_entry[h].ctx = first_watch_index_q;
       end
-      link_push[h] = link_lane_load[h] | step_link_load[h] | first_link_load[h];
+      link_push[h] = link_lane_load[h] | step_link_load[0][h] | step_link_load[1][h] | first_link_load[h];
     end
   end
 
@@ -680,14 +695,15 @@ module ors_release_engine
   end
 
   // The next head is peeked as soon as its link arrives, while the current
-  // head still waits for its release. The peek of each cycle is chosen in
+  // head still waits for its release. The peeks of each cycle are chosen in
   // the cycle before from the next pending set, into the output registers.
-  context_set_t     peek_grant;
-  context_set_t     peek_above_q;
-  logic             peek_valid_q;
+  context_set_t     peek_grant [2];
+  context_set_t     peek_above_q [2];
+  logic [1:0]       peek_valid_q;
 
+  assign peek_granted = peek_grant[0] | peek_grant[1];
   assign ts_peek_valid = peek_valid_q;
-  assign ts_peek_tag = peek_tag_q;
+  assign ts_peek_tag = {peek_tag_q[1], peek_tag_q[0]};
 
   // extra reservations, asked one at a time
   context_set_t      reserve_grant;
@@ -1039,6 +1055,7 @@ module ors_release_engine
   // responses routed to their contexts
   context_set_t link_capture;
   context_set_t peek_result;
+  context_set_t peek_answer;
   context_set_t reserve_result;
 
   // A context waits for at most one response of each kind, so the lane
@@ -1059,7 +1076,8 @@ module ors_release_engine
     end
     desc_capture = desc_capture_q;
     link_capture = link_capture_q;
-    peek_result = peek_context_q;
+    peek_result = peek_context_q[0] | peek_context_q[1];
+    peek_answer = (ts_peek_done[0] ? peek_context_q[0] : '0) | (ts_peek_done[1] ? peek_context_q[1] : '0);
     reserve_result = reserve_context_q;
   end
 
@@ -1242,7 +1260,7 @@ module ors_release_engine
         link_pending_next[c] = 1'b0;
         link_wait_next[c] = 1'b1;
       end
-      if (peek_grant[c]) begin
+      if (peek_granted[c]) begin
         peek_pending_next[c] = 1'b0;
         peek_wait_next[c] = 1'b1;
       end
@@ -1295,15 +1313,15 @@ module ors_release_engine
         peek_wait_next[c] = 1'b0;
         peek_next_next[c] = 1'b0;
         next_checked_next[c] = 1'b1;
-        next_done_next[c] = ts_peek_done;
+        next_done_next[c] = peek_answer[c];
       end else if (peek_result[c]) begin
         peek_wait_next[c] = 1'b0;
         if (fixup_q[c]) begin
           ending_next[c] = 1'b1;
           update_pending_next[c] = 1'b1;
           deficit_enable[c] = 1'b1;
-          deficit_next[c] = ts_peek_done ? deficit_q[c] : '0;
-        end else if (ts_peek_done) begin
+          deficit_next[c] = peek_answer[c] ? deficit_q[c] : '0;
+        end else if (peek_answer[c]) begin
           done_ok_next[c] = 1'b1;
           reserve_pending_next[c] = 1'b1;
           desc_pending_next[c] = 1'b1;
@@ -1319,7 +1337,7 @@ module ors_release_engine
 
       // the early peek, answered before or in this cycle
       next_checked[c] = next_checked_q[c] | (peek_result[c] & peek_next_q[c]);
-      next_done[c] = (peek_result[c] & peek_next_q[c]) ? ts_peek_done : next_done_q[c];
+      next_done[c] = (peek_result[c] & peek_next_q[c]) ? peek_answer[c] : next_done_q[c];
 
       // stop on deficit or credit
       stop[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & (~covered_q[c] | (~reserve_held_q[c] & reserve_denied_q[c] & ~reserve_wait_q[c] & ~reserve_pending_q[c]));
@@ -1388,7 +1406,7 @@ module ors_release_engine
       // an ending visit gives back its reservation and its early peek
       if (ending_next[c] && !ending_q[c]) begin
         reserve_pending_next[c] = 1'b0;
-        if (peek_next_next[c] && peek_pending_q[c] && !peek_grant[c] && !peek_grant_next[c]) begin
+        if (peek_next_next[c] && peek_pending_q[c] && !peek_granted[c] && !peek_granted_next[c]) begin
           peek_pending_next[c] = 1'b0;
           peek_next_next[c] = 1'b0;
         end
@@ -1479,47 +1497,54 @@ module ors_release_engine
     end
   end
 
-  // choose the peek of the next cycle
+  // choose the peeks of the next cycle
   // The choice is made from the registered pending set and this cycle's
   // link answers only, so a peek that a release or a fix-up asks for goes
   // out a cycle later. Every peek is of the context's next tag, which is
-  // also its head once the head has been released. The peek port is busy
-  // in nearly every cycle under load, so the early peek of a next head
-  // waits until the current head's length is known to be covered, and a
-  // visit that stops on its deficit spends no peek. An early peek asked
-  // for in the cycle its visit stops is still sent, so that the context
-  // can end.
-  context_set_t                   peek_above_next;
+  // also its head once the head has been released, and goes to the port
+  // of the tag's bit 0. The early peek of a next head waits until the
+  // current head's length is known to be covered, so a visit that stops
+  // on its deficit spends no peek. An early peek asked for in the cycle
+  // its visit stops is still sent, so that the context can end.
+  context_set_t                   peek_above_next [2];
   context_set_t                   peek_choice;
   context_set_t                   peek_early_open;
+  context_set_t                   peek_odd;
+  context_set_t                   peek_lane [2];
   logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_next;
 
   always_comb begin
-    peek_above_next = (peek_grant != '0) ? next_above(peek_pending_q, peek_above_q) : peek_above_q;
     for (int c = 0; c < CONTEXTS; c++) begin
       peek_early_open[c] = (desc_have_q[c] & covered_q[c]) | ending_q[c];
-    end
-    peek_choice = (peek_pending_q & ~peek_grant & (~peek_next_q | peek_early_open))
-                  | (link_capture & ~ending_q & ~at_tail_q & peek_early_open);
-    peek_grant_next = round_robin(peek_choice, peek_above_next);
-    for (int c = 0; c < CONTEXTS; c++) begin
+      peek_odd[c] = next_q[c][0];
       peek_tag_next[c] = next_q[c];
     end
+    peek_lane[0] = ~peek_odd;
+    peek_lane[1] = peek_odd;
+    peek_choice = (peek_pending_q & ~peek_granted & (~peek_next_q | peek_early_open))
+                  | (link_capture & ~ending_q & ~at_tail_q & peek_early_open);
+    for (int k = 0; k < 2; k++) begin
+      peek_above_next[k] = (peek_grant[k] != '0) ? next_above(peek_pending_q & peek_lane[k], peek_above_q[k]) : peek_above_q[k];
+      peek_grant_next[k] = round_robin(peek_choice & peek_lane[k], peek_above_next[k]);
+    end
+    peek_granted_next = peek_grant_next[0] | peek_grant_next[1];
   end
 
   always_ff @(posedge clk) begin
-    if (state_reset) begin
-      peek_above_q <= '0;
-      peek_grant <= '0;
-      peek_valid_q <= 1'b0;
-      peek_context_q <= '0;
-    end else begin
-      peek_above_q <= peek_above_next;
-      peek_grant <= peek_grant_next;
-      peek_valid_q <= peek_grant_next != '0;
-      peek_context_q <= peek_grant;
+    for (int k = 0; k < 2; k++) begin
+      if (state_reset) begin
+        peek_above_q[k] <= '0;
+        peek_grant[k] <= '0;
+        peek_valid_q[k] <= 1'b0;
+        peek_context_q[k] <= '0;
+      end else begin
+        peek_above_q[k] <= peek_above_next[k];
+        peek_grant[k] <= peek_grant_next[k];
+        peek_valid_q[k] <= peek_grant_next[k] != '0;
+        peek_context_q[k] <= peek_grant[k];
+      end
+      peek_tag_q[k] <= tag_of(peek_grant_next[k], peek_tag_next);
     end
-    peek_tag_q <= tag_of(peek_grant_next, peek_tag_next);
   end
 
   // data groups written by one event each, on gated clocks

@@ -88,31 +88,34 @@ module ors_state_xbar
     );
   end
 
-  // Each bank alternates between the enqueue stream and its context port
-  // when both have a request.
-  logic [STATE_BANKS-1:0] prefer_enqueue;
-  logic [STATE_BANKS-1:0] enqueue_here;
-  logic [STATE_BANKS-1:0] enqueue_wins;
+  // Each bank takes a waiting enqueue first, because a refused enqueue
+  // stalls the whole enqueue stream, while a refused context request
+  // delays only its own bank. An engine request that has lost to
+  // enqueues three times in a row goes next, so that a stream of enqueues
+  // to one bank cannot hold its context requests back.
+  logic [STATE_BANKS-1:0]      enqueue_here;
+  logic [STATE_BANKS-1:0]      enqueue_wins;
+  logic [STATE_BANKS-1:0][1:0] engine_losses;
 
   always_comb begin
     for (int b = 0; b < STATE_BANKS; b++) begin
       enqueue_here[b]       = enqueue_head_valid && enqueue_head.bank[b];
-      enqueue_wins[b]       = enqueue_here[b] && (!port_valid[b] || prefer_enqueue[b]);
+      enqueue_wins[b]       = enqueue_here[b] && (!port_valid[b] || engine_losses[b] != 2'd3);
       bank_request_valid[b] = port_valid[b] || enqueue_here[b];
       bank_request[b]       = enqueue_wins[b] ? enqueue_head.request : port_request[b];
-      port_ready[b]         = bank_request_ready[b] && !(enqueue_here[b] && prefer_enqueue[b]);
+      port_ready[b]         = bank_request_ready[b] && !enqueue_wins[b];
     end
   end
 
   assign enqueue_head_ready = (enqueue_wins & bank_request_ready) != '0;
 
-  // give the other source priority after each transfer
+  // count the transfers that an engine request lost to an enqueue
   always_ff @(posedge clk) begin
     for (int b = 0; b < STATE_BANKS; b++) begin
       if (reset) begin
-        prefer_enqueue[b] <= 1'b0;
-      end else if (bank_request_valid[b] && bank_request_ready[b]) begin
-        prefer_enqueue[b] <= !enqueue_wins[b];
+        engine_losses[b] <= '0;
+      end else if (port_valid[b] && bank_request_ready[b]) begin
+        engine_losses[b] <= enqueue_wins[b] ? engine_losses[b] + 2'd1 : 2'd0;
       end
     end
   end

@@ -25,12 +25,12 @@ module ors_tag_status
   output logic [STATE_BANKS-1:0]         head_change_ready,
   input  head_change_t [STATE_BANKS-1:0] head_change,
 
-  // release engine, whose peek valid is not needed
+  // release engine, port k for tags whose bit 0 is k, valids not needed
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                           ts_peek_valid,
+  input  logic [1:0]                     ts_peek_valid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [TAG_W-1:0]               ts_peek_tag,
-  output logic                           ts_peek_done,
+  input  logic [1:0][TAG_W-1:0]          ts_peek_tag,
+  output logic [1:0]                     ts_peek_done,
 
   // ready finder
   output logic [1:0]                     ready_event_valid,
@@ -229,6 +229,7 @@ module ors_tag_status
   end
 
   // read ports, one of them for the newest lookup kept below
+  // The peek ports and the lanes read one half of done each, by tag bit 0.
   logic [HISTORY-1:0]            history_valid_q;
   logic [HISTORY-1:0][TAG_W-1:0] history_tag_q;
   logic [HISTORY-1:0]            history_waiting_q;
@@ -236,7 +237,7 @@ module ors_tag_status
   logic [1:0][TAGS/2-1:0]        done_half;
   logic                          lookup_stored;
   logic                          fresh_waiting_stored;
-  logic                          peek_stored;
+  logic [1:0]                    peek_stored;
   logic [1:0]                    lane_stored;
 
   always_comb begin
@@ -249,17 +250,21 @@ module ors_tag_status
   logic [HIGHS-1:0]   lookup_high;
   logic [15:0]        lookup_low;
   logic [COLUMNS-1:0] lookup_column;
-  logic [HIGHS-1:0]   peek_high;
-  logic [15:0]        peek_low;
-  logic [COLUMNS-1:0] peek_column;
+  logic [1:0][HIGHS-1:0]     peek_high;
+  logic [1:0][15:0]          peek_low;
+  logic [1:0][COLUMNS/2-1:0] peek_column;
 
   always_comb begin
     lookup_high = decode_high(ts_lookup_tag[TAG_W-1:COLUMN_W+4]);
     lookup_low = decode_low(ts_lookup_tag[COLUMN_W+3:COLUMN_W]);
     lookup_column = decode_column(ts_lookup_tag[COLUMN_W-1:0]);
-    peek_high = decode_high(ts_peek_tag[TAG_W-1:COLUMN_W+4]);
-    peek_low = decode_low(ts_peek_tag[COLUMN_W+3:COLUMN_W]);
-    peek_column = decode_column(ts_peek_tag[COLUMN_W-1:0]);
+    for (int k = 0; k < 2; k++) begin
+      peek_high[k] = decode_high(ts_peek_tag[k][TAG_W-1:COLUMN_W+4]);
+      peek_low[k] = decode_low(ts_peek_tag[k][COLUMN_W+3:COLUMN_W]);
+      for (int i = 0; i < COLUMNS / 2; i++) begin
+        peek_column[k][i] = ts_peek_tag[k][COLUMN_W-1:1] == (COLUMN_W-1)'(i);
+      end
+    end
   end
 
   ors_tag_read #(.ROWS(ROWS), .COLUMNS(COLUMNS)) u_lookup_read (
@@ -292,14 +297,6 @@ module ors_tag_status
     .value         (fresh_waiting_stored)
   );
 
-  ors_tag_read #(.ROWS(ROWS), .COLUMNS(COLUMNS)) u_peek_read (
-    .bits          (done_all),
-    .row_high      (peek_high),
-    .row_low       (peek_low),
-    .column_select (peek_column),
-    .value         (peek_stored)
-  );
-
   for (genvar k = 0; k < 2; k++) begin : g_lane_read
     ors_tag_read #(.ROWS(ROWS), .COLUMNS(COLUMNS / 2)) u_read (
       .bits          (done_half[k]),
@@ -307,6 +304,14 @@ module ors_tag_status
       .row_low       (lane_low_q[k]),
       .column_select (lane_read_column_q[k]),
       .value         (lane_stored[k])
+    );
+
+    ors_tag_read #(.ROWS(ROWS), .COLUMNS(COLUMNS / 2)) u_peek_read (
+      .bits          (done_half[k]),
+      .row_high      (peek_high[k]),
+      .row_low       (peek_low[k]),
+      .column_select (peek_column[k]),
+      .value         (peek_stored[k])
     );
   end
 
@@ -337,18 +342,20 @@ module ors_tag_status
 
   // Lookup and peek include this cycle's clear and set. The matches are
   // kept, so that the stored bit passes one gate after the read tree.
-  (* keep *) forward_t lookup_forward;
-  (* keep *) forward_t peek_forward;
-  logic                lookup_next;
-  logic                peek_next;
+  (* keep *) forward_t       lookup_forward;
+  (* keep *) forward_t [1:0] peek_forward;
+  logic                      lookup_next;
+  logic [1:0]                peek_next;
 
   always_comb begin
     lookup_forward = forward(ts_lookup_tag, clear_write_valid_q, clear_write_tag_q, complete_write_valid_q, complete_write_tag_q,
                              ts_clear_valid, ts_clear_tag, complete_fire, ts_complete_tag);
-    peek_forward = forward(ts_peek_tag, clear_write_valid_q, clear_write_tag_q, complete_write_valid_q, complete_write_tag_q,
-                           ts_clear_valid, ts_clear_tag, complete_fire, ts_complete_tag);
     lookup_next = lookup_forward.force_set | (lookup_forward.keep & lookup_stored);
-    peek_next = peek_forward.force_set | (peek_forward.keep & peek_stored);
+    for (int k = 0; k < 2; k++) begin
+      peek_forward[k] = forward(ts_peek_tag[k], clear_write_valid_q, clear_write_tag_q, complete_write_valid_q, complete_write_tag_q,
+                                ts_clear_valid, ts_clear_tag, complete_fire, ts_complete_tag);
+      peek_next[k] = peek_forward[k].force_set | (peek_forward[k].keep & peek_stored[k]);
+    end
   end
 
   // The answers are loaded in every cycle, because each port reads its
