@@ -382,10 +382,10 @@ is not done, and kept otherwise. It never exceeds the quantum plus 16,383.
 
 Every peek is of the context's next tag, which becomes its head once the
 current head is released, and it goes to the peek port of the tag's bit 0.
-The next head is peeked only once the current head's length is known to be
-covered, so a visit that stops on its deficit spends no peek on the head
-after it. After ``COMMIT_MOVED`` and the release of ``tail0``, the new head
-is peeked to decide the deficit of the fix-up. Each port's peek is chosen a
+The next head is peeked as soon as its tag arrives from the link read, even
+before the current head's descriptor shows whether its length is covered.
+After ``COMMIT_MOVED`` and the release of ``tail0``, the new head is peeked
+to decide the deficit of the fix-up. Each port's peek is chosen a
 cycle ahead, round robin among the contexts that wait for that port, so up
 to two peeks are issued in a cycle, one of an even tag and one of an odd tag.
 
@@ -394,6 +394,22 @@ into free request lanes at the edge that registers the answer. When both
 answers of a cycle could load the same lane, the answer of port 0 takes it
 and the other step's read waits for the lane's round robin, at least one
 cycle later.
+
+A context overlaps its next step with the wait of its current head for the
+release port. Once the current head's descriptor shows its length covered
+and the peek shows the next head done, the context issues the descriptor
+and link reads of the next head through the request lanes before the
+current head is released. These are the reads ahead of the context. A head
+that is ``tail0`` is never read ahead, because its step carries the commit.
+
+A context holds the data of one head, so an answer read ahead is taken only
+if it returns in the cycle that releases the current head or later. An
+answer that returns earlier is dropped, and the read is issued again when
+its head becomes current. A read changes no state, so a dropped answer
+costs only time and lane bandwidth. The step's credit is asked for when its
+head becomes current, as for every other step. A visit that ends while
+reads ahead are out keeps its context until their answers have returned,
+because the answers carry the context's number.
 
 The release choice is registered. In the next cycle the chosen head's
 payload, and its commit decision when it is ``tail0``, are selected from
