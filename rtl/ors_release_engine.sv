@@ -184,6 +184,11 @@ module ors_release_engine
   context_set_t update_pending_q;
   context_set_t keep_pending_q;
   context_set_t fixup_q;
+  context_set_t ahead_q;
+  context_set_t ahead_desc_pending_q;
+  context_set_t ahead_desc_wait_q;
+  context_set_t ahead_link_pending_q;
+  context_set_t ahead_link_wait_q;
 
   // context data
   logic [DOMAIN_W-1:0]  domain_q       [CONTEXTS];
@@ -200,6 +205,8 @@ module ors_release_engine
   logic                 next_at_tail_q [CONTEXTS];
 
   logic [CONTEXTS-1:0][TAG_W-1:0]     head_all;
+  logic [CONTEXTS-1:0][TAG_W-1:0]     desc_tag_all;
+  logic [CONTEXTS-1:0][TAG_W-1:0]     link_tag_all;
   logic [CONTEXTS-1:0][TAG_W-1:0]     tail0_all;
   logic [CONTEXTS-1:0][DOMAIN_W-1:0]  domain_all;
   logic [CONTEXTS-1:0][DEFICIT_W-1:0] deficit_all;
@@ -214,6 +221,8 @@ module ors_release_engine
     for (int c = 0; c < CONTEXTS; c++) begin
       bank_select[c] = bank_select_q[c];
       head_all[c] = head_q[c];
+      desc_tag_all[c] = ahead_desc_pending_q[c] ? next_q[c] : head_q[c];
+      link_tag_all[c] = ahead_link_pending_q[c] ? next_q[c] : head_q[c];
       tail0_all[c] = tail0_q[c];
       domain_all[c] = domain_q[c];
       deficit_all[c] = deficit_q[c];
@@ -380,7 +389,7 @@ module ors_release_engine
     for (int h = 0; h < 2; h++) begin
       context_set_t eligible;
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = desc_pending_q[c] & ~step_desc_fired_q[c] & (head_q[c][2] == h[0]);
+        eligible[c] = ((desc_pending_q[c] & ~step_desc_fired_q[c]) | ahead_desc_pending_q[c]) & (desc_tag_all[c][2] == h[0]);
       end
       desc_lane_grant[h] = round_robin(eligible, desc_lane_above_q[h]);
       desc_lane_next_above[h] = next_above(eligible, desc_lane_above_q[h]);
@@ -410,7 +419,7 @@ module ors_release_engine
     for (int h = 0; h < 2; h++) begin
       context_set_t eligible;
       for (int c = 0; c < CONTEXTS; c++) begin
-        eligible[c] = link_pending_q[c] & ~step_link_fired_q[c] & (head_q[c][1] == h[0]);
+        eligible[c] = ((link_pending_q[c] & ~step_link_fired_q[c]) | ahead_link_pending_q[c]) & (link_tag_all[c][1] == h[0]);
       end
       link_lane_grant[h] = round_robin(eligible, link_lane_above_q[h]);
       link_lane_next_above[h] = next_above(eligible, link_lane_above_q[h]);
@@ -590,7 +599,7 @@ module ors_release_engine
       state_push[h] = state_pick_push[h] | visit_load[h] | first_state_load[h];
 
       if (desc_lane_grant[h] != '0) begin
-        desc_entry[h].tag = tag_of(desc_lane_grant[h], head_all);
+        desc_entry[h].tag = tag_of(desc_lane_grant[h], desc_tag_all);
         desc_entry[h].ctx = index_of(desc_lane_grant[h]);
       end else if (step_desc_open[0][h]) begin
         desc_entry[h].tag = peek_result_tag_q[0];
@@ -605,7 +614,7 @@ module ors_release_engine
       desc_push[h] = desc_lane_load[h] | step_desc_load[0][h] | step_desc_load[1][h] | first_desc_load[h];
 
       if (link_lane_grant[h] != '0) begin
-        link_entry[h].tag = tag_of(link_lane_grant[h], head_all);
+        link_entry[h].tag = tag_of(link_lane_grant[h], link_tag_all);
         link_entry[h].ctx = index_of(link_lane_grant[h]);
       end else if (step_link_open[0][h]) begin
         link_entry[h].tag = peek_result_tag_q[0];
@@ -1005,6 +1014,8 @@ module ors_release_engine
   context_set_t                         desc_arrival;
   context_set_t                         link_arrival;
   context_set_t                         desc_capture_q;
+  context_set_t                         desc_early;
+  context_set_t                         link_early;
   context_set_t                         link_capture_q;
   logic [LENGTH_W-1:0]                  arrival_length [CONTEXTS];
   logic [HANDLE_W-1:0]                  arrival_handle [CONTEXTS];
@@ -1020,8 +1031,10 @@ module ors_release_engine
       for (int b = 0; b < LINK_BANKS; b++) begin
         link_hit[b] = link_response_valid[b] & (link_response[b].ctx == CTX_W'(c));
       end
-      desc_arrival[c] = (desc_hit != '0) & desc_wait_q[c];
-      link_arrival[c] = (link_hit != '0) & link_wait_q[c];
+      desc_arrival[c] = (desc_hit != '0) & (desc_wait_q[c] | (ahead_desc_wait_q[c] & release_fired_q[c]));
+      link_arrival[c] = (link_hit != '0) & (link_wait_q[c] | (ahead_link_wait_q[c] & release_fired_q[c]));
+      desc_early[c] = (desc_hit != '0) & ahead_desc_wait_q[c] & ~release_fired_q[c];
+      link_early[c] = (link_hit != '0) & ahead_link_wait_q[c] & ~release_fired_q[c];
       arrival_length[c] = '0;
       arrival_handle[c] = '0;
       arrival_next[c] = '0;
@@ -1134,6 +1147,12 @@ module ors_release_engine
   context_set_t update_pending_next;
   context_set_t keep_pending_next;
   context_set_t fixup_next;
+  context_set_t ahead_next;
+  context_set_t ahead_desc_pending_next;
+  context_set_t ahead_desc_wait_next;
+  context_set_t ahead_link_pending_next;
+  context_set_t ahead_link_wait_next;
+  context_set_t ahead_start;
   logic [TAG_W-1:0]     head_next         [CONTEXTS];
   logic [DEFICIT_W-1:0] deficit_next      [CONTEXTS];
   context_set_t head_enable;
@@ -1191,6 +1210,12 @@ module ors_release_engine
     update_pending_next = update_pending_q;
     keep_pending_next = keep_pending_q;
     fixup_next = fixup_q;
+    ahead_next = ahead_q;
+    ahead_desc_pending_next = ahead_desc_pending_q;
+    ahead_desc_wait_next = ahead_desc_wait_q;
+    ahead_link_pending_next = ahead_link_pending_q;
+    ahead_link_wait_next = ahead_link_wait_q;
+    ahead_start = '0;
     head_enable = '0;
     deficit_enable = '0;
     stop = '0;
@@ -1216,6 +1241,7 @@ module ors_release_engine
         fixup_next[c] = 1'b0;
         peek_next_next[c] = 1'b0;
         next_checked_next[c] = 1'b0;
+        ahead_next[c] = 1'b0;
       end
 
       // state read of the visit
@@ -1252,13 +1278,28 @@ module ors_release_engine
           update_pending_next[c] = 1'b0;
         end
       end
-      if (desc_issue[c] || step_desc_fired_q[c]) begin
+      if (desc_issue[c] && ahead_desc_pending_q[c]) begin
+        ahead_desc_pending_next[c] = 1'b0;
+        ahead_desc_wait_next[c] = 1'b1;
+      end else if (desc_issue[c] || step_desc_fired_q[c]) begin
         desc_pending_next[c] = 1'b0;
         desc_wait_next[c] = 1'b1;
       end
-      if (link_issue[c] || step_link_fired_q[c]) begin
+      if (link_issue[c] && ahead_link_pending_q[c]) begin
+        ahead_link_pending_next[c] = 1'b0;
+        ahead_link_wait_next[c] = 1'b1;
+      end else if (link_issue[c] || step_link_fired_q[c]) begin
         link_pending_next[c] = 1'b0;
         link_wait_next[c] = 1'b1;
+      end
+
+      // an answer read ahead that returns before its head is current is
+      // dropped, and the read is made again when the head becomes current
+      if (desc_early[c]) begin
+        ahead_desc_wait_next[c] = 1'b0;
+      end
+      if (link_early[c]) begin
+        ahead_link_wait_next[c] = 1'b0;
       end
       if (peek_granted[c]) begin
         peek_pending_next[c] = 1'b0;
@@ -1339,6 +1380,15 @@ module ors_release_engine
       next_checked[c] = next_checked_q[c] | (peek_result[c] & peek_next_q[c]);
       next_done[c] = (peek_result[c] & peek_next_q[c]) ? peek_answer[c] : next_done_q[c];
 
+      // read the next step ahead while the current head waits for the port
+      ahead_start[c] = busy_q[c] & ~ending_q[c] & ~at_tail_q[c] & ~fixup_q[c] & ~ahead_q[c] & desc_have_q[c] & covered_q[c]
+                       & link_have_q[c] & next_checked[c] & next_done[c] & ~next_at_tail_q[c] & ~release_fired_q[c] & ~tail_fired[c];
+      if (ahead_start[c]) begin
+        ahead_next[c] = 1'b1;
+        ahead_desc_pending_next[c] = 1'b1;
+        ahead_link_pending_next[c] = 1'b1;
+      end
+
       // stop on deficit or credit
       stop[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & (~covered_q[c] | (~reserve_held_q[c] & reserve_denied_q[c] & ~reserve_wait_q[c] & ~reserve_pending_q[c]));
       if (stop[c]) begin
@@ -1377,7 +1427,18 @@ module ors_release_engine
         end else begin
           at_tail_next[c] = next_at_tail_q[c];
           next_checked_next[c] = 1'b0;
-          if (next_checked[c] && next_done[c]) begin
+          if (ahead_q[c]) begin
+            ahead_next[c] = 1'b0;
+            reserve_pending_next[c] = 1'b1;
+            desc_pending_next[c] = ~ahead_desc_wait_next[c];
+            desc_wait_next[c] = ahead_desc_wait_next[c];
+            link_pending_next[c] = ~ahead_link_wait_next[c];
+            link_wait_next[c] = ahead_link_wait_next[c];
+            ahead_desc_pending_next[c] = 1'b0;
+            ahead_desc_wait_next[c] = 1'b0;
+            ahead_link_pending_next[c] = 1'b0;
+            ahead_link_wait_next[c] = 1'b0;
+          end else if (next_checked[c] && next_done[c]) begin
             done_ok_next[c] = 1'b1;
             reserve_pending_next[c] = 1'b1;
             desc_pending_next[c] = 1'b1;
@@ -1406,6 +1467,8 @@ module ors_release_engine
       // an ending visit gives back its reservation and its early peek
       if (ending_next[c] && !ending_q[c]) begin
         reserve_pending_next[c] = 1'b0;
+        ahead_desc_pending_next[c] = 1'b0;
+        ahead_link_pending_next[c] = 1'b0;
         if (peek_next_next[c] && peek_pending_q[c] && !peek_granted[c] && !peek_granted_next[c]) begin
           peek_pending_next[c] = 1'b0;
           peek_next_next[c] = 1'b0;
@@ -1417,7 +1480,7 @@ module ors_release_engine
       end
 
       // free the context once nothing is outstanding
-      if (busy_q[c] && ending_q[c] && !(state_held[c] | update_pending_q[c] | keep_pending_q[c] | drop_pending_q[c] | commit_pending_q[c] | commit_wait_q[c] | commit_have_q[c] | desc_pending_q[c] | desc_wait_q[c] | link_pending_q[c] | link_wait_q[c] | peek_pending_q[c] | peek_wait_q[c] | reserve_wait_q[c] | wait_visit_q[c] | visit_pending_q[c])) begin
+      if (busy_q[c] && ending_q[c] && !(state_held[c] | update_pending_q[c] | keep_pending_q[c] | drop_pending_q[c] | commit_pending_q[c] | commit_wait_q[c] | commit_have_q[c] | desc_pending_q[c] | desc_wait_q[c] | link_pending_q[c] | link_wait_q[c] | ahead_desc_pending_q[c] | ahead_desc_wait_q[c] | ahead_link_pending_q[c] | ahead_link_wait_q[c] | peek_pending_q[c] | peek_wait_q[c] | reserve_wait_q[c] | wait_visit_q[c] | visit_pending_q[c])) begin
         busy_next[c] = 1'b0;
       end
     end
@@ -1455,6 +1518,11 @@ module ors_release_engine
       update_pending_q <= '0;
       keep_pending_q <= '0;
       fixup_q <= '0;
+      ahead_q <= '0;
+      ahead_desc_pending_q <= '0;
+      ahead_desc_wait_q <= '0;
+      ahead_link_pending_q <= '0;
+      ahead_link_wait_q <= '0;
     end else begin
       busy_q <= busy_next;
       ending_q <= ending_next;
@@ -1486,6 +1554,11 @@ module ors_release_engine
       update_pending_q <= update_pending_next;
       keep_pending_q <= keep_pending_next;
       fixup_q <= fixup_next;
+      ahead_q <= ahead_next;
+      ahead_desc_pending_q <= ahead_desc_pending_next;
+      ahead_desc_wait_q <= ahead_desc_wait_next;
+      ahead_link_pending_q <= ahead_link_pending_next;
+      ahead_link_wait_q <= ahead_link_wait_next;
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       if (head_enable[c]) begin
@@ -1502,27 +1575,24 @@ module ors_release_engine
   // link answers only, so a peek that a release or a fix-up asks for goes
   // out a cycle later. Every peek is of the context's next tag, which is
   // also its head once the head has been released, and goes to the port
-  // of the tag's bit 0. The early peek of a next head waits until the
-  // current head's length is known to be covered, so a visit that stops
-  // on its deficit spends no peek. An early peek asked for in the cycle
-  // its visit stops is still sent, so that the context can end.
+  // of the tag's bit 0. The early peek of a next head goes out as soon as
+  // its tag arrives, so that the reads ahead can start while the current
+  // head waits. An early peek asked for in the cycle its visit stops is
+  // still sent, so that the context can end.
   context_set_t                   peek_above_next [2];
   context_set_t                   peek_choice;
-  context_set_t                   peek_early_open;
   context_set_t                   peek_odd;
   context_set_t                   peek_lane [2];
   logic [CONTEXTS-1:0][TAG_W-1:0] peek_tag_next;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      peek_early_open[c] = (desc_have_q[c] & covered_q[c]) | ending_q[c];
       peek_odd[c] = next_q[c][0];
       peek_tag_next[c] = next_q[c];
     end
     peek_lane[0] = ~peek_odd;
     peek_lane[1] = peek_odd;
-    peek_choice = (peek_pending_q & ~peek_granted & (~peek_next_q | peek_early_open))
-                  | (link_capture & ~ending_q & ~at_tail_q & peek_early_open);
+    peek_choice = (peek_pending_q & ~peek_granted) | (link_capture & ~ending_q & ~at_tail_q);
     for (int k = 0; k < 2; k++) begin
       peek_above_next[k] = (peek_grant[k] != '0) ? next_above(peek_pending_q & peek_lane[k], peek_above_q[k]) : peek_above_q[k];
       peek_grant_next[k] = round_robin(peek_choice & peek_lane[k], peek_above_next[k]);
