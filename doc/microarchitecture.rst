@@ -168,13 +168,13 @@ State banks
   that writes reads its word first, and results are forwarded between
   operations on one word that are in flight together. The two domains of a
   word share it, so a word is the unit of forwarding. The queue holds
-  ``BANK_QUEUE_DEPTH + 2`` waiting requests (6) and the two in the read
+  ``BANK_QUEUE_DEPTH + 1`` waiting requests (5) and the two in the read
   stages, which keep their entries until they reach the modify stage. The
-  two entries beyond the descriptor and link banks' depth take the requests
-  that collect behind a parked commit, so that the bank keeps taking
-  enqueues while the decision is on its way. An operation that
-  cannot leave the modify stage is read again together with the one behind
-  it. The head change of a write leaves with the write and never before it.
+  entry beyond the descriptor and link banks' depth takes a request that
+  collects behind a parked commit, so that the bank keeps taking enqueues
+  while the decision is on its way. An operation that cannot leave the
+  modify stage is read again together with the one behind it. The head
+  change of a write leaves with the write and never before it.
 
 Enqueue
   The bank reads the word. If the domain is empty it writes head and tail to
@@ -363,7 +363,7 @@ sees the stale bit.
 Release engine
 --------------
 
-Twenty contexts run visits. A visit reads the state once, then walks the
+Nineteen contexts run visits, as many as the cell limit leaves room for. A visit reads the state once, then walks the
 list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
 ``link[head]``; the next head's ``done`` is peeked before its step. The first
 head of a visit is not peeked, because the event that made its domain ready
