@@ -377,9 +377,9 @@ module calabar_ors #(
   // ---------------------------------------------------------------------
   // Domain state
 
-  // A state bank holds two more waiting requests than the other banks,
+  // A state bank holds one more waiting request than the other banks,
   // because a parked commit stops its queue and the enqueues behind it.
-  localparam int STATE_QUEUE_DEPTH = BANK_QUEUE_DEPTH + 2;
+  localparam int STATE_QUEUE_DEPTH = BANK_QUEUE_DEPTH + 1;
 
   logic [STATE_BANKS-1:0]                 state_bank_request_valid;
   logic [STATE_BANKS-1:0]                 state_bank_request_ready;

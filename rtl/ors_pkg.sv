@@ -11,7 +11,7 @@ package ors_pkg;
   localparam int DEFICIT_W  = 15;
   localparam int QUANTUM_W  = 14;
   localparam int CREDIT_W   = 12;
-  localparam int CONTEXTS   = 20;
+  localparam int CONTEXTS   = 19;
   localparam int CTX_W      = 5;
 
   // sizes
