@@ -1031,6 +1031,8 @@ module ors_release_engine
       for (int b = 0; b < LINK_BANKS; b++) begin
         link_hit[b] = link_response_valid[b] & (link_response[b].ctx == CTX_W'(c));
       end
+      // The context holds one head's data, so an answer read ahead lands
+      // only in the cycle that releases the head before it, or later.
       desc_arrival[c] = (desc_hit != '0) & (desc_wait_q[c] | (ahead_desc_wait_q[c] & release_fired_q[c]));
       link_arrival[c] = (link_hit != '0) & (link_wait_q[c] | (ahead_link_wait_q[c] & release_fired_q[c]));
       desc_early[c] = (desc_hit != '0) & ahead_desc_wait_q[c] & ~release_fired_q[c];
@@ -1293,8 +1295,7 @@ module ors_release_engine
         link_wait_next[c] = 1'b1;
       end
 
-      // an answer read ahead that returns before its head is current is
-      // dropped, and the read is made again when the head becomes current
+      // drop an answer read ahead that returns before its head is current
       if (desc_early[c]) begin
         ahead_desc_wait_next[c] = 1'b0;
       end
@@ -1427,6 +1428,7 @@ module ors_release_engine
         end else begin
           at_tail_next[c] = next_at_tail_q[c];
           next_checked_next[c] = 1'b0;
+          // take the reads ahead as the step's own, and ask again for a dropped one
           if (ahead_q[c]) begin
             ahead_next[c] = 1'b0;
             reserve_pending_next[c] = 1'b1;
