@@ -151,7 +151,7 @@ type
   end;
 
   -- release engine
-  phase_t: enum { IDLE, START, READ, WALK, NEXT, PEEK, COMMIT, MOVED, FINAL };
+  phase_t: enum { IDLE, START, READ, WALK, NEXT, PEEK, COMMIT, MOVED, FINAL, DRAIN };
   access_t: enum { NONE, ASK, WAIT, HAVE };
 
   context_state_t: record
@@ -169,6 +169,9 @@ type
     commit: access_t;
     commit_tail: tag_t;
     fixup: boolean;
+    ahead: boolean;
+    ahead_desc: access_t;
+    ahead_link: access_t;
   end;
 
   reference_queue_t: record
@@ -213,7 +216,7 @@ var
   input_completion_length: length_t;
   input_credit: boolean;
   input_link_busy: boolean;
-  input_peek_loser: 0..CONTEXT_COUNT;
+  input_port_loser: 0..CONTEXT_COUNT;
   draining: boolean;
   drain_wait: 0..DRAIN_LIMIT;
   link_stall: 0..LINK_STALL_MAX;
@@ -368,6 +371,9 @@ end;
 -- set up the next step
 procedure step(c: context_t);
 begin
+  context[c].ahead := false;
+  context[c].ahead_desc := NONE;
+  context[c].ahead_link := NONE;
   if context[c].head = context[c].tail0 then
     context[c].commit := ASK;
     context[c].desc := ASK;
@@ -469,6 +475,24 @@ begin
       end;
 
     case WALK:
+      -- reads ahead of the next head
+      if context[c].ahead_desc = ASK & desc_free then
+        undefine desc_entry;
+        desc_entry.write := false;
+        desc_entry.tag := context[c].next;
+        desc_entry.context := c;
+        desc_push := true;
+        desc_free := false;
+        context[c].ahead_desc := WAIT;
+      end;
+      if context[c].ahead_link = ASK & read_free then
+        undefine read_entry;
+        read_entry.address := context[c].next;
+        read_entry.context := c;
+        read_push := true;
+        read_free := false;
+        context[c].ahead_link := WAIT;
+      end;
       if context[c].desc = ASK & desc_free then
         undefine desc_entry;
         desc_entry.write := false;
@@ -490,7 +514,7 @@ begin
         eff := topped_deficit(c);
         ok := eff >= context[c].length & (context[c].reservation | credit > booked);
         if ok then
-          if !take & !port_used then
+          if !take & !port_used & input_port_loser != c then
             cover "release beyond the reserved credit" !context[c].reservation;
             take := true;
             take_reserved := context[c].reservation;
@@ -499,13 +523,48 @@ begin
             release(c, context[c].head);
             context[c].deficit := eff - context[c].length;
             context[c].first := false;
-            context[c].phase := NEXT;
+            if context[c].ahead then
+              -- The next head becomes current. Reads ahead still out are
+              -- its reads, and a dropped one is asked for again.
+              cover "read ahead still out at the release" context[c].ahead_desc = WAIT;
+              context[c].head := context[c].next;
+              undefine context[c].next;
+              undefine context[c].length;
+              if context[c].ahead_desc = WAIT then
+                context[c].desc := WAIT;
+              else
+                context[c].desc := ASK;
+              end;
+              if context[c].ahead_link = WAIT then
+                context[c].link := WAIT;
+              else
+                context[c].link := ASK;
+              end;
+              context[c].ahead := false;
+              context[c].ahead_desc := NONE;
+              context[c].ahead_link := NONE;
+            else
+              context[c].phase := NEXT;
+            end;
+          elsif !context[c].ahead & context[c].link = HAVE then
+            -- the head waits for the port, so read the next step ahead
+            cover "release waits for the port" input_port_loser = c;
+            if context[c].next != context[c].tail0 then
+              if done[context[c].next] then
+                cover "step read ahead" true;
+                context[c].ahead := true;
+                context[c].ahead_desc := ASK;
+                context[c].ahead_link := ASK;
+              end;
+            end;
           end;
         elsif context[c].link = HAVE then
           cover "visit stops on deficit or credit" true;
           context[c].deficit := eff;
           context[c].first := false;
           context[c].fixup := false;
+          if context[c].ahead_desc = ASK then context[c].ahead_desc := NONE; end;
+          if context[c].ahead_link = ASK then context[c].ahead_link := NONE; end;
           context[c].phase := FINAL;
         end;
       end;
@@ -610,6 +669,18 @@ begin
         bank_push := true;
         bank_free := false;
         if context[c].reservation then drops := drops + 1; end;
+        if context[c].ahead_desc = WAIT | context[c].ahead_link = WAIT then
+          -- the answers read ahead carry this context's number
+          cover "visit ends with reads ahead out" true;
+          context[c].reservation := false;
+          context[c].phase := DRAIN;
+        else
+          idle_context(c);
+        end;
+      end;
+
+    case DRAIN:
+      if context[c].ahead_desc != WAIT & context[c].ahead_link != WAIT then
         idle_context(c);
       end;
 
@@ -769,11 +840,21 @@ begin
   -- return descriptor read data
   if desc_bank.out_valid then
     c := desc_bank.out_context;
-    if (context[c].phase != WALK & context[c].phase != COMMIT) | context[c].desc != WAIT then
-      error "descriptor response to a context that is not reading";
+    ok := false;
+    if context[c].phase = WALK | context[c].phase = FINAL | context[c].phase = DRAIN then
+      ok := context[c].ahead_desc = WAIT;
     end;
-    context[c].length := desc_bank.out_length;
-    context[c].desc := HAVE;
+    if ok then
+      -- an answer read ahead before its head is current is dropped
+      cover "descriptor read ahead dropped" true;
+      context[c].ahead_desc := NONE;
+    else
+      if (context[c].phase != WALK & context[c].phase != COMMIT) | context[c].desc != WAIT then
+        error "descriptor response to a context that is not reading";
+      end;
+      context[c].length := desc_bank.out_length;
+      context[c].desc := HAVE;
+    end;
     undefine desc_bank.out_context;
     undefine desc_bank.out_length;
     desc_bank.out_valid := false;
@@ -802,12 +883,21 @@ begin
   -- return link read data
   if link_bank.out_valid then
     c := link_bank.out_context;
-    if (context[c].phase != WALK & context[c].phase != NEXT & context[c].phase != MOVED &
-        context[c].phase != FINAL) | context[c].link != WAIT then
-      error "link response to a context that is not reading";
+    ok := false;
+    if context[c].phase = WALK | context[c].phase = FINAL | context[c].phase = DRAIN then
+      ok := context[c].ahead_link = WAIT;
     end;
-    context[c].next := link_bank.out_next;
-    context[c].link := HAVE;
+    if ok then
+      cover "link read ahead dropped" true;
+      context[c].ahead_link := NONE;
+    else
+      if (context[c].phase != WALK & context[c].phase != NEXT & context[c].phase != MOVED &
+          context[c].phase != FINAL) | context[c].link != WAIT then
+        error "link response to a context that is not reading";
+      end;
+      context[c].next := link_bank.out_next;
+      context[c].link := HAVE;
+    end;
     undefine link_bank.out_context;
     undefine link_bank.out_next;
     link_bank.out_valid := false;
@@ -1064,7 +1154,7 @@ begin
   for k := 0 to CONTEXT_COUNT - 1 do
     c := k;
     if context[c].phase = PEEK then
-      if input_peek_loser = c then
+      if input_port_loser = c then
         cover "peek waits for its port" true;
       elsif done[context[c].head] then
         step(c);
@@ -1273,11 +1363,11 @@ begin
   return LENGTH_SHORT;
 end;
 
-procedure run(credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT);
+procedure run(credit_return: boolean; link_busy: boolean; port_loser: 0..CONTEXT_COUNT);
 begin
   input_credit := credit_return;
   input_link_busy := link_busy;
-  input_peek_loser := peek_loser;
+  input_port_loser := port_loser;
   cycle();
   undefine input_enqueue;
   undefine input_enqueue_tag;
@@ -1287,17 +1377,26 @@ begin
   undefine input_completion_length;
   undefine input_credit;
   undefine input_link_busy;
-  undefine input_peek_loser;
+  undefine input_port_loser;
 end;
 
 -- skip inputs that change nothing
-function useful(credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT): boolean;
+function useful(credit_return: boolean; link_busy: boolean; port_loser: 0..CONTEXT_COUNT): boolean;
 begin
   if draining then return false; end;
-  -- only a context that can reach PEEK in this cycle waits for a port
-  if peek_loser < CONTEXT_COUNT then
-    if context[peek_loser].phase != PEEK &
-       !(context[peek_loser].phase = NEXT & context[peek_loser].link = HAVE) then
+  -- Only a context that can reach PEEK in this cycle waits for a peek
+  -- port, and only one whose head could leave now, with a next step to
+  -- read ahead or reads ahead out, waits for the release port.
+  if port_loser < CONTEXT_COUNT then
+    if context[port_loser].phase = WALK then
+      if context[port_loser].desc != HAVE | context[port_loser].link != HAVE then
+        return false;
+      end;
+      if !context[port_loser].ahead & context[port_loser].next = context[port_loser].tail0 then
+        return false;
+      end;
+    elsif context[port_loser].phase != PEEK &
+          !(context[port_loser].phase = NEXT & context[port_loser].link = HAVE) then
       return false;
     end;
   end;
@@ -1320,21 +1419,22 @@ end;
 -- A cycle takes an enqueue or a completion, and a credit. In a cycle without
 -- inputs another state bank can hold the link write port, up to
 -- LINK_STALL_MAX cycles in a row. A context about to peek can find its
--- peek port taken, and peek_loser names it.
-ruleset credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT do
+-- peek port taken, or one about to release its head the release port, as
+-- if another context of the design had it, and port_loser names it.
+ruleset credit_return: boolean; link_busy: boolean; port_loser: 0..CONTEXT_COUNT do
 
   rule "cycle"
-    useful(credit_return, link_busy, peek_loser)
+    useful(credit_return, link_busy, port_loser)
   ==>
   begin
     input_enqueue := false;
     input_completion := false;
-    run(credit_return, link_busy, peek_loser);
+    run(credit_return, link_busy, port_loser);
   end;
 
   ruleset t: tag_t; d: domain_t do
     rule "cycle with enqueue"
-      useful(credit_return, link_busy, peek_loser) & !link_busy &
+      useful(credit_return, link_busy, port_loser) & !link_busy &
       isundefined(owner[t]) & enqueue_ready()
     ==>
     begin
@@ -1342,13 +1442,13 @@ ruleset credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT
       input_enqueue_tag := t;
       input_enqueue_domain := d;
       input_completion := false;
-      run(credit_return, link_busy, peek_loser);
+      run(credit_return, link_busy, port_loser);
     end;
   end;
 
   ruleset t: tag_t; long: boolean do
     rule "cycle with completion"
-      useful(credit_return, link_busy, peek_loser) & !link_busy &
+      useful(credit_return, link_busy, port_loser) & !link_busy &
       may_complete(t) & completion_ready()
     ==>
     begin
@@ -1356,7 +1456,7 @@ ruleset credit_return: boolean; link_busy: boolean; peek_loser: 0..CONTEXT_COUNT
       input_completion := true;
       input_completion_tag := t;
       input_completion_length := length_of(long);
-      run(credit_return, link_busy, peek_loser);
+      run(credit_return, link_busy, port_loser);
     end;
   end;
 
