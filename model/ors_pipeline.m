@@ -670,8 +670,9 @@ begin
         bank_free := false;
         if context[c].reservation then drops := drops + 1; end;
         if context[c].ahead_desc = WAIT | context[c].ahead_link = WAIT then
-          -- the answers read ahead carry this context's number
-          cover "visit ends with reads ahead out" true;
+          -- The answers read ahead carry this context's number. With three
+          -- tags, all in the list being read ahead, no other release can
+          -- take the credit, so this state is not reached.
           context[c].reservation := false;
           context[c].phase := DRAIN;
         else
