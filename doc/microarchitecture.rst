@@ -363,9 +363,10 @@ sees the stale bit.
 Release engine
 --------------
 
-Nineteen contexts run visits, as many as the cell limit leaves room for. A visit reads the state once, then walks the
-list. Each step reads ``desc[head]`` and, unless the head is ``tail0``,
-``link[head]``; the next head's ``done`` is peeked before its step. The first
+Nineteen contexts run visits, as many as the cell limit leaves room for. A
+visit reads the state once, then walks the list. Each step reads
+``desc[head]`` and, unless the head is ``tail0``, ``link[head]``; the next
+head's ``done`` is peeked before its step. The first
 head of a visit is not peeked, because the event that made its domain ready
 shows it done. The head is released while it is done, the deficit covers its
 length and a credit is granted. The quantum is added once, at the first step,
