@@ -557,6 +557,12 @@ An earlier answer is dropped, and the read is issued again once its head is
 current. The next head is also peeked as soon as its tag arrives, without
 waiting for the current head's coverage.
 
+Run Q3 starts from run Q2's RTL rather than from the main line's, because
+run Q2's enqueue-first state banks are what let the enqueue stream keep up
+(7,914 enqueues in the window against 7,514 in run Q1), and without that no
+change of the engine alone can reach 1,000. Its two peek ports had already
+been through the pipeline model.
+
 With twenty contexts and state queues of 6 (commit 048175d) the workload
 gave 966 and the block synthesized to 151,901 cells, 1,901 over the limit.
 Run Q2 was not synthesized again, but the engine of 048175d maps to 1,647
@@ -793,7 +799,12 @@ a release whose next head was never peeked, is not. Since the next head is
 peeked as soon as its tag arrives, and a head leaves only with its link
 answer in hand, that arm can no longer be reached.
 
-MUTANT_FIGURES
+The mutant check did not give a verdict. ``signoff run
+signoff/calabar_ors.toml -j 3 --only mutants --out build/signoff/mutants``
+on commit 72448dd ran its 50 mutants and its proofs and then stopped on a
+full disk, shared with other work on the machine, while writing its
+table, so its counts were lost. A second run was started after space was
+freed.
 
 Not done
 --------
