@@ -799,12 +799,19 @@ a release whose next head was never peeked, is not. Since the next head is
 peeked as soon as its tag arrives, and a head leaves only with its link
 answer in hand, that arm can no longer be reached.
 
-The mutant check did not give a verdict. ``signoff run
-signoff/calabar_ors.toml -j 3 --only mutants --out build/signoff/mutants``
-on commit 72448dd ran its 50 mutants and its proofs and then stopped on a
-full disk, shared with other work on the machine, while writing its
-table, so its counts were lost. A second run was started after space was
-freed.
+``signoff run signoff/calabar_ors.toml -j 3 --only mutants --out
+build/signoff/mutants`` on commit e590831, whose RTL is that of 72448dd,
+passed in 1,310 s. A first run stopped on a full disk, shared with other
+work on the machine, while writing its table, and gave no verdict. The
+draw over all modules caught 26 of 30 mutants, exactly the bar, and the
+control draw 16 of 20, both as in run Q2. The survivors are the kinds that
+run Q2 left, under its numbers or the next ones: 17 (the enqueue buffer's
+``pop``), 19 (the leaf macro's read enable held at 1), 26 (a bit of
+``first_link_fired`` in the first watch) and 28 (the odd peek port's row
+select 50 held at 0), and in control the state lane's round-robin pointer
+(92), the link bank's ``write_blocked`` match (102), ``tail_open`` where it
+loads the payload (105) and ``nonempty`` of a state answer stuck at 1
+(107). None lies in the logic of the reads ahead.
 
 Not done
 --------
