@@ -1,11 +1,12 @@
-Release rate with two peek ports
-================================
+Release rate attempts
+=====================
 
-Neither attempt below is in the design. Their specification, model and RTL
-commits are kept on a side branch of the history, joined by merge be60ca5
-without their changes, so the design, the microarchitecture document and
-the benches on the main line stay at the microarchitecture of 6e3c76e. A
-third attempt is needed before the rate is listed as missed for good.
+Runs Q1, Q2 and Q3 were made on side branches of the history and joined
+to the main line by merges that take none of their changes (be60ca5 for Q1
+and Q2, 460f90d for Q3). The design, the microarchitecture document and the
+benches on the main line stay at the microarchitecture of 6e3c76e. None of
+the three reached the specification's rate, and the best, run Q3, gives
+955.
 
 The workload run of the testbench (``+test=workload +seed=12``) gave 848
 releases per 1,000 cycles at commit fe629db against the specification's
@@ -480,3 +481,367 @@ there is no room for more contexts or the release buffer without taking
 cells out elsewhere. The trials ran only the workload run with seed 12,
 and their figures come from the probe, not from the sign-off command. The
 pipeline model was not run, because the engine's pipeline did not change.
+
+Run Q3: reads ahead
+===================
+
+Where the idle cycles come from
+-------------------------------
+
+A probe in a scratch copy of the bench recorded, in each cycle of the
+measured window, what each context of run Q2's RTL waited for (commit
+6da14fc, seed 12). The release port was idle in 387 cycles. In 185 of them
+all twenty contexts were busy, and in the other 202 a context had just been
+freed and took the finder's visit in that cycle. No cycle had a free
+context and no visit on offer, so the finder does not idle the port. The
+contexts' cycles in the window were spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context state
+     - Context-cycles in the window
+     - In the 387 idle cycles
+   * - visit read
+     - 31,347
+     - 2,034
+   * - descriptor read
+     - 65,924
+     - 3,384
+   * - ready, waiting for the release port
+     - 24,292
+     - 403
+   * - releasing
+     - 7,613
+     - 0
+   * - ``tail0`` and its commit
+     - 10,262
+     - 576
+   * - ending
+     - 8,415
+     - 588
+   * - peek
+     - 4,958
+     - 299
+   * - link read
+     - 3,269
+     - 200
+   * - free
+     - 3,902
+     - 256
+
+The descriptor reads take the largest share. In the 3,268 visits of the
+window, 2,561 ended on a head whose descriptor showed it longer than the
+deficit, and a visit learned that only from the descriptor of the head
+after its last release, which it read after that release. The next head
+was known to be done only 1.9 cycles before the current head left, on
+average over 3,379 steps, because the early peek waited until the current
+head's length was known to be covered. Consecutive releases of a visit were
+12.4 cycles apart. A visit read took 1.6 cycles to reach its bank and 8.0
+to 8.2 more to return, and a descriptor read 1.5 cycles in the pending set
+and 4.1 from its lane to its answer (probes of the trials below). The
+enqueue stream was taken in 7,914 of the 8,000 cycles (run Q2's record),
+so the contexts, and the reads they wait for, hold the rate.
+
+The change
+----------
+
+In run Q3 (Calabar-ORS microarchitecture, sections State banks and Release
+engine) a context reads its next step ahead while its current head waits
+for the release port. Once the current head's descriptor shows its length
+covered and the peek shows the next head done, and the next head is not
+``tail0``, the context issues the next head's descriptor and link reads.
+The context keeps the data of one head, so an answer read ahead is taken
+only if it returns in the cycle that releases the current head or later.
+An earlier answer is dropped, and the read is issued again once its head is
+current. The next head is also peeked as soon as its tag arrives, without
+waiting for the current head's coverage.
+
+Run Q3 starts from run Q2's RTL rather than from the main line's, because
+run Q2's enqueue-first state banks are what let the enqueue stream keep up
+(7,914 enqueues in the window against 7,514 in run Q1), and without that no
+change of the engine alone can reach 1,000. Its two peek ports had already
+been through the pipeline model.
+
+With twenty contexts and state queues of 6 (commit 048175d) the workload
+gave 966 and the block synthesized to 151,901 cells, 1,901 over the limit.
+Run Q2 was not synthesized again, but the engine of 048175d maps to 1,647
+cells more than run Q2's as a unit, so run Q2 would be about 150,250
+cells on the present synthesis, which maps the register arrays before
+synthesis, and not the 148,785 of its record. Commit 9335e8d therefore runs nineteen
+contexts and state queues of 5, which synthesize to 147,475 cells.
+
+Results
+-------
+
+The bench figures come from ``signoff run signoff/calabar_ors.toml -j 1
+--only lock,design,bench --out build/signoff/bench``, which also runs the
+11 directed runs of ``ors_case_tb``. The seeds other than 12 were run with
+the bench built as the sign-off command builds it. The cells and the area
+with the macros come from ``make -f flow/flow.mk synth FLOW_DIR=build/flow
+FLOW_CORES=3``, read from its log. The enqueues taken, the port idle
+cycles and the backlog come from the probe. Commit 048175d ran its bench
+with ``-j 3``, and run Q2's bench was run again at commit 6da14fc. Run
+Q2's seeds 1 to 5 are those of its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run Q2
+     - 048175d
+     - Run Q3, 9335e8d
+   * - contexts, state queue depth
+     - 20, 6
+     - 20, 6
+     - 19, 5
+   * - ``release_permille``, seed 12
+     - 952
+     - 966
+     - 955
+   * - seeds 1 to 5
+     - 950, 950, 958, 954, 952
+     - 974, 962, 963, 960, 970
+     - 950, 950, 952, 954, 955
+   * - idle completion to release (cycles)
+     - 20
+     - 20
+     - 20 for every seed
+   * - bench items passing
+     - 16 of 16 (at 6da14fc)
+     - 16 of 16
+     - 16 of 16
+   * - enqueues taken in the window
+     - 7,914
+     - not counted
+     - 7,888
+   * - release port idle in the window (cycles)
+     - 387
+     - 275
+     - 361
+   * - backlog at the window's end
+     - 532
+     - 430
+     - 478
+   * - cells after synthesis
+     - 148,785 on the older synthesis
+     - 151,901
+     - 147,475
+   * - area with the macros (um2)
+     - 35,117 on the older synthesis
+     - 35,465
+     - 34,826
+
+In run Q3's window, 4,832 steps were read ahead and 4,830 of their heads
+became current. At that point the descriptor read ahead was still out in
+2,672 of them and had not yet left the pending set in 1,812, because the
+current head is often chosen for release within a cycle or two of the
+peek. 346 descriptor answers and 403 link answers came back before their
+head was current and were dropped.
+
+Trials
+------
+
+Each trial ran only the workload run with seed 12, in a scratch copy of the
+RTL with the probe, and none was committed except 048175d and 9335e8d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``release_permille``
+   * - run Q2, 20 contexts, queues of 6
+     - 952
+   * - reads ahead into a second set of head data (length, handle, next tag) per context
+     - 969
+   * - the same, next head peeked as its tag arrives
+     - 973 (engine 44,120 cells as a unit)
+   * - the same, the step read ahead asks for its credit early
+     - 970
+   * - the same with 18 contexts
+     - 945
+   * - the same with 16 contexts
+     - 893
+   * - reads ahead without a second set, early answers dropped (048175d)
+     - 966 (engine 39,492 cells)
+   * - 048175d, release choice favouring contexts with reads ahead
+     - 931
+   * - 048175d, release choice favouring contexts without
+     - 967
+   * - 048175d, queues of 5
+     - 949
+   * - 048175d, 20 contexts, queues of 4
+     - 920
+   * - 048175d, 18 contexts, queues of 6
+     - 941
+   * - 048175d, 19 contexts, queues of 5 (9335e8d)
+     - 955
+
+The second set of head data kept the early answers and gained 7 more, but
+its engine is about 4,600 cells larger than 048175d's. At a given cell
+count, contexts and state queue entries gain as much as the reads ahead, so
+the reads ahead pay only because they are cheap. Asking for the credit of
+the step read ahead changed nothing, and the release choice is not what
+idles the port either.
+
+Unit timing
+-----------
+
+``scripts/unit_timing.sh`` maps one unit on its own at SS with ideal wires.
+The state bank is timed with its queue depth set to 5 in a scratch copy,
+because the top sets it and the unit's default stays 4. The engine's worst
+path starts at its reset register, which drives 654 loads unbuffered, and
+the figure beside it was taken with that register left out, by the same
+timing setup on the same netlist. The tag status and the state crossbar did
+not change after run Q2, whose figures stand, and the top was not timed on
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, path group
+     - Run Q2 (ps)
+     - Run Q3 (ps)
+   * - ``ors_release_engine``, register to register
+     - -1,321.3 (reset), +18.1 without it
+     - -1,458.2 (reset), +105.9 without it
+   * - ``ors_release_engine``, from inputs
+     - +61.3 (``state_response_valid``)
+     - +48.0 (``state_response_valid``)
+   * - ``ors_release_engine``, to outputs
+     - not recorded
+     - +399.2 (``desc_read``)
+   * - ``ors_release_engine``, cells
+     - 37,845
+     - 37,986
+   * - ``ors_state_bank``, register to register
+     - +306.0
+     - +320.3
+   * - ``ors_state_bank``, from inputs
+     - +259.9
+     - +241.7
+   * - ``ors_state_bank``, cells
+     - 3,414
+     - 3,271
+
+With one context fewer, the engine's worst path without the reset (a
+context register with a fanout of 36 into the lane choices) keeps 105.9 ps,
+still below the 250 ps that the unit estimate should keep for wires. The
+reads ahead add the choice between a context's head and its next tag to
+each request lane's entry, and five flags to each context, for about 1,650
+cells at twenty contexts (39,492 against 37,845). The engine of run Q3 has
+not been placed.
+
+Pipeline model
+--------------
+
+The pipeline model now reads ahead as the engine does. A context whose head
+could leave, whose next head is done and is not ``tail0``, issues the next
+head's descriptor and link reads when its release is held. An answer that
+returns before the release is dropped, the head that becomes current takes
+the reads still out as its own and asks again for a dropped one, and a
+visit that ends with reads ahead out keeps its context until they return.
+The model has two contexts and releases a head in the cycle it is ready, so
+its release could not be held with three tags, where a list long enough to
+read ahead holds every tag. The first run ended with the five new covers
+unhit and the state count of run Q1, and the input that held a peek for a
+cycle (now ``port_loser``) may now also hold the release of a context that
+could read ahead, as if another context of the design had the port.
+
+``make model MODEL_THREADS=2`` on commit 04d123c, given two threads so
+that the coverage and mutant checks could run beside it, found no error of
+the ordering protocol in 53,030,325 states and 259,667,595 rules in 3,245
+s, against 53,020,383 states before the change. The new covers were hit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cover
+     - Hits
+   * - step read ahead
+     - 1,536
+   * - release waits for the port
+     - 3,312
+   * - read ahead still out at the release
+     - 4,256
+   * - descriptor read ahead dropped
+     - 1,056
+   * - link read ahead dropped
+     - 1,056
+
+The run still failed, on one cover that was not hit, a visit that ends with
+reads ahead out. With three tags all of them are in the list being read
+ahead, so no other release can take the credit that the visit would stop
+on, and the model cannot reach that state. Commit d745244 takes the cover
+out and keeps the handling. The model was not run again after that,
+because a cover changes no state, so a rerun would explore the same
+states. A visit that ends with reads ahead out is therefore left to the
+benches, and no check shows that a bench run reaches it. The message model
+did not change and passed again in 210 s.
+
+A copy of the model that reads ahead without the peek, taking the next
+head's descriptor before it is done, failed after 103,679 states in 3 s,
+on the read of a descriptor that no completion had written.
+
+Checks of the sources
+---------------------
+
+``signoff run signoff/calabar_ors.toml -j 1 --only coverage --out
+build/signoff/coverage`` on commit 72448dd passed in 736 s with 99.6% of
+lines (2,324 of 2,334) and 99.3% of branches (711 of 716), and 99.2% of
+branches by the design's own bench alone. The unreached branches are those
+of run Q2 but one: the link crossbar's refused write (``ors_link_xbar.sv``
+line 79), the finder's stage-two match (``ors_ready_finder.sv`` line 280),
+a visit read of an empty domain (``ors_release_engine.sv`` line 1257) and
+one condition of the rule checks. Run Q2's unreached release whose next
+peek is still pending or out is now reached, and its other arm (line 1453),
+a release whose next head was never peeked, is not. Since the next head is
+peeked as soon as its tag arrives, and a head leaves only with its link
+answer in hand, that arm can no longer be reached.
+
+``signoff run signoff/calabar_ors.toml -j 3 --only mutants --out
+build/signoff/mutants`` on commit e590831, whose RTL is that of 72448dd,
+passed in 1,310 s. A first run stopped on a full disk, shared with other
+work on the machine, while writing its table, and gave no verdict. The
+draw over all modules caught 26 of 30 mutants, exactly the bar, and the
+control draw 16 of 20, both as in run Q2. The survivors are the kinds that
+run Q2 left, under its numbers or the next ones: 17 (the enqueue buffer's
+``pop``), 19 (the leaf macro's read enable held at 1), 26 (a bit of
+``first_link_fired`` in the first watch) and 28 (the odd peek port's row
+select 50 held at 0), and in control the state lane's round-robin pointer
+(92), the link bank's ``write_blocked`` match (102), ``tail_open`` where it
+loads the payload (105) and ``nonempty`` of a state answer stuck at 1
+(107). None lies in the logic of the reads ahead.
+
+Not done
+--------
+
+The rate of 1,000 is not met. Run Q3 gives 955, three more than run Q2,
+with 1,310 fewer cells than run Q2's record and about 2,800 fewer than run
+Q2 would map to on the present synthesis. At twenty contexts and queues of
+6 the reads ahead gained 14 for about 1,650 cells of the engine, and the
+sixth state queue entry gained 17 for about 1,150 cells (143 a bank as a
+unit). One context and one queue entry together came to 4,426 cells of
+the synthesized block (151,901 against 147,475). Reaching 1,000 needs
+cheaper contexts, so that more than twenty fit within the limit (24
+contexts with queues of 8 gave 987 in run Q2's trials), or a second set of
+head data much cheaper than the 4,600 cells of the trial above. Neither
+was tried.
+
+Run Q2's configuration and the trials were not synthesized on the present
+flow, and their cells are unit estimates. The trials ran only the workload
+run with seed 12. The 19-context engine has not been placed. No rule
+assertion of ``rtl/ors_rule_checks.sv`` looks at the reads ahead, so a
+dropped answer that were used would show only as a wrong release in the
+reference model of the bench. The benches needed no change.
+
+These weaknesses remain. The engine's worst path without its reset keeps
+105.9 ps in the unit estimate, below the 250 ps it should keep for wires,
+and its reset register drives 654 loads. The reads ahead spend lane and
+bank bandwidth on answers that are dropped, 749 in run Q3's window. A
+visit that ends with reads ahead out holds its context until they return.
+The pipeline model reaches the reads ahead only through an input that
+holds a release, and it has two contexts and three tags, so it does not
+show a read ahead that waits many cycles behind other contexts. The
+``else`` arm at line 1453 of ``ors_release_engine.sv`` is now unreachable
+and was left in, so that the synthesized RTL stays that of 9335e8d.

@@ -31,9 +31,16 @@ sign-off checks that its changes touch (`runs/routed_eco.rst`):
   left 2 markers, and the sign-off LVS passes on it. Its ECO stage has not
   been run, so it still misses setup and hold.
 
+A closing run (run M4, `runs/closing_run.rst`) of the present flow began
+as `make signoff` in a fresh clone with an empty build folder. It repairs
+setup in `func_aged` at every stage, which left the tree at -1.7 ps where
+run M3 had -66.1 ps, and its router left 4 markers. It had reached the
+ECO's detailed route when these figures were written, so it has no
+sign-off figure yet.
+
 The sustained release rate stays at 848 per 1,000 cycles against 1,000.
-Two attempts (858 and 952) are recorded in `runs/release_rate.rst` and are
-not in the design. See [What is open](#what-is-open).
+Three attempts (858, 952 and 955) are recorded in `runs/release_rate.rst`
+and are not in the design. See [What is open](#what-is-open).
 
 ## Targets
 
@@ -54,14 +61,14 @@ sign-off slack and electrical checks, whose run had timed `func`,
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 848 (952 in run Q2, not in the design) | bench workload, 6e3c76e |
+| Sustained release rate (`release_permille`) | at least 1,000 | 848 (955 in run Q3, not in the design) | bench workload, 6e3c76e |
 | Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
 | Bench runs passing | 12 of 12 | 12 of 12, and the 11 directed runs of `ors_case_tb`; all 12 on the synthesized and the final netlist from 3 random starts and all ones in run M1 | sign-off bench, e22eb32 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants, 6e3c76e with the benches of e22eb32 |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | M1, 20873c6 |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 137,205 (flat, buffers included) | M1, 20873c6 |
-| Placed WNS, `func` at SS | no worse than -56 ps | +44.5 ps | M3, 45438c7 |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.6 ps | M3, 45438c7 |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included), register arrays mapped before synthesis (run M1: 137,205) | M4, bbeb299 |
+| Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | M4, bbeb299 |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | M4, bbeb299 |
 | Routed WNS, `func` and `func_aged` at SS | 0 | +57.1 ps and -5.2 ps (5 paths fail, TNS -19 ps) | X1, sign-off slack reports |
 | Routed hold at FF | 0 | met, +15.9 ps in `func` and `shift`, +10.0 ps in `func_aged` | X1, sign-off slack reports |
 | Max transition on data nets at SS | 100 ps | 45 pins over (11 at TT, 8 at FF), worst 306 ps at `scan_out[1]` (run M2: 444) | X1, sign-off slack reports |
@@ -74,7 +81,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
-| Router markers after detailed routing | 0 | 21 after the ECO's 16 passes (X1), 2 after 16 passes (M3); sign-off routing check on run M3: 2 spacing markers on M6 | X1, fd5585c; M3, 45438c7 |
+| Router markers after detailed routing | 0 | 4 after 16 passes (M4), 2 (M3), 21 after the ECO's 16 passes (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
@@ -83,9 +90,11 @@ sign-off slack and electrical checks, whose run had timed `func`,
 ## What is open
 
 - Sign-off. No full sign-off run has been made since run M1. The closing
-  run needs the final RTL, which waits on the release rate, and a layout of
-  it through the whole flow with the ECO stage: about 4 hours of flow and 3
-  of sign-off on this machine.
+  run M4 took 3 h 25 min from synthesis to the end of the ECO's repair,
+  of which the detailed route took 1 h 46 min. The ECO's route, its swap
+  step, finishing, the hand-off views and about 3 hours of sign-off remain,
+  and the next `make signoff` with the same flow inputs goes on from the
+  ECO's route by the stages' keys.
 - Layout. Run X1's router left 21 markers after 16 passes of its ECO route
   (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
   net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
@@ -106,9 +115,12 @@ sign-off slack and electrical checks, whose run had timed `func`,
 - IR drop. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at the
   ready finder's 64x64 register file, fed at the M9 pins. That macro has
   half the supply bars of the others for its power, and each bar meets one
-  strap of each supply. Wider stacks there break M7's width limit, so a
-  second stack position on each bar (an extra strap pair over that macro)
-  is the next attempt.
+  strap of each supply. Eight-cut stacks there broke M7's width limit.
+  Since commit 45e2df9 its stacks are four cuts wide, with a 0.374 um M7
+  landing, which takes a stack from about 29 to 20 ohm in the sign-off
+  resistances. An OpenROAD drop estimate of the grid with the macros alone
+  lowered that macro's node by 19%. Run M4 has the change, and no sign-off
+  IR figure of it exists yet.
 - Timing. On run X1's final database the sign-off timing reports read
   +57.1 ps in `func` and -5.2 ps in `func_aged` at SS (5 paths, TNS
   -19 ps), and hold is met at FF (+10.0 ps in `func_aged`). 45 pins exceed
@@ -121,14 +133,24 @@ sign-off slack and electrical checks, whose run had timed `func`,
   and then `shift_aged`, which times the D and SI paths together with the
   aged capture clock. The ECO's repair leaves the three scan outputs that
   run M2 drove unbuffered (306 ps at `scan_out[1]`), which run M3 buffers
-  at their pins.
+  at their pins. Since commit 45e2df9 the tree repairs setup in
+  `func_aged` as placement does, where run M3 repaired `func` alone, and in
+  run M4 that took the tree from -66.1 ps to -1.7 ps and the extracted
+  routed design from -69.1 ps (TNS -14.3 ns) to -52.6 ps (TNS -2.85 ns)
+  ahead of the ECO. The ECO's swap step now also swaps the launching flops
+  of failing paths to SLVT, which on run X1's database took the flow's
+  `func_aged` from -5.2 ps to -0.5 ps.
 - Clock tree. Skew, insertion and clock slew pass the project's checks in
   run X1 (59.1 ps, 292.2 ps and 55.7 ps at SS), but 88.7% of the trunk's
   wire is on M6 and M7 against 95%. The wire below M6 lies at the trunk's
   sink pins: jogs of 0.5 to 0.8 um on M2 to M5 at each of about 3,300
   pins, and links of 1 to 2.5 um between leaf buffers that stand close to
-  their driver. No net detours. Fewer sink pins per um of trunk is the
-  next attempt, and none has been made.
+  their driver. No net detours. A probe of larger leaf clusters at the tree
+  cut the trunk's pins from 3,566 to 2,193 and 1,984, for an estimated
+  91.7% and 91.5%, because the trunk shortens with its pins, so it was not
+  taken into the flow (`runs/clock_tree.rst`). Run M4's routed trunk is
+  87.9% on M6 and M7. The sign-off `clocks` check passes every clock item
+  on run M3, with 29.0 ps of clock slew at TT.
 - Logic. The sign-off `rtl` check fails on run M2's final database: 652
   registers of the RTL have no partner among the netlist's flip-flops and
   305 flip-flops have none in the RTL, so the next states of 6,396
@@ -141,10 +163,10 @@ sign-off slack and electrical checks, whose run had timed `func`,
   it leaves 63 and 48 registers without a partner and 722 of 23,478 next
   states (run E3). These come from registers that synthesis merged with
   equal ones, such as `rel_port` with bits of `rel_domain`, which small
-  cases of the same merges pass. The new netlist has been placed only, in a
-  CI run from a clean clone of commit 1113c2a (166,283 cells, `func`
-  +34.7 ps and `func_aged` -5.2 ps), so the check on a final database is
-  still run E1's. The floorplan holds the
+  cases of the same merges pass. A `keep` attribute on every register, to
+  stop the merges, made synthesis run for hours without ending, with ABC's
+  input grown to 3,058,785 gates. Run M4 lays out the new netlist, and the
+  check on a final database of it is still to come. The floorplan holds the
   frozen outline for it. In run M1
   the final netlist was proved equal to the synthesized one, and the bench
   passed on both netlists from three random starts and from all ones.
@@ -153,10 +175,14 @@ sign-off slack and electrical checks, whose run had timed `func`,
   is not the limit: every context of the release engine is busy nearly
   every cycle, a visit holding its context about 45 cycles for 2.4
   releases, and the state crossbar turns enqueues away. Two peek ports
-  gave 858 (run Q1), and enqueue-first state banks with queues of 6 and
-  twenty contexts 952 at 148,785 cells (run Q2). Both are kept on a side
-  branch and recorded in `runs/release_rate.rst`. A third attempt needs a
-  context that overlaps its next step with its release.
+  gave 858 (run Q1), enqueue-first state banks with queues of 6 and twenty
+  contexts 952 (run Q2), and reads ahead, where a context issues its next
+  head's descriptor and link reads while its current head waits for the
+  release port, 955 with nineteen contexts and queues of 5 at 147,475 cells
+  (run Q3). With twenty contexts the reads ahead gave 966 at 151,901 cells,
+  over the limit. The three are kept on side branches and recorded in
+  `runs/release_rate.rst`, and the miss stays on the pending list. Reaching
+  1,000 needs cheaper contexts, so that more of them fit the cell limit.
 - Size. The block synthesizes to 137,205 cells, within the limit of
   150,000 but 2.7 times the plan's estimate.
 - Verification. Seven mutants survive, each listed with its reason in the
