@@ -274,13 +274,13 @@ edited since.
        stacks at the 64x64 register file, arrays mapped before synthesis
      - M4
      - bbeb299 (synthesis and floorplan at 45e2df9, same inputs)
-     - ECO repair; its detailed route had started
-     - +13.2 (``func_aged`` -52.6), extracted, before the ECO
-     - -2.85 in ``func_aged``
-     - -3.3 ps at FF, ``shift_aged``, 21 endpoints
+     - the ECO stage and finishing, without the sign-off run
+     - +64.4 (``func_aged`` +0.4)
      - 0
-     - 4 markers after 16 passes
-     - 24,915 at detailed route
+     - -1.5 ps at FF, ``func_aged``, 3 endpoints
+     - 0
+     - 4 markers after 16 passes, none after the ECO's 9
+     - 24,990 (40,584, 62%)
 
 Records
 -------
@@ -320,7 +320,8 @@ Records
 - ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
   M3, the hold margin after global route.
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
-  the flow's repairs in ``func_aged`` at every stage, to the ECO's repair.
+  the flow's repairs in ``func_aged`` at every stage, to the final
+  database.
 - ``layout.png``: run M3's routed design, drawn by the commands of
   ``make route_picture`` on its build folder.
 

@@ -73,6 +73,24 @@ wires after detailed routing.
        ``func_aged`` +10.0 ps, hold +5.0 ps, 19 pins over the transition
        limit
      - not run
+   * - ECO detailed route
+     - 45 min
+     - no marker after 9 passes (11,675 after the first); ``func_aged``
+       -4.4 ps (TNS -22.5 ps) on the extracted wires, 73 pins over the
+       transition limit at some corner, worst by 141.2 ps
+     - not run
+   * - ECO threshold swaps
+     - 14 min
+     - 3 launching flops and 60 other cells to SLVT, none undone for hold;
+       ``func_aged`` +0.2 ps, ``func`` +64.2 ps, hold +0.3 ps in
+       ``shift_aged``; 187,216 cells, SLVT 13.4%
+     - not run
+   * - finishing
+     - 10 min
+     - with the extraction read at each corner: ``func`` +64.4 ps,
+       ``func_aged`` +0.4 ps, hold +1.3 ps in ``func`` and ``shift`` and
+       -1.5 ps in ``func_aged`` at 3 endpoints of the release engine
+     - ``func`` -4.5 ps, ``func_aged`` -69.1 ps, hold -7.6 ps
 
 The repair at the tree in ``func_aged`` took the aged view from -66.1 ps to
 -1.7 ps on the same estimates, so the routed design missed by 52.6 ps
@@ -80,14 +98,21 @@ instead of 69.1 ps, with a fifth of the total negative slack. The global
 route stage still lost 18 ps against the tree on its own parasitics, and
 the extraction 33 ps more. The worst extracted paths run in the release
 engine, from ``ending_q[2]`` to ``tail_watch_tag_q``, where run M3's ran in
-the tag status unit. The ECO stage is what repairs the rest.
+the tag status unit.
+
+The ECO's route fell 14.4 ps short of the repair's estimate (+10.0 ps to
+-4.4 ps), where run X1's fell 64.5 ps short with a similar count of nets
+to route again (1,605). The cause of the difference was not studied. The
+flop swaps of the swap step then closed setup in the flow's timing. The finishing stage reads the
+extraction at each corner, and there three hold endpoints of the release
+engine miss by up to 1.5 ps in ``func_aged`` at FF, which the swap step's
+timing had shown at +0.3 ps.
 
 Not done
 --------
 
-The ECO's detailed route had started and the swap step, finishing, the
-hand-off views, the sign-off command and ``make checks`` had not run when
-the results above were recorded. Their keys are not written, so the next
-``make signoff`` in a clone of a commit with the same flow inputs takes
-the finished stages and goes on from the ECO's route. No sign-off figure of
-this run exists yet, and the IR drop of the four-cut stacks is unmeasured.
+The hand-off views were being built, and the sign-off command and ``make
+checks`` had not run, when the results above were recorded. Their results
+are not part of run M4 yet. The next ``make signoff`` in a clone of a
+commit with the same flow inputs takes every stage to the GDS by its key
+and goes on from the views. No sign-off figure of this run exists yet.

@@ -34,9 +34,11 @@ sign-off checks that its changes touch (`runs/routed_eco.rst`):
 A closing run (run M4, `runs/closing_run.rst`) of the present flow began
 as `make signoff` in a fresh clone with an empty build folder. It repairs
 setup in `func_aged` at every stage, which left the tree at -1.7 ps where
-run M3 had -66.1 ps, and its router left 4 markers. It had reached the
-ECO's detailed route when these figures were written, so it has no
-sign-off figure yet.
+run M3 had -66.1 ps. Its router left 4 markers and the ECO's router none,
+and the flow's final reports read +64.4 ps in `func` and +0.4 ps in
+`func_aged`, with hold short by 1.5 ps at 3 endpoints in `func_aged` at
+FF. It reached the final database and the hand-off views, and its sign-off
+run had not been made when these figures were written.
 
 The sustained release rate stays at 848 per 1,000 cycles against 1,000.
 Three attempts (858, 952 and 955) are recorded in `runs/release_rate.rst`
@@ -69,8 +71,8 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included), register arrays mapped before synthesis (run M1: 137,205) | M4, bbeb299 |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | M4, bbeb299 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | M4, bbeb299 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +57.1 ps and -5.2 ps (5 paths fail, TNS -19 ps) | X1, sign-off slack reports |
-| Routed hold at FF | 0 | met, +15.9 ps in `func` and `shift`, +10.0 ps in `func_aged` | X1, sign-off slack reports |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +64.4 ps and +0.4 ps in the flow's final reports (M4); +57.1 ps and -5.2 ps in sign-off's (X1) | M4, bbeb299; X1, sign-off slack reports |
+| Routed hold at FF | 0 | -1.5 ps at 3 endpoints in `func_aged`, +1.3 ps in `func`, in the flow's final reports (M4); met, +10.0 ps in `func_aged`, in sign-off's (X1) | M4, bbeb299; X1, sign-off slack reports |
 | Max transition on data nets at SS | 100 ps | 45 pins over (11 at TT, 8 at FF), worst 306 ps at `scan_out[1]` (run M2: 444) | X1, sign-off slack reports |
 | Starting utilization | 52% | 51.9% (62% final in run M3, 65% in run X1) | M3, 45438c7 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
@@ -81,7 +83,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
-| Router markers after detailed routing | 0 | 4 after 16 passes (M4), 2 (M3), 21 after the ECO's 16 passes (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
+| Router markers after detailed routing | 0 | none after the ECO's 9 passes (M4, 4 before the ECO), 2 (M3), 21 after the ECO (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
@@ -90,11 +92,13 @@ sign-off slack and electrical checks, whose run had timed `func`,
 ## What is open
 
 - Sign-off. No full sign-off run has been made since run M1. The closing
-  run M4 took 3 h 25 min from synthesis to the end of the ECO's repair,
-  of which the detailed route took 1 h 46 min. The ECO's route, its swap
-  step, finishing, the hand-off views and about 3 hours of sign-off remain,
-  and the next `make signoff` with the same flow inputs goes on from the
-  ECO's route by the stages' keys.
+  run M4 took 4 h 35 min from synthesis to the GDS, of which the detailed
+  route took 1 h 46 min and the ECO stage 1 h 16 min. Its hand-off views
+  and about 3 hours of sign-off remain, and the next `make signoff` with
+  the same flow inputs takes every stage to the GDS by its key. Its hold
+  misses by 1.5 ps at 3 endpoints of the release engine in `func_aged` at
+  FF in the flow's final reports, which the ECO's swap step read at
+  +0.3 ps.
 - Layout. Run X1's router left 21 markers after 16 passes of its ECO route
   (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
   net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
