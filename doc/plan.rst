@@ -386,7 +386,8 @@ Floorplan
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   Routed design of run M3 (commit 45438c7), wires on M2 to M7, with the
+   Routed design of run M4 (commit bbeb299) after the ECO, wires on M2 to
+   M7, with the
    macros outlined
 
 The outline is a 2:1 rectangle with its long edge south, fixed at the RTL

@@ -322,8 +322,8 @@ Records
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
   the flow's repairs in ``func_aged`` at every stage, to the final
   database.
-- ``layout.png``: run M3's routed design, drawn by the commands of
-  ``make route_picture`` on its build folder.
+- ``layout.png``: run M4's final database after the ECO, drawn by the
+  commands of ``make route_picture`` on its build folder.
 
 Commands
 --------

@@ -7,7 +7,7 @@ domains, serving the 32 egress ports by deficit round-robin under per-port
 credits. It is one flat ASAP7 block clocked at 900 MHz, with 21 SRAM macros,
 configured over APB3 on a clock of its own.
 
-![Routed design of run M3, M2 to M7](runs/layout.png)
+![Routed design of run M4, M2 to M7](runs/layout.png)
 
 The block is not signed off. The RTL is complete at full size, within the
 specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
