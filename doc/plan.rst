@@ -387,8 +387,7 @@ Floorplan
    :width: 100%
 
    Routed design of run M4 (commit bbeb299) after the ECO, wires on M2 to
-   M7, with the
-   macros outlined
+   M7, with the macros outlined
 
 The outline is a 2:1 rectangle with its long edge south, fixed at the RTL
 freeze. The core is 669 rows of 0.27 um, so 180.63 um tall and 361.26 um
