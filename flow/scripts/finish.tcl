@@ -2,7 +2,42 @@
 
 source [file dirname [info script]]/settings.tcl
 
-open_stage_corners 6_eco {SS FF}
+# take the swap step's thresholds onto the routed wires
+# The swap step's process loses the wires of every net on a cell that the
+# resizer swaps while the incremental global route is open (183 nets in
+# run M4, which the router's marker count does not show). Its database
+# gives only the masters, which are put on the routed database of the
+# step before it. A threshold swap keeps the cell's layout, so the wires
+# still fit.
+set swapped_db [odb::dbDatabase_create]
+odb::read_db $swapped_db $build_dir/6_eco.odb
+set masters {}
+foreach inst [[[$swapped_db getChip] getBlock] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+odb::dbDatabase_destroy $swapped_db
+
+open_stage_corners 6_eco_routed {SS FF}
+set stem {_ASAP7_75t_(L|R|SL)$}
+set applied 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        error "finish: $name is not in the swap step's database"
+    }
+    set master [dict get $masters $name]
+    set current [[$inst getMaster] getName]
+    if {$master eq $current} continue
+    if {[regsub $stem $master {}] ne [regsub $stem $current {}]} {
+        error "finish: $name changed from $current to $master, which is not a threshold swap"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr applied
+}
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
+    error "finish: the swap step's database has another instance count"
+}
+puts "finish: $applied threshold swaps of the swap step put on the routed wires"
 report_design_area
 report_cell_counts 6_final
 
