@@ -108,6 +108,31 @@ extraction at each corner, and there three hold endpoints of the release
 engine miss by up to 1.5 ps in ``func_aged`` at FF, which the swap step's
 timing had shown at +0.3 ps.
 
+Nets lost by the swap step
+--------------------------
+
+The sign-off LVS, run with ``--only ir,lvs`` on the first final database
+beside the hand-off views, passed 5 of 7 items. It found 183 of 178,857
+nets open and 24 wires of the database missing from the GDS::
+
+    fail opens: 183 of 178857 nets open: _098778_ (_140026_/Y on M1 at
+    191.171 34.866 um does not reach wire14644/A), ...
+
+The 183 nets had no wire in the swap step's database and every wire in the
+ECO route's. They are the nets of the 63 cells that the swap step changed:
+180 signal nets and the leaf clock nets of the 3 flops. The resizer's swaps
+under the incremental global route, which the step opens to keep the
+router's callbacks from crashing, destroy the wires of the swapped cells'
+nets, and the step then saves the database without them. The router had
+reported no marker, because a net without wires breaks no rule. ``make
+checks`` on that database failed the clock slew in 8 of 12 runs and found
+3 clock nets unrouted.
+
+Commit f7e19e6 finishes on the ECO route's database instead and puts the
+swap step's masters on it, which left no net unrouted in a trial on run
+M4's databases. The finishing stage was run again at that commit, its
+other stages taken by their keys.
+
 Not done
 --------
 
