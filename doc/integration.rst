@@ -410,13 +410,13 @@ pins adds to it, so it needs a budget of its own.
      - Worst node
      - Run
    * - ``VDD``
-     - 2.76%
+     - 2.08% (14.6 mV)
      - the ready finder's 64x64 register file
-     - X1, sign-off ``ir`` (run M2 read the same)
+     - M4, sign-off ``ir`` (run X1: 2.76%)
    * - ``VSS``
-     - 3.05% (21.3 mV), over the 3% limit
+     - 2.47% (17.3 mV)
      - the ready finder's 64x64 register file
-     - X1, sign-off ``ir`` (run M2 read the same)
+     - M4, sign-off ``ir`` (run X1: 3.05%)
 
 The grid was sized for the specification's macro power estimates, and the
 sign-off power of each macro is higher. The sign-off figures below are
@@ -449,10 +449,11 @@ those that the IR run assumed.
 The 64x64 register file has a supply bar every 1.536 um, half the density
 of the other macros for its power, so its node reads twice the drop of the
 link banks in the same column. Since commit 45e2df9 its stacks are four
-cuts wide, which takes each stack from about 29 to 20 ohm. No sign-off IR
-run of that grid exists yet, so the 3.05% above is that of the two-cut
-stacks, and the effect of the change on the sign-off figure is not known.
-The change moves no M9 strap, so the supply pins stay as they are.
+cuts wide, which takes each stack from about 29 to 20 ohm, and the drop at
+its node fell from 3.05% to 2.47% on ``VSS`` and from 2.76% to 2.08% on
+``VDD``. The figures of run M4 come from its first final database, whose
+grid the later finishing did not change. The change moves no M9 strap, so
+the supply pins stay as they are.
 
 Hand-off views
 --------------
@@ -709,10 +710,6 @@ sign-off.
      - 45 pins over (11 at TT, 8 at FF), worst ``scan_out[1]`` at 306 ps
      - X1, reports of the sign-off ``electrical`` check, which had not
        ended
-   * - Static IR drop on ``VSS``
-     - 3%
-     - 3.05% at the 64x64 register file, with two-cut stacks there
-     - X1, sign-off ``ir``
    * - Clock wire above the leaves on M6 and M7
      - at least 95%
      - 88.7% of 19,746 um

@@ -509,7 +509,8 @@ sign-off power is higher. Run M1's sign-off run read 185.4 mW for the
 block, and the IR check of run X1 took 7.06 mW for each 256x128, 4.57 for
 each 256x34, 7.48 for each 128x64 and 6.48 for the 64x64, 129.4 mW for the
 21 macros. It read 2.76% on ``VDD`` and 3.05% (21.3 mV) on ``VSS``, both at
-the 64x64 register file, whose power is 4.3 times its estimate. The block is
+the 64x64 register file, whose power is 4.3 times its estimate. With that
+macro's stacks four cuts wide, run M4 read 2.08% and 2.47% (17.3 mV). The block is
 flat, so the whole IR budget of 3% per rail (the specification's limit)
 belongs to its own grid. The drop of the chip's grid above the pins comes on
 top of it and needs a budget of its own.

@@ -86,7 +86,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | Router markers after detailed routing | 0 | none after the ECO's 9 passes (M4, 4 before the ECO), 2 (M3), 21 after the ECO (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
 | LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
-| Static IR drop per rail | at most 3% | VDD 2.76%, VSS 3.05%, both at the ready finder's macro, fed at the M9 pins | X1, sign-off ir |
+| Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), both at the ready finder's macro, fed at the M9 pins (run X1: 2.76% and 3.05%) | M4, sign-off ir |
 | Clock slew, sign-off `clocks` check | at most 60 ps | 29.0 ps at TT in every mode, and every other clock item passes (run M1: 69.0 ps) | M3, sign-off clocks |
 
 ## What is open
@@ -116,15 +116,14 @@ sign-off slack and electrical checks, whose run had timed `func`,
   3 of 4 items: it finds no V6 marker, and 2 M6 spacing markers at
   (221.05, 72.12) um, where the router left its own. Its deck ran on 141
   of the die's 703 windows.
-- IR drop. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at the
-  ready finder's 64x64 register file, fed at the M9 pins. That macro has
-  half the supply bars of the others for its power, and each bar meets one
-  strap of each supply. Eight-cut stacks there broke M7's width limit.
+- IR drop, met. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at
+  the ready finder's 64x64 register file, fed at the M9 pins. That macro
+  has half the supply bars of the others for its power, and each bar meets
+  one strap of each supply. Eight-cut stacks there broke M7's width limit.
   Since commit 45e2df9 its stacks are four cuts wide, with a 0.374 um M7
   landing, which takes a stack from about 29 to 20 ohm in the sign-off
-  resistances. An OpenROAD drop estimate of the grid with the macros alone
-  lowered that macro's node by 19%. Run M4 has the change, and no sign-off
-  IR figure of it exists yet.
+  resistances. The sign-off IR check of run M4 reads 2.08% on VDD and
+  2.47% on VSS, at the same macro, and its pending row is removed.
 - Timing. On run X1's final database the sign-off timing reports read
   +57.1 ps in `func` and -5.2 ps in `func_aged` at SS (5 paths, TNS
   -19 ps), and hold is met at FF (+10.0 ps in `func_aged`). 45 pins exceed
