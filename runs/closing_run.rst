@@ -85,12 +85,18 @@ wires after detailed routing.
        ``func_aged`` +0.2 ps, ``func`` +64.2 ps, hold +0.3 ps in
        ``shift_aged``; 187,216 cells, SLVT 13.4%
      - not run
-   * - finishing
-     - 10 min
-     - with the extraction read at each corner: ``func`` +64.4 ps,
-       ``func_aged`` +0.4 ps, hold +1.3 ps in ``func`` and ``shift`` and
-       -1.5 ps in ``func_aged`` at 3 endpoints of the release engine
+   * - finishing, commit f7e19e6
+     - 12 min
+     - the swap step's 63 swaps on the ECO route's wires; with the
+       extraction read at each corner: ``func`` +64.2 ps, ``func_aged``
+       +0.2 ps, hold +5.9 ps in ``func`` and ``shift`` and +0.3 ps in
+       ``func_aged``
      - ``func`` -4.5 ps, ``func_aged`` -69.1 ps, hold -7.6 ps
+   * - sign-off ``ir``, first final database
+     - 26 min
+     - VSS 2.47% (17.3 mV), VDD 2.08%, at the 64x64 register file; both
+       pass
+     - run X1: 3.05% and 2.76%
 
 The repair at the tree in ``func_aged`` took the aged view from -66.1 ps to
 -1.7 ps on the same estimates, so the routed design missed by 52.6 ps
@@ -99,6 +105,10 @@ route stage still lost 18 ps against the tree on its own parasitics, and
 the extraction 33 ps more. The worst extracted paths run in the release
 engine, from ``ending_q[2]`` to ``tail_watch_tag_q``, where run M3's ran in
 the tag status unit.
+
+The first finishing, on the swap step's database, had read +0.4 ps in
+``func_aged`` and hold short by 1.5 ps at 3 endpoints of the release
+engine, on the estimates of its 183 unrouted nets (next section).
 
 The ECO's route fell 14.4 ps short of the repair's estimate (+10.0 ps to
 -4.4 ps), where run X1's fell 64.5 ps short with a similar count of nets

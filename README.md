@@ -35,10 +35,10 @@ A closing run (run M4, `runs/closing_run.rst`) of the present flow began
 as `make signoff` in a fresh clone with an empty build folder. It repairs
 setup in `func_aged` at every stage, which left the tree at -1.7 ps where
 run M3 had -66.1 ps. Its router left 4 markers and the ECO's router none,
-and the flow's final reports read +64.4 ps in `func` and +0.4 ps in
-`func_aged`, with hold short by 1.5 ps at 3 endpoints in `func_aged` at
-FF. It reached the final database and the hand-off views, and its sign-off
-run had not been made when these figures were written.
+and the flow's final reports read +64.2 ps in `func` and +0.2 ps in
+`func_aged`, with hold met (+0.3 ps in `func_aged` at FF). Its sign-off IR
+check passes, with 2.47% on VSS. The full sign-off run had not been made
+when these figures were written.
 
 The sustained release rate stays at 848 per 1,000 cycles against 1,000.
 Three attempts (858, 952 and 955) are recorded in `runs/release_rate.rst`
@@ -71,8 +71,8 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included), register arrays mapped before synthesis (run M1: 137,205) | M4, bbeb299 |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | M4, bbeb299 |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | M4, bbeb299 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +64.4 ps and +0.4 ps in the flow's final reports (M4); +57.1 ps and -5.2 ps in sign-off's (X1) | M4, bbeb299; X1, sign-off slack reports |
-| Routed hold at FF | 0 | -1.5 ps at 3 endpoints in `func_aged`, +1.3 ps in `func`, in the flow's final reports (M4); met, +10.0 ps in `func_aged`, in sign-off's (X1) | M4, bbeb299; X1, sign-off slack reports |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps in the flow's final reports (M4); +57.1 ps and -5.2 ps in sign-off's (X1) | M4, f7e19e6; X1, sign-off slack reports |
+| Routed hold at FF | 0 | met, +0.3 ps in `func_aged` and +5.9 ps in `func`, in the flow's final reports (M4); met, +10.0 ps in `func_aged`, in sign-off's (X1) | M4, f7e19e6; X1, sign-off slack reports |
 | Max transition on data nets at SS | 100 ps | 45 pins over (11 at TT, 8 at FF), worst 306 ps at `scan_out[1]` (run M2: 444) | X1, sign-off slack reports |
 | Starting utilization | 52% | 51.9% (62% final in run M3, 65% in run X1) | M3, 45438c7 |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
@@ -95,10 +95,10 @@ sign-off slack and electrical checks, whose run had timed `func`,
   run M4 took 4 h 35 min from synthesis to the GDS, of which the detailed
   route took 1 h 46 min and the ECO stage 1 h 16 min. Its hand-off views
   and about 3 hours of sign-off remain, and the next `make signoff` with
-  the same flow inputs takes every stage to the GDS by its key. Its hold
-  misses by 1.5 ps at 3 endpoints of the release engine in `func_aged` at
-  FF in the flow's final reports, which the ECO's swap step read at
-  +0.3 ps.
+  the same flow inputs takes every stage to the GDS by its key. Its first
+  final database had 183 nets without wires, lost by the ECO's swap step,
+  which the sign-off LVS found open. Finishing now puts the swap step's
+  thresholds on the routed wires instead (commit f7e19e6).
 - Layout. Run X1's router left 21 markers after 16 passes of its ECO route
   (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
   net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
