@@ -322,8 +322,9 @@ Records
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
   the flow's repairs in ``func_aged`` at every stage, to the final
   database.
-- ``layout.png``: run M4's final database after the ECO, drawn by the
-  commands of ``make route_picture`` on its build folder.
+- ``layout.png``: run M4's first final database after the ECO, drawn by
+  the commands of ``make route_picture`` on its build folder. The second
+  finishing restored the wires of 183 nets and moved no cell.
 
 Commands
 --------
