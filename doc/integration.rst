@@ -720,16 +720,11 @@ sign-off.
        M2's database (run E1), and 722 of 23,478 on the netlist of commit
        7ecf053 (run E3), which has been placed only
      - E1, E3
-   * - Router markers after detailed routing
-     - 0
-     - 21 after 16 passes (X1), 2 after 16 passes (M3). The sign-off
-       routing check finds 2 spacing markers on M6 in run M3
-     - X1, M3
-   * - LVS
-     - clean
-     - 1 short in run X1, ``VSS`` to a signal net at a grid stack at
-       (23.612, 92.340) um. Clean in run M3
-     - X1, M3, sign-off ``lvs``
+   * - Sign-off routing check
+     - no marker
+     - 2 spacing markers on M6 in run M3. Run M4's router and its ECO's
+       router left none, and its routing check has not run
+     - M3
    * - DRC, kit deck
      - no class beyond a stock block's
      - 2 M6 spacing markers at (221.05, 72.12) um in run M3, on the 141 of

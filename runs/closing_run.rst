@@ -141,7 +141,9 @@ checks`` on that database failed the clock slew in 8 of 12 runs and found
 Commit f7e19e6 finishes on the ECO route's database instead and puts the
 swap step's masters on it, which left no net unrouted in a trial on run
 M4's databases. The finishing stage was run again at that commit, its
-other stages taken by their keys.
+other stages taken by their keys, and the sign-off LVS of the second final
+database passes every item (``--only lvs``, 414 s). Its pending row would
+now fail the check, which finds nothing under it, and is removed.
 
 Not done
 --------

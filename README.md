@@ -37,8 +37,8 @@ setup in `func_aged` at every stage, which left the tree at -1.7 ps where
 run M3 had -66.1 ps. Its router left 4 markers and the ECO's router none,
 and the flow's final reports read +64.2 ps in `func` and +0.2 ps in
 `func_aged`, with hold met (+0.3 ps in `func_aged` at FF). Its sign-off IR
-check passes, with 2.47% on VSS. The full sign-off run had not been made
-when these figures were written.
+and LVS checks pass, with 2.47% on VSS. The full sign-off run had not been
+made when these figures were written.
 
 The sustained release rate stays at 848 per 1,000 cycles against 1,000.
 Three attempts (858, 952 and 955) are recorded in `runs/release_rate.rst`
@@ -84,7 +84,7 @@ sign-off slack and electrical checks, whose run had timed `func`,
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
 | Router markers after detailed routing | 0 | none after the ECO's 9 passes (M4, 4 before the ECO), 2 (M3), 21 after the ECO (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
-| LVS (metal traced to cell pins) | clean | 1 short in run X1, at a grid stack of run M2's grid; clean in run M3 | X1, M3, sign-off lvs |
+| LVS (metal traced to cell pins) | clean | clean (run X1: 1 short at a grid stack of run M2's grid) | M4, f7e19e6, sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), both at the ready finder's macro, fed at the M9 pins (run X1: 2.76% and 3.05%) | M4, sign-off ir |
 | Clock slew, sign-off `clocks` check | at most 60 ps | 29.0 ps at TT in every mode, and every other clock item passes (run M1: 69.0 ps) | M3, sign-off clocks |
@@ -99,7 +99,8 @@ sign-off slack and electrical checks, whose run had timed `func`,
   final database had 183 nets without wires, lost by the ECO's swap step,
   which the sign-off LVS found open. Finishing now puts the swap step's
   thresholds on the routed wires instead (commit f7e19e6).
-- Layout. Run X1's router left 21 markers after 16 passes of its ECO route
+- Layout. Run M4's ECO router left no marker, and its sign-off LVS passes.
+  Run X1's router left 21 markers after 16 passes of its ECO route
   (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
   net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
   router left 2 markers after 16 passes, where 26,196 fewer hold buffers
