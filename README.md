@@ -59,7 +59,12 @@ floorplan through detailed routing, finished without the ECO stage
 sign-off checks that their changes touch, each with `--only`, as the last
 column says. Run X1's timing figures are read from the reports of its
 sign-off slack and electrical checks, whose run had timed `func`,
-`func_aged` and `shift` at every corner but had not ended at landing.
+`func_aged` and `shift` at every corner but had not ended at landing. Run
+M4 is `make signoff` in a fresh clone of commit bbeb299, finished again at
+f7e19e6 (`runs/closing_run.rst`). Its figures come from the flow's reports,
+from the sign-off `ir` and `lvs` checks run with `--only`, and from the
+clock slew runs of `make checks`, because its full sign-off run had not
+been made.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
