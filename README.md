@@ -13,9 +13,11 @@ The block is not signed off. The RTL is complete at full size, within the
 specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
 has run from a fresh clone once (run M1, `runs/clean_run.rst`): every
 stage to the GDS, the full sign-off run and the project's checks, which
-ended with SIGNOFF FAIL. Every miss of that run is on the pending list, and
-its figures are in `runs/signoff.csv`. No full sign-off run has been made
-since, so run M1's is the last full verdict.
+ended with SIGNOFF FAIL. Every miss of that run went on the pending list,
+and its figures are in `runs/signoff.csv`. The rows of the clocks, IR and
+LVS checks have since been removed, because runs M3 and M4 pass those
+checks. No full sign-off run has been made since, so run M1's is the last
+full verdict.
 
 Two runs have since taken the same netlist further, and each ran only the
 sign-off checks that its changes touch (`runs/routed_eco.rst`):
