@@ -148,15 +148,16 @@ now fail the check, which finds nothing under it, and is removed.
 Project checks
 --------------
 
-``make checks`` on the second final database had run the clock slew at SS
-and at TT when these results were recorded. At SS it fails in all four
-modes: 5 of 31,921 clock pins exceed 60 ps, worst 61.1 ps at the input of
-``clkbuf_leaf_895_clk_regs``, where the tree stage's estimate had read
-61.8 ps at its neighbour ``clkbuf_leaf_898_clk_regs``. At TT the worst is
-58.9 ps at the same pin, and ``func`` and ``shift`` pass. The trunk net
-that drives these leaf buffers needs a stronger driver or a split. On the
-first final database the clock wire check read 88.5% of 18,989 um on M6
-and M7, with 3 clock nets unrouted. The other checks had not run.
+``make checks`` on the second final database had run the clock slew and
+the clock wires when these results were recorded. The clock slew fails 8
+of its 12 runs, at SS and FF in every mode: at SS 5 of 31,921 clock pins
+exceed 60 ps, worst 61.1 ps at the input of ``clkbuf_leaf_895_clk_regs``,
+and at FF 2 pins, worst 60.3 ps at the same pin. The tree stage's
+estimate had read 61.8 ps at its neighbour ``clkbuf_leaf_898_clk_regs``.
+At TT the worst is 58.9 ps, and every mode passes. The trunk net that
+drives these leaf buffers needs a stronger driver or a split. The clock
+wire check reads 88.5% of 18,989 um on M6 and M7, with every clock net
+routed. The skew, cell, scan and X checks had not run.
 
 Not done
 --------

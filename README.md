@@ -85,8 +85,8 @@ been made.
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
 | Clock skew on `clk` | at most 80 ps | 62.8 ps, `func` at SS | X1, `make checks` |
 | Clock insertion delay on `clk` | at most 350 ps | 295.8 ps at most | X1, `make checks` |
-| Clock slew, every corner and mode | at most 60 ps | 61.1 ps at SS in every mode at the input of one leaf buffer, 5 pins over; 58.9 ps at TT (run X1: within 60 ps in all 12 runs) | M4, `make checks`, SS and TT runs |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.7% | X1, `make checks` |
+| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 pins over) and 60.3 ps at FF (2 pins) at the input of one leaf buffer; 58.9 ps at TT (run X1: within 60 ps in all 12 runs) | M4, `make checks` |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um (run X1: 88.7%) | M4, `make checks` |
 | SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
 | Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
