@@ -297,3 +297,52 @@ falls with its pin count. The 256 gated clock nets, of 11 to 34 registers
 each, keep at least one leaf net of their own whatever the cluster size.
 The settings were not taken into the flow, and neither tree was timed,
 routed or checked for clock slew.
+
+Trunk buffers pulled towards their loads (run K1)
+-------------------------------------------------
+
+Run M4's routed tree misses the project's clock slew limit of 60 ps at SS
+and FF (61.1 ps at SS on 5 pins) at the inputs of leaf buffers
+``clkbuf_leaf_895_clk_regs`` and ``clkbuf_leaf_898_clk_regs``. Both hang
+on ``clknet_7_118__leaf_clk_regs``, whose driver, the level-7 buffer
+``clkbuf_7_118__f_clk_regs`` (``BUFx16f``), stands at (269.8, 131.2) um
+with the tree builder's dummy load ``clkload88`` beside it, while its 18
+leaf buffers lie between x = 310 and 324 um, about 45 um away. The slew
+is a wire of 40 um and more on the net with the most loads of the branch,
+and no larger buffer exists.
+
+Branch ``tree-trunk-pull`` (commit f6d9ee4) adds a step to the tree
+session, after the leaf buffers are pulled onto their registers: every
+trunk buffer whose loads' centre lies more than 20 um away (Manhattan) is
+moved along the line to that centre until it is 20 um away, with its dummy
+loads. The nets are taken from the leaves upwards, so that each parent
+sees where its children went, and the long wire moves to the input net,
+which has two to four loads. Run K1 ran the tree session of that branch on
+run M4's placement (4 threads) and measured both trees the same way, at
+SS and FF on placement estimates, before timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``clk`` insertion (ps)
+     - ``clk`` skew (ps)
+     - Worst clock slew (ps)
+     - Clock pins over 50, 55 and 60 ps
+   * - run M4's tree session
+     - 240.0 to 312.5
+     - 72.5
+     - 61.7 at ``clkbuf_leaf_898_clk_regs/A``
+     - 77, 59, 12
+   * - run K1, 38 trunk buffers pulled
+     - 240.2 to 310.9
+     - 70.7
+     - 58.2 at ``clkbuf_macro_12/A``
+     - 27, 20, 0
+
+The estimate at the tree stage read 61.7 ps where run M4's routed tree
+read 61.1 ps, so it predicts the routed slew to within a picosecond here.
+The step is not in the flow of run M4, and release 1.0 is built without
+it, because taking it in reruns every stage from the tree (about 4 hours)
+and the sign-off run after it. Run K1 was not repaired, routed or checked
+further.
