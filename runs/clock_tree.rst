@@ -342,7 +342,39 @@ SS and FF on placement estimates, before timing repair:
 
 The estimate at the tree stage read 61.7 ps where run M4's routed tree
 read 61.1 ps, so it predicts the routed slew to within a picosecond here.
-The step is not in the flow of run M4, and release 1.0 is built without
-it, because taking it in reruns every stage from the tree (about 4 hours)
-and the sign-off run after it. Run K1 was not repaired, routed or checked
-further.
+
+Run K1 then ran the tree's repair session and the global route stage of
+the same branch (6 threads each, as in run M4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run M4
+     - Run K1
+   * - tree repair
+     - 180,741 cells; ``func`` +38.5 ps, ``func_aged`` -1.7 ps (TNS
+       -4.7 ps); hold +4.6 ps
+     - 180,509 cells, 4,553 hold buffers; ``func`` +39.7 ps,
+       ``func_aged`` -1.6 ps (TNS -2.3 ps); hold +4.6 ps; clock slew
+       58.2 ps
+   * - global route, before repair
+     - no overflow; ``func`` +3.1 ps; hold -5.6 ps at 10 endpoints in
+       ``func_aged``
+     - no overflow; ``func`` +16.7 ps; hold +0.1 ps
+   * - global route, after repair
+     - ``func_aged`` -19.8 ps (TNS -168.4 ps), ``func`` +45.4 ps, hold
+       -5.6 ps at 10 endpoints
+     - ``func_aged`` -30.5 ps (TNS -79.4 ps), ``func`` +37.6 ps, hold
+       met (+0.1 ps)
+   * - trunk at global route
+     - 20,210 um, 92.3% on M6 and M7
+     - 19,889 um, 92.2% on M6 and M7
+
+At global route the pulled tree has half the total negative slack of run
+M4's and no hold miss, but a worst ``func_aged`` path 10.7 ps further out,
+which the ECO stage after the detailed route is there to recover. The
+trunk's share on M6 and M7 does not change. The step is not in the flow
+of run M4, and release 1.0 is built without it, because taking it in
+reruns every stage from the tree (about 4 hours) and the sign-off run
+after it. Run K1 was not routed in detail.
