@@ -273,14 +273,28 @@ edited since.
    * - Closing run: setup repaired in ``func_aged`` at the tree, four-cut
        stacks at the 64x64 register file, arrays mapped before synthesis
      - M4
-     - bbeb299 (synthesis and floorplan at 45e2df9, same inputs)
-     - the ECO stage and finishing, without the sign-off run
-     - +64.4 (``func_aged`` +0.4)
+     - bbeb299 (synthesis and floorplan at 45e2df9, same inputs), finished
+       at f7e19e6
+     - GDS, hand-off views, full sign-off run (SIGNOFF FAIL on three stale
+       pending rows; open: rtl, electrical, goals) and release run
+     - +64.2 (``func_aged`` +0.2), sign-off
      - 0
-     - -1.5 ps at FF, ``func_aged``, 3 endpoints
+     - met, +0.3 ps at FF in ``func_aged``, sign-off
      - 0
-     - 4 markers after 16 passes, none after the ECO's 9
-     - 24,990 (40,584, 62%)
+     - 4 markers after 16 passes, none after the ECO's 9; sign-off DRC,
+       routing and LVS clean
+     - 24,753 (40,584, 62%)
+   * - Trunk buffers pulled within 20 um of their loads at the tree, on run
+       M4's placement
+     - K1
+     - f6d9ee4 (side branch ``tree-trunk-pull``)
+     - global route
+     - +37.6 (``func_aged`` -30.5, TNS -79.4 ps)
+     - 0
+     - met, +0.1 ps in ``func_aged``
+     - 0
+     - not routed
+     - 24,366 at the tree
 
 Records
 -------
@@ -298,7 +312,8 @@ Records
   placement.
 - ``clock_tree.rst``: run T1, the final tree, the settings tried and the
   timing repair after it; the tree on the placement of run R5; run T2, the
-  tree and global route of the frozen RTL.
+  tree and global route of the frozen RTL; the larger leaf clusters probed;
+  run K1, trunk buffers pulled towards their loads.
 - ``route_attempts.rst``: run R1, global routes that stalled on the scan
   enable, and the one that ended without overflow; run F1, the R3 netlist
   through a new tree and global route into a detailed route that was
@@ -309,22 +324,21 @@ Records
 - ``clean_run.rst``: run M1, ``make signoff`` from a fresh clone, with the
   repairs after global route, its full sign-off run and the synthesis
   trial Y1 on register names.
-- ``signoff.csv``: the figures that run M1's sign-off run recorded.
+- ``signoff.csv``: the figures that run M4's sign-off run recorded.
 - ``grid_and_tree.rst``: run M2, the grid's macro stacks, the trunk's
   spacing rule, the moved clock buffers and four router passes.
 - ``rtl_check.rst``: runs E1 to E4 and Y2, the sign-off ``rtl`` check's
   unpaired registers by cause, and the register arrays mapped before
   synthesis.
-- ``handoff_views.rst``: run H1, the hand-off views and timing reports of
-  run M2's database.
+- ``handoff_views.rst``: runs H1 and H2, the hand-off views and timing
+  reports of runs M2 and M4.
 - ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
   M3, the hold margin after global route.
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
-  the flow's repairs in ``func_aged`` at every stage, to the final
-  database.
-- ``layout.png``: run M4's first final database after the ECO, drawn by
-  the commands of ``make route_picture`` on its build folder. The second
-  finishing restored the wires of 183 nets and moved no cell.
+  the flow's repairs in ``func_aged`` at every stage, its sign-off run,
+  project checks and release run.
+- ``layout.png``: run M4's final database, drawn by ``make
+  route_picture``.
 
 Commands
 --------

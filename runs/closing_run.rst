@@ -145,25 +145,190 @@ other stages taken by their keys, and the sign-off LVS of the second final
 database passes every item (``--only lvs``, 414 s). Its pending row would
 now fail the check, which finds nothing under it, and is removed.
 
+Sign-off run
+------------
+
+The hand-off views and the sign-off run were made in a fresh clone of
+commit 19a2e3d, whose flow inputs equal those of f7e19e6, with run M4's
+build folder linked in. ``make handoff_views`` rebuilt the abstract in 65
+s and the four timing models, one corner a session and three side by
+side, in 767 to 849 s each. Their models were committed (78ce5ce) and the
+clone brought to that commit, and ``make signoff JOBS=7`` then took every
+flow stage and view by its key and ran the sign-off command with
+``--record`` and ``make checks`` beside it. The command (signoff 1.6d)
+took 2 h 59 min, side by side with the release run below on 6 threads,
+and ended with::
+
+    SIGNOFF FAIL calabar_ors (not signed off): 23 passed; failed: routing,
+    drc, slack; open: rtl, electrical, goals; not applicable: frozen,
+    antenna, levels, faults, record
+
+The three failed checks failed on their pending rows alone. Each passed
+every other item and reported "nothing fails under the pending row",
+so the rows of ``routing``, ``drc`` and ``slack`` are removed. With the
+pending list as it now stands, the same results give SIGNOFF OPEN, with
+``rtl``, ``electrical`` and ``goals`` open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, design, structure, equiv, bench, coverage,
+       gatesim, mutants
+     - pass; the committed LEF and models equal the rebuilt ones, the
+       final netlist is proved equal to the synthesized one (100 outputs,
+       22,964 registers, 2,200 macro inputs), bench 16 of 16, gatesim 24
+       of 24, coverage 99.6% of lines and 99.3% of branches, mutants 27 of
+       30 and 16 of 20 in control
+   * - placement, grid, crossings, parasitics, corners, power, lvs, macros,
+       exceptions, constrained, clocks, sdc, ir
+     - pass; LVS finds no short and none of 178,857 nets open, the clock
+       slew at the registers is 36.6 ps at TT, IR drop 2.08% on VDD and
+       2.47% on VSS, 181.0 mW at TT on the workload
+   * - slack
+     - 72 of 73 items pass, every setup and hold item in four modes at
+       three corners; the pending row is stale
+   * - drc
+     - 3 of 4 items pass; the deck ran 258 rules on 141 of the die's 703
+       windows and found no marker outside the 16 rules that stock blocks
+       break too (80,527 markers there); the pending row is stale
+   * - routing
+     - 6 of 7 items pass; the pending row is stale
+   * - rtl
+     - open: 12 of 100 outputs and 727 of 23,493 registers' next states
+       not matched, behind registers that synthesis merged
+   * - electrical
+     - open: 73 pins over the 100 ps transition limit at SS, 22 at TT and
+       17 at FF, worst ``_175726_/A1`` at 241.2 ps; capacitance and fanout
+       pass
+   * - goals
+     - open: 848 releases per 1,000 cycles against 1,000; the idle latency
+       (20 cycles) and the die area pass
+
+Worst slack in the sign-off reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +64.2
+     - +230.8
+     - +306.2
+     - +20.1
+     - +10.4
+     - +5.9
+   * - ``func_aged``
+     - +0.2
+     - +208.0
+     - +292.2
+     - +17.1
+     - +7.5
+     - +0.3
+   * - ``shift``
+     - +4,873.6
+     - +5,208.7
+     - +5,385.7
+     - +20.1
+     - +10.4
+     - +5.9
+   * - ``shift_aged``
+     - +4,802.4
+     - +5,159.7
+     - +5,358.3
+     - +17.1
+     - +7.5
+     - +0.3
+
+These equal the flow's final reports to the tenth of a picosecond (+64.2
+and +0.2 ps setup, +5.9 and +0.3 ps hold), because the finishing stage
+reads the extraction at each corner in a session of its own. The worst
+aged setup path, from ``setup.rpt`` of ``func_aged`` at SS::
+
+    Startpoint: u_tag_status.lane_low_q[23]$_DFF_P_
+    Endpoint: u_tag_status.queue_q[38]$_DFF_P_
+                                1.3343   data arrival time
+                       -0.0300  1.3312   clock uncertainty
+                        0.0181  1.3493   clock reconvergence pessimism
+                       -0.0148  1.3345   library setup time
+                                0.0002   slack (MET)
+
+Its three neighbours, from the same lane register into the tag status's
+event queue, follow within 1.0 ps.
+
+The 73 slew pins lie on data nets: 44 logic inputs, 21 ``wire``
+repeaters, 4 ``load_slew`` buffers, a fanout and a hold buffer, a scan
+enable branch buffer and one flip-flop of the tag status. The ECO's repair
+had left 19 pins over on its estimates, and its incremental route
+rerouted those nets. ``runs/signoff.csv`` holds the 16 figures that the
+run recorded.
+
 Project checks
 --------------
 
-``make checks`` on the second final database had run the clock slew and
-the clock wires when these results were recorded. The clock slew fails 8
-of its 12 runs, at SS and FF in every mode: at SS 5 of 31,921 clock pins
-exceed 60 ps, worst 61.1 ps at the input of ``clkbuf_leaf_895_clk_regs``,
-and at FF 2 pins, worst 60.3 ps at the same pin. The tree stage's
-estimate had read 61.8 ps at its neighbour ``clkbuf_leaf_898_clk_regs``.
-At TT the worst is 58.9 ps, and every mode passes. The trunk net that
-drives these leaf buffers needs a stronger driver or a split. The clock
-wire check reads 88.5% of 18,989 um on M6 and M7, with every clock net
-routed. The skew, cell, scan and X checks had not run.
+``make checks`` ran beside the command on the final database and took
+61 min:
 
-Not done
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock slew
+     - fail, 8 of 12 runs: 61.1 ps at SS (5 of 31,921 clock pins over 60
+       ps) and 60.3 ps at FF (2 pins) at ``clkbuf_leaf_895_clk_regs/A``
+       in every mode; 58.9 ps at TT
+   * - clock wires
+     - fail: 88.5% of 18,989 um above the leaf level on M6 and M7, against
+       95%; every clock net routed
+   * - clock skew
+     - pass: ``clk`` skew 67.2 ps, insertion 302.8 ps; ``pclk`` 4.3 ps
+       and 217.6 ps
+   * - cells
+     - pass: SLVT 14.0% of 179,095 cells, utilization 61.8%
+   * - scan
+     - pass: 8 chains of 3,145, 3,146 (six) and 943 flops, each shifts its
+       length
+   * - X check
+     - pass: no control output unknown after reset
+
+The slew miss is one trunk net. Its driver, the level-7 buffer
+``clkbuf_7_118__f_clk_regs``, stands 45 um from its 18 leaf buffers. Run
+K1 (``runs/clock_tree.rst``) pulls such buffers towards their loads at the
+tree and takes the estimate to 58.2 ps, and is kept on a side branch.
+
+Release run
+-----------
+
+``signoff run signoff/calabar_ors.toml --release -j 6 --out
+build/signoff/release`` ran on the same database in a clean clone of
+commit 78ce5ce, side by side with the recorded run, and took 2 h 56 min::
+
+    SIGNOFF FAIL calabar_ors (not signed off): 23 passed; failed: rtl,
+    routing, drc, slack, electrical, goals, record; not applicable:
+    frozen, antenna, levels, faults
+
+A release lets nothing stay open, so ``rtl``, ``electrical`` and
+``goals`` fail with the misses above. ``routing``, ``drc`` and ``slack``
+failed on their stale rows, as in the recorded run. The ``record`` check
+compared the run with the record then committed, which was run M1's,
+because the two runs went side by side. Six of its 18 items failed for
+that reason (setup slack +0.2 ps against -85.5 ps, cell area 24,753 um2
+against 26,769, power 181.0 mW against 185.4, wire length, bench cycles
+and excepted endpoints), and each figure equals the one that the recorded
+run wrote into ``runs/signoff.csv``. The release bars left open are
+therefore the release rate, the ``rtl`` check and the data net
+transitions.
+
+Hand-off
 --------
 
-The hand-off views were being built, and the sign-off command and ``make
-checks`` had not run, when the results above were recorded. Their results
-are not part of run M4 yet. The next ``make signoff`` in a clone of a
-commit with the same flow inputs takes every stage to the GDS by its key
-and goes on from the views. No sign-off figure of this run exists yet.
+``make handoff`` then wrote the views and reports from the sign-off run's
+parasitics (run H2, ``runs/handoff_views.rst``).
