@@ -41,7 +41,8 @@ counts are the plan's estimates, and the first synthesis replaces them.
 ``BANK_QUEUE_DEPTH`` sizes the bank request queues and moves the cell count
 most. It may lie between 2 and 8, with 4 planned, and at 2 the sustained rate
 drops to about 0.8 releases a cycle. The frozen RTL keeps it at 4, where
-the block synthesizes to 137,205 cells (run M1).
+the block synthesizes to 136,425 cells in run M4, with the register arrays
+mapped to flip-flops before synthesis (137,205 in run M1).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ the block synthesizes to 137,205 cells (run M1).
      - ``ors_sram_*``, ``ors_sync``, ``ors_reset_sync``, ``ors_clock_gate``
      - 500
    * - total
-     - 137,205 at synthesis (run M1)
+     - 136,425 at synthesis (run M4)
      - 50,500 planned
 
 Hold repair after the clock tree adds cells on top of the synthesized count
@@ -386,8 +387,8 @@ Floorplan
 .. figure:: ../runs/layout.png
    :width: 100%
 
-   Routed design of run M4 (commit bbeb299) after the ECO, wires on M2 to
-   M7, with the macros outlined
+   Routed design of run M4's final database (flow of commit f7e19e6),
+   wires on M2 to M7, with the macros outlined
 
 The outline is a 2:1 rectangle with its long edge south, fixed at the RTL
 freeze. The core is 669 rows of 0.27 um, so 180.63 um tall and 361.26 um
@@ -396,10 +397,10 @@ the 52% starting utilization. Margins of 2.16 um north and south and
 4.32 um east and west, whole rows and M4 tracks, give a die of
 369.90 x 184.95 um (68,413 um2), also 2:1. The first estimate of 8,500 um2
 of cells gave a core near 304 x 152 um. The frozen netlist has 2.7 times
-the estimated cell count, and its utilization after routing is 62% in run
-M3 and 65% in run X1. The 21 macros take 15,594 um2 from their LEF views
-(8 of 16.72 by 84 um, 8 of 8.93 by 42 um, 4 of 8.36 by 33.6 um and one of
-8.36 by 28 um).
+the estimated cell count. The netlist of run M4 fills the core to 61.8%
+after routing (``make checks``). The 21 macros take 15,594 um2 from their
+LEF views (8 of 16.72 by 84 um, 8 of 8.93 by 42 um, 4 of 8.36 by 33.6 um
+and one of 8.36 by 28 um).
 
 Macro columns
   The macros stand in ten columns from the north edge. From west to east
@@ -477,8 +478,9 @@ pitch overlaps any window of 8.2 um by at least 8.2 + 1.6 - 9.18 =
 The stacks' cuts are spaced 0.114 um apart, because the default arrays put
 the two V6 cuts of a stack 34 nm apart, against the 45 nm of the layout
 rules (5,265 markers in run M1's sign-off DRC, 5,443 in run M2's). At
-0.114 um they stand 82 nm apart, and run M3's sign-off DRC found no V6
-marker in the 141 of 703 windows that the deck drew.
+0.114 um they stand 82 nm apart. The sign-off DRC of run M4 ran 258 rules
+on the 141 of 703 windows that the deck drew and found no marker outside
+the 16 rules that stock blocks break too.
 
 M8 carries no stripe. Over the rows an M8 strap cuts off the rails of the
 other supply beneath it, because their stacks must pass through M8 where
@@ -498,22 +500,25 @@ within the 0.64 um width limit of M7. Stacks of eight cuts (commit 46d3e47)
 filled the whole strap width and broke that limit six times in a DRC run on
 run M3's grid, and were taken back. An OpenROAD drop estimate on the grid
 alone, with the macros' power only, lowered the register file's node by 19%
-at commit 45e2df9. No sign-off IR run of that grid exists yet.
+at commit 45e2df9, and the sign-off IR check of run M4 passes on that
+grid (figures below).
 
 The block is fed from the chip's grid at its M9 supply pins, which are the
 straps themselves, and the static IR check of the sign-off run feeds it
 there. The grid was sized for 110 mW: the specification's macro estimates
 of 63.5 mW (4.5 mW for each 256x128, 2.0 for each 256x34, 2.5 for each
 128x64 and 1.5 for the 64x64) and about 45 mW of logic and clock. The
-sign-off power is higher. Run M1's sign-off run read 185.4 mW for the
-block, and the IR check of run X1 took 7.06 mW for each 256x128, 4.57 for
-each 256x34, 7.48 for each 128x64 and 6.48 for the 64x64, 129.4 mW for the
-21 macros. It read 2.76% on ``VDD`` and 3.05% (21.3 mV) on ``VSS``, both at
-the 64x64 register file, whose power is 4.3 times its estimate. With that
-macro's stacks four cuts wide, run M4 read 2.08% and 2.47% (17.3 mV). The block is
-flat, so the whole IR budget of 3% per rail (the specification's limit)
-belongs to its own grid. The drop of the chip's grid above the pins comes on
-top of it and needs a budget of its own.
+sign-off power is higher. Run M4's sign-off run reads 181.0 mW for the
+block at TT (workload seed 12, ``func``), and its IR check takes
+7.06 mW for each 256x128, 4.57 for each 256x34, 7.48 for each 128x64 and
+6.48 for the 64x64, 129.4 mW for the 21 macros. The 64x64 register file's
+power is 4.3 times its estimate. With two-cut stacks there, run X1 read
+2.76% on ``VDD`` and 3.05% (21.3 mV) on ``VSS``. With four-cut stacks, run
+M4 reads 2.08% (14.6 mV) and 2.47% (17.3 mV), both at that macro, fed over
+the 39 ``VDD`` and 40 ``VSS`` pin shapes on M9. The block is flat, so the
+whole IR budget of 3% per rail (the specification's limit) belongs to its
+own grid. The drop of the chip's grid above the pins comes on top of it and
+needs a budget of its own.
 
 Clock tree
 ----------
@@ -523,8 +528,8 @@ stands 3 um inside the pin and drives the wire to the root. The tree builder
 builds the whole tree of each clock at once, gated branches included, so
 that they are balanced. It uses SLVT buffers (``BUFx4``, ``BUFx8`` and
 ``BUFx12f``) and a ``BUFx16f`` root, which keep the insertion under 350 ps,
-and it clusters the sinks. Wires over 70 um then get repeaters, which keeps
-the clock slew under 60 ps at SS. A shorter limit splits trunk nets inside
+and it clusters the sinks. Wires over 70 um then get repeaters to hold the
+clock slew under 60 ps at SS. A shorter limit splits trunk nets inside
 the tree and costs skew. Clock gates are ASAP7 ICG cells behind
 ``ors_clock_gate``, swapped from ``ICGx1`` to SLVT ``ICGx3`` before the
 tree, because ``ICGx1`` drives a gated branch's root wire at over 60 ps of
@@ -551,7 +556,7 @@ of the minimum and no bend on M4 to M7, so the double-width rule first
 planned broke the GDS rules 1,553 times in run M1. The rule is assigned
 after repair, because repair on a tree with rules stops with ODB-0445.
 
-.. list-table:: ``clk`` tree of run X1 (``make checks``)
+.. list-table:: ``clk`` tree of run M4 (``make checks``)
    :header-rows: 1
 
    * - Limit
@@ -559,27 +564,41 @@ after repair, because repair on a tree with rules stops with ODB-0445.
      - Measured
    * - skew
      - 80 ps
-     - 62.8 ps, ``func`` at SS
+     - 67.2 ps, ``func`` at SS
    * - insertion delay
      - 350 ps
-     - 295.8 ps at most
+     - 302.8 ps at most
    * - clock slew
      - 60 ps at every corner and mode
-     - within 60 ps in all 12 runs
+     - 61.1 ps at SS (5 of 31,921 clock pins over) and 60.3 ps at FF
+       (2 pins), 58.9 ps at TT, so 8 of 12 runs fail
    * - wire above the leaf level on M6 and M7
      - at least 95%
-     - 88.7% of 19,746 um
+     - 88.5% of 18,989 um, every clock net routed
 
-The tree keeps 54 ps of the insertion limit and 17 ps of the skew limit.
-The trunk misses its layer share at its sink pins. The router reaches each
-of about 3,300 of them with a jog of 0.5 to 0.8 um on M2 to M5, some 1,650
-to 2,640 um, or 8% to 13% of the trunk's wire, which accounts for most of
-the 11.3% below M6. A probe of larger leaf clusters at the tree cut the
+The tree keeps 47 ps of the insertion limit and 13 ps of the skew limit.
+The ``pclk`` tree has 4.3 ps of skew and 217.6 ps of insertion.
+
+The clock slew misses at one leaf buffer's input
+(``clkbuf_leaf_895_clk_regs/A``). The trunk net that feeds it is driven by
+a ``BUFx16f`` that stands 45 um from its 18 leaf buffers. Pulling each
+trunk buffer within 20 um of its loads at the tree took the estimated slew
+at SS from 61.7 to 58.2 ps (run K1), but that change is kept on a side
+branch and is not in the flow of run M4.
+
+The trunk misses its layer share at its sink pins. In run X1 the router
+reached each of about 3,300 of them with a jog of 0.5 to 0.8 um on M2 to
+M5, some 1,650 to 2,640 um. In run M4 the trunk has 2,183 um on M2 to M5,
+11.5% of its wire. A probe of larger leaf clusters at the tree cut the
 trunk's pins to 2,193 and 1,984, for an estimated 91.7% and 91.5%, so
 fewer pins alone do not reach 95% (the run record Clock tree stage,
-section Larger leaf clusters, probed at the tree). The sign-off ``clocks``
-check passes every clock item on run M3, with 29.0 ps of clock slew at TT
-(run M1 read 69.0 ps before the leaf buffers were moved).
+section Larger leaf clusters, probed at the tree).
+
+The sign-off ``clocks`` check passes all 32 of its items on run M4. It
+reads 36.6 ps of clock slew at the register pins at TT (run M1 read 69.0 ps
+before the leaf buffers were moved) and 13.4 ps of skew among the port
+registers of ``clk`` at SS, against 55.6 ps. It does not time the leaf
+buffers' inputs, where the project's check finds the miss above.
 
 Scan
 ----
@@ -593,17 +612,18 @@ global placement the chains are stitched by location. The ``clk``
 flip-flops are ordered in a serpentine through bands 10 um tall, south to
 north, and cut into seven equal parts, and the ``pclk`` flip-flops form
 chain 7 the same way. No chain ends on a synchronizer's first stage, which
-would give that stage a second load at ``scan_out``. The 22,057 ``clk`` and
-943 ``pclk`` flip-flops of the frozen netlist make chains of exactly 3,151
-and 943 (run X1, ``make checks``).
+would give that stage a second load at ``scan_out``. In run M4 the 22,021
+``clk`` flip-flops make one chain of 3,145 and six of 3,146, and the 943
+``pclk`` flip-flops chain 7 (``make checks``).
 
 ``SDFHx1`` has only a QN output, so each chain inverts between its
-flip-flops and a shift pattern must account for it. Both lengths are odd,
-so every chain's output is its input inverted. ``scan_en`` drives the test
-enable of every clock gate, so that all clocks run during shift. Shift runs
-at the 10 ns period of section Timing budgets, and the longest chain takes
-3,151 cycles, 31.5 us a load. The ECO stage swaps flip-flops to SLVT but
-keeps them ``SDFHx1``.
+flip-flops and a shift pattern must account for it. A chain of odd length
+returns its input inverted and one of even length returns it upright, so in
+run M4 chains 0 and 7 invert and chains 1 to 6 do not. ``scan_en`` drives
+the test enable of every clock gate, so that all clocks run during shift.
+Shift runs at the 10 ns period of section Timing budgets, and the longest
+chain takes 3,146 cycles, 31.5 us a load. The ECO stage swaps flip-flops to
+SLVT but keeps them ``SDFHx1``.
 
 Each scan output gets an LVT ``BUFx4`` at its pin when the chains are
 stitched (since commit 45438c7, run M3), because the port buffering leaves
@@ -627,8 +647,8 @@ Threshold voltage
 
 SLVT cells are held to at most 28% of the cells and LVT is not limited. The
 clock tree and clock gates are SLVT, and timing repair swaps thresholds. The
-project's own script counts the share on every routed run, 12.2% of 206,806
-cells in run X1.
+project's own script counts the share on every routed run, 14.0% of 179,095
+cells in run M4.
 
 Timing repair
 -------------
@@ -685,8 +705,59 @@ the extracted wires of the new route. A swap keeps the cell's layout and
 pins, so it needs no routing. The stage undoes every other change of its
 last step, and every flip-flop swap that launches a hold miss, since it can
 add no buffer there. In run X1 it took ``func_aged`` on run M2's routed
-database from -67.4 ps to -5.2 ps. The changes of commits 45e2df9 and
-bbeb299 have not been through a run.
+database from -67.4 ps to -5.2 ps.
+
+Run M4 is the first run of the changes of commits 45e2df9 and bbeb299. Its
+tree left ``func_aged`` at -1.7 ps on estimates, and its routed design read
+-52.6 ps on the extracted wires ahead of the ECO. After the ECO and the
+finishing of commit f7e19e6, the sign-off ``slack`` check (signoff 1.6d,
+at commit 78ce5ce) meets every setup and hold item in the four modes at the
+three corners.
+
+.. list-table:: Sign-off timing of run M4, WNS (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+   * - ``func``
+     - +64.2
+     - +230.8
+     - +306.2
+     - +20.1
+     - +10.4
+     - +5.9
+   * - ``func_aged``
+     - +0.2
+     - +208.0
+     - +292.2
+     - +17.1
+     - +7.5
+     - +0.3
+   * - ``shift``
+     - +4,873.6
+     - +5,208.7
+     - +5,385.7
+     - +20.1
+     - +10.4
+     - +5.9
+   * - ``shift_aged``
+     - +4,802.4
+     - +5,159.7
+     - +5,358.3
+     - +17.1
+     - +7.5
+     - +0.3
+
+The repair still leaves 73 pins over the 100 ps transition limit at SS
+(22 at TT and 17 at FF), worst 241.2 ps at ``_175726_/A1``. The ECO's
+repair is timed on estimates, where it left 19 pins over, and its detailed
+route then reroutes the nets. A second repair round on the extracted wires
+would be needed for the rest, and it is not in the flow.
 
 RTL freeze
 ----------
