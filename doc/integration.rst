@@ -9,10 +9,15 @@ you how to connect, clock, reset and test it, what you receive, and what is
 still open. The behaviour at the ports is specified in the interface, and
 the floorplan, grid and clock tree are derived in the plan.
 
-The block is not signed off. The last full sign-off run is that of run M1
-(commit 20873c6), which ended with SIGNOFF FAIL. Later runs ran only the
-sign-off checks that their changes touch, and section Open misses lists
-what each of them left. The committed views are those of run M2.
+Release 1.0 is the final database of run M4, which ran ``make signoff``
+from a fresh clone with an empty build folder (the flow of commit f7e19e6).
+The block is not signed off. The full sign-off run on that database
+(signoff 1.6d, at commit 78ce5ce) ended with SIGNOFF FAIL. Setup and hold
+are met in every mode at every corner, and LVS, DRC, routing, IR and the
+sign-off clock checks pass. The release rate, the transition limit on data
+pins and the sign-off ``rtl`` check remain open, as do the project's own
+checks of clock slew and clock wire layers (section Open misses). The
+committed views are those of run M4's database.
 
 Pins
 ----
@@ -121,11 +126,8 @@ its east. The scan pins take the two ends.
      - 233.340 to 242.748
 
 The supply pins are the M9 straps (section Power). Each input pin drives
-one buffer placed at the pin inside the core, and each output pin is driven
-by one. The scan outputs of run M2's database, whose views are committed,
-are the exception: their chains' last flip-flops drive them through a
-buffer about 150 um away. Since commit 45438c7 (run M3) each scan output
-has its own buffer at the pin.
+one buffer placed at the pin inside the core, and each output pin,
+``scan_out`` included, is driven by one.
 
 Port timing
 -----------
@@ -218,13 +220,13 @@ Clocks
    * - ``clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 22,057 flip-flops and the 21 SRAMs
-     - 62.8 ps and 295.8 ps at most (run X1, ``make checks``)
+     - 22,021 flip-flops and the 21 SRAMs
+     - 67.2 ps and 302.8 ps at most (run M4, ``make checks``)
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 943 flip-flops
-     - 4.5 ps and 220.3 ps at most (run M1, ``make checks``)
+     - 4.3 ps and 217.6 ps at most (run M4, ``make checks``)
 
 ``clk`` and ``pclk`` are asynchronous and need no phase relation. Only the
 quantum table crosses from ``pclk`` to ``clk`` and only the status crosses
@@ -232,7 +234,9 @@ back, each by a request and acknowledge handshake through two-flop
 synchronizers with the data held until the acknowledge. The block's
 constraints bound every path between the clocks to one ``clk`` period and
 drop hold between them. Both clocks carry 30 ps of setup and 8 ps of hold
-uncertainty in every mode.
+uncertainty in every mode. At SS the clock reaches every port register of
+``clk`` within 13.4 ps of its mean arrival, against the 55.6 ps that the
+sign-off ``clocks`` check allows (run M4).
 
 Each clock pin drives a strong buffer 3 um inside the pin, and the block's
 own tree takes the clock from there (the plan, section Clock tree). The
@@ -321,29 +325,37 @@ Scan
 Every flip-flop is a scan flip-flop (``SDFHx1``) in one of eight chains.
 Each chain is clocked by one clock alone.
 
-.. list-table:: Chains of run X1 (``make checks``)
+.. list-table:: Chains of run M4 (``make checks``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
      - Input and output pins
-   * - 0 to 6
+     - ``scan_out`` against ``scan_in``
+   * - 0
      - ``clk``
-     - 3,151 each
-     - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - 3,145
+     - ``scan_in[0]``, ``scan_out[0]``
+     - inverted
+   * - 1 to 6
+     - ``clk``
+     - 3,146 each
+     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
+     - upright
    * - 7
      - ``pclk``
      - 943
      - ``scan_in[7]``, ``scan_out[7]``
+     - inverted
 
 ``SDFHx1`` has only an inverted output, and each flip-flop's scan input is
 fed from the previous flip-flop's ``QN``. The chains therefore invert at
 every flip-flop. A bit driven on ``scan_in`` at cycle k leaves ``scan_out``
-at cycle k + n for a chain of n flip-flops, inverted because both lengths
-are odd. The value held by the flip-flop at position i (1 next to
-``scan_in``) is the bit that entered inverted i - 1 times, so your patterns
-must apply that inversion.
+at cycle k + n for a chain of n flip-flops, inverted when n is odd and
+upright when n is even. The value held by the flip-flop at position i (1
+next to ``scan_in``) is the bit that entered inverted i - 1 times, so your
+patterns must apply that inversion.
 
 To shift, do the following:
 
@@ -352,7 +364,8 @@ To shift, do the following:
 2. Set ``scan_en`` to 1. It selects the scan input of every flip-flop and
    enables every clock gate.
 3. Drive ``scan_in`` and pulse ``clk`` and ``pclk`` together at 10 ns for
-   3,151 cycles, the length of the longest chain. Chain 7 needs 943 of them.
+   3,146 cycles, the length of the longest chains. Chain 0 needs 3,145 of
+   them and chain 7 needs 943.
 4. Set ``scan_en`` to 0 for the capture pulse and back to 1 to unload,
    shifting the next pattern in at the same time.
 
@@ -411,16 +424,18 @@ pins adds to it, so it needs a budget of its own.
      - Run
    * - ``VDD``
      - 2.08% (14.6 mV)
-     - the ready finder's 64x64 register file
+     - the ready finder's 64x64 register file, at (210.19, 100.32) um
      - M4, sign-off ``ir`` (run X1: 2.76%)
    * - ``VSS``
      - 2.47% (17.3 mV)
-     - the ready finder's 64x64 register file
+     - the same node
      - M4, sign-off ``ir`` (run X1: 3.05%)
 
-The grid was sized for the specification's macro power estimates, and the
-sign-off power of each macro is higher. The sign-off figures below are
-those that the IR run assumed.
+The IR run feeds the grid with ideal supplies over the 39 ``VDD`` and 40
+``VSS`` pin shapes on M9. The grid was sized for the specification's macro
+power estimates, and the sign-off power of each macro is higher. The
+sign-off figures below are those that the IR run assumed. The whole block
+draws 181.0 mW at TT in the sign-off run (workload seed 12, ``func``).
 
 .. list-table:: Macro power (mW per instance)
    :header-rows: 1
@@ -451,9 +466,8 @@ of the other macros for its power, so its node reads twice the drop of the
 link banks in the same column. Since commit 45e2df9 its stacks are four
 cuts wide, which takes each stack from about 29 to 20 ohm, and the drop at
 its node fell from 3.05% to 2.47% on ``VSS`` and from 2.76% to 2.08% on
-``VDD``. The figures of run M4 come from its first final database, whose
-grid the later finishing did not change. The change moves no M9 strap, so
-the supply pins stay as they are.
+``VDD``. The change moves no M9 strap, so the supply pins stay as they
+are.
 
 Hand-off views
 --------------
@@ -462,11 +476,13 @@ The views of the routed block are built from its final database by
 ``make handoff``, which writes them under ``build/handoff/``. The abstract
 and the timing models are also committed under ``views/``, and
 ``make views`` builds them again and copies them there. The committed views
-are those of run M2's database (commit d785730), built by run H1 at commit
-53a3cf7, and the figures of this section come from that run. No view has
-been built from the databases of runs X1 and M3, so the views still carry
-run M2's timing (section Timing of the block) and not the better figures
-of run X1.
+are those of run M4's final database, built by run H2 (``make
+handoff_views`` in a fresh clone of commit 19a2e3d) and committed at
+78ce5ce. The LEF is the same file as run M2's, because the outline and the
+pins did not change. The sign-off ``rebuilt`` check of run M4 passes all 5
+of its items, so the committed views equal those that the final database
+gives. The other views are not committed. ``make handoff`` writes them
+after the sign-off run, whose extraction gives the SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +522,9 @@ of run X1.
      - ``reports/unaged/``, ``reports/aged/``
      - setup at SS and hold at FF in each mode of the view, with the clock
        wire length by layer
+   * - summary
+     - ``summary.rpt``
+     - the worst path of each timing report and the figures of each model
 
 The obstructions cover M8 as well, because the grid's via stacks land on
 it between M2 and M9, so you must not route over the block below M9. At
@@ -555,8 +574,8 @@ leaves all derates out, so every arc is measured again in the same process
 with the derates and replaced. At unit derates the measured setup and hold
 constraints and clock insertion delays equal the tool's own within 0.5 ps.
 The clock-to-output delays at the SDC's 4 fF load are taken from the timer's
-arrivals, which run up to 15.5 ps from the tool's tables, and the tables
-keep their slope against the load.
+arrivals, which differ from the tool's tables by 1.9 to 11.2 ps in run H2,
+and the tables keep their slope against the load.
 
 .. list-table:: Figures of the models (ps, outputs at 4 fF)
    :header-rows: 1
@@ -606,40 +625,56 @@ timed with them, and no router has reached the abstract's pins.
 Timing of the block
 ~~~~~~~~~~~~~~~~~~~
 
-The reports of run H1 time run M2's block alone on the sign-off parasitics,
-with the budgets of the interface at its ports. Each figure equals the
-sign-off command's own.
+The sign-off ``slack`` check of run M4 times the block alone on the
+sign-off parasitics, with the budgets of the interface at its ports, in
+every mode at SS, TT and FF. Every setup and hold item is met. The reports
+of ``make handoff`` time setup at SS and hold at FF on the same
+parasitics.
 
-.. list-table::
+.. list-table:: Worst slack of run M4 (ps)
    :header-rows: 1
 
    * - Mode
-     - Setup at SS, WNS (ps)
-     - Failing endpoints
-     - Hold at FF, WNS (ps)
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
    * - ``func``
-     - -0.1
-     - 1
-     - +15.2
-   * - ``shift``
-     - +4,798.1
-     - 0
-     - +15.2
+     - +64.2
+     - +230.8
+     - +306.2
+     - +20.1
+     - +10.4
+     - +5.9
    * - ``func_aged``
-     - -67.4
-     - 622
-     - +9.2
+     - +0.2
+     - +208.0
+     - +292.2
+     - +17.1
+     - +7.5
+     - +0.3
+   * - ``shift``
+     - +4,873.6
+     - +5,208.7
+     - +5,385.7
+     - +20.1
+     - +10.4
+     - +5.9
    * - ``shift_aged``
-     - +4,724.1
-     - 0
-     - +9.2
+     - +4,802.4
+     - +5,159.7
+     - +5,358.3
+     - +17.1
+     - +7.5
+     - +0.3
 
-Setup in ``func_aged`` misses by up to 67.4 ps inside the tag status unit,
-state crossbar and release engine, and no port path is among the failing
-ones. Until it is closed, the block does not run at 900 MHz at the end of
-its aged life, whatever the models say at its ports. Run X1 takes the same
-database to -5.2 ps (section Open misses), but its views have not been
-built.
+The worst setup path in ``func`` and ``func_aged`` at SS lies inside the
+tag status unit, and the worst hold paths at TT and FF end at scan inputs
+of the release engine. Setup in ``func_aged`` at SS and hold in the aged
+modes at FF are met by 0.2 and 0.3 ps, so any change to the layout must be
+timed again.
 
 Estimates
 ~~~~~~~~~
@@ -661,15 +696,17 @@ Regenerating the views
 
 When a new final database is made, ``make views`` builds the abstract and
 the four models again from ``build/flow`` and copies them into ``views/``,
-to be committed. The rest of the hand-off needs the sign-off run of the new
-database and comes with ``make handoff`` (``make signoff`` runs both). The
+to be committed. Each model is written in a session of its own, which took
+13 to 14 minutes in run H2, and the abstract about a minute. The rest of
+the hand-off needs the sign-off run of the new database and comes with
+``make handoff`` (``make signoff`` runs both). The
 sign-off ``rebuilt`` check fails while the committed views differ from the
 rebuilt ones.
 
 Fill
 ~~~~
 
-Every one of the 2,609 row segments is filled end to end (685,438 filler
+Every one of the 2,609 row segments is filled end to end (752,592 filler
 cells), and the GDS holds the same filler count as the database. The GDS
 has no metal fill, because the kit's DRC deck has no density rule and its
 layer map no fill layer. If the process that you take the block to needs
@@ -680,13 +717,11 @@ and streamed.
 Open misses
 -----------
 
-Every miss below is open on the project's pending list. Runs X1 and M3
-start from run M2's netlist and placement. Run X1 is the routed ECO stage
-on run M2's routed database. Run M3 routes the same netlist again with hold
-repaired at 5 ps of margin and the scan outputs buffered, on a grid with
-the eight-cut stacks of commit 46d3e47 at the 64x64 register file, since
-taken back, and was finished without the ECO stage. Neither ran the full
-sign-off.
+Every miss below is open on the project's pending list and comes from run
+M4's final database. The sign-off run also failed its ``routing``, ``drc``
+and ``slack`` checks, but only on stale pending rows. Each of those checks
+found nothing under its row and passed every other item, and the rows have
+since been removed.
 
 .. list-table::
    :header-rows: 1
@@ -698,49 +733,52 @@ sign-off.
      - Run
    * - Sustained release rate
      - at least 1,000
-     - 848 releases per 1,000 cycles
-     - bench workload, RTL of 6e3c76e
-   * - Routed setup, ``func_aged`` at SS
-     - 0
-     - -5.2 ps on 5 paths, TNS -19 ps (``func`` +57.1 ps, hold met with
-       +10.0 ps at FF)
-     - X1, reports of the sign-off ``slack`` check, which had not ended
-   * - Transition on data nets at SS
+     - 848 releases per 1,000 cycles. Three attempts on side branches gave
+       858, 952 and 955 and are not in the design.
+     - M4, sign-off ``goals`` (bench workload, RTL of 6e3c76e)
+   * - Transition on data pins
      - 100 ps
-     - 45 pins over (11 at TT, 8 at FF), worst ``scan_out[1]`` at 306 ps
-     - X1, reports of the sign-off ``electrical`` check, which had not
-       ended
+     - 73 pins over at SS, 22 at TT and 17 at FF, in every mode. The worst
+       is ``_175726_/A1`` at 241.2 ps at SS (206.0 ps at TT, 190.7 ps at
+       FF).
+     - M4, sign-off ``electrical``
+   * - Sign-off ``rtl`` check
+     - every output and next state matched
+     - 12 of 100 outputs, among them 7 bits of ``apb_prdata``, and the
+       next states of 727 of 23,493 registers not matched
+     - M4, sign-off ``rtl``
+   * - Clock slew, project's check
+     - 60 ps at every corner and mode
+     - 61.1 ps at SS (5 of 31,921 clock pins over) and 60.3 ps at FF (2
+       pins), at ``clkbuf_leaf_895_clk_regs/A``, so 8 of 12 runs fail.
+       58.9 ps at TT.
+     - M4, ``make checks``
    * - Clock wire above the leaves on M6 and M7
      - at least 95%
-     - 88.7% of 19,746 um
-     - X1, ``make checks``
-   * - Sign-off ``rtl`` check
-     - every next state matched
-     - the next states of 6,396 of 22,821 registers not matched on run
-       M2's database (run E1), and 722 of 23,478 on the netlist of commit
-       7ecf053 (run E3), which has been placed only
-     - E1, E3
-   * - Sign-off routing check
-     - no marker
-     - 2 spacing markers on M6 in run M3. Run M4's router and its ECO's
-       router left none, and its routing check has not run
-     - M3
-   * - DRC, kit deck
-     - no class beyond a stock block's
-     - 2 M6 spacing markers at (221.05, 72.12) um in run M3, on the 141 of
-       703 windows that the deck drew. Run X1's DRC had not ended
-     - M3, sign-off ``drc``
-   * - Full sign-off
-     - SIGNOFF PASS
-     - SIGNOFF FAIL, the last full run
-     - M1
+     - 88.5% of 18,989 um, every clock net routed
+     - M4, ``make checks``
 
-Run M3 has not been through the ECO stage, so it still misses setup
-(``func_aged`` -69.1 ps) and hold (-7.6 ps at 22 endpoints at FF), and
-``make checks`` has not run on it. The flow changes of commits 45e2df9 and
-bbeb299 (setup repair at the tree in ``func_aged``, four-cut stacks at the
-64x64 register file, a wider setup repair after global route and SLVT
-launching flops in the ECO) have not been through any run.
+Setup, hold, DRC, LVS, routing, IR and the sign-off ``clocks`` check pass
+on run M4.
+
+The transitions come from the ECO stage. Its repair is timed on estimates,
+where it left 19 pins over the limit, and its detailed route then reroutes
+the nets. A second repair round on the extracted wires is not in the flow.
+Capacitance and fanout are within their limits.
+
+The ``rtl`` misses come from registers that synthesis merged with equal
+ones, such as ``rel_port`` with bits of ``rel_domain``. The final netlist
+is proved equal to the synthesized one (100 of 100 outputs, 22,964
+registers and 2,200 macro inputs), and the bench passes on both netlists
+(24 of 24 items of the sign-off ``gatesim`` check).
+
+The clock slew misses at the input of one leaf buffer. Its trunk net is
+driven by a ``BUFx16f`` that stands 45 um from its 18 leaf buffers.
+Pulling the trunk buffers within 20 um of their loads at the tree took the
+estimate to 58.2 ps at SS (run K1), but that change is not in release 1.0.
+The sign-off ``clocks`` check times only the register pins, where it reads
+36.6 ps at TT. In run X1 the clock wire below M6 lay mostly in short jogs
+at the trunk's sink pins, and no net detoured.
 
 Note also the following weaknesses:
 
@@ -756,3 +794,12 @@ Note also the following weaknesses:
 - Reset fans out from one synchronizer to the whole block. Paths from it
   have failed by up to 145 ps in trial placements, and placed timing swings
   by up to 300 ps between near-identical netlists.
+- The sign-off DRC deck runs on 141 of the die's 703 windows, and the
+  80,527 markers of run M4 in the 16 rules that stock blocks break too are
+  not judged.
+- The power of the sign-off run comes from a simulation without cell
+  delays, so glitch power is left out, and the SRAMs' power is an estimate
+  (section Estimates).
+- The ``rtl`` and ``equiv`` checks compare the netlists with ``scan_en``
+  at 0 and leave the scan outputs out. The scan path is checked only by the
+  shift simulation of ``make checks``.
