@@ -14,7 +14,7 @@ from a fresh clone with an empty build folder (the flow of commit f7e19e6).
 The block is not signed off. The full sign-off run on that database
 (signoff 1.6d, at commit 78ce5ce) ended with SIGNOFF FAIL. Setup and hold
 are met in every mode at every corner, and LVS, DRC, routing, IR and the
-sign-off clock checks pass. The release rate, the transition limit on data
+sign-off ``clocks`` check pass. The release rate, the transition limit on data
 pins and the sign-off ``rtl`` check remain open, as do the project's own
 checks of clock slew and clock wire layers (section Open misses). The
 committed views are those of run M4's database.
@@ -240,7 +240,7 @@ sign-off ``clocks`` check allows (run M4).
 
 Each clock pin drives a strong buffer 3 um inside the pin, and the block's
 own tree takes the clock from there (the plan, section Clock tree). The
-timing models carry the insertion delay, 207.7 to 324.7 ps on ``clk`` at SS
+timing models carry the insertion delay, 209.7 to 332.1 ps on ``clk`` at SS
 in the ``func`` model, so you balance your tree against the block's clock
 pin with that latency.
 
@@ -476,9 +476,9 @@ The views of the routed block are built from its final database by
 ``make handoff``, which writes them under ``build/handoff/``. The abstract
 and the timing models are also committed under ``views/``, and
 ``make views`` builds them again and copies them there. The committed views
-are those of run M4's final database, built by run H2 (``make
-handoff_views`` in a fresh clone of commit 19a2e3d) and committed at
-78ce5ce. The LEF is the same file as run M2's, because the outline and the
+are those of run M4's final database, built by run H2
+(``make handoff_views`` in a fresh clone of commit 19a2e3d) and committed
+at 78ce5ce. The LEF is the same file as run M2's, because the outline and the
 pins did not change. The sign-off ``rebuilt`` check of run M4 passes all 5
 of its items, so the committed views equal those that the final database
 gives. The other views are not committed. ``make handoff`` writes them
@@ -577,7 +577,7 @@ The clock-to-output delays at the SDC's 4 fF load are taken from the timer's
 arrivals, which differ from the tool's tables by 1.9 to 11.2 ps in run H2,
 and the tables keep their slope against the load.
 
-.. list-table:: Figures of the models (ps, outputs at 4 fF)
+.. list-table:: Figures of the models of run H2 (ps, outputs at 4 fF)
    :header-rows: 1
 
    * - Model
@@ -587,34 +587,36 @@ and the tables keep their slope against the load.
      - Worst hold, ``clk`` / ``pclk``
      - ``clk`` insertion, min to max
    * - ``func_SS``
-     - 435.2 to 765.4
-     - 593.9 to 680.7
-     - 314.2 / 939.3
-     - 169.9 / 77.4
-     - 207.7 to 324.7
+     - 416.5 to 839.7
+     - 601.4 to 1,047.7
+     - 199.8 / 867.4
+     - 187.6 / 67.6
+     - 209.7 to 332.1
    * - ``func_aged_SS``
-     - 458.2 to 807.2
-     - 625.2 to 713.9
-     - 343.6 / 1,001.4
-     - 184.0 / 88.8
-     - 207.7 to 341.0
+     - 438.5 to 886.3
+     - 633.3 to 1,106.5
+     - 223.5 / 926.9
+     - 201.7 / 78.8
+     - 209.7 to 348.4
    * - ``func_FF``
-     - 236.0 to 389.8
-     - 302.4 to 373.0
-     - 128.9 / 494.0
-     - 128.0 / 60.9
-     - 141.8 to 220.2
+     - 228.4 to 443.8
+     - 305.3 to 511.8
+     - 69.7 / 428.2
+     - 143.5 / 54.3
+     - 144.2 to 226.4
    * - ``func_aged_FF``
-     - 236.0 to 389.8
-     - 302.4 to 373.0
-     - 143.4 / 526.1
-     - 136.6 / 67.6
-     - 141.8 to 229.7
+     - 228.4 to 443.8
+     - 305.3 to 511.8
+     - 81.3 / 457.9
+     - 152.1 / 60.9
+     - 144.2 to 236.3
 
-The longest ``clk`` output is ``rel_port[1]`` and the shortest
-``rel_handle[14]``. The largest setup requirement is at ``enq_valid`` and
-the largest hold requirement at ``scan_in[1]`` (SS) and ``cpl_handle[4]``
-(FF).
+The figures are those of ``build/handoff/summary.rpt``. The longest ``clk``
+output is ``scan_out[1]`` and the shortest ``rel_handle[15]``, and on
+``pclk`` they are ``scan_out[7]`` and ``apb_prdata[5]``. The largest setup
+requirement is at ``enq_valid`` on ``clk`` and at ``apb_paddr[2]`` on
+``pclk``. The largest hold requirement on ``clk`` is at ``scan_in[2]`` in
+the SS models and at ``cpl_tag[4]`` and ``cpl_tag[1]`` in the FF models.
 
 The models cover the functional modes. ``scan_en`` is held at 0 there, so
 they have no arc at ``scan_en``, and no model of the shift modes or of TT
@@ -628,8 +630,8 @@ Timing of the block
 The sign-off ``slack`` check of run M4 times the block alone on the
 sign-off parasitics, with the budgets of the interface at its ports, in
 every mode at SS, TT and FF. Every setup and hold item is met. The reports
-of ``make handoff`` time setup at SS and hold at FF on the same
-parasitics.
+of ``make handoff`` time setup at SS and hold at FF on the same parasitics
+and read the same worst slack in every mode.
 
 .. list-table:: Worst slack of run M4 (ps)
    :header-rows: 1
@@ -685,11 +687,12 @@ starts or ends at an SRAM is therefore an estimate, in the timing reports
 and in the internal slack that the models do not show. No port path starts
 or ends at an SRAM in any mode (the reports count them), so the models'
 arcs run through standard cells alone and are not estimates for that
-reason. Inside the block, hold at the SRAM inputs (17.7 ps at a descriptor
-bank's address pin in ``func_aged`` at FF, for example) and setup on the
-paths that read an SRAM are estimates. The SRAMs' power in the IR run is an
-estimate for the same reason. The SS and FF corners are the kit's, and the
-aging derate is a flat 6% on late cell delays, not a measured degradation.
+reason. Inside the block, hold at the SRAM inputs (4.6 ps at a descriptor
+bank's write data pin in ``func_aged`` at FF in run M4, for example) and
+setup on the paths that read an SRAM are estimates. The SRAMs' power in
+the IR run is an estimate for the same reason. The SS and FF corners are
+the kit's, and the aging derate is a flat 6% on late cell delays, not a
+measured degradation.
 
 Regenerating the views
 ~~~~~~~~~~~~~~~~~~~~~~
