@@ -699,12 +699,12 @@ Regenerating the views
 
 When a new final database is made, ``make views`` builds the abstract and
 the four models again from ``build/flow`` and copies them into ``views/``,
-to be committed. Each model is written in a session of its own, which took
-13 to 14 minutes in run H2, and the abstract about a minute. The rest of
-the hand-off needs the sign-off run of the new database and comes with
-``make handoff`` (``make signoff`` runs both). The
-sign-off ``rebuilt`` check fails while the committed views differ from the
-rebuilt ones.
+to be committed. Each model is written by an OpenROAD process of its own,
+which took 13 to 14 minutes in run H2, and the abstract about a minute.
+The rest of the hand-off needs the sign-off run of the new database and
+comes with ``make handoff`` (``make signoff`` runs both). The sign-off
+``rebuilt`` check fails while the committed views differ from the rebuilt
+ones.
 
 Fill
 ~~~~
