@@ -1,5 +1,5 @@
-Hand-off views of run M2
-========================
+Hand-off views
+==============
 
 Run H1 builds the hand-off views of run M2's final database with
 ``make handoff HANDOFF_SIGNOFF=build/signoff/parasitics`` at commit 53a3cf7,
@@ -225,3 +225,128 @@ run end to end. The flow's own ``6_final.lef`` and
 ``6_final_func_aged_*.lib``, which the finish stage still writes, keep the
 driving cell and leave the derates out, so the views of ``make handoff``
 replace them.
+
+Run H2, run M4's database
+-------------------------
+
+Run H2 builds the views of release 1.0 from run M4's final database, as
+``make signoff`` does. ``make -j3 handoff_views`` in a fresh clone of
+commit 19a2e3d wrote the abstract in 65 s and the four timing models in
+767 to 849 s each, three side by side, each in a session with one corner
+loaded. The models were committed (78ce5ce), and the abstract equals run
+M2's, because the outline and the pins did not move. After the sign-off
+run (``runs/closing_run.rst``), ``make handoff`` took 30 minutes for the
+rest, from that run's parasitics. The sign-off ``rebuilt`` check passes 5
+of 5 items on the committed views in the recorded run and in the release
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size
+     - Notes
+   * - GDS
+     - 313 MB
+     - 752,592 fillers of 939,829 instances, none of 2,609 rows with a
+       gap, no metal fill
+   * - SPEF, SS, TT and FF
+     - 373 MB each
+     - the sign-off extraction; one set of RC rules, so the three are the
+       same
+   * - SDC, four modes
+     - 122 kB each
+     - as the timer holds them
+   * - timing reports
+     - 137 to 253 kB
+     - setup at SS and hold at FF in each mode, 182 to 259 s each, under
+       ``reports/unaged`` and ``reports/aged`` with the clock wire report
+
+Every worst slack of the reports equals the sign-off run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, WNS (ps)
+     - Hold at FF, WNS (ps)
+     - Failing endpoints
+   * - ``func``
+     - +64.2
+     - +5.9
+     - 0
+   * - ``shift``
+     - +4,873.6
+     - +5.9
+     - 0
+   * - ``func_aged``
+     - +0.2
+     - +0.3
+     - 0
+   * - ``shift_aged``
+     - +4,802.4
+     - +0.3
+     - 0
+
+The worst setup path of both views runs inside the tag status unit, from
+``setup_func_aged_SS.rpt``::
+
+    Startpoint: u_tag_status.lane_low_q[23]$_DFF_P_
+    Endpoint: u_tag_status.queue_q[38]$_DFF_P_
+                                1.3343   data arrival time
+                       -0.0300  1.3312   clock uncertainty
+                        0.0181  1.3493   clock reconvergence pessimism
+                       -0.0148  1.3345   library setup time
+                                0.0002   slack (MET)
+
+The worst hold paths are in the release engine, from
+``u_release_engine.g_context[13].remainder_r[8]`` to ``rel_length[0]``
+(+0.3 ps, aged) and from ``g_context[15].length_r[7]`` to
+``g_context[2].length_r[7]`` (+5.9 ps, unaged). No port path starts or
+ends at an SRAM in any mode.
+
+.. list-table:: Model figures of run H2 (ps, outputs at 4 fF)
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` to output
+     - ``pclk`` to output
+     - Worst setup, ``clk`` / ``pclk``
+     - Worst hold, ``clk`` / ``pclk``
+     - ``clk`` insertion, min to max
+   * - ``func_SS``
+     - 416.5 to 839.7
+     - 601.4 to 1,047.7
+     - 199.8 / 867.4
+     - 187.6 / 67.6
+     - 209.7 to 332.1
+   * - ``func_aged_SS``
+     - 438.5 to 886.3
+     - 633.3 to 1,106.5
+     - 223.5 / 926.9
+     - 201.7 / 78.8
+     - 209.7 to 348.4
+   * - ``func_FF``
+     - 228.4 to 443.8
+     - 305.3 to 511.8
+     - 69.7 / 428.2
+     - 143.5 / 54.3
+     - 144.2 to 226.4
+   * - ``func_aged_FF``
+     - 228.4 to 443.8
+     - 305.3 to 511.8
+     - 81.3 / 457.9
+     - 152.1 / 60.9
+     - 144.2 to 236.3
+
+The longest outputs are the scan outputs (``scan_out[1]`` on ``clk`` and
+``scan_out[7]`` on ``pclk``), whose chains end in the last flip-flop and
+a port buffer, and the shortest ``rel_handle[15]``. The clock wire report
+reads 88.5% of 18,989 um above the leaf level on M6 and M7 (M2 to M5
+2,182.7 um), and 34,162.8 um of leaf wire, mostly on M2 and M3 (15,656.4
+and 15,068.1 um).
+
+No top has been timed with these models, and no router has reached the
+abstract's pins. A clean clone rebuilt the views from the linked database
+(run H2 itself); the byte-for-byte comparison with a second clone was not
+repeated for run M4, and the sign-off ``rebuilt`` check stands for it.

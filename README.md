@@ -9,204 +9,145 @@ configured over APB3 on a clock of its own.
 
 ![Routed design of run M4, M2 to M7](runs/layout.png)
 
-The block is not signed off. The RTL is complete at full size, within the
-specification's cell limit, and frozen at commit 6e3c76e. `make signoff`
-has run from a fresh clone once (run M1, `runs/clean_run.rst`): every
-stage to the GDS, the full sign-off run and the project's checks, which
-ended with SIGNOFF FAIL. Every miss of that run went on the pending list,
-and its figures are in `runs/signoff.csv`. The rows of the clocks, IR and
-LVS checks have since been removed, because runs M3 and M4 pass those
-checks. No full sign-off run has been made since, so run M1's is the last
-full verdict.
+The block is not signed off. Release 1.0 is the routed database of run M4,
+one `make signoff` from a fresh clone with an empty build folder (flow of
+commit f7e19e6, sign-off at commit 78ce5ce, `runs/closing_run.rst`). Its
+sign-off run ended with SIGNOFF FAIL: 23 checks passed, and `routing`,
+`drc` and `slack` failed only on pending rows that had gone stale, since
+each found nothing under its row. Those rows are removed, so the same
+results now stand as SIGNOFF OPEN with three misses on the pending list:
 
-Two runs have since taken the same netlist further, and each ran only the
-sign-off checks that its changes touch (`runs/routed_eco.rst`):
+- the sustained release rate, 848 releases per 1,000 cycles against 1,000;
+- 73 data pins over the 100 ps transition limit at SS;
+- the `rtl` check, which leaves 727 of 23,493 next states unmatched behind
+  registers that synthesis merged, while the final netlist is proved equal
+  to the synthesized one.
 
-- Run X1 is the routed ECO stage, now part of the flow, on run M2's routed
-  database (`runs/grid_and_tree.rst`). It repairs slew, setup and hold on
-  the extracted wires, routes the changed nets and then swaps thresholds on
-  the routed wires. It took `func_aged` from -67.4 ps to -5.2 ps and the
-  router's markers from 683 to 21, and the sign-off LVS from 59 shorts to 1.
-- Run M3 repairs hold after global route with 5 ps of margin in place of
-  25, which took the hold buffers from 26,404 to 208 and the cells from
-  214,409 to 188,259, and buffers each scan output at its pin. Its router
-  left 2 markers, and the sign-off LVS passes on it. Its ECO stage has not
-  been run, so it still misses setup and hold.
-
-A closing run (run M4, `runs/closing_run.rst`) of the present flow began
-as `make signoff` in a fresh clone with an empty build folder. It repairs
-setup in `func_aged` at every stage, which left the tree at -1.7 ps where
-run M3 had -66.1 ps. Its router left 4 markers and the ECO's router none,
-and the flow's final reports read +64.2 ps in `func` and +0.2 ps in
-`func_aged`, with hold met (+0.3 ps in `func_aged` at FF). Its sign-off IR
-and LVS checks pass, with 2.47% on VSS. The full sign-off run had not been
-made when these figures were written.
-
-The sustained release rate stays at 848 per 1,000 cycles against 1,000.
-Three attempts (858, 952 and 955) are recorded in `runs/release_rate.rst`
-and are not in the design. See [What is open](#what-is-open).
+Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
+at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
+checks of the sign-off command pass. The project's own checks miss the
+clock slew limit at SS and FF by 1.1 ps on one trunk net, and the trunk's
+share on M6 and M7 (88.5% against 95%).
 
 ## Targets
 
-Figures come from the run named in the last column; runs are described in
-`runs/README.rst`. Run M1 is `make signoff` in a fresh clone of commit
-20873c6: the flow from synthesis to the GDS, the full sign-off run on its
-final database (signoff 1.6d) and `make checks` beside it
-(`runs/clean_run.rst`). Run M2 is the flow of commit d785730 from run
-M1's floorplan to the GDS (`runs/grid_and_tree.rst`). Run X1 is the ECO
-stage of commit fd5585c on run M2's routed database, finished as commit
-d5ac8bc finishes, and run M3 the flow of commit 45438c7 from run M2's
-floorplan through detailed routing, finished without the ECO stage
-(`runs/routed_eco.rst`). Runs M2, X1 and M3 ran `make checks` or the
-sign-off checks that their changes touch, each with `--only`, as the last
-column says. Run X1's timing figures are read from the reports of its
-sign-off slack and electrical checks, whose run had timed `func`,
-`func_aged` and `shift` at every corner but had not ended at landing. Run
-M4 is `make signoff` in a fresh clone of commit bbeb299, finished again at
-f7e19e6 (`runs/closing_run.rst`). Its figures come from the flow's reports,
-from the sign-off `ir` and `lvs` checks run with `--only`, and from the
-clock slew runs of `make checks`, because its full sign-off run had not
-been made.
+Figures are from run M4 unless the last column names another run. "Flow"
+marks the flow's own reports, "sign-off" the sign-off run of run M4
+(signoff 1.6d, `runs/signoff.csv`), and "checks" the project's checks
+(`make checks`) beside it, all on the final database.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 848 (955 in run Q3, not in the design) | bench workload, 6e3c76e |
-| Idle completion to release | at most 20 cycles | 20 cycles | bench workload, 6e3c76e |
-| Bench runs passing | 12 of 12 | 12 of 12, and the 11 directed runs of `ors_case_tb`; all 12 on the synthesized and the final netlist from 3 random starts and all ones in run M1 | sign-off bench, e22eb32 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants, 6e3c76e with the benches of e22eb32 |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | M1, 20873c6 |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included), register arrays mapped before synthesis (run M1: 137,205) | M4, bbeb299 |
-| Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | M4, bbeb299 |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | M4, bbeb299 |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps in the flow's final reports (M4); +57.1 ps and -5.2 ps in sign-off's (X1) | M4, f7e19e6; X1, sign-off slack reports |
-| Routed hold at FF | 0 | met, +0.3 ps in `func_aged` and +5.9 ps in `func`, in the flow's final reports (M4); met, +10.0 ps in `func_aged`, in sign-off's (X1) | M4, f7e19e6; X1, sign-off slack reports |
-| Max transition on data nets at SS | 100 ps | 45 pins over (11 at TT, 8 at FF), worst 306 ps at `scan_out[1]` (run M2: 444) | X1, sign-off slack reports |
-| Starting utilization | 52% | 51.9% (62% final in run M3, 65% in run X1) | M3, 45438c7 |
-| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | M3, 45438c7 |
-| Clock skew on `clk` | at most 80 ps | 62.8 ps, `func` at SS | X1, `make checks` |
-| Clock insertion delay on `clk` | at most 350 ps | 295.8 ps at most | X1, `make checks` |
-| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 pins over) and 60.3 ps at FF (2 pins) at the input of one leaf buffer; 58.9 ps at TT (run X1: within 60 ps in all 12 runs) | M4, `make checks` |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um (run X1: 88.7%) | M4, `make checks` |
-| SLVT share of cells | at most 28% | 12.2% of 206,806 cells | X1, `make checks` |
-| Scan chains and shift | 8 chains, every one shifts | 7 of 3,151 flops and 1 of 943, all shift | X1, `make checks` |
-| Control outputs after reset, four-state | none unknown | none unknown | X1, `make checks` |
-| Router markers after detailed routing | 0 | none after the ECO's 9 passes (M4, 4 before the ECO), 2 (M3), 21 after the ECO (X1); sign-off routing check on run M3: 2 spacing markers on M6 | M4, bbeb299; M3, 45438c7; X1, fd5585c |
-| LVS (metal traced to cell pins) | clean | clean (run X1: 1 short at a grid stack of run M2's grid) | M4, f7e19e6, sign-off lvs |
-| DRC, kit deck | clean beyond a stock block's classes | run M3: 3 of 4 items, 2 M6 spacing markers where the router left its own, no V6 marker (run M2: 5,443 V6 cuts too close in the grid's stacks) | M3, sign-off drc |
-| Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), both at the ready finder's macro, fed at the M9 pins (run X1: 2.76% and 3.05%) | M4, sign-off ir |
-| Clock slew, sign-off `clocks` check | at most 60 ps | 29.0 ps at TT in every mode, and every other clock item passes (run M1: 69.0 ps) | M3, sign-off clocks |
+| Sustained release rate (`release_permille`) | at least 1,000 | 848 (955 in run Q3, not in the design) | sign-off goals; bench workload of 6e3c76e |
+| Idle completion to release | at most 20 cycles | 20 cycles | sign-off goals |
+| Bench runs passing | 12 of 12 | 16 of 16 items, and gatesim 24 of 24 (12 runs on the synthesized and the final netlist, from 3 random starts and all ones) | sign-off bench, gatesim |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches (99.1% by the design's own bench) | sign-off coverage |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included; 120,320 without buffers and ties, as sign-off counts) | flow; sign-off size |
+| Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | flow |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | flow |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps | sign-off slack |
+| Routed hold at FF | 0 | +5.9 ps in `func`, +0.3 ps in `func_aged` | sign-off slack |
+| Max transition on data nets | 100 ps | 73 pins over at SS (22 at TT, 17 at FF), worst 241.2 ps | sign-off electrical |
+| Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
+| Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
+| Clock skew on `clk` | at most 80 ps | 67.2 ps | checks |
+| Clock insertion delay on `clk` | at most 350 ps | 302.8 ps | checks |
+| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 of 31,921 pins over) and 60.3 ps at FF (2 pins) at one leaf buffer's input; 58.9 ps at TT | checks |
+| Clock slew at the registers, sign-off `clocks` | at most 60 ps | 36.6 ps at TT, and every clock item passes | sign-off clocks |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um | checks |
+| SLVT share of cells | at most 28% | 14.0% of 179,095 cells | checks |
+| Scan chains and shift | 8 chains, every one shifts | 7 of 3,145 or 3,146 flops and 1 of 943, all shift | checks |
+| Control outputs after reset, four-state | none unknown | none unknown | checks |
+| Router markers | 0 | 4 after 16 passes, none after the ECO's 9; sign-off routing clean | flow; sign-off routing |
+| LVS (metal traced to cell pins) | clean | clean, no short, none of 178,857 nets open | sign-off lvs |
+| DRC, kit deck | clean beyond a stock block's classes | clean on the 141 of 703 windows that the deck drew | sign-off drc |
+| Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), at the ready finder's macro, fed at the M9 pins | sign-off ir |
+| Power at TT on the workload | recorded | 181.0 mW | sign-off power |
+
+## Release 1.0
+
+Release 1.0 delivers run M4's block to chip integration. It contains:
+
+- the RTL, the testbench and the reference model, the constraints of the
+  four modes and the flow that built the database;
+- the abstract and the four timing models of the unaged and the aged
+  view, in `views/`, which the sign-off `rebuilt` check proves equal to the
+  ones that the flow builds;
+- the integration notes, the plan as built and the records of the runs.
+
+`make handoff` writes the rest of the hand-off into `build/handoff/` from
+the final database and the sign-off run's parasitics: the GDS with every
+row filled, the netlist, SPEF at SS, TT and FF, an SDC for each mode, and
+setup and hold reports of every mode with the clock wire length by layer.
+GDS, netlists and SPEF are not committed.
+
+To rebuild it, run `make signoff` in a clean clone. On this machine (15
+cores, 47 GB), run M4 took:
+
+| Step | Time |
+|---|---|
+| Synthesis to GDS (`make -f flow/flow.mk finish`) | 4 h 35 min, of which detailed route 1 h 46 min and the ECO 1 h 16 min |
+| Abstract and timing models (`make handoff_views`) | 65 s and 13 to 14 min each, one corner a session |
+| Sign-off run (`signoff run ... --record`, 7 jobs) | 2 h 59 min |
+| Project checks (`make checks`, beside it) | 61 min |
+| Timing reports and hand-off (`make handoff`) | 30 min, eight timing sessions of 3 to 4.5 min each |
+
+`signoff run signoff/calabar_ors.toml --release` on the same database
+took 2 h 56 min and ended in SIGNOFF FAIL. It leaves open the release rate,
+the `rtl` check and the transitions, fails the three stale rows as above,
+and fails six items of the `record` check, because it ran beside the run
+that recorded run M4's figures and compared itself with run M1's record.
+Each of those six figures equals run M4's recorded one
+(`runs/closing_run.rst`, section Release run).
 
 ## What is open
 
-- Sign-off. No full sign-off run has been made since run M1. The closing
-  run M4 took 4 h 35 min from synthesis to the GDS, of which the detailed
-  route took 1 h 46 min and the ECO stage 1 h 16 min. Its hand-off views
-  and about 3 hours of sign-off remain, and the next `make signoff` with
-  the same flow inputs takes every stage to the GDS by its key. Its first
-  final database had 183 nets without wires, lost by the ECO's swap step,
-  which the sign-off LVS found open. Finishing now puts the swap step's
-  thresholds on the routed wires instead (commit f7e19e6).
-- Layout. Run M4's ECO router left no marker, and its sign-off LVS passes.
-  Run X1's router left 21 markers after 16 passes of its ECO route
-  (683 in run M2), and the sign-off LVS traces one short, VSS to a signal
-  net at a grid stack at (23.612, 92.340) um of run M2's grid. Run M3's
-  router left 2 markers after 16 passes, where 26,196 fewer hold buffers
-  crowd the logic, and its LVS passes. Its sign-off routing check passes 5
-  of 6 items and finds 2 spacing markers on M6, between the supplies'
-  stacks and signal nets at (221.050, 72.126) and (216.460, 78.578) um,
-  against 163 markers in 25 rules in run M2.
-- DRC. The sign-off DRC of run M2 found 5,443 V6 cuts too close in the
-  grid's stacks. A DRC run on run M3's grid alone, streamed from the grid
-  stage, found no V6 marker in the 141 windows that the deck drew, with
-  the cuts 0.114 um apart. It found six M7 markers of the 640 nm width
-  limit at the 64x64 register file, whose stacks that grid had widened,
-  and that change is taken back. The DRC of run M3's routed design passes
-  3 of 4 items: it finds no V6 marker, and 2 M6 spacing markers at
-  (221.05, 72.12) um, where the router left its own. Its deck ran on 141
-  of the die's 703 windows.
-- IR drop, met. Runs M2 and X1 read 2.76% on VDD and 3.05% on VSS, both at
-  the ready finder's 64x64 register file, fed at the M9 pins. That macro
-  has half the supply bars of the others for its power, and each bar meets
-  one strap of each supply. Eight-cut stacks there broke M7's width limit.
-  Since commit 45e2df9 its stacks are four cuts wide, with a 0.374 um M7
-  landing, which takes a stack from about 29 to 20 ohm in the sign-off
-  resistances. The sign-off IR check of run M4 reads 2.08% on VDD and
-  2.47% on VSS, at the same macro, and its pending row is removed.
-- Timing. On run X1's final database the sign-off timing reports read
-  +57.1 ps in `func` and -5.2 ps in `func_aged` at SS (5 paths, TNS
-  -19 ps), and hold is met at FF (+10.0 ps in `func_aged`). 45 pins exceed
-  the 100 ps transition limit at SS, 11 at TT and 8 at FF. The ECO's router reroutes the whole design in its first
-  pass, so the buffers that its repair times on estimates come out slower
-  than estimated. The swaps on the routed wires then recover most of it,
-  and a second round of the ECO would be needed for the rest. Every
-  endpoint near failing in `func` is as close or closer in `func_aged`, so
-  setup is repaired in `func_aged` alone. Hold is repaired in `func_aged`
-  and then `shift_aged`, which times the D and SI paths together with the
-  aged capture clock. The ECO's repair leaves the three scan outputs that
-  run M2 drove unbuffered (306 ps at `scan_out[1]`), which run M3 buffers
-  at their pins. Since commit 45e2df9 the tree repairs setup in
-  `func_aged` as placement does, where run M3 repaired `func` alone, and in
-  run M4 that took the tree from -66.1 ps to -1.7 ps and the extracted
-  routed design from -69.1 ps (TNS -14.3 ns) to -52.6 ps (TNS -2.85 ns)
-  ahead of the ECO. The ECO's swap step now also swaps the launching flops
-  of failing paths to SLVT, which on run X1's database took the flow's
-  `func_aged` from -5.2 ps to -0.5 ps.
-- Clock tree. Skew, insertion and clock slew pass the project's checks in
-  run X1 (59.1 ps, 292.2 ps and 55.7 ps at SS), but 88.7% of the trunk's
-  wire is on M6 and M7 against 95%. The wire below M6 lies at the trunk's
-  sink pins: jogs of 0.5 to 0.8 um on M2 to M5 at each of about 3,300
-  pins, and links of 1 to 2.5 um between leaf buffers that stand close to
-  their driver. No net detours. A probe of larger leaf clusters at the tree
-  cut the trunk's pins from 3,566 to 2,193 and 1,984, for an estimated
-  91.7% and 91.5%, because the trunk shortens with its pins, so it was not
-  taken into the flow (`runs/clock_tree.rst`). Run M4's routed trunk is
-  87.9% on M6 and M7. The sign-off `clocks` check passes every clock item
-  on run M3, with 29.0 ps of clock slew at TT.
-- Logic. The sign-off `rtl` check fails on run M2's final database: 652
-  registers of the RTL have no partner among the netlist's flip-flops and
-  305 flip-flops have none in the RTL, so the next states of 6,396
-  registers are not matched (run E1, `runs/rtl_check.rst`). Synthesis had
-  renamed the words and bits of register arrays and given 44 flip-flops
-  made-up names, and the check then gave up registers with the right names
-  that read them. Since commit 7ecf053 the arrays are mapped to flip-flops
-  before synthesis. That netlist (run Y2) keeps the RTL's names and passes
-  the bench from three random starts and from all ones, and the check on
-  it leaves 63 and 48 registers without a partner and 722 of 23,478 next
-  states (run E3). These come from registers that synthesis merged with
-  equal ones, such as `rel_port` with bits of `rel_domain`, which small
-  cases of the same merges pass. A `keep` attribute on every register, to
-  stop the merges, made synthesis run for hours without ending, with ABC's
-  input grown to 3,058,785 gates. Run M4 lays out the new netlist, and the
-  check on a final database of it is still to come. The floorplan holds the
-  frozen outline for it. In run M1
-  the final netlist was proved equal to the synthesized one, and the bench
-  passed on both netlists from three random starts and from all ones.
-- Rate. The workload run gives 848 releases per 1,000 cycles against
-  1,000, and the idle latency is at its limit of 20 cycles. The peek port
-  is not the limit: every context of the release engine is busy nearly
-  every cycle, a visit holding its context about 45 cycles for 2.4
-  releases, and the state crossbar turns enqueues away. Two peek ports
-  gave 858 (run Q1), enqueue-first state banks with queues of 6 and twenty
-  contexts 952 (run Q2), and reads ahead, where a context issues its next
-  head's descriptor and link reads while its current head waits for the
-  release port, 955 with nineteen contexts and queues of 5 at 147,475 cells
-  (run Q3). With twenty contexts the reads ahead gave 966 at 151,901 cells,
-  over the limit. The three are kept on side branches and recorded in
-  `runs/release_rate.rst`, and the miss stays on the pending list. Reaching
-  1,000 needs cheaper contexts, so that more of them fit the cell limit.
-- Size. The block synthesizes to 137,205 cells, within the limit of
-  150,000 but 2.7 times the plan's estimate.
+- Release rate. The workload run gives 848 releases per 1,000 cycles
+  against 1,000, and the idle latency is at its limit of 20 cycles. Every
+  context of the release engine is busy nearly every cycle, mostly waiting
+  for descriptor reads. Two peek ports gave 858 (run Q1), enqueue-first
+  state banks with twenty contexts 952 (run Q2), and reads ahead with
+  nineteen contexts 955 at 147,475 cells (run Q3); twenty contexts gave 966
+  at 151,901 cells, over the cell limit. The three are kept on side
+  branches (`runs/release_rate.rst`). Reaching 1,000 needs cheaper
+  contexts, so that more of them fit the limit.
+- Transitions. 73 data pins exceed 100 ps at SS, 22 at TT and 17 at FF,
+  worst 241.2 ps. The ECO repairs slew on the extracted wires of the
+  detailed route and had left 19 pins over on its estimates, but its
+  incremental route reroutes the design. A second repair round on the ECO
+  route's extraction, with its own route, is not in the flow.
+- `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
+  behind registers that synthesis merged with equal ones (such as
+  `rel_port` with bits of `rel_domain`), which small cases of the same
+  merges pass. Keeping every register through synthesis made ABC run for
+  hours without ending (`runs/rtl_check.rst`). In the same sign-off run
+  the final netlist is proved equal to the synthesized one, and the bench
+  passes on both netlists.
+- Clock slew. The project's check, which reads every clock pin at every
+  corner, finds 61.1 ps at SS and 60.3 ps at FF at the inputs of leaf
+  buffers on one trunk net, whose driver stands 45 um from its 18 loads.
+  Pulling such drivers towards their loads at the tree (run K1, branch
+  `tree-trunk-pull`) takes the estimate from 61.7 to 58.2 ps, and at
+  global route it halves the total negative slack but moves the worst
+  `func_aged` path 10.7 ps further out. It needs a full run from the tree
+  and is not in release 1.0.
+- Clock wires. 88.5% of the trunk is on M6 and M7 against 95%. The wire
+  below M6 is the access at about 3,300 trunk sink pins, not detours, and
+  larger leaf clusters were estimated at 91.7% at best
+  (`runs/clock_tree.rst`).
+- Release run. It ran beside the recorded run, so it compared its figures
+  with run M1's record, and it failed three pending rows that the recorded
+  run showed to be stale. It has not been run again with the present
+  record and pending list.
 - Verification. Seven mutants survive, each listed with its reason in the
   verification document, section Mutants and coverage. Every rule
-  assertion of `rtl/ors_rule_checks.sv` now fires first on a broken copy
-  of its own, but for rule 2, whose fault the reference model catches
-  first. A check asserts that a completion's tag is among the tag status's
-  last three lookups, and it has not fired in any run. The credit spend at
-  the end of every run now covers every port. Under a one-port load the
-  block releases 826 per 1,000 cycles over 64 domains and 258 over 4, far
-  below what the finder's one pick in 4 cycles allows, so the finder is not
-  what limits it. The gate-level and mutant simulations run without the
-  assertions.
+  assertion of `rtl/ors_rule_checks.sv` fires first on a broken copy of its
+  own, but for rule 2, whose fault the reference model catches first. A
+  check asserts that a completion's tag is among the tag status's last
+  three lookups, and it has not fired in any run. Under a one-port load
+  the block releases 826 per 1,000 cycles over 64 domains and 258 over 4.
+  The gate-level and mutant simulations run without the assertions.
 - Weaknesses found so far: the channels are 42 um against the plan's 20 to
   28 um; the fanout limit of 16 that repair needs is set in the placement
   stage, not in the constraints; the release engine leaves reset one edge
@@ -214,12 +155,15 @@ been made.
   relies on nothing arriving in the first cycle after reset. With SS and
   FF loaded together, the 14 arcs of the XOR2, XNOR2 and HAxp5 RVT cells
   that the FF library adds read up to 5.8 ps more hold slack than with FF
-  alone, as the sign-off command times it, so the flow's hold repair is
-  that much optimistic through them (`runs/timing_questions.rst`).
+  alone, so the flow's hold repair is that much optimistic through them
+  (`runs/timing_questions.rst`); run M4's hold is read by the sign-off
+  command with FF alone. The SRAMs have only a typical view, so every path
+  at an SRAM and the macros' power are estimates. The DRC deck ran on 141
+  of the die's 703 windows.
 - Placed timing swings by up to 300 ps between near-identical netlists in
-  the paths that cross units, so the margin of run R8 may not hold for the
-  next change. Reset fans out from one synchronizer to the whole block, and
-  in some trial placements paths from it failed by up to 145 ps.
+  the paths that cross units. Reset fans out from one synchronizer to the
+  whole block, and in some trial placements paths from it failed by up to
+  145 ps. In run M4 the five worst `func_aged` paths of the sign-off report lie inside the tag status, and none starts at the synchronizer.
 - Duplication. The descriptor and link read lanes of the release engine
   repeat one shape, as do the two phases of the case bench's latency run
   and the session openings of the routing and ECO scripts, and
@@ -255,14 +199,10 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 
 `build/` holds every result and is rebuilt from the committed files. A
 stage is redone when the content of its inputs changes. The detailed route
-stage peaked at 26 GB on its 12 threads in run M1 and at 46 GB in run D1,
-so give a machine of 48 GB a swap file. Each router pass took about 21
-minutes in run M1. There `make signoff` reached the sign-off command
-3 h 37 min after it first started, two stops of its route stage included,
-and the command then took 2 h 51 min with `JOBS=8`. The ECO stage added
-since costs about as much as the detailed route again, because its
-router's first pass reroutes the whole design (2 h 0 min on 8 threads in
-run X1, 25 GB at its peak).
+stage peaked at 24.6 GB on its 12 threads in run M4 and at 46 GB in run D1,
+so give a machine of 48 GB a swap file. The ECO's incremental route took 45
+minutes in run M4, because its first pass reroutes the whole design. The
+times of a full run are in the release section above.
 
 ## Tools
 
