@@ -167,7 +167,10 @@ The three failed checks failed on their pending rows alone. Each passed
 every other item and reported "nothing fails under the pending row",
 so the rows of ``routing``, ``drc`` and ``slack`` are removed. With the
 pending list as it now stands, the same results give SIGNOFF OPEN, with
-``rtl``, ``electrical`` and ``goals`` open.
+``rtl``, ``electrical`` and ``goals`` open. Once the ``drc`` row was gone
+(commit a93b484), ``signoff run --only drc -j 1`` on the same database
+passed all 3 of its items in 1 h 48 min, beside the two full runs. The
+``routing`` and ``slack`` checks were not run again.
 
 .. list-table::
    :header-rows: 1
