@@ -14,8 +14,10 @@ one `make signoff` from a fresh clone with an empty build folder (flow of
 commit f7e19e6, sign-off at commit 78ce5ce, `runs/closing_run.rst`). Its
 sign-off run ended with SIGNOFF FAIL: 23 checks passed, and `routing`,
 `drc` and `slack` failed only on pending rows that had gone stale, since
-each found nothing under its row. Those rows are removed, so the same
-results now stand as SIGNOFF OPEN with three misses on the pending list:
+each found nothing under its row. Those rows are removed. With the
+present pending list the same results would give SIGNOFF OPEN, and the
+`drc` check, run again alone, passes; `routing` and `slack` were not run
+again. Three sign-off misses stay on the pending list:
 
 - the sustained release rate, 848 releases per 1,000 cycles against 1,000;
 - 73 data pins over the 100 ps transition limit at SS;
@@ -27,7 +29,8 @@ Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
 at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
 checks of the sign-off command pass. The project's own checks miss the
 clock slew limit at SS and FF by 1.1 ps on one trunk net, and the trunk's
-share on M6 and M7 (88.5% against 95%).
+share on M6 and M7 (88.5% against 95%), and both are on the pending list
+too.
 
 ## Targets
 
