@@ -335,3 +335,35 @@ Hand-off
 
 ``make handoff`` then wrote the views and reports from the sign-off run's
 parasitics (run H2, ``runs/handoff_views.rst``).
+
+Second repair round, trial (run X2)
+-----------------------------------
+
+The 73 transition pins of the sign-off run come from the ECO: its repair
+left 19 pins over on the extracted wires of the first route and the new
+cells' estimates, and its incremental route rerouted those nets. Run X2
+tries a second round of the same steps on run M4's final database, taken
+without its fillers as ``6_route.odb`` in a scratch build folder, with
+``flow/scripts/eco.tcl`` of commit 78ce5ce (6 threads, not part of the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extraction of the final database
+     - 73 pins over the transition limit, worst by 141.2 ps; ``func_aged``
+       +0.2 ps, hold +0.3 ps in ``shift_aged``, as in the sign-off run
+   * - repair on those wires
+     - 45 cells added, 36 resized, 20 threshold swaps, 149 nets to route
+       again; on estimates 22 pins over, worst by 41.7 ps, ``func_aged``
+       +10.1 ps, hold +5.0 ps
+   * - incremental detailed route
+     - not finished: its first pass rerouted the design in 41 min and
+       left 1,319 markers (run M4's ECO route: 11,675), and the run was
+       stopped during its second pass, so the routed slew was not measured
+
+The repair of the second round touches 149 nets where the first touched
+1,968, and leaves 22 pins over on its estimates where the first left 19,
+so one round does not reach the limit even before routing.
