@@ -360,8 +360,8 @@ flow):
        again; on estimates 22 pins over, worst by 41.7 ps, ``func_aged``
        +10.1 ps, hold +5.0 ps
    * - incremental detailed route
-     - not finished: its first pass rerouted the design in 41 min and
-       left 1,319 markers (run M4's ECO route: 11,675), and the run was
+     - not finished: its first pass (25 min, 41 min after the step
+       started) left 1,319 markers (run M4's ECO route: 11,675), and the run was
        stopped during its second pass, so the routed slew was not measured
 
 The repair of the second round touches 149 nets where the first touched
