@@ -118,8 +118,9 @@ Each of those six figures equals run M4's recorded one
 - Transitions. 73 data pins exceed 100 ps at SS, 22 at TT and 17 at FF,
   worst 241.2 ps. The ECO repairs slew on the extracted wires of the
   detailed route and had left 19 pins over on its estimates, but its
-  incremental route reroutes the design. A second repair round on the ECO
-  route's extraction, with its own route, is not in the flow.
+  incremental route reroutes the design. A second round on the final
+  database (run X2, not in the flow) left 22 pins over on its estimates,
+  and its route was stopped unfinished.
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
