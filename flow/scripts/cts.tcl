@@ -234,6 +234,53 @@ foreach net [$block getNets] {
     }
 }
 puts "clock tree: $moved leaf buffers moved to their registers"
+
+# pull far trunk buffers towards their loads
+# In run M4 the tree builder left the level-7 buffer clkbuf_7_118__f_clk_regs
+# 45 um from the centre of its 18 leaf buffers, and its net reached 61.1 ps of
+# slew at SS, against 60 ps. A trunk buffer whose loads' centre is further than
+# trunk_reach is moved along the line to that centre until it is trunk_reach
+# away, so that the long wire is on its input net, which has fewer loads. The
+# nets are taken from the leaves upwards, so that a parent sees where its
+# children went. The tree builder's dummy loads go with their driver.
+set trunk_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set pulled 0
+set tree_nets [clock_network_nets]
+foreach net [lreverse $tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [drives_registers $net]} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {$loads == 0} continue
+    set centre_x [expr {double($sum_x) / $loads}]
+    set centre_y [expr {double($sum_y) / $loads}]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$distance <= $trunk_reach} continue
+    set share [expr {($distance - $trunk_reach) / $distance}]
+    set dx [expr {int($share * ($centre_x - $x))}]
+    set dy [expr {int($share * ($centre_y - $y))}]
+    foreach inst [concat [list [$driver getInst]] $dummies] {
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {$inst_x + $dx}] [expr {$inst_y + $dy}]
+    }
+    incr pulled
+}
+puts "clock tree: $pulled trunk buffers pulled towards their loads"
 detailed_placement
 
 # buffer the clock ports
