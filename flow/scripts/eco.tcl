@@ -59,6 +59,48 @@ proc swap_failing_flops {} {
     puts "eco: [dict size $flops] flops of failing paths swapped to SLVT"
 }
 
+# Swap the drivers of the nets over the transition limit to SLVT, and
+# return the swapped cells with their old masters.
+# A threshold swap keeps the cell's layout and pins, so it needs no routing,
+# and the SLVT cell drives its load with a shorter transition.
+proc swap_slew_drivers {} {
+    global build_dir
+    set name $build_dir/6_eco_slew.rpt
+    report_check_types -max_slew -violators -digits 1 > $name
+    set file [open $name]
+    set drivers {}
+    set nets {}
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        dict set nets [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [$pin instance]] [$pin instance]
+        }
+    }
+    close $file
+    set swapped {}
+    dict for {name inst} $drivers {
+        set old [get_property $inst ref_name]
+        if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new]} continue
+        replace_cell $inst $new
+        lappend swapped $inst $old
+    }
+    puts "eco: [dict size $nets] nets over the transition limit, [expr {[llength $swapped] / 2}] drivers swapped to SLVT"
+    return $swapped
+}
+
+# Return the worst hold slack of the given modes, in ps. The session is
+# left in the last mode.
+proc worst_hold {modes} {
+    set worst 1e9
+    foreach mode $modes {
+        switch_constraints $mode
+        set worst [expr {min($worst, [sta::worst_slack -min])}]
+    }
+    return $worst
+}
+
 # Return the flops that launch paths under the given hold slack, in ps.
 proc hold_miss_starts {slack} {
     set names {}
@@ -172,6 +214,21 @@ if {$step eq "swap"} {
         }
     }
     puts "eco: $restored flop swaps undone for hold"
+
+    # swap the drivers of the nets over the transition limit to SLVT
+    # The ECO's route also reroutes nets beside the changed ones. A faster
+    # driver can make a hold miss, so the swaps are all undone if hold gets
+    # worse than it was and is missed.
+    set hold [worst_hold {shift_aged func_aged}]
+    set drivers [swap_slew_drivers]
+    set after [worst_hold {shift_aged func_aged}]
+    if {$after < min($hold, 0.0)} {
+        foreach {inst old} $drivers {
+            replace_cell $inst $old
+        }
+        puts [format "eco: driver swaps undone, hold %.1f ps with them" $after]
+    }
+    report_limits 6_eco
     check_placement -verbose
     report_mode_timing 6_eco func_aged
     switch_constraints shift_aged
@@ -191,6 +248,19 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # time the routed design
+# The extracted wires are read over placement estimates, so that the
+# resizer, whose source of parasitics is then placement, estimates each net
+# that it makes or changes, while every other net keeps its extracted wire.
+# With the extracted wires alone the resizer had no estimate for its own
+# nets (EST-0027) and took them as wireless: in run M4, 20 of the 27 nets
+# left over the transition limit after the ECO's route were driven by the
+# ECO's own BUFx2 wire and slew buffers, over 30 to 70 um.
+# The estimate's signal wire is the kit's times 1.1: on run M4's first
+# detailed route, 1,714 sampled nets of 2 to 8 pins carry 1.10 times the
+# wire capacitance that placement estimates for them (median 1.06, 90% of
+# them within 1.33).
+set_wire_rc -signal -resistance 3.5547e-02 -capacitance 1.9066e-01
+estimate_parasitics -placement
 read_routed_parasitics 6_eco_route
 report_limits 6_route
 report_modes 6_route
