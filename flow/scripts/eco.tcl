@@ -252,13 +252,13 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # resizer, whose source of parasitics is then placement, estimates each net
 # that it makes or changes, while every other net keeps its extracted wire.
 # With the extracted wires alone the resizer had no estimate for its own
-# nets (EST-0027) and took them as wireless: in run M4, 20 of the 27 nets
+# nets (EST-0027) and took them as wireless: in run M4, 19 of the 27 nets
 # left over the transition limit after the ECO's route were driven by the
-# ECO's own BUFx2 wire and slew buffers, over 30 to 70 um.
+# ECO's own buffers, mostly BUFx2, over 17 to 70 um.
 # The estimate's signal wire is the kit's times 1.1: on run M4's first
 # detailed route, 1,714 sampled nets of 2 to 8 pins carry 1.10 times the
 # wire capacitance that placement estimates for them (median 1.06, 90% of
-# them within 1.33).
+# them under 1.33 times).
 set_wire_rc -signal -resistance 3.5547e-02 -capacitance 1.9066e-01
 estimate_parasitics -placement
 read_routed_parasitics 6_eco_route
