@@ -295,6 +295,28 @@ edited since.
      - 0
      - not routed
      - 24,366 at the tree
+   * - ECO repair trials on run M4's databases: estimates for the repair's
+       own nets, driver swaps for slew
+     - X3
+     - 25b5e1f and its drafts
+     - ECO repair and swap step, not routed
+     - ``func_aged`` +9.1 after the repair, on its figures
+     - n/a
+     - +5.0 ps in ``shift_aged``
+     - n/a
+     - n/a
+     - 1,025 cells added
+   * - Run K1's trunk pull in the flow, ECO with estimates for its own nets
+       and driver swaps to SLVT, on run M4's placement
+     - M5
+     - 0552b75
+     - ECO swap step and finishing; no sign-off run
+     - +28.3 (``func_aged`` -38.1, TNS -60.2 ps), flow
+     - 0
+     - met, +2.7 ps in ``shift_aged``
+     - 0
+     - none after 15 passes, none after the ECO's 9
+     - 24,993 at the swap step
 
 Records
 -------
@@ -337,6 +359,9 @@ Records
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
   the flow's repairs in ``func_aged`` at every stage, its sign-off run,
   project checks and release run.
+- ``closing_run_m5.rst``: run X3, ECO trials on run M4's databases, and
+  run M5, the flow with run K1's trunk pull and the ECO's estimates for
+  its own nets.
 - ``layout.png``: run M4's final database, drawn by ``make
   route_picture``.
 

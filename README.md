@@ -32,6 +32,15 @@ clock slew limit at SS and FF by 1.1 ps on one trunk net, and the trunk's
 share on M6 and M7 (88.5% against 95%), and both are on the pending list
 too.
 
+Run M5 (`runs/closing_run_m5.rst`) is the flow at the present commit:
+run M4's placement with the trunk buffers pulled towards their loads at
+the tree, and an ECO that estimates its own nets and swaps the drivers of
+the nets left over the transition limit to SLVT. Its swap step leaves 23
+data pins over the limit, worst by 62.3 ps (run M4: 73, worst by 141.2
+ps), but it misses setup in `func_aged` by 38.1 ps at four endpoints of
+the release engine, where run M4 met it. Run M5 has not been through the
+sign-off command, and release 1.0 stays run M4's database.
+
 ## Targets
 
 Figures are from run M4 unless the last column names another run. "Flow"
@@ -49,16 +58,16 @@ marks the flow's own reports, "sign-off" the sign-off run of run M4
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included; 120,320 without buffers and ties, as sign-off counts) | flow; sign-off size |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | flow |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | flow |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps | sign-off slack |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps; run M5: +28.3 ps and -38.1 ps | sign-off slack; run M5: flow, swap step |
 | Routed hold at FF | 0 | +5.9 ps in `func`, +0.3 ps in `func_aged` | sign-off slack |
-| Max transition on data nets | 100 ps | 73 pins over at SS (22 at TT, 17 at FF), worst 241.2 ps | sign-off electrical |
+| Max transition on data nets | 100 ps | 73 pins over at SS (22 at TT, 17 at FF), worst 241.2 ps; run M5: 23 pins over at SS or FF, worst 162.3 ps | sign-off electrical; run M5: flow, swap step |
 | Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
 | Clock skew on `clk` | at most 80 ps | 67.2 ps | checks |
 | Clock insertion delay on `clk` | at most 350 ps | 302.8 ps | checks |
-| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 of 31,921 pins over) and 60.3 ps at FF (2 pins) at one leaf buffer's input; 58.9 ps at TT | checks |
+| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 of 31,921 pins over) and 60.3 ps at FF (2 pins) at one leaf buffer's input; 58.9 ps at TT; run M5: 12 of 12 pass, 55.1 ps at SS | checks |
 | Clock slew at the registers, sign-off `clocks` | at most 60 ps | 36.6 ps at TT, and every clock item passes | sign-off clocks |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um | checks |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um; run M5: 88.0% of 18,694 um | checks; run M5: checks on the ECO route's database |
 | SLVT share of cells | at most 28% | 14.0% of 179,095 cells | checks |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,145 or 3,146 flops and 1 of 943, all shift | checks |
 | Control outputs after reset, four-state | none unknown | none unknown | checks |
@@ -116,11 +125,20 @@ Each of those six figures equals run M4's recorded one
   branches (`runs/release_rate.rst`). Reaching 1,000 needs cheaper
   contexts, so that more of them fit the limit.
 - Transitions. 73 data pins exceed 100 ps at SS, 22 at TT and 17 at FF,
-  worst 241.2 ps. The ECO repairs slew on the extracted wires of the
-  detailed route and had left 19 pins over on its estimates, but its
-  incremental route reroutes the design. A second round on the final
-  database (run X2, not in the flow) left 22 pins over on its estimates,
-  and its route was stopped unfinished.
+  worst 241.2 ps. 19 of their 27 nets are driven by buffers that the ECO's
+  repair inserted and sized without any wire, because it had no estimate
+  for its own nets. Run M5 estimates them and swaps the drivers of the
+  nets still over to SLVT: its swap step reads 23 pins over, worst 162.3
+  ps, on the flow's extraction. It has not been through the sign-off
+  command. A second repair round on run M4's final database (run X2, not
+  in the flow) left 22 pins over on its estimates, and its route was
+  stopped unfinished.
+- Setup in run M5. The flow at the present commit misses `func_aged` by
+  38.1 ps at the four `commit_decision_valid` endpoints of the release
+  engine (TNS -60.2 ps), after +10.0 ps on the ECO repair's figures. A
+  likely cause is that the nets that the repair changes take placement
+  estimates, optimistic for long routed nets, in place of their extracted
+  wires; it is not yet shown (`runs/closing_run_m5.rst`).
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
@@ -128,15 +146,14 @@ Each of those six figures equals run M4's recorded one
   hours without ending (`runs/rtl_check.rst`). In the same sign-off run
   the final netlist is proved equal to the synthesized one, and the bench
   passes on both netlists.
-- Clock slew. The project's check, which reads every clock pin at every
-  corner, finds 61.1 ps at SS and 60.3 ps at FF at the inputs of leaf
-  buffers on one trunk net, whose driver stands 45 um from its 18 loads.
-  Pulling such drivers towards their loads at the tree (run K1, branch
-  `tree-trunk-pull`) takes the estimate from 61.7 to 58.2 ps, and at
-  global route it halves the total negative slack but moves the worst
-  `func_aged` path 10.7 ps further out. It needs a full run from the tree
-  and is not in release 1.0.
-- Clock wires. 88.5% of the trunk is on M6 and M7 against 95%. The wire
+- Clock slew in release 1.0. The project's check, which reads every clock
+  pin at every corner, finds 61.1 ps at SS and 60.3 ps at FF in run M4 at
+  the inputs of leaf buffers on one trunk net, whose driver stands 45 um
+  from its 18 loads. The tree stage now pulls such drivers towards their
+  loads (run K1), and run M5 passes the check in all 12 runs, at 55.1 ps
+  at SS, 47.1 ps at TT and 48.0 ps at FF.
+- Clock wires. 88.5% of the trunk is on M6 and M7 against 95% (run M5:
+  88.0%). The wire
   below M6 is the access at about 3,300 trunk sink pins, not detours, and
   larger leaf clusters were estimated at 91.7% at best
   (`runs/clock_tree.rst`).
