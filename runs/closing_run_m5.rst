@@ -107,12 +107,12 @@ and the first passes of the detailed route.
        ps, hold +0.1 ps; trunk 92.2% on M6 and M7
      - ``func_aged`` -19.8 ps (TNS -168.4 ps), hold -5.6 ps; trunk 92.3%
    * - detailed route
-     - 2 h 0 min
+     - 2 h 8 min
      - no marker after 15 passes (68,680 after the first), peak 24.7 GB;
        trunk 87.4% of 18,844 um on M6 and M7
      - 4 markers after 16 passes; trunk 87.9%
    * - extracted wires, before the ECO
-     - 3 min
+     - 4 min
      - ``func`` +17.4 ps, ``func_aged`` -50.7 ps (TNS -1.24 ns), hold
        -1.8 ps at 5 endpoints in ``shift_aged``; 256 pins over the
        transition limit, worst by 74.7 ps
@@ -128,8 +128,8 @@ and the first passes of the detailed route.
      - 886 cells added, 407 of them hold buffers, 1,968 nets; 19 pins
        over on estimates
    * - ECO detailed route
-     - 51 min
-     - no marker after 9 passes (9,865 after the first), peak 24.8 GB;
+     - 1 h 0 min
+     - no marker after 9 passes in 51 min (9,865 after the first), peak 24.8 GB;
        on the extracted wires 30 pins over the transition limit, worst by
        75.7 ps, and ``func_aged`` -46.9 ps (TNS -487.6 ps); trunk 87.4%
      - 73 pins over, worst by 141.2 ps; ``func_aged`` -4.4 ps (TNS
@@ -142,6 +142,14 @@ and the first passes of the detailed route.
        ``func_aged`` -38.1 ps (TNS -60.2 ps), hold +2.7 ps in
        ``shift_aged``
      - 73 pins over; ``func_aged`` +0.2 ps, hold +0.3 ps
+   * - finishing
+     - 11 min
+     - 103 threshold swaps put on the ECO route's wires; 187,042 cells,
+       24,993 um2, SLVT 13.2%; ``func`` +28.3 ps, ``func_aged`` -38.1 ps
+       (TNS -60.2 ps), hold +5.5 ps in ``func`` and +2.7 ps in
+       ``func_aged``; ``clk`` skew 62.9 ps, insertion 236.4 to 299.3 ps,
+       clock slew 55.1 ps; GDS written
+     - ``func_aged`` +0.2 ps
 
 The ECO's estimates take the transition misses from 73 pins to 23 and the
 worst from 241.2 to 162.3 ps, and they cut the ECO's hold buffers from 407
@@ -149,7 +157,23 @@ to 44. They cost setup: the aged view fell from +10.0 ps on the repair's
 figures to -46.9 ps on the routed wires, where run M4 fell to -4.4 ps.
 The worst path after the swap step, ``g_context[15].length_r[7]`` to
 ``commit_decision_valid[2]`` in the release engine, runs through a chain of
-``wire`` and ``load_slew`` buffers of the placement's repair. On the path
+``wire`` and ``load_slew`` buffers of the placement's repair. Its end, from
+``6_final_timing_func_aged.rpt`` of the finishing stage (SS, ps)::
+
+    Startpoint: u_release_engine.g_context[15].length_r[7]$_DFF_P_
+    Endpoint: u_release_engine.commit_decision_valid[2]$_SDFF_PN0_
+    Fanout  Cap  Slew  Delay   Time
+         5  6.5  19.7   31.8 1150.2 v wire914/Y (BUFx4f_ASAP7_75t_SL)
+         1 26.6  60.9   33.9 1184.1 v wire913/Y (BUFx4f_ASAP7_75t_SL)
+         4  8.9  25.1   83.3 1267.4 v wire912/Y (BUFx6f_ASAP7_75t_SL)
+         1 12.3  70.8   33.5 1346.0 ^ _176736_/Y (NOR2x2_ASAP7_75t_SL)
+                              1356.4   data arrival time
+                       -30.0  1334.6   clock uncertainty
+                        10.0  1344.6   clock reconvergence pessimism
+                       -26.4  1318.2   library setup time
+                              -38.1    slack (VIOLATED)
+
+On the path
 of the same endpoint after the ECO route, the net of ``wire913`` carries
 25.4 fF where it carried 16.1 fF on the first route's extracted wires, so
 the ECO's route gave it a longer wire. A likely cause, not yet shown: a
@@ -168,11 +192,11 @@ extraction of the ECO's route before the swap step.
 Project checks
 --------------
 
-The clock checks ran on the ECO route's database
-(``CHECKS_ODB=build/flow/6_eco_routed.odb``), while the finishing stage
-put the swap step's thresholds on the same wires. Its clock nets and
-wires are the final database's; the swaps change only cells' thresholds,
-among them 17 flops on the clock's sinks.
+The six targets of ``make checks`` ran on the final database, side by side
+(``make -k -j6 -f scripts/checks.mk`` with ``CHECK_JOBS=8``), in 33 min,
+the scan shift the longest.
+The clock checks had run before on the ECO route's database, whose clock
+wires are the final ones, with the same clock figures.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +213,17 @@ among them 17 flops on the clock's sinks.
      - pass: ``clk`` skew 66.5 ps, insertion 302.9 ps; ``pclk`` 5.2 ps
        and 217.7 ps
      - pass: 67.2 ps, 302.8 ps
+   * - cells
+     - pass: SLVT 13.9% of 178,921 cells, utilization 61.8%
+     - pass: 14.0%, 61.8%
+   * - scan
+     - pass: 8 chains of 3,145, 3,146 (six) and 943 flops, each shifts
+       its length
+     - pass
+   * - X check
+     - pass: no control output unknown in 600 ``clk`` and 67 ``pclk``
+       cycles after reset
+     - pass
    * - clock wires
      - fail: 88.0% of 18,694 um above the leaf level on M6 and M7, against
        95%; every clock net routed

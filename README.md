@@ -28,9 +28,9 @@ again. Three sign-off misses stay on the pending list:
 Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
 at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
 checks of the sign-off command pass. The project's own checks miss the
-clock slew limit at SS and FF by 1.1 ps on one trunk net, and the trunk's
-share on M6 and M7 (88.5% against 95%), and both are on the pending list
-too.
+clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M5
+below fixes, and the trunk's share on M6 and M7 (88.5% against 95%),
+which is on the pending list.
 
 Run M5 (`runs/closing_run_m5.rst`) is the flow at the present commit:
 run M4's placement with the trunk buffers pulled towards their loads at
@@ -38,8 +38,10 @@ the tree, and an ECO that estimates its own nets and swaps the drivers of
 the nets left over the transition limit to SLVT. Its swap step leaves 23
 data pins over the limit, worst by 62.3 ps (run M4: 73, worst by 141.2
 ps), but it misses setup in `func_aged` by 38.1 ps at four endpoints of
-the release engine, where run M4 met it. Run M5 has not been through the
-sign-off command, and release 1.0 stays run M4's database.
+the release engine, where run M4 met it. On its final database the
+project's checks pass but for the clock wires (88.0%), and the clock slew
+check now passes in all 12 runs. Run M5 has not been through the sign-off
+command, and release 1.0 stays run M4's database.
 
 ## Targets
 
