@@ -122,7 +122,7 @@ FLOW_JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_TREE_KEY := $(call flow_key,$(FLOW_PLACE_KEY) $(FLOW_LAYOUT_CORES),$(FLOW_SCRIPTS)/cts.tcl)
 FLOW_GROUTE_KEY := $(call flow_key,$(FLOW_TREE_KEY),$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/wires.tcl)
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_GROUTE_KEY) $(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/detail_route.tcl)
-FLOW_ECO_KEY := $(call flow_key,$(FLOW_ROUTE_KEY) $(FLOW_ECO_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/eco.tcl)
+FLOW_ECO_KEY := $(call flow_key,$(FLOW_ROUTE_KEY) $(FLOW_ECO_ITERATIONS) $(FLOW_ROUTE_CORES),$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/spef_merge.py)
 FLOW_FINISH_KEY := $(call flow_key,$(FLOW_ECO_KEY),$(FLOW_SCRIPTS)/finish.tcl)
 
 PYTHON_EXE ?= python3

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/wires.tcl
+set script_dir [file dirname [info script]]
 
 set step $::env(FLOW_ECO_STEP)
 if {$step ni {extract repair route swap}} {
@@ -298,11 +299,64 @@ swap_failing_flops
 
 # repair setup in the aged view
 # Its late derate covers func on every path. Sizing and threshold swaps
-# come before buffering. Buffers are not removed: repair has no estimates
-# for the nets it changes (EST-0027), so a merged net would be timed
-# without its wire.
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-    -max_passes 100
+# come before buffering. Buffers are not removed, as in the runs before.
+proc repair_setup {} {
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+        -max_passes 100
+}
+repair_setup
+report_mode_timing 6_eco_repair_round1 func_aged
+
+# give the nets whose pins are unchanged their extracted wires back
+# The resizer estimates every net of a cell that it resizes, and it picks
+# the cells whose nets gain most from that: those whose routes are longer
+# than placement estimates them. In run M5 the repair read +10.0 ps, but
+# its netlist read -7.9 ps with the nets of resized cells on their
+# extracted wires, since one of them, 16.1 fF extracted, was estimated at
+# 8.9 fF. The nets whose pins changed keep their estimates; the rest read
+# the extraction again, and the repair runs once more on that view.
+proc restore_extracted {} {
+    global build_dir block pins script_dir
+    set list [open $build_dir/6_eco_changed_nets.txt w]
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            puts $list $name
+            incr changed
+        }
+    }
+    close $list
+    estimate_parasitics -placement -spef_file $build_dir/6_eco_estimate.spef
+    exec python3 $script_dir/spef_merge.py $build_dir/6_eco_route.spef \
+        $build_dir/6_eco_estimate_SS.spef $build_dir/6_eco_changed_nets.txt \
+        $build_dir/6_eco_merged.spef >@ stdout
+    read_routed_parasitics 6_eco_merged
+    puts "eco: $changed nets with changed pins estimated, the rest extracted"
+}
+# At most two more rounds: each round reads the wires afresh, and stops
+# once setup is met by 5 ps and no pin is over its transition limit.
+set repaired 1
+for {set round 2} {$round <= 3} {incr round} {
+    restore_extracted
+    report_limits 6_eco_round$round
+    set worst [sta::worst_slack -max]
+    puts [format "eco round %d: func_aged setup %.1f ps on the restored wires" $round $worst]
+    if {$worst >= 5.0 && [sta::max_slew_violation_count] == 0} {
+        set repaired 0
+        break
+    }
+    switch_constraints func
+    repair_design -slew_margin 10 -cap_margin 10
+    switch_constraints func_aged
+    repair_setup
+    report_mode_timing 6_eco_repair_round$round func_aged
+}
+if {$repaired} {
+    restore_extracted
+    report_limits 6_eco_restored
+}
 report_mode_timing 6_eco_repair func_aged
 
 # repair hold
