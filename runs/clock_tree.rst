@@ -4,7 +4,7 @@ Clock tree stage
 Run T1 built the clock tree of ``flow/scripts/cts.tcl`` on the placed
 database of run C1's flow (211,610 cells, RTL between commits 66d2c53 and
 645cc70), then repaired setup and hold on it. The tree is the trial tree of
-``place_trial_tree.rst`` with two changes: the trunk rule is assigned after
+the record *Placement and trial clock tree* with two changes: the trunk rule is assigned after
 timing repair, and the tree is built and repaired in two sessions.
 
 Trial tree measured without its rule

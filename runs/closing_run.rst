@@ -304,7 +304,7 @@ Project checks
 
 The slew miss is one trunk net. Its driver, the level-7 buffer
 ``clkbuf_7_118__f_clk_regs``, stands 45 um from its 18 leaf buffers. Run
-K1 (``runs/clock_tree.rst``) pulls such buffers towards their loads at the
+K1 (*Clock tree stage*) pulls such buffers towards their loads at the
 tree and takes the estimate to 58.2 ps, and is kept on a side branch.
 
 Release run
@@ -334,7 +334,7 @@ Hand-off
 --------
 
 ``make handoff`` then wrote the views and reports from the sign-off run's
-parasitics (run H2, ``runs/handoff_views.rst``).
+parasitics (run H2, *Hand-off views*).
 
 Second repair round, trial (run X2)
 -----------------------------------

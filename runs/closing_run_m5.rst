@@ -2,7 +2,7 @@ Closing run M5
 ===============
 
 Run M5 takes two fixes into the flow, each aimed at a miss of run M4's
-sign-off run (``runs/closing_run.rst``):
+sign-off run (*Closing run M4*):
 
 - the clock slew miss at one trunk net, by run K1's pull of trunk buffers
   towards their loads at the tree (commit 88f9556);

@@ -235,7 +235,7 @@ commit 19a2e3d wrote the abstract in 65 s and the four timing models in
 767 to 849 s each, three side by side, each in a session with one corner
 loaded. The models were committed (78ce5ce), and the abstract equals run
 M2's, because the outline and the pins did not move. After the sign-off
-run (``runs/closing_run.rst``), ``make handoff`` took 30 minutes for the
+run (*Closing run M4*), ``make handoff`` took 30 minutes for the
 rest, from that run's parasitics. The sign-off ``rebuilt`` check passes 5
 of 5 items on the committed views in the recorded run and in the release
 run.

@@ -44,4 +44,4 @@ Repair then builds buffer trees on the wide nets.
 The worst path of P2 ran from the release engine's head register to the
 completion unit's buffer, through more than 20 logic stages across units. The
 remaining misses are long paths of the RTL and are reported by unit in
-``place_trial_tree.rst``. Hold was not measured.
+*Placement and trial clock tree*. Hold was not measured.

@@ -58,7 +58,7 @@ either, because every mode was read into one session with ``read_sdc``,
 which adds to the constraints already loaded, so ``scan_en`` kept its 0
 from ``func``. The stages now take the case analysis off before ``shift``
 is read (``switch_constraints`` in ``settings.tcl``), and the tree stage
-splits the net by hand (``clock_tree.rst``).
+splits the net by hand (*Clock tree stage*).
 
 The third attempt ran the stage's global route on the database of the
 second, with ``-skip_large_fanout_nets 1000``, which leaves out only the

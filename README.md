@@ -11,7 +11,7 @@ configured over APB3 on a clock of its own.
 
 The block is not signed off. Release 1.0 is the routed database of run M4,
 one `make signoff` from a fresh clone with an empty build folder (flow of
-commit f7e19e6, sign-off at commit 78ce5ce, `runs/closing_run.rst`). Its
+commit f7e19e6, sign-off at commit 78ce5ce, the record *Closing run M4*). Its
 sign-off run ended with SIGNOFF FAIL: 23 checks passed, and `routing`,
 `drc` and `slack` failed only on pending rows that had gone stale, since
 each found nothing under its row. Those rows are removed. With the
@@ -32,7 +32,7 @@ clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M5
 below fixes, and the trunk's share on M6 and M7 (88.5% against 95%),
 which is on the pending list.
 
-Run M5 (`runs/closing_run_m5.rst`) is the flow at the present commit:
+Run M5 (the record *Closing run M5*) is the flow at the present commit:
 run M4's placement with the trunk buffers pulled towards their loads at
 the tree, and an ECO that estimates its own nets and swaps the drivers of
 the nets left over the transition limit to SLVT. Its swap step leaves 23
@@ -113,7 +113,7 @@ the `rtl` check and the transitions, fails the three stale rows as above,
 and fails six items of the `record` check, because it ran beside the run
 that recorded run M4's figures and compared itself with run M1's record.
 Each of those six figures equals run M4's recorded one
-(`runs/closing_run.rst`, section Release run).
+(the record *Closing run M4*, section Release run).
 
 ## What is open
 
@@ -124,7 +124,7 @@ Each of those six figures equals run M4's recorded one
   state banks with twenty contexts 952 (run Q2), and reads ahead with
   nineteen contexts 955 at 147,475 cells (run Q3); twenty contexts gave 966
   at 151,901 cells, over the cell limit. The three are kept on side
-  branches (`runs/release_rate.rst`). Reaching 1,000 needs cheaper
+  branches (the record *Release rate attempts*). Reaching 1,000 needs cheaper
   contexts, so that more of them fit the limit.
 - Transitions. 73 data pins exceed 100 ps at SS, 22 at TT and 17 at FF,
   worst 241.2 ps. 19 of their 27 nets are driven by buffers that the ECO's
@@ -140,12 +140,12 @@ Each of those six figures equals run M4's recorded one
   engine (TNS -60.2 ps), after +10.0 ps on the ECO repair's figures. A
   likely cause is that the nets that the repair changes take placement
   estimates, optimistic for long routed nets, in place of their extracted
-  wires; it is not yet shown (`runs/closing_run_m5.rst`).
+  wires; it is not yet shown (the record *Closing run M5*).
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
   merges pass. Keeping every register through synthesis made ABC run for
-  hours without ending (`runs/rtl_check.rst`). In the same sign-off run
+  hours without ending (the record *Register names and the RTL check*). In the same sign-off run
   the final netlist is proved equal to the synthesized one, and the bench
   passes on both netlists.
 - Clock slew in release 1.0. The project's check, which reads every clock
@@ -158,7 +158,7 @@ Each of those six figures equals run M4's recorded one
   88.0%). The wire
   below M6 is the access at about 3,300 trunk sink pins, not detours, and
   larger leaf clusters were estimated at 91.7% at best
-  (`runs/clock_tree.rst`).
+  (the record *Clock tree stage*).
 - Release run. It ran beside the recorded run, so it compared its figures
   with run M1's record, and it failed three pending rows that the recorded
   run showed to be stale. It has not been run again with the present
@@ -179,7 +179,7 @@ Each of those six figures equals run M4's recorded one
   FF loaded together, the 14 arcs of the XOR2, XNOR2 and HAxp5 RVT cells
   that the FF library adds read up to 5.8 ps more hold slack than with FF
   alone, so the flow's hold repair is that much optimistic through them
-  (`runs/timing_questions.rst`); run M4's hold is read by the sign-off
+  (the record *Hold and exception questions on run M2*); run M4's hold is read by the sign-off
   command with FF alone. The SRAMs have only a typical view, so every path
   at an SRAM and the macros' power are estimates. The DRC deck ran on 141
   of the die's 703 windows.
