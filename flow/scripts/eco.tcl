@@ -287,7 +287,14 @@ foreach net [$block getNets] {
 # repair slew, capacitance and fanout
 # Shift comes first, where scan_en and its tree are free. Moved and new
 # cells are routed again incrementally.
-global_route -start_incremental
+# The incremental global route takes its capacities when it starts. With
+# the routed design's guides counted against them, it sent 31 of run M6's
+# 1,599 new or changed nets more than 40 um round the congestion in the
+# core's middle, and every pin over the transition limit after the ECO,
+# and the worst setup path, lay on such a net. Without capacities the same
+# nets take guides within 20 um of their half-perimeter (run M6's repair,
+# traced again), and the detailed router resolves the crowding.
+global_route -start_incremental -infinite_cap
 switch_constraints shift
 repair_design -slew_margin 10 -cap_margin 10
 switch_constraints func
