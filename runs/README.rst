@@ -310,13 +310,36 @@ edited since.
        and driver swaps to SLVT, on run M4's placement
      - M5
      - 0552b75
-     - ECO swap step and finishing; no sign-off run
-     - +28.3 (``func_aged`` -38.1, TNS -60.2 ps), flow
+     - finishing; a sign-off run, stopped after 2 h 28 min and not
+       recorded
+     - +28.3 (``func_aged`` -38.1, TNS -60.2 ps), flow and sign-off
      - 0
      - met, +2.7 ps in ``shift_aged``
      - 0
      - none after 15 passes, none after the ECO's 9
      - 24,993 at the swap step
+   * - ECO repaired again on the extracted wires of the nets whose pins are
+       unchanged, on run M5's detailed route
+     - M6
+     - 376566b (sign-off at d1e2540)
+     - ``make signoff``, SIGNOFF OPEN: 25 passed, none failed; open rtl, slack, electrical, goals
+     - +53.4 (``func_aged`` -11.7, TNS -13.7 ps), flow and sign-off
+     - 0
+     - met, +2.6 ps in ``func_aged``
+     - 0
+     - none after the ECO's 7 passes
+     - 24,994 (187,052 cells)
+   * - ECO's incremental global route started without capacities, on run
+       M6's databases
+     - X4
+     - 376566b and a draft
+     - ECO repair and route, and the swap step begun, on 4 and 8 threads; no finishing
+     - ``func_aged`` +4.3 on the ECO route's extracted wires, no pin over the transition limit
+     - n/a
+     - n/a
+     - guides of 1,599 nets within 20 um of their half-perimeter
+     - 1 after the ECO's 15 passes (M6 spacing to VDD)
+     - 932 cells added
 
 Records
 -------
@@ -362,7 +385,11 @@ Records
 - ``closing_run_m5.rst``: run X3, ECO trials on run M4's databases, and
   run M5, the flow with run K1's trunk pull and the ECO's estimates for
   its own nets.
-- ``layout.png``: run M4's final database, drawn by ``make
+- ``closing_run_m6.rst``: the sign-off of run M5's database, the probes
+  that found the cause of its setup miss, run M6 with the ECO repaired on
+  the extracted wires, and run X4, the ECO's global route without
+  capacities.
+- ``layout.png``: run M6's final database, drawn by ``make
   route_picture``.
 
 Commands

@@ -2,16 +2,16 @@ name,figure,value
 calabar_ors,bench_cycles,31078
 calabar_ors,bench_ready_latency_cycles,20
 calabar_ors,bench_release_permille,848
-calabar_ors,cell_area_um2,24752.9
+calabar_ors,cell_area_um2,24757.6
 calabar_ors,core_area_um2,65254.4
 calabar_ors,die_area_um2,68413
 calabar_ors,excepted_endpoints,96728
 calabar_ors,exceptions,8
-calabar_ors,hold_slack_ns,0.000252
+calabar_ors,hold_slack_ns,0.002553
 calabar_ors,max_delays_ns,11.111
 calabar_ors,period_ns,1.111
-calabar_ors,power_mw,181.023
-calabar_ors,setup_slack_ns,0.000228
+calabar_ors,power_mw,180.889
+calabar_ors,setup_slack_ns,-0.011726
 calabar_ors,synth_cells,136404
 calabar_ors,timed_endpoints,238064
-calabar_ors,wire_length_um,1.31338e+06
+calabar_ors,wire_length_um,1.31398e+06

@@ -7,7 +7,7 @@ domains, serving the 32 egress ports by deficit round-robin under per-port
 credits. It is one flat ASAP7 block clocked at 900 MHz, with 21 SRAM macros,
 configured over APB3 on a clock of its own.
 
-![Routed design of run M4, M2 to M7](runs/layout.png)
+![Routed design of run M6, M2 to M7](runs/layout.png)
 
 The block is not signed off. Release 1.0 is the routed database of run M4,
 one `make signoff` from a fresh clone with an empty build folder (flow of
@@ -28,27 +28,45 @@ again. Three sign-off misses stay on the pending list:
 Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
 at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
 checks of the sign-off command pass. The project's own checks miss the
-clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M5
+clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M6
 below fixes, and the trunk's share on M6 and M7 (88.5% against 95%),
 which is on the pending list.
 
-Run M5 (the record *Closing run M5*) is the flow at the present commit:
-run M4's placement with the trunk buffers pulled towards their loads at
-the tree, and an ECO that estimates its own nets and swaps the drivers of
-the nets left over the transition limit to SLVT. Its swap step leaves 23
-data pins over the limit, worst by 62.3 ps (run M4: 73, worst by 141.2
-ps), but it misses setup in `func_aged` by 38.1 ps at four endpoints of
-the release engine, where run M4 met it. On its final database the
-project's checks pass but for the clock wires (88.0%), and the clock slew
-check now passes in all 12 runs. Run M5 has not been through the sign-off
-command, and release 1.0 stays run M4's database.
+Run M6 (the record *Closing run M6*) is the latest sign-off run: `make
+signoff` in a fresh clone at commit d1e2540, whose build folder took every
+stage up to the detailed route from run M5 by its key, since their inputs
+are unchanged (flow of commit 376566b). It has run K1's trunk pull at the
+tree and an ECO that repairs again on the extracted wires of every net
+whose pins it left unchanged. Its sign-off run (2 h 57 min on 8 jobs) ended with SIGNOFF OPEN: 25
+checks passed and none failed, and `rtl`, `slack`, `electrical` and
+`goals` are open on their pending rows.
+Against run M4 it passes the project's clock slew check in all 12 runs
+(55.1 ps at SS) and leaves 28 data pins over the transition limit at SS,
+worst 155.4 ps (run M4: 73, worst 241.2 ps), but it misses setup in
+`func_aged` by 11.7 ps at two endpoints of the release engine, where run
+M4 met it by 0.2 ps. Release 1.0 stays run M4's database.
+
+The cause of both misses is found: the ECO's incremental global route
+takes its capacities when it starts, counts the routed design's guides
+against them, and sent 31 of the 1,599 nets that it routes again more than
+40 um round the crowded middle of the core. Every pin over the limit, and
+the worst setup path, lies on such a net. The flow at the present commit
+starts that route without capacities, which keeps every one of those nets
+within 20 um of its half-perimeter at global route (run X4). Routed in a
+trial on run M6's repair, that ECO left one marker after 15 passes (an M6
+spacing to VDD) and read, on its extracted wires before any threshold
+swap, no pin over the transition limit and `func_aged` +4.3 ps. No flow
+run with it has been made, nor its sign-off run.
 
 ## Targets
 
-Figures are from run M4 unless the last column names another run. "Flow"
-marks the flow's own reports, "sign-off" the sign-off run of run M4
-(signoff 1.6d, `runs/signoff.csv`), and "checks" the project's checks
-(`make checks`) beside it, all on the final database.
+Figures are from run M6 unless the cell names another run; run M4's,
+release 1.0's, follow where they differ. "Flow" marks the flow's own
+reports, "sign-off" the sign-off run of run M6 (signoff 1.6d,
+`runs/signoff.csv`; run M4's record is at commit 78ce5ce), and "checks" the
+project's checks (`make checks`) beside it, all on the final database.
+Synthesis, placement and the tree are run M4's and run M5's by key, so
+their rows hold for run M6.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -57,27 +75,27 @@ marks the flow's own reports, "sign-off" the sign-off run of run M4
 | Bench runs passing | 12 of 12 | 16 of 16 items, and gatesim 24 of 24 (12 runs on the synthesized and the final netlist, from 3 random starts and all ones) | sign-off bench, gatesim |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches (99.1% by the design's own bench) | sign-off coverage |
-| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,425 (flat, buffers included; 120,320 without buffers and ties, as sign-off counts) | flow; sign-off size |
-| Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps | flow |
-| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps | flow |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +64.2 ps and +0.2 ps; run M5: +28.3 ps and -38.1 ps | sign-off slack; run M5: flow, swap step |
-| Routed hold at FF | 0 | +5.9 ps in `func`, +0.3 ps in `func_aged` | sign-off slack |
-| Max transition on data nets | 100 ps | 73 pins over at SS (22 at TT, 17 at FF), worst 241.2 ps; run M5: 23 pins over at SS or FF, worst 162.3 ps | sign-off electrical; run M5: flow, swap step |
+| Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,404 as the sign-off command counts them (run M4: 136,425 flat with buffers, 120,320 without buffers and ties) | sign-off size; run M4: flow |
+| Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps (run M4) | flow |
+| Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps (run M4) | flow |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run X4 trial: `func_aged` +4.3 ps after its ECO route | sign-off slack; run X4: flow script, ECO route |
+| Routed hold at FF | 0 | +5.5 ps in `func`, +2.6 ps in `func_aged` (run M4: +5.9 and +0.3 ps) | sign-off slack |
+| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run X4 trial: none after its ECO route | sign-off electrical; run X4: flow script, ECO route |
 | Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
-| Clock skew on `clk` | at most 80 ps | 67.2 ps | checks |
-| Clock insertion delay on `clk` | at most 350 ps | 302.8 ps | checks |
-| Clock slew, every corner and mode | at most 60 ps | 8 of 12 runs fail: 61.1 ps at SS (5 of 31,921 pins over) and 60.3 ps at FF (2 pins) at one leaf buffer's input; 58.9 ps at TT; run M5: 12 of 12 pass, 55.1 ps at SS | checks |
-| Clock slew at the registers, sign-off `clocks` | at most 60 ps | 36.6 ps at TT, and every clock item passes | sign-off clocks |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.5% of 18,989 um; run M5: 88.0% of 18,694 um | checks; run M5: checks on the ECO route's database |
-| SLVT share of cells | at most 28% | 14.0% of 179,095 cells | checks |
+| Clock skew on `clk` | at most 80 ps | 66.5 ps (run M4: 67.2 ps) | checks |
+| Clock insertion delay on `clk` | at most 350 ps | 302.9 ps | checks |
+| Clock slew, every corner and mode | at most 60 ps | 12 of 12 runs pass: 55.1 ps at SS, 47.1 ps at TT, 48.0 ps at FF; run M4: 8 of 12 fail, 61.1 ps at SS | checks |
+| Clock slew at the registers, sign-off `clocks` | at most 60 ps | 36.7 ps at TT, and every clock item passes | sign-off clocks |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.0% of 18,696 um (run M4: 88.5%) | checks |
+| SLVT share of cells | at most 28% | 13.9% of 178,931 cells | checks |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,145 or 3,146 flops and 1 of 943, all shift | checks |
 | Control outputs after reset, four-state | none unknown | none unknown | checks |
-| Router markers | 0 | 4 after 16 passes, none after the ECO's 9; sign-off routing clean | flow; sign-off routing |
-| LVS (metal traced to cell pins) | clean | clean, no short, none of 178,857 nets open | sign-off lvs |
+| Router markers | 0 | none after 15 passes, none after the ECO's 7; sign-off routing clean | flow; sign-off routing |
+| LVS (metal traced to cell pins) | clean | clean, 7 of 7 items (run M4: no short, none of 178,857 nets open) | sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | clean on the 141 of 703 windows that the deck drew | sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), at the ready finder's macro, fed at the M9 pins | sign-off ir |
-| Power at TT on the workload | recorded | 181.0 mW | sign-off power |
+| Power at TT on the workload | recorded | 180.9 mW | sign-off power |
 
 ## Release 1.0
 
@@ -126,21 +144,20 @@ Each of those six figures equals run M4's recorded one
   at 151,901 cells, over the cell limit. The three are kept on side
   branches (the record *Release rate attempts*). Reaching 1,000 needs cheaper
   contexts, so that more of them fit the limit.
-- Transitions. 73 data pins exceed 100 ps at SS, 22 at TT and 17 at FF,
-  worst 241.2 ps. 19 of their 27 nets are driven by buffers that the ECO's
-  repair inserted and sized without any wire, because it had no estimate
-  for its own nets. Run M5 estimates them and swaps the drivers of the
-  nets still over to SLVT: its swap step reads 23 pins over, worst 162.3
-  ps, on the flow's extraction. It has not been through the sign-off
-  command. A second repair round on run M4's final database (run X2, not
-  in the flow) left 22 pins over on its estimates, and its route was
-  stopped unfinished.
-- Setup in run M5. The flow at the present commit misses `func_aged` by
-  38.1 ps at the four `commit_decision_valid` endpoints of the release
-  engine (TNS -60.2 ps), after +10.0 ps on the ECO repair's figures. A
-  likely cause is that the nets that the repair changes take placement
-  estimates, optimistic for long routed nets, in place of their extracted
-  wires; it is not yet shown (the record *Closing run M5*).
+- Transitions. Run M6 leaves 28 data pins over 100 ps at SS, 14 at TT
+  and 13 at FF, worst 155.4 ps (run M4: 73, worst 241.2 ps). Each lies on
+  a net that the ECO's incremental global route sent 49 to 115 um round
+  the crowded middle of the core. The flow now starts that route without
+  capacities; run X4's trial route of run M6's repair so read no pin over
+  the limit, with one router marker left. Five attempts are recorded on
+  the pending list.
+- Setup in run M6. `func_aged` misses by 11.7 ps and 2.0 ps at two
+  `commit_decision_valid` endpoints of the release engine (TNS -13.7 ps).
+  The path launches from a register on a gated context branch whose clock
+  arrives 49.6 ps after the capturing register's, and one of its nets is
+  such a detoured net: 25.4 fF after the ECO's route against 16.1 fF on
+  the first route. Run X4's trial read +4.3 ps after its route (the
+  record *Closing run M6*).
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
@@ -152,10 +169,10 @@ Each of those six figures equals run M4's recorded one
   pin at every corner, finds 61.1 ps at SS and 60.3 ps at FF in run M4 at
   the inputs of leaf buffers on one trunk net, whose driver stands 45 um
   from its 18 loads. The tree stage now pulls such drivers towards their
-  loads (run K1), and run M5 passes the check in all 12 runs, at 55.1 ps
-  at SS, 47.1 ps at TT and 48.0 ps at FF.
-- Clock wires. 88.5% of the trunk is on M6 and M7 against 95% (run M5:
-  88.0%). The wire
+  loads (run K1), and runs M5 and M6 pass the check in all 12 runs, at
+  55.1 ps at SS, 47.1 ps at TT and 48.0 ps at FF.
+- Clock wires. 88.0% of the trunk is on M6 and M7 against 95% in run M6
+  (run M4: 88.5%). The wire
   below M6 is the access at about 3,300 trunk sink pins, not detours, and
   larger leaf clusters were estimated at 91.7% at best
   (the record *Clock tree stage*).
