@@ -333,10 +333,10 @@ edited since.
        M6's databases
      - X4
      - 376566b and a draft
-     - ECO repair and route, and the swap step begun, on 4 and 8 threads; no finishing
-     - ``func_aged`` +4.3 on the ECO route's extracted wires, no pin over the transition limit
-     - n/a
-     - n/a
+     - ECO repair, route and swap step, on 4 and 8 threads; no finishing
+     - +67.9 (``func_aged`` +6.0), swap step; no pin over the transition limit
+     - 0
+     - met, +3.1 ps in ``shift_aged``
      - guides of 1,599 nets within 20 um of their half-perimeter
      - 1 after the ECO's 15 passes (M6 spacing to VDD)
      - 932 cells added

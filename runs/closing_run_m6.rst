@@ -238,7 +238,7 @@ and they serve to compare the trials; they are not wire lengths.
 
 Routed in a trial (run X4, continued), the repair step with ``-infinite_cap``
 at the start of its global route went through the ECO's route step on 8
-threads, beside run M6's sign-off run, and the start of the swap step:
+threads, beside run M6's sign-off run, and then through the swap step:
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +254,16 @@ threads, beside run M6's sign-off run, and the start of the swap step:
    * - the routed wires extracted, at the start of the swap step
      - no pin over the transition limit; ``func_aged`` +4.3 ps, TNS 0
      - 33 pins over, worst by 65.6 ps; ``func_aged`` -46.3 ps, TNS -338.3 ps
+   * - swap step
+     - 1 threshold swap kept, no driver to swap; no pin over the
+       transition limit; ``func_aged`` +6.0 ps, ``func`` +67.9 ps, hold
+       +3.1 ps in ``shift_aged``
+     - 28 pins over, worst by 55.4 ps; ``func_aged`` -11.7 ps, ``func``
+       +53.4 ps, hold +2.6 ps
 
-The trial's swap step and finishing did not end before this record was
-written, so run X4 has no final database, and the one marker is not yet
-cleared. A flow run with the change (the ECO stages of run M6's build
-again) and its sign-off run are the next step.
+Finishing was not run, so run X4 has no final database, and the one
+marker is not yet cleared. A flow run with the change (the ECO stages of
+run M6's build again) and its sign-off run are the next step.
 
 Sign-off run of run M6
 ----------------------

@@ -54,9 +54,10 @@ the worst setup path, lies on such a net. The flow at the present commit
 starts that route without capacities, which keeps every one of those nets
 within 20 um of its half-perimeter at global route (run X4). Routed in a
 trial on run M6's repair, that ECO left one marker after 15 passes (an M6
-spacing to VDD) and read, on its extracted wires before any threshold
-swap, no pin over the transition limit and `func_aged` +4.3 ps. No flow
-run with it has been made, nor its sign-off run.
+spacing to VDD) and read, on its extracted wires, no pin over the
+transition limit and `func_aged` +4.3 ps, and +6.0 ps after its swap
+step, with hold met. No flow run with it has been made, nor its sign-off
+run.
 
 ## Targets
 
@@ -78,9 +79,9 @@ their rows hold for run M6.
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,404 as the sign-off command counts them (run M4: 136,425 flat with buffers, 120,320 without buffers and ties) | sign-off size; run M4: flow |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps (run M4) | flow |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps (run M4) | flow |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run X4 trial: `func_aged` +4.3 ps after its ECO route | sign-off slack; run X4: flow script, ECO route |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run X4 trial: `func_aged` +6.0 ps after its swap step | sign-off slack; run X4: flow script, swap step |
 | Routed hold at FF | 0 | +5.5 ps in `func`, +2.6 ps in `func_aged` (run M4: +5.9 and +0.3 ps) | sign-off slack |
-| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run X4 trial: none after its ECO route | sign-off electrical; run X4: flow script, ECO route |
+| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run X4 trial: none after its swap step | sign-off electrical; run X4: flow script, swap step |
 | Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
 | Clock skew on `clk` | at most 80 ps | 66.5 ps (run M4: 67.2 ps) | checks |
