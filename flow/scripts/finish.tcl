@@ -2,6 +2,127 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# Return the number of markers in a router marker report, the signal nets
+# that they name and their layers. Every marker must name a signal net, and
+# a report line that is neither a marker's type, sources nor box stops the
+# stage.
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set in [open $report]
+    set lines [split [read $in] \n]
+    close $in
+    set nets {}
+    set layers {}
+    set markers 0
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string match "violation type:*" $line]} {
+            continue
+        }
+        if {[string match "bbox = *" $line]} {
+            if {![regexp {on Layer (\S+)$} $line -> layer]} {
+                error "finish: marker box without a layer in $report: $line"
+            }
+            lappend layers $layer
+            continue
+        }
+        if {![string match "srcs:*" $line]} {
+            error "finish: unparsed line in $report: $line"
+        }
+        incr markers
+        set signal {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "finish: $report names net $name, which is not in the design"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend signal $name
+            }
+        }
+        if {![llength $signal]} {
+            error "finish: a marker in $report names no signal net: $line"
+        }
+        lappend nets {*}$signal
+    }
+    return [list $markers [lsort -unique $nets] [lsort -unique $layers]]
+}
+
+# Widen each guide of a net by one global routing cell on every side,
+# within the die. The router then has the tracks of the neighbouring cells,
+# which the incremental global route, started without capacities, may have
+# filled (run X4: the one marker left stood in a guide one cell high whose
+# tracks run past a VDD via stack).
+proc widen_guides {net pitch die} {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        error "finish: net [$net getName] has no guides"
+    }
+    set wider {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        set rect [odb::Rect]
+        $rect init [expr {max([$box xMin] - $pitch, [$die xMin])}] [expr {max([$box yMin] - $pitch, [$die yMin])}] \
+            [expr {min([$box xMax] + $pitch, [$die xMax])}] [expr {min([$box yMax] + $pitch, [$die yMax])}]
+        lappend wider [list [$guide getLayer] [$guide getViaLayer] $rect [$guide isCongested] \
+            [$guide isConnectedToTerm]]
+    }
+    foreach guide $guides {
+        odb::dbGuide_destroy $guide
+    }
+    foreach entry $wider {
+        lassign $entry layer via_layer rect congested term
+        set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+        $guide setIsConnectedToTerm $term
+    }
+}
+
+# Route the signal nets of a marker report again, with wider guides and
+# wider spacing on the markers' layers, and return their count. The route
+# stops the stage if a marker is left.
+proc clear_markers {report output} {
+    if {![file exists $report]} {
+        error "finish: $report is missing"
+    }
+    lassign [marker_nets $report] markers nets layers
+    puts "finish: $markers markers in $report, on [llength $nets] signal nets, layers $layers"
+    if {!$markers} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set pitch [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set die [$block getDieArea]
+    foreach name $nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        widen_guides $net $pitch $die
+    }
+    set spacing {}
+    foreach layer $layers {
+        if {[[[ord::get_db] getTech] findLayer $layer] eq "NULL"} {
+            error "finish: marker layer $layer is not in the technology"
+        }
+        lappend spacing $layer *3
+    }
+    create_ndr -name marker_spacing -spacing $spacing
+    foreach name $nets {
+        assign_ndr -ndr marker_spacing -net $name
+    }
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    detailed_route -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -output_drc $output -verbose 1
+    set left [drt::detailed_route_num_drvs]
+    puts "finish: $left DRC markers after routing the nets again"
+    if {$left} {
+        error "finish: $left DRC markers left, see $output"
+    }
+    global_connect
+    return [llength $nets]
+}
+
 # take the swap step's thresholds onto the routed wires
 # The swap step's process loses the wires of every net on a cell that the
 # resizer swaps while the incremental global route is open (183 nets in
@@ -38,6 +159,23 @@ if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
     error "finish: the swap step's database has another instance count"
 }
 puts "finish: $applied threshold swaps of the swap step put on the routed wires"
+
+# clear the ECO route's last markers
+# The ECO's router can end with a marker that its later passes, which work
+# around the marker, no longer move (run X4: one M6 spacing between a
+# signal wire and a VDD strap from its pass 11 to its pass 15). The wires
+# of the signal nets in the route's last markers are destroyed and routed
+# again from their guides, which the database keeps, widened by one global
+# routing cell: with the guides as they were, the net took the same track
+# and the same marker again (run X4's database). With wider guides too it
+# took the same track: a wire 0.069 um from a VDD via stack's M6 pad, which
+# is 0.054 um wide, where the layer's spacing table asks 0.072 um for
+# shapes wider than 0.033 um. The nets therefore also take a non-default
+# rule of three times the minimum spacing (0.096 um on M6) on the markers'
+# layers. A marker between supply nets alone can't be cleared this way and
+# stops the stage.
+set cleared [clear_markers $build_dir/6_eco_drc.rpt $build_dir/6_final_drc.rpt]
+puts "finish: $cleared nets of the ECO route's markers routed again"
 report_design_area
 report_cell_counts 6_final
 
