@@ -102,10 +102,8 @@ ci_flow:
 	@FLOW_DIR=$(FLOW_DIR) bash scripts/ci_flow.sh
 
 # clock tree, routing and finishing
-# The tree and the global route run on six threads, a count that is part
-# of their keys, because the detailed router's result depends on it. The
-# detailed route, the ECO and the finishing, which can route again, run on
-# FLOW_ROUTE_CORES.
+# These stages run on six threads, a count that is part of their keys,
+# because the detailed router's result depends on it.
 FLOW_LAYOUT_CORES := 6
 FLOW_LAYOUT_OPENROAD := openroad -no_init -threads $(FLOW_LAYOUT_CORES) -exit
 # The router stops after its passes 0 to FLOW_ROUTE_ITERATIONS, or earlier
@@ -143,7 +141,8 @@ route: $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
 eco: $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY)
 finish: $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY)
 
-$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY): \
+$(FLOW_DIR)/keys/tree-$(FLOW_TREE_KEY) $(FLOW_DIR)/keys/groute-$(FLOW_GROUTE_KEY) \
+	$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
 	private FLOW_OPENROAD := $(FLOW_LAYOUT_OPENROAD)
 $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY): \
 	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
@@ -179,8 +178,7 @@ FLOW_ECO_EXTRACT := $(FLOW_DIR)/keys/eco_extract-$(FLOW_ECO_KEY)
 FLOW_ECO_REPAIR := $(FLOW_DIR)/keys/eco_repair-$(FLOW_ECO_KEY)
 FLOW_ECO_ROUTE := $(FLOW_DIR)/keys/eco_route-$(FLOW_ECO_KEY)
 
-$(FLOW_ECO_EXTRACT) $(FLOW_ECO_REPAIR) $(FLOW_ECO_ROUTE) $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY) \
-		$(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): \
+$(FLOW_ECO_EXTRACT) $(FLOW_ECO_REPAIR) $(FLOW_ECO_ROUTE) $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): \
 	private FLOW_OPENROAD := LD_PRELOAD=$(FLOW_JEMALLOC) openroad -no_init -threads $(FLOW_ROUTE_CORES) -exit
 
 $(FLOW_ECO_EXTRACT): $(FLOW_DIR)/keys/route-$(FLOW_ROUTE_KEY)
@@ -210,7 +208,7 @@ $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY): $(FLOW_ECO_ROUTE)
 # with only a warning. The macros have no GDS of their own and stay empty.
 $(FLOW_DIR)/keys/finish-$(FLOW_FINISH_KEY): $(FLOW_DIR)/keys/eco-$(FLOW_ECO_KEY)
 	@rm -f $(FLOW_DIR)/keys/finish-*
-	$(call flow_stage,finish,FLOW_ECO_ITERATIONS=$(FLOW_ECO_ITERATIONS),6_final)
+	$(call flow_stage,finish,,6_final)
 	@grep -E '^views' $(FLOW_DIR)/6_final.log || true
 	@echo "flow: gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
