@@ -340,6 +340,17 @@ edited since.
      - guides of 1,599 nets within 20 um of their half-perimeter
      - 1 after the ECO's 15 passes (M6 spacing to VDD)
      - 932 cells added
+   * - Run X4's ECO in the flow, on run M6's detailed route
+     - M7
+     - 2a0801b (finishing 8d3970b's, the same; sign-off at 57b74bf)
+     - SIGNOFF_ROW
+     - +67.9 (``func_aged`` +6.0), flow; no pin over the transition limit
+     - 0
+     - met, +3.1 ps in ``func_aged`` and +5.5 ps in ``func`` at FF
+     - n/a: the ECO's global route counts no capacities
+     - 1 after the ECO's 15 passes (M6 spacing to VDD), kept through three
+       routes of the net again
+     - 24,994 (187,052 cells)
 
 Records
 -------
@@ -389,7 +400,10 @@ Records
   that found the cause of its setup miss, run M6 with the ECO repaired on
   the extracted wires, and run X4, the ECO's global route without
   capacities.
-- ``layout.png``: run M6's final database, drawn by ``make
+- ``closing_run_m7.rst``: run M7, the ECO's global route without
+  capacities in the flow, its last router marker and the attempts to
+  clear it, and its sign-off run.
+- ``layout.png``: run M7's final database, drawn by ``make
   route_picture``.
 
 Commands

@@ -1,0 +1,129 @@
+Closing run M7
+==============
+
+Run M7 takes into the flow the fix that run X4 found for run M6's setup and
+transition misses (the record *Closing run M6*): the ECO's incremental
+global route starts without capacities (commit f66d777), so that the nets
+which the repair changes keep guides near their half-perimeter instead of
+detours round the crowded middle of the core. Everything else is run M6's
+flow.
+
+Run M7
+------
+
+Run M7 is the flow of commit 2a0801b (``make -f flow/flow.mk finish``) in a
+fresh clone whose build folder took every stage up to the detailed route
+from run M6 by its key, since their inputs are unchanged, and the first
+route's extraction from run M6, which the same script wrote from the same
+database. The ECO ran anew on 12 threads, its route beside a probe on 8 and
+then 6 threads (below); finishing ran on 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Run M7
+     - Run M6
+   * - ECO repair
+     - 22 min
+     - the same as run M6's in every figure: ``func_aged`` +10.0 ps on
+       the resizer's estimates, -5.7 then +4.6 ps in the second round and
+       +9.2 ps in the third on the merged wires, +7.7 ps once restored;
+       578 slew buffers, 148 flops to SLVT, 932 cells added, 88 resized,
+       268 threshold swaps; hold +5.0 ps in ``shift_aged``; 1,836 nets
+       to route again
+     - 35 min
+   * - ECO route
+     - 41 min
+     - markers after each pass: 13,197, 1,802, 1,359, 218, 58, 11, 7, 7,
+       2, 2, 2, 1, 1, 1, 1, as run X4; one left after 15 passes (below);
+       detailed route 35 min, peak 24.8 GB; trunk 87.4% of 18,844 um on
+       M6 and M7
+     - none after 7 passes; trunk 87.3% of 18,845 um
+   * - swap step
+     - 11 min
+     - on the routed wires, extracted: no pin over the transition or
+       capacitance limit, ``func_aged`` +4.3 ps; no flop or driver to
+       swap, 1 threshold swap kept; after it ``func_aged`` +6.0 ps,
+       ``func`` +67.9 ps, hold +3.1 ps in ``shift_aged``
+     - 33 pins over, worst by 65.6 ps, and -46.3 ps before the step; 28
+       pins over and -11.7 ps (TNS -13.7 ps) after it
+   * - finishing
+     - 6 min and the GDS
+     - 1 threshold swap put on the routed wires; 187,052 cells, 24,994
+       um2, SLVT 13.2%, 62% utilization; ``func`` +67.9 ps, ``func_aged``
+       +6.0 ps, hold at FF +5.5 ps in ``func`` and ``shift``, +3.1 ps in
+       ``func_aged``; no endpoint within 150 ps of failing in ``func`` is
+       less critical in ``func_aged`` (2,113 compared); ``clk`` 22,021
+       sinks, insertion 235.7 to 298.8 ps, skew 63.2 ps, clock slew 55.1
+       ps at ``clkbuf_macro_11/Y``
+     - ``func`` +53.4 ps, ``func_aged`` -11.7 ps, hold +5.5 and +2.6 ps
+
+The worst setup path of the final database in ``func_aged`` now runs
+inside the tag status, ``u_tag_status.lane_low_q[10]`` to
+``u_tag_status.queue_q[70]``, +6.0 ps at SS; the release engine's
+``commit_decision_valid`` paths that failed in runs M5 and M6 are no
+longer the worst. The worst hold path in ``func_aged`` ends at a
+descriptor bank's macro, +3.1 ps at FF.
+
+The last marker
+---------------
+
+The one marker is an M6 spacing between ``net52406``, a two-pin net from
+``wire52417/Y`` at (231.8, 88.6) um to ``wire20350/A`` at (211.7, 79.7)
+um, and ``VDD``. The net's M6 wire runs on the track at y = 89.104 um from
+x = 217.5 to 221.4 um, under an M9 strap at x = 220.25 to 221.85 um whose
+via stacks reach down to M4 every 0.768 um. The stack's M6 pad at
+(220.966, 88.965) to (221.134, 89.019) um is 0.054 um high, and the wire's
+edge lies 0.069 um above it. The technology LEF's spacing table for M6
+asks 0.072 um next to a shape wider than 0.033 um, and the router's own
+check flags it; the kit's deck asks 0.032 um between M6 shapes, so the
+``drc`` check does not see it.
+
+Besides the ECO route's own later passes, three attempts to clear it ran
+the detailed router on the whole design again, on a database with the
+marker and with the wires of the marker's net destroyed. A finishing step
+held them, in its last form at commit 35259c3: it read the ECO route's
+marker report, destroyed the wires of the signal nets in its markers and
+routed again. Its report reader was seen to stop on an unparsed line, on
+a marker box without a layer and on a marker between supply nets alone,
+and read run X4's last report as one marker on ``net52406``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Where
+     - Markers after each pass
+     - Result
+   * - the ECO route's own later passes, which work only round the
+       markers
+     - runs X4 and M7
+     - one from pass 11 to pass 15
+     - the same marker
+   * - the net's wires destroyed and routed again from the same guides
+     - run X4's database, 8 threads, 29 min
+     - 12, 2, 2, 2, 1, 1, 1, 1, 1, 1
+     - the same marker, 0.069 um
+   * - the same, with the net's guides one global routing cell (0.57 um)
+       wider on every side
+     - run X4's database, 6 threads, 35 min
+     - 12, 2, 1, 1, 1, 1, 1, 1
+     - a marker at the same pad, now 0.005 um high
+       (89.019 to 89.024 um)
+   * - wider guides and a non-default rule of three times the M6 spacing
+       (0.096 um) on the net
+     - run M7's finishing at commit 35259c3, 12 threads, 31 min
+     - 45, 7, 11, 5, 5, 1, 1, 1, 1, 1, 1
+     - the same marker as the attempt before; the stage stopped, as it
+       was written to
+
+The router places the wire by the pad in every attempt, whatever the
+guides and the spacing that the net is given, and its check then finds
+it. The step changed nothing and cost half an hour of finishing, so it is
+taken out again (commit 8d3970b), and ``routing`` is on the pending list
+with the three attempts. Run M7's final database is the ECO route's, with
+its one marker. Next attempts: move the wire to the free track above by
+an edit of its routed segment, checked by the router's own check; or keep
+the grid's M6 pads off the signal tracks at the via stacks.

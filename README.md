@@ -7,7 +7,7 @@ domains, serving the 32 egress ports by deficit round-robin under per-port
 credits. It is one flat ASAP7 block clocked at 900 MHz, with 21 SRAM macros,
 configured over APB3 on a clock of its own.
 
-![Routed design of run M6, M2 to M7](runs/layout.png)
+![Routed design of run M7, M2 to M7](runs/layout.png)
 
 The block is not signed off. Release 1.0 is the routed database of run M4,
 one `make signoff` from a fresh clone with an empty build folder (flow of
@@ -32,32 +32,27 @@ clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M6
 below fixes, and the trunk's share on M6 and M7 (88.5% against 95%),
 which is on the pending list.
 
-Run M6 (the record *Closing run M6*) is the latest sign-off run: `make
-signoff` in a fresh clone at commit d1e2540, whose build folder took every
-stage up to the detailed route from run M5 by its key, since their inputs
-are unchanged (flow of commit 376566b). It has run K1's trunk pull at the
-tree and an ECO that repairs again on the extracted wires of every net
-whose pins it left unchanged. Its sign-off run (2 h 57 min on 8 jobs) ended with SIGNOFF OPEN: 25
-checks passed and none failed, and `rtl`, `slack`, `electrical` and
-`goals` are open on their pending rows.
-Against run M4 it passes the project's clock slew check in all 12 runs
-(55.1 ps at SS) and leaves 28 data pins over the transition limit at SS,
-worst 155.4 ps (run M4: 73, worst 241.2 ps), but it misses setup in
-`func_aged` by 11.7 ps at two endpoints of the release engine, where run
-M4 met it by 0.2 ps. Release 1.0 stays run M4's database.
+Run M7 (the record *Closing run M7*) is the latest closing run: the flow
+of commit 2a0801b in a fresh clone whose build folder took every stage up
+to the detailed route from run M6 by its key, since their inputs are
+unchanged. Its ECO starts the incremental global route without
+capacities. Run M6's ECO route had sent 31 of the 1,599 nets that it
+routes again more than 40 um round the crowded middle of the core, and
+every transition miss and the worst setup path of run M6 lay on such a
+net (the record *Closing run M6*). On the flow's figures run M7 meets
+setup in every mode (`func_aged` +6.0 ps at SS, `func` +67.9 ps) and hold
+at FF (+5.5 ps in `func`, +3.1 ps in `func_aged`), and leaves no pin over
+the transition or capacitance limit at SS and FF. Its ECO route ends with
+one router marker, an M6 spacing of 0.069 um where the technology LEF
+asks 0.072 um, between a signal wire and the pad of a VDD via stack.
+Three attempts to route the net again left it in place, so `routing` is
+on the pending list. SIGNOFF_M7
 
-The cause of both misses is found: the ECO's incremental global route
-takes its capacities when it starts, counts the routed design's guides
-against them, and sent 31 of the 1,599 nets that it routes again more than
-40 um round the crowded middle of the core. Every pin over the limit, and
-the worst setup path, lies on such a net. The flow at the present commit
-starts that route without capacities, which keeps every one of those nets
-within 20 um of its half-perimeter at global route (run X4). Routed in a
-trial on run M6's repair, that ECO left one marker after 15 passes (an M6
-spacing to VDD) and read, on its extracted wires, no pin over the
-transition limit and `func_aged` +4.3 ps, and +6.0 ps after its swap
-step, with hold met. No flow run with it has been made, nor its sign-off
-run.
+Run M6's sign-off run (`make signoff` at commit d1e2540, 2 h 57 min on 8
+jobs) ended with SIGNOFF OPEN: 25 checks passed and none failed, with
+`rtl`, `slack` (`func_aged` -11.7 ps at two endpoints), `electrical` (28
+pins over the transition limit at SS, worst 155.4 ps) and `goals` open on
+their pending rows.
 
 ## Targets
 
@@ -145,20 +140,16 @@ Each of those six figures equals run M4's recorded one
   at 151,901 cells, over the cell limit. The three are kept on side
   branches (the record *Release rate attempts*). Reaching 1,000 needs cheaper
   contexts, so that more of them fit the limit.
-- Transitions. Run M6 leaves 28 data pins over 100 ps at SS, 14 at TT
-  and 13 at FF, worst 155.4 ps (run M4: 73, worst 241.2 ps). Each lies on
-  a net that the ECO's incremental global route sent 49 to 115 um round
-  the crowded middle of the core. The flow now starts that route without
-  capacities; run X4's trial route of run M6's repair so read no pin over
-  the limit, with one router marker left. Five attempts are recorded on
-  the pending list.
-- Setup in run M6. `func_aged` misses by 11.7 ps and 2.0 ps at two
-  `commit_decision_valid` endpoints of the release engine (TNS -13.7 ps).
-  The path launches from a register on a gated context branch whose clock
-  arrives 49.6 ps after the capturing register's, and one of its nets is
-  such a detoured net: 25.4 fF after the ECO's route against 16.1 fF on
-  the first route. Run X4's trial read +4.3 ps after its route (the
-  record *Closing run M6*).
+- Router marker. Run M7's ECO route leaves one M6 spacing marker: the
+  wire of `net52406` passes 0.069 um from the 0.054 um high M6 pad of a
+  VDD via stack under an M9 strap, where the technology LEF's spacing
+  table asks 0.072 um; the kit's deck asks 0.032 um and does not see it.
+  Routed again from the same guides, from guides one cell wider, and with
+  three times the M6 spacing as a non-default rule, the net came back to
+  the same pad each time (the record *Closing run M7*).
+- Transitions and setup. Run M6 missed both (28 pins over the transition
+  limit at SS, `func_aged` -11.7 ps); run M7's flow figures meet both
+  with the ECO's global route started without capacities. SIGNOFF_OPEN
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
