@@ -343,7 +343,7 @@ edited since.
    * - Run X4's ECO in the flow, on run M6's detailed route
      - M7
      - 2a0801b (finishing 8d3970b's, the same; sign-off at 57b74bf)
-     - SIGNOFF_ROW
+     - finishing; ``make signoff`` not ended when recorded
      - +67.9 (``func_aged`` +6.0), flow; no pin over the transition limit
      - 0
      - met, +3.1 ps in ``func_aged`` and +5.5 ps in ``func`` at FF

@@ -46,7 +46,9 @@ the transition or capacitance limit at SS and FF. Its ECO route ends with
 one router marker, an M6 spacing of 0.069 um where the technology LEF
 asks 0.072 um, between a signal wire and the pad of a VDD via stack.
 Three attempts to route the net again left it in place, so `routing` is
-on the pending list. SIGNOFF_M7
+on the pending list. Its sign-off run, `make signoff` in a fresh clone at
+commit 57b74bf on 12 jobs, had not ended when these figures were
+committed, so the sign-off figures below are still run M6's.
 
 Run M6's sign-off run (`make signoff` at commit d1e2540, 2 h 57 min on 8
 jobs) ended with SIGNOFF OPEN: 25 checks passed and none failed, with
@@ -74,9 +76,9 @@ their rows hold for run M6.
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,404 as the sign-off command counts them (run M4: 136,425 flat with buffers, 120,320 without buffers and ties) | sign-off size; run M4: flow |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps (run M4) | flow |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps (run M4) | flow |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run X4 trial: `func_aged` +6.0 ps after its swap step | sign-off slack; run X4: flow script, swap step |
-| Routed hold at FF | 0 | +5.5 ps in `func`, +2.6 ps in `func_aged` (run M4: +5.9 and +0.3 ps) | sign-off slack |
-| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run X4 trial: none after its swap step | sign-off electrical; run X4: flow script, swap step |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run M7: +67.9 ps and +6.0 ps | sign-off slack; run M7: flow, finishing |
+| Routed hold at FF | 0 | +5.5 ps in `func`, +2.6 ps in `func_aged` (run M4: +5.9 and +0.3 ps; run M7: +5.5 and +3.1 ps) | sign-off slack; run M7: flow, finishing |
+| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run M7: none at SS and FF | sign-off electrical; run M7: flow, swap step |
 | Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
 | Clock skew on `clk` | at most 80 ps | 66.5 ps (run M4: 67.2 ps) | checks |
@@ -87,7 +89,7 @@ their rows hold for run M6.
 | SLVT share of cells | at most 28% | 13.9% of 178,931 cells | checks |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,145 or 3,146 flops and 1 of 943, all shift | checks |
 | Control outputs after reset, four-state | none unknown | none unknown | checks |
-| Router markers | 0 | none after 15 passes, none after the ECO's 7; sign-off routing clean | flow; sign-off routing |
+| Router markers | 0 | none after 15 passes, none after the ECO's 7; sign-off routing clean; run M7: one after the ECO's 15 passes | flow; sign-off routing |
 | LVS (metal traced to cell pins) | clean | clean, 7 of 7 items (run M4: no short, none of 178,857 nets open) | sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | clean on the 141 of 703 windows that the deck drew | sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), at the ready finder's macro, fed at the M9 pins | sign-off ir |
@@ -149,7 +151,8 @@ Each of those six figures equals run M4's recorded one
   the same pad each time (the record *Closing run M7*).
 - Transitions and setup. Run M6 missed both (28 pins over the transition
   limit at SS, `func_aged` -11.7 ps); run M7's flow figures meet both
-  with the ECO's global route started without capacities. SIGNOFF_OPEN
+  with the ECO's global route started without capacities. Run M7's sign-off run
+  had not ended when this was written.
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
