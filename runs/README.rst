@@ -343,8 +343,8 @@ edited since.
    * - Run X4's ECO in the flow, on run M6's detailed route
      - M7
      - 2a0801b (finishing 8d3970b's, the same; sign-off at 57b74bf)
-     - finishing; ``make signoff`` not ended when recorded
-     - +67.9 (``func_aged`` +6.0), flow; no pin over the transition limit
+     - ``make signoff``, SIGNOFF OPEN: 26 passed, none failed; open rtl, routing, goals
+     - +67.5 (``func_aged`` +6.0), sign-off; no pin over the transition limit
      - 0
      - met, +3.1 ps in ``func_aged`` and +5.5 ps in ``func`` at FF
      - n/a: the ECO's global route counts no capacities
@@ -380,7 +380,7 @@ Records
 - ``clean_run.rst``: run M1, ``make signoff`` from a fresh clone, with the
   repairs after global route, its full sign-off run and the synthesis
   trial Y1 on register names.
-- ``signoff.csv``: the figures that run M4's sign-off run recorded.
+- ``signoff.csv``: the figures that run M7's sign-off run recorded.
 - ``grid_and_tree.rst``: run M2, the grid's macro stacks, the trunk's
   spacing rule, the moved clock buffers and four router passes.
 - ``rtl_check.rst``: runs E1 to E4 and Y2, the sign-off ``rtl`` check's

@@ -124,6 +124,81 @@ guides and the spacing that the net is given, and its check then finds
 it. The step changed nothing and cost half an hour of finishing, so it is
 taken out again (commit 8d3970b), and ``routing`` is on the pending list
 with the three attempts. Run M7's final database is the ECO route's, with
-its one marker. Next attempts: move the wire to the free track above by
-an edit of its routed segment, checked by the router's own check; or keep
-the grid's M6 pads off the signal tracks at the via stacks.
+its one marker.
+
+Two probes on run M7's routed database, in scratch sessions beside its
+sign-off run, looked for the cause:
+
+- The segment moved by hand. The net's M6 segment, with the vias at its
+  ends and the M5 wires that meet them, was moved one to four tracks up
+  and four to six tracks down, each position in a session of its own
+  (the router's check keeps the design that it first read, so a second
+  check in one session sees the first position). The router's own check
+  in a box around it found a short with another net's M6 wire at every
+  position: the tracks round the pad are full, so no single move clears
+  the marker.
+- The spot blocked. A routing obstruction on M6 over the wire's place by
+  the pad, the net's wires destroyed and the design routed again (8
+  threads, 15 passes), took the net to the next track down, 0.005 um from
+  the pad. An obstruction over the pad's whole keep-out, the pad bloated
+  by 0.040 um with an effective width of 0.032 um (so that 0.032 um of
+  spacing to it is the pad's 0.072 um), cleared ``net52406``, but left two
+  markers of the same kind on other nets, ``net20386`` and ``net38334``,
+  at the pads above and below in the same stack column (0.005 and 0.069
+  um).
+
+So the router does not keep the spacing table's wide-metal value to these
+0.054 um pads, and its check does. The next attempt is a keep-out of that
+kind over every M6 pad of the grid's via stacks before the ECO's route,
+or pads of the grid's vias no higher than 0.033 um on M6.
+
+Sign-off run of run M7
+----------------------
+
+``make signoff`` ran in a fresh clone at commit 57b74bf, which holds run
+M7's views and pending rows, with run M7's build folder. Every flow stage
+was taken by its key and the views were those of ``make views`` (33 s for
+the abstract, 6 min for the four models side by side). The sign-off
+command (signoff 1.6d, 12 jobs, ``--record``) took 1 h 51 min with ``make
+checks`` beside it::
+
+    SIGNOFF OPEN calabar_ors (not signed off): 26 passed; open: rtl,
+    routing, goals; not applicable: frozen, antenna, levels, faults,
+    record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run M7
+     - Run M6
+   * - slack
+     - pass: setup at SS +6.0 ps in ``func_aged`` (``lane_low_q[10]`` to
+       ``queue_q[70]`` in the tag status) and +67.5 ps in ``func``; hold
+       at FF +5.5 ps in ``func`` and +3.1 ps in ``func_aged``
+       (``g_desc_bank[7]``'s ``oldest[45]`` to its macro's ``addr_in[4]``)
+     - open: ``func_aged`` -11.7 ps; hold +5.5 and +2.6 ps
+   * - electrical
+     - pass: no pin over the transition or capacitance limit in any mode;
+       worst transition 93.8 ps at SS (``wire10665/A``), 80.0 ps at TT and
+       76.4 ps at FF
+     - open: 28 pins over at SS, 14 at TT, 13 at FF
+   * - routing
+     - open: one M6 spacing marker, ``VDD`` and ``net52406`` at (221.050,
+       89.053) um; no open, no short
+     - pass
+   * - rtl, goals
+     - open, as before
+     - open
+   * - drc, lvs, ir, clocks and the other checks
+     - pass; the deck ran 258 rules on 141 of 703 windows and found
+       nothing beyond the stock classes; IR drop VDD 2.08%, VSS 2.47% (17.3
+       mV); clock slew at the registers 35.8 ps at TT; power 180.9 mW at
+       TT
+     - pass
+
+``runs/signoff.csv`` now holds run M7's figures; run M6's are at commit
+2a0801b. The project's checks beside it: clock slew passes in 12 of 12
+runs (55.1 ps at SS, 47.1 ps at TT, 48.0 ps at FF), skew 66.8 ps and
+insertion 302.4 ps, cells (SLVT 13.8% of 178,931, utilization 61.8%), scan
+and the X check pass; clock wires fail at 88.0% of 18,694 um.

@@ -7,11 +7,11 @@ calabar_ors,core_area_um2,65254.4
 calabar_ors,die_area_um2,68413
 calabar_ors,excepted_endpoints,96728
 calabar_ors,exceptions,8
-calabar_ors,hold_slack_ns,0.002553
+calabar_ors,hold_slack_ns,0.003072
 calabar_ors,max_delays_ns,11.111
 calabar_ors,period_ns,1.111
-calabar_ors,power_mw,180.889
-calabar_ors,setup_slack_ns,-0.011726
+calabar_ors,power_mw,180.875
+calabar_ors,setup_slack_ns,0.005998
 calabar_ors,synth_cells,136404
 calabar_ors,timed_endpoints,238064
-calabar_ors,wire_length_um,1.31398e+06
+calabar_ors,wire_length_um,1.31106e+06

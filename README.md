@@ -28,8 +28,8 @@ again. Three sign-off misses stay on the pending list:
 Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
 at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
 checks of the sign-off command pass. The project's own checks miss the
-clock slew limit at SS and FF by 1.1 ps on one trunk net, which run M6
-below fixes, and the trunk's share on M6 and M7 (88.5% against 95%),
+clock slew limit at SS and FF by 1.1 ps on one trunk net, which runs M6
+and M7 below fix, and the trunk's share on M6 and M7 (88.5% against 95%),
 which is on the pending list.
 
 Run M7 (the record *Closing run M7*) is the latest closing run: the flow
@@ -46,9 +46,12 @@ the transition or capacitance limit at SS and FF. Its ECO route ends with
 one router marker, an M6 spacing of 0.069 um where the technology LEF
 asks 0.072 um, between a signal wire and the pad of a VDD via stack.
 Three attempts to route the net again left it in place, so `routing` is
-on the pending list. Its sign-off run, `make signoff` in a fresh clone at
-commit 57b74bf on 12 jobs, had not ended when these figures were
-committed, so the sign-off figures below are still run M6's.
+on the pending list. Its sign-off run, `make signoff` in a fresh
+clone at commit 57b74bf (signoff 1.6d on 12 jobs, 1 h 51 min), ended with
+SIGNOFF OPEN: 26 checks passed and none failed, and `rtl`, `routing` and
+`goals` are open on their pending rows. `slack` and `electrical` pass:
+`func_aged` +6.0 ps at SS, hold +3.1 ps at FF, and no pin over the
+transition limit at SS, TT or FF (worst 93.8 ps at SS).
 
 Run M6's sign-off run (`make signoff` at commit d1e2540, 2 h 57 min on 8
 jobs) ended with SIGNOFF OPEN: 25 checks passed and none failed, with
@@ -58,13 +61,14 @@ their pending rows.
 
 ## Targets
 
-Figures are from run M6 unless the cell names another run; run M4's,
-release 1.0's, follow where they differ. "Flow" marks the flow's own
-reports, "sign-off" the sign-off run of run M6 (signoff 1.6d,
-`runs/signoff.csv`; run M4's record is at commit 78ce5ce), and "checks" the
-project's checks (`make checks`) beside it, all on the final database.
-Synthesis, placement and the tree are run M4's and run M5's by key, so
-their rows hold for run M6.
+Figures are from run M7 unless the cell names another run; run M4's,
+release 1.0's, and run M6's follow where they differ. "Flow" marks the
+flow's own reports, "sign-off" the sign-off run of run M7 (signoff 1.6d,
+`runs/signoff.csv`; run M6's record is at commit 2a0801b and run M4's at
+commit 78ce5ce), and "checks" the project's checks (`make checks`) beside
+it, all on the final database. Synthesis, placement and the tree are run
+M4's and run M5's by key, and the detailed route run M5's, so their rows
+hold for run M7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -76,20 +80,20 @@ their rows hold for run M6.
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,404 as the sign-off command counts them (run M4: 136,425 flat with buffers, 120,320 without buffers and ties) | sign-off size; run M4: flow |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps (run M4) | flow |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps (run M4) | flow |
-| Routed WNS, `func` and `func_aged` at SS | 0 | +53.4 ps and -11.7 ps (2 of 47,798 endpoints, -13.7 ps in all); run M4: +64.2 ps and +0.2 ps; run M7: +67.9 ps and +6.0 ps | sign-off slack; run M7: flow, finishing |
-| Routed hold at FF | 0 | +5.5 ps in `func`, +2.6 ps in `func_aged` (run M4: +5.9 and +0.3 ps; run M7: +5.5 and +3.1 ps) | sign-off slack; run M7: flow, finishing |
-| Max transition on data nets | 100 ps | 28 pins over at SS (14 at TT, 13 at FF), worst 155.4 ps; run M4: 73, worst 241.2 ps; run M7: none at SS and FF | sign-off electrical; run M7: flow, swap step |
+| Routed WNS, `func` and `func_aged` at SS | 0 | +67.5 ps and +6.0 ps (run M6: +53.4 ps and -11.7 ps; run M4: +64.2 ps and +0.2 ps) | sign-off slack |
+| Routed hold at FF | 0 | +5.5 ps in `func`, +3.1 ps in `func_aged` (run M6: +5.5 and +2.6 ps; run M4: +5.9 and +0.3 ps) | sign-off slack |
+| Max transition on data nets | 100 ps | no pin over at SS, TT or FF, worst 93.8 ps at SS (run M6: 28 pins over at SS, worst 155.4 ps; run M4: 73, worst 241.2 ps) | sign-off electrical |
 | Starting and final utilization | 52% to start | 51.9% to start, 61.8% final | flow; checks |
 | Core outline, 2:1, long edge south | set at RTL freeze | 361.26 x 180.63 um (die 369.90 x 184.95 um, 68,413 um2) | sign-off goals |
-| Clock skew on `clk` | at most 80 ps | 66.5 ps (run M4: 67.2 ps) | checks |
-| Clock insertion delay on `clk` | at most 350 ps | 302.9 ps | checks |
+| Clock skew on `clk` | at most 80 ps | 66.8 ps (run M4: 67.2 ps) | checks |
+| Clock insertion delay on `clk` | at most 350 ps | 302.4 ps | checks |
 | Clock slew, every corner and mode | at most 60 ps | 12 of 12 runs pass: 55.1 ps at SS, 47.1 ps at TT, 48.0 ps at FF; run M4: 8 of 12 fail, 61.1 ps at SS | checks |
-| Clock slew at the registers, sign-off `clocks` | at most 60 ps | 36.7 ps at TT, and every clock item passes | sign-off clocks |
-| Clock wire above the leaves on M6 and M7 | at least 95% | 88.0% of 18,696 um (run M4: 88.5%) | checks |
-| SLVT share of cells | at most 28% | 13.9% of 178,931 cells | checks |
+| Clock slew at the registers, sign-off `clocks` | at most 60 ps | 35.8 ps at TT, and every clock item passes | sign-off clocks |
+| Clock wire above the leaves on M6 and M7 | at least 95% | 88.0% of 18,694 um (run M4: 88.5%) | checks |
+| SLVT share of cells | at most 28% | 13.8% of 178,931 cells | checks |
 | Scan chains and shift | 8 chains, every one shifts | 7 of 3,145 or 3,146 flops and 1 of 943, all shift | checks |
 | Control outputs after reset, four-state | none unknown | none unknown | checks |
-| Router markers | 0 | none after 15 passes, none after the ECO's 7; sign-off routing clean; run M7: one after the ECO's 15 passes | flow; sign-off routing |
+| Router markers | 0 | none after 15 passes; one after the ECO's 15, an M6 spacing to a VDD via stack's pad, which sign-off `routing` reports (run M6: none after the ECO's 7) | flow; sign-off routing |
 | LVS (metal traced to cell pins) | clean | clean, 7 of 7 items (run M4: no short, none of 178,857 nets open) | sign-off lvs |
 | DRC, kit deck | clean beyond a stock block's classes | clean on the 141 of 703 windows that the deck drew | sign-off drc |
 | Static IR drop per rail | at most 3% | VDD 2.08%, VSS 2.47% (17.3 mV), at the ready finder's macro, fed at the M9 pins | sign-off ir |
@@ -148,11 +152,15 @@ Each of those six figures equals run M4's recorded one
   table asks 0.072 um; the kit's deck asks 0.032 um and does not see it.
   Routed again from the same guides, from guides one cell wider, and with
   three times the M6 spacing as a non-default rule, the net came back to
-  the same pad each time (the record *Closing run M7*).
-- Transitions and setup. Run M6 missed both (28 pins over the transition
-  limit at SS, `func_aged` -11.7 ps); run M7's flow figures meet both
-  with the ECO's global route started without capacities. Run M7's sign-off run
-  had not ended when this was written.
+  the same pad each time. With the spot blocked for it, the router put two
+  other nets as close to the neighbouring pads of the same stack column,
+  so it does not keep the wide-metal spacing to those pads; a keep-out
+  over every such pad before routing is the next attempt (the record
+  *Closing run M7*).
+- Transitions and setup are met in run M7's sign-off run, which run M6
+  missed (28 pins over the transition limit at SS, `func_aged` -11.7 ps),
+  now that the ECO's global route starts without capacities. Setup in
+  `func_aged` holds by 6.0 ps, and hold in `func_aged` at FF by 3.1 ps.
 - `rtl` check. 12 outputs and 727 of 23,493 next states are not matched,
   behind registers that synthesis merged with equal ones (such as
   `rel_port` with bits of `rel_domain`), which small cases of the same
@@ -166,7 +174,7 @@ Each of those six figures equals run M4's recorded one
   from its 18 loads. The tree stage now pulls such drivers towards their
   loads (run K1), and runs M5 and M6 pass the check in all 12 runs, at
   55.1 ps at SS, 47.1 ps at TT and 48.0 ps at FF.
-- Clock wires. 88.0% of the trunk is on M6 and M7 against 95% in run M6
+- Clock wires. 88.0% of the trunk is on M6 and M7 against 95% in run M7
   (run M4: 88.5%). The wire
   below M6 is the access at about 3,300 trunk sink pins, not detours, and
   larger leaf clusters were estimated at 91.7% at best
