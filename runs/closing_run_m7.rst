@@ -108,13 +108,13 @@ and read run X4's last report as one marker on ``net52406``.
      - the same marker, 0.069 um
    * - the same, with the net's guides one global routing cell (0.57 um)
        wider on every side
-     - run X4's database, 6 threads, 35 min
+     - run X4's database, 6 threads, 36 min
      - 12, 2, 1, 1, 1, 1, 1, 1
      - a marker at the same pad, now 0.005 um high
        (89.019 to 89.024 um)
    * - wider guides and a non-default rule of three times the M6 spacing
        (0.096 um) on the net
-     - run M7's finishing at commit 35259c3, 12 threads, 31 min
+     - run M7's finishing at commit 35259c3, 12 threads, about 30 min
      - 45, 7, 11, 5, 5, 1, 1, 1, 1, 1, 1
      - the same marker as the attempt before; the stage stopped, as it
        was written to
