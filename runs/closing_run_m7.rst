@@ -148,9 +148,16 @@ sign-off run, looked for the cause:
   um).
 
 So the router does not keep the spacing table's wide-metal value to these
-0.054 um pads, and its check does. The next attempt is a keep-out of that
-kind over every M6 pad of the grid's via stacks before the ECO's route,
-or pads of the grid's vias no higher than 0.033 um on M6.
+0.054 um pads, and its check does. A third probe put a keep-out of that
+kind over every M6 pad of the grid's via stacks (24,132 pads, 0.168 or
+0.396 um by 0.054 um) and ran the ECO's detailed route on run M7's repair
+(12 threads). Its first two passes left 34,131 and 22,699 markers,
+against 13,197 and 1,802 without the keep-outs (10,000 of them M6
+spacing and 5,021 end-of-line keep-out), and its third pass stopped with
+``DRT-1231``, a scan input pin without an access point. So that many
+keep-outs crowd the layer, and the next attempt needs fewer: only the
+pads beside the tracks that the ECO's nets use, or pads of the grid's vias
+no higher than 0.033 um on M6.
 
 Sign-off run of run M7
 ----------------------

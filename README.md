@@ -154,9 +154,9 @@ Each of those six figures equals run M4's recorded one
   three times the M6 spacing as a non-default rule, the net came back to
   the same pad each time. With the spot blocked for it, the router put two
   other nets as close to the neighbouring pads of the same stack column,
-  so it does not keep the wide-metal spacing to those pads; a keep-out
-  over every such pad before routing is the next attempt (the record
-  *Closing run M7*).
+  so it does not keep the wide-metal spacing to those pads. Keep-outs over
+  all 24,132 such pads crowded the layer (22,699 markers after two
+  passes), so the next attempt needs fewer (the record *Closing run M7*).
 - Transitions and setup are met in run M7's sign-off run, which run M6
   missed (28 pins over the transition limit at SS, `func_aged` -11.7 ps),
   now that the ECO's global route starts without capacities. Setup in
