@@ -276,10 +276,15 @@ reset takes effect only while its clock runs.
      - as for each alone
 
 The two are independent, and a reset of one side alone leaves the other
-running. From the fourth rising edge of ``clk`` after ``rst_n`` falls,
-``enq_ready``, ``cpl_ready``, ``crd_ready`` and ``rel_valid`` are 0 until
-the core is ready. While ``presetn`` is low, and for at most 4 ``pclk``
-cycles after it rises, ``apb_pready`` is 0, so an access waits.
+running. The core enters reset at the third rising edge of ``clk`` after
+``rst_n`` falls, or at the fourth if the first synchronizer stage resolves
+late. From that edge until the core is ready, ``enq_ready``, ``cpl_ready``
+and ``crd_ready`` are 0, so no transfer is accepted, and ``rel_valid`` is 0
+from the next edge. In the same way the APB side enters reset at the third
+rising edge of ``pclk`` after ``presetn`` falls, or at the fourth, and from
+that edge ``apb_pready`` is 0 until at most 4 ``pclk`` cycles after
+``presetn`` rises, so an access waits. A transfer or access accepted at an
+earlier edge is cleared by the reset like any other state.
 
 After ``rst_n`` rises, with ``pclk`` running and ``presetn`` high, the
 block comes up in the steps below. The counts are taken from the RTL of
@@ -313,8 +318,8 @@ When both resets are applied, the count starts at the later of the two to
 rise, because the table is sent only once the APB side is out of reset.
 The quanta take the longer path only if ``pclk`` runs slower than about
 70 ns a period, when the walk no longer hides them. ``STATUS.READY`` reads
-1 a few ``pclk`` cycles after the ready outputs rise, once the status has
-crossed back.
+1 at most 14 ``pclk`` cycles at the rated clocks after the ready outputs
+rise, once the status has crossed back.
 
 Your logic holds its valid and payload until a ready output rises. Credits
 returned at once after a core reset wait on ``crd_ready`` and are not lost.
@@ -796,7 +801,9 @@ Note also the following weaknesses:
   cycles.
 - Reset fans out from one synchronizer to the whole block. Paths from it
   have failed by up to 145 ps in trial placements, and placed timing swings
-  by up to 300 ps between near-identical netlists.
+  by up to 300 ps between near-identical netlists. The same reset gates
+  ``enq_ready``, ``cpl_ready`` and ``crd_ready``, so it must also reach
+  those pins within the 631 ps that their output budget leaves.
 - The sign-off DRC deck runs on 141 of the die's 703 windows, and the
   80,527 markers of run M4 in the 16 rules that stock blocks break too are
   not judged.

@@ -49,8 +49,10 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded by
 4 fF.
 
 Every input is registered in the cycle it arrives and every output comes from
-a flip-flop, so no combinational path runs through the block and no ready
-output depends on a valid input of the same cycle.
+a flip-flop. The four ready outputs pass one gate more, which holds them at 0
+while the synchronized reset of their side is active. No combinational path
+therefore runs through the block, and no ready output depends on a valid
+input of the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +372,8 @@ and the payload until the transfer, as usual for such streams (the testbench
 does). Each stream carries at most one transfer per cycle.
 
 ``enq_ready`` and ``cpl_ready`` can fall in any cycle for back-pressure.
-``crd_ready`` is 1 whenever the core is ready, so one credit return is
-accepted every cycle.
+How long back-pressure lasts is free. ``crd_ready`` is 1 whenever the core
+is ready, so one credit return is accepted every cycle.
 
 The core is ready when it is out of reset, its clearing walk has ended and
 the quantum table sent after the core reset has arrived (section Resets).
@@ -435,8 +437,11 @@ of a visit cannot be seen at the ports. What you can check is the following:
 - A domain that stays backlogged keeps being served while its port has
   credit.
 - When credit does not limit a port, the domains of that port that stay
-  backlogged release equal numbers of bytes over a long run, since each of
-  their visits adds one quantum of the same size.
+  backlogged release equal numbers of bytes over a long run: the bytes that
+  two of them released since both became backlogged differ by at most two
+  quanta plus twice the longest of their packets. Each backlogged domain is
+  visited once a round, each visit adds one quantum of the same size, and a
+  visit keeps a deficit only while it is below the head's length.
 
 A visit that adds the quantum to a deficit still below the head's length
 ends without a release and keeps the deficit, so a head longer than the
@@ -508,8 +513,7 @@ that the table does not name read 0.
      - RO
      - 0
      - bits 15:0, completions dropped because the tag's done bit was already
-       set. It saturates at 65,535 and is cleared by the core reset. It
-       crosses by handshake, so it lags the core by a few ``pclk`` cycles.
+       set. It saturates at 65,535 and is cleared by the core reset.
    * - 0x100 + 4*p (p = 0 to 31)
      - ``QUANTUM[p]``
      - RW
@@ -534,8 +538,9 @@ accepted write marks the table changed and starts a transfer, or queues one
 behind the transfer in flight, so several writes can reach the core together.
 A refused write starts none. The core changes all 32 quanta at once and never
 holds a table that mixes two transfers. ``READY`` and ``DROP_COUNT`` cross
-back to ``pclk`` the same way. When ``SYNC_BUSY`` reads 0 after a write, the
-core holds the written value.
+back to ``pclk`` the same way and lag the core by at most 14 ``pclk`` cycles
+at the rated clocks. When ``SYNC_BUSY`` reads 0 after a write, the core
+holds the written value.
 
 Resets
 ------
@@ -558,7 +563,7 @@ synchronous reset or none, so a reset takes effect only while its clock runs.
        clocks)
      - Every domain list is emptied and every deficit and ready bit cleared.
        Every tag is free with its done bit at 0. Every credit is 0. All
-       transfers accepted and not yet released are discarded. The core's
+       transfers accepted and not yet released are lost. The core's
        count of dropped completions is 0. The APB registers keep their
        values, and the table is sent again.
    * - ``presetn`` alone
@@ -571,10 +576,16 @@ synchronous reset or none, so a reset takes effect only while its clock runs.
      - as for each alone
      - both of the above
 
-From the fourth rising edge of ``clk`` after ``rst_n`` falls at the latest,
-until the core is ready, ``enq_ready``, ``cpl_ready``, ``crd_ready`` and
-``rel_valid`` are 0. The delay comes from the synchronizer, and a transfer
-accepted in those cycles is discarded by the reset like any other state.
+Count the rising edges of ``clk`` from the first one after ``rst_n`` falls.
+The core enters reset at the third edge, or at the fourth if the first
+synchronizer stage resolves late. From that edge until the core is ready,
+``enq_ready``, ``cpl_ready`` and ``crd_ready`` are 0, so no enqueue,
+completion or credit return is accepted. A transfer accepted at an earlier
+edge is taken in and then cleared by the reset like any other state.
+``rel_valid`` is 0 from one edge later (the fourth, or the fifth), so a
+descriptor decided before the reset can still leave at the edge at which the
+core enters reset.
+
 After ``rst_n`` rises, the core clears its state and leaf memories by walking
 their addresses (the microarchitecture, section Reset and start-up) and then
 waits for the quantum table. With ``pclk`` running and ``presetn`` high,
@@ -583,19 +594,27 @@ both resets are applied, the 400 cycles count from the later of the two to
 rise, because the table is sent only when the APB side is out of reset. No
 visit starts before the core is ready.
 
-While the APB side is in reset, ``apb_pready`` is 0, so an access waits. It
-stays 0 for at most 4 ``pclk`` cycles after ``presetn`` rises, which covers
-the two synchronizer stages, one cycle of metastability and the output
-register. After an APB reset alone the streams carry on unchanged,
-``SYNC_BUSY`` reads 1 until the reset values have reached the core, and
-``READY`` and ``DROP_COUNT`` read the core's state again after the first
-status transfer.
+Each clock may run at any frequency up to its rated one. The 400 cycles need
+a ``pclk`` period of at most 90 ``clk`` periods, because the table arrives
+about 4 ``pclk`` cycles and 6 ``clk`` cycles after ``rst_n`` rises.
 
-After a core reset, ``READY`` reads 0 within 4 ``pclk`` cycles of ``rst_n``
-falling (if ``presetn`` is high), and ``SYNC_BUSY`` reads 1 until the table
-sent again has been acknowledged. ``READY`` reads 1 once the core is ready
-and that has been reported across the crossing. ``DROP_COUNT`` reads 0 no
-later than ``READY`` reads 1.
+The APB side enters reset at the third rising edge of ``pclk`` after
+``presetn`` falls, or at the fourth if the first synchronizer stage resolves
+late. While the APB side is in reset, ``apb_pready`` is 0, so no access
+completes from that edge on and an access waits. An access that completed at
+an earlier edge is cleared by the reset like any other state, so a
+``QUANTUM`` write completed there returns to 2048. ``apb_pready`` stays 0
+for at most 4 ``pclk`` cycles after ``presetn`` rises, which covers the two
+synchronizer stages, one cycle of metastability and the output register.
+After an APB reset alone the streams carry on unchanged, ``SYNC_BUSY`` reads
+1 until the reset values have reached the core, and ``READY`` and
+``DROP_COUNT`` read the core's state again after the first status transfer.
+
+After a core reset, ``READY`` reads 0 and ``SYNC_BUSY`` reads 1 within 4
+``pclk`` cycles of ``rst_n`` falling (if ``presetn`` is high), and
+``SYNC_BUSY`` reads 1 until the table sent again has been acknowledged.
+``READY`` reads 1 once the core is ready and that has been reported across
+the crossing. ``DROP_COUNT`` reads 0 no later than ``READY`` reads 1.
 
 The first access after each reset behaves as follows:
 
@@ -675,9 +694,17 @@ outcome is as follows.
        (section Resets).
    * - APB access in the cycle in which a core reset ends
      - It completes with no wait state (section Resets).
-   * - Stream transfer in the cycle in which ``rst_n`` falls or within the
-       synchronizer's delay
-     - Discarded by the reset (section Resets).
+   * - Stream transfer at the first or second rising edge of ``clk`` after
+       ``rst_n`` falls (or the third, if the first synchronizer stage
+       resolves late)
+     - Accepted, then cleared by the core reset like any other state. No
+       transfer is accepted at a later edge of the reset (section Resets).
+   * - APB access that completes at the first or second rising edge of
+       ``pclk`` after ``presetn`` falls (or the third, if the first
+       synchronizer stage resolves late)
+     - It completes, and the APB reset then clears what it wrote. An access
+       still in its access phase at a later edge waits on ``apb_pready`` and
+       completes against the reset values (section Resets).
 
 Protocol violations
 -------------------
@@ -712,6 +739,10 @@ Protocol violations
    * - ``pclk`` stopped after a core reset
      - Not a violation, but the table cannot cross, so the core does not
        become ready until ``pclk`` runs.
+   * - ``clk`` stopped while ``pclk`` runs
+     - Not a violation. APB accesses complete with no wait state, and
+       ``SYNC_BUSY``, once it reads 1, reads 1 until ``clk`` runs and the
+       table has arrived.
    * - APB access to an unmapped address, write to a read-only register,
        or ``QUANTUM`` value out of range
      - ``apb_pslverr`` and no effect (section Registers).
