@@ -77,19 +77,19 @@ reason = "request and acknowledge of the four-phase handshakes that carry the qu
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.table_hold_q", "u_config_sync.status_hold_ready_q", "u_config_sync.status_hold_drop_count_q"]
-reason = "hold registers, stable from before the request is raised until the acknowledge returns, and captured only while the synchronised request is high"
+reason = "hold registers, loaded at the edge that raises the request and unchanged until the acknowledge returns. The request passes two synchroniser stages before the capture, and the constraints bound the data path to one clk period"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.u_sync.stage1_q", "u_core_reset_sync_pclk.u_sync.stage1_q"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser in clk and in pclk"
+reason = "both edges of the core reset pass a two-stage synchroniser in clk and another in pclk, so the reset acts only while its clock runs"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.u_sync.stage1_q"]
-reason = "the APB reset is asserted asynchronously and released through a two-stage synchroniser in pclk"
+reason = "both edges of the APB reset pass a two-stage synchroniser in pclk, so the reset acts only while pclk runs"
 
 # directed runs of the protocol models' counterexamples, then of the peek,
 # lookup and reset races, the idle latency and the one-port rate; the rate
