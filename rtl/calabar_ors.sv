@@ -223,7 +223,10 @@ module calabar_ors #(
     credit_return_count_q <= crd_count;
   end
 
-  assign crd_ready = core_ready_q;
+  // The ready flag clears one edge after the reset rises, at the edge at
+  // which the credit counters reset. Gate it with the reset so that no
+  // return is taken there.
+  assign crd_ready = core_ready_q && !core_reset;
 
   // ---------------------------------------------------------------------
   // Tag status and ready finder

@@ -92,7 +92,10 @@ module ors_apb_regs
     end
   end
 
-  assign apb_pready  = pready_q;
+  // The response register clears one edge after the reset rises, at the edge
+  // at which the registers reset. Gate it with the reset so that no access
+  // completes there.
+  assign apb_pready  = pready_q && !reset;
   assign apb_prdata  = prdata_q;
   assign apb_pslverr = pslverr_q;
 

@@ -164,13 +164,20 @@ module ors_completion
 
   // Ready assumes a transfer in this cycle whenever ready is high, so that
   // the queue always has room for what the pins may still send.
+  logic cpl_ready_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      cpl_ready <= 1'b0;
+      cpl_ready_q <= 1'b0;
     end else begin
-      cpl_ready <= core_ready && 3'(count_next) + 3'(cpl_ready) + 3'd1 <= 3'(QUEUE_DEPTH);
+      cpl_ready_q <= core_ready && 3'(count_next) + 3'(cpl_ready_q) + 3'd1 <= 3'(QUEUE_DEPTH);
     end
   end
+
+  // The register clears one edge after the reset rises, at the edge at which
+  // this unit resets. Gate it with the reset so that no completion is taken
+  // there.
+  assign cpl_ready = cpl_ready_q && !reset;
 
   // count duplicates, saturating
   always_ff @(posedge clk) begin

@@ -109,12 +109,18 @@ module ors_enqueue
   end
 
   // keep ready while the buffer has room for one more
+  logic enq_ready_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      enq_ready <= 1'b0;
+      enq_ready_q <= 1'b0;
     end else begin
-      enq_ready <= core_ready && count_next < 2'(BUFFER_DEPTH);
+      enq_ready_q <= core_ready && count_next < 2'(BUFFER_DEPTH);
     end
   end
+
+  // The register clears one edge after the reset rises, at the edge at which
+  // this unit resets. Gate it with the reset so that no enqueue is taken there.
+  assign enq_ready = enq_ready_q && !reset;
 
 endmodule
