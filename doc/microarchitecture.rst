@@ -323,17 +323,22 @@ round-robin search over these words, starting above the last grant, lie
 before ``pick``, and the same search gives the leaf read address. The
 finder then reads the word, overlays the pending sets and chooses the first
 ready domain at or after the port's pointer, or the lowest one when none is
-left after it. The pointer moves past the chosen domain. A port reads its
-pointer's word while that word may hold a ready domain at or after the
-pointer, and its other word otherwise, which keeps the order over all 128
-domains of the port.
+left after it. The pointer moves past the chosen domain, and from domain 127
+it wraps to 0. A port reads its pointer's word while that word may hold a
+ready domain at or after the pointer, and its other word otherwise, which
+keeps the order over all 128 domains of the port.
 
 A port is not picked again until the read of its last pick has ended, so a
 port can be picked at most once in 4 cycles. Its ready bits are then exact
-when it is picked, and every pick finds a domain. A port starts a new round,
-a pick below its pointer, only when none of its visits is running. An event
-makes an idle port eligible in the next cycle, so ``visit_start_valid``
-rises 4 cycles after the event is accepted.
+when it is picked, and every pick finds a domain. A port starts a new round
+only when none of its visits is running. A new round is a pick below the
+pointer, or any pick while the pointer is 0. The pointer is 0 only after a
+reset or a pick of domain 127, and the next pick then opens the following
+round even though no domain lies below the pointer. A set at or after the
+pointer makes a busy port eligible at once, because its pick cannot wrap,
+but a set while the pointer is 0 waits for the port to be idle like any
+other new round. An event makes an idle port eligible in the next cycle,
+so ``visit_start_valid`` rises 4 cycles after the event is accepted.
 
 Sets and unmasks are held as domain numbers in 12 pending entries, which
 every leaf read overlays. The pick of a pending domain removes its entry,

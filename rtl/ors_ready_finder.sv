@@ -205,28 +205,36 @@ module ors_ready_finder
   // Port pointers follow the chosen domain. A port reads its pointer's
   // word while that word may hold a ready domain at or after the pointer,
   // and the other word otherwise, which keeps the order over all 128.
+  // A pointer of 0 can only follow a pick of domain 127 or a reset, so the
+  // next pick of that port starts a new round whichever word it reads.
   logic [6:0] pointer_q [PORTS];
   port_set_t  more_q;
   logic [6:0] result_pointer;
+  logic       result_wraps;
   logic [6:0] pointer_next [PORTS];
   port_set_t  more_base;
+  port_set_t  wrapped_next;
   port_set_t  event_ahead;
 
   assign result_pointer = {result_word_q[0], result_bit_q} + 1'b1;
+  assign result_wraps = result_word_q[0] & (result_bit_q == 6'd63);
 
   // move the pointer of the picked port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       pointer_next[p] = pointer_q[p];
       more_base[p] = more_q[p];
+      wrapped_next[p] = pointer_q[p] == '0;
       if (result_valid_q && result_word_q[WORD_W-1:1] == PORT_W'(p)) begin
         pointer_next[p] = result_pointer;
         more_base[p] = more_after_q | (result_bit_q == 6'd63);
+        wrapped_next[p] = result_wraps;
       end
     end
   end
 
-  // mark ports that get a set at or after their next pointer
+  // mark ports that get a set at or after their next pointer, unless the
+  // pointer has wrapped
   logic [6:0] event_pointer [2];
   logic [1:0] ahead;
 
@@ -244,7 +252,7 @@ module ors_ready_finder
       ahead[k] = change_valid[k] & (change_domain[k][6] == event_pointer[k][6]) & (change_domain[k][5:0] >= event_pointer[k][5:0]);
     end
     for (int p = 0; p < PORTS; p++) begin
-      event_ahead[p] = (ahead[0] & event_port_q[0][p]) | (ahead[1] & event_port_q[1][p]);
+      event_ahead[p] = ((ahead[0] & event_port_q[0][p]) | (ahead[1] & event_port_q[1][p])) & ~wrapped_next[p];
     end
   end
 
@@ -260,10 +268,10 @@ module ors_ready_finder
     end
   end
 
-  // A port starts a new round, a pick below its pointer, only when none of
-  // its visits is still running, so that each ready domain of the port has
-  // one visit a round. A visit ends with its event, or with a pick that
-  // found nothing. A pick is counted here a cycle later.
+  // A port starts a new round, a pick below its pointer or from pointer 0,
+  // only when none of its visits is still running, so that each ready
+  // domain of the port has one visit a round. A visit ends with its event,
+  // or with a pick that found nothing. A pick is counted here a cycle later.
   logic [4:0] in_visit_q  [PORTS];
   logic [1:0] visit_ended [PORTS];
   logic [4:0] visit_base  [PORTS];
@@ -333,7 +341,9 @@ module ors_ready_finder
       end else begin
         prefer_next[p] = pointer_next[p][6];
       end
-      if (prefer_next[p] == pointer_next[p][6]) begin
+      if (wrapped_next[p]) begin
+        wraps_next[p] = 1'b1;
+      end else if (prefer_next[p] == pointer_next[p][6]) begin
         wraps_next[p] = ~more_base[p];
       end else begin
         wraps_next[p] = pointer_next[p][6];
