@@ -607,11 +607,11 @@ Rule checks
 the top-level streams between units (``engine_request``, ``state_response``,
 ``commit_decision``, ``link_read``, ``head_change``, ``pick``, the credit
 streams and the release port), so it does not depend on the signal names
-inside a unit. It keeps its own records of each context's commit, of link
-reads by tag, of head changes owed by decisions, of closed visits by domain
-and of each port's credit and reservations, and it checks them with
-concurrent assertions. Any failure stops the simulation with the rule's
-number, which fails the run.
+inside a unit. It keeps its own records of each context's commit, of each
+domain's ``tail0`` and its release, of link reads by tag, of head changes
+owed by decisions, of closed visits by domain and of each port's credit and
+reservations, and it checks them with concurrent assertions. Any failure
+stops the simulation with the rule's number, which fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -655,10 +655,15 @@ statement, because the lookup and completion streams do not reach
 cover point ``cover_lookup_oldest`` counts completions whose tag is only
 the oldest of the three.
 
-A context may start its next visit while the update or fix-up that ended
-its last visit still waits for its bank, so the checks take a context's
-domain from its ``STATE_VISIT`` and check a fix-up in the cycle it is first
-presented.
+A context is freed once its update or fix-up has entered the engine's
+request lane, so it may start its next visit, and have that visit's commit
+taken, while the request that ended its last visit still waits for its
+bank. The checks therefore take a context's domain from its
+``STATE_VISIT``, and they keep ``tail0`` and its release by domain, because
+a domain is in one visit at a time. A fix-up is checked against the record
+of the domain it names in every cycle it is presented. A context sends its
+decision before it is freed, so the decision checks read the context's own
+records.
 
 The module has no outputs. The flow reads the RTL with
 ``--ignore-assertions``, after which nothing of it is left: Yosys
@@ -731,7 +736,7 @@ the first failure of each on that RTL.
      - ``ors_release_engine`` sends the fix-up as soon as the commit's
        answer shows the tail moved
      - tail_order
-     - rule 4: fix-up of context 0 before its tail0 left
+     - rule 4: fix-up of context 0 before tail0 of domain 0x08a left
    * - 4after
      - ``ors_release_engine`` sends ``STATE_UPDATE`` at every release of a
        head that is not ``tail0``, and walks on

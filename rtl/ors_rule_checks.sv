@@ -126,12 +126,13 @@ module ors_rule_checks
   end
 
   // context records
+  // A context sends its decision before it is freed, so these are still its
+  // own when the decision is checked.
   logic [CONTEXTS-1:0][DOMAIN_W-1:0] context_domain;
   logic [CONTEXTS-1:0][TAG_W-1:0]    context_tail0;
   logic [CONTEXTS-1:0][2:0]          context_bank;
   logic [CONTEXTS-1:0] commit_open;
   logic [CONTEXTS-1:0] commit_parked;
-  logic [CONTEXTS-1:0] tail0_left;
   logic [CONTEXTS-1:0] descriptor_seen;
 
   always_ff @(posedge clk) begin
@@ -150,7 +151,6 @@ module ors_rule_checks
     if (reset) begin
       commit_open     <= '0;
       commit_parked   <= '0;
-      tail0_left      <= '0;
       descriptor_seen <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -163,11 +163,6 @@ module ors_rule_checks
           commit_parked[c] <= 1'b1;
         end else if (decision_sent[c]) begin
           commit_parked[c] <= 1'b0;
-        end
-        if (commit_taken[c]) begin
-          tail0_left[c] <= 1'b0;
-        end else if (rel_valid && rel_tag == context_tail0[c] && rel_domain == context_domain[c]) begin
-          tail0_left[c] <= 1'b1;
         end
         if (descriptor_back[c]) begin
           descriptor_seen[c] <= 1'b1;
@@ -353,15 +348,33 @@ module ors_rule_checks
     end
   end
 
-  // A fix-up is checked when it is first presented, because its context
-  // may start another visit while the fix-up waits for the bank.
-  logic [STATE_BANKS-1:0] request_waited;
+  // tail0 of each domain's commit and whether it has left
+  // A fix-up can wait in the engine's lane while its context begins another
+  // visit and takes that visit's commit, so these are kept by domain, which
+  // is in one visit at a time, and not by context.
+  logic [DOMAINS-1:0][TAG_W-1:0] domain_tail0;
+  logic [DOMAINS-1:0]            tail0_left;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < STATE_BANKS; b++) begin
+      if (engine_request_valid[b] && engine_request_ready[b] && engine_request[b].op == STATE_COMMIT) begin
+        domain_tail0[engine_request[b].domain] <= engine_request[b].tag;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_waited <= '0;
+      tail0_left <= '0;
     end else begin
-      request_waited <= engine_request_valid & ~engine_request_ready;
+      if (rel_valid && rel_tag == domain_tail0[rel_domain]) begin
+        tail0_left[rel_domain] <= 1'b1;
+      end
+      for (int b = 0; b < STATE_BANKS; b++) begin
+        if (engine_request_valid[b] && engine_request_ready[b] && engine_request[b].op == STATE_COMMIT) begin
+          tail0_left[engine_request[b].domain] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -374,8 +387,8 @@ module ors_rule_checks
       else $error("rule 4: empty decision of context %0d without its tail0 on the release port", commit_context[b]);
 
     assert property (@(posedge clk) disable iff (reset)
-      !(engine_request_valid[b] && !request_waited[b] && engine_request[b].op == STATE_FIXUP) || tail0_left[engine_request[b].ctx])
-      else $error("rule 4: fix-up of context %0d before its tail0 left", engine_request[b].ctx);
+      !(engine_request_valid[b] && engine_request[b].op == STATE_FIXUP) || tail0_left[engine_request[b].domain])
+      else $error("rule 4: fix-up of context %0d before tail0 of domain 0x%03h left", engine_request[b].ctx, engine_request[b].domain);
   end
 
   assert property (@(posedge clk) disable iff (reset)
