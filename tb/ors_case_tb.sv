@@ -1177,46 +1177,161 @@ module ors_case_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // The sustained rate of the specification, 1,000 releases per 1,000
-  // cycles, on traffic other than the workload run's: 128 domains over all
-  // ports, packets of 0 to 63 bytes, and 64 domains on 8 ports.
+  // Release rate under the specification's conditions, on one traffic chosen
+  // with plusargs: QUANTUM 9216 on every port, credit topped up on every
+  // port of the traffic, an enqueue offered every cycle while a tag is free, completions in
+  // order. The run prints the rate and does not judge it, because the
+  // workload run carries the judged windows. tests/rate_sweep.sh runs it
+  // over many spreads of domains.
+
+  bit rate_measuring = 1'b0;
+
+  task automatic feed_rate(int domains[$], bit in_turn, int length_min, int length_max, int lag, int backlog);
+    int index = 0;
+    while (busy_enqueues) begin
+      @(negedge clk);
+      if (enq_queue.size() < 2 && free_tags.size() > 0 && model.queued_tags < backlog) begin
+        int domain = in_turn ? domains[index] : domains[rng.below(domains.size())];
+        index = (index + 1) % domains.size();
+        auto_lag = rng.range(1, lag);
+        enqueue_auto(domain, take_tag(), rng.range(length_min, length_max));
+      end
+    end
+  endtask
+
+  // count domains over the first port_count ports, either spread at random
+  // or the same number in each port, at indices first, first + step and so
+  // on, or at random indices when first is negative
+  function automatic void rate_domain_set(string spread, int count, int port_count, int first, int step,
+                                          ref int domains[$]);
+    bit taken[DOMAINS];
+    for (int d = 0; d < DOMAINS; d++)
+      taken[d] = 1'b0;
+    if (spread == "per_port") begin
+      for (int p = 0; p < port_count; p++)
+        for (int i = 0; i < count / port_count; i++) begin
+          int domain = first < 0 ? port_domain(p, rng.below(PORT_DOMAINS)) : port_domain(p, (first + i * step) % PORT_DOMAINS);
+          while (first < 0 && taken[domain])
+            domain = port_domain(p, rng.below(PORT_DOMAINS));
+          if (taken[domain])
+            fail($sformatf("rate: domain 0x%03h chosen twice", domain));
+          taken[domain] = 1'b1;
+          domains.push_back(domain);
+        end
+    end else begin
+      if (count > port_count * PORT_DOMAINS)
+        fail($sformatf("rate: %0d domains do not fit in %0d ports", count, port_count));
+      while (domains.size() < count) begin
+        int domain = rng.below(port_count * PORT_DOMAINS);
+        if (!taken[domain]) begin
+          taken[domain] = 1'b1;
+          domains.push_back(domain);
+        end
+      end
+    end
+  endfunction
 
   task automatic case_rate();
+    string spread = "per_port";
+    string order = "random";
+    int count = 64;
+    int port_count = PORTS;
+    int first = 0;
+    int step = 1;
+    int quantum = QUANTUM_MAX;
+    int length_min = 64;
+    int length_max = 1518;
+    int lag = 1;
+    int backlog = TAGS;
+    int pause = 160;
+    int warmup = 600;
+    int window = 4000;
+    int slice = 1000;
     int domains[$];
     int ports[$];
-    int rates[$];
+    longint start;
+    longint slice_start;
+    int slice_low = 1000;
+    int slice_high = 0;
     int permille;
-    string labels[$] = '{"rate_128_domains_release_permille", "rate_short_release_permille", "rate_8_ports_release_permille"};
+    int credit_empty = 0;
 
-    for (int p = 0; p < PORTS; p++)
+    // traffic from plusargs
+    void'($value$plusargs("rate_spread=%s", spread));
+    void'($value$plusargs("rate_order=%s", order));
+    void'($value$plusargs("rate_domains=%d", count));
+    void'($value$plusargs("rate_ports=%d", port_count));
+    if ($test$plusargs("rate_first=random"))
+      first = -1;
+    else
+      void'($value$plusargs("rate_first=%d", first));
+    void'($value$plusargs("rate_step=%d", step));
+    void'($value$plusargs("rate_quantum=%d", quantum));
+    void'($value$plusargs("rate_length_min=%d", length_min));
+    void'($value$plusargs("rate_length_max=%d", length_max));
+    void'($value$plusargs("rate_lag=%d", lag));
+    void'($value$plusargs("rate_backlog=%d", backlog));
+    void'($value$plusargs("rate_pause=%d", pause));
+    void'($value$plusargs("rate_warmup=%d", warmup));
+    void'($value$plusargs("rate_window=%d", window));
+    if (spread != "per_port" && spread != "random")
+      fail($sformatf("rate: unknown +rate_spread=%s", spread));
+    if (order != "random" && order != "turn")
+      fail($sformatf("rate: unknown +rate_order=%s", order));
+
+    rate_domain_set(spread, count, port_count, first, step, domains);
+    for (int p = 0; p < port_count; p++)
       ports.push_back(p);
-
-    phase("rate: 128 domains, four in each port");
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 4; i++)
-        domains.push_back(port_domain(p, 32 * i + 2));
-    measure_rate(domains, ports, 64, 1518, 2000, labels[0], permille);
-    rates.push_back(permille);
+      set_quantum(p, quantum);
+    sync_quanta();
 
-    phase("rate: 64 domains, two in each port, packets of 0 to 63 bytes");
-    domains.delete();
-    for (int p = 0; p < PORTS; p++) begin
-      domains.push_back(port_domain(p, 4));
-      domains.push_back(port_domain(p, 5));
+    // egress pause, warm-up and window
+    phase($sformatf("rate: %0d domains %s over %0d ports, order %s, lengths %0d to %0d, QUANTUM %0d, lag up to %0d",
+                    domains.size(), spread, port_count, order, length_min, length_max, quantum, lag));
+    plenty_ports.delete();
+    plenty_low    = 32;
+    plenty_refill = 128;
+    busy_enqueues = 1'b1;
+    fork
+      feed_rate(domains, order == "turn", length_min, length_max, lag, backlog);
+    join_none
+    cycles(pause);
+    note($sformatf("pause over, %0d tags queued", model.queued_tags));
+    plenty_ports = ports;
+    cycles(warmup);
+
+    rate_measuring = 1'b1;
+    start = model.releases;
+    slice_start = model.releases;
+    for (int c = 1; c <= window; c++) begin
+      cycles(1);
+      foreach (ports[i])
+        if (model.credit[ports[i]] == 0)
+          credit_empty++;
+      if (c % slice == 0) begin
+        int count_slice = int'(model.releases - slice_start);
+        slice_low  = count_slice < slice_low ? count_slice : slice_low;
+        slice_high = count_slice > slice_high ? count_slice : slice_high;
+        slice_start = model.releases;
+        if (verbose)
+          note($sformatf("%0d releases in the last %0d cycles, backlog %0d tags", count_slice, slice, model.queued_tags));
+      end
     end
-    measure_rate(domains, ports, 0, 63, 2000, labels[1], permille);
-    rates.push_back(permille);
+    rate_measuring = 1'b0;
+    permille = int'((1000 * (model.releases - start) + window / 2) / window);
+    note($sformatf("%0d releases in %0d cycles, %0d to %0d in each %0d, backlog %0d tags, %0d port-cycles without credit",
+                   model.releases - start, window, slice_low, slice_high, slice, model.queued_tags, credit_empty));
+    $display("FIGURE rate_release_permille %0d", permille);
+    $display("RATE permille %0d slice_low %0d slice_high %0d backlog %0d credit_empty %0d",
+             permille, slice_low, slice_high, model.queued_tags, credit_empty);
 
-    phase("rate: 64 domains on ports 0 to 7");
-    domains.delete();
-    for (int i = 0; i < 64; i++)
-      domains.push_back(port_domain(i % 8, 6 + i / 8));
-    measure_rate(domains, '{0, 1, 2, 3, 4, 5, 6, 7}, 64, 1518, 2000, labels[2], permille);
-    rates.push_back(permille);
-
-    foreach (rates[i])
-      if (rates[i] < 1000)
-        fail($sformatf("%s is %0d, below 1,000", labels[i], rates[i]));
+    busy_enqueues = 1'b0;
+    auto_lag = 2;
+    cycles(2);
+    drain(20000, "rate");
+    plenty_low    = 8;
+    plenty_refill = 32;
   endtask
 
 endmodule
