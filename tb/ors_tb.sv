@@ -10,6 +10,8 @@ module ors_tb;
   localparam int     SERIAL_QUIET = 40;
   localparam longint WATCHDOG     = 250000;
   localparam int     PROBE_LENGTH = 32;
+  localparam int     RATE_WINDOWS = 6;
+  localparam int     RATE_WINDOW  = 2000;
 
   // completion orders of the generator
   localparam int ORDER_OLDEST = 0;
@@ -1407,12 +1409,42 @@ module ors_tb;
     end
   endtask
 
+  // Enqueues to a set of distinct domains in a fixed turn, beside the
+  // generator, which then only completes them. The generator's own picks
+  // are random, and a turn over 1,024 domains is the slower traffic.
+  bit turn_feed = 1'b0;
+
+  function automatic void turn_domains(int count, ref int domains[$]);
+    bit taken[DOMAINS];
+    for (int d = 0; d < DOMAINS; d++)
+      taken[d] = 1'b0;
+    while (domains.size() < count) begin
+      int domain = rng.below(DOMAINS);
+      if (!taken[domain]) begin
+        taken[domain] = 1'b1;
+        domains.push_back(domain);
+      end
+    end
+  endfunction
+
+  task automatic feed_in_turn(int domains[$]);
+    int index = 0;
+    while (turn_feed) begin
+      @(negedge clk);
+      if (turn_feed && enq_queue.size() < 2 && free_tags.size() > 0) begin
+        enq_queue.push_back('{domain: 12'(domains[index]), tag: 11'(take_tag()), manual: 1'b0});
+        index = (index + 1) % domains.size();
+      end
+    end
+  endtask
+
   // sustained release rate and idle latency
   task automatic test_workload();
     int window = 8000;
     longint start_count;
     int permille;
     int latency_max = 0;
+    int rate_worst = 0;
 
     // 64 domains, two per port, in-order completions, one enqueue a cycle.
     // Credit is held back first so that a backlog forms, which keeps the
@@ -1454,6 +1486,102 @@ module ors_tb;
     gen_len_mixed = 1'b1;
     cycles(3000);
     drain_all(8000, "workload");
+
+    // Rate windows under the specification's conditions: QUANTUM 9216 on
+    // every port, in-order completions a cycle after each enqueue, credit
+    // topped up. They cover the former rate case's traffic and the spreads
+    // that run R1 of the record Release rate attempts found slowest, and
+    // the run prints the worst.
+    phase("rate windows: QUANTUM 9216 on every port");
+    $display("FIGURE rate_windows_start_ns %0d", longint'($realtime));
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, QUANTUM_MAX);
+    sync_quanta();
+    for (int w = 0; w < RATE_WINDOWS; w++) begin
+      string traffic;
+      int turn[$];
+      int pause = 160;
+      int warmup = 600;
+      gen_domains.delete();
+      gen_credit_ports.delete();
+      gen_len_min = 64;
+      gen_len_max = 1518;
+      for (int p = 0; p < PORTS; p++)
+        gen_credit_ports.push_back(p);
+      case (w)
+        0: begin
+          traffic = "128 domains, four in each port";
+          for (int p = 0; p < PORTS; p++)
+            for (int i = 0; i < 4; i++)
+              gen_domains.push_back(port_domain(p, 32 * i + 2));
+        end
+        1: begin
+          traffic = "64 domains, two in each port, 0 to 63 bytes";
+          for (int p = 0; p < PORTS; p++) begin
+            gen_domains.push_back(port_domain(p, 4));
+            gen_domains.push_back(port_domain(p, 5));
+          end
+          gen_len_min = 0;
+          gen_len_max = 63;
+        end
+        2: begin
+          traffic = "64 domains on ports 0 to 7";
+          gen_credit_ports.delete();
+          for (int i = 0; i < 64; i++)
+            gen_domains.push_back(port_domain(i % 8, 6 + i / 8));
+          for (int p = 0; p < 8; p++)
+            gen_credit_ports.push_back(p);
+        end
+        3: begin
+          traffic = "all 4,096 domains at random";
+          for (int d = 0; d < DOMAINS; d++)
+            gen_domains.push_back(d);
+        end
+        4: begin
+          traffic = "1,024 domains in turn";
+          turn_domains(1024, turn);
+        end
+        default: begin
+          traffic = "1,024 domains in turn, window 40 cycles after a pause of 200";
+          turn_domains(1024, turn);
+          pause  = 200;
+          warmup = 40;
+        end
+      endcase
+      phase($sformatf("rate window %0d: %s", w, traffic));
+      gen_enq_permille = 1000;
+      gen_cpl_permille = 1000;
+      gen_cpl_order    = ORDER_OLDEST;
+      gen_cpl_lag      = 1;
+      gen_len_mixed    = 1'b0;
+      gen_credit_mode  = CREDIT_NONE;
+      gen_enable       = 1'b1;
+      turn_feed        = turn.size() > 0;
+      fork
+        feed_in_turn(turn);
+      join_none
+      cycles(pause);
+      gen_credit_mode   = CREDIT_PLENTY;
+      gen_credit_low    = 32;
+      gen_credit_refill = 128;
+      cycles(warmup);
+      start_count = release_total;
+      cycles(RATE_WINDOW);
+      permille = int'((1000 * (release_total - start_count) + RATE_WINDOW / 2) / RATE_WINDOW);
+      note($sformatf("%0d releases in %0d cycles (%0d a 1,000), backlog %0d tags",
+                     release_total - start_count, RATE_WINDOW, permille, model.queued_tags));
+      if (w == 0 || permille < rate_worst)
+        rate_worst = permille;
+      turn_feed = 1'b0;
+      turn.delete();
+      drain_all(8000, traffic);
+    end
+    $display("FIGURE rate_permille %0d", rate_worst);
+
+    // restore the reset quanta for the idle latency
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, QUANTUM_RESET);
+    sync_quanta();
 
     // one completion at a time on a quiet block with credit in place
     phase("idle latency");
