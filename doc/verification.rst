@@ -40,9 +40,9 @@ instead.
 The case bench is an extra bench of the same top in
 ``signoff/calabar_ors.toml``, so the sign-off command runs eleven of its
 runs in its mutant and coverage checks but not in the bench check. The
-twelfth, rate, stays out of the configuration while it fails (section
-Release-rate case runs), because a run that fails with no mutant inserted
-stops the mutant check. To run the case bench by hand, build it
+twelfth, rate, measures the release rate over one traffic chosen with
+plusargs and is run by hand (section Release-rate case runs). To run the
+case bench by hand, build it
 the same way with ``--top-module ors_case_tb`` and ``tb/ors_case_tb.sv`` in
 place of ``tb/ors_tb.sv``, and choose the run with ``+case=NAME``:
 
@@ -51,7 +51,7 @@ place of ``tb/ors_tb.sv``, and choose the run with ``+case=NAME``:
    obj_dir/Vors_case_tb +case=commit_wait +seed=1
 
 ``+seed``, ``+period_ns`` and ``+verbose`` work as in the main bench.
-Two scripts go with the case bench:
+Three scripts go with the case bench:
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,12 @@ Two scripts go with the case bench:
        copy, runs the run that builds its traffic and fails unless the
        check aimed at is the first failure (section Rule checks);
        ``BUILD_JOBS`` sets the compile threads, 3 by default
+   * - ``tests/rate_sweep.sh [-j JOBS] [-d DEPTH] [-w WINDOW] [-q] [-n]``
+     - builds the case bench in ``build/rate_sweep/``, runs the rate case
+       over the spreads of domains of section Release-rate case runs and
+       prints a table of their rates and the worst; ``-d`` builds a copy
+       of the top with another ``BANK_QUEUE_DEPTH``, ``-q`` runs only the
+       spreads of the workload run's rate windows
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +349,9 @@ those of the interface document unless another document is named.
      - ``+test=workload +seed=12``
      - 64 domains (``p*128`` and ``p*128+1``), one enqueue a cycle,
        in-order completions, 160 cycles of egress pause, then 8,000 measured
-       cycles; a random mix over 256 domains; idle latency on eight ports.
+       cycles; a random mix over 256 domains; six rate windows of 2,000
+       cycles at ``QUANTUM`` 9216 (section Figures); idle latency on eight
+       ports.
      - Latency and rate
      - 3, 6, 12, 15
 
@@ -519,8 +527,9 @@ races meet on one tag or one domain: a completion that arrives while the
 engine peeks the tag or the completion unit looks it up, several heads of
 one domain that become complete together, and a domain picked again as its
 visit ends. The case bench has a run for each, together with a core reset
-swept across a visit, the idle latency over every bank and lane, and the
-rate under a one-port load. Like the protocol case runs, they drive the
+swept across a visit, the idle latency over every bank and lane, the
+rate under a one-port load, and a rate run that measures any spread of
+domains by hand. Like the protocol case runs, they drive the
 ports alone and let the reference model judge every release, and each ends
 with the final drain and the credit spend.
 
@@ -585,20 +594,68 @@ with the final drain and the credit spend.
        both lanes, and a completion or a duplicate in nearly every cycle.
      - every tag leaves, and the lookup window check holds
    * - rate
-     - ``+case=rate +seed=12``
-     - The workload's traffic over other sets of domains: 128 domains, four
-       in each port, then 64 domains with lengths of 0 to 63 bytes, then 64
-       domains on ports 0 to 7. Each window of 2,000 cycles follows an
-       egress pause and a warm-up.
-     - every rate is at least 1,000
+     - ``+case=rate +seed=12`` and the plusargs below
+     - One traffic under the conditions of the sustained rate: ``QUANTUM``
+       9216 on every port, credit topped up on every port of the traffic,
+       an enqueue offered in every cycle while a tag is free, and in-order
+       completions. By default 64 domains, two in each port, with lengths
+       of 64 to 1,518 bytes. The window of 4,000 cycles follows 160 cycles
+       of egress pause and a warm-up of 600 cycles.
+     - every tag leaves; the rate is printed and not judged
 
 The one-port rate is a figure only, because the specification sets the
 sustained rate for traffic over 64 or more domains and none for one port.
 The ready finder picks a port at most once in 4 cycles, and the case shows
-what that costs. The rate case applies the specification's 1,000 releases
-per 1,000 cycles to spreads of domains that the workload run does not
-measure. It fails on the RTL of commit 6e3c76e only because of the rate,
-and it stays out of the sign-off configuration while it fails.
+what that costs.
+
+The rate case measures the sustained rate over a spread of domains chosen
+with these plusargs, and ``tests/rate_sweep.sh`` runs it over about sixty
+spreads and prints a table with the worst. The record *Release rate
+attempts* (run R1) gives the figures. The run judges no rate and stays out
+of the sign-off configuration, because a run that fails with no mutant
+inserted stops the mutant check. The workload run measures the slowest
+spreads instead, in its rate windows (section Figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+rate_spread=``
+     - ``per_port``
+     - ``per_port``: the same number of domains in each port;
+       ``random``: distinct domains drawn at random over the ports
+   * - ``+rate_domains=N``
+     - 64
+     - domains of the traffic
+   * - ``+rate_ports=N``
+     - 32
+     - traffic on ports 0 to N-1 only
+   * - ``+rate_first=N``, ``+rate_step=N``
+     - 0, 1
+     - with ``per_port``, the domain indices in each port are N, N + step
+       and so on; ``+rate_first=random`` draws them in each port
+   * - ``+rate_order=``
+     - ``random``
+     - ``random``: each enqueue picks a domain at random; ``turn``: the
+       domains are enqueued in a fixed turn
+   * - ``+rate_length_min=N``, ``+rate_length_max=N``
+     - 64, 1518
+     - completion lengths, drawn evenly
+   * - ``+rate_lag=N``
+     - 1
+     - each completion comes 1 to N cycles after its enqueue, in order
+   * - ``+rate_quantum=N``
+     - 9216
+     - ``QUANTUM`` of every port
+   * - ``+rate_backlog=N``
+     - 2048
+     - enqueues wait while N tags are queued
+   * - ``+rate_pause=N``, ``+rate_warmup=N``, ``+rate_window=N``
+     - 160, 600, 4000
+     - cycles of egress pause, of warm-up with credit and of the window
 
 Rule checks
 -----------
@@ -943,6 +1000,20 @@ Figures
        the window leaves a backlog of complete tags, so that the figure
        measures the release side and not the enqueue rate. The target is at
        least 1,000.
+   * - ``rate_permille``
+     - The lowest rate of the workload run's six rate windows, each 2,000
+       cycles at ``QUANTUM`` 9216 on every port with one enqueue and one
+       in-order completion offered a cycle: 128 domains, four in each port;
+       64 domains, two in each port, with lengths of 0 to 63 bytes; 64
+       domains on ports 0 to 7; all 4,096 domains at random; 1,024 domains
+       in turn; and 1,024 domains in turn 40 cycles after a pause of 200.
+       The first five windows follow 160 cycles without new credit and a
+       warm-up of 600. The sign-off command reads it as
+       ``bench_rate_permille``, which the project's goal holds to at least
+       1,000.
+   * - ``rate_windows_start_ns``
+     - Time at which the rate windows begin. The power analysis takes the
+       workload run's activity up to it.
    * - ``ready_latency_cycles``
      - The largest of eight idle latencies: cycle of the release less the
        cycle of the completion transfer, on a quiet block, 30 cycles after
@@ -950,7 +1021,7 @@ Figures
    * - ``cycles``
      - Core cycles of the run.
 
-The bench fails only on functional errors, and prints both figures whatever
+The bench fails only on functional errors, and prints its figures whatever
 their values. The sign-off command judges them against the specification's
 goals. The case bench prints these figures, which the sign-off command does
 not read:
@@ -967,10 +1038,10 @@ not read:
        ``one_port_short_release_permille`` (one_port)
      - Releases per 1,000 cycles on port 6 alone, over 4,000, 2,000 and
        2,000 cycles, with 64, 4 and 64 domains.
-   * - ``rate_128_domains_release_permille``, ``rate_short_release_permille``,
-       ``rate_8_ports_release_permille`` (rate)
-     - Releases per 1,000 cycles over windows of 2,000 cycles. The run
-       fails below 1,000.
+   * - ``rate_release_permille`` (rate)
+     - Releases per 1,000 cycles over the window of the chosen traffic.
+       The run also prints the lowest and highest count of each 1,000
+       cycles, and the port-cycles without credit, which should be 0.
 
 What is not checked
 -------------------

@@ -845,3 +845,376 @@ holds a release, and it has two contexts and three tags, so it does not
 show a read ahead that waits many cycles behind other contexts. The
 ``else`` arm at line 1453 of ``ors_release_engine.sv`` is now unreachable
 and was left in, so that the synthesized RTL stays that of 9335e8d.
+
+Run R1: the rate over the traffic that the target covers
+========================================================
+
+The workload run measures its rate on 64 domains, two in each port, with
+the reset ``QUANTUM`` of 2048. The specification's sustained rate covers
+any traffic over 64 or more domains with enqueues and completions offered
+in every cycle and with credit and quanta that do not limit the ports. Run
+R1 measures the RTL of commit 1b8bfdf over many such spreads of domains,
+and times how long a visit holds its engine context.
+
+What was run
+------------
+
+``tests/rate_sweep.sh`` builds the case bench and runs its ``rate`` case
+once for each spread, two runs at a time, and prints a table with the
+worst. Every run sets ``QUANTUM`` 9216 on every port, tops up the credit of
+every port of the traffic (no window had a port-cycle without credit),
+offers an enqueue in every cycle while a tag is free, and completes each tag
+one cycle after its enqueue, in order, or up to 32 cycles later where the
+table says so. Lengths are 64 to 1,518 bytes unless the table says
+otherwise. A window of 4,000 cycles follows 160 cycles without credit and a
+warm-up of 600 cycles. The rows after a pause measure 2,000 cycles that
+start 40 cycles after 200 or 400 cycles without credit, once every port
+has had its first credit. The steady rows warm up for 12,000 cycles, by
+which time every tag is queued and enqueues wait for releases. Each run
+also prints the lowest and highest count of its 1,000-cycle slices, and
+each ended with ``BENCH PASS``.
+
+The hold times come from a probe bound into the release engine in a
+scratch build that was not committed. It timed every visit that started in
+the window from the cycle in which the finder's visit took a context to the
+cycle in which the context decided to end the visit, and to the cycle in
+which the context became free.
+
+Results
+-------
+
+Each figure is the rate in releases per 1,000 cycles of one run, or the
+range over the runs of that row, at ``BANK_QUEUE_DEPTH`` 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 16 20
+
+   * - Traffic
+     - Runs
+     - Rate
+     - Slices
+   * - 64 domains, two in each port, indices 0 and 1 (the workload's)
+     - 1
+     - 883
+     - 855 to 908
+   * - the same, enqueued in turn
+     - 1
+     - 931
+     - 916 to 942
+   * - 64 domains, two in each port, 12 other pairs of indices
+     - 12
+     - 879 to 915
+     - 849 to 935
+   * - 64 domains, two in each port at random indices
+     - 6
+     - 863 to 918
+     - 818 to 939
+   * - 64 domains, two in each port, 0 to 63 bytes
+     - 1
+     - 889
+     - 871 to 918
+   * - 64 domains on ports 0 to 7
+     - 1
+     - 904
+     - 890 to 930
+   * - 128 domains, four in each port
+     - 2
+     - 900 to 932
+     - 884 to 950
+   * - 128 domains, completions 1 to 32 cycles late
+     - 3
+     - 895 to 924
+     - 870 to 942
+   * - 256 domains at random
+     - 1
+     - 900
+     - 855 to 937
+   * - 256 domains in turn, eight in each port
+     - 1
+     - 610
+     - 608 to 612
+   * - 256 domains in turn
+     - 1
+     - 696
+     - 682 to 723
+   * - 512 domains at random
+     - 1
+     - 701
+     - 688 to 711
+   * - 512 domains in turn
+     - 1
+     - 583
+     - 517 to 628
+   * - 1,024 domains at random
+     - 1
+     - 605
+     - 588 to 623
+   * - 1,024 domains in turn (one run with lengths of 64 to 128 bytes)
+     - 5
+     - 477 to 496
+     - 426 to 568
+   * - 1,024 domains in turn, completions 1 to 32 cycles late
+     - 1
+     - 472
+     - 447 to 517
+   * - 1,024 domains in turn, after a pause of 200 cycles
+     - 3
+     - 471 to 487
+     - 424 to 565
+   * - 1,024 domains in turn, after a pause of 400 cycles
+     - 1
+     - 522
+     - 415 to 570
+   * - all 4,096 domains at random (one run with lengths of 64 to 128
+       bytes)
+     - 4
+     - 506 to 518
+     - 481 to 535
+   * - all 4,096 domains at random, at most 512 tags queued
+     - 1
+     - 526
+     - 479 to 553
+   * - all 4,096 domains at random, after a pause of 400 cycles
+     - 1
+     - 530
+     - 501 to 548
+   * - steady, all 4,096 domains at random
+     - 1
+     - 594
+     - 588 to 605
+   * - steady, 1,024 domains at random
+     - 1
+     - 709
+     - 705 to 714
+   * - steady, 256, 512 and 1,024 domains in turn (one run with
+       completions 1 to 32 cycles late)
+     - 5
+     - 691 to 696
+     - 685 to 700
+   * - steady, 64 domains, two in each port
+     - 1
+     - 890
+     - 848 to 925
+
+The worst figure of the sweep is 471, with 1,024 domains enqueued in turn
+in the 2,000 cycles that start 40 cycles after an egress pause of 200
+cycles (seed 3). The lowest 1,000-cycle slice is 415, in the first
+thousand cycles after a pause of 400. No traffic reached 1,000. The spread
+sets the rate through the number of heads that a visit can release. With
+two or four domains in each port the backlog stays at 100 to 250 tags
+spread over few domains, so a visit releases several heads, and the rate
+lies between 863 and 932. Spread over 1,024 or 4,096 domains, the 2,048
+tags leave about one head to a domain, so nearly every visit releases one
+head, and the rate falls to the rate of visits. Enqueues in turn reach
+every domain before any gets a second tag, which is why they run slower
+than random picks over the same domains. Once every tag is queued, the
+domains hold two or more tags each and the rate rises to about 700, and to
+594 over all 4,096 domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Probe, window of 4,000 cycles
+     - Visits a cycle
+     - Contexts busy
+     - Start to decision (cycles)
+     - Start to free (cycles)
+   * - all 4,096 domains at random
+     - 0.469
+     - 15.49
+     - 32.9 (14 to 100)
+     - 34.0
+   * - 1,024 domains in turn
+     - 0.462
+     - 15.50
+     - 33.4 (14 to 111)
+     - 34.4
+   * - 64 domains, two in each port
+     - 0.298
+     - 15.67
+     - 52.0 (14 to 152)
+     - 53.6
+   * - one domain, ``QUANTUM`` 128 and 128-byte heads
+     - 0.015
+     - 0.59
+     - 37
+     - 39
+
+All 16 contexts are busy in nearly every cycle under each of the loaded
+traffics. At 34 cycles from the visit start to a free context, 16 contexts
+carry 16 / 34 = 0.47 visits a cycle, which is what the probe counted, so
+the hold time alone explains the rate of about 500 when a visit releases
+one head. The 14-cycle shortest hold is the plan's quiet path with a
+fix-up. A lone domain whose visits release one head each is visited every
+65.0 cycles: 39 cycles in its context, because the visit reads the next
+head's descriptor before it decides, and 26 from the decision to its next
+visit. The plan's visit-context budget now gives these hold times in place
+of the 10 and 14 cycles from which it had derived one visit a cycle.
+
+Queue depth
+-----------
+
+``tests/rate_sweep.sh -q -d 2`` and ``-d 8`` ran the rows of the workload's
+rate windows on a copy of the top with another ``BANK_QUEUE_DEPTH``, as
+side figures. The block keeps its depth of 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Traffic (4,000 cycles, or 2,000 after the pause)
+     - Depth 2
+     - Depth 4
+     - Depth 8
+   * - 64 domains, two in each port, indices 0 and 1
+     - 719
+     - 883
+     - 940
+   * - 128 domains, four in each port
+     - 837
+     - 932
+     - 936
+   * - 64 domains, two in each port, 0 to 63 bytes
+     - 713
+     - 889
+     - 953
+   * - 64 domains on ports 0 to 7
+     - 867
+     - 904
+     - 951
+   * - all 4,096 domains at random
+     - 520
+     - 511
+     - 512
+   * - 1,024 domains in turn
+     - 494
+     - 486
+     - 544
+   * - 1,024 domains in turn, after a pause of 200 cycles
+     - 478
+     - 477
+     - 512
+
+Deeper queues help the spreads of few domains to a port, whose visits
+release several heads, and change little where a visit releases one. At
+depth 8 the slices of 1,024 domains in turn ran from 385 to 645, so the
+windows of that row are less stable there.
+
+Rate windows in the workload run
+--------------------------------
+
+The main bench has twelve runs, the most that the sign-off command allows,
+and a run that fails with no mutant inserted stops the mutant check, so the
+rate case cannot be judged as a run of its own. The workload run now ends
+its random mix with six rate windows of 2,000 cycles at ``QUANTUM`` 9216
+on every port, each after a warm-up of 600 cycles (40 after the pause in
+the last), and prints the lowest as ``FIGURE rate_permille``. Three windows
+carry the traffic of the former rate case and three the slowest spreads of
+the sweep. The windows' credit comes on top of what the random mix left,
+so their pause holds back only new credit. The generator picks its domains
+at random, so the windows over 1,024 domains in turn are fed by a task of
+their own beside it. ``FIGURE rate_windows_start_ns`` marks where the
+windows begin, and the power analysis takes the workload run's activity up
+to it, so the activity of the original part of the run is measured as
+before, except for its idle latency and final drain. The quanta return to
+2048 before the idle latency. The run's own ``release_permille`` is
+measured as before and stays at 848.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Window (``+test=workload +seed=12``)
+     - Rate
+   * - 128 domains, four in each port
+     - 905
+   * - 64 domains, two in each port, 0 to 63 bytes
+     - 826
+   * - 64 domains on ports 0 to 7
+     - 894
+   * - all 4,096 domains at random
+     - 473
+   * - 1,024 domains in turn
+     - 436
+   * - 1,024 domains in turn, 40 cycles after a pause of 200
+     - 438
+
+The windows are shorter than the sweep's, and they follow the random mix
+rather than a reset, so their figures lie below the sweep's for the same
+spreads. ``signoff/calabar_ors.toml`` holds the figure, read as
+``bench_rate_permille``, to at least 1,000 in a project goal, and its
+pending row gives the figures above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Workload run (``+test=workload +seed=12``)
+     - Before (1b8bfdf)
+     - After
+   * - core cycles (``FIGURE cycles``)
+     - 31,078
+     - 45,595
+   * - run time in the sign-off command's bench check
+     - 3.00 s
+     - 3.74 s and 5.32 s
+   * - twelve runs together in that check
+     - 29.7 s
+     - 31.4 s and 34.8 s
+   * - five runs back to back on the same binaries
+     - 2.7 to 4.2 s
+     - 3.7 to 5.8 s
+
+The machine was shared with other work, so the times vary by a second or
+more from run to run. The bench check of 1b8bfdf was run once, from a copy
+of that commit with ``--only bench``, and the check after the change twice,
+in the two sign-off runs below.
+
+Sign-off
+--------
+
+``signoff run signoff/calabar_ors.toml -j 2 --only lock,design,bench,goals
+--out build/signoff/h6`` passed design (14 of 14 items) and bench (16 of
+16 items, the twelve runs ending with ``BENCH PASS``). The lock check was
+not applicable in this working copy, which has no locked copy beside it,
+so it compared nothing. The first run, before the pending row of the new
+goal was added, failed the goals check on ``bench_rate_permille``. The
+second, with the row, printed:
+
+.. code-block:: text
+
+   ERROR goals        1 of 4 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+           fail bench_release_permille: 848 (at least 1000) [open: ...]
+           fail bench_rate_permille: 436 (at least 1000) [open: ...]
+   figures: bench_cycles=45595 bench_release_permille=848
+   bench_rate_windows_start_ns=19821 bench_rate_permille=436
+   bench_ready_latency_cycles=20
+
+Both rates are listed as open. ``die_area_um2`` comes from the layout,
+which a run on the sources does not read, and it makes the goals check an
+error there.
+
+Open items
+----------
+
+The rate of 1,000 is not met on any traffic of more than a few domains to
+a port, and the worst figure, 436 in the workload run and 471 in the
+sweep, lies at about half of it. A rate near 1,000 over 1,024 domains or
+more needs one visit a cycle, which at the present hold time of 34 cycles
+needs about 34 contexts, or a hold time near 16 cycles with the present
+16.
+
+These weaknesses remain. The sweep's windows of 4,000 cycles after a
+warm-up of 600 measure a backlog that is still growing, and the rate rises
+to about 700 once every tag is queued, so the figure depends on the window
+as well as on the spread. The slices of a window of 1,024 domains in turn
+vary from 415 to 570. The sweep used one seed for most spreads. The probe
+is a scratch build, and its hold times were not measured at depths 2 and
+8. The workload's windows ran with the credit that the random mix left, so
+their pause is not a true egress pause, and the idle latency and final
+drain of the workload run no longer add to the power analysis's activity.
+The power check and the gate-level runs, which repeat the workload run
+with its longer windows, were not run.
