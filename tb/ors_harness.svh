@@ -8,6 +8,7 @@
   localparam int READY_LIMIT     = 400;
   localparam int RESET_EDGES     = 4;
   localparam int APB_RESET_EDGES = 4;
+  localparam int READY_LOW_EDGE  = 3;
 
   // stream items
   typedef struct packed {
@@ -139,6 +140,7 @@
   realtime      core_fall_time = 0;
   realtime      apb_fall_time = -1000.0;
   int           apb_writes_in_reset = 0;
+  bit           reset_offers_held = 1'b0;
 
   // APB reset tracking
   int           apb_low_edges = 0;
@@ -264,9 +266,10 @@
     drive_credit();
   end
 
-  // Outputs follow rst_n from the fourth edge after it falls. The model is
-  // reset there, so a release in the first edges is still checked against the
-  // state before the reset.
+  // Counted from the first edge after rst_n falls, the ready outputs are 0
+  // in the cycle that ends at the third edge and rel_valid from the fifth.
+  // The model is reset at the fifth edge, so a release in the first edges is
+  // still checked against the state before the reset.
   function automatic void track_core_reset();
     if (!rst_n) begin
       if (core_low_edges == 0) begin
@@ -275,12 +278,13 @@
         apb_writes_in_reset = 0;
       end
       core_low_edges++;
-      if (core_low_edges > RESET_EDGES) begin
-        if (enq_ready || cpl_ready || crd_ready)
-          fail($sformatf("a ready output is high %0d edges into the core reset", core_low_edges - 1));
-        if (rel_valid)
-          fail($sformatf("rel_valid is high %0d edges into the core reset", core_low_edges - 1));
-      end
+      if (core_low_edges == READY_LOW_EDGE)
+        reset_offers_held = enq_valid && crd_valid;
+      if (core_low_edges >= READY_LOW_EDGE && (enq_ready || cpl_ready || crd_ready))
+        fail($sformatf("enq_ready %b cpl_ready %b crd_ready %b at edge %0d after rst_n fell (enq_valid %b crd_valid %b)",
+                       enq_ready, cpl_ready, crd_ready, core_low_edges, enq_valid, crd_valid));
+      if (core_low_edges > RESET_EDGES && rel_valid)
+        fail($sformatf("rel_valid is high %0d edges into the core reset", core_low_edges - 1));
       if (core_low_edges == RESET_EDGES + 1)
         core_reset_point();
       return;
@@ -461,6 +465,8 @@
     endcase
   end
 
+  // apb_pready is 0 in the cycle that ends at the third edge after presetn
+  // falls and in every later cycle of the reset, so no access completes there
   always @(posedge pclk) begin
     if (presetn) begin
       apb_high_edges++;
@@ -469,10 +475,11 @@
       apb_low_edges++;
       apb_high_edges = 0;
     end
+    if (apb_low_edges >= READY_LOW_EDGE && apb_pready)
+      fail($sformatf("apb_pready is 1 at pclk edge %0d after presetn fell (psel %b penable %b %s of 0x%03h)",
+                     apb_low_edges, apb_psel, apb_penable, apb_pwrite ? "write" : "read", apb_paddr));
     if (apb_psel && apb_penable && apb_state == APB_ACCESS && !apb_finished) begin
       if (apb_pready) begin
-        if (apb_low_edges > APB_RESET_EDGES)
-          fail("apb_pready is 1 while the APB side is in reset");
         apb_complete();
         -> apb_done_event;
       end else begin

@@ -151,6 +151,8 @@ package ors_ref_pkg;
     int         share_domain[$];
     longint     share_bytes[$];
     longint     share_start;
+    longint     share_limit;
+    longint     share_widest;
 
     // statistics
     longint     releases;
@@ -517,22 +519,46 @@ package ors_ref_pkg;
     // round-robin, so two backlogged domains differ by at most one visit, and
     // their bytes by at most one quantum plus the two deficit bounds:
     // Q + (Q + La - 1) + (Q + Lb - 1).
+    //
+    // A limit of 0 or more is also checked at every release of the port.
 
-    function void share_begin(int port, int domains[$]);
+    function void share_begin(int port, int domains[$], longint limit = -1);
       share_port   = port;
       share_domain = domains;
       share_bytes.delete();
       foreach (domains[i])
         share_bytes.push_back(0);
-      share_start = cycle;
+      share_start  = cycle;
+      share_limit  = limit;
+      share_widest = 0;
     endfunction
 
     function void share_note(int domain, int length);
+      int low;
+      int high;
       if (share_port < 0 || domain / PORT_DOMAINS != share_port)
         return;
       foreach (share_domain[i])
         if (share_domain[i] == domain)
           share_bytes[i] += length;
+      if (share_limit < 0)
+        return;
+
+      // compare the least and the most served domains
+      low  = 0;
+      high = 0;
+      foreach (share_bytes[i]) begin
+        if (share_bytes[i] < share_bytes[low])
+          low = i;
+        if (share_bytes[i] > share_bytes[high])
+          high = i;
+      end
+      if (share_bytes[high] - share_bytes[low] > share_widest)
+        share_widest = share_bytes[high] - share_bytes[low];
+      if (share_bytes[high] - share_bytes[low] > share_limit)
+        bench_fail(cycle, $sformatf("DRR: backlogged domains 0x%03h and 0x%03h of port %0d released %0d and %0d bytes in %0d cycles, more than %0d apart",
+                                    share_domain[low], share_domain[high], share_port, share_bytes[low], share_bytes[high],
+                                    cycle - share_start, share_limit));
     endfunction
 
     function void share_end(output longint low, output longint high, output longint limit);

@@ -719,6 +719,10 @@ module ors_tb;
     int serial_lengths[$];
     int pump_domain;
     int share_domains[$];
+    int last_port = 27;
+    int last_quantum = 300;
+    int last_length = 600;
+    int last_domains[$];
     longint low;
     longint high;
     longint limit;
@@ -851,6 +855,63 @@ module ors_tb;
       fail($sformatf("DRR: backlogged domains of port %0d released %0d and %0d bytes with plenty of credit",
                      share_port, model.share_bytes[0], model.share_bytes[1]));
     drain_all(6000, "byte shares");
+
+    // Offset 127 is the last domain of its port's finder words, where a pick
+    // wraps the search back to offset 0.
+    phase("byte shares of offsets 93, 110 and 127, checked at every release");
+    set_quantum(last_port, last_quantum);
+    sync_quanta();
+    last_domains = '{port_domain(last_port, 93), port_domain(last_port, 110), port_domain(last_port, 127)};
+    if (model.credit[last_port] != 0)
+      fail($sformatf("bench error: port %0d holds %0d credits before the shares", last_port, model.credit[last_port]));
+    keep_backlog(last_domains, 12, last_length, 0);
+    wait_completions_taken();
+    model.share_begin(last_port, last_domains, 2 * last_quantum + 2 * last_length);
+    gen_credit_ports.delete();
+    gen_credit_ports.push_back(last_port);
+    gen_credit_low    = 64;
+    gen_credit_refill = 64;
+    gen_credit_mode   = CREDIT_PLENTY;
+    keep_backlog(last_domains, 12, last_length, 3000);
+    note($sformatf("byte shares: %0d, %0d and %0d bytes in %0d cycles, widest difference %0d (limit %0d)",
+                   model.share_bytes[0], model.share_bytes[1], model.share_bytes[2], cycle - model.share_start,
+                   model.share_widest, model.share_limit));
+    model.share_end(low, high, limit);
+    gen_credit_mode = CREDIT_NONE;
+    drain_all(6000, "byte shares with offset 127");
+  endtask
+
+  // Keep each domain at the given depth of complete tags for the given
+  // number of cycles, or only fill the lists when it is 0.
+  task automatic keep_backlog(int domains[$], int depth, int longest, int span);
+    int waiting[$];
+    int count[$];
+    int step = 0;
+    foreach (domains[i])
+      count.push_back(0);
+    do begin
+      @(negedge clk);
+      step++;
+
+      // complete the tags that the block has taken
+      for (int j = waiting.size() - 1; j >= 0; j--)
+        if (model.tag_state[waiting[j]] != TAG_FREE) begin
+          complete_tag(waiting[j], rng.range(0, longest));
+          foreach (domains[i])
+            if (domains[i] == model.tag_domain[waiting[j]])
+              count[i]--;
+          waiting.delete(j);
+        end
+
+      // top up each list
+      foreach (domains[i])
+        while (model.list[domains[i]].size() + count[i] < depth) begin
+          int tag = take_tag();
+          enq_queue.push_back('{domain: 12'(domains[i]), tag: 11'(tag), manual: 1'b1});
+          waiting.push_back(tag);
+          count[i]++;
+        end
+    end while (step < span || waiting.size() > 0);
   endtask
 
   // a nearly empty tag pool, with every tag reused at once
@@ -1047,6 +1108,25 @@ module ors_tb;
     int probe_port = 9;
     logic [31:0] data;
 
+    // An enqueue and a credit return wait in every cycle around the fall, so
+    // a ready output left at 1 at the third edge would take them.
+    phase("rst_n at eight phases of the clk period, enqueue and credit held valid");
+    for (int step = 0; step < 8; step++) begin
+      real offset = clk_period * (2 * step + 1) / 16.0;
+      for (int i = 0; i < 12; i++) begin
+        enq_queue.push_back('{domain: 12'(port_domain(3, 40 + i)), tag: 11'(take_tag()), manual: 1'b1});
+        credit_now(3, 0);
+      end
+      @(posedge clk);
+      @(posedge clk);
+      #(offset);
+      note($sformatf("rst_n falls %.3f ns after a rising edge of clk", offset));
+      core_reset(core_reset_minimum());
+      if (!reset_offers_held)
+        fail("bench error: enqueue or credit not offered at the third edge of the core reset");
+      wait_status_ready();
+    end
+
     phase("program quanta");
     set_quantum(probe_port, 1);
     set_quantum(3, 4000);
@@ -1101,6 +1181,31 @@ module ors_tb;
     int probe_port = 14;
     logic [31:0] data;
     bit error;
+
+    // The access is posted after the first falling edge of pclk that
+    // follows the fall, so that its access phase ends at the third rising
+    // edge, where apb_pready must already be 0.
+    phase("presetn at eight phases of the pclk period, an access in its access phase");
+    for (int step = 0; step < 8; step++) begin
+      real offset = pclk_period * (2 * step + 1) / 16.0;
+      bit write = step % 2;
+      @(posedge pclk);
+      note($sformatf("presetn falls %.3f ns after a rising edge of pclk, %s in its access phase at the third edge",
+                     offset, write ? "a write of QUANTUM[15]" : "a read of STATUS"));
+      fork
+        begin
+          #(offset);
+          apb_reset(4.0 * pclk_period);
+        end
+        begin
+          @(negedge pclk);
+          #(0.001);
+          apb_post(write, write ? ADDR_QUANTUM + 4 * 15 : ADDR_STATUS, write ? 32'(rng.range(1, QUANTUM_MAX)) : 32'd0);
+        end
+      join
+      apb_collect(data, error);
+      wait_status_ready();
+    end
 
     phase("program quanta");
     set_quantum(probe_port, 1);
@@ -1583,21 +1688,35 @@ module ors_tb;
       set_quantum(p, QUANTUM_RESET);
     sync_quanta();
 
-    // one completion at a time on a quiet block with credit in place
+    // One completion at a time on a quiet block with credit in place. The
+    // last four heads have one to three incomplete tags behind them, which
+    // complete only after the head has left.
     phase("idle latency");
-    for (int i = 0; i < 8; i++) begin
-      int port = i * 4 + 1;
+    for (int i = 0; i < 12; i++) begin
+      int port = (i < 8) ? i * 4 + 1 : i * 4 - 29;
+      int domain = port_domain(port, 5 + i * 13);
+      int behind = (i < 8) ? 0 : 1 + i % 3;
       int tag = take_tag();
+      int others[$];
       int latency;
-      if (model.credit[port] == 0)
+      if (model.credit[port] < 4)
         credit_now(port, 4);
-      enqueue_manual(port_domain(port, 5 + i * 13), tag);
+      enqueue_manual(domain, tag);
+      for (int j = 0; j < behind; j++) begin
+        others.push_back(take_tag());
+        enqueue_manual(domain, others[j]);
+      end
       cycles(30);
       complete_tag(tag, 64);
       wait_released(tag, 200, "idle latency");
       latency = int'(tag_rel_cycle[tag] - tag_cpl_cycle[tag]);
       if (latency > latency_max)
         latency_max = latency;
+      note($sformatf("idle latency %0d cycles, tag %0d of domain 0x%03h with %0d tags behind it", latency, tag, domain, behind));
+      foreach (others[j])
+        complete_tag(others[j], 64);
+      foreach (others[j])
+        wait_released(others[j], 200, "idle latency");
       cycles(30);
     end
     $display("FIGURE ready_latency_cycles %0d", latency_max);
