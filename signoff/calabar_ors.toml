@@ -102,9 +102,10 @@ to = ["u_apb_reset_sync.u_sync.stage1_q"]
 reason = "both edges of the APB reset pass a two-stage synchroniser in pclk, so the reset acts only while pclk runs"
 
 # directed runs of the protocol models' counterexamples, then of the peek,
-# lookup and reset races, the idle latency and the one-port rate. The rate
-# case is the by-hand sweep of tests/rate_sweep.sh and stays out, because
-# the workload run's rate windows carry the judged rate.
+# lookup and reset races, the idle latency, the one-port rate and fix-ups
+# on busy banks. The rate case is the by-hand sweep of tests/rate_sweep.sh
+# and stays out, because the workload run's rate windows carry the judged
+# rate.
 [[extra_bench]]
 top = "ors_case_tb"
 files = ["tb/ors_ref_model.sv", "tb/ors_case_tb.sv"]
@@ -112,7 +113,7 @@ inc = ["tb"]
 plusargs = ["+case=commit_wait +seed=1", "+case=link_read +seed=2", "+case=head_stall +seed=3",
             "+case=tail_order +seed=4", "+case=credit_pick +seed=5", "+case=peek_race +seed=6",
             "+case=repick +seed=7", "+case=reset_visit +seed=8", "+case=latency +seed=9",
-            "+case=one_port +seed=10", "+case=lookup_window +seed=11"]
+            "+case=one_port +seed=10", "+case=lookup_window +seed=11", "+case=fixup_busy +seed=12"]
 
 # hand-off views, committed by make views and built again by make handoff_views
 [[rebuilt]]

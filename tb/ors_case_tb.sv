@@ -26,8 +26,14 @@ module ors_case_tb;
   bit           kept[TAGS];
   int           auto_length[TAGS];
   int           auto_lag = 2;
+  int           auto_lag_spread = 0;
+  int           auto_duplicate_permille = 0;
   int           auto_due_tag[$];
   longint       auto_due_cycle[$];
+
+  // a tag whose duplicate completion is still queued stays out of the pool
+  bit           duplicate_held[TAGS];
+  bit           duplicate_freed[TAGS];
 
   // reuse of a tag in the cycle after its release
   int           reuse_domain[TAGS];
@@ -55,6 +61,8 @@ module ors_case_tb;
       reuse_domain[t] = -1;
       reuse_follow[t] = -1;
       reset_tag[t]    = 1'b0;
+      duplicate_held[t]  = 1'b0;
+      duplicate_freed[t] = 1'b0;
     end
     start_clocks($sformatf("case %s", case_name));
     fork
@@ -78,6 +86,10 @@ module ors_case_tb;
       auto_length[t]  = -1;
       reuse_domain[t] = -1;
       reuse_follow[t] = -1;
+      if (duplicate_held[t])
+        kept[t] = 1'b0;
+      duplicate_held[t]  = 1'b0;
+      duplicate_freed[t] = 1'b0;
       if (!kept[t] && !reset_tag[t])
         free_tags.push_back(t);
     end
@@ -99,17 +111,27 @@ module ors_case_tb;
       reuse_follow[tag] = -1;
     end else if (!kept[tag]) begin
       free_tags.push_back(tag);
+    end else if (duplicate_held[tag]) begin
+      duplicate_freed[tag] = 1'b1;
     end
   endfunction
 
   function automatic void enqueued(int tag);
     if (auto_length[tag] >= 0) begin
       auto_due_tag.push_back(tag);
-      auto_due_cycle.push_back(cycle + auto_lag);
+      auto_due_cycle.push_back(cycle + auto_lag + rng.below(auto_lag_spread + 1));
     end
   endfunction
 
   function automatic void completed(int tag);
+    if (cpl_injected && duplicate_held[tag]) begin
+      duplicate_held[tag] = 1'b0;
+      kept[tag] = 1'b0;
+      if (duplicate_freed[tag]) begin
+        duplicate_freed[tag] = 1'b0;
+        free_tags.push_back(tag);
+      end
+    end
   endfunction
 
   // ------------------------------------------------------------------------
@@ -125,17 +147,30 @@ module ors_case_tb;
     return 1'b1;
   endfunction
 
-  // automatic completions come after the queued ones
+  // Automatic completions come after the queued ones, the oldest due first.
+  // A duplicate goes right behind its completion.
   function automatic bit next_completion(output cpl_item_t item);
+    int due = -1;
     if (cpl_queue.size() > 0) begin
       item = cpl_queue.pop_front();
-    end else if (auto_due_tag.size() > 0 && auto_due_cycle[0] <= cycle) begin
-      int tag = auto_due_tag.pop_front();
-      void'(auto_due_cycle.pop_front());
+      return 1'b1;
+    end
+    foreach (auto_due_tag[i])
+      if (due < 0 && auto_due_cycle[i] <= cycle)
+        due = i;
+    if (due < 0)
+      return 1'b0;
+    begin
+      int tag = auto_due_tag[due];
+      auto_due_tag.delete(due);
+      auto_due_cycle.delete(due);
       item = '{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(auto_length[tag]), injected: 1'b0};
       auto_length[tag] = -1;
-    end else begin
-      return 1'b0;
+      if (auto_duplicate_permille > 0 && rng.chance(auto_duplicate_permille)) begin
+        cpl_queue.push_back('{tag: 11'(tag), domain: 12'(model.tag_domain[tag]), handle: 20'(rng.next()), length: 14'(rng.next()), injected: 1'b1});
+        kept[tag] = 1'b1;
+        duplicate_held[tag] = 1'b1;
+      end
     end
     return 1'b1;
   endfunction
@@ -240,6 +275,7 @@ module ors_case_tb;
       "latency":        case_latency();
       "one_port":       case_one_port();
       "lookup_window":  case_lookup_window();
+      "fixup_busy":     case_fixup_busy();
       "rate":           case_rate();
       default:          fail($sformatf("unknown +case=%s", case_name));
     endcase
@@ -1011,6 +1047,8 @@ module ors_case_tb;
     int worst_domain = 0;
     int limit = 20;
     int count = 0;
+    int behind_worst = 0;
+    int worst_behind = 0;
 
     phase("latency: heads of empty domains");
     for (int i = 0; i < 64; i++) begin
@@ -1062,10 +1100,52 @@ module ors_case_tb;
       end
       cycles(24);
     end
+
+    // The tags behind the head are completed only after it has left, so the
+    // block stays idle as the interface defines it.
+    phase("latency: heads of idle domains with one to three incomplete tags behind them, QUANTUM 9216");
+    for (int p = 0; p < PORTS; p++)
+      set_quantum(p, QUANTUM_MAX);
+    sync_quanta();
+    for (int i = 0; i < 48; i++) begin
+      int port = (i * 11 + 2) % PORTS;
+      int domain = port_domain(port, (i * 29 + 5) % PORT_DOMAINS);
+      int head = take_tag_with(i % 16, 16);
+      int behind[$];
+      int latency;
+      for (int j = 0; j <= i % 3; j++)
+        behind.push_back(take_tag_with((i + 5 * j + 7) % 16, 16));
+      if (model.credit[port] < 4)
+        credit_now(port, 4);
+      enqueue(domain, head);
+      foreach (behind[j])
+        enqueue(domain, behind[j]);
+      wait_queued(behind[behind.size() - 1]);
+      cycles(24);
+      complete_tag(head, rng.range(0, QUANTUM_MAX));
+      wait_released(head, 200, "idle latency");
+      latency = int'(tag_rel_cycle[head] - tag_cpl_cycle[head]);
+      count++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_tag = head;
+        worst_domain = domain;
+        worst_behind = behind.size();
+      end
+      if (latency > behind_worst)
+        behind_worst = latency;
+      foreach (behind[j])
+        complete_tag(behind[j], rng.range(0, QUANTUM_MAX));
+      foreach (behind[j])
+        wait_released(behind[j], 200, "idle latency");
+      cycles(24);
+    end
+    note($sformatf("worst idle latency %0d cycles over the heads with tags behind them", behind_worst));
     note($sformatf("worst idle latency %0d cycles over %0d heads, tag %0d of domain 0x%03h", worst, count, worst_tag, worst_domain));
     $display("FIGURE idle_latency_worst_cycles %0d", worst);
     if (worst > limit)
-      fail($sformatf("idle latency of %0d cycles for tag %0d of domain 0x%03h, above %0d", worst, worst_tag, worst_domain, limit));
+      fail($sformatf("idle latency of %0d cycles for tag %0d of domain 0x%03h with %0d tags behind it, above %0d",
+                     worst, worst_tag, worst_domain, worst_behind, limit));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1174,6 +1254,60 @@ module ors_case_tb;
       set_quantum(p, QUANTUM_MAX);
     sync_quanta();
     drain(20000, "lookup window");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Lists that grow while their visits walk them, so that visits end on
+  // COMMIT_MOVED and their fix-ups wait for busy state banks while the
+  // context starts its next visit. Both halves of 32 state words take
+  // enqueues, which wait behind the parked commits of their words and fill
+  // the banks. Completions come 1 to 6 cycles after their enqueues and one
+  // in ten is sent twice.
+
+  task automatic case_fixup_busy();
+    int rounds = 8;
+    int words = 32;
+
+    phase("fix-up: QUANTUM 9216 and plenty of credit on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      set_quantum(p, QUANTUM_MAX);
+      plenty_ports.push_back(p);
+    end
+    sync_quanta();
+    auto_lag        = 1;
+    auto_lag_spread = 5;
+    auto_duplicate_permille = 100;
+
+    for (int round = 0; round < rounds; round++) begin
+      int domains[$];
+      longint releases = model.releases;
+      longint drops = model.drops;
+
+      // pick distinct words, each with its two domains
+      while (domains.size() < 2 * words) begin
+        int domain = rng.below(DOMAINS / 2);
+        bit taken = 1'b0;
+        foreach (domains[i])
+          taken |= domains[i] == domain;
+        if (!taken) begin
+          domains.push_back(domain);
+          domains.push_back(domain + DOMAINS / 2);
+        end
+      end
+
+      phase($sformatf("fix-up: round %0d, %0d domains, an enqueue in nine cycles of ten", round, domains.size()));
+      for (int step = 0; step < 1200; step++) begin
+        @(negedge clk);
+        if (enq_queue.size() < 2 && free_tags.size() > 64 && rng.chance(900))
+          enqueue_auto(domains[rng.below(domains.size())], take_tag(), rng.range(0, 1500));
+      end
+      note($sformatf("%0d releases, %0d duplicates dropped, %0d tags queued",
+                     model.releases - releases, model.drops - drops, model.queued_tags));
+    end
+    auto_lag        = 2;
+    auto_lag_spread = 0;
+    auto_duplicate_permille = 0;
+    drain(20000, "fix-up");
   endtask
 
   // ------------------------------------------------------------------------
