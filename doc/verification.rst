@@ -282,8 +282,13 @@ those of the interface document unless another document is named.
        6,000 and 2,500 bytes, ``Q`` = 1,500) with credit one at a time; a
        deficit pumped by three
        one-credit visits at ``Q`` = 9,216 and probed at ``Q`` = 1; heads
-       longer than the quantum with enqueues joining; last, long-run shares
-       of 64-byte and 1,500-byte domains with plenty of credit.
+       longer than the quantum with enqueues joining; long-run shares
+       of 64-byte and 1,500-byte domains with plenty of credit. Last,
+       offsets 93, 110 and 127 of port 27 under ``QUANTUM`` 300, each kept
+       at 12 complete tags of 0 to 600 bytes for 3,000 cycles with plenty
+       of credit. At every release the bytes of any two of them since the
+       start must differ by at most two quanta plus twice the longest
+       packet (1,800 bytes).
      - Deficit round-robin; the plan, section Ordering
      - 5, 13
    * - tag_reuse
@@ -306,7 +311,11 @@ those of the interface document unless another document is named.
      - 9
    * - reset_core
      - ``+test=reset_core +seed=7``
-     - ``rst_n`` alone in mid-traffic three times (minimum length, a random
+     - First, ``rst_n`` falls at eight phases of the ``clk`` period while
+       an enqueue and a credit return are offered in every cycle, and
+       ``enq_ready``, ``cpl_ready`` and ``crd_ready`` must be 0 from the
+       third rising edge of ``clk`` after the fall. Then ``rst_n`` alone in
+       mid-traffic three times (minimum length, a random
        length, 3 us with APB accesses during it); enqueue and credit offered
        in the first cycle; ``STATUS``, ``DROP_COUNT`` cleared; the
        ``QUANTUM`` 1 probe after each reset.
@@ -314,7 +323,11 @@ those of the interface document unless another document is named.
      - 4, 16
    * - reset_apb
      - ``+test=reset_apb +seed=8``
-     - ``presetn`` alone in mid-traffic three times; releases go on during
+     - First, ``presetn`` falls at eight phases of the ``pclk`` period with
+       a read of ``STATUS`` or a write of ``QUANTUM[15]`` whose access phase
+       ends at the third rising edge of ``pclk`` after the fall, where
+       ``apb_pready`` must be 0. Then ``presetn`` alone in mid-traffic
+       three times; releases go on during
        it; an access started in the reset and one in the first ``pclk``
        cycle after it; every ``QUANTUM`` reads 2048 and a 9,000-byte head on
        a port that had ``QUANTUM`` 1 leaves within a few visits.
@@ -350,8 +363,9 @@ those of the interface document unless another document is named.
      - 64 domains (``p*128`` and ``p*128+1``), one enqueue a cycle,
        in-order completions, 160 cycles of egress pause, then 8,000 measured
        cycles; a random mix over 256 domains; six rate windows of 2,000
-       cycles at ``QUANTUM`` 9216 (section Figures); idle latency on eight
-       ports.
+       cycles at ``QUANTUM`` 9216 (section Figures); idle latency on twelve
+       ports, the last four heads with one to three incomplete tags behind
+       them.
      - Latency and rate
      - 3, 6, 12, 15
 
@@ -571,11 +585,12 @@ with the final drain and the credit spend.
        it is completed
    * - latency
      - ``+case=latency +seed=9``
-     - 64 heads of empty domains and 32 heads left by a visit that stopped
-       on them, on tags of every residue modulo 16 (every descriptor bank,
-       link bank and lane) and domains of every port and state bank, each
-       measured on a quiet block as the interface document defines idle
-       latency.
+     - 64 heads of empty domains, 32 heads left by a visit that stopped
+       on them, and 48 heads with one to three incomplete tags enqueued
+       behind them under ``QUANTUM`` 9216, on tags of every residue modulo
+       16 (every descriptor bank, link bank and lane) and domains of every
+       port and state bank, each measured on a quiet block as the interface
+       document defines idle latency.
      - no idle latency is above 20 cycles
    * - one_port
      - ``+case=one_port +seed=10``
@@ -593,6 +608,16 @@ with the final drain and the credit spend.
        credit trickled to every port, so that visits end on the deficit in
        both lanes, and a completion or a duplicate in nearly every cycle.
      - every tag leaves, and the lookup window check holds
+   * - fixup_busy
+     - ``+case=fixup_busy +seed=12``
+     - ``QUANTUM`` 9216 and plenty of credit on every port. Eight rounds of
+       1,200 cycles, each over both halves of 32 random state words (64
+       domains), with an enqueue in nine cycles of ten, lengths of 0 to
+       1,500 bytes, completions 1 to 6 cycles after their enqueues and a
+       duplicate of one completion in ten. Lists grow while their visits
+       walk them, so visits end on ``COMMIT_MOVED`` while the banks are
+       full.
+     - every tag leaves once and in order, and no rule check fires
    * - rate
      - ``+case=rate +seed=12`` and the plusargs below
      - One traffic under the conditions of the sustained rate: ``QUANTUM``
@@ -1015,9 +1040,10 @@ Figures
      - Time at which the rate windows begin. The power analysis takes the
        workload run's activity up to it.
    * - ``ready_latency_cycles``
-     - The largest of eight idle latencies: cycle of the release less the
+     - The largest of twelve idle latencies: cycle of the release less the
        cycle of the completion transfer, on a quiet block, 30 cycles after
-       the enqueue and with credit in place. The target is at most 20.
+       the enqueue and with credit in place. Four of the heads have one to
+       three incomplete tags behind them. The target is at most 20.
    * - ``cycles``
      - Core cycles of the run.
 
@@ -1033,7 +1059,7 @@ not read:
    * - Figure (run)
      - Measurement
    * - ``idle_latency_worst_cycles`` (latency)
-     - The largest of the run's 96 idle latencies. The run fails above 20.
+     - The largest of the run's 144 idle latencies. The run fails above 20.
    * - ``one_port_release_permille``, ``one_port_4_domains_release_permille``,
        ``one_port_short_release_permille`` (one_port)
      - Releases per 1,000 cycles on port 6 alone, over 4,000, 2,000 and
