@@ -856,8 +856,7 @@ module ors_tb;
                      share_port, model.share_bytes[0], model.share_bytes[1]));
     drain_all(6000, "byte shares");
 
-    // Offset 127 is the last domain of its port's finder words, where a pick
-    // wraps the search back to offset 0.
+    // The last domain of the port, offset 127, takes part.
     phase("byte shares of offsets 93, 110 and 127, checked at every release");
     set_quantum(last_port, last_quantum);
     sync_quanta();
