@@ -795,11 +795,14 @@ module ors_release_engine
   context_set_t     release_tail_q;
   logic [CTX_W-1:0] release_index;
   context_set_t     tail_fired;
+  context_set_t     head_fired;
+  context_set_t     early_fired;
 
   always_comb begin
+    early_fired = tail_fired | head_fired;
     for (int c = 0; c < CONTEXTS; c++) begin
       eligible_release[c] = busy_q[c] & ~ending_q[c] & desc_have_q[c] & covered_q[c] & reserve_held_q[c]
-                            & ~tail_fired[c] & ~release_fired_q[c];
+                            & ~early_fired[c] & ~release_fired_q[c];
       if (at_tail_q[c]) begin
         eligible_release[c] = eligible_release[c] & commit_have_q[c] & (~moved_q[c] | link_have_q[c]);
       end else begin
@@ -886,6 +889,63 @@ module ors_release_engine
     tail_watch_tag_q <= tag_of(tail_watch_next, tail0_all);
   end
 
+  // Early head release
+  // One context at the first head of its visit, where that head is not
+  // tail0, watches its own descriptor and link answers. When the later of
+  // the two is registered in this cycle and the head is covered, the head
+  // leaves at the next edge, two cycles before the release choice could
+  // take it. The choice cannot take the same head in this cycle, because
+  // one of its answers is still arriving. It gives way to the choice and to
+  // an open tail watch, whether or not the tail leaves, because the open
+  // tail watch already holds the payload select of the output registers.
+  // Later heads of a visit are left to the choice, because releasing them
+  // early as well lowered the workload's release rate slightly.
+  context_set_t        head_watch_q;
+  context_set_t        head_watch_next;
+  context_set_t        head_ready;
+  context_set_t        head_covered;
+  logic                head_release;
+  logic [DOMAIN_W-1:0] head_domain;
+  logic [TAG_W-1:0]    head_tag;
+  logic [HANDLE_W-1:0] head_handle;
+  logic [LENGTH_W-1:0] head_length;
+
+  always_comb begin
+    head_watch_next = first_one(busy_q & first_q & ~ending_q & ~at_tail_q & ~fixup_q & (desc_wait_q | link_wait_q));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_ready[c] = busy_q[c] & ~ending_q[c] & ~at_tail_q[c] & ~fixup_q[c] & reserve_held_q[c]
+                      & (desc_have_q[c] | desc_capture[c]) & (link_have_q[c] | link_capture[c])
+                      & (desc_capture[c] | link_capture[c]);
+      head_covered[c] = (desc_have_q[c] & covered_q[c]) | (desc_capture[c] & capture_covered[c]);
+    end
+    head_release = ((head_watch_q & head_ready & head_covered) != '0) & ~release_fired_any & ~tail_open;
+    head_domain = domain_of(head_watch_q, domain_all);
+    head_tag = tag_of(head_watch_q, head_all);
+    head_handle = '0;
+    head_length = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_handle = head_handle | (handle_all[c] & {HANDLE_W{head_watch_q[c]}});
+      head_length = head_length | (length_all[c] & {LENGTH_W{head_watch_q[c]}});
+    end
+  end
+
+  // as for the tail, the release is registered as one bit
+  context_set_t head_watch_last_q;
+  logic         head_fired_bit_q;
+
+  assign head_fired = head_fired_bit_q ? head_watch_last_q : '0;
+
+  always_ff @(posedge clk) begin
+    if (state_reset) begin
+      head_watch_q <= '0;
+      head_fired_bit_q <= 1'b0;
+    end else begin
+      head_watch_q <= head_watch_next;
+      head_fired_bit_q <= head_release;
+    end
+    head_watch_last_q <= head_watch_q;
+  end
+
   // Decisions leave from registers in the cycle the released tail is on
   // rel_valid, so the bank takes the decision before the tag can return.
   logic                   release_moved;
@@ -938,7 +998,7 @@ module ors_release_engine
     if (reset) begin
       rel_valid <= 1'b0;
     end else begin
-      rel_valid <= release_fired_any || tail_release;
+      rel_valid <= release_fired_any || tail_release || head_release;
     end
   end
 
@@ -972,6 +1032,12 @@ module ors_release_engine
       rel_tag <= tail_tag;
       rel_handle <= tail_handle;
       rel_length <= tail_length;
+    end else if (head_watch_q != '0) begin
+      rel_port <= port_of(head_domain);
+      rel_domain <= head_domain;
+      rel_tag <= head_tag;
+      rel_handle <= head_handle;
+      rel_length <= head_length;
     end
   end
 
@@ -1336,7 +1402,7 @@ module ors_release_engine
       end
 
       // release the head
-      if (release_fired_q[c] || tail_fired[c]) begin
+      if (release_fired_q[c] || early_fired[c]) begin
         reserve_held_next[c] = 1'b0;
         reserve_denied_next[c] = 1'b0;
         desc_have_next[c] = 1'b0;
