@@ -374,11 +374,28 @@ is not done, and kept otherwise. It never exceeds the quantum plus 16,383.
 
 The release choice is registered. In the next cycle the chosen head's
 payload, and its commit decision when it is ``tail0``, are selected from
-that register into the output registers. A ``tail0`` whose commit answer
-arrives while its descriptor is in hand leaves at the edge that registers
-the answer. The engine's state takes the core reset a cycle late from a
-register of its own. Only ``rel_valid`` takes ``core_reset`` directly, so
-that it falls within four edges of ``rst_n``.
+that register into the output registers. Two watched contexts bypass the
+choice, so that the head of an idle domain meets the idle latency:
+
+- A ``tail0`` whose commit answer arrives while its descriptor is in hand
+  leaves at the edge that registers the answer.
+- The first head of a visit, if it is not ``tail0``, leaves at the edge
+  after the later of its descriptor and link answers is registered, if its
+  length is covered and it holds a reservation. Later heads are left to the
+  release choice, because releasing them early as well lowered the
+  workload's release rate slightly.
+
+One context of each kind is watched at a time, chosen a cycle ahead. The
+release choice has the output registers first, then the ``tail0`` watch
+while its context waits for the commit answer with its descriptor and
+reservation, and the head watch only when neither uses them. A head or
+``tail0`` that misses its watch waits for the release choice, two or three
+cycles later. The context takes its release steps a cycle after a bypass, as
+after a choice, and is not eligible for the choice in that cycle.
+
+The engine's state takes the core reset a cycle late from a register of
+its own. Only ``rel_valid`` takes ``core_reset`` directly, so that it falls
+within four edges of ``rst_n``.
 
 Credits
 -------

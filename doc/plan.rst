@@ -202,7 +202,13 @@ Idle latency
   The path from a completion to its release is budgeted stage by stage.
   The 18 cycles leave 2 of the 20 that the interface allows. A macro read
   counts as two cycles (the read and the register after it), and each
-  crossbar adds one cycle each way.
+  crossbar adds one cycle each way. The visit read shows whether the head
+  is ``tail0``, and the path splits there. For ``tail0`` the engine issues
+  the commit with the descriptor read, and the commit answer returns in the
+  cycle in which the descriptor is registered. For any other head, which
+  has tags behind it, the engine issues the link read with the descriptor
+  read, and both answers are registered in the same cycle. Either head
+  leaves at the next edge, so both paths take the same number of cycles.
 
   .. list-table::
      :header-rows: 1
@@ -227,19 +233,28 @@ Idle latency
        - 1
      * - state read, its register and the response
        - 3
-     * - descriptor read and commit issued
+     * - descriptor read issued, with the commit (``tail0``) or the link
+         read (other heads)
        - 1
-     * - descriptor read, its register and the response
+     * - descriptor read, its register and the response, and the same for
+         the commit or the link read
        - 3
-     * - length and credit checked, commit decision sent
+     * - answers registered, length and credit checked, and for ``tail0``
+         the commit decision sent
        - 1
-     * - decision accepted, release output register
+     * - release output register
        - 1
      * - total
        - 18
 
   The registered crossbar sources and engine requests of commit 6e3c76e
-  spend the two spare cycles, so the bench measures 20.
+  spend the two spare cycles, so the bench measures 20 on both paths.
+  Neither path has room for the registered release choice, which takes two
+  cycles more. Each path is therefore served by one watched context that
+  bypasses the choice (the microarchitecture, section Release engine). A
+  head that misses its watch, because another visit holds the watch or the
+  output register, leaves through the choice. That can only happen while
+  other visits run, outside the idle conditions.
 
 Visit contexts
   A visit holds its context from the visit start to its decision. On a
