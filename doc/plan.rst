@@ -254,7 +254,9 @@ Idle latency
   bypasses the choice (the microarchitecture, section Release engine). A
   head that misses its watch, because another visit holds the watch or the
   output register, leaves through the choice. That can only happen while
-  other visits run, outside the idle conditions.
+  other visits run, outside the idle conditions. The later heads of a visit
+  always leave through the choice, but the head that an idle completion
+  readies is the first of a new visit.
 
 Visit contexts
   A visit holds its context from the visit start to its decision. On a
