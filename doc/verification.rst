@@ -12,7 +12,7 @@ and cause.
 
 A second testbench, ``ors_case_tb``, uses the same model and port checks.
 Five of its runs build the traffic of the counterexamples of the protocol
-models, and seven more aim at the release engine and the tag status, which
+models, and eight more aim at the release engine and the tag status, which
 carry the release rate (sections Protocol case runs and Release-rate case
 runs). The RTL carries assertions of the rules that close the protocol
 cases, and of the lookup window of the tag status, which read only the
@@ -38,9 +38,9 @@ that the RTL instantiates. The sign-off command takes its cells from Liberty
 instead.
 
 The case bench is an extra bench of the same top in
-``signoff/calabar_ors.toml``, so the sign-off command runs eleven of its
+``signoff/calabar_ors.toml``, so the sign-off command runs twelve of its
 runs in its mutant and coverage checks but not in the bench check. The
-twelfth, rate, measures the release rate over one traffic chosen with
+thirteenth, rate, measures the release rate over one traffic chosen with
 plusargs and is run by hand (section Release-rate case runs). To run the
 case bench by hand, build it
 the same way with ``--top-module ors_case_tb`` and ``tb/ors_case_tb.sv`` in
@@ -175,15 +175,17 @@ saturate a counter while a release of that port may be on its way would make
 the result depend on their order, and the model stops the run with a bench
 error instead.
 
-The bench checks the resets at the ports as well. From the fourth rising
-edge of ``clk`` after ``rst_n`` falls, the three ready outputs and
-``rel_valid`` must be 0, and the model is reset at the fifth edge, so that a
-release in the first edges is still checked against the old state. The ready
-outputs must rise within 400 cycles of the later of the two resets to rise,
-and ``crd_ready`` must then stay at 1 until the next core reset. An APB access
-may wait only while ``presetn`` is low and for 4 ``pclk`` cycles after it
-rises, and ``apb_pready`` must be 0 from the fourth rising edge of ``pclk``
-after ``presetn`` falls.
+The bench checks the resets at the ports as well. Counted from the first
+rising edge of ``clk`` after ``rst_n`` falls, the three ready outputs must
+be 0 in the cycle that ends at the third edge and in every later cycle of
+the reset, and ``rel_valid`` from the fifth edge. The model is reset at the
+fifth edge, so that a release in the first edges is still checked against
+the old state. The ready outputs must rise within 400 cycles of the later of
+the two resets to rise, and ``crd_ready`` must then stay at 1 until the next
+core reset. ``apb_pready`` must be 0 in the ``pclk`` cycle that ends at the
+third rising edge after ``presetn`` falls and in every later cycle of the
+reset, and an access may wait only then and for 4 ``pclk`` cycles after
+``presetn`` rises.
 
 Deficit budget
 ~~~~~~~~~~~~~~
@@ -636,7 +638,7 @@ what that costs.
 The rate case measures the sustained rate over a spread of domains chosen
 with these plusargs, and ``tests/rate_sweep.sh`` runs it over about sixty
 spreads and prints a table with the worst. The record *Release rate
-attempts* (run R1) gives the figures. The run judges no rate and stays out
+attempts* (run Q4) gives the figures. The run judges no rate and stays out
 of the sign-off configuration, because a run that fails with no mutant
 inserted stops the mutant check. The workload run measures the slowest
 spreads instead, in its rate windows (section Figures).

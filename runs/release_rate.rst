@@ -846,14 +846,14 @@ show a read ahead that waits many cycles behind other contexts. The
 ``else`` arm at line 1453 of ``ors_release_engine.sv`` is now unreachable
 and was left in, so that the synthesized RTL stays that of 9335e8d.
 
-Run R1: the rate over the traffic that the target covers
+Run Q4: the rate over the traffic that the target covers
 ========================================================
 
 The workload run measures its rate on 64 domains, two in each port, with
 the reset ``QUANTUM`` of 2048. The specification's sustained rate covers
 any traffic over 64 or more domains with enqueues and completions offered
 in every cycle and with credit and quanta that do not limit the ports. Run
-R1 measures the RTL of commit 1b8bfdf over many such spreads of domains,
+Q4 measures the RTL of commit 1b8bfdf over many such spreads of domains,
 and times how long a visit holds its engine context.
 
 What was run

@@ -1594,7 +1594,7 @@ module ors_tb;
     // Rate windows under the specification's conditions: QUANTUM 9216 on
     // every port, in-order completions a cycle after each enqueue, credit
     // topped up. They cover the former rate case's traffic and the spreads
-    // that run R1 of the record Release rate attempts found slowest, and
+    // that run Q4 of the record Release rate attempts found slowest, and
     // the run prints the worst.
     phase("rate windows: QUANTUM 9216 on every port");
     $display("FIGURE rate_windows_start_ns %0d", longint'($realtime));
