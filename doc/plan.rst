@@ -264,17 +264,17 @@ Visit contexts
   moved and a link read and a fix-up follow. Under load the state,
   descriptor and link reads of a context wait in the bank queues and the
   crossbars behind those of the other contexts. Over 4,000 cycles of
-  traffic to 1,024 or 4,096 domains, the RTL holds a context 33 cycles on
-  average from the visit start to the decision (14 to 111) and 34 cycles
-  until the context is free. The 16 contexts then carry 16 / 34 = 0.47
-  visits a cycle, which is the rate at which the finder was seen to start
-  them, so traffic whose visits release about one head each runs near 500
-  releases per 1,000 cycles. One visit a cycle at this hold time would need
-  34 contexts. A lone domain whose visits release one head each is visited
-  every 65 cycles on a quiet block: 39 cycles in its context, because the
-  visit reads the next head's descriptor before it decides, and 26 from the
-  decision to the next visit start. The 16 contexts give a 4-bit context
-  number.
+  traffic to 1,024 or 4,096 domains, the RTL of commit ab0ef17 holds a
+  context 33 cycles on average from the visit start to the decision (14
+  to 97) and 34 cycles until the context is free. The 16 contexts then
+  carry 16 / 34 = 0.47 visits a cycle, which is the rate at which the finder
+  was seen to start them, so traffic whose visits release about one head
+  each runs near 500 releases per 1,000 cycles. One visit a cycle at this
+  hold time would need 34 contexts. A lone domain whose visits release one
+  head each is visited every 65 cycles on a quiet block: 39 cycles in its
+  context, because the visit reads the next head's descriptor before it
+  decides, and 26 from the decision to the next visit start. The 16 contexts
+  give a 4-bit context number.
 
 Deficit width
   Before the quantum is added the kept deficit is below the head's length,

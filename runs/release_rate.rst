@@ -1053,6 +1053,20 @@ head's descriptor before it decides, and 26 from the decision to its next
 visit. The plan's visit-context budget now gives these hold times in place
 of the 10 and 14 cycles from which it had derived one visit a cycle.
 
+The probe was run again with the same traffic and seeds on the RTL of
+commit ab0ef17, which adds the ready finder's new round after domain 127
+and the early release of a visit's first head that is not ``tail0``. Over
+all 4,096 domains at random the finder started 0.474 visits a cycle, and a
+visit held its context 32.5 cycles to its decision (14 to 92) and 33.5
+until it was free. Over 1,024 domains in turn the figures were 0.461, 33.4
+(14 to 97) and 34.5. With 64 domains, two in each port, a visit released
+3.3 heads instead of 3.0 and held its context longer, 55.9 cycles to its
+decision (16 to 166) and 57.6 until free, so the visits fell from 0.298 to
+0.275 a cycle while the rate of that run rose from 883 to 918. The lone
+domain was visited every 65.0 cycles as before, with 37 cycles to the
+decision and 39 in its context. The rates of the two runs over many domains
+rose from 511 to 515 and from 486 to 491.
+
 Queue depth
 -----------
 
