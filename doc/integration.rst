@@ -16,8 +16,18 @@ The block is not signed off. The full sign-off run on that database
 are met in every mode at every corner, and LVS, DRC, routing, IR and the
 sign-off ``clocks`` check pass. The release rate, the transition limit on data
 pins and the sign-off ``rtl`` check remain open, as do the project's own
-checks of clock slew and clock wire layers (section Open misses). The
-committed views are those of run M4's database.
+checks of clock slew and clock wire layers (section Open misses). Release
+1.0's views are those committed at 78ce5ce.
+
+The committed views are now those of run M7's database (commit 57b74bf),
+whose sign-off run passes setup, hold and transitions and leaves one router
+marker open. Both layouts were built from the RTL of commit 1b8bfdf. The
+RTL has since been mended in four places (DRR rounds after a pick of a
+port's domain 127, the idle latency of a head with tags behind it, the
+ready outputs at reset entry, and a rule check), and a block of the mended
+RTL has not been laid out yet. Where the notes describe behaviour at the
+ports, they describe the mended RTL. Where they give layout figures, those
+are run M4's unless another run is named.
 
 Pins
 ----
@@ -481,12 +491,12 @@ The views of the routed block are built from its final database by
 ``make handoff``, which writes them under ``build/handoff/``. The abstract
 and the timing models are also committed under ``views/``, and
 ``make views`` builds them again and copies them there. The committed views
-are those of run M4's final database, built by run H2
-(``make handoff_views`` in a fresh clone of commit 19a2e3d) and committed
-at 78ce5ce. The LEF is the same file as run M2's, because the outline and the
-pins did not change. The sign-off ``rebuilt`` check of run M4 passes all 5
-of its items, so the committed views equal those that the final database
-gives. The other views are not committed. ``make handoff`` writes them
+are those of run M7's final database, committed at 57b74bf. Release
+1.0's, of run M4's database, are those committed at 78ce5ce. The LEF is the
+same file as run M2's, because the outline and the pins did not change. The
+sign-off ``rebuilt`` check passes all 5 of its items in the sign-off runs
+of runs M4 and M7, so each set of views equals those that its final
+database gives. The other views are not committed. ``make handoff`` writes them
 after the sign-off run, whose extraction gives the SPEF.
 
 .. list-table::
@@ -725,11 +735,13 @@ and streamed.
 Open misses
 -----------
 
-Every miss below is open on the project's pending list and comes from run
-M4's final database. The sign-off run also failed its ``routing``, ``drc``
-and ``slack`` checks, but only on stale pending rows. Each of those checks
-found nothing under its row and passed every other item, and the rows have
-since been removed.
+Every miss below is open on the project's pending list. The release rate
+is the mended RTL's, and the other rows come from run M4's final database,
+release 1.0. Run M4's sign-off run also failed its ``routing``, ``drc`` and
+``slack`` checks, but only on stale pending rows. Each of those checks found
+nothing under its row and passed every other item, and the rows have since
+been removed. Run M7's sign-off run passes the transition limit and leaves
+one router marker open.
 
 .. list-table::
    :header-rows: 1
@@ -741,9 +753,16 @@ since been removed.
      - Run
    * - Sustained release rate
      - at least 1,000
-     - 848 releases per 1,000 cycles. Three attempts on side branches gave
-       858, 952 and 955 and are not in the design.
-     - M4, sign-off ``goals`` (bench workload, RTL of 6e3c76e)
+     - 849 releases per 1,000 cycles in the workload run's window (64
+       domains, two in each port), and 439 at worst in its six rate windows
+       at ``QUANTUM`` 9216 (1,024 domains enqueued in turn). Over 57 spreads
+       of 64 to 4,096 domains the worst is 473, for 1,024 domains in turn
+       just after an egress pause, with 498 to 528 for all 4,096 domains at
+       random and 877 to 932 for 64 or 128 domains spread evenly over the
+       ports. Three attempts on side branches gave 858, 952 and 955 on the
+       workload and are not in the design.
+     - sign-off ``goals`` on the bench of the mended RTL (commit ab0ef17);
+       run Q5, ``tests/rate_sweep.sh``
    * - Transition on data pins
      - 100 ps
      - 73 pins over at SS, 22 at TT and 17 at FF, in every mode. The worst

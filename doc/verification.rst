@@ -871,9 +871,10 @@ The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and a run that fails or hangs catches a mutant. The first
 three rows below are for the RTL with registered crossbar buffers and engine
 requests as first written, from ``signoff run signoff/calabar_ors.toml -j 3
---only design,bench,mutants,coverage`` on three cores. The last row is the
+--only design,bench,mutants,coverage`` on three cores. The fourth row is the
 RTL of commit 6e3c76e with the benches of commit 421ab21, from the same
-command on six cores.
+command on six cores, and the last the sources of commit 2539b2f, whose RTL
+and benches carry the four mends and their checks, on four cores.
 
 .. list-table::
    :header-rows: 1
@@ -899,6 +900,10 @@ command on six cores.
      - 27
      - 16
      - 654 s
+   * - commit 2539b2f
+     - 27
+     - 17
+     - 950 s
 
 Both benches include ``tb/ors_harness.svh``, which holds the ports, the
 clocks, the resets and their checks, the stream drivers, the APB master and
@@ -917,7 +922,8 @@ the steps that the runs share. These checks were added for this draw:
   cycle of a return to the same port fails on the tags offered without
   credit (faults spend and probe of ``broken_rtl.sh``, built without
   assertions, because the rule 5 check would stop the second first). The
-  step catches mutant 93 in the tail_order case run. It once skipped ports
+  step caught mutant 93 of the draw of commit 6e3c76e in the tail_order
+  case run. It once skipped ports
   with more than 64 credits, to keep the runs short. Spending everything
   adds about 52,000 cycles to the twelve runs of the main bench, 21% more
   than before, and the traffic run, which ends with 4,055 credits on one
@@ -928,7 +934,7 @@ the steps that the runs share. These checks were added for this draw:
   two on ``pclk`` for the acknowledge, ends within 6 ``pclk`` cycles, and
   the fourth read comes 8 ``pclk`` cycles after the write. A write that
   also queued a second transfer holds ``SYNC_BUSY`` at 1 through the fifth
-  read, which is how mutant 104 (the APB access term stuck at 1) fails.
+  read, which is how mutant 105 (the APB access term stuck at 1) fails.
 - The traffic run sweeps every port but the saturated one with the credit
   bound round. Domains A and B hold two 64-byte tags each and C one, and
   the port gets four credits, so A and B are picked with two credits free.
@@ -940,8 +946,9 @@ the steps that the runs share. These checks were added for this draw:
   free-credit threshold of 3 lowered to 2 on port 19) at the offset of 5
   cycles, at seeds 1 to 6.
 
-The survivors of commit 6e3c76e cannot be caught at the ports, or only
-through traffic that no run reaches. The earlier draws left the same kinds.
+The survivors of commit 2539b2f are those of commit 6e3c76e but one, and
+cannot be caught at the ports, or only through traffic that no run
+reaches. The earlier draws left the same kinds.
 
 .. list-table::
    :header-rows: 1
@@ -976,23 +983,16 @@ through traffic that no run reaches. The earlier draws left the same kinds.
        same tag. A tag's link is written again only after its release,
        which waits for the link answer, so no legal traffic gives that
        order.
-   * - 105 (control)
-     - ``ors_release_engine``, ``tail_open`` stuck at 1 where it loads the
-       release payload. It changes the ``rel_`` outputs only while
-       ``rel_valid`` is 0, when they have no meaning.
 
-Mutant 94 (``stop[3]`` inverted where it sets ``keep_pending``) was first
-caught by the tail_order case run. In the earlier draw the same change was
-caught only by the case bench, so at a release, where the extra bench does
-not count, the control draw may stand one lower. This was not checked for
-the draw of commit 6e3c76e.
+Mutant 94 (``stop[3]`` inverted where it sets ``keep_pending``) is caught
+by the main bench's one_domain run, so it counts at a release as well.
 
 Coverage
 ~~~~~~~~
 
-The coverage check of the run on commit 6e3c76e gives 99.6% of the lines
-(2,246 of 2,256) and 99.3% of the branches (691 of 696), with no exclusion,
-in 346 s. The main bench alone reaches 99.6% and 99.1%. These branches are
+The coverage check of the run on commit 2539b2f gives 99.6% of the lines
+(2,294 of 2,304) and 99.3% of the branches (705 of 710), with no exclusion,
+in 436 s. The main bench alone reaches 99.6% and 99.3%. These branches are
 not reached:
 
 .. list-table::
@@ -1003,13 +1003,13 @@ not reached:
      - Not reached
    * - ``ors_link_xbar.sv`` 79 (else)
      - a link bank that refuses a write
-   * - ``ors_ready_finder.sv`` 280
+   * - ``ors_ready_finder.sv`` 288
      - a leaf pick that finds no ready domain in its word
-   * - ``ors_release_engine.sv`` 1211 (else)
+   * - ``ors_release_engine.sv`` 1277 (else)
      - a visit read that finds its domain empty
-   * - ``ors_release_engine.sv`` 1372 (else)
+   * - ``ors_release_engine.sv`` 1438 (else)
      - a release while the peek of the next head is pending or waiting
-   * - ``ors_rule_checks.sv`` 457
+   * - ``ors_rule_checks.sv`` 470
      - the refused link read of rule 2 (section Racing cycles reached)
 
 Figures

@@ -1232,3 +1232,75 @@ their pause is not a true egress pause, and the idle latency and final
 drain of the workload run no longer add to the power analysis's activity.
 The power check and the gate-level runs, which repeat the workload run
 with its longer windows, were not run.
+
+Run Q5: the sweep on the mended RTL
+===================================
+
+Run Q5 repeats run Q4's sweep on the RTL of commit ab0ef17, which ends a
+DRR round after a pick of a port's domain 127 and releases the first head
+of a visit that is not its ``tail0`` two cycles earlier. The command is the
+same, ``tests/rate_sweep.sh -j 2`` at ``BANK_QUEUE_DEPTH`` 4, with the same
+57 rows and seeds. It took 4 min 12 s, and every run ended with
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Traffic
+     - Run Q4 (1b8bfdf)
+     - Run Q5 (ab0ef17)
+   * - 64 domains, two in each port, indices 0 and 1 (the workload's)
+     - 883
+     - 918
+   * - 64 domains, two in each port, other and random pairs, and in turn
+     - 863 to 931
+     - 877 to 918
+   * - 64 domains, 0 to 63 bytes; 64 domains on ports 0 to 7
+     - 889; 904
+     - 890; 932
+   * - 128 domains, four in each port, and with completions up to 32
+       cycles late
+     - 895 to 932
+     - 893 to 919
+   * - 256 domains at random
+     - 900
+     - 781
+   * - 256 domains in turn, and eight in each port in turn
+     - 610 to 696
+     - 605 to 689
+   * - 512 domains at random; in turn
+     - 701; 583
+     - 703; 588
+   * - 1,024 domains at random
+     - 605
+     - 638
+   * - 1,024 domains in turn, also with completions up to 32 cycles late
+     - 472 to 496
+     - 484 to 497
+   * - 1,024 domains in turn, after a pause of 200 cycles; of 400
+     - 471 to 487; 522
+     - 473 to 480; 528
+   * - all 4,096 domains at random, also with a limited backlog and after a
+       pause of 400
+     - 506 to 530
+     - 498 to 528
+   * - steady, all 4,096 domains at random
+     - 594
+     - 579
+   * - steady, 256 to 1,024 domains at random or in turn
+     - 691 to 709
+     - 694 to 706
+   * - steady, the workload's 64 domains
+     - 890
+     - 873
+
+The worst is 473, for 1,024 domains in turn in 2,000 cycles that start 40
+cycles after a pause of 200 (seed 1), and its lowest 1,000-cycle slice is
+429. Among all rows the lowest slice is 415, after a pause of 400. The
+spreads of two to four domains to a port gain from the earlier head
+release. The 256 domains at random lose 119. A likely cause, not shown
+by a probe, is that a port whose domain 127 was backlogged used to start
+its next round before the visits of the last one had ended, so that its
+domains had more visits than a round allows. The workload run's six rate windows give 439 at worst on this RTL
+(1,024 domains in turn), and its own window 849.

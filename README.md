@@ -9,59 +9,53 @@ configured over APB3 on a clock of its own.
 
 ![Routed design of run M7, M2 to M7](runs/layout.png)
 
-The block is not signed off. Release 1.0 is the routed database of run M4,
-one `make signoff` from a fresh clone with an empty build folder (flow of
-commit f7e19e6, sign-off at commit 78ce5ce, the record *Closing run M4*). Its
-sign-off run ended with SIGNOFF FAIL: 23 checks passed, and `routing`,
-`drc` and `slack` failed only on pending rows that had gone stale, since
-each found nothing under its row. Those rows are removed. With the
-present pending list the same results would give SIGNOFF OPEN, and the
-`drc` check, run again alone, passes; `routing` and `slack` were not run
-again. Three sign-off misses stay on the pending list:
+The block is not signed off, and its RTL as it stands has not been laid
+out. The RTL mends four faults of the RTL of commit 1b8bfdf, from which
+every layout so far was built:
 
-- the sustained release rate, 848 releases per 1,000 cycles against 1,000;
-- 73 data pins over the 100 ps transition limit at SS;
-- the `rtl` check, which leaves 727 of 23,493 next states unmatched behind
-  registers that synthesis merged, while the final netlist is proved equal
-  to the synthesized one.
+- a port started a new DRR round after a pick of its domain 127 while
+  visits of the last round were still running, so that domain released up
+  to 19% more bytes than others of its port;
+- a head with incomplete tags behind it reached `rel_valid` 22 cycles after
+  the completion that readied it, against 20;
+- at reset entry each ready output and `apb_pready` was still 1 at the edge
+  at which the logic behind it entered reset;
+- the rule 4 fix-up assertion fired on legal traffic.
 
-Setup and hold are met in every mode at every corner (`func_aged` +0.2 ps
-at SS, hold +0.3 ps at FF), and DRC, LVS, routing, IR drop and the clock
-checks of the sign-off command pass. The project's own checks miss the
-clock slew limit at SS and FF by 1.1 ps on one trunk net, which runs M6
-and M7 below fix, and the trunk's share on M6 and M7 (88.5% against 95%),
-which is on the pending list.
+Each has a check in the testbench that fails on the RTL of 1b8bfdf and
+passes now (the verification document, sections Test plan and Protocol case
+runs). Run M8, the flow from synthesis on the mended RTL, had not reached
+the GDS when this was written, and its record is *Closing run M8*.
 
-Run M7 (the record *Closing run M7*) is the latest closing run: the flow
-of commit 2a0801b in a fresh clone whose build folder took every stage up
-to the detailed route from run M6 by its key, since their inputs are
-unchanged. Its ECO starts the incremental global route without
-capacities. Run M6's ECO route had sent 31 of the 1,599 nets that it
-routes again more than 40 um round the crowded middle of the core, and
-every transition miss and the worst setup path of run M6 lay on such a
-net (the record *Closing run M6*). On the flow's figures run M7 meets
-setup in every mode (`func_aged` +6.0 ps at SS, `func` +67.9 ps) and hold
-at FF (+5.5 ps in `func`, +3.1 ps in `func_aged`), and leaves no pin over
-the transition or capacitance limit at SS and FF. Its ECO route ends with
-one router marker, an M6 spacing of 0.069 um where the technology LEF
-asks 0.072 um, between a signal wire and the pad of a VDD via stack.
-Three attempts to route the net again left it in place, so `routing` is
-on the pending list. Its sign-off run, `make signoff` in a fresh
-clone at commit 57b74bf (signoff 1.6d on 12 jobs, 1 h 51 min), ended with
-SIGNOFF OPEN: 26 checks passed and none failed, and `rtl`, `routing` and
-`goals` are open on their pending rows. `slack` and `electrical` pass:
-`func_aged` +6.0 ps at SS, hold +3.1 ps at FF, and no pin over the
-transition limit at SS, TT or FF (worst 93.8 ps at SS).
+Release 1.0 is the routed database of run M4, one `make signoff` from a
+fresh clone with an empty build folder (flow of commit f7e19e6, sign-off at
+commit 78ce5ce, the record *Closing run M4*), with the views committed at
+78ce5ce. Its sign-off run ended with SIGNOFF FAIL: 23 checks passed, and
+`routing`, `drc` and `slack` failed only on pending rows that had gone
+stale and have since been removed. The release rate, 73 data pins over the
+100 ps transition limit at SS and the `rtl` check stayed open.
 
-Run M6's sign-off run (`make signoff` at commit d1e2540, 2 h 57 min on 8
-jobs) ended with SIGNOFF OPEN: 25 checks passed and none failed, with
-`rtl`, `slack` (`func_aged` -11.7 ps at two endpoints), `electrical` (28
-pins over the transition limit at SS, worst 155.4 ps) and `goals` open on
-their pending rows.
+Run M7 (the record *Closing run M7*) is the latest layout, and `views/`
+holds its abstract and timing models (commit 57b74bf). It is the flow of
+commit 2a0801b in a fresh clone whose build folder took every stage up to
+the detailed route from run M6 by its key, and its ECO starts the
+incremental global route without capacities. Its sign-off run, `make
+signoff` in a fresh clone at commit 57b74bf (signoff 1.6d on 12 jobs, 1 h
+51 min), ended with SIGNOFF OPEN: 26 checks passed and none failed, and
+`rtl`, `routing` and `goals` are open on their pending rows. Setup holds
+by 6.0 ps in `func_aged` at SS, hold by 3.1 ps at FF, and no pin is over
+the transition limit at SS, TT or FF (worst 93.8 ps at SS). The ECO route
+ends with one router marker, an M6 spacing of 0.069 um where the
+technology LEF asks 0.072 um, between a signal wire and the pad of a VDD
+via stack, which three routes of the net again left in place.
 
 ## Targets
 
-Figures are from run M7 unless the cell names another run; run M4's,
+The rows of the rate, the latency, the bench, the mutants and the coverage
+are of the mended RTL, from `signoff run signoff/calabar_ors.toml --only
+lock,design,bench,mutants,coverage` on the sources of commit ab0ef17 ("sources")
+and from the rate sweep of run Q5. The other rows describe layouts of the
+RTL of commit 1b8bfdf. Their figures are from run M7 unless the cell names another run; run M4's,
 release 1.0's, and run M6's follow where they differ. "Flow" marks the
 flow's own reports, "sign-off" the sign-off run of run M7 (signoff 1.6d,
 `runs/signoff.csv`; run M6's record is at commit 2a0801b and run M4's at
@@ -72,11 +66,12 @@ hold for run M7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained release rate (`release_permille`) | at least 1,000 | 848 (955 in run Q3, not in the design) | sign-off goals; bench workload of 6e3c76e |
-| Idle completion to release | at most 20 cycles | 20 cycles | sign-off goals |
-| Bench runs passing | 12 of 12 | 16 of 16 items, and gatesim 24 of 24 (12 runs on the synthesized and the final netlist, from 3 random starts and all ones) | sign-off bench, gatesim |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 16 of 20 in control | sign-off mutants |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches (99.1% by the design's own bench) | sign-off coverage |
+| Sustained release rate (`release_permille`) | at least 1,000 | 849 (run M7's sign-off: 848; 955 in run Q3, not in the design) | sources, bench workload |
+| Sustained release rate over other traffic of 64 or more domains (`rate_permille`, a project goal) | at least 1,000 | 439 at worst in the workload run's six rate windows (1,024 domains in turn); 473 at worst over the 57 spreads of run Q5 (1,024 domains in turn after an egress pause), 498 to 528 over all 4,096 domains at random | sources, bench workload; run Q5 |
+| Idle completion to release | at most 20 cycles | 20 cycles, with or without incomplete tags behind the head (22 with tags behind on the RTL of 1b8bfdf) | sources, bench workload |
+| Bench runs passing | 12 of 12 | 16 of 16 items; run M7's gatesim 24 of 24 on the RTL and bench of 1b8bfdf | sources; sign-off gatesim |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, and 17 of 20 in control | sources, mutants |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches by the design's own bench | sources, coverage |
 | Standard cells at synthesis | 150,000 at most (about 50,000 planned) | 136,404 as the sign-off command counts them (run M4: 136,425 flat with buffers, 120,320 without buffers and ties) | sign-off size; run M4: flow |
 | Placed WNS, `func` at SS | no worse than -56 ps | +34.7 ps (run M4) | flow |
 | Placed WNS, `func_aged` at SS | no worse than -56 ps | -5.2 ps (run M4) | flow |
@@ -106,8 +101,8 @@ Release 1.0 delivers run M4's block to chip integration. It contains:
 - the RTL, the testbench and the reference model, the constraints of the
   four modes and the flow that built the database;
 - the abstract and the four timing models of the unaged and the aged
-  view, in `views/`, which the sign-off `rebuilt` check proves equal to the
-  ones that the flow builds;
+  view, in `views/` at commit 78ce5ce, which the sign-off `rebuilt` check
+  proves equal to the ones that the flow builds;
 - the integration notes, the plan as built and the records of the runs.
 
 `make handoff` writes the rest of the hand-off into `build/handoff/` from
@@ -116,7 +111,9 @@ row filled, the netlist, SPEF at SS, TT and FF, an SDC for each mode, and
 setup and hold reports of every mode with the clock wire length by layer.
 GDS, netlists and SPEF are not committed.
 
-To rebuild it, run `make signoff` in a clean clone. On this machine (15
+To rebuild it, run `make signoff` in a clean clone checked out at commit
+78ce5ce. Later commits change the flow and the RTL, and `make signoff` at
+the head of the tree builds the mended RTL instead. On this machine (15
 cores, 47 GB), run M4 took:
 
 | Step | Time |
@@ -137,15 +134,27 @@ Each of those six figures equals run M4's recorded one
 
 ## What is open
 
-- Release rate. The workload run gives 848 releases per 1,000 cycles
-  against 1,000, and the idle latency is at its limit of 20 cycles. Every
-  context of the release engine is busy nearly every cycle, mostly waiting
-  for descriptor reads. Two peek ports gave 858 (run Q1), enqueue-first
-  state banks with twenty contexts 952 (run Q2), and reads ahead with
-  nineteen contexts 955 at 147,475 cells (run Q3); twenty contexts gave 966
-  at 151,901 cells, over the cell limit. The three are kept on side
-  branches (the record *Release rate attempts*). Reaching 1,000 needs cheaper
-  contexts, so that more of them fit the limit.
+- Layout of the mended RTL. No layout, sign-off run or project check has
+  run on it yet, so every layout figure above is of the RTL of 1b8bfdf, and
+  `views/` does not describe the mended RTL. The new paths from the core
+  reset to `enq_ready`, `cpl_ready` and `crd_ready` run from a net that
+  fans out to about 22,000 flops, and have not been timed after the tree.
+- Release rate. The workload run gives 849 releases per 1,000 cycles
+  against 1,000. Other traffic that the target covers gives far less: 439
+  at worst in the workload run's rate windows and 473 at worst over the 57
+  spreads of run Q5, both with 1,024 domains enqueued in turn, and 498 to
+  528 over all 4,096 domains at random. Both rate figures are open goals of
+  the sign-off run. Under load a visit holds its engine context 34 cycles,
+  so the 16 contexts start 0.47 visits a cycle, and where most visits
+  release one head the rate follows them. Every context of the release
+  engine is busy nearly every cycle, mostly waiting for descriptor reads.
+  Two peek ports gave 858 on the workload (run Q1), enqueue-first state
+  banks with twenty contexts 952 (run Q2), and reads ahead with nineteen
+  contexts 955 at 147,475 cells (run Q3); twenty contexts gave 966 at
+  151,901 cells, over the cell limit. The three are kept on side branches
+  (the record *Release rate attempts*). Reaching 1,000 over many domains
+  needs about one visit a cycle, so cheaper contexts in larger numbers or a
+  much shorter hold.
 - Router marker. Run M7's ECO route leaves one M6 spacing marker: the
   wire of `net52406` passes 0.069 um from the 0.054 um high M6 pad of a
   VDD via stack under an M9 strap, where the technology LEF's spacing
@@ -183,14 +192,19 @@ Each of those six figures equals run M4's recorded one
   with run M1's record, and it failed three pending rows that the recorded
   run showed to be stale. It has not been run again with the present
   record and pending list.
-- Verification. Seven mutants survive, each listed with its reason in the
+- Verification. Six mutants survive, each listed with its reason in the
   verification document, section Mutants and coverage. Every rule
   assertion of `rtl/ors_rule_checks.sv` fires first on a broken copy of its
   own, but for rule 2, whose fault the reference model catches first. A
   check asserts that a completion's tag is among the tag status's last
   three lookups, and it has not fired in any run. Under a one-port load
-  the block releases 826 per 1,000 cycles over 64 domains and 258 over 4.
-  The gate-level and mutant simulations run without the assertions.
+  the block releases 815 per 1,000 cycles over 64 domains and 254 over 4
+  (case bench, commit ab0ef17). The gate-level and mutant simulations run
+  without the assertions. The case run of fix-ups on busy banks fires the
+  old rule 4 check at 4 of 12 seeds only (its own seed among them), so it
+  would miss that fault at most seeds. A head that is not the first of its
+  visit still leaves through the release choice, 22 cycles after its
+  completion, which the interface allows outside the idle conditions.
 - Weaknesses found so far: the channels are 42 um against the plan's 20 to
   28 um; the fanout limit of 16 that repair needs is set in the placement
   stage, not in the constraints; the release engine leaves reset one edge
