@@ -1355,13 +1355,7 @@ module ors_case_tb;
     end else begin
       if (count > port_count * PORT_DOMAINS)
         fail($sformatf("rate: %0d domains do not fit in %0d ports", count, port_count));
-      while (domains.size() < count) begin
-        int domain = rng.below(port_count * PORT_DOMAINS);
-        if (!taken[domain]) begin
-          taken[domain] = 1'b1;
-          domains.push_back(domain);
-        end
-      end
+      distinct_domains(count, port_count * PORT_DOMAINS, domains);
     end
   endfunction
 

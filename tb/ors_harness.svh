@@ -611,6 +611,20 @@
     return port * PORT_DOMAINS + index;
   endfunction
 
+  // append count distinct domains drawn at random below limit
+  function automatic void distinct_domains(int count, int limit, ref int domains[$]);
+    bit taken[DOMAINS];
+    for (int d = 0; d < DOMAINS; d++)
+      taken[d] = 1'b0;
+    while (domains.size() < count) begin
+      int domain = rng.below(limit);
+      if (!taken[domain]) begin
+        taken[domain] = 1'b1;
+        domains.push_back(domain);
+      end
+    end
+  endfunction
+
   function automatic int take_tag();
     if (free_tags.size() == 0)
       fail("bench error: no free tag");

@@ -1518,19 +1518,6 @@ module ors_tb;
   // are random, and a turn over 1,024 domains is the slower traffic.
   bit turn_feed = 1'b0;
 
-  function automatic void turn_domains(int count, ref int domains[$]);
-    bit taken[DOMAINS];
-    for (int d = 0; d < DOMAINS; d++)
-      taken[d] = 1'b0;
-    while (domains.size() < count) begin
-      int domain = rng.below(DOMAINS);
-      if (!taken[domain]) begin
-        taken[domain] = 1'b1;
-        domains.push_back(domain);
-      end
-    end
-  endfunction
-
   task automatic feed_in_turn(int domains[$]);
     int index = 0;
     while (turn_feed) begin
@@ -1643,11 +1630,11 @@ module ors_tb;
         end
         4: begin
           traffic = "1,024 domains in turn";
-          turn_domains(1024, turn);
+          distinct_domains(1024, DOMAINS, turn);
         end
         default: begin
           traffic = "1,024 domains in turn, window 40 cycles after a pause of 200";
-          turn_domains(1024, turn);
+          distinct_domains(1024, DOMAINS, turn);
           pause  = 200;
           warmup = 40;
         end
