@@ -351,6 +351,16 @@ edited since.
      - 1 after the ECO's 15 passes (M6 spacing to VDD), kept through three
        routes of the net again
      - 24,994 (187,052 cells)
+   * - The mended RTL from synthesis, with run M7's flow
+     - M8
+     - 2539b2f (RTL of 11c5b86, flow of 8d3970b)
+     - STAGE_REACHED
+     - +34.0 (``func_aged`` -2.8, TNS -22.5 ps), tree
+     - 0
+     - met, +4.5 ps in ``func_aged``, tree
+     - OVERFLOW
+     - MARKERS
+     - 24,572 at the tree (182,919 cells)
 
 Records
 -------
@@ -390,6 +400,8 @@ Records
   reports of runs M2 and M4.
 - ``routed_eco.rst``: run X1, the routed ECO on run M2's database, and run
   M3, the hold margin after global route.
+- ``timing_questions.rst``: hold with FF alone against SS and FF together,
+  and the timing exceptions, on run M2's routed database.
 - ``closing_run.rst``: run M4, ``make signoff`` from a fresh clone with
   the flow's repairs in ``func_aged`` at every stage, its sign-off run,
   project checks and release run.
@@ -403,6 +415,11 @@ Records
 - ``closing_run_m7.rst``: run M7, the ECO's global route without
   capacities in the flow, its last router marker and the attempts to
   clear it, and its sign-off run.
+- ``closing_run_m8.rst``: run M8, the mended RTL laid out from synthesis
+  with run M7's flow.
+- ``release_rate.rst``: runs Q1 to Q3, attempts at the release rate on
+  side branches, and runs Q4 and Q5, the rate over the spreads of domains
+  that the target covers, before and after the RTL's four mends.
 - ``layout.png``: run M7's final database, drawn by ``make
   route_picture``.
 

@@ -222,9 +222,10 @@ Each of those six figures equals run M4's recorded one
   whole block, and in some trial placements paths from it failed by up to
   145 ps. In run M4 the five worst `func_aged` paths of the sign-off report lie inside the tag status, and none starts at the synchronizer.
 - Duplication. The descriptor and link read lanes of the release engine
-  repeat one shape, as do the two phases of the case bench's latency run
-  and the session openings of the routing and ECO scripts, and
-  `duplicates` lists them. They are not folded.
+  repeat one shape, as do its early head release and its tail watch, the
+  three phases of the case bench's latency run and the session openings of
+  the routing and ECO scripts, and `duplicates` lists them. They are not
+  folded, and the RTL's would change the netlist that run M8 lays out.
 - A rework of the tag status and ready finder (registered pick, one-hot
   event queue) was tried and not taken: before setup repair its placed
   runs ranged from -292 to -640 ps, and it had not been through the mutant
