@@ -613,12 +613,18 @@ with the final drain and the credit spend.
    * - fixup_busy
      - ``+case=fixup_busy +seed=12``
      - ``QUANTUM`` 9216 and plenty of credit on every port. Eight rounds of
-       1,200 cycles, each over both halves of 32 random state words (64
-       domains), with an enqueue in nine cycles of ten, lengths of 0 to
+       1,200 cycles, with an enqueue in nine cycles of ten, lengths of 0 to
        1,500 bytes, completions 1 to 6 cycles after their enqueues and a
-       duplicate of one completion in ten. Lists grow while their visits
-       walk them, so visits end on ``COMMIT_MOVED`` while the banks are
-       full.
+       duplicate of one completion in ten. Round ``n`` sends half of the
+       enqueues to both halves of 12 random words of state bank ``n`` (24
+       domains), which fill the bank behind parked commits, and the other
+       half to 64 domains in the four banks of the other request lane.
+       Lists grow while their visits walk them, so visits end on
+       ``COMMIT_MOVED``, and a fix-up waits in its lane behind a request
+       to the full bank while its context starts a visit in the other lane
+       and has that visit's commit taken. A rule check that keeps
+       ``tail0`` by context fires on this traffic at each of seeds 1 to 12,
+       between cycles 1,500 and 5,700.
      - every tag leaves once and in order, and no rule check fires
    * - rate
      - ``+case=rate +seed=12`` and the plusargs below

@@ -1258,15 +1258,36 @@ module ors_case_tb;
 
   // ------------------------------------------------------------------------
   // Lists that grow while their visits walk them, so that visits end on
-  // COMMIT_MOVED and their fix-ups wait for busy state banks while the
-  // context starts its next visit. Both halves of 32 state words take
-  // enqueues, which wait behind the parked commits of their words and fill
-  // the banks. Completions come 1 to 6 cycles after their enqueues and one
-  // in ten is sent twice.
+  // COMMIT_MOVED. Each round loads one state bank with both halves of 12
+  // words, whose enqueues wait behind the parked commits of their words and
+  // fill the bank. The other half is spread over 32 words in the four banks
+  // of the other request lane. A fix-up can then wait in its lane behind a
+  // request to the full bank while its context starts a visit in the other
+  // lane and has that visit's commit taken first. Completions come 1 to 6
+  // cycles after their enqueues and one in ten is sent twice.
+
+  // the state bank of a domain, as the plan gives it
+  function automatic int state_bank(int domain);
+    return (domain ^ (domain >> 7)) % 8;
+  endfunction
+
+  // append both halves of count distinct state words in the given banks
+  function automatic void word_domains(int count, bit [7:0] banks, ref int domains[$]);
+    int first = domains.size();
+    while (domains.size() < first + 2 * count) begin
+      int domain = rng.below(DOMAINS / 2);
+      bit taken = !banks[state_bank(domain)];
+      foreach (domains[i])
+        taken |= domains[i] == domain;
+      if (!taken) begin
+        domains.push_back(domain);
+        domains.push_back(domain + DOMAINS / 2);
+      end
+    end
+  endfunction
 
   task automatic case_fixup_busy();
     int rounds = 8;
-    int words = 32;
 
     phase("fix-up: QUANTUM 9216 and plenty of credit on every port");
     for (int p = 0; p < PORTS; p++) begin
@@ -1279,27 +1300,24 @@ module ors_case_tb;
     auto_duplicate_permille = 100;
 
     for (int round = 0; round < rounds; round++) begin
-      int domains[$];
+      int bank = round;
+      bit [7:0] other_lane = bank < 4 ? 8'hf0 : 8'h0f;
+      int loaded[$];
+      int spread[$];
       longint releases = model.releases;
       longint drops = model.drops;
 
-      // pick distinct words, each with its two domains
-      while (domains.size() < 2 * words) begin
-        int domain = rng.below(DOMAINS / 2);
-        bit taken = 1'b0;
-        foreach (domains[i])
-          taken |= domains[i] == domain;
-        if (!taken) begin
-          domains.push_back(domain);
-          domains.push_back(domain + DOMAINS / 2);
-        end
-      end
+      word_domains(12, 8'(1 << bank), loaded);
+      word_domains(32, other_lane, spread);
 
-      phase($sformatf("fix-up: round %0d, %0d domains, an enqueue in nine cycles of ten", round, domains.size()));
+      phase($sformatf("fix-up: round %0d, %0d domains in state bank %0d and %0d in the other lane, an enqueue in nine cycles of ten",
+                      round, loaded.size(), bank, spread.size()));
       for (int step = 0; step < 1200; step++) begin
         @(negedge clk);
-        if (enq_queue.size() < 2 && free_tags.size() > 64 && rng.chance(900))
-          enqueue_auto(domains[rng.below(domains.size())], take_tag(), rng.range(0, 1500));
+        if (enq_queue.size() < 2 && free_tags.size() > 64 && rng.chance(900)) begin
+          int domain = rng.chance(500) ? loaded[rng.below(loaded.size())] : spread[rng.below(spread.size())];
+          enqueue_auto(domain, take_tag(), rng.range(0, 1500));
+        end
       end
       note($sformatf("%0d releases, %0d duplicates dropped, %0d tags queued",
                      model.releases - releases, model.drops - drops, model.queued_tags));
