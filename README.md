@@ -200,9 +200,10 @@ Each of those six figures equals run M4's recorded one
   three lookups, and it has not fired in any run. Under a one-port load
   the block releases 815 per 1,000 cycles over 64 domains and 254 over 4
   (case bench, commit ab0ef17). The gate-level and mutant simulations run
-  without the assertions. The case run of fix-ups on busy banks fires the
-  old rule 4 check at 4 of 12 seeds only (its own seed among them), so it
-  would miss that fault at most seeds. A head that is not the first of its
+  without the assertions. The case run of fix-ups on full state banks
+  fires the old rule 4 check at each of seeds 1 to 12, at seed 4 only
+  after 5,629 cycles, so a change of the RTL's timing could hide it at
+  some seeds. A head that is not the first of its
   visit still leaves through the release choice, 22 cycles after its
   completion, which the interface allows outside the idle conditions.
 - Weaknesses found so far: the channels are 42 um against the plan's 20 to
