@@ -61,7 +61,8 @@ Murphi models (the message model and the pipeline model) run with
        section Ready finder).
      - ``+test=workload``, whose release rate must reach the target of the
        interface, section Latency and rate
-     - open: ``workload`` gives 848 of 1,000 at 6e3c76e
+     - open: ``workload`` gives 849 of 1,000 at ab0ef17, and its rate windows
+       439 at worst
    * - 4
      - After ``rst_n`` rises, the egress side returns port 4's credits one
        edge before the block's reset synchronizer releases. The credit port
@@ -186,7 +187,8 @@ Murphi models (the message model and the pipeline model) run with
        pause only the domains that wait longer than the hold cost a set and
        a clear on the write port, and the others cost nothing.
      - ``+test=workload`` with a credit pause before its measured window
-     - open: ``workload`` gives 848 of 1,000 at 6e3c76e
+     - open: ``workload`` gives 849 of 1,000 at ab0ef17, and its rate windows
+       439 at worst
    * - 16
      - A core reset alone loses the programmed quanta, and nothing sends
        them again, so the core schedules with quanta that were never

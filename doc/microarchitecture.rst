@@ -418,7 +418,10 @@ After ``core_reset`` falls, each state bank writes zero to its 256 words and
 the finder zeros the 64 leaf words; the tag status, counters and queues are
 reset. The configuration crossing then loads all 32 quanta from the APB
 registers. ``enq_ready``, ``cpl_ready`` and ``crd_ready`` rise only when the
-walk has ended and the quanta have arrived.
+walk has ended and the quanta have arrived. Each of them, and ``apb_pready``
+on the APB side, is its register gated by the reset of the unit behind it.
+The register clears only at the edge at which the unit resets, so without
+the gate the pin would accept a transfer at that very edge.
 
 Rules added by the protocol models
 ----------------------------------

@@ -48,6 +48,13 @@ Stages
      - 38 trunk buffers pulled; 180,509 cells, 4,553 hold buffers;
        ``func_aged`` -1.6 ps (TNS -2.3 ps); skew 70.7 ps, insertion 240.2
        to 310.9 ps, clock slew 58.2 ps (run M5)
+   * - global route and its repair
+     - 42 min
+     - no overflow; ``func`` +53.7 ps, ``func_aged`` -10.2 ps (TNS -25.4
+       ps), hold -0.9 ps at 4 endpoints in ``func_aged`` and
+       ``shift_aged``; trunk 92.4% of 20,750 um on M6 and M7
+     - no overflow; ``func`` +37.6 ps, ``func_aged`` -30.5 ps (TNS -79.4
+       ps), hold +0.1 ps; trunk 92.2% (run M5)
 
 Reset to the ready outputs
 --------------------------
