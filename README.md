@@ -255,6 +255,7 @@ mode, the floorplan and scan targets and the early sign-off. Other targets:
 | `make picture`, `make route_picture` | the placed and the routed layout pictures, `runs/placement.png` and `runs/layout.png` |
 | `make signoff` | every stage to the GDS, the full sign-off run, `make checks` and `make handoff` (hours) |
 | `scripts/unit_timing.sh UNIT` | one unit mapped and timed on its own, for RTL work |
+| `tests/rate_sweep.sh` | the release rate over 57 spreads of 64 to 4,096 domains, by hand, with the worst row (about 5 minutes on 2 threads) |
 
 `build/` holds every result and is rebuilt from the committed files. A
 stage is redone when the content of its inputs changes. The detailed route
