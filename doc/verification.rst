@@ -880,7 +880,8 @@ requests as first written, from ``signoff run signoff/calabar_ors.toml -j 3
 --only design,bench,mutants,coverage`` on three cores. The fourth row is the
 RTL of commit 6e3c76e with the benches of commit 421ab21, from the same
 command on six cores, and the last the sources of commit 2539b2f, whose RTL
-and benches carry the four mends and their checks, on four cores.
+and benches carry the four mends and their checks, on four cores. The
+survivors are the same in both of the last two rows.
 
 .. list-table::
    :header-rows: 1
@@ -910,6 +911,10 @@ and benches carry the four mends and their checks, on four cores.
      - 27
      - 17
      - 950 s
+   * - commit f214850, with the stronger fix-up case run
+     - 27, one of them by a hang
+     - 17, two of them by hangs
+     - 1,415 s on three cores
 
 Both benches include ``tb/ors_harness.svh``, which holds the ports, the
 clocks, the resets and their checks, the stream drivers, the APB master and
