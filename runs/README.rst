@@ -354,13 +354,15 @@ edited since.
    * - The mended RTL from synthesis, with run M7's flow
      - M8
      - 2539b2f (RTL of 11c5b86, flow of 8d3970b)
-     - STAGE_REACHED
-     - +34.0 (``func_aged`` -2.8, TNS -22.5 ps), tree
+     - ECO repair; its route not run yet
+     - +41.9 (``func_aged`` -24.3, TNS -523.8 ps), extracted wires
+       before the ECO
      - 0
-     - met, +4.5 ps in ``func_aged``, tree
-     - OVERFLOW
-     - MARKERS
-     - 24,572 at the tree (182,919 cells)
+     - -1.6 ps in ``shift_aged`` before the ECO, +5.0 ps after its
+       repair
+     - 0
+     - none after 13 passes
+     - 25,190 after the ECO's repair (189,224 cells)
 
 Records
 -------

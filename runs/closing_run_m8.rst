@@ -17,8 +17,8 @@ every earlier layout in four places:
 The run is ``make -f flow/flow.mk finish`` in a clone of commit 2539b2f
 with an empty build folder, on the flow's own thread counts: 8 for
 synthesis and placement, 6 for the tree and the global route, and 12 for
-the detailed route and the ECO. A CI run and the source checks ran beside
-it on up to 6 threads.
+the detailed route and the ECO. A CI run (up to 8 threads) and the source
+checks (up to 4) ran beside its first stages and its detailed route.
 
 Stages
 ------
@@ -55,6 +55,30 @@ Stages
        ``shift_aged``; trunk 92.4% of 20,750 um on M6 and M7
      - no overflow; ``func`` +37.6 ps, ``func_aged`` -30.5 ps (TNS -79.4
        ps), hold +0.1 ps; trunk 92.2% (run M5)
+   * - detailed route
+     - 1 h 55 min
+     - no marker after 13 passes (71,074 after the first, then 16,435,
+       14,248, 738, 196 and down to 0), peak 24.8 GB; trunk 88.2% of
+       19,706 um on M6 and M7
+     - no marker after 15 passes (68,680 after the first), peak 24.7 GB;
+       trunk 87.4% of 18,844 um (run M5)
+   * - extracted wires, before the ECO
+     - 2 min
+     - ``func`` +41.9 ps, ``func_aged`` -24.3 ps (TNS -523.8 ps), hold
+       -1.6 ps at 19 endpoints in ``shift_aged``; 334 pins over the
+       transition limit, worst by 32.9 ps
+     - ``func`` +17.4 ps, ``func_aged`` -50.7 ps (TNS -1.24 ns), hold
+       -1.8 ps at 5 endpoints; 256 pins over, worst by 74.7 ps (run M5)
+   * - ECO repair
+     - 30 min
+     - no pin over the transition or capacitance limit on the estimates;
+       121 flops of failing paths to SLVT; ``func_aged`` +10.0 ps on the
+       resizer's estimates, -3.9 ps then +8.1 ps in the second and third
+       rounds on the merged wires; hold +5.0 ps in ``shift_aged``; 931
+       cells added, 44 resized, 165 threshold swaps, 189,224 cells, SLVT
+       12.3%; 1,715 nets to route again
+     - 932 cells added, 88 resized, 268 threshold swaps, 1,836 nets to
+       route again; ``func_aged`` +9.2 ps in the third round (run M7)
 
 Reset to the ready outputs
 --------------------------
@@ -69,3 +93,17 @@ the clocks propagated and the output budget taken from the registers' mean
 clock arrival, the worst of the three is ``crd_ready`` at +11.0 ps. These
 paths are among the closest to failing in the block, and the routed
 figures must show them again.
+
+Where the run stands
+--------------------
+
+The ECO's detailed route had just started when this record was written,
+so run M8 has no routed ECO, no swap step, no final database and no GDS
+yet. Every stage up to the ECO's repair is saved in the build folder under
+its key, and ``make -f flow/flow.mk finish`` goes on from the ECO's route.
+Its sign-off run, ``make checks``, the views and the release are still to
+come, and nothing in this record has been judged by the sign-off command.
+The detailed route converged in fewer passes than run M5's, and the
+extracted wires before the ECO miss by less (``func_aged`` -24.3 ps
+against -50.7 ps), so the ECO starts from a better point than it did in
+runs M5 to M7.

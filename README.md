@@ -24,8 +24,11 @@ every layout so far was built:
 
 Each has a check in the testbench that fails on the RTL of 1b8bfdf and
 passes now (the verification document, sections Test plan and Protocol case
-runs). Run M8, the flow from synthesis on the mended RTL, had not reached
-the GDS when this was written, and its record is *Closing run M8*.
+runs). Run M8, the flow from synthesis on the mended RTL, had reached the
+ECO's repair when this was written: no overflow at global route, no router
+marker after the detailed route's 13 passes, and `func_aged` +8.1 ps and
+hold +5.0 ps on the repair's own figures. Its ECO route, finishing,
+sign-off run and views are still to come (the record *Closing run M8*).
 
 Release 1.0 is the routed database of run M4, one `make signoff` from a
 fresh clone with an empty build folder (flow of commit f7e19e6, sign-off at
