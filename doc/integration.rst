@@ -9,25 +9,16 @@ you how to connect, clock, reset and test it, what you receive, and what is
 still open. The behaviour at the ports is specified in the interface, and
 the floorplan, grid and clock tree are derived in the plan.
 
-Release 1.0 is the final database of run M4, which ran ``make signoff``
-from a fresh clone with an empty build folder (the flow of commit f7e19e6).
-The block is not signed off. The full sign-off run on that database
-(signoff 1.6d, at commit 78ce5ce) ended with SIGNOFF FAIL. Setup and hold
-are met in every mode at every corner, and LVS, DRC, routing, IR and the
-sign-off ``clocks`` check pass. The release rate, the transition limit on data
-pins and the sign-off ``rtl`` check remain open, as do the project's own
-checks of clock slew and clock wire layers (section Open misses). Release
-1.0's views are those committed at 78ce5ce.
-
-The committed views are now those of run M7's database (commit 57b74bf),
-whose sign-off run passes setup, hold and transitions and leaves one router
-marker open. Both layouts were built from the RTL of commit 1b8bfdf. The
-RTL has since been mended in four places (DRR rounds after a pick of a
-port's domain 127, the idle latency of a head with tags behind it, the
-ready outputs at reset entry, and a rule check), and a block of the mended
-RTL has not been laid out yet. Where the notes describe behaviour at the
-ports, they describe the mended RTL. Where they give layout figures, those
-are run M4's unless another run is named.
+Release 1.1 is the final database of run M8, which ``make signoff``
+rebuilds from a clean clone of the commit tagged ``release-1.1`` (RTL of
+commit 11c5b86, flow of commit 8d3970b). The block is not signed off. The
+full sign-off run on that database (signoff 1.6d, at commit a68e991) ended
+with SIGNOFF OPEN: 27 checks passed and none failed, and ``rtl`` and ``goals`` are open on their pending rows. Setup and hold are met in every mode at every corner, no
+pin is over the transition limit, and LVS, DRC, routing, IR and the
+sign-off ``clocks`` check pass. The release rate and the sign-off ``rtl``
+check remain open, as does the project's own check of the clock wire's
+layers (section Open misses). The committed views are release 1.1's.
+Layout figures in these notes are run M8's unless another run is named.
 
 Pins
 ----
@@ -230,13 +221,13 @@ Clocks
    * - ``clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 22,021 flip-flops and the 21 SRAMs
-     - 67.2 ps and 302.8 ps at most (run M4, ``make checks``)
+     - 22,054 flip-flops and the 21 SRAMs
+     - 53.3 ps and 290.5 ps at most (run M8, ``make checks``)
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 943 flip-flops
-     - 4.3 ps and 217.6 ps at most (run M4, ``make checks``)
+     - 6.7 ps and 219.5 ps at most (run M8, ``make checks``)
 
 ``clk`` and ``pclk`` are asynchronous and need no phase relation. Only the
 quantum table crosses from ``pclk`` to ``clk`` and only the status crosses
@@ -245,12 +236,12 @@ synchronizers with the data held until the acknowledge. The block's
 constraints bound every path between the clocks to one ``clk`` period and
 drop hold between them. Both clocks carry 30 ps of setup and 8 ps of hold
 uncertainty in every mode. At SS the clock reaches every port register of
-``clk`` within 13.4 ps of its mean arrival, against the 55.6 ps that the
-sign-off ``clocks`` check allows (run M4).
+``clk`` within 12.0 ps of its mean arrival, against the 55.6 ps that the
+sign-off ``clocks`` check allows (run M8).
 
 Each clock pin drives a strong buffer 3 um inside the pin, and the block's
 own tree takes the clock from there (the plan, section Clock tree). The
-timing models carry the insertion delay, 209.7 to 332.1 ps on ``clk`` at SS
+timing models carry the insertion delay, 211.3 to 320.1 ps on ``clk`` at SS
 in the ``func`` model, so you balance your tree against the block's clock
 pin with that latency.
 
@@ -340,7 +331,7 @@ Scan
 Every flip-flop is a scan flip-flop (``SDFHx1``) in one of eight chains.
 Each chain is clocked by one clock alone.
 
-.. list-table:: Chains of run M4 (``make checks``)
+.. list-table:: Chains of run M8 (``make checks``)
    :header-rows: 1
 
    * - Chain
@@ -348,16 +339,17 @@ Each chain is clocked by one clock alone.
      - Flip-flops
      - Input and output pins
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0, 2 and 4
      - ``clk``
-     - 3,145
-     - ``scan_in[0]``, ``scan_out[0]``
-     - inverted
-   * - 1 to 6
-     - ``clk``
-     - 3,146 each
-     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
+     - 3,150 each
+     - ``scan_in[0]``, ``[2]``, ``[4]`` and the same ``scan_out`` bits
      - upright
+   * - 1, 3, 5 and 6
+     - ``clk``
+     - 3,151 each
+     - ``scan_in[1]``, ``[3]``, ``[5]``, ``[6]`` and the same ``scan_out``
+       bits
+     - inverted
    * - 7
      - ``pclk``
      - 943
@@ -379,8 +371,8 @@ To shift, do the following:
 2. Set ``scan_en`` to 1. It selects the scan input of every flip-flop and
    enables every clock gate.
 3. Drive ``scan_in`` and pulse ``clk`` and ``pclk`` together at 10 ns for
-   3,146 cycles, the length of the longest chains. Chain 0 needs 3,145 of
-   them and chain 7 needs 943.
+   3,151 cycles, the length of the longest chains. Chains 0, 2 and 4 need
+   3,150 of them and chain 7 needs 943.
 4. Set ``scan_en`` to 0 for the capture pulse and back to 1 to unload,
    shifting the next pattern in at the same time.
 
@@ -440,17 +432,18 @@ pins adds to it, so it needs a budget of its own.
    * - ``VDD``
      - 2.08% (14.6 mV)
      - the ready finder's 64x64 register file, at (210.19, 100.32) um
-     - M4, sign-off ``ir`` (run X1: 2.76%)
+     - M8, sign-off ``ir`` (run X1: 2.76%)
    * - ``VSS``
      - 2.47% (17.3 mV)
      - the same node
-     - M4, sign-off ``ir`` (run X1: 3.05%)
+     - M8, sign-off ``ir`` (run X1: 3.05%)
 
 The IR run feeds the grid with ideal supplies over the 39 ``VDD`` and 40
 ``VSS`` pin shapes on M9. The grid was sized for the specification's macro
 power estimates, and the sign-off power of each macro is higher. The
 sign-off figures below are those that the IR run assumed. The whole block
-draws 181.0 mW at TT in the sign-off run (workload seed 12, ``func``).
+draws 184.5 mW at TT in run M8's sign-off run (workload seed 12,
+``func``).
 
 .. list-table:: Macro power (mW per instance)
    :header-rows: 1
@@ -491,11 +484,10 @@ The views of the routed block are built from its final database by
 ``make handoff``, which writes them under ``build/handoff/``. The abstract
 and the timing models are also committed under ``views/``, and
 ``make views`` builds them again and copies them there. The committed views
-are those of run M7's final database, committed at 57b74bf. Release
-1.0's, of run M4's database, are those committed at 78ce5ce. The LEF is the
-same file as run M2's, because the outline and the pins did not change. The
-sign-off ``rebuilt`` check passes all 5 of its items in the sign-off runs
-of runs M4 and M7, so each set of views equals those that its final
+are those of run M8's final database, release 1.1, committed at a68e991.
+The LEF is the same file as run M2's, because the outline, the pins and
+the grid did not change. The sign-off ``rebuilt`` check passes all 5 of
+its items in run M8's sign-off run, so the views equal those that its final
 database gives. The other views are not committed. ``make handoff`` writes them
 after the sign-off run, whose extraction gives the SPEF.
 
@@ -589,10 +581,10 @@ leaves all derates out, so every arc is measured again in the same process
 with the derates and replaced. At unit derates the measured setup and hold
 constraints and clock insertion delays equal the tool's own within 0.5 ps.
 The clock-to-output delays at the SDC's 4 fF load are taken from the timer's
-arrivals, which differ from the tool's tables by 1.9 to 11.2 ps in run H2,
+arrivals, which differ from the tool's tables by 2.0 to 11.1 ps in release 1.1,
 and the tables keep their slope against the load.
 
-.. list-table:: Figures of the models of run H2 (ps, outputs at 4 fF)
+.. list-table:: Figures of the models of release 1.1 (ps, outputs at 4 fF)
    :header-rows: 1
 
    * - Model
@@ -602,36 +594,38 @@ and the tables keep their slope against the load.
      - Worst hold, ``clk`` / ``pclk``
      - ``clk`` insertion, min to max
    * - ``func_SS``
-     - 416.5 to 839.7
-     - 601.4 to 1,047.7
-     - 199.8 / 867.4
-     - 187.6 / 67.6
-     - 209.7 to 332.1
+     - 428.2 to 840.5
+     - 581.7 to 1,032.8
+     - 303.2 / 829.6
+     - 194.0 / 54.2
+     - 211.3 to 320.1
    * - ``func_aged_SS``
-     - 438.5 to 886.3
-     - 633.3 to 1,106.5
-     - 223.5 / 926.9
-     - 201.7 / 78.8
-     - 209.7 to 348.4
+     - 451.1 to 887.4
+     - 612.6 to 1,091.1
+     - 331.6 / 885.1
+     - 208.2 / 65.4
+     - 211.3 to 336.6
    * - ``func_FF``
-     - 228.4 to 443.8
-     - 305.3 to 511.8
-     - 69.7 / 428.2
-     - 143.5 / 54.3
-     - 144.2 to 226.4
+     - 231.6 to 439.2
+     - 298.4 to 503.8
+     - 133.4 / 434.9
+     - 143.0 / 48.9
+     - 144.6 to 210.6
    * - ``func_aged_FF``
-     - 228.4 to 443.8
-     - 305.3 to 511.8
-     - 81.3 / 457.9
-     - 152.1 / 60.9
-     - 144.2 to 236.3
+     - 231.6 to 439.2
+     - 298.4 to 503.8
+     - 147.9 / 463.3
+     - 151.9 / 55.5
+     - 144.6 to 220.0
 
-The figures are those of ``build/handoff/summary.rpt``. The longest ``clk``
-output is ``scan_out[1]`` and the shortest ``rel_handle[15]``, and on
-``pclk`` they are ``scan_out[7]`` and ``apb_prdata[5]``. The largest setup
-requirement is at ``enq_valid`` on ``clk`` and at ``apb_paddr[2]`` on
-``pclk``. The largest hold requirement on ``clk`` is at ``scan_in[2]`` in
-the SS models and at ``cpl_tag[4]`` and ``cpl_tag[1]`` in the FF models.
+The figures are those of the hand-off summary of release 1.1, with the
+timing reports on run M8's sign-off parasitics. The longest ``clk``
+output is ``scan_out[1]`` and the shortest ``rel_handle[12]``, and on
+``pclk`` they are ``scan_out[7]`` and ``apb_prdata[3]``. The largest setup
+requirement is at ``enq_valid`` on ``clk`` and at ``apb_pwdata[6]`` on
+``pclk``. The largest hold requirement on ``clk`` is at ``scan_in[1]`` in
+every model, and on ``pclk`` at ``apb_pwrite`` in the SS models and at
+``scan_in[7]`` in the FF models.
 
 The models cover the functional modes. ``scan_en`` is held at 0 there, so
 they have no arc at ``scan_en``, and no model of the shift modes or of TT
@@ -642,13 +636,13 @@ timed with them, and no router has reached the abstract's pins.
 Timing of the block
 ~~~~~~~~~~~~~~~~~~~
 
-The sign-off ``slack`` check of run M4 times the block alone on the
+The sign-off ``slack`` check of run M8 times the block alone on the
 sign-off parasitics, with the budgets of the interface at its ports, in
 every mode at SS, TT and FF. Every setup and hold item is met. The reports
 of ``make handoff`` time setup at SS and hold at FF on the same parasitics
 and read the same worst slack in every mode.
 
-.. list-table:: Worst slack of run M4 (ps)
+.. list-table:: Worst slack of run M8 (ps)
    :header-rows: 1
 
    * - Mode
@@ -659,39 +653,39 @@ and read the same worst slack in every mode.
      - Hold at TT
      - Hold at FF
    * - ``func``
-     - +64.2
-     - +230.8
-     - +306.2
-     - +20.1
-     - +10.4
-     - +5.9
+     - +62.0
+     - +231.4
+     - +302.0
+     - +23.7
+     - +12.8
+     - +6.2
    * - ``func_aged``
-     - +0.2
-     - +208.0
-     - +292.2
-     - +17.1
-     - +7.5
-     - +0.3
+     - +0.8
+     - +209.6
+     - +287.2
+     - +20.5
+     - +10.2
+     - +2.5
    * - ``shift``
-     - +4,873.6
-     - +5,208.7
-     - +5,385.7
-     - +20.1
-     - +10.4
-     - +5.9
+     - +4,903.0
+     - +5,210.2
+     - +5,383.5
+     - +23.7
+     - +12.8
+     - +6.2
    * - ``shift_aged``
-     - +4,802.4
-     - +5,159.7
-     - +5,358.3
-     - +17.1
-     - +7.5
-     - +0.3
+     - +4,835.5
+     - +5,163.1
+     - +5,348.2
+     - +20.5
+     - +10.2
+     - +2.5
 
 The worst setup path in ``func`` and ``func_aged`` at SS lies inside the
-tag status unit, and the worst hold paths at TT and FF end at scan inputs
-of the release engine. Setup in ``func_aged`` at SS and hold in the aged
-modes at FF are met by 0.2 and 0.3 ps, so any change to the layout must be
-timed again.
+tag status unit, and the worst hold path in the aged modes at FF ends at a
+descriptor bank's macro input. Setup in ``func_aged`` at SS and hold in the
+aged modes at FF are met by 0.8 and 2.5 ps, so any change to the layout
+must be timed again.
 
 Estimates
 ~~~~~~~~~
@@ -702,9 +696,9 @@ starts or ends at an SRAM is therefore an estimate, in the timing reports
 and in the internal slack that the models do not show. No port path starts
 or ends at an SRAM in any mode (the reports count them), so the models'
 arcs run through standard cells alone and are not estimates for that
-reason. Inside the block, hold at the SRAM inputs (4.6 ps at a descriptor
-bank's write data pin in ``func_aged`` at FF in run M4, for example) and
-setup on the paths that read an SRAM are estimates. The SRAMs' power in
+reason. Inside the block, hold at the SRAM inputs (2.5 ps at a descriptor
+bank's write data pin ``wd_in[12]`` in ``func_aged`` at FF in run M8, for
+example) and setup on the paths that read an SRAM are estimates. The SRAMs' power in
 the IR run is an estimate for the same reason. The SS and FF corners are
 the kit's, and the aging derate is a flat 6% on late cell delays, not a
 measured degradation.
@@ -715,7 +709,8 @@ Regenerating the views
 When a new final database is made, ``make views`` builds the abstract and
 the four models again from ``build/flow`` and copies them into ``views/``,
 to be committed. Each model is written by an OpenROAD process of its own,
-which took 13 to 14 minutes in run H2, and the abstract about a minute.
+which took 7 to 8 minutes in run M8 with the four side by side, and the
+abstract under a minute.
 The rest of the hand-off needs the sign-off run of the new database and
 comes with ``make handoff`` (``make signoff`` runs both). The sign-off
 ``rebuilt`` check fails while the committed views differ from the rebuilt
@@ -724,8 +719,8 @@ ones.
 Fill
 ~~~~
 
-Every one of the 2,609 row segments is filled end to end (752,592 filler
-cells), and the GDS holds the same filler count as the database. The GDS
+Every one of the 2,609 row segments is filled end to end (745,779 filler
+cells in run M8), and the GDS holds the same filler count as the database. The GDS
 has no metal fill, because the kit's DRC deck has no density rule and its
 layer map no fill layer. If the process that you take the block to needs
 metal fill, add it at the top, or in the finish stage with OpenROAD's
@@ -736,12 +731,8 @@ Open misses
 -----------
 
 Every miss below is open on the project's pending list. The release rate
-is the mended RTL's, and the other rows come from run M4's final database,
-release 1.0. Run M4's sign-off run also failed its ``routing``, ``drc`` and
-``slack`` checks, but only on stale pending rows. Each of those checks found
-nothing under its row and passed every other item, and the rows have since
-been removed. Run M7's sign-off run passes the transition limit and leaves
-one router marker open.
+is the mended RTL's, and the other rows come from run M8's final database,
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -754,58 +745,36 @@ one router marker open.
    * - Sustained release rate
      - at least 1,000
      - 849 releases per 1,000 cycles in the workload run's window (64
-       domains, two in each port), and 439 at worst in its six rate windows
-       at ``QUANTUM`` 9216 (1,024 domains enqueued in turn). Over 57 spreads
-       of 64 to 4,096 domains the worst is 473, for 1,024 domains in turn
-       just after an egress pause, with 498 to 528 for all 4,096 domains at
-       random and 877 to 932 for 64 or 128 domains spread evenly over the
-       ports. Three attempts on side branches gave 858, 952 and 955 on the
-       workload and are not in the design.
-     - sign-off ``goals`` on the bench of the mended RTL (commit ab0ef17);
-       run Q5, ``tests/rate_sweep.sh``
-   * - Transition on data pins
-     - 100 ps
-     - 73 pins over at SS, 22 at TT and 17 at FF, in every mode. The worst
-       is ``_175726_/A1`` at 241.2 ps at SS (206.0 ps at TT, 190.7 ps at
-       FF).
-     - M4, sign-off ``electrical``
+       domains, two in each port), and 439 at worst in its six rate
+       windows at ``QUANTUM`` 9216 (1,024 domains enqueued in turn). Over 57
+       spreads of 64 to 4,096 domains the worst is 473, for 1,024 domains in
+       turn just after an egress pause, with 498 to 528 for all 4,096
+       domains at random and 877 to 932 for 64 or 128 domains spread evenly
+       over the ports. Three attempts on side branches gave 858, 952 and 955
+       on the workload and are not in the design.
+     - M8, sign-off ``goals``; run Q5, ``tests/rate_sweep.sh``
    * - Sign-off ``rtl`` check
      - every output and next state matched
      - 12 of 100 outputs, among them 7 bits of ``apb_prdata``, and the
-       next states of 727 of 23,493 registers not matched
-     - M4, sign-off ``rtl``
-   * - Clock slew, project's check
-     - 60 ps at every corner and mode
-     - 61.1 ps at SS (5 of 31,921 clock pins over) and 60.3 ps at FF (2
-       pins), at ``clkbuf_leaf_895_clk_regs/A``, so 8 of 12 runs fail.
-       58.9 ps at TT.
-     - M4, ``make checks``
+       next states of 722 of 23,541 registers not matched
+     - M8, sign-off ``rtl``
    * - Clock wire above the leaves on M6 and M7
      - at least 95%
-     - 88.5% of 18,989 um, every clock net routed
-     - M4, ``make checks``
+     - 88.8% of 19,555 um, every clock net routed
+     - M8, ``make checks``
 
-Setup, hold, DRC, LVS, routing, IR and the sign-off ``clocks`` check pass
-on run M4.
-
-The transitions come from the ECO stage. Its repair is timed on estimates,
-where it left 19 pins over the limit, and its detailed route then reroutes
-the nets. A second repair round on the extracted wires is not in the flow.
-Capacitance and fanout are within their limits.
+Setup, hold, transitions, DRC, LVS, routing, IR and the sign-off
+``clocks`` check pass on run M8, and the project's clock slew check passes
+at every corner and mode (55.3 ps at SS at most).
 
 The ``rtl`` misses come from registers that synthesis merged with equal
 ones, such as ``rel_port`` with bits of ``rel_domain``. The final netlist
-is proved equal to the synthesized one (100 of 100 outputs, 22,964
-registers and 2,200 macro inputs), and the bench passes on both netlists
-(24 of 24 items of the sign-off ``gatesim`` check).
+is proved equal to the synthesized one (6 of 6 items of the sign-off
+``equiv`` check), and the bench passes on both netlists (24 of 24 items of
+the sign-off ``gatesim`` check).
 
-The clock slew misses at the input of one leaf buffer. Its trunk net is
-driven by a ``BUFx16f`` that stands 45 um from its 18 leaf buffers.
-Pulling the trunk buffers within 20 um of their loads at the tree took the
-estimate to 58.2 ps at SS (run K1), but that change is not in release 1.0.
-The sign-off ``clocks`` check times only the register pins, where it reads
-36.6 ps at TT. In run X1 the clock wire below M6 lay mostly in short jogs
-at the trunk's sink pins, and no net detoured.
+The clock wire below M6 lies mostly in short jogs at the trunk's sink
+pins, and no net detours (run X1).
 
 Note also the following weaknesses:
 
@@ -822,9 +791,12 @@ Note also the following weaknesses:
   have failed by up to 145 ps in trial placements, and placed timing swings
   by up to 300 ps between near-identical netlists. The same reset gates
   ``enq_ready``, ``cpl_ready`` and ``crd_ready``, so it must also reach
-  those pins within the 631 ps that their output budget leaves.
+  those pins within the 631 ps that their output budget leaves. In run M8
+  these paths have +63.9 ps (``enq_ready``), +64.7 ps (``crd_ready``) and
+  +259.2 ps (``cpl_ready``) in ``func_aged`` at SS, on the flow's
+  extraction.
 - The sign-off DRC deck runs on 141 of the die's 703 windows, and the
-  80,527 markers of run M4 in the 16 rules that stock blocks break too are
+  78,731 markers of run M8 in the 16 rules that stock blocks break too are
   not judged.
 - The power of the sign-off run comes from a simulation without cell
   delays, so glitch power is left out, and the SRAMs' power is an estimate

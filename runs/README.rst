@@ -353,16 +353,16 @@ edited since.
      - 24,994 (187,052 cells)
    * - The mended RTL from synthesis, with run M7's flow
      - M8
-     - 2539b2f (RTL of 11c5b86, flow of 8d3970b)
-     - ECO repair; its route not run yet
-     - +41.9 (``func_aged`` -24.3, TNS -523.8 ps), extracted wires
-       before the ECO
+     - 2539b2f and d1d5772 (RTL of 11c5b86, flow of 8d3970b; sign-off at
+       a68e991)
+     - ``make signoff``, SIGNOFF OPEN: 27 passed, none failed; open rtl, goals
+     - +62.0 (``func_aged`` +0.8), sign-off; no pin over the transition
+       limit
      - 0
-     - -1.6 ps in ``shift_aged`` before the ECO, +5.0 ps after its
-       repair
-     - 0
-     - none after 13 passes
-     - 25,190 after the ECO's repair (189,224 cells)
+     - met, +2.5 ps in ``func_aged`` and +6.2 ps in ``func`` at FF
+     - 0 at global route
+     - none after 13 passes, none after the ECO's 13
+     - 25,190 (189,224 cells)
 
 Records
 -------
@@ -392,7 +392,7 @@ Records
 - ``clean_run.rst``: run M1, ``make signoff`` from a fresh clone, with the
   repairs after global route, its full sign-off run and the synthesis
   trial Y1 on register names.
-- ``signoff.csv``: the figures that run M7's sign-off run recorded.
+- ``signoff.csv``: the figures that run M8's sign-off run recorded.
 - ``grid_and_tree.rst``: run M2, the grid's macro stacks, the trunk's
   spacing rule, the moved clock buffers and four router passes.
 - ``rtl_check.rst``: runs E1 to E4 and Y2, the sign-off ``rtl`` check's
@@ -418,11 +418,11 @@ Records
   capacities in the flow, its last router marker and the attempts to
   clear it, and its sign-off run.
 - ``closing_run_m8.rst``: run M8, the mended RTL laid out from synthesis
-  with run M7's flow.
+  with run M7's flow, its views and its sign-off run; release 1.1.
 - ``release_rate.rst``: runs Q1 to Q3, attempts at the release rate on
   side branches, and runs Q4 and Q5, the rate over the spreads of domains
   that the target covers, before and after the RTL's four mends.
-- ``layout.png``: run M7's final database, drawn by ``make
+- ``layout.png``: run M8's final database, drawn by ``make
   route_picture``.
 
 Commands
