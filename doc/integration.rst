@@ -13,11 +13,12 @@ Release 1.1 is the final database of run M8, which ``make signoff``
 rebuilds from a clean clone of the commit tagged ``release-1.1`` (RTL of
 commit 11c5b86, flow of commit 8d3970b). The block is not signed off. The
 full sign-off run on that database (signoff 1.6d, at commit a68e991) ended
-with SIGNOFF OPEN: 27 checks passed and none failed, and ``rtl`` and ``goals`` are open on their pending rows. Setup and hold are met in every mode at every corner, no
-pin is over the transition limit, and LVS, DRC, routing, IR and the
-sign-off ``clocks`` check pass. The release rate and the sign-off ``rtl``
-check remain open, as does the project's own check of the clock wire's
-layers (section Open misses). The committed views are release 1.1's.
+with SIGNOFF OPEN: 27 checks passed and none failed, and ``rtl`` and
+``goals`` (the release rate) are open on their pending rows. Setup and
+hold are met in every mode at every corner, no pin is over the transition
+limit, and LVS, DRC, routing, IR and the sign-off ``clocks`` check pass.
+Of the project's own checks, only the clock wire's share on M6 and M7
+misses its target (section Open misses). The committed views are release 1.1's.
 Layout figures in these notes are run M8's unless another run is named.
 
 Pins

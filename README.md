@@ -87,7 +87,7 @@ machine (15 cores, 47 GB), run M8 took:
 | Abstract and timing models (`make handoff_views`, 5 jobs) | 42 s, and 7 to 8 min for each model, one corner a session, the four side by side |
 | Sign-off run (`signoff run ... --record`, 12 jobs) | 2 h 36 min, with `make checks` and eight hand-off timing sessions beside it |
 | Project checks (`make checks`, beside it) | about 65 min |
-| Timing reports and hand-off (`make handoff`) | about 30 min (run M4), eight timing sessions of 3 to 4.5 min each |
+| Timing reports and hand-off (`make handoff`) | 27 min, eight timing sessions of 3.0 to 3.8 min each, one after another |
 
 Release 1.0, run M4's database of the RTL of commit 1b8bfdf, is rebuilt by
 `make signoff` in a clean clone of commit 78ce5ce, with its views
