@@ -40,7 +40,9 @@ The RTL is one module per file, each with the prefix ``ors_``. The cell
 counts are the plan's estimates, and the first synthesis replaces them.
 ``BANK_QUEUE_DEPTH`` sizes the bank request queues and moves the cell count
 most. It may lie between 2 and 8, with 4 planned, and at 2 the sustained rate
-drops to about 0.8 releases a cycle. The frozen RTL keeps it at 4, where
+drops to about 0.69 releases a cycle for 64 domains, two in each port (0.92 at
+4), and stays about 0.5 for spreads over 1,024 or more domains, as at 4 (run
+Q6, in the record *Release rate attempts*). The frozen RTL keeps it at 4, where
 the block synthesizes to 136,425 cells in run M4, with the register arrays
 mapped to flip-flops before synthesis (137,205 in run M1).
 
